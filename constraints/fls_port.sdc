@@ -1,0 +1,75 @@
+# Units: ps and fF (ASAP7 Liberty). SIGNOFF_MODE selects func or shift; func by default.
+# Budgets at this partition's pins are the top's paths split at the pin (see the specification, port budgets).
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set views_only [expr {[info exists ::env(FLS_VIEWS)] && $::env(FLS_VIEWS)}]
+
+# CLOCK
+if {$mode eq "func"} {
+  create_clock -name fab_clk -period 909 [get_ports clk]
+  set_case_analysis 0 [get_ports scan_en]
+  set clock_name fab_clk
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports clk]
+  set_case_analysis 1 [get_ports scan_en]
+  set clock_name scan_clk
+}
+set_clock_uncertainty -setup 27 [get_clocks $clock_name]
+set_clock_uncertainty -hold 8 [get_clocks $clock_name]
+
+# DRIVERS, LOADS, DERATES
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+if {!$views_only} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock_name]
+
+if {$mode eq "func"} {
+  # PHY PCS: the top's 320 ps plus the top's wire to the pins above it
+  set_input_delay {*}$outside -max 500 [get_ports {phy_rx_flit* phy_rx_valid}]
+  set_input_delay {*}$outside -min 0 [get_ports {phy_rx_flit* phy_rx_valid}]
+  set_output_delay {*}$outside -max 500 [get_ports {phy_tx_flit* phy_tx_valid}]
+  set_output_delay {*}$outside -min 0 [get_ports {phy_tx_flit* phy_tx_valid}]
+
+  # Switch: grants drive the receive buffer's read address directly
+  set_input_delay {*}$outside -max 250 [get_ports {sw_grant_valid sw_grant_vn*}]
+  set_input_delay {*}$outside -min 0 [get_ports {sw_grant_valid sw_grant_vn*}]
+
+  # Switch: flits to transmit, from the switch's output stage or the top's repeater
+  set_input_delay {*}$outside -max 250 [get_ports {sw_in_flit* sw_in_valid}]
+  set_input_delay {*}$outside -min 0 [get_ports {sw_in_flit* sw_in_valid}]
+
+  # Switch: received flits into the crossbar or the top's repeater
+  set_output_delay {*}$outside -max 500 [get_ports {sw_out_flit* sw_out_valid}]
+  set_output_delay {*}$outside -min 0 [get_ports {sw_out_flit* sw_out_valid}]
+
+  # Switch: requests, hold, up and credits, registered at the switch's pins
+  set_output_delay {*}$outside -max 450 [get_ports {sw_out_req_* sw_hold sw_up sw_crd_inc*}]
+  set_output_delay {*}$outside -min 0 [get_ports {sw_out_req_* sw_hold sw_up sw_crd_inc*}]
+
+  # Registers: configuration and events travel to the east reserve
+  set_input_delay {*}$outside -max 450 [get_ports {cfg_*}]
+  set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+  set_output_delay {*}$outside -max 500 [get_ports {ev_*}]
+  set_output_delay {*}$outside -min 0 [get_ports {ev_*}]
+
+  # Reset pipeline register and scan pins, both in the north strip
+  set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
+  set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+  set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+  # Shift: every pin against the scan clock at the partition pin
+  set_input_delay -clock scan_clk -max 2500 $data_inputs
+  set_input_delay -clock scan_clk -min 0 $data_inputs
+  set_output_delay -clock scan_clk -max 2500 [all_outputs]
+  set_output_delay -clock scan_clk -min 0 [all_outputs]
+}
