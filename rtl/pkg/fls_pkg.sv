@@ -88,4 +88,32 @@ package fls_pkg;
   localparam int RXB_ADDR_W = $clog2(RXB_DEPTH);
   localparam int RXB_IDX_W = $clog2(RXB_PER_VN);   // entry within a VN
 
+  // REGISTER MAP, AHB-Lite byte offsets
+  localparam int AHB_ADDR_W = 12;
+  localparam int AHB_DATA_W = 32;
+  localparam int AHB_WORD_LSB = 2;           // 32-bit words only
+  localparam int COUNT_W = 16;               // event counters, saturating
+  localparam int N_GLOBAL_REGS = 6;          // NODE_ID to LOCAL_DISCARD
+  localparam int REG_NODE_ID = 'h000;
+  localparam int REG_PORT_ENABLE = 'h004;
+  localparam int REG_RETRY_TIMEOUT = 'h008;
+  localparam int REG_N_REINIT = 'h00C;
+  localparam int REG_ERR_INJECT = 'h010;
+  localparam int REG_LOCAL_DISCARD = 'h014;
+  localparam int REG_ROUTE = 'h080;          // 4 bytes a destination node
+  localparam int REG_PORT = 'h100;           // PORT_STRIDE bytes a fabric port
+  localparam int PORT_STRIDE = 'h020;
+  localparam int N_PORT_REGS = 7;            // LINK_STATE, then six counters
+  localparam int PREG_LINK_STATE = 0;        // word within a port's block
+  localparam int PREG_CRC_ERR = 1;
+  localparam int PREG_SEQ_ERR = 2;
+  localparam int PREG_NACK = 3;
+  localparam int PREG_TIMEOUT = 4;
+  localparam int PREG_REPLAY = 5;
+  localparam int PREG_DISCARD = 6;
+
+  // SWITCH PIPELINE
+  localparam int SW_OUTPUT_DELAY = 4;        // switch grant register to output stage, cycles
+  localparam logic [N_SW-1:0] SW_LATE_GRANT = 5'b00110;  // inputs 1 and 2 have no repeater and are granted a cycle later
+
 endpackage
