@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. The first round found eight serious faults
+(DR-1 to DR-8) and noted four minor points (N-1 to N-4). A second round on the
+revised plan found five more serious faults (R-1 to R-5). Each fault was fixed in
+the specification, and no requirement was eased. The last column stays open until
+the run named beside it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - DR-1
+     - The local input at full rate. A credit returned at the read comes back 8
+       cycles after capture, so 2 entries a VN give one flit a cycle only with a
+       strict VN rotation, and 0.89 with one spare cycle.
+     - serious
+     - ``lcl_in_crd`` pulses at the grant. The loop is 6 cycles for 8 entries, and
+       reuse (grant+4) still follows the read (grant+3).
+     - ``workload`` throughput, bench assertion that no ingress entry is written
+       before it is read
+     - open
+   * - DR-2
+     - The tentative write and the accept judged space differently. A VN at 15 of
+       16 refused a flit it had just written, and idle control flits moved the
+       tail until data was refused or overwritten.
+     - serious
+     - One flag ``wr_done`` decides the write and is required by the accept.
+       Control flits never write or move a tail.
+     - ``idle`` and ``contention`` with zero NACKs, ``tests/unit/rx_tb.sv``
+     - open
+   * - DR-3
+     - A failing flit rolled back the tail in the edge where the next flit was
+       written, so the next flit overwrote an accepted one and travelled on its
+       route.
+     - serious
+     - The tentative tail and number run one flit ahead. A refused flit with
+       ``wr_done`` rolls back and poisons the flit behind it, and go-back-N
+       resends that flit.
+     - ``tests/unit/rx_tb.sv`` directed cases, ``crc_errors``, bench assertion of
+       the committed buffer against a write-on-accept reference
+     - open
+   * - DR-4
+     - Our reset in mid-traffic restarted sequence numbers while the partner kept
+       its own. Replays never matched, false acks and credits appeared, and the
+       stalled output locked every input that routed to it.
+     - serious
+     - Link states exchanged in control flits. ``INIT`` clears numbers and counts,
+       credits load only at ``UP``, and flits for an output that is not up are
+       discarded and counted.
+     - ``link_reset``, ``tests/unit/port_pair_tb.sv``
+     - open
+   * - DR-5
+     - After our reset the engine kept spent credits and never sent on that VN
+       again. A loaded egress count either starved output 4 or overflowed the
+       engine.
+     - serious
+     - Both sides start at zero and announce their free entries (see R-3 for the
+       final form).
+     - ``block_reset``
+     - open
+   * - DR-6
+     - The IR limit was given whole to each level, so a port cell could see 3%
+       in the top plus 3% inside the port.
+     - serious
+     - 2.0% for the top and 1.0% inside a partition. A script adds the two and
+       holds the sum to 3%. The chip feeds the top at its M8 crossings.
+     - flow runs: IR at each level and the summing script
+     - open
+   * - DR-7
+     - The allocator's one-cycle path began at the hold register in ``u_port3``,
+       about 250 um away, and came to about 950 ps at SS against 909 ps.
+     - serious
+     - Requests, hold and credit returns are registered at the switch's pins. The
+       extra cycle is counted in the hold loop.
+     - flow run: placed timing of ``fls_switch`` at SS, ``nack_load``
+     - open
+   * - DR-8
+     - Repeaters on all four ports, the local buffers and hold buffers at FF put
+       the top at 13,000 to 16,000 cells against 10,000.
+     - serious
+     - Repeaters only on ports 0 and 3, with ports 1 and 2 granted a cycle later.
+       At most 25 ps of skew between talking registers. The estimate is corrected,
+       never padded, if the count is still high.
+     - flow runs: first synthesis of ``fls_top``, hold buffers after repair
+     - open
+   * - R-1
+     - Link re-initialization emptied the receive buffer but left its requests in
+       the switch mirror. Later grants read the wrong entries and flits went to
+       the wrong outputs.
+     - serious
+     - ``INIT`` keeps committed entries, serves them on grants and drains them
+       before ``READY``.
+     - ``link_reset``, ``tests/unit/port_pair_tb.sv``, assertion on grants without
+       a committed entry
+     - open
+   * - R-2
+     - An old data flit accepted just after a link restart moved the expected
+       number, so the partner's new flits looked like duplicates and were lost
+       without a NACK.
+     - serious
+     - ``INIT`` ignores data and all fields, and believes the partner's state only
+       after ``INIT_QUIET`` cycles.
+     - ``link_reset``, ``tests/unit/port_pair_tb.sv``
+     - open
+   * - R-3
+     - Credit pulses of the local port were lost or counted twice when one side
+       was reset while the other was sending them.
+     - serious
+     - Ready levels each way (``lcl_rdy``, ``lcl_peer_rdy``). Free entries are
+       announced when both are high, and pulses count only then.
+     - ``block_reset``, ``tests/unit/top_tb.sv``
+     - open
+   * - R-4
+     - A link restarted on one side never came up if the partner was idle, since
+       the partner had no timeout to leave ``UP``. The rule for ``UP`` also waited
+       on itself.
+     - serious
+     - A good ``INIT`` received in ``UP`` enters ``INIT``. ``READY`` separates
+       the two ends' passage through ``INIT`` from their entry to ``UP``.
+     - ``link_reset`` with an idle partner, ``tests/unit/port_pair_tb.sv``
+     - open
+   * - R-5
+     - Flits for a down output were never granted and blocked the other outputs
+       behind them. A held flit sent after 16 fresh credits gave the partner 17
+       flits.
+     - serious
+     - An up bit per output, discard mode while it is low, holding entries
+       flushed while down, credits loaded when up rises.
+     - ``link_reset``, ``tests/unit/switch_tb.sv``, assertion that no fabric
+       credit exceeds 16
+     - open
+   * - N-1
+     - The fabric credit loop depends on the PHY latency, which the plan left
+       open.
+     - minor
+     - The specification counts the loop and assumes at most 20 cycles each way.
+     - ``workload`` with link partners at that latency
+     - open
+   * - N-2
+     - The outer SRAM column of a port has its pins behind the inner column.
+     - minor
+     - Escape channel of about 15 um between the columns.
+     - flow run: placement of ``fls_port``
+     - open
+   * - N-3
+     - Multi-hop routes with one buffer class a VN can deadlock.
+     - minor
+     - None in hardware. Route tables must be deadlock-free, which is software's
+       rule.
+     - none, a rule for software
+     - open
+   * - N-4
+     - The framer's wording did not say which sequence number a replayed flit
+       carries.
+     - minor
+     - New flits take the next number, replayed flits keep their stored one.
+     - ``nack_load``
+     - open
