@@ -2,7 +2,7 @@
 package fls_pkg;
 
   // SIZING
-  localparam int N_HOLD = 1;                 // holding entries per switch output (1 or 2)
+  localparam int N_HOLD = 2;                 // holding entries per switch output (1 or 2); first synthesis
 
   // TOPOLOGY
   localparam int N_FABRIC = 4;               // fabric ports
@@ -62,7 +62,7 @@ package fls_pkg;
 
   // SCAN
   localparam int SCAN_PORT = 3;              // chains in each port partition
-  localparam int SCAN_SWITCH = 5;
+  localparam int SCAN_SWITCH = 6;
   localparam int SCAN_TOP = 6;
   localparam int SCAN_ALL = N_FABRIC * SCAN_PORT + SCAN_SWITCH + SCAN_TOP;
 

@@ -31,8 +31,8 @@ module fls_replay_buf
   localparam int REINIT_W = $bits(N_REINIT_RESET);
   localparam int STORE_W = F_ACK;                  // ack, nack and credit fields are not kept
   // The read edge follows the start edge, so the first read falls at hold + START_AGE + 2,
-  // one edge after REPLAY_DELAY. The spare edge covers a switch output that stalls one edge late.
-  localparam int START_AGE = REPLAY_DELAY - 1;
+  // which is hold + REPLAY_DELAY.
+  localparam int START_AGE = REPLAY_DELAY - 2;
   localparam int AGE_W = $clog2(START_AGE + 1);
 
   logic                 up;
