@@ -41,6 +41,27 @@ module fls_port
 
   assign scan_out = '0;
 
+  // CONFIGURATION
+  // The settings come from the registers in the east reserve. They are registered here so the
+  // long wire gets a cycle of its own ahead of the retry timer compare.
+  logic                                  cfg_enable_q;
+  logic [$bits(RETRY_TIMEOUT_RESET)-1:0] cfg_retry_timeout_q;
+  logic [$bits(N_REINIT_RESET)-1:0]      cfg_n_reinit_q;
+  logic                                  cfg_err_inject_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      cfg_enable_q <= 1'b0;
+      cfg_retry_timeout_q <= RETRY_TIMEOUT_RESET;
+      cfg_n_reinit_q <= N_REINIT_RESET;
+      cfg_err_inject_q <= 1'b0;
+    end else begin
+      cfg_enable_q <= cfg_enable;
+      cfg_retry_timeout_q <= cfg_retry_timeout;
+      cfg_n_reinit_q <= cfg_n_reinit;
+      cfg_err_inject_q <= cfg_err_inject;
+    end
+
   // LINK STATE
   logic [$bits(link_state_e)-1:0] link_state;
   logic                           rx_busy;
@@ -52,7 +73,7 @@ module fls_port
   fls_link_ctrl u_link_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
-    .cfg_enable       (cfg_enable),
+    .cfg_enable       (cfg_enable_q),
     .rx_busy          (rx_busy),
     .peer_state_valid (peer_state_valid),
     .peer_state       (peer_state),
@@ -149,7 +170,7 @@ module fls_port
     .ack_seq        (ack_seq),
     .nack_request   (nack_request),
     .freed_count    (freed_count),
-    .cfg_err_inject (cfg_err_inject),
+    .cfg_err_inject (cfg_err_inject_q),
     .new_valid      (new_valid),
     .take_new       (take_new),
     .nack_taken     (nack_taken),
@@ -165,8 +186,8 @@ module fls_port
     .clk               (clk),
     .rst_n             (rst_n),
     .link_state        (link_state),
-    .cfg_retry_timeout (cfg_retry_timeout),
-    .cfg_n_reinit      (cfg_n_reinit),
+    .cfg_retry_timeout (cfg_retry_timeout_q),
+    .cfg_n_reinit      (cfg_n_reinit_q),
     .got_valid         (got_valid),
     .got_ack           (got_ack),
     .got_nack          (got_nack),
