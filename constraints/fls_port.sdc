@@ -9,10 +9,12 @@ set views_only [expr {[info exists ::env(FLS_VIEWS)] && $::env(FLS_VIEWS)}]
 # CLOCK
 if {$mode eq "func"} {
   create_clock -name fab_clk -period 909 [get_ports clk]
+  # Scan shift is off in the functional mode.
   set_case_analysis 0 [get_ports scan_en]
   set clock_name fab_clk
 } else {
   create_clock -name scan_clk -period 10000 [get_ports clk]
+  # Every scan flop takes its scan input while shifting.
   set_case_analysis 1 [get_ports scan_en]
   set clock_name scan_clk
 }
@@ -28,6 +30,12 @@ if {!$views_only} {
 set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# The SRAM Liberty views are typical only, so their cells carry a 10% derate.
+foreach macro {fakeram7_128x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]

@@ -9,10 +9,12 @@ set views_only [expr {[info exists ::env(FLS_VIEWS)] && $::env(FLS_VIEWS)}]
 # CLOCK
 if {$mode eq "func"} {
   create_clock -name fab_clk -period 909 [get_ports clk]
+  # Scan shift is off in the functional mode.
   set_case_analysis 0 [get_ports scan_en]
   set clock_name fab_clk
 } else {
   create_clock -name scan_clk -period 10000 [get_ports clk]
+  # Every scan flop takes its scan input while shifting.
   set_case_analysis 1 [get_ports scan_en]
   set clock_name scan_clk
 }

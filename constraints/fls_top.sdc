@@ -11,8 +11,9 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 27 [get_clocks fab_clk]
   set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-  # Scan logic idle and the clock mux on fab_clk.
+  # The clock mux selects fab_clk outside test mode.
   set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off in the functional mode.
   set_case_analysis 0 [get_ports scan_en]
   set clock_name fab_clk
 }
@@ -23,8 +24,9 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 27 [get_clocks scan_clk]
   set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-  # Shift path through the clock mux and the scan muxes.
+  # The clock mux selects scan_clk in test mode.
   set_case_analysis 1 [get_ports test_mode]
+  # Every scan flop takes its scan input while shifting.
   set_case_analysis 1 [get_ports scan_en]
   set clock_name scan_clk
 }
@@ -68,8 +70,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -max 300 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-  # fab_rst_n is asynchronous and enters only the reset synchronizer, so it keeps a one-period bound and no hold check.
+  # fab_rst_n is asynchronous and enters only the reset synchronizer, so it keeps a one-period bound.
   set_max_delay 909 -ignore_clock_latency -from [get_ports fab_rst_n]
+  # The asynchronous reset pin has no hold relation to fab_clk.
   set_false_path -hold -from [get_ports fab_rst_n]
 }
 

@@ -1,0 +1,71 @@
+# Burbot-FLS build, test and sign-off targets. Run from the repository root.
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+PKG := rtl/pkg/fls_pkg.sv
+RTL := $(PKG) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/switch/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+MODELS := $(sort $(wildcard rtl/models/*.sv))
+CELLS := $(sort $(wildcard tb/cells/*.sv))
+UNITS := rx port_pair switch top
+THREADS ?= 4
+LEVELS := fls_port fls_switch fls_top
+
+.PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
+        synth place views signoff clean
+
+# CI
+test: lint unit pytest function early check-floorplan
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(RTL) $(MODELS) $(CELLS) --top-module fls_top
+
+# UNIT BENCHES
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	mkdir -p build/unit
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -f tests/unit/$*.f --top-module $*_tb -Mdir build/unit/$* > build/unit/$*.build.log 2>&1 || (tail -30 build/unit/$*.build.log; exit 1)
+	build/unit/$*/V$*_tb | tee build/unit/$*.log | tail -3
+	test "$$(tail -n 1 build/unit/$*.log | grep -c 'BENCH PASS')" = 1 || test "$$(grep -c '^BENCH PASS' build/unit/$*.log)" -ge 1
+
+# REFERENCE MODEL
+pytest:
+	python3 -m pytest -q model
+
+vectors:
+	python3 model/gen_vectors.py
+
+model:
+	$(MAKE) -C model/murphi
+
+# SIGN-OFF FUNCTION CHECKS (bench at every level, mutants)
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	done
+
+# EARLY CONSTRAINT CHECKS on the synthesized or placed database of each level
+early: $(addprefix early-,$(LEVELS))
+
+early-%:
+	$(MAKE) -C flow $*-synth NUM_CORES=$(THREADS)
+	signoff run signoff/$*.toml --early $$(ls build/flow/$*/results/asap7/$*/base/3_place.odb 2>/dev/null || echo build/flow/$*/results/asap7/$*/base/1_2_yosys.v) --out build/signoff/$*.early
+
+check-floorplan:
+	$(MAKE) -C flow fls_port-place NUM_CORES=$(THREADS)
+	python3 scripts/check_floorplan.py fls_port
+
+# IMPLEMENTATION
+synth:
+	for level in $(LEVELS); do $(MAKE) -C flow $$level-synth NUM_CORES=$(THREADS) || exit 1; done
+
+place:
+	for level in $(LEVELS); do $(MAKE) -C flow $$level-place NUM_CORES=$(THREADS) || exit 1; done
+
+# FULL SIGN-OFF (hours; outside CI)
+signoff:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; done
+
+clean:
+	rm -rf build/unit build/signoff

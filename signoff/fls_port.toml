@@ -1,0 +1,86 @@
+include = "signoff/fls_port.limits.toml"
+design = "designs/fls_port.json"
+name = "fls_port"
+
+[files]
+synth = "build/flow/fls_port/results/asap7/fls_port/base/1_2_yosys.v"
+odb = "build/flow/fls_port/results/asap7/fls_port/base/6_final.odb"
+gds = "build/flow/fls_port/results/asap7/fls_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fls_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fls_port.sdc"]
+
+# SRAM macros: the kit's LEF and Liberty, the project's simulation models
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Port budgets at the partition pins, split from the top's paths (specification, port budgets)
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["sw_grant_*", "sw_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["sw_out_flit", "sw_out_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["sw_out_req_*", "sw_hold", "sw_up", "sw_crd_inc"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rst_n", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan chains are stitched after placement; in func mode scan_en is held at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
