@@ -1,0 +1,56 @@
+# ORFS runs for each level, built under build/flow/LEVEL.
+# make -C flow fls_port-place      synthesis to placement with timing repair
+# make -C flow fls_port-synth      synthesis only
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+REPORT_ODB ?= 3_6_place_repair_timing.odb
+
+# DFFHQx4 has no scan twin, so synthesis must keep to DFFHQN.
+# The platform sets DONT_USE_CELLS itself, so only the command line wins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis maps to LVT alone; RVT and SLVT come in only through repair.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(ROOT)/build/flow/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(if $(2),$(2),$(DONT_USE))' \
+  $(EXTRA)
+
+LEVELS := fls_port fls_switch fls_top
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-route-estimate $(level)-check $(level)-clean)
+
+$(foreach level,$(LEVELS),$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(level)-synth ; $$(call orfs,$(level)) floorplan))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
+$(foreach level,$(LEVELS),$(eval $(level)-clean: ; rm -rf $(ROOT)/build/flow/$(level)))
+
+# Floorplan and scan targets of a placed partition
+$(foreach level,fls_port fls_switch,$(eval $(level)-check: ; \
+  LEVEL=$(level) ODB=$(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(REPORT_ODB) \
+  openroad -exit -no_splash -threads 1 $(ROOT)/scripts/check_floorplan.tcl))
+
+# Global route of a placed level, for overflow only
+$(foreach level,$(LEVELS),$(eval $(level)-route-estimate: ; $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/scripts/route_estimate.tcl REPORT_ODB=$(REPORT_ODB)))
+
+# Views of a placed partition for the top, one corner a session
+ABSTRACT_ODB ?= 3_6_place_repair_timing.odb
+$(foreach level,fls_port fls_switch,$(eval $(level)-views: ; \
+  $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=slow \
+    ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(ROOT)/build/flow/views && \
+  $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=fast \
+    ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(ROOT)/build/flow/views))
+
+# Figures and worst paths of a placed level
+$(foreach level,$(LEVELS),$(eval $(level)-report: ; $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/scripts/report_placed.tcl REPORT_ODB=$(REPORT_ODB)))
+
+# Picture of a placed level under runs/, drawn by KLayout from the database's boxes
+$(foreach level,$(LEVELS),$(eval $(level)-picture: ; \
+  ODB=$(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(REPORT_ODB) \
+  BOXES=$(ROOT)/build/flow/$(level)/picture.boxes openroad -exit -no_splash -threads 1 $(ROOT)/scripts/write_boxes.tcl && \
+  klayout -zz -r $(ROOT)/scripts/save_picture.py -rd boxes=$(ROOT)/build/flow/$(level)/picture.boxes \
+  -rd png=$(ROOT)/runs/$(level)_placed.png))

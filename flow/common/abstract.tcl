@@ -1,0 +1,20 @@
+# Views of a placed partition for the top: its LEF, and a Liberty timing model
+# for the one corner that this session reads (CORNERS names it). The SDC is read
+# with FLS_VIEWS set, so it has no driving cell on the clock port, which would
+# otherwise be counted into every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
+set ::env(FLS_VIEWS) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model includes the source latency, so it is zero here.
+set_clock_latency -source 0 [all_clocks]
+set corner $::env(CORNERS)
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,35 @@
+export DESIGN_NAME = fls_port
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+export LEVEL_DIR = $(FLOW_DIR)/fls_port
+
+# SYNTHESIS
+export VERILOG_FILES = $(RTL_COMMON) $(sort $(wildcard $(ROOT_DIR)/rtl/port/*.sv))
+export SDC_FILE = $(ROOT_DIR)/constraints/fls_port.sdc
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# FLOORPLAN
+# Outline: the row height of the partitions at the top, and the width for 52%
+# utilization, but never below the planned 72 um. The logic strip east of the
+# SRAM columns and channel (41.1 um) must hold the 642 PHY pins on M3 (23.1 um)
+# and route on M1-M5: at 52% it was 19 um wide and global routing overflowed,
+# while 72 um routed without overflow.
+export PARTITION_HEIGHT = 145.8
+export PARTITION_UTILIZATION = 0.52
+export PARTITION_MIN_WIDTH = 72.144
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,40 @@
+source $::env(FLOW_COMMON)/pins.tcl
+source $::env(FLOW_COMMON)/lanes.tcl
+source $::env(LEVEL_DIR)/geometry.tcl
+
+lassign [die_box] x0 y0 x1 y1
+set start [expr {[port_logic_x0] + 0.5}]
+set end [expr {$x1 - 0.5}]
+
+# SOUTH: PHY PCS
+# Receive and transmit bits alternate, valids in the middle, on M3 alone: a
+# mirrored copy keeps M3 pins on the top's tracks, but never M3 and M5 together.
+set phy {}
+for {set bit 0} {$bit < 320} {incr bit} {
+  if {$bit == 160} {
+    lappend phy phy_rx_valid phy_tx_valid
+  }
+  lappend phy "phy_rx_flit\[$bit\]" "phy_tx_flit\[$bit\]"
+}
+spread_pins $phy south [layer_slots M3 [free_tracks M3 $start $end]]
+
+# EAST: SWITCH
+# Slots 2 and 3 of each lane, as the switch's inputs and outputs 1 and 2 have them.
+lassign [track_pattern M4] offset pitch
+set height [expr {$y1 - $y0}]
+set lane 0
+foreach entry [lane_list] {
+  lassign $entry to from
+  edge_pin $to east M4 [lane_y $lane 2 $height $pitch $offset]
+  if {$from ne ""} {
+    edge_pin $from east M4 [lane_y $lane 3 $height $pitch $offset]
+  }
+  incr lane
+}
+
+# NORTH: REGISTERS, CLOCK, RESET, SCAN
+set north [concat cfg_enable [bus_bits cfg_retry_timeout 16] [bus_bits cfg_n_reinit 4] \
+  cfg_err_inject scan_en [bus_bits scan_in 3] rst_n clk [bus_bits scan_out 3] \
+  ev_link_state[0] ev_link_state[1] ev_crc_err ev_seq_err ev_nack ev_timeout \
+  ev_replay ev_discard]
+spread_pins $north north [layer_slots M3 [free_tracks M3 $start $end]]

@@ -1,0 +1,42 @@
+export DESIGN_NAME = fls_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+export LEVEL_DIR = $(FLOW_DIR)/fls_top
+
+# SYNTHESIS
+# The partitions are hardened blocks: their RTL gives the ports, their own
+# runs give the views.
+export VERILOG_FILES = $(RTL_COMMON) $(sort $(wildcard $(ROOT_DIR)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(ROOT_DIR)/rtl/port/*.sv $(ROOT_DIR)/rtl/switch/*.sv))
+export SYNTH_BLACKBOXES = fls_port fls_switch
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/canonicalize.tcl
+# Every module keeps its hierarchy, so placement regions can name its cells.
+# The size threshold would need a cost for the partitions' black boxes.
+export SYNTH_MINIMUM_KEEP_SIZE =
+# Partition views, written from each partition's placed database
+export VIEWS_DIR = $(ROOT_DIR)/build/flow/views
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(VIEWS_DIR)/fls_port.lef $(VIEWS_DIR)/fls_switch.lef
+# Synthesis takes the partitions' ports from their RTL, so their Liberty
+# views stay out of it and serve only the timing corners.
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+                        $(VIEWS_DIR)/fls_port_slow.lib $(VIEWS_DIR)/fls_switch_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+                        $(VIEWS_DIR)/fls_port_fast.lib $(VIEWS_DIR)/fls_switch_fast.lib
+export SDC_FILE = $(ROOT_DIR)/constraints/fls_top.sdc
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PLACE_DENSITY = 0.40
