@@ -70,12 +70,14 @@ module fls_tx_framer
   end
 
   // Overlay fields come straight from registers to keep the CRC cycle short.
+  // Outside UP the ack and credit fields carry their INIT values at once, because the receive
+  // side clears its own registers one edge after the state changes.
   always_comb begin
     flit_next = body;
-    flit_next[F_ACK +: SEQ_W] = ack_seq;
+    flit_next[F_ACK +: SEQ_W] = up ? ack_seq : '1;
     flit_next[F_NACK] = nack_taken;
     flit_next[F_CRD_VN +: VN_W] = crd_vn_q;
-    flit_next[F_CRD_CNT +: CRD_W] = crd_cnt;
+    flit_next[F_CRD_CNT +: CRD_W] = up ? crd_cnt : '0;
   end
 
   // CREDIT FIELD ROTATION

@@ -32,7 +32,8 @@ module fls_local
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    sw_in_valid,
   output logic                    sw_up,
-  output logic [N_VN*CRD_W-1:0]   sw_crd_inc
+  output logic [N_VN*CRD_W-1:0]   sw_crd_inc,
+  output logic                    egress_drop       // flit from the switch dropped while the link is down
 );
 
   localparam int N_ENTRY = N_VN * LCL_IN_PER_VN;
@@ -70,6 +71,7 @@ module fls_local
   logic egress_clk;
   logic [STORE_W-1:0] egress_flit_q;
   logic egress_valid_q;
+  logic egress_drop_q;
   logic [N_VN-1:0] out_crd_q;
 
   // LINK
@@ -254,12 +256,16 @@ module fls_local
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_valid_q <= 1'b0;
+      egress_drop_q <= 1'b0;
       out_crd_q <= '0;
     end else begin
       egress_valid_q <= sw_in_valid & link_now;
+      egress_drop_q <= sw_in_valid & !link_now;
       out_crd_q <= lcl_out_crd & {N_VN{link_now}};
     end
   end
+
+  assign egress_drop = egress_drop_q;
 
   assign lcl_out_flit = {{(FLIT_W - STORE_W){1'b0}}, egress_flit_q};
   assign lcl_out_valid = egress_valid_q;

@@ -35,7 +35,8 @@ module fls_regs
   input  logic [N_FABRIC-1:0]           ev_replay,
   input  logic [N_FABRIC-1:0]           ev_discard,
   input  logic [N_FABRIC-1:0]           sw_discard,
-  input  logic                          local_discard
+  input  logic                          local_discard,
+  input  logic                          local_drop
 );
 
   localparam int WORD_W = AHB_ADDR_W - AHB_WORD_LSB;
@@ -70,6 +71,7 @@ module fls_regs
   logic [N_FABRIC-1:0] ev_q [N_COUNT];
   logic [N_FABRIC-1:0] sw_discard_q;
   logic local_discard_q;
+  logic local_drop_q;
   logic [COUNT_W-1:0] count_q [N_FABRIC][N_COUNT];
   logic [COUNT_W-1:0] local_count_q;
   logic [AHB_DATA_W-1:0] global_data;
@@ -165,6 +167,7 @@ module fls_regs
         ev_q[k] <= '0;
       sw_discard_q <= '0;
       local_discard_q <= 1'b0;
+      local_drop_q <= 1'b0;
     end else begin
       link_state_q <= ev_link_state;
       ev_q[PREG_CRC_ERR - 1] <= ev_crc_err;
@@ -175,6 +178,7 @@ module fls_regs
       ev_q[PREG_DISCARD - 1] <= ev_discard;
       sw_discard_q <= sw_discard;
       local_discard_q <= local_discard;
+      local_drop_q <= local_drop;
     end
   end
 
@@ -201,7 +205,7 @@ module fls_regs
     else if (write_q && global_sel_q[REG_LOCAL_DISCARD >> AHB_WORD_LSB])
       local_count_q <= '0;
     else
-      local_count_q <= count_up(local_count_q, INC_W'(local_discard_q));
+      local_count_q <= count_up(local_count_q, INC_W'(local_discard_q) + INC_W'(local_drop_q));
   end
 
   // DATA PHASE

@@ -91,6 +91,7 @@ module fls_top
   logic local_up;
   logic [N_VN*CRD_W-1:0] local_crd_inc;
   logic local_discard;
+  logic local_drop;
 
   // Configuration and events
   logic [NODE_W-1:0] cfg_node_id;
@@ -411,7 +412,8 @@ module fls_top
     .sw_in_flit     (local_out_flit),
     .sw_in_valid    (local_out_valid),
     .sw_up          (local_up),
-    .sw_crd_inc     (local_crd_inc)
+    .sw_crd_inc     (local_crd_inc),
+    .egress_drop    (local_drop)
   );
 
   // REGISTERS
@@ -443,7 +445,8 @@ module fls_top
     .ev_replay         (ev_replay),
     .ev_discard        (ev_discard),
     .sw_discard        (switch_discard),
-    .local_discard     (local_discard)
+    .local_discard     (local_discard),
+    .local_drop        (local_drop)
   );
 
   assign scan_out[SCAN_TOP_LO +: SCAN_TOP] = '0;

@@ -273,7 +273,7 @@ module switch_tb;
     for (int j = 0; j < N_SW; j++) begin
       if (discard[j])
         discarded[j] = discarded[j] + 1;
-      if (hold_history[j][2 +: STALL_DELAY + 1] == '1)
+      if (hold_history[j][2 +: STALL_DELAY] == '1)
         stall_cycles = stall_cycles + 1;
       if (holding_level[j] > max_holding)
         max_holding = holding_level[j];
@@ -286,7 +286,7 @@ module switch_tb;
         flit = out_flit[j];
         src = int'(flit[TAG_SOURCE +: 8]);
         vn = int'(flit[TAG_VN +: 8]);
-        if (hold_history[j][2 +: STALL_DELAY + 1] == '1)
+        if (hold_history[j][2 +: STALL_DELAY] == '1)
           fail($sformatf("output %0d presented a flit while stalled", j));
         if (!up_history[j][2])
           fail($sformatf("output %0d presented a flit while not up", j));
@@ -679,6 +679,8 @@ module switch_tb;
     repeat (20) @(negedge clk);
     if (delivered[0] != out_during_stall)
       fail("hold: output 0 sent while held");
+    if (max_holding != N_HOLD)
+      fail($sformatf("hold: %0d flits held, expected %0d", max_holding, N_HOLD));
     hold[0] = 1'b0;
     drain();
     check_delivery("hold", '0);

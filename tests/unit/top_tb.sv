@@ -42,6 +42,7 @@ module top_tb;
   logic [N_FABRIC-1:0] ev_discard = '0;
   logic [N_FABRIC-1:0] sw_discard = '0;
   logic local_discard = 1'b0;
+  logic local_drop = 1'b0;
 
   logic [FLIT_W-1:0] lcl_in_flit = '0;
   logic lcl_in_valid = 1'b0;
@@ -109,7 +110,8 @@ module top_tb;
     .ev_replay         (ev_replay),
     .ev_discard        (ev_discard),
     .sw_discard        (sw_discard),
-    .local_discard     (local_discard)
+    .local_discard     (local_discard),
+    .local_drop        (local_drop)
   );
 
   fls_local u_local (
