@@ -171,7 +171,9 @@ Ingress (engine to block)
   full rate the engine samples a pulse at an edge and may launch the next flit at
   the following edge. The loop is then 6 cycles, and up to 2 cycles more still
   sustain one flit a cycle with the VNs evenly used.
-- A flit launched at or before the edge that lowers ``lcl_peer_rdy`` is taken.
+- A flit counts only in a cycle where ``lcl_in_valid``, ``lcl_rdy`` and
+  ``lcl_peer_rdy`` are all high. A flit launched at the edge that lowers
+  ``lcl_peer_rdy`` is therefore not taken, and the engine must not send one then.
   After that, ``lcl_in_valid`` is ignored until the link rises again.
 - A flit sent without a credit is a protocol error of the engine, and its outcome
   is not defined.
@@ -190,7 +192,9 @@ Egress (block to engine)
   cycles when it returns a credit at the edge it takes the flit). It announces at
   most 31 a VN.
 - While the link is down, flits for the local output are dropped and counted in
-  ``LOCAL_DISCARD``.
+  ``LOCAL_DISCARD``. This covers flits that the switch discards and flits that
+  were already past the switch when the link dropped. Both can come in one cycle
+  (the counter then adds 2).
 
 
 AHB timing
