@@ -48,8 +48,8 @@ module fls_sw_output
     end
   end
 
-  // The output stalls once hold_q has been high for STALL_DELAY samples, so the flits of the last
-  // grants before the hold fill the holding entries exactly (specification, hold loop).
+  // The output stalls once hold_q has been high at STALL_DELAY edges, so the flits of the last
+  // grants before the hold fill the holding entries exactly.
   assign stall = hold && (&hold_history_q);
 
   // DECISION

@@ -119,7 +119,8 @@ module switch_tb;
   end
 
   // MODEL STATE
-  // Flits live in one store indexed by serial number; the model's queues are rings of serials.
+  // Flits are kept in one store indexed by serial number, and the model's queues are fixed rings of
+  // serials. Verilator 5.046 returns zero from pop_front on an element of an array of queues.
   localparam int MAX_FLITS = 32768;
   localparam int RING = 4096;
   localparam int Q_PENDING = 0;                          // [input][vn], not yet requested
@@ -168,7 +169,7 @@ module switch_tb;
   logic [N_SW-1:0][N_VN*CRD_W-1:0] crd_inc_next;
   logic [N_SW-1:0]                 hold_next;
 
-  // HELPERS
+  // MODEL QUEUES AND FLITS
   function automatic int pending_of(int src, int vn);
     return Q_PENDING + src * N_VN + vn;
   endfunction
@@ -438,7 +439,7 @@ module switch_tb;
     end
   end
 
-  // SEQUENCE HELPERS
+  // SEQUENCE STEPS
   task automatic clear_model();
     for (int q = 0; q < N_QUEUES; q++) begin
       ring_head[q] = 0;
