@@ -15,6 +15,15 @@ sdc = ["constraints/fls_switch.sdc"]
 name = "shift"
 sdc = ["constraints/fls_switch.sdc"]
 
+# SRAMs of the port partitions, which the top's bench simulates around this partition
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 # Port budgets at the partition pins, split from the top's paths (specification, port budgets)
 [[timing.port]]
 name = ["in0_req_*", "in1_req_*", "in2_req_*", "in3_req_*", "in4_req_*", "out0_hold", "out1_hold", "out2_hold", "out3_hold", "out4_hold", "out0_up", "out1_up", "out2_up", "out3_up", "out4_up", "out0_crd_inc", "out1_crd_inc", "out2_crd_inc", "out3_crd_inc", "out4_crd_inc"]
