@@ -5,12 +5,15 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. The first round found eight serious faults
 (DR-1 to DR-8) and noted four minor points (N-1 to N-4). A second round on the
 revised plan found five more serious faults (R-1 to R-5). Each fault was fixed in
-the specification, and no requirement was eased. The last column stays open until
-the run named beside it has passed.
+the specification, and no requirement was eased. Model checking of the link
+protocol and the receive pipeline found two more (M-1 and M-2), which were fixed
+in the models, the RTL and the specification. The last column
+stays open until the run named beside it has passed, and names the commit or
+stage of that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 16 6
+   :widths: 6 30 8 28 18 10
 
    * - Case
      - Failing case
@@ -25,9 +28,9 @@ the run named beside it has passed.
      - serious
      - ``lcl_in_crd`` pulses at the grant. The loop is 6 cycles for 8 entries, and
        reuse (grant+4) still follows the read (grant+3).
-     - ``workload`` throughput, bench assertion that no ingress entry is written
-       before it is read
-     - open
+     - ``workload`` (throughput 100.0%), RTL assertion in ``fls_local`` that no
+       ingress entry is written before it is read
+     - passed at 32995d1
    * - DR-2
      - The tentative write and the accept judged space differently. A VN at 15 of
        16 refused a flit it had just written, and idle control flits moved the
@@ -35,19 +38,20 @@ the run named beside it has passed.
      - serious
      - One flag ``wr_done`` decides the write and is required by the accept.
        Control flits never write or move a tail.
-     - ``idle`` and ``contention`` with zero NACKs, ``tests/unit/rx_tb.sv``
-     - open
+     - ``idle`` and ``contention`` (zero NACKs and zero sequence errors read over
+       AHB), ``tests/unit/rx_tb.sv`` cases
+     - passed at 32995d1
    * - DR-3
      - A failing flit rolled back the tail in the edge where the next flit was
        written, so the next flit overwrote an accepted one and travelled on its
        route.
      - serious
-     - The tentative tail and number run one flit ahead. A refused flit with
-       ``wr_done`` rolls back and poisons the flit behind it, and go-back-N
-       resends that flit.
-     - ``tests/unit/rx_tb.sv`` directed cases, ``crc_errors``, bench assertion of
-       the committed buffer against a write-on-accept reference
-     - open
+     - The tentative tail and number run one flit ahead. A flit with ``wr_done``
+       that fails its CRC and is not poisoned rolls back and poisons the flit
+       behind it, and go-back-N resends that flit. A poisoned flit rolls nothing
+       back.
+     - ``tests/unit/rx_tb.sv`` directed cases, ``crc_errors``, ``drops``
+     - passed at 32995d1
    * - DR-4
      - Our reset in mid-traffic restarted sequence numbers while the partner kept
        its own. Replays never matched, false acks and credits appeared, and the
@@ -56,8 +60,8 @@ the run named beside it has passed.
      - Link states exchanged in control flits. ``INIT`` clears numbers and counts,
        credits load only at ``UP``, and flits for an output that is not up are
        discarded and counted.
-     - ``link_reset``, ``tests/unit/port_pair_tb.sv``
-     - open
+     - ``link_reset``, ``partner_down``
+     - passed at 32995d1
    * - DR-5
      - After our reset the engine kept spent credits and never sent on that VN
        again. A loaded egress count either starved output 4 or overflowed the
@@ -65,24 +69,27 @@ the run named beside it has passed.
      - serious
      - Both sides start at zero and announce their free entries (see R-3 for the
        final form).
-     - ``block_reset``
-     - open
+     - ``block_reset`` (engine ready dropped and block reset in mid-traffic)
+     - passed at 32995d1
    * - DR-6
      - The IR limit was given whole to each level, so a port cell could see 3%
        in the top plus 3% inside the port.
      - serious
      - 2.0% for the top and 1.0% inside a partition. A script adds the two and
        holds the sum to 3%. The chip feeds the top at its M8 crossings.
-     - flow runs: IR at each level and the summing script
-     - open
+     - static IR at each level and the summing script. The sign-off limits give
+       3% at each level, so only the script holds the split.
+     - open, no routed database yet and the summing script not yet written
    * - DR-7
      - The allocator's one-cycle path began at the hold register in ``u_port3``,
        about 250 um away, and came to about 950 ps at SS against 909 ps.
      - serious
      - Requests, hold and credit returns are registered at the switch's pins. The
        extra cycle is counted in the hold loop.
-     - flow run: placed timing of ``fls_switch`` at SS, ``nack_load``
-     - open
+     - placement of ``fls_switch`` at SS, N_HOLD 1 (allocator paths within 3.9 ps
+       of the period, record "Switch partition placement"), ``nack_load``
+     - passed at placement (667efab with the switch RTL uncommitted), open until
+       sign-off
    * - DR-8
      - Repeaters on all four ports, the local buffers and hold buffers at FF put
        the top at 13,000 to 16,000 cells against 10,000.
@@ -90,8 +97,9 @@ the run named beside it has passed.
      - Repeaters only on ports 0 and 3, with ports 1 and 2 granted a cycle later.
        At most 25 ps of skew between talking registers. The estimate is corrected,
        never padded, if the count is still high.
-     - flow runs: first synthesis of ``fls_top``, hold buffers after repair
-     - open
+     - first synthesis of ``fls_top`` (10,623 own cells against 10,000, record
+       "First synthesis: cell counts"), hold buffers after repair
+     - held at synthesis, open for hold buffers (not yet counted)
    * - R-1
      - Link re-initialization emptied the receive buffer but left its requests in
        the switch mirror. Later grants read the wrong entries and flits went to
@@ -99,9 +107,9 @@ the run named beside it has passed.
      - serious
      - ``INIT`` keeps committed entries, serves them on grants and drains them
        before ``READY``.
-     - ``link_reset``, ``tests/unit/port_pair_tb.sv``, assertion on grants without
-       a committed entry
-     - open
+     - ``link_reset`` (committed flits keep their requests and are delivered or
+       discarded), assertion in ``fls_rx_buf`` on grants without a committed entry
+     - passed at 32995d1
    * - R-2
      - An old data flit accepted just after a link restart moved the expected
        number, so the partner's new flits looked like duplicates and were lost
@@ -109,16 +117,16 @@ the run named beside it has passed.
      - serious
      - ``INIT`` ignores data and all fields, and believes the partner's state only
        after ``INIT_QUIET`` cycles.
-     - ``link_reset``, ``tests/unit/port_pair_tb.sv``
-     - open
+     - ``link_stale``
+     - passed at 32995d1
    * - R-3
      - Credit pulses of the local port were lost or counted twice when one side
        was reset while the other was sending them.
      - serious
      - Ready levels each way (``lcl_rdy``, ``lcl_peer_rdy``). Free entries are
        announced when both are high, and pulses count only then.
-     - ``block_reset``, ``tests/unit/top_tb.sv``
-     - open
+     - ``block_reset``, ``credit_starve``
+     - passed at 32995d1
    * - R-4
      - A link restarted on one side never came up if the partner was idle, since
        the partner had no timeout to leave ``UP``. The rule for ``UP`` also waited
@@ -126,8 +134,8 @@ the run named beside it has passed.
      - serious
      - A good ``INIT`` received in ``UP`` enters ``INIT``. ``READY`` separates
        the two ends' passage through ``INIT`` from their entry to ``UP``.
-     - ``link_reset`` with an idle partner, ``tests/unit/port_pair_tb.sv``
-     - open
+     - ``link_reset`` (restart with an idle partner)
+     - passed at 32995d1
    * - R-5
      - Flits for a down output were never granted and blocked the other outputs
        behind them. A held flit sent after 16 fresh credits gave the partner 17
@@ -135,33 +143,54 @@ the run named beside it has passed.
      - serious
      - An up bit per output, discard mode while it is low, holding entries
        flushed while down, credits loaded when up rises.
-     - ``link_reset``, ``tests/unit/switch_tb.sv``, assertion that no fabric
-       credit exceeds 16
-     - open
+     - ``partner_down``, ``tests/unit/switch_tb.sv`` discard case, assertion that
+       no fabric credit exceeds 16
+     - passed at 32995d1
+   * - M-1
+     - A flit written at the edge where the port leaves ``UP`` was accepted at the
+       next edge and committed in ``INIT``. The next link's flit 0 was then
+       dropped as a duplicate and lost without an error (``rx_pipe.m``).
+     - serious
+     - Accept needs the link state ``UP``. A commit at the edge of leaving ``UP``
+       stands with its entry and request, and the expected numbers are cleared
+       one edge later.
+     - ``rx_pipe.m`` with the fix, ``tests/unit/rx_tb.sv`` case of nothing
+       accepted outside ``UP``
+     - passed, model at 0d8680c, bench at 32995d1
+   * - M-2
+     - A quiet time that waited only for flits on their way in let the partner go
+       ``UP`` on our old flits and keep old data while we restarted with a full
+       set of credits. Credits exceeded the receive buffer (``link.m``).
+     - serious
+     - ``INIT_QUIET`` covers a full round trip, 2P + 8 cycles, which limits the
+       PHY and channel latency to 26 cycles each way.
+     - ``link.m`` with the fix, ``link_stale`` at P = 20
+     - passed, model at 0d8680c, bench at 32995d1
    * - N-1
      - The fabric credit loop depends on the PHY latency, which the plan left
        open.
      - minor
      - The specification counts the loop and assumes at most 20 cycles each way.
-     - ``workload`` with link partners at that latency
-     - open
+     - ``workload`` with link partners at P = 20
+     - passed at 32995d1
    * - N-2
      - The outer SRAM column of a port has its pins behind the inner column.
      - minor
      - Escape channel of about 15 um between the columns.
-     - flow run: placement of ``fls_port``
-     - open
+     - placement and global route of ``fls_port`` at 72 um (no overflow, record
+       "Port partition: global route estimate and outline")
+     - passed at placement (002d7d6), open until routing
    * - N-3
      - Multi-hop routes with one buffer class a VN can deadlock.
      - minor
      - None in hardware. Route tables must be deadlock-free, which is software's
        rule.
      - none, a rule for software
-     - open
+     - not applicable
    * - N-4
      - The framer's wording did not say which sequence number a replayed flit
        carries.
      - minor
      - New flits take the next number, replayed flits keep their stored one.
      - ``nack_load``
-     - open
+     - passed at 32995d1

@@ -5,7 +5,12 @@ Burbot-FLS is delivered as one hard block, ``fls_top``, about 445 x 178 um in th
 base revision and about 400.5 x 178 um in the narrow one. It sits with its long
 edge on the PHY PCS to the south, the coherence engine to the north and the AHB
 fabric to the east. The block has one functional clock, one asynchronous reset and
-one supply pair. The ports and registers are described in ``interface.rst``.
+one supply pair. The ports and registers are described in the interface
+description (Burbot-FLS interface).
+
+The widths assume a switch partition 46 um wide. The switch at ``N_HOLD`` 2 comes
+out wider, and the outline grows with it (Burbot-FLS specification, Partition
+sizes).
 
 
 Hand-off views
@@ -59,11 +64,11 @@ North edge
 
 West to east, centred on the switch (x 200 um):
 
-- ``scan_in[22:0]``, ``scan_en``, ``test_mode``, ``fab_rst_n``
+- ``scan_in[23:0]``, ``scan_en``, ``test_mode``, ``fab_rst_n``
 - ``lcl_in_valid``, ``lcl_in_flit[287:0]``, ``lcl_in_crd[3:0]``, ``lcl_peer_rdy``
 - ``fab_clk``, ``scan_clk``
 - ``lcl_rdy``, ``lcl_out_crd[3:0]``, ``lcl_out_valid``, ``lcl_out_flit[287:0]``
-- ``scan_out[22:0]``
+- ``scan_out[23:0]``
 
 East edge, AHB
 ~~~~~~~~~~~~~~
@@ -108,9 +113,9 @@ Power
 Scan
 ----
 
-- There are 23 chains, each from ``scan_in[k]`` to ``scan_out[k]``, at most 1,000
-  flops long. Chains 0 to 11 are in the ports (three each), 12 to 16 in the switch
-  and 17 to 22 in the top's own logic.
+- There are 24 chains, each from ``scan_in[k]`` to ``scan_out[k]``, at most 1,000
+  flops long. Chains 0 to 11 are in the ports (three each), 12 to 17 in the switch
+  and 18 to 23 in the top's own logic.
 - Shift runs at up to 100 MHz with ``test_mode`` 1 and ``scan_en`` 1. The reset is
   held off in ``test_mode``, and the clock gates pass the clock while ``scan_en``
   is 1.
@@ -136,6 +141,9 @@ PHY and link partners
 - The PHY passes link flits unchanged in both directions, without flow control.
 - For the full rate it adds at most 20 cycles each way beyond a direct register
   to register connection.
+- A link restart is safe only while the PHY and channel add at most 26 cycles
+  each way, because the ``INIT`` quiet time must cover a full round trip (Burbot-FLS
+  specification, Why the quiet time).
 - The far end runs the same link protocol. A port whose partner never comes up
   stays out of ``UP``, and the other ports are not affected.
 

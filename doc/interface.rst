@@ -5,7 +5,7 @@ Everything at the ports of ``fls_top`` is synchronous to ``fab_clk`` in function
 mode, except ``fab_rst_n``, which is asynchronous. There are four fabric PHY
 ports, one local port to the coherence engine, one AHB-Lite register port, and the
 clock, reset and test pins. The link protocol, the switch and the pipeline are
-described in the specification (``spec.rst``). This page gives what is needed to
+described in the specification (Burbot-FLS specification). This page gives what is needed to
 drive and check the block from its pins.
 
 
@@ -72,12 +72,12 @@ Port                   Dir  Width  Meaning
 ``scan_clk``           in   1      scan clock, 10 ns
 ``scan_en``            in   1      scan shift enable
 ``test_mode``          in   1      1 selects ``scan_clk`` and holds the reset off
-``scan_in``            in   23     chain inputs
-``scan_out``           out  23     chain outputs
+``scan_in``            in   24     chain inputs
+``scan_out``           out  24     chain outputs
 =====================  ===  =====  ==================================================
 
-Scan bits [3p+2:3p] are the chains of ``u_port<p>``, bits [16:12] those of
-``u_switch`` and bits [22:17] those of the top's own logic.
+Scan bits [3p+2:3p] are the chains of ``u_port<p>``, bits [17:12] those of
+``u_switch`` and bits [23:18] those of the top's own logic.
 
 Budgets
 ~~~~~~~

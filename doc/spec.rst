@@ -8,7 +8,8 @@ the four fabric ports and the local port. The block runs on one clock, ``fab_clk
 at 1.1 GHz, in ASAP7.
 
 The ports, budgets and registers seen from outside are in the interface
-description (``interface.rst``). Chip integration is covered in ``integration.rst``.
+description (Burbot-FLS interface). Chip integration is covered in the
+Integration notes.
 
 
 Levels and sizes
@@ -17,24 +18,52 @@ Levels and sizes
 The block is built in three levels. Both partitions are hardened on their own and
 enter the top as macros with LEF, GDS and Liberty.
 
-================  ================  ========================  ===================  ======  =====================
-Level             Module            Instances                 Cells (estimate)     Layers  Utilization
-================  ================  ========================  ===================  ======  =====================
-Port partition    ``fls_port``      ``u_port0``..``u_port3``  20,000 each          M1-M5   52%
-Switch partition  ``fls_switch``    ``u_switch``              23,000 at N_HOLD 1   M1-M6   46% base, 51% narrow
-Top               ``fls_top``       top's own logic           10,000               M1-M7   not set
-================  ================  ========================  ===================  ======  =====================
+================  ================  ========================  ======  =====================
+Level             Module            Instances                 Layers  Utilization
+================  ================  ========================  ======  =====================
+Port partition    ``fls_port``      ``u_port0``..``u_port3``  M1-M5   52%
+Switch partition  ``fls_switch``    ``u_switch``              M1-M6   46% base, 51% narrow
+Top               ``fls_top``       top's own logic           M1-M7   not set
+================  ================  ========================  ======  =====================
 
-- The total is about 113,000 placed cells and 40 SRAM macros.
 - Each port partition holds five ``fakeram7_128x64`` (replay buffer, single port,
   16.72 x 21.6 um) and five ``fakeregfile_64x64`` (receive buffer, 1R1W,
   8.36 x 28 um). The RTL reaches them through ``fls_sram_128x64`` and
   ``fls_sram_64x64``.
-- ``fls_pkg::N_HOLD`` sets the holding entries per switch output. It may be 1 or 2,
-  and each entry costs about 5,800 cells. The first synthesis sets it, to land
-  nearest 113,000 cells in all. The cell counts above are estimates until then.
+- ``fls_pkg::N_HOLD`` sets the holding entries per switch output. It is 2.
 - Two revisions share one RTL. ``base`` has the full outline and ``narrow`` cedes
   the east 10% of the width.
+
+The cell counts come from the first synthesis (ORFS ``1_synth``, Yosys, LVT only,
+WC corner, each level alone with the partitions as black boxes in the top).
+``fls_port`` was run at commit 002d7d6, and ``fls_switch`` and the top at commit
+667efab with their RTL not yet committed. The switch was run at both values of
+``N_HOLD`` with the same settings. The record is "First synthesis: cell counts".
+
+==========================  ======  ==============================  ===========  ===========
+Level                       Copies  Cells each                      Flops each   Cells in all
+==========================  ======  ==============================  ===========  ===========
+``fls_port``                4       9,336 (10 SRAMs among them)     1,476        37,344
+``fls_switch``, N_HOLD 1    1       23,710                          4,447        23,710
+``fls_switch``, N_HOLD 2    1       26,700                          5,897        26,700
+top's own logic             1       10,623                          4,338        10,623
+all, N_HOLD 1                                                                    71,677
+all, N_HOLD 2                                                                    74,667
+==========================  ======  ==============================  ===========  ===========
+
+- We chose N_HOLD 2 at this synthesis because it comes nearest the planned
+  113,000 cells. A holding entry level costs about 3,000 cells over the five
+  outputs (1,450 flops and their muxes), not the 5,800 we had estimated.
+- Neither value reaches 113,000, and the sizing parameter cannot close the gap.
+  The port partition was estimated at 20,000 cells, far above what its function
+  needs, because its storage is in SRAM macros. Its two CRC-32 trees are 4,300
+  of its 9,336 cells. The planned total stands as a missed estimate and is not
+  padded.
+- The top's own logic is 10,623 cells against the 10,000 planned, before hold
+  buffers.
+- The same synthesis at commit 7abb20b, with N_HOLD 2, ``SCAN_SWITCH`` 6 and the
+  port's configuration registers, gives 9,338 cells a port, 26,632 for the switch
+  and 74,607 in all.
 
 Every size and field position is a parameter of ``fls_pkg``.
 
@@ -123,13 +152,13 @@ stitches the chains.
 Level              Parameter        Chains  Top pins
 =================  ===============  ======  ============================
 ``u_port<p>``      ``SCAN_PORT``    3       ``scan_in[3p+2:3p]``
-``u_switch``       ``SCAN_SWITCH``  5       ``scan_in[16:12]``
-top's own logic    ``SCAN_TOP``     6       ``scan_in[22:17]``
+``u_switch``       ``SCAN_SWITCH``  6       ``scan_in[17:12]``
+top's own logic    ``SCAN_TOP``     6       ``scan_in[23:18]``
 =================  ===============  ======  ============================
 
-If the first synthesis finds more than 1,000 flops a chain at some level, that
-level's chain count grows and ``SCAN_ALL`` with it. Clock gates are
-``ICGx1_ASAP7_75t_R`` behind ``fls_clkgate``, with ``SE`` on ``scan_en``.
+``SCAN_ALL`` is 24. The switch has six chains because its 5,897 flops at N_HOLD 2
+would exceed 1,000 a chain in five. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``fls_clkgate``, with ``SE`` on ``scan_en``.
 
 
 Flit formats
@@ -220,7 +249,9 @@ any           ``DOWN`` at reset, and whenever ``cfg_enable`` is 0
 On entry to ``INIT`` the port sets the next sequence number and the expected
 number to 0, sends ack 255, holds its sent credit counts and its last-seen partner
 counts at 0, empties the replay buffer, discards tentative receive entries,
-clears any outstanding NACK, and drives ``sw_hold`` 1 and ``sw_up`` 0.
+clears any outstanding NACK, and drives ``sw_hold`` 1 and ``sw_up`` 0. The receive
+side clears its registers one edge after the state changes, and the framer covers
+that edge (see the framer below).
 
 Committed receive entries are kept. Their requests are already in the switch's
 mirror, so they are read on grants as usual (the switch discards them if their
@@ -255,11 +286,38 @@ the restart, the expected number would move on and the partner's new flits would
 look like duplicates and be dropped without a NACK. So ``INIT`` believes nothing
 but control states, and only those received after ``INIT_QUIET`` cycles.
 
-This rests on one assumption. From our entry to ``INIT`` until the last flit that
-the partner sent before it saw our ``INIT`` reaches our CRC stage takes under 64
-cycles. The count is 2P + 8 cycles for a PHY latency of P cycles each way (defined
-under the credit loop below). The assumption holds for P up to 27, and we assume
-P at most 20.
+The quiet time must cover a full round trip of the link. Our old flits still
+on their way out can move the partner, for example from ``READY`` to ``UP``, and
+the partner's replies to them come back after that. Every flit that the partner
+framed before it saw our first ``INIT`` must reach us inside the quiet time.
+A quiet time that waits only for flits already on their way in lets the partner
+keep old data and its expected number while we restart at sequence 0 with a full
+set of credits (the Murphi counterexample, Murphi models, Findings).
+
+The round trip is counted from the edge E at which we enter ``INIT``, for a PHY
+and channel latency of P cycles each way (defined under the credit loop below).
+
+==============  ==============================================================
+Edge            Step
+==============  ==============================================================
+E               we enter ``INIT``
+E+1             our last flit framed in the old state on ``phy_tx_flit``
+E+2             our first ``INIT`` flit on ``phy_tx_flit``
+E+3+P           it reaches the partner's input register
+E+6+P           the partner, if ``UP``, enters ``INIT`` (S2, partner state
+                register, state)
+E+7+P           the partner's last flit framed in its old state on its
+                ``phy_tx_flit``
+E+8+2P          that flit in our input register
+E+62            first flit whose state we believe in our input register
+                (S2 at E+63, partner state register at E+64, the edge at
+                which the quiet count reaches ``INIT_QUIET``)
+==============  ==============================================================
+
+The round trip is 2P + 8 cycles, and it must end by E+61. Hence 2P + 8 must not
+exceed ``INIT_QUIET`` - 3 = 61, and the PHY and channel latency must not exceed
+P = 26 cycles each way. This is a limit of the protocol, not only of the rate.
+The credit loop below sets the tighter limit of 20.
 
 ``READY`` exists so that neither end goes ``UP`` before both have passed ``INIT``.
 A port that restarts while its partner is idle still brings the partner down,
@@ -285,21 +343,28 @@ Edge          Action
               beside it. If ``wr_done``, S1 is written into the receive buffer
               at its VN's tentative tail, and the tentative tail and tentative
               expected number advance.
-3 (S3)        accept = S2 valid, ``crc_ok``, ``wr_done`` and not poisoned.
-              Accept advances the committed tail and committed expected number
-              and registers ``{vn, dst}`` on ``sw_out_req_*``.
+3 (S3)        accept = S2 valid, ``crc_ok``, ``wr_done``, not poisoned and
+              link state ``UP``. Accept advances the committed tail and
+              committed expected number and registers ``{vn, dst}`` on
+              ``sw_out_req_*``.
 ============  ==================================================================
 
 ``wr_done`` means that S1 is valid, the port is ``UP``, the flit is a data flit,
 its seq equals the tentative expected number, and its VN has a tentatively free
 entry. Control flits never write or move a tail.
 
-A flit in S2 with ``wr_done`` that is not accepted rolls the tentative tail and
-tentative expected number back to the committed ones at edge 3. It also poisons
-the flit entering S2 at that edge, because that flit was written on the assumption
-that this one would be accepted. A failing flit without ``wr_done`` rolls nothing
-back. A poisoned flit is not accepted and gives no NACK of its own. Go-back-N
-resends it.
+A flit in S2 with ``wr_done`` that fails its CRC and is not poisoned rolls the
+tentative tail and tentative expected number back to the committed ones at edge
+3. It also poisons the flit entering S2 at that edge, because that flit was
+written on the assumption that this one would be accepted. A failing flit
+without ``wr_done`` rolls nothing back.
+
+A poisoned flit is refused but rolls nothing back, because the rollback that
+poisoned it has already undone its write. It gives no NACK and no
+``ev_seq_err``, and go-back-N resends it. If a poisoned flit rolled back as well,
+a replayed flit directly behind it would be written, then rolled back and
+poisoned in turn. That flit would be lost while the NACK stays outstanding, and
+the sender would wait for a retry timeout.
 
 The following case has D0 failing its CRC, followed by D1 and D2 in VN 0. The
 committed tail is t and the committed expected number 0. Each row shows the state
@@ -312,22 +377,33 @@ n      D0 (seq 0)   earlier flit                t, 0
 n+1    D1 (seq 1)   D0, ``wr_done``             t+1, 1       D0 written at t
 n+2    D2 (seq 2)   D1, ``wr_done``, poisoned   t, 0         D0 refused (CRC), rollback, NACK
                                                              requested, D1 written at t+1
-n+3    next         D2, poisoned                t, 0         D1 refused, rollback,
-                                                             ``ev_seq_err``
-n+4    next         next                        t, 0         D2 refused (no ``wr_done``, no
-                                                             rollback), ``ev_seq_err``
+                                                             and undone by the rollback
+n+3    next         D2, no ``wr_done``          t, 0         D1 refused (poisoned), no
+                                                             rollback, no event
+n+4    next         next                        t, 0         D2 refused (ahead), no rollback,
+                                                             ``ev_seq_err``, no second NACK
 =====  ===========  ==========================  ===========  ==================================
 
-Whether a flit is ahead is judged against the committed expected number, so D1
-and D2 both count as sequence errors. Neither gives a NACK, because they are
-poisoned and one is outstanding. The replay then resends D0, D1 and D2, and D0 is
-written at t again and accepted.
+Whether a flit is ahead is judged against the committed expected number, so D2
+counts as a sequence error. It gives no NACK, because one is outstanding. The
+replay resends D0, D1 and D2, and D0 is written at t again and accepted.
+
+Acceptance needs the link state ``UP``. A flit committed at the edge where the
+port leaves ``UP`` stands, with its entry and its request, and the expected
+numbers are cleared one edge later. Nothing is accepted after that edge, so the
+first flit of the next ``UP`` (sequence 0) is accepted. Without the ``UP`` term a
+flit written at the edge the port enters ``INIT`` would be committed in ``INIT``,
+and the next link's flit 0 would then be dropped as a duplicate (the Murphi
+counterexample, Murphi models, Findings).
 
 Good flits and their fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``UP`` every good flit gives its ack, nack and credit fields, whether it is a
-control flit, accepted, poisoned, out of sequence or a duplicate.
+In ``UP`` the ack, nack and credit fields are taken from every good data flit,
+whether it is accepted, poisoned, out of sequence or a duplicate, and from every
+good control flit whose state is ``UP``. Control flits with another state are
+used only for their state, because a partner that has left ``UP`` sends ack 255
+and zero credit counts.
 
 - A duplicate is a good data flit with (expected - seq) mod 256 in 1 to 128. It is
   dropped without a NACK.
@@ -335,13 +411,14 @@ control flit, accepted, poisoned, out of sequence or a duplicate.
   and the expected number itself cover all 256 values. They are exact because at
   most 128 flits are unacknowledged.
 - ``ev_seq_err`` counts good data flits in ``UP`` that are ahead of the committed
-  expected number or refused for lack of space, poisoned or not.
+  expected number or refused for lack of space. Poisoned flits are not counted.
 
 NACK
 ~~~~
 
-In ``UP`` a flit fails when S2 is valid and its CRC is bad, or it is a good data
-flit ahead of sequence, or it is refused for lack of space. If no NACK is
+In ``UP`` a flit that is not poisoned fails when S2 is valid and its CRC is bad,
+or it is a good data flit ahead of sequence, or it is refused for lack of space.
+If no NACK is
 outstanding, the port then requests one. The next flit sent, data or control,
 carries nack 1 with ack = expected - 1, and ``ev_nack`` pulses. The NACK stays
 outstanding until a flit is accepted, so a burst of errors gives one NACK.
@@ -362,7 +439,7 @@ entry of that VN is read. The framer rotates ``crd_vn`` through 0, 1, 2, 3 over
 every flit it sends, data or control, and puts that VN's freed count in
 ``crd_cnt``.
 
-On a good flit in ``UP`` the receiving port computes delta = (crd_cnt -
+On a flit whose fields are taken the receiving port computes delta = (crd_cnt -
 last_seen[crd_vn]) mod 32 and stores crd_cnt as the new last_seen. A nonzero delta
 goes to the switch on ``sw_crd_inc``, in the 5-bit field of that VN. At most one
 VN's field is nonzero in a cycle.
@@ -404,6 +481,12 @@ number) into its input register at edge F. It fills ack, nack, ``crd_vn`` and
 ``phy_tx_valid`` at F+1. With no data flit it sends a control flit in ``INIT``,
 ``READY`` and ``UP``, and nothing in ``DOWN``.
 
+Outside ``UP`` the framer fills ack 255, nack 0 and ``crd_cnt`` 0 in every flit,
+from the first flit framed after the state changes. The receive side clears its
+ack and freed-count registers one edge after the state changes, so without this
+the first control flit after leaving ``UP`` would carry the old ack and credit
+count.
+
 There is no backpressure towards the switch other than ``sw_hold``, so every flit
 that arrives in ``UP`` is taken. Flits that arrive in any other state are dropped
 and counted (``ev_discard``).
@@ -424,7 +507,7 @@ cycle, which an assertion checks.
 ``sw_hold`` is raised while the unacknowledged count is at least ``RPL_HOLD_AT``
 (120). After the edge at which the count reaches it, at most 8 - N_HOLD more new
 flits can reach the replay buffer (the hold loop below counts them). The count
-then stays at or under 127, within the 128 entries.
+then stays at or under 126, within the 128 entries.
 
 Go-back-N
 ~~~~~~~~~
@@ -448,8 +531,9 @@ framer input at R+1, PHY at R+2) up to the next sequence number minus 1. Then
 - A NACK during a replay restarts it from the new point.
 - New flits framed after H get new numbers. The far end discards them as out of
   sequence and the replay sends them again in order.
-- If ``sw_hold`` is already high because the buffer is full, the replay may start
-  at once only if the hold has been high for at least ``REPLAY_DELAY`` cycles.
+- If ``sw_hold`` is already high because the buffer is full, the first replay read
+  still falls no earlier than ``REPLAY_DELAY`` edges after the edge at which
+  ``sw_hold`` rose.
 - ``cfg_n_reinit`` timeouts in a row with no ack progress send the port to
   ``INIT``.
 
@@ -459,7 +543,8 @@ The hold loop
 The switch registers ``sw_hold`` at its pins before the allocator sees it, so
 flits are still granted and in flight when the hold arrives. The loop is longest
 for ports 0 and 3, whose flits pass a repeater on the way back. Output j of the
-switch stalls at edge e when ``hold_q[j]`` was loaded with 1 at each of the
+switch stalls once ``hold_q[j]`` has been high at ``STALL_DELAY`` edges. That is,
+it stalls at edge e when ``hold_q[j]`` was loaded with 1 at each of the
 ``STALL_DELAY`` edges before e. Counting the port's own ``sw_hold`` edge, that is
 ``STALL_DELAY`` + 1 edges of hold.
 
@@ -484,9 +569,11 @@ reaches the output stage at G+4 = H+5. The repeater is ``u_rep_out0`` or
 
 The flits that reach the output stage at the stalled edges H+6-N_HOLD to H+5 go
 into the holding entries, N_HOLD of them, which is exactly the number provided.
-Hence ``STALL_DELAY`` = 5 - N_HOLD. The first replay read must come after the last
-new flit's write, so ``REPLAY_DELAY`` = 9 - N_HOLD. For ports 1 and 2 the flit
-reaches the framer one cycle earlier, so the same figures are safe.
+Hence ``STALL_DELAY`` = 5 - N_HOLD, which is 3. The first replay read must come
+after the last new flit's write, so ``REPLAY_DELAY`` = 9 - N_HOLD, which is 7. The
+port counts the cycles since ``sw_hold`` rose, so a replay that raised the hold
+has its first read at exactly H + ``REPLAY_DELAY``. For ports 1 and 2 the flit reaches
+the framer one cycle earlier, so the same figures are safe.
 
 When ``sw_hold`` drops at edge D, ``hold_q`` falls at D+1 and the output stage
 sends its holding entries from D+2. The first new grant is at D+2, and its flit
@@ -661,9 +748,16 @@ Ready levels
 engine's level, synchronous to ``fab_clk``. The link is up when both are high,
 registered in ``u_local``, and drives ``out4_up``.
 
+- A flit from the engine counts only in a cycle where ``lcl_in_valid``,
+  ``lcl_rdy`` and ``lcl_peer_rdy`` are all high, and a ``lcl_out_crd`` pulse only
+  in a cycle where the pulse and both levels are high. The engine must not launch
+  a flit at the edge that lowers ``lcl_peer_rdy``, because that flit is not taken.
 - While the link is down, ``lcl_in_valid`` is ignored and no ``lcl_in_crd`` pulse
   is sent. Occupied ingress entries are still served on grants, without credit
   returns. The switch discards flits for output 4.
+- ``LOCAL_DISCARD`` counts the flits that the switch discards for output 4 and
+  the flits that ``u_local`` drops because they were already past the switch when
+  the link dropped. Both can come in one cycle.
 - When the link rises, ``u_local`` announces each free ingress entry with one
   ``lcl_in_crd[v]`` pulse, one a cycle per VN. The engine does the same on
   ``lcl_out_crd`` for its own buffer. Both sides start from zero credits.
@@ -676,9 +770,19 @@ Registers
 
 ``u_regs`` is an AHB-Lite slave on ``fab_clk`` with zero wait states. It holds the
 node id, route table, port enables, retry timeout, ``N_REINIT``, error injection
-and the per-port counters. The map, reset values and counter rules are in
-``interface.rst``. Configuration outputs go to the partitions as plain wires from
-registers, and events come back as registered one-cycle pulses.
+and the per-port counters. The map, reset values and counter rules are in the
+interface description. Configuration outputs leave ``u_regs`` from registers, and
+events come back as registered one-cycle pulses.
+
+Each port registers its configuration inputs (``cfg_enable``,
+``cfg_retry_timeout``, ``cfg_n_reinit`` and ``cfg_err_inject``) at its pins, one
+cycle after ``u_regs``. We added this stage after placement, because the retry
+timer compare had the long wire from the east reserve in its cycle. A write to
+``PORT_ENABLE``, ``RETRY_TIMEOUT`` or ``N_REINIT`` therefore reaches the port
+one edge after the register changes, and an ``ERR_INJECT`` pulse acts one cycle
+later than the register's own pulse. The switch takes ``cfg_node_id`` and
+``cfg_route`` without a register, because they change only while no traffic for
+the entries concerned is in flight.
 
 
 Pipeline and latency
@@ -736,15 +840,14 @@ G+24+2P         next grant that can use the credit
 The loop is 24 + 2P cycles at worst and 20 + 2P at best. One flit a cycle spread
 evenly over four VNs needs 0.25 flit a cycle per VN, so 16 credits must return
 within 64 cycles. Hence 24 + 2P must not exceed 64, and the largest PHY latency
-is P = 20 cycles each way. We assume at most 20. The bench's link partners use
-P = 20, and launch the flit that returns a credit within 10 cycles of capturing
-the flit that used it, as a copy of this block would.
+is P = 20 cycles each way. We assume at most 20.
 
 Other loops at P = 20:
 
 - About 2P + 8 = 48 flits are unacknowledged at one flit a cycle, well under
   ``RPL_HOLD_AT``.
-- The stale-flit window of ``INIT`` is 2P + 8 = 48 cycles, under ``INIT_QUIET``.
+- The round trip that ``INIT_QUIET`` must cover is 2P + 8 = 48 cycles, within
+  the 61 it covers (see the quiet time above).
 - The reset value of ``RETRY_TIMEOUT`` (256 cycles) exceeds the ack round trip.
 
 
@@ -786,29 +889,37 @@ east reserve           400.5 to 445    44.5      ``u_regs`` and AHB pins only
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-We take an average of about 0.12 um2 per cell for logic of this kind in ASAP7.
-This is an estimate, and the first synthesis replaces it.
+The outlines were planned from estimates. The table gives the first synthesis
+and the placements built since (records "First synthesis: cell counts", "Port
+partition: global route estimate and outline" and "Switch partition placement").
 
-=========================  ===============  ================  =================
-Quantity                   Port             Switch (base)     Switch (narrow)
-=========================  ===============  ================  =================
-cells (estimate)           20,000           23,000            23,000
-cell area                  2,400 um2        2,760 um2         2,760 um2
-macro area                 2,976 um2        none              none
-utilization target         52%              46%               51%
-core area needed           10,340 um2       6,000 um2         5,410 um2
-outline                    72 x 145 um      46 x 145 um       46 x 131 um
-=========================  ===============  ================  =================
+==============================  ======================  ======================
+Quantity                        Port                    Switch (base)
+==============================  ======================  ======================
+cells, first synthesis          9,336 with 10 SRAMs     26,700 at N_HOLD 2
+cell area, first synthesis      1,305 um2               3,779 um2 at N_HOLD 2
+macro area                      2,976 um2               none
+utilization target              52%                     46%
+core placed                     71.3 x 145.3 um         54.0 x 145.3 um
+                                (commit 002d7d6)        (N_HOLD 1, commit
+                                                        667efab)
+utilization after placement     45.4%                   46.8%
+==============================  ======================  ======================
 
 - The macro area is 5 x 16.72 x 21.6 = 1,806 um2 plus 5 x 8.36 x 28 = 1,170 um2.
 - The row height comes from the port's tallest macro column (5 x 28 = 140 um)
-  with 2.5 um above and below. The port width is then 10,340 / 145 = 71.3 um,
-  rounded to 72.
-- At the estimate the switch core needs 6,000 um2, or 41 um of width. The 46 um
-  slot holds 46% for about 3,070 um2 of cells, 11% above the estimate, which
-  leaves room for a larger first synthesis (N_HOLD 2 adds about 5,800 cells). The
-  first synthesis sets the switch width between 42 and 46 um, so that its
-  channels stay at or under 12 um with the ports in place.
+  with margins. The partition outlines are 145.8 um high.
+- The flow sets each width from the synthesized cell area, with every flop
+  counted at its scan flop's size, and the level's utilization target. At 52% the
+  port is 60.5 um wide, but the global route of that outline overflowed over the
+  replay column. The port is therefore built at the planned 72 um and places at
+  45.4%, below its target.
+- The switch was placed only at N_HOLD 1. At N_HOLD 2 the same rule gives about
+  4,210 um2 of cells and about 63 um of core width. No placement at N_HOLD 2 has
+  been run.
+- The x positions in the outline table assume a 46 um switch. The top flow places
+  the row from the partitions' real widths with 10 um channels, so the die grows
+  by the difference.
 - In ``narrow`` the switch becomes about 10% shorter, 145 to about 131 um high,
   for 51%. Its width and channels do not change.
 
@@ -852,8 +963,8 @@ Pins
 
 PHY pins are on the south edge in port order, west to east, each port's pins
 under its own partition. Local, clock, reset and test pins are on the north edge
-over the switch, and AHB pins on the east edge. The order is given in
-``integration.rst``.
+over the switch, and AHB pins on the east edge. The order is given in the
+Integration notes (Pins).
 
 
 Clocking
@@ -917,19 +1028,113 @@ ports 70 mW. The logic power comes from the sign-off power run on the workload.
 Test
 ----
 
+Scan and reset checks
+~~~~~~~~~~~~~~~~~~~~~
+
 - Full scan with clock gating, as described under modes and scan. The shift mode is
   timed at 10 ns with 2.5 ns budgets at the pins.
-- A scan shift simulation runs through every chain.
-- A four-state simulation shows no unknown control output after reset.
-- The self-checking bench ``fls_tb`` drives four link partners, each with its own
-  framer, checker and replay, with error and drop injection and latency P. It
-  also drives a coherence engine model. Its scoreboard checks that every flit
-  arrives once, unchanged, at the right output and in per-VN order.
+- A scan shift simulation must run through every chain, and a four-state
+  simulation must show no unknown control output after reset. Neither has been
+  run yet.
 
-The bench runs are ``workload`` (error-free permutation over all five ports,
-which prints ``FIGURE throughput_pct`` and ``FIGURE latency_cycles``),
-``crc_errors``, ``drops``, ``nack_load``, ``credit_starve``, ``contention``,
-``idle`` (with sequence and credit wrap), ``link_reset`` (one side reset or
-disabled in mid-traffic, and a partner that never comes up), ``block_reset``
-(``fab_rst_n`` and the engine's ready in mid-traffic, with an access in the first
-cycle after each reset) and ``regs``.
+Bench
+~~~~~
+
+The self-checking bench ``fls_tb`` drives four link partners, each with its own
+framer, checker and replay, with error and drop injection. It also drives a
+coherence engine model and an AHB-Lite master. Its scoreboard checks that every
+flit arrives once, unchanged, at the right output and in per-VN order.
+
+- The link partners use P = 20 cycles each way, the largest PHY latency we assume.
+- A partner returns a credit within 4 cycles of freeing an entry of its receive
+  buffer.
+- Each run is selected with ``+test=NAME``, and the bench ends with
+  ``BENCH PASS``.
+
+===================  ==========================================================
+Run                  What it drives
+===================  ==========================================================
+``workload``         error-free permutations over all five ports, prints
+                     ``FIGURE throughput_pct`` and ``FIGURE latency_cycles``
+``regs``             reset values, fields, read-only and unmapped words,
+                     counters
+``crc_errors``       bad data and control flits both ways, directed cases
+``drops``            lost data flits and lost NACKs both ways, so both ends
+                     time out
+``nack_load``        forced NACKs at full rate on outputs 0 and 3 under full
+                     load
+``credit_starve``    a partner and the engine free nothing, then free slowly
+``contention``       every input to one output
+``idle``             long idle periods with control flits only, then data,
+                     with sequence wrap
+``link_reset``       partner restart with committed flits held,
+                     ``PORT_ENABLE`` toggled, restarts with the far side idle
+``link_stale``       the partner keeps sending old flits after our restart
+``partner_down``     one partner never comes up, another falls silent in
+                     mid-traffic
+``block_reset``      ``fab_rst_n`` alone in mid-traffic, then the engine's
+                     ready
+===================  ==========================================================
+
+At commit 32995d1 all twelve runs pass in RTL simulation. The ``workload`` run at
+that commit gives a throughput of 100.0% and a latency of 12 cycles, against the
+limit of 16.
+
+Unit benches
+~~~~~~~~~~~~
+
+Each RTL unit has a directed bench with its own file list, and each may look
+inside its unit. All four pass at commit 32995d1.
+
+==============================  ==================================================
+Bench                           Unit
+==============================  ==================================================
+``tests/unit/rx_tb.sv``         ``fls_rx_check`` and ``fls_rx_buf``
+``tests/unit/port_pair_tb.sv``  two ``fls_port`` joined back to back, each with a
+                                switch model
+``tests/unit/switch_tb.sv``     ``fls_switch``
+``tests/unit/top_tb.sv``        ``fls_clkrst``, ``fls_regs`` and ``fls_local``
+==============================  ==================================================
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the link protocol and the receive pipeline. They were
+run with rumur 2025.02.02 at commit 0d8680c, and the Murphi models notes give
+the details.
+
+==============  ===========================================  ==========  ======  ========
+Model           Checks                                       States      Time    Result
+==============  ===========================================  ==========  ======  ========
+``link.m``      two ends of one link with link states,       2,107,793   124 s   no error
+                go-back-N, credits, resets, enable toggles
+                and a lossy channel. Each item is delivered
+                once and in order, credits never exceed the
+                buffer, and the link comes up once faults
+                stop.
+``rx_pipe.m``   the receive pipeline edge by edge with       150,420     67 s    no error
+                tentative write, accept, rollback and
+                poison. Committed entries equal a
+                write-on-accept reference, and nothing is
+                tentative outside ``UP``.
+==============  ===========================================  ==========  ======  ========
+
+- ``rx_pipe.m`` found that a flit written at the edge where the port leaves
+  ``UP`` was committed in ``INIT``. The design answers it with the ``UP`` term in
+  the accept and with the expected numbers cleared outside ``UP`` (receive
+  pipeline above).
+- ``link.m`` found that a quiet time covering only the flits on their way in
+  lets the partner keep old data. The design answers it with the round-trip
+  limit on the PHY and channel latency (the quiet time above).
+- The models run at small sizes: sequence numbers modulo 4, 2 entries a VN, one
+  VN and data in one direction in ``link.m``.
+- They leave out ``sw_hold``, ``REPLAY_DELAY``, the holding entries, the replay
+  SRAM timing, the switch and the local port. ``rx_pipe.m`` leaves out NACKs,
+  the ack and credit fields and the events, and folds ``DOWN`` and ``READY``
+  into ``INIT``.
+- ``rx_pipe.m`` rolls back every refused flit with ``wr_done``, poisoned or not,
+  as the rule was first written. The RTL's rule, in which a poisoned flit rolls
+  nothing back, has not been model checked. ``tests/unit/rx_tb.sv`` covers it
+  with the case of a replayed flit right behind the poisoned one. The model
+  also clears the expected numbers at the edge the port leaves ``UP``, where the
+  RTL clears them one edge later.
