@@ -392,9 +392,10 @@ Acceptance needs the link state ``UP``. A flit committed at the edge where the
 port leaves ``UP`` stands, with its entry and its request, and the expected
 numbers are cleared one edge later. Nothing is accepted after that edge, so the
 first flit of the next ``UP`` (sequence 0) is accepted. Without the ``UP`` term a
-flit written at the edge the port enters ``INIT`` would be committed in ``INIT``,
-and the next link's flit 0 would then be dropped as a duplicate (the Murphi
-counterexample, Murphi models, Findings).
+flit written at the edge the port enters ``INIT`` would be committed in ``INIT``:
+its request would leave in ``INIT``, and for one edge the committed tail would
+stand one entry past the tentative tail (the Murphi counterexample, Murphi models,
+Findings).
 
 Good flits and their fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,12 +34,14 @@ type
     wr_done: boolean;
     crc_ok: boolean;
     poison: boolean;
+    behind_poison: boolean;   -- entered S2 behind a poisoned flit, for the replay check only
     vn: Vn;
     entry: Entry;
   end;
 
 var
   ls: LinkState;
+  was_up: boolean;     -- UP before the last edge, because clearing follows one edge after leaving UP
   s1: Stage1;          -- loaded and used within one rule: the input is free, so only S2 is state
   s2: Stage2;
   c_expected: Seq;
@@ -56,15 +58,16 @@ begin
   return (head[v] + k) % PER_VN;
 end;
 
-procedure discard_tentative();
+-- Discarded contents are undefined so that they do not split states.
+procedure undefine_uncommitted();
 begin
   for v: Vn do
-    if t_count[v] > c_count[v] then
-      undefine buffer[v][slot_at(v, c_count[v])];
-    endif;
-    t_count[v] := c_count[v];
+    for k: 0..PER_VN-1 do
+      if k >= c_count[v] & k >= t_count[v] then
+        undefine buffer[v][slot_at(v, k)];
+      endif;
+    endfor;
   endfor;
-  t_expected := c_expected;
 end;
 
 procedure ref_push(v: Vn; e: Entry);
@@ -110,6 +113,7 @@ begin
   undefine s2;
   s2.wr_done := false;
   ls := UP;
+  was_up := true;
   c_expected := 0;
   t_expected := 0;
   for v: Vn do
@@ -121,27 +125,40 @@ end;
 
 -- CLOCK EDGE
 -- One rule is one edge: a new flit enters S1, the switch may grant one VN, the link may change state.
+-- Every decision reads the state before the edge, as the registers do.
 ruleset input: 0..N_INPUT-1; grant: 0..N_VN; event: 0..2 do
   rule "clock edge"
     -- grants only for committed entries (grant = N_VN means none)
     (grant = N_VN | c_count[grant] > 0)
     -- event 1 leaves UP; event 2 returns to UP once drained, long after the old flits
     & (event != 1 | ls = UP)
-    & (event != 2 | (ls = INIT & forall v: Vn do c_count[v] = 0 endforall & !s2.wr_done))
+    & (event != 2 | (ls = INIT & !was_up & forall v: Vn do c_count[v] = 0 endforall & !s2.wr_done))
   ==>
   var
+    up: boolean;
     accept: boolean;
     rollback: boolean;
     wr_done: boolean;
     next_s2: Stage2;
   begin
-    -- S3 decision
     load_input(input);
-    accept := s2.wr_done & s2.crc_ok & !s2.poison & (ls = UP | !ACCEPT_NEEDS_UP);
-    rollback := s2.wr_done & !accept;
+    up := ls = UP;
+
+    -- S3 decision
+    accept := s2.wr_done & s2.crc_ok & !s2.poison & (up | !ACCEPT_NEEDS_UP);
+    rollback := s2.wr_done & !s2.poison & !s2.crc_ok;
+    if accept then
+      assert s2.entry.seq = c_expected "accepted out of sequence";
+      assert c_count[s2.vn] < t_count[s2.vn] "accepted without a tentative entry";
+    endif;
+
+    -- A replay directly behind a poisoned flit must not be lost, or the sender waits for a timeout.
+    if s2.wr_done & s2.behind_poison & s2.crc_ok & up then
+      assert accept "replayed flit behind a poisoned flit refused";
+    endif;
 
     -- S2 on raw bits of S1
-    wr_done := s1.valid & ls = UP & s1.data;
+    wr_done := s1.valid & up & s1.data;
     if wr_done then
       wr_done := s1.entry.seq = t_expected & t_count[s1.vn] < PER_VN;
     endif;
@@ -151,24 +168,35 @@ ruleset input: 0..N_INPUT-1; grant: 0..N_VN; event: 0..2 do
       buffer[s1.vn][slot_at(s1.vn, t_count[s1.vn])] := s1.entry;
     endif;
 
-    -- commit
-    if accept then
-      assert s2.entry.seq = c_expected "accepted out of sequence";
-      assert c_count[s2.vn] < t_count[s2.vn] "accepted without a tentative entry";
-      ref_push(s2.vn, s2.entry);
-      c_count[s2.vn] := c_count[s2.vn] + 1;
-      c_expected := (c_expected + 1) % SEQ_MOD;
-    endif;
-
-    -- advance or roll back
-    if rollback then
-      if wr_done then
-        undefine buffer[s1.vn][slot_at(s1.vn, t_count[s1.vn])];
-      endif;
-      discard_tentative();
+    -- tentative tail back to the committed one before this edge's commit
+    if rollback | !up then
+      for v: Vn do
+        t_count[v] := c_count[v];
+      endfor;
     elsif wr_done then
       t_count[s1.vn] := t_count[s1.vn] + 1;
-      t_expected := (t_expected + 1) % SEQ_MOD;
+    endif;
+
+    -- commit
+    if accept then
+      ref_push(s2.vn, s2.entry);
+      c_count[s2.vn] := c_count[s2.vn] + 1;
+    endif;
+    undefine_uncommitted();
+
+    -- expected numbers, cleared at every edge that starts outside UP
+    if !up then
+      c_expected := 0;
+      t_expected := 0;
+    else
+      if rollback then
+        t_expected := c_expected;
+      elsif wr_done then
+        t_expected := (t_expected + 1) % SEQ_MOD;
+      endif;
+      if accept then
+        c_expected := (c_expected + 1) % SEQ_MOD;
+      endif;
     endif;
 
     -- read on grant
@@ -182,10 +210,9 @@ ruleset input: 0..N_INPUT-1; grant: 0..N_VN; event: 0..2 do
     endif;
 
     -- link state change at this edge
+    was_up := up;
     if event = 1 then
       ls := INIT;
-      c_expected := 0;
-      discard_tentative();
     elsif event = 2 then
       ls := UP;
     endif;
@@ -196,6 +223,7 @@ ruleset input: 0..N_INPUT-1; grant: 0..N_VN; event: 0..2 do
     if wr_done then
       next_s2.crc_ok := s1.good;
       next_s2.poison := rollback;
+      next_s2.behind_poison := s2.wr_done & s2.poison;
       next_s2.vn := s1.vn;
       next_s2.entry := s1.entry;
     endif;
@@ -212,8 +240,8 @@ invariant "committed entries equal the accepted flits"
     endforall
   endforall;
 
-invariant "at most one tentative entry"
-  (forall v: Vn do c_count[v] <= t_count[v] endforall)
+invariant "tentative tail at or one entry past the committed tail"
+  (forall v: Vn do c_count[v] <= t_count[v] & t_count[v] <= c_count[v] + 1 endforall)
   & (exists v: Vn do t_count[v] > c_count[v] endexists
      -> (t_expected = (c_expected + 1) % SEQ_MOD
          & forall v: Vn do forall w: Vn do
@@ -221,11 +249,13 @@ invariant "at most one tentative entry"
            endforall endforall))
   & (forall v: Vn do t_count[v] = c_count[v] endforall -> t_expected = c_expected);
 
-invariant "nothing tentative and expected numbers 0 outside UP"
-  ls = UP | (c_expected = 0 & t_expected = 0 & forall v: Vn do t_count[v] = c_count[v] endforall);
+invariant "nothing tentative and expected numbers 0 one edge after leaving UP"
+  ls = UP | was_up
+  | (c_expected = 0 & t_expected = 0 & !s2.wr_done
+     & forall v: Vn do t_count[v] = c_count[v] endforall);
 
-invariant "a tentative entry belongs to the flit in S2"
+invariant "a tentative entry exactly for a written flit in S2 that is not poisoned"
   forall v: Vn do
-    t_count[v] > c_count[v] -> (s2.wr_done & s2.vn = v
-                                & buffer[v][slot_at(v, c_count[v])] = s2.entry)
+    (t_count[v] > c_count[v]) = (s2.wr_done & !s2.poison & s2.vn = v)
+    & (t_count[v] > c_count[v] -> buffer[v][slot_at(v, c_count[v])] = s2.entry)
   endforall;
