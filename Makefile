@@ -11,10 +11,10 @@ THREADS ?= 4
 LEVELS := fls_port fls_switch fls_top
 
 .PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
-        synth place views signoff clean
+        fourstate scan synth place views signoff clean
 
 # CI
-test: lint unit pytest function early check-floorplan
+test: lint unit pytest fourstate function early check-floorplan
 
 # LINT
 lint:
@@ -28,6 +28,13 @@ unit-%:
 	verilator --binary --timing -Wno-fatal -j $(THREADS) -f tests/unit/$*.f --top-module $*_tb -Mdir build/unit/$* > build/unit/$*.build.log 2>&1 || (tail -30 build/unit/$*.build.log; exit 1)
 	build/unit/$*/V$*_tb | tee build/unit/$*.log | tail -3
 	test "$$(tail -n 1 build/unit/$*.log | grep -c 'BENCH PASS')" = 1 || test "$$(grep -c '^BENCH PASS' build/unit/$*.log)" -ge 1
+
+# FOUR-STATE AND SCAN SIMULATIONS (scan needs each level placed)
+fourstate:
+	tests/fourstate/run.sh
+
+scan:
+	tests/scan/run.sh $(SCAN_LEVELS)
 
 # REFERENCE MODEL
 pytest:
