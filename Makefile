@@ -11,10 +11,11 @@ THREADS ?= 4
 LEVELS := fls_port fls_switch fls_top
 
 .PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
-        fourstate scan synth place views signoff clean
+        fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
+        signoff clean
 
 # CI
-test: lint unit pytest fourstate function early check-floorplan
+test: lint unit pytest fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -52,16 +53,23 @@ function:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
 	done
 
-# EARLY CONSTRAINT CHECKS on the synthesized or placed database of each level
-early: $(addprefix early-,$(LEVELS))
-
-early-%:
-	$(MAKE) -C flow $*-synth NUM_CORES=$(THREADS)
-	signoff run signoff/$*.toml --early $$(ls build/flow/$*/results/asap7/$*/base/3_place.odb 2>/dev/null || echo build/flow/$*/results/asap7/$*/base/1_2_yosys.v) --out build/signoff/$*.early
-
-check-floorplan:
+# PLACED PORT PARTITION: the flow through placement, its floorplan and scan targets, its chains
+place-port:
 	$(MAKE) -C flow fls_port-place NUM_CORES=$(THREADS)
-	python3 scripts/check_floorplan.py fls_port
+
+check-floorplan: place-port
+	$(MAKE) -C flow fls_port-check
+	tests/scan/run.sh fls_port
+
+# EARLY CONSTRAINT CHECKS: the placed port partition, the other levels' synthesized netlists
+early: early-fls_port early-fls_switch early-fls_top
+
+early-fls_port: place-port
+	signoff run signoff/fls_port.toml --early build/flow/fls_port/results/asap7/fls_port/base/3_place.odb --out build/signoff/fls_port.early
+
+early-fls_switch early-fls_top: early-%:
+	$(MAKE) -C flow $*-synth NUM_CORES=$(THREADS)
+	signoff run signoff/$*.toml --early build/flow/$*/results/asap7/$*/base/1_2_yosys.v --out build/signoff/$*.early
 
 # IMPLEMENTATION
 synth:
