@@ -286,8 +286,12 @@ output
 a credit return and a grant on the same      both apply
 credit in one cycle
 ``ERR_INJECT`` write during a replay         the next data flit sent, which is a replayed
-                                             one, has a bad CRC. The far end NACKs it and
-                                             the replay restarts from it.
+                                             one, has a bad CRC. If the far end has no
+                                             NACK outstanding it NACKs it and the replay
+                                             restarts from it. If the corrupted flit is
+                                             the first of the replay, the far end's NACK
+                                             is still outstanding, and recovery waits for
+                                             the retry timeout.
 two ``ERR_INJECT`` writes for a port before  one flit is corrupted
 it sends a data flit
 ``ERR_INJECT`` while the port is not ``UP``  the first data flit after ``UP`` is corrupted

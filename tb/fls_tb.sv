@@ -5,8 +5,10 @@ module fls_tb;
   import fls_tb_pkg::*;
 
   localparam int RESET_CYCLES = 8;           // fab_rst_n low, at least 4
+  localparam int RESET_MIN = 4;              // the shortest fab_rst_n pulse allowed
   localparam int RESET_SETTLE = 3;           // edges before every output shows the reset
   localparam int RELEASE_LIMIT = 6;          // edges from release to ahb_hreadyout
+  localparam int RELEASE_EDGE = 3;           // the edge that releases the internal resets
   localparam int ENABLE_SETTLE = 4;          // edges for a PORT_ENABLE write to reach the PHY
   localparam int UP_LIMIT = 1500;            // cycles for links to come up
   localparam int DRAIN_LIMIT = 4000;
@@ -50,12 +52,14 @@ module fls_tb;
   bit reset_seen;
   int reset_low;
   int since_release;
+  logic ready_was;                           // ahb_hreadyout at the previous edge
   bit measure;
   int measured;
   int rx_data [N_FABRIC];
   int tx_data [N_FABRIC];
   int lcl_in_count, lcl_out_count;
   int tx_data_total [N_FABRIC];              // data flits launched by each port
+  int tx_bad_total [N_FABRIC];               // of those, launched with a bad CRC
 
   fls_top dut (
     .fab_clk, .fab_rst_n, .scan_clk, .scan_en, .test_mode, .scan_in, .scan_out,
@@ -205,6 +209,8 @@ module fls_tb;
     for (int p = 0; p < N_FABRIC; p++) begin
       enable_age[p]++;
       tx_data_total[p] += int'(tx_valid[p] && tx_flit[p][F_KIND]);
+      if (tx_valid[p] && tx_flit[p][F_KIND])
+        tx_bad_total[p] += int'(link_crc(tx_flit[p][FLIT_W-1:0]) != tx_flit[p][F_CRC +: CRC_W]);
     end
 
     if (reset_seen) begin
@@ -216,10 +222,19 @@ module fls_tb;
         fail($sformatf("cycle %0d: outputs active in reset", cycle));
       if (since_release > RELEASE_LIMIT && !ahb_hreadyout)
         fail($sformatf("cycle %0d: ahb_hreadyout still 0 after the reset", cycle));
+      // fab_rst_n changes at the falling edge, half a cycle from any sampling edge, so the release
+      // edge has no spread here. A value seen at an edge was set at the edge before.
+      if (fab_rst_n && ahb_hreadyout && !ready_was && since_release != RELEASE_EDGE + 1)
+        fail($sformatf("cycle %0d: ahb_hreadyout rose at edge %0d after fab_rst_n rose, expected %0d", cycle,
+                       since_release - 1, RELEASE_EDGE));
+      if (fab_rst_n && since_release == RELEASE_EDGE + 1 && !ahb_hreadyout)
+        fail($sformatf("cycle %0d: ahb_hreadyout still 0 at edge %0d after fab_rst_n rose", cycle, RELEASE_EDGE));
       for (int p = 0; p < N_FABRIC; p++)
         if (!enable_shadow[p] && enable_age[p] > ENABLE_SETTLE && tx_valid[p])
           fail($sformatf("cycle %0d: port %0d sends while disabled", cycle, p));
     end
+
+    ready_was = ahb_hreadyout;
 
     if (measure) begin
       measured++;
@@ -230,6 +245,26 @@ module fls_tb;
       lcl_in_count += int'(lcl_in_valid);
       lcl_out_count += int'(lcl_out_valid);
     end
+  end
+
+  // REPLAY MONITOR
+  // A data flit numbered below the one before it starts a replay, which runs one flit a cycle up to
+  // the highest number sent.
+  logic [SEQ_W-1:0] tx_last_seq [N_FABRIC];
+  logic [SEQ_W-1:0] tx_top_seq [N_FABRIC];
+  longint replay_last [N_FABRIC];            // edge that will show the replay's last flit
+
+  always @(posedge fab_clk) begin
+    logic [SEQ_W-1:0] seq;
+    for (int p = 0; p < N_FABRIC; p++)
+      if (tx_valid[p] && tx_flit[p][F_KIND]) begin
+        seq = tx_flit[p][F_SEQ +: SEQ_W];
+        if (seq != SEQ_W'(tx_last_seq[p] + 1'b1))
+          replay_last[p] = cycle + longint'(SEQ_W'(tx_top_seq[p] - seq));
+        if (SEQ_W'(seq - tx_top_seq[p]) < SEQ_W'(DUPLICATE_SPAN))
+          tx_top_seq[p] = seq;
+        tx_last_seq[p] = seq;
+      end
   end
 
   // phyN_tx_valid stays high from INIT until DOWN
@@ -302,6 +337,15 @@ module fls_tb;
     partner_pulse[p] = value;
     @(negedge fab_clk);
     partner_pulse[p] = '0;
+  endtask
+
+  // the same pulse to every partner
+  task automatic pulse_all(partner_pulse_t value);
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_pulse[p] = value;
+    @(negedge fab_clk);
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_pulse[p] = '0;
   endtask
 
   task automatic wait_cycles(int n);
@@ -480,21 +524,65 @@ module fls_tb;
         fail($sformatf("%s: engine holds %0d lcl_in credits on vn %0d", phase, engine_stat.credit[8*v +: 8], v));
   endtask
 
-  // ERR_INJECT for the ports of a mask, then wait until each has sent two data flits
+  // ERR_INJECT for the ports of a mask, then wait until each has sent its bad data flit
   task automatic inject_errors(logic [3:0] ports);
-    int sent [N_FABRIC];
+    int bad [N_FABRIC];
     longint start;
     bit waiting;
-    ahb_write(ADDR_ERR_INJECT, 32'(ports));
     for (int p = 0; p < N_FABRIC; p++)
-      sent[p] = tx_data_total[p];
+      bad[p] = tx_bad_total[p];
+    ahb_write(ADDR_ERR_INJECT, 32'(ports));
     start = cycle;
     do begin
       @(negedge fab_clk);
       waiting = 0;
       for (int p = 0; p < N_FABRIC; p++)
-        waiting |= ports[p] && tx_data_total[p] < sent[p] + 2;
+        waiting |= ports[p] && tx_bad_total[p] == bad[p];
     end while (waiting && cycle - start < longint'(DRAIN_LIMIT));
+    if (waiting)
+      fail($sformatf("cycle %0d: ERR_INJECT %b gave no bad data flit", cycle, ports));
+  endtask
+
+  // every partner probes a replay right behind a poisoned flit; the partner checks each
+  task automatic poison_probes(string phase);
+    int done [N_FABRIC];
+    int waited;
+    bit busy;
+    for (int p = 0; p < N_FABRIC; p++)
+      done[p] = partner_stat[p].probe_done;
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_pulse[p] = '{poison_probe: 1, default: 0};
+    wait_cycles(1);
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_pulse[p] = '0;
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      busy = 0;
+      for (int p = 0; p < N_FABRIC; p++)
+        busy |= partner_stat[p].probe_busy || partner_stat[p].probe_done == done[p];
+    end while (busy && waited < PROBE_LIMIT);
+    for (int p = 0; p < N_FABRIC; p++)
+      if (partner_stat[p].probe_done != done[p] + 1)
+        fail($sformatf("%s: poison probe of partner %0d finished %0d times in %0d cycles", phase, p,
+                       partner_stat[p].probe_done - done[p], waited));
+  endtask
+
+  // one replay on port p, then PORT_ENABLE bit p cleared so that the switch sees the port leave UP
+  // as the output sends its holding entries
+  task automatic disable_at_replay_end(int p, int lead);
+    longint start;
+    start = cycle;
+    replay_last[p] = 0;
+    inject_errors(4'(1 << p));
+    while (replay_last[p] < start && cycle - start < longint'(DRAIN_LIMIT))
+      @(negedge fab_clk);
+    if (replay_last[p] < start)
+      fail($sformatf("cycle %0d: no replay on port %0d after ERR_INJECT", cycle, p));
+    while (cycle < replay_last[p] - longint'(lead))
+      @(negedge fab_clk);
+    ahb_write(ADDR_PORT_ENABLE, 32'(ALL_PORTS & ~(1 << p)));
   endtask
 
   // open or close the loss window of one port, both directions
@@ -514,9 +602,18 @@ module fls_tb;
   localparam int MARGIN = 100;               // after a link is up again, before its loss window closes
   localparam int RETRY_SHORT = 64;           // RETRY_TIMEOUT for runs that want timeouts
   localparam int REINIT_SHORT = 2;           // N_REINIT in partner_down
+  localparam int REINIT_LONG = 13;           // then this, so that every bit of the field is both 0 and 1
   localparam int CONTENTION_MIN_PCT = 90;    // busy share of a contended output
   localparam int LATENCY_LIMIT = 16;         // PHY in to PHY out without contention, cycles
   localparam int ERR_WRITES = 4;             // ERR_INJECT writes a port in nack_load
+  localparam logic [7:0] NACK_EVERY = 8'd6;  // forced NACK rate, one in-sequence flit in this many
+  localparam logic [3:0] FORCED_PORTS = 4'b1011;  // partners that force NACKs in nack_load
+  // A PORT_ENABLE write issued this many cycles before the last replayed flit shows at the pins
+  // takes the port out of UP as the switch sends the first holding entry; one more for each entry.
+  localparam int DISABLE_LEAD = 6;
+  localparam int PROBE_LIMIT = 1000;         // cycles for the poison probes of every port
+  localparam int CREDIT_BURSTS = 5;          // partner frees for 1 to 5 cycles at a time
+  localparam int FREEZE_CYCLES = 200;        // acks frozen, under RETRY_TIMEOUT's reset value
 
   // WORKLOAD: error-free permutations over all five ports
   task automatic run_workload();
@@ -667,26 +764,34 @@ module fls_tb;
       expect_reg(port_reg(2, COUNTER_OFFSET[c]), 0, "counter after a write");
     end
 
-    // a write and an event on one edge: the write wins
-    disturb(3, 1);
-    uniform(5'b10111);
-    send_to(0, nodes_to(3));
-    send_to(1, nodes_to(3));
-    ahb_write(ADDR_PORT_ENABLE, 32'h7);
+    // a write and an event on one edge: the write wins, on every port's DISCARD
+    for (int p = 0; p < N_FABRIC; p++)
+      disturb(p, 1);
+    uniform(5'b01111);
+    ahb_write(ADDR_PORT_ENABLE, 32'h0);
     wait_cycles(MARGIN);
-    op = ahb_push(1, port_reg(3, PR_DISCARD), '0);
-    op = ahb_push(0, port_reg(3, PR_DISCARD), '0);
-    ahb_wait(op, value);
-    if (value != 0)
-      fail($sformatf("regs: DISCARD[3] reads %0d right after its clearing write", value));
-    ahb_read(port_reg(3, PR_DISCARD), value);
-    if (value == 0)
-      fail("regs: DISCARD[3] does not count while port 3 is disabled");
-    expect_reg(port_reg(3, PR_LINK_STATE), 32'(LINK_DOWN), "LINK_STATE of a disabled port");
+    for (int p = 0; p < N_FABRIC; p++) begin
+      ahb_read(port_reg(p, PR_DISCARD), value);
+      if (value == 0)
+        fail($sformatf("regs: DISCARD[%0d] does not count while port %0d is disabled", p, p));
+      op = ahb_push(1, port_reg(p, PR_DISCARD), '0);
+      op = ahb_push(0, port_reg(p, PR_DISCARD), '0);
+      ahb_wait(op, value);
+      if (value != 0)
+        fail($sformatf("regs: DISCARD[%0d] reads %0d right after its clearing write", p, value));
+      expect_reg(port_reg(p, PR_LINK_STATE), 32'(LINK_DOWN), "LINK_STATE of a disabled port");
+    end
+    wait_cycles(MARGIN / 2);
+    for (int p = 0; p < N_FABRIC; p++) begin
+      ahb_read(port_reg(p, PR_DISCARD), value);
+      if (value == 0)
+        fail($sformatf("regs: DISCARD[%0d] stops counting after its clearing write", p));
+    end
     ahb_write(ADDR_PORT_ENABLE, 32'hF);
     wait_up(ALL_PORTS, "regs");
     wait_cycles(MARGIN);
-    disturb(3, 0);
+    for (int p = 0; p < N_FABRIC; p++)
+      disturb(p, 0);
 
     // LOCAL_DISCARD from the engine's ready
     disturb_output(LOCAL, 1);
@@ -745,6 +850,7 @@ module fls_tb;
       partner_cfg[p].err_ctrl_pm = 0;
     end
     wait_cycles(MARGIN);
+    poison_probes("crc_errors");
     drain("crc_errors");
     for (int p = 0; p < N_FABRIC; p++) begin
       read_counters(p, counts);
@@ -813,14 +919,18 @@ module fls_tb;
   task automatic run_nack_load();
     int counts [N_COUNTER];
     int crc_before [N_FABRIC];
+    int unseen_before [N_FABRIC];
     finding("DR-7", "hold registered at the switch pins, replays on the longest ports under full load");
     finding("N-4", "replayed flits keep their numbers and arrive in order");
     program_dut(ALL_PORTS);
     wait_up(ALL_PORTS, "nack_load");
     clear_counters();
+    for (int p = 0; p < N_FABRIC; p++)
+      unseen_before[p] = unseen_out[p];
     permutation(3, 0, LOCAL, 1, 2);
-    partner_cfg[0].force_nack_every = 8'd6;
-    partner_cfg[3].force_nack_every = 8'd6;
+    for (int p = 0; p < N_FABRIC; p++)
+      if (FORCED_PORTS[p])
+        partner_cfg[p].force_nack_every = NACK_EVERY;
     traffic(1);
     wait_cycles(WARMUP);
     for (int p = 0; p < N_FABRIC; p++)
@@ -828,34 +938,46 @@ module fls_tb;
     for (int k = 0; k < ERR_WRITES; k++)
       inject_errors(4'b1001);
     wait_cycles(WINDOW);
-
-    // PORT_ENABLE bit 0 cleared while port 0 replays
-    disturb(0, 1);
-    ahb_write(ADDR_PORT_ENABLE, 32'hE);
-    wait_cycles(MARGIN / 2);
-    ahb_write(ADDR_PORT_ENABLE, 32'hF);
-    wait_up(4'b0001, "nack_load port 0");
-    wait_cycles(MARGIN);
-    disturb(0, 0);
-    partner_cfg[0].force_nack_every = 0;
-    partner_cfg[3].force_nack_every = 0;
-    drain("nack_load");
-    for (int p = 0; p < N_FABRIC; p += N_FABRIC - 1) begin
-      read_counters(p, counts);
-      $display("nack_load: port %0d replay %0d, partner NACKs %0d", p, counts[4], partner_stat[p].nacks_sent);
-      if (counts[4] < int'(partner_stat[p].nacks_sent) / 2)
-        fail($sformatf("nack_load: port %0d replayed %0d times for %0d NACKs", p, counts[4], partner_stat[p].nacks_sent));
+    for (int p = 0; p < N_FABRIC; p += N_FABRIC - 1)
       if (int'(partner_stat[p].crc_errors) - crc_before[p] != ERR_WRITES)
         fail($sformatf("nack_load: partner %0d saw %0d bad flits for %0d ERR_INJECT writes during replays", p,
                        int'(partner_stat[p].crc_errors) - crc_before[p], ERR_WRITES));
+
+    // PORT_ENABLE bit p cleared at the end of a replay, so that the port leaves UP while its output
+    // holds flits; no output here gets flits from its own input, so no input loss mixes in
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_cfg[p].force_nack_every = 0;
+    wait_cycles(MARGIN);
+    for (int p = 0; p < N_FABRIC; p++)
+      for (int lead = DISABLE_LEAD; lead < DISABLE_LEAD + N_HOLD; lead++) begin
+        disturb(p, 1);
+        disable_at_replay_end(p, lead);
+        wait_cycles(MARGIN / 2);
+        ahb_write(ADDR_PORT_ENABLE, 32'(ALL_PORTS));
+        wait_up(4'(1 << p), $sformatf("nack_load port %0d", p));
+        wait_cycles(MARGIN);
+        disturb(p, 0);
+      end
+    drain("nack_load");
+    for (int p = 0; p < N_FABRIC; p++) begin
+      read_counters(p, counts);
+      $display("nack_load: port %0d replay %0d timeout %0d discard %0d, partner NACKs %0d, lost before the PHY %0d", p,
+               counts[4], counts[3], counts[5], partner_stat[p].nacks_sent, unseen_out[p] - unseen_before[p]);
+      if (FORCED_PORTS[p] && counts[4] < int'(partner_stat[p].nacks_sent) / 2)
+        fail($sformatf("nack_load: port %0d replayed %0d times for %0d NACKs", p, counts[4], partner_stat[p].nacks_sent));
+      if (counts[5] != unseen_out[p] - unseen_before[p])
+        fail($sformatf("nack_load: DISCARD[%0d] %0d, flits for output %0d lost before its PHY %0d", p, counts[5], p,
+                       unseen_out[p] - unseen_before[p]));
+      if (counts[5] == 0)
+        fail($sformatf("nack_load: nothing discarded for port %0d while it was disabled", p));
     end
-    expect_quiet(ALL_PORTS & ~4'b1001, "nack_load");
     expect_idle(ALL_PORTS, "nack_load");
   endtask
 
   // CREDIT STARVE: a partner and the engine free nothing, then slowly
   task automatic run_credit_starve();
     int counts [N_COUNTER];
+    int start_counts [N_FABRIC][N_COUNTER];
     finding("R-5", "partner 2 frees nothing: exactly 16 flits a VN reach it, never a 17th");
     finding("R-3", "engine withholds lcl_out_crd: exactly its 16 entries a VN are filled");
     finding("DR-3", "a flit sent without a credit into a full VN is refused and resent");
@@ -880,20 +1002,81 @@ module fls_tb;
       if (int'(engine_stat.occupancy[8*v +: 8]) != ENGINE_PER_VN)
         fail($sformatf("credit_starve: engine holds %0d flits on vn %0d, it announced %0d", engine_stat.occupancy[8*v +: 8],
                        v, ENGINE_PER_VN));
-    if (partner_stat[1].credit != 0)
-      fail($sformatf("credit_starve: partner 1 still has credits %h", partner_stat[1].credit));
-    pulse_partner(1, '{over_credit: 1, default: 0});
+    // every input full; partner p sends one flit without a credit on vn p
+    for (int p = 0; p < N_FABRIC; p++) begin
+      partner_cfg[p].n_reinit = 4'd15;
+      partner_cfg[p].over_vn = 2'(p);
+    end
+    for (int s = 0; s < N_PORT; s++)
+      send_to(s, nodes_to(LOCAL));
+    wait_cycles(WARMUP * 2);
+    for (int p = 0; p < N_FABRIC; p++) begin
+      if (partner_stat[p].credit != 0)
+        fail($sformatf("credit_starve: partner %0d still has credits %h", p, partner_stat[p].credit));
+      read_counters(p, start_counts[p]);
+    end
+    pulse_all('{over_credit: 1, default: 0});
     wait_cycles(MARGIN);
-    read_counters(1, counts);
-    if (counts[1] == 0 || counts[2] == 0)
-      fail($sformatf("credit_starve: flit without credit gave seq %0d nack %0d", counts[1], counts[2]));
+    for (int p = 0; p < N_FABRIC; p++) begin
+      read_counters(p, counts);
+      if (counts[1] == start_counts[p][1] || counts[2] != start_counts[p][2] + 1)
+        fail($sformatf("credit_starve: flit without credit on vn %0d of port %0d gave %0d sequence errors, %0d NACKs",
+                       p, p, counts[1] - start_counts[p][1], counts[2] - start_counts[p][2]));
+    end
 
     engine_cfg.withhold = 0;
     engine_cfg.free_pct = 7'd10;
     partner_cfg[2].free_pct = 7'd5;
     wait_cycles(WINDOW);
+
+    // every input to one fabric output whose partner frees in bursts of 1 to 5 cycles; each burst's
+    // credits must be used exactly, so the partner fills again and never overflows
+    engine_cfg.free_pct = 7'(PERCENT);
+    partner_cfg[2].free_pct = 7'(PERCENT);
+    for (int q = 0; q < N_FABRIC; q++) begin
+      partner_cfg[q].free_pct = 0;
+      uniform(N_PORT'(1 << q));
+      wait_full(q, DRAIN_LIMIT, 0, "credit_starve");
+      for (int k = 1; k <= CREDIT_BURSTS; k++) begin
+        partner_cfg[q].free_pct = 7'(PERCENT);
+        wait_cycles(k);
+        partner_cfg[q].free_pct = 0;
+        wait_full(q, MARGIN * 2, k, "credit_starve");
+      end
+      wait_cycles(MARGIN);
+      partner_cfg[q].free_pct = 7'(PERCENT);
+    end
     drain("credit_starve");
     expect_idle(ALL_PORTS, "credit_starve");
+  endtask
+
+  // wait until every partner holds all its credits again, lossable flits included
+  task automatic wait_credits(int limit, string phase);
+    int waited;
+    bit short;
+    waited = 0;
+    do begin
+      short = 0;
+      for (int p = 0; p < N_FABRIC; p++)
+        short |= partner_stat[p].credit != {N_VN{8'(FABRIC_CREDITS)}};
+      wait_cycles(1);
+      waited++;
+    end while (short && waited < limit);
+    if (short)
+      fail($sformatf("%s: partner credits still short after %0d cycles", phase, limit));
+  endtask
+
+  // wait until a partner that frees nothing holds its whole buffer
+  task automatic wait_full(int p, int limit, int burst, string phase);
+    int waited;
+    waited = 0;
+    while (partner_stat[p].occupancy != N_VN * PARTNER_PER_VN && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (partner_stat[p].occupancy != N_VN * PARTNER_PER_VN)
+      fail($sformatf("%s: partner %0d holds %0d flits %0d cycles after a %0d-cycle burst, its buffer has %0d", phase,
+                     p, partner_stat[p].occupancy, limit, burst, N_VN * PARTNER_PER_VN));
   endtask
 
   // CONTENTION: every input to one output
@@ -920,6 +1103,22 @@ module fls_tb;
       if (rate_pct(target == LOCAL ? lcl_out_count : tx_data[target]) < CONTENTION_MIN_PCT)
         fail($sformatf("contention: output %0d busy in only %0d of %0d cycles", target,
                        target == LOCAL ? lcl_out_count : tx_data[target], measured));
+    end
+
+    // acks held back at full load: every port holds at RPL_HOLD_AT unacknowledged flits, within its
+    // RPL_DEPTH entries, and the freeze ends before a retry timeout
+    traffic(0);
+    wait_delivered(DRAIN_LIMIT);
+    permutation(3, 2, 1, 0, LOCAL);
+    traffic(1);
+    wait_cycles(WARMUP);
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_cfg[p].freeze_ack = 1;
+    wait_cycles(FREEZE_CYCLES);
+    for (int p = 0; p < N_FABRIC; p++) begin
+      partner_cfg[p].freeze_ack = 0;
+      if (partner_stat[p].ack_gap_max < RPL_HOLD_AT)
+        fail($sformatf("contention: port %0d sent only %0d flits past a frozen ack", p, partner_stat[p].ack_gap_max));
     end
     drain("contention");
     expect_quiet(ALL_PORTS, "contention");
@@ -959,6 +1158,7 @@ module fls_tb;
     int state;
     int crc_before;
     logic [31:0] value;
+    logic [31:0] nacks [N_FABRIC];
     finding("DR-4", "one side reset or disabled in mid-traffic; other ports keep delivering, no duplicates");
     finding("R-1", "committed flits of port 1 held across its re-initialization, new flits go to a new output");
     finding("R-4", "restarts of one side with the other side idle");
@@ -966,23 +1166,27 @@ module fls_tb;
     wait_up(ALL_PORTS, "link_reset");
     clear_counters();
 
-    // partner 1 restarts while its committed flits wait for the engine
-    engine_cfg.withhold = 1;
-    uniform(5'b01101);
-    send_to(1, nodes_to(LOCAL));
-    traffic(1);
-    wait_cycles(WARMUP);
-    disturb(1, 1);
-    pulse_partner(1, '{restart: 1, default: 0});
-    wait_cycles(WARMUP);
-    link_state(1, state);
-    if (state != int'(LINK_INIT))
-      fail($sformatf("link_reset: port 1 in state %0d with committed flits, expected INIT", state));
-    send_to(1, nodes_to(3));
-    engine_cfg.withhold = 0;
-    wait_up(4'b0010, "link_reset port 1");
-    wait_cycles(MARGIN);
-    disturb(1, 0);
+    // partner 1 restarts while its committed flits of one VN wait for the engine
+    for (int v = 0; v < N_VN; v++) begin
+      engine_cfg.withhold = 1;
+      uniform(5'b01101);
+      send_to(1, nodes_to(LOCAL));
+      partner_cfg[1].vn_mask = 4'(1 << v);
+      traffic(1);
+      wait_cycles(WARMUP);
+      disturb(1, 1);
+      pulse_partner(1, '{restart: 1, default: 0});
+      wait_cycles(WARMUP);
+      link_state(1, state);
+      if (state != int'(LINK_INIT))
+        fail($sformatf("link_reset: port 1 in state %0d with committed flits on vn %0d, expected INIT", state, v));
+      send_to(1, nodes_to(3));
+      engine_cfg.withhold = 0;
+      wait_up(4'b0010, "link_reset port 1");
+      wait_cycles(MARGIN);
+      disturb(1, 0);
+    end
+    partner_cfg[1].vn_mask = ALL_VN;
 
     // PORT_ENABLE bit 2 off and on in mid-traffic, ERR_INJECT while down
     uniform('1);
@@ -1021,6 +1225,25 @@ module fls_tb;
     wait_cycles(ENABLE_SETTLE * 4);
     wait_up(4'b0001, "link_reset idle partner 0");
     disturb(0, 0);
+
+    // a NACK outstanding when the partner restarts goes with the link, so the first failure after UP
+    // gets a NACK of its own
+    for (int p = 0; p < N_FABRIC; p++)
+      disturb(p, 1);
+    pulse_all('{bad_ctrl_then_data: 1, default: 0});
+    pulse_all('{restart: 1, default: 0});
+    wait_cycles(ENABLE_SETTLE * 4);
+    wait_up(ALL_PORTS, "link_reset idle restart");
+    for (int p = 0; p < N_FABRIC; p++)
+      ahb_read(port_reg(p, PR_NACK), nacks[p]);
+    pulse_all('{bad_ctrl_then_data: 1, default: 0});
+    wait_cycles(MARGIN);
+    for (int p = 0; p < N_FABRIC; p++) begin
+      ahb_read(port_reg(p, PR_NACK), value);
+      if (value != nacks[p] + 1)
+        fail($sformatf("link_reset: port %0d sent %0d NACKs for a bad flit after a restart", p, value - nacks[p]));
+      disturb(p, 0);
+    end
     uniform('1);
     traffic(1);
     wait_cycles(WARMUP);
@@ -1064,6 +1287,7 @@ module fls_tb;
 
   // PARTNER DOWN: partner 2 never comes up, partner 1 goes silent for a while
   task automatic run_partner_down();
+    int reinit [2] = '{REINIT_SHORT, REINIT_LONG};
     int state;
     longint silent_from;
     int silent_for;
@@ -1092,42 +1316,68 @@ module fls_tb;
                      lowest_rate(5'b01011), lcl_in_count, measured));
 
     // port 1 leaves UP after N_REINIT timeouts of RETRY_TIMEOUT, counted from the last ack
-    disturb(1, 1);
-    partner_cfg[1].enable = 0;
-    silent_from = cycle;
-    do
-      link_state(1, state);
-    while (state == int'(LINK_UP) && cycle - silent_from < longint'(WARMUP * 2));
-    silent_for = int'(cycle - silent_from);
-    read_counters(1, counts);
-    $display("partner_down: port 1 left UP %0d cycles after its partner fell silent, %0d timeouts", silent_for,
-             counts[3]);
-    if (state != int'(LINK_INIT) || counts[3] != REINIT_SHORT || silent_for < REINIT_SHORT * RETRY_SHORT ||
-        silent_for > REINIT_SHORT * RETRY_SHORT + 2 * phy_latency + MARGIN / 2)
-      fail($sformatf("partner_down: port 1 in state %0d after %0d cycles and %0d timeouts, expected INIT after %0d",
-                     state, silent_for, counts[3], REINIT_SHORT));
-    partner_cfg[1].enable = 1;
-    wait_up(4'b1011, "partner_down partner 1 back");
-    wait_cycles(MARGIN);
-    disturb(1, 0);
+    foreach (reinit[k]) begin
+      ahb_write(ADDR_N_REINIT, reinit[k]);
+      ahb_write(port_reg(1, PR_TIMEOUT), '0);
+      disturb(1, 1);
+      partner_cfg[1].enable = 0;
+      silent_from = cycle;
+      do
+        link_state(1, state);
+      while (state == int'(LINK_UP) && cycle - silent_from < longint'(reinit[k] * RETRY_SHORT + WARMUP));
+      silent_for = int'(cycle - silent_from);
+      read_counters(1, counts);
+      $display("partner_down: port 1 left UP %0d cycles after its partner fell silent, %0d timeouts", silent_for,
+               counts[3]);
+      if (state != int'(LINK_INIT) || counts[3] != reinit[k] || silent_for < reinit[k] * RETRY_SHORT ||
+          silent_for > reinit[k] * RETRY_SHORT + 2 * phy_latency + MARGIN / 2)
+        fail($sformatf("partner_down: port 1 in state %0d after %0d cycles and %0d timeouts, expected INIT after %0d",
+                       state, silent_for, counts[3], reinit[k]));
+      partner_cfg[1].enable = 1;
+      wait_up(4'b1011, "partner_down partner 1 back");
+      wait_cycles(MARGIN);
+      disturb(1, 0);
+    end
     wait_cycles(WARMUP);
     drain("partner_down");
     ahb_read(port_reg(2, PR_DISCARD), value);
     if (int'(value) != lost_out[2])
       fail($sformatf("partner_down: DISCARD[2] %0d, flits lost for output 2 %0d", value, lost_out[2]));
-    expect_idle(4'b1011, "partner_down");
+
+    // partner 2 comes up freeing nothing while every input sends to it; flits granted in discard mode
+    // just before its up edge are dropped, so exactly its 16 credits a VN are used
+    partner_cfg[2].free_pct = 0;
+    uniform(N_PORT'(1 << 2));
+    traffic(1);
+    wait_cycles(WARMUP);
+    partner_cfg[2].enable = 1;
+    wait_up(4'b0100, "partner_down partner 2 up");
+    wait_full(2, DRAIN_LIMIT, 0, "partner_down");
+    wait_cycles(MARGIN);
+    partner_cfg[2].free_pct = 7'(PERCENT);
+    traffic(0);
+    wait_credits(DRAIN_LIMIT, "partner_down");
+    disturb(2, 0);
+    drain("partner_down partner 2 up");
+    expect_idle(ALL_PORTS, "partner_down");
   endtask
 
   // BLOCK RESET: fab_rst_n alone in mid-traffic, then the engine's ready
   task automatic run_block_reset();
     int op [4];
     logic [31:0] value [4];
+    int discard_op [N_FABRIC];
+    logic [31:0] discard [N_FABRIC];
+    longint release_cycle;
     int lost_before;
     finding("DR-5", "fab_rst_n in mid-traffic, local credits announced again");
     finding("R-3", "ready levels: no local credit lost or doubled across a reset of either side");
     program_dut(ALL_PORTS);
     wait_up(ALL_PORTS, "block_reset");
     uniform('1);
+    // forced NACKs keep replays going, so outputs hold flits when the reset comes
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_cfg[p].force_nack_every = NACK_EVERY;
     traffic(1);
     wait_cycles(WARMUP * 2);
 
@@ -1143,16 +1393,30 @@ module fls_tb;
     op[1] = ahb_push(0, ADDR_NODE_ID, '0);
     op[2] = ahb_push(1, ADDR_NODE_ID, OWN_NODE);
     op[3] = ahb_push(0, ADDR_NODE_ID, '0);
+    for (int p = 0; p < N_FABRIC; p++)
+      discard_op[p] = ahb_push(0, port_reg(p, PR_DISCARD), '0);
     wait_cycles(1);
     fab_rst_n = 1;
+    release_cycle = cycle;
     enable_shadow = '0;
+    for (int p = 0; p < N_FABRIC; p++)
+      partner_cfg[p].force_nack_every = 0;
     for (int k = 0; k < 4; k++)
       ahb_wait(op[k], value[k]);
     if (value[1] != 0 || value[3] != OWN_NODE)
       fail($sformatf("block_reset: NODE_ID reads %0d after a write in reset and %0d after a write behind it",
                      value[1], value[3]));
 
+    // the first flit the engine sends after the reset cannot reach an output before these reads
+    for (int p = 0; p < N_FABRIC; p++) begin
+      ahb_wait(discard_op[p], discard[p]);
+      if (discard[p] != 0)
+        fail($sformatf("block_reset: DISCARD[%0d] reads %0d just after the reset", p, discard[p]));
+    end
+
     program_dut(ALL_PORTS);
+    // every flit that reached our pins before the release is lost, and none may come out later
+    purge(release_cycle);
     wait_up(ALL_PORTS, "block_reset");
     wait_cycles(MARGIN);
     for (int p = 0; p < N_PORT; p++) begin
@@ -1171,11 +1435,16 @@ module fls_tb;
     send_to(LOCAL, nodes_to(0) | nodes_to(1) | nodes_to(2) | nodes_to(3));
     traffic(1);
     wait_cycles(WARMUP);
+    // the engine is full when its ready rises again, so a flit granted in discard mode before the
+    // rise and let through after it would arrive without a credit
+    engine_cfg.withhold = 1;
+    wait_cycles(WARMUP);
     disturb_output(LOCAL, 1);
     engine_cfg.ready = 0;
     wait_cycles(MARGIN / 2);
     engine_cfg.ready = 1;
     wait_cycles(MARGIN);
+    engine_cfg.withhold = 0;
     disturb_output(LOCAL, 0);
     wait_cycles(WARMUP);
     drain("block_reset engine");
@@ -1184,6 +1453,12 @@ module fls_tb;
       fail($sformatf("block_reset: LOCAL_DISCARD %0d, flits lost for the engine %0d", value[0],
                      lost_out[LOCAL] - lost_before));
     expect_idle(ALL_PORTS, "block_reset");
+
+    // the shortest reset after a long run released; the pin checks time the release
+    block_reset(RESET_MIN);
+    wait_ready();
+    wait_cycles(RELEASE_LIMIT);
+    expect_reg(ADDR_PORT_ENABLE, 0, "PORT_ENABLE after a short reset");
   endtask
 
   // SEQUENCE
@@ -1205,13 +1480,18 @@ module fls_tb;
     reset_seen = 0;
     reset_low = 0;
     since_release = 0;
+    ready_was = 0;
     measure = 0;
     measured = 0;
     enable_shadow = '0;
     tx_valid_was = '0;
     for (int p = 0; p < N_FABRIC; p++) begin
+      tx_last_seq[p] = '0;
+      tx_top_seq[p] = '0;
+      replay_last[p] = 0;
       enable_age[p] = 0;
       tx_data_total[p] = 0;
+      tx_bad_total[p] = 0;
     end
     models_default();
     scan_clk = 0;

@@ -20,6 +20,14 @@ module fls_tb_partner
 
   localparam int RESTART_DOWN = 16;          // cycles silent before a restart's INIT
   localparam int STALE_TRIGGER = 8;          // silent cycles that look like a DUT restart
+  localparam int PROBE_PAIR = 2;             // bad data flits launched just ahead of the probe's NACK
+  localparam int PROBE_SLACK = 40;           // cycles beyond two round trips for the probe's replay
+  // A good NACK reaches the DUT's input register P+1 cycles after launch and is used 3 edges later.
+  // The first replay read comes REPLAY_DELAY edges after that, and its flit reaches the PHY 2 edges
+  // later and this end P+1 cycles after that.
+  localparam int NACK_USE = 3;
+  localparam int READ_TO_PHY = 2;
+  localparam int REPLAY_SLACK = 16;          // cycles beyond that before a NACK counts as ignored
   localparam logic [FLIT_W-1:0] OVERLAY_MASK = {{(FLIT_W - OVERLAY_LO){1'b1}}, {OVERLAY_LO{1'b0}}};
 
   typedef struct packed {
@@ -72,9 +80,36 @@ module fls_tb_partner
   logic [CRD_W-1:0] freed [N_VN];
   int force_count;
 
+  // ACK FREEZE
+  // The DUT holds at most RPL_DEPTH - 1 flits past the last ack it has seen.
+  logic [7:0] frozen_ack;
+  int ack_gap_max;
+
   // COUNTS
   int sent_new, accepted, crc_errors, bad_sent, dup_sent, nacks_seen, nacks_sent, replays, timeouts;
   int duplicates, ahead, inits, idle_run;
+
+  // NACK WATCH
+  // After a good NACK for a flit that the DUT has sent, that flit must come again within the
+  // replay time, whatever its CRC; a NACK that is ignored shows only as a later retry timeout.
+  bit watch_armed;
+  bit evidence;                              // a data flit at or past the expected number arrived
+  logic [7:0] watch_seq;
+  longint watch_from;
+
+  // POISON PROBE
+  // A bad control flit draws a NACK whose ack is the expected number. The probe times that NACK
+  // once, gets one flit accepted to clear it, then launches the next two new flits with bad CRCs
+  // so that they arrive just ahead of the next such NACK. The replay's first flit then reaches the
+  // DUT right behind a poisoned flit, and must be accepted.
+  typedef enum int {PROBE_IDLE, PROBE_TIME, PROBE_TIME_WAIT, PROBE_CLEAR, PROBE_CLEAR_WAIT, PROBE_SEND,
+                    PROBE_SEND_WAIT, PROBE_RECOVER} probe_e;
+  probe_e probe_step;
+  bit probe_force;                           // the probe sends a new flit this cycle
+  longint probe_launch;
+  longint probe_nack;
+  int probe_round_trip;
+  int probe_done;
 
   // window check: seq lies in [oldest, next_seq)
   function automatic bit in_window(logic [7:0] seq);
@@ -106,6 +141,11 @@ module fls_tb_partner
     nack_pending = 0;
     timer = 0;
     consecutive_timeouts = 0;
+    if (probe_step != PROBE_IDLE)
+      fail($sformatf("partner %0d cycle %0d: link re-initialized during the poison probe", INDEX, cycle));
+    watch_armed = 0;
+    evidence = 0;
+    probe_step = PROBE_IDLE;
     for (int v = 0; v < N_VN; v++) begin
       credit[v] = 0;
       last_seen[v] = 0;
@@ -136,6 +176,18 @@ module fls_tb_partner
     pending_duplicate = 0;
     pending_over_credit = 0;
     history_count = 0;
+    frozen_ack = ACK_AFTER_INIT;
+    ack_gap_max = 0;
+    watch_armed = 0;
+    evidence = 0;
+    watch_seq = 0;
+    watch_from = 0;
+    probe_step = PROBE_IDLE;
+    probe_force = 0;
+    probe_launch = 0;
+    probe_nack = 0;
+    probe_round_trip = 0;
+    probe_done = 0;
     stale_armed = 0;
     stale_left = 0;
     stale_seq = 0;
@@ -204,6 +256,7 @@ module fls_tb_partner
                      oldest, next_seq));
     if (flit[F_NACK]) begin
       nacks_seen++;
+      probe_nack_seen();
       if (in_window(ack + 1))
         start_replay(ack + 1);
       else if (8'(ack + 1) != next_seq)
@@ -266,9 +319,15 @@ module fls_tb_partner
         ahead++;
         request_nack();
       end else begin
+        if (cfg.freeze_ack && int'(8'(seq - frozen_ack)) > ack_gap_max)
+          ack_gap_max = int'(8'(seq - frozen_ack));
+        if (cfg.freeze_ack && int'(8'(seq - frozen_ack)) > RPL_DEPTH)
+          fail($sformatf("partner %0d cycle %0d: data flit %0d with the ack frozen at %0d", INDEX, cycle, seq,
+                         frozen_ack));
         force_count++;
         occupancy[vn]++;
         expected++;
+        evidence = 0;
         nack_outstanding = 0;
         accepted++;
         deliver(INDEX, flit & ~OVERLAY_MASK, longint'(stamp));
@@ -281,16 +340,55 @@ module fls_tb_partner
     end
   endtask
 
+  // a DUT flit reaches this end, before any loss on the wire; the seq of a bad flit is only a hint
+  // here, and the bench's bad flits differ from good ones in CRC bit 0 alone
+  task automatic watch_arrival(logic [FLIT_W-1:0] flit);
+    logic [7:0] seq;
+    seq = flit[F_SEQ +: SEQ_W];
+    if (!flit[F_KIND]) begin
+      if (flit[STATE_W-1:0] != LINK_UP)
+        watch_armed = 0;
+      return;
+    end
+    if (int'(8'(seq - expected)) < DUPLICATE_SPAN)
+      evidence = 1;
+    if (watch_armed && seq == watch_seq)
+      watch_armed = 0;
+  endtask
+
+  // a NACK leaves this end
+  function automatic void watch_nack(bit lost);
+    if (lost || !evidence || state != LINK_UP || watch_armed)
+      return;
+    watch_armed = 1;
+    watch_seq = expected;
+    watch_from = cycle;
+  endfunction
+
+  // the DUT has had its time to replay
+  task automatic watch_step();
+    if (state != LINK_UP)
+      watch_armed = 0;
+    if (watch_armed &&
+        cycle - watch_from > longint'(2 * (phy_latency + 1) + NACK_USE + REPLAY_DELAY + READ_TO_PHY + REPLAY_SLACK)) begin
+      fail($sformatf("partner %0d cycle %0d: NACK for %0d sent at cycle %0d, no replay of it yet", INDEX, cycle,
+                     watch_seq, watch_from));
+      watch_armed = 0;
+    end
+  endtask
+
   // one flit out of the receive line
   task automatic receive(line_t line);
     logic [FLIT_W-1:0] flit;
     bit was_up;
     if (!line.valid) begin
       idle_run++;
+      watch_armed = 0;
       return;
     end
     idle_run = 0;
     flit = line.flit[FLIT_W-1:0];
+    watch_arrival(flit);
     if (flit[F_KIND] && $urandom_range(PERMILLE - 1) < int'(cfg.rx_drop_pm))
       return;
     if (state == LINK_DOWN)
@@ -377,6 +475,9 @@ module fls_tb_partner
           if (timer >= int'(cfg.retry_timeout)) begin
             timer = 0;
             timeouts++;
+            if (probe_step == PROBE_RECOVER)
+              fail($sformatf("partner %0d cycle %0d: the replay behind a poisoned flit was lost, retry timeout",
+                             INDEX, cycle));
             consecutive_timeouts++;
             if (consecutive_timeouts >= int'(cfg.n_reinit))
               enter_init();
@@ -389,11 +490,11 @@ module fls_tb_partner
   endtask
 
   // next VN with a credit, round robin; -1 for none
-  function automatic int pick_vn(bit ignore_credit);
+  function automatic int pick_vn();
     int vn;
     for (int k = 1; k <= N_VN; k++) begin
       vn = (int'(vn_rotation) + k) % N_VN;
-      if (cfg.vn_mask[vn] && (credit[vn] > 0 || ignore_credit)) begin
+      if (cfg.vn_mask[vn] && credit[vn] > 0) begin
         vn_rotation = 2'(vn);
         return vn;
       end
@@ -419,11 +520,13 @@ module fls_tb_partner
       flit = replay_mem[seq[6:0]];
       return 1;
     end
-    if (!cfg.traffic || unacked >= PARTNER_WINDOW)
+    if (probe_step != PROBE_IDLE && !probe_force)
       return 0;
-    if (!force_data && $urandom_range(PERCENT - 1) >= int'(cfg.rate_pct))
+    if (!probe_force && (!cfg.traffic || unacked >= PARTNER_WINDOW))
       return 0;
-    vn = pick_vn(pending_over_credit);
+    if (!force_data && !probe_force && $urandom_range(PERCENT - 1) >= int'(cfg.rate_pct))
+      return 0;
+    vn = pending_over_credit ? int'(cfg.over_vn) : pick_vn();
     if (vn < 0)
       return 0;
     pending_over_credit = 0;
@@ -453,6 +556,42 @@ module fls_tb_partner
     return flit;
   endfunction
 
+  // a NACK from the DUT during the probe
+  task automatic probe_nack_seen();
+    case (probe_step)
+      PROBE_TIME_WAIT: begin
+        probe_round_trip = int'(cycle - probe_launch);
+        probe_step = PROBE_CLEAR;
+      end
+      PROBE_SEND_WAIT: begin
+        if (int'(cycle - probe_launch) != probe_round_trip)
+          fail($sformatf("partner %0d cycle %0d: probe NACK after %0d cycles, %0d when timed", INDEX, cycle,
+                         cycle - probe_launch, probe_round_trip));
+        probe_nack = cycle;
+        probe_step = PROBE_RECOVER;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // probe steps that need no flit
+  task automatic probe_step_on();
+    case (probe_step)
+      PROBE_CLEAR_WAIT:
+        if (unacked == 0)
+          probe_step = PROBE_SEND;
+      PROBE_RECOVER:
+        if (unacked == 0) begin
+          if (cycle - probe_nack > longint'(4 * phy_latency + PROBE_SLACK))
+            fail($sformatf("partner %0d cycle %0d: replay behind a poisoned flit acknowledged %0d cycles after the NACK",
+                           INDEX, cycle, cycle - probe_nack));
+          probe_done++;
+          probe_step = PROBE_IDLE;
+        end
+      default: ;
+    endcase
+  endtask
+
   // the flit launched this cycle
   function automatic line_t transmit();
     line_t line;
@@ -470,14 +609,25 @@ module fls_tb_partner
         flit = stale_flit();
         data = 1;
       end
-    end else if (state == LINK_UP && !pending_bad_ctrl)
+    end else if (state == LINK_UP && !pending_bad_ctrl) begin
+      probe_force = probe_step == PROBE_CLEAR || (probe_step == PROBE_SEND_WAIT && !replaying &&
+                    cycle - probe_launch >= longint'(probe_round_trip - PROBE_PAIR) &&
+                    cycle - probe_launch < longint'(probe_round_trip));
       data = next_data(flit);
+      if (data && probe_step == PROBE_CLEAR)
+        probe_step = PROBE_CLEAR_WAIT;
+      else if (data && probe_force)
+        pending_bad_data = 1;
+      probe_force = 0;
+    end
     force_data = 0;
     if (!data) begin
       flit = '0;
       flit[STATE_W-1:0] = state;
     end
-    flit[F_ACK +: SEQ_W] = expected - 1;
+    if (!cfg.freeze_ack || state != LINK_UP)
+      frozen_ack = expected - 1;
+    flit[F_ACK +: SEQ_W] = frozen_ack;
     flit[F_NACK] = nack_pending;
     flit[F_CRD_VN +: 2] = crd_rotation;
     flit[F_CRD_CNT +: CRD_W] = state == LINK_UP ? freed[crd_rotation] : '0;
@@ -492,6 +642,11 @@ module fls_tb_partner
         pending_bad_data = 0;
         bad = 1;
       end
+    end else if (state == LINK_UP && unacked == 0 && !replaying && !nack_pending &&
+                 (probe_step == PROBE_TIME || probe_step == PROBE_SEND)) begin
+      bad = 1;
+      probe_launch = cycle;
+      probe_step = probe_step == PROBE_TIME ? PROBE_TIME_WAIT : PROBE_SEND_WAIT;
     end else if (pending_bad_ctrl || $urandom_range(PERMILLE - 1) < int'(cfg.err_ctrl_pm)) begin
       bad = 1;
       if (pending_bad_ctrl)
@@ -508,6 +663,8 @@ module fls_tb_partner
       line.valid = 0;
     if (bad && line.valid)
       bad_sent++;
+    if (flit[F_NACK])
+      watch_nack(bad || !line.valid);
     line.stamp = 32'(cycle + longint'(phy_latency));
     return line;
   endfunction
@@ -525,6 +682,8 @@ module fls_tb_partner
       rx_line[0].valid = phy_tx_valid;
       rx_line[0].flit = phy_tx_flit;
       rx_line[0].stamp = 32'(cycle - 1);
+      if (phy_tx_valid && phy_tx_flit[F_KIND])
+        seen_on_wire(phy_tx_flit[FLIT_W-1:0] & ~OVERLAY_MASK);
       check_rotation(phy_tx_valid, phy_tx_flit);
       arriving = rx_line[phy_latency];
 
@@ -540,6 +699,8 @@ module fls_tb_partner
         pending_duplicate = 1;
       if (pulse.over_credit)
         pending_over_credit = 1;
+      if (pulse.poison_probe && probe_step == PROBE_IDLE)
+        probe_step = PROBE_TIME;
       if (cfg.stale_cycles == 0)
         stale_armed = 1;
       if (stale_trigger(arriving)) begin
@@ -552,6 +713,8 @@ module fls_tb_partner
         receive(arriving);
       free_entries();
       link_step();
+      probe_step_on();
+      watch_step();
 
       for (int i = PHY_LATENCY_MAX; i > 0; i--)
         tx_line[i] = tx_line[i-1];
@@ -568,6 +731,9 @@ module fls_tb_partner
     stat.dup_sent <= dup_sent;
     stat.nacks_seen <= nacks_seen;
     stat.nacks_sent <= nacks_sent;
+    stat.probe_busy <= probe_step != PROBE_IDLE;
+    stat.probe_done <= probe_done;
+    stat.ack_gap_max <= ack_gap_max;
     stat.replays <= replays;
     stat.timeouts <= timeouts;
     stat.duplicates <= duplicates;

@@ -96,6 +96,8 @@ package fls_tb_pkg;
     logic [3:0]  n_reinit;
     logic [15:0] stale_cycles;     // on the DUT's restart keep streaming old flits, 0 never
     logic        overflow_ok;      // refuse a flit without a credit quietly (partner against partner)
+    logic [1:0]  over_vn;          // VN of the flit sent without a credit
+    logic        freeze_ack;       // keep sending the ack field of the moment this was set
   } partner_cfg_t;
 
   typedef struct packed {
@@ -104,6 +106,7 @@ package fls_tb_pkg;
     logic bad_data;                // corrupt the next data flit
     logic duplicate;               // resend the last data flit before the next new one
     logic over_credit;             // send one data flit without a credit
+    logic poison_probe;            // replay right behind a poisoned flit, see the partner
   } partner_pulse_t;
 
   typedef struct packed {
@@ -123,6 +126,9 @@ package fls_tb_pkg;
     logic [31:0] unacked;
     logic [31:0] occupancy;        // own receive buffer, all VNs
     logic [31:0] idle_run;         // cycles since the last DUT flit
+    logic        probe_busy;       // poison probe still running
+    logic [31:0] probe_done;       // poison probes completed
+    logic [31:0] ack_gap_max;      // most DUT flits past the frozen ack
     logic [4*8-1:0] credit;        // credits for the DUT's receive buffer, 8 bits per VN
   } partner_stat_t;
 
@@ -284,6 +290,8 @@ package fls_tb_pkg;
     int src;
     int out;
     bit lossable;
+    bit on_wire;                         // seen on the output's phy_tx_flit
+    bit forgotten;                       // its partner re-initialized before an ack
   } pending_t;
 
   pending_t pending [int unsigned];
@@ -293,6 +301,7 @@ package fls_tb_pkg;
   bit window_in [N_PORT];                // unacknowledged flits of this input may be lost
   bit window_src [N_PORT];               // every flit of this input may be lost (block reset)
   int lost_out [N_PORT];
+  int unseen_out [N_PORT];               // lost without reaching the PHY, nor forgotten by the sender
   int lost_in [N_PORT];
   int delivered_out [N_PORT];
   int delivered_pair [N_PORT][N_PORT];
@@ -341,6 +350,8 @@ package fls_tb_pkg;
     entry.src = src;
     entry.out = out;
     entry.lossable = window_out[out] || window_src[src];
+    entry.on_wire = 0;
+    entry.forgotten = 0;
     pending[id] = entry;
     flow_queue[flow].push_back(id);
     flow_count[flow]++;
@@ -373,8 +384,7 @@ package fls_tb_pkg;
       if (!pending[head].lossable)
         fail($sformatf("output %0d cycle %0d: flit id %h (input %0d vn %0d, launched at %0d) lost, id %h behind it arrived",
                        out, now, head, entry.src, entry.flit[F_VN +: VN_W], pending[head].flit[P_STAMP +: 32], id));
-      lost_out[out]++;
-      lost_in[entry.src]++;
+      count_loss(pending[head]);
       pending.delete(head);
     end
     void'(flow_queue[flow].pop_front());
@@ -386,6 +396,39 @@ package fls_tb_pkg;
         latency_max = int'(now - longint'(flit[P_STAMP +: 32]));
   endfunction
 
+  // a flit is declared lost
+  function automatic void count_loss(pending_t entry);
+    lost_out[entry.out]++;
+    lost_in[entry.src]++;
+    if (!entry.on_wire && !entry.forgotten)
+      unseen_out[entry.out]++;
+  endfunction
+
+  // a data flit has left a fabric output on its PHY, good CRC or not
+  function automatic void seen_on_wire(logic [FLIT_W-1:0] flit);
+    int unsigned id;
+    id = flit[P_ID +: 32];
+    if (pending.exists(id) && pending[id].flit === flit)
+      pending[id].on_wire = 1;
+  endfunction
+
+  // a block reset has lost every flit launched at our pins before a cycle; a later arrival is stale
+  function automatic void purge(longint launched_by);
+    int unsigned old [$];
+    int unsigned kept [$];
+    foreach (pending[id])
+      if (longint'(pending[id].flit[P_STAMP +: 32]) < launched_by)
+        old.push_back(id);
+    foreach (old[k]) begin
+      count_loss(pending[old[k]]);
+      pending.delete(old[k]);
+    end
+    foreach (flow_queue[flow]) begin
+      kept = flow_queue[flow].find(id) with (pending.exists(id));
+      flow_queue[flow] = kept;
+    end
+  endfunction
+
   // a partner re-initialized with this flit unacknowledged
   function automatic void forget(int src, int unsigned id, longint now);
     if (!pending.exists(id))
@@ -395,6 +438,7 @@ package fls_tb_pkg;
       window_in[src] = 1;
     end
     pending[id].lossable = 1;
+    pending[id].forgotten = 1;
   endfunction
 
   // open or close the window in which flits for an output may be lost
@@ -438,8 +482,7 @@ package fls_tb_pkg;
                          entry.src, entry.out));
         shown++;
       end
-      lost_out[entry.out]++;
-      lost_in[entry.src]++;
+      count_loss(entry);
     end
     pending.delete();
     flow_queue.delete();
@@ -460,6 +503,7 @@ package fls_tb_pkg;
       window_in[p] = 0;
       window_src[p] = 0;
       lost_out[p] = 0;
+      unseen_out[p] = 0;
       lost_in[p] = 0;
       delivered_out[p] = 0;
       injected_in[p] = 0;
