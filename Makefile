@@ -47,10 +47,10 @@ vectors:
 model:
 	$(MAKE) -C model/murphi
 
-# SIGN-OFF FUNCTION CHECKS (bench at every level, mutants)
+# SIGN-OFF FUNCTION CHECKS: bench, coverage and mutants at every level
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 # PLACED PORT PARTITION: the flow through placement, its floorplan and scan targets, its chains
