@@ -12,7 +12,8 @@ LEVELS := fls_port fls_switch fls_top
 
 .PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
-        signoff clean
+        measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
+        measure-ir-sum signoff clean
 
 # CI
 test: lint unit pytest fourstate function check-floorplan early
@@ -71,6 +72,28 @@ early-fls_switch early-fls_top: early-%:
 	$(MAKE) -C flow $*-synth NUM_CORES=$(THREADS)
 	signoff run signoff/$*.toml --early build/flow/$*/results/asap7/$*/base/1_2_yosys.v --out build/signoff/$*.early
 
+# PROJECT MEASUREMENTS over all levels (flat figures and targets that sign-off does not judge)
+MEASURE := openroad -exit -no_splash -threads 1
+SPEF_CORNER ?= slow
+
+measure: measure-slvt measure-channels measure-utilization measure-clock measure-ir-sum
+
+measure-slvt measure-channels measure-utilization: measure-%:
+	$(MEASURE) scripts/measure_$*.tcl
+
+measure-ir-sum:
+	python3 scripts/measure_ir_sum.py build/signoff/fls_top build/signoff/fls_port build/signoff/fls_switch
+
+measure-clock:
+	TOP_NETLIST=build/signoff/fls_top/layout/final.v TOP_SPEF=build/signoff/fls_top/parasitics/$(SPEF_CORNER).spef \
+	PORT_NETLIST=build/signoff/fls_port/layout/final.v PORT_SPEF=build/signoff/fls_port/parasitics/$(SPEF_CORNER).spef \
+	SWITCH_NETLIST=build/signoff/fls_switch/layout/final.v SWITCH_SPEF=build/signoff/fls_switch/parasitics/$(SPEF_CORNER).spef \
+	sta -no_splash -exit scripts/measure_clock.tcl
+
+measure-clock-port:
+	ODB=build/flow/fls_port/results/asap7/fls_port/final/4_cts.odb OUT=build/measure/clock/fls_port $(MEASURE) scripts/measure_clock_export.tcl
+	PORT_NETLIST=build/measure/clock/fls_port/fls_port.v PORT_SPEF=build/measure/clock/fls_port/fls_port.spef sta -no_splash -exit scripts/measure_clock.tcl
+
 # IMPLEMENTATION
 synth:
 	for level in $(LEVELS); do $(MAKE) -C flow $$level-synth NUM_CORES=$(THREADS) || exit 1; done
@@ -81,6 +104,7 @@ place:
 # FULL SIGN-OFF (hours; outside CI)
 signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; done
+	$(MAKE) measure fourstate scan
 
 clean:
 	rm -rf build/unit build/signoff
