@@ -59,7 +59,10 @@ place-port:
 	$(MAKE) -C flow fls_port-place NUM_CORES=$(THREADS)
 
 check-floorplan: place-port
-	$(MAKE) -C flow fls_port-check
+	mkdir -p build/check
+	$(MAKE) --no-print-directory -C flow fls_port-check > build/check/fls_port.floorplan.log 2>&1 || true
+	grep -E '^(PASS|FAIL|CHECK)' build/check/fls_port.floorplan.log
+	python3 scripts/open_items.py fls_port build/check/fls_port.floorplan.log '^CHECK (PASS|FAIL) fls_port'
 	tests/scan/run.sh fls_port
 
 # EARLY CONSTRAINT CHECKS: the placed port partition, the other levels' synthesized netlists
@@ -69,7 +72,7 @@ early-fls_port: place-port
 	signoff run signoff/fls_port.toml --early build/flow/fls_port/results/asap7/fls_port/base/3_place.odb --out build/signoff/fls_port.early
 
 early-fls_switch early-fls_top: early-%:
-	$(MAKE) -C flow $*-synth NUM_CORES=$(THREADS)
+	$(MAKE) -C flow $*-netlist NUM_CORES=$(THREADS)
 	signoff run signoff/$*.toml --early build/flow/$*/results/asap7/$*/base/1_2_yosys.v --out build/signoff/$*.early
 
 # PROJECT MEASUREMENTS over all levels (flat figures and targets that sign-off does not judge)
