@@ -1,14 +1,16 @@
 // Bit-sliced AND-OR crossbar of the switch.
 module fls_sw_crossbar
   import fls_pkg::*;
-(
-  input  logic [N_SW-1:0][FLIT_W-1:0] in_flit,
+#(
+  parameter int WIDTH = FLIT_W
+) (
+  input  logic [N_SW-1:0][WIDTH-1:0] in_flit,
   input  logic [N_SW-1:0][N_SW-1:0]   select,    // [output][input] one-hot
-  output logic [N_SW-1:0][FLIT_W-1:0] out_flit
+  output logic [N_SW-1:0][WIDTH-1:0] out_flit
 );
 
   // Each bit gathers the same bit of every input, so one slice is one placement band.
-  for (genvar b = 0; b < FLIT_W; b++) begin : g_bit
+  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
     logic [N_SW-1:0] column;
 
     for (genvar i = 0; i < N_SW; i++) begin : g_input

@@ -1,16 +1,18 @@
 // Switch output stage with holding entries for replay stalls and discard of flits for a link that is not up.
 module fls_sw_output
   import fls_pkg::*;
-(
+#(
+  parameter int WIDTH = FLIT_W
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic [FLIT_W-1:0] arrival_flit,     // from the crossbar
+  input  logic [WIDTH-1:0] arrival_flit,     // from the crossbar
   input  logic              arrival_valid,
   input  logic              arrival_discard,  // granted while the output was not up
   input  logic              hold,             // pin register
   input  logic              up,               // pin register
-  output logic [FLIT_W-1:0] out_flit,
+  output logic [WIDTH-1:0] out_flit,
   output logic              out_valid,
   output logic              out_discard
 );
@@ -21,7 +23,7 @@ module fls_sw_output
 
   logic [STALL_DELAY-2:0]            hold_history_q;   // hold one to STALL_DELAY-1 cycles back
   logic                              stall;
-  logic [N_HOLD-1:0][FLIT_W-1:0]     holding;
+  logic [N_HOLD-1:0][WIDTH-1:0]     holding;
   logic [HOLD_PTR_W-1:0]             write_ptr_q;
   logic [HOLD_PTR_W-1:0]             read_ptr_q;
   logic [HOLD_COUNT_W-1:0]           count_q;
@@ -33,7 +35,7 @@ module fls_sw_output
   logic                              send_held;
   logic                              send_arrival;
   logic                              send;
-  logic [FLIT_W-1:0]                 send_flit;
+  logic [WIDTH-1:0]                 send_flit;
   logic [PENDING_W-1:0]              owed_q;           // discards not yet signalled
   logic [PENDING_W-1:0]              pending;
 
@@ -69,7 +71,7 @@ module fls_sw_output
   for (genvar k = 0; k < N_HOLD; k++) begin : g_holding
     logic              load;
     logic              entry_clk;
-    logic [FLIT_W-1:0] entry_q;
+    logic [WIDTH-1:0] entry_q;
 
     assign load = push && (write_ptr_q == HOLD_PTR_W'(k));
 

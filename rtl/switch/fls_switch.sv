@@ -16,35 +16,45 @@ module fls_switch
   input  logic [NODE_W-1:0]         in0_req_dst,
   output logic                      in0_grant_valid,
   output logic [VN_W-1:0]           in0_grant_vn,
-  input  logic [FLIT_W-1:0]         in0_flit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FLIT_W-1:0]         in0_flit,                 // overlay unused
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in0_valid,
   input  logic                      in1_req_valid,
   input  logic [VN_W-1:0]           in1_req_vn,
   input  logic [NODE_W-1:0]         in1_req_dst,
   output logic                      in1_grant_valid,
   output logic [VN_W-1:0]           in1_grant_vn,
-  input  logic [FLIT_W-1:0]         in1_flit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FLIT_W-1:0]         in1_flit,                 // overlay unused
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in1_valid,
   input  logic                      in2_req_valid,
   input  logic [VN_W-1:0]           in2_req_vn,
   input  logic [NODE_W-1:0]         in2_req_dst,
   output logic                      in2_grant_valid,
   output logic [VN_W-1:0]           in2_grant_vn,
-  input  logic [FLIT_W-1:0]         in2_flit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FLIT_W-1:0]         in2_flit,                 // overlay unused
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in2_valid,
   input  logic                      in3_req_valid,
   input  logic [VN_W-1:0]           in3_req_vn,
   input  logic [NODE_W-1:0]         in3_req_dst,
   output logic                      in3_grant_valid,
   output logic [VN_W-1:0]           in3_grant_vn,
-  input  logic [FLIT_W-1:0]         in3_flit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FLIT_W-1:0]         in3_flit,                 // overlay unused
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in3_valid,
   input  logic                      in4_req_valid,
   input  logic [VN_W-1:0]           in4_req_vn,
   input  logic [NODE_W-1:0]         in4_req_dst,
   output logic                      in4_grant_valid,
   output logic [VN_W-1:0]           in4_grant_vn,
-  input  logic [FLIT_W-1:0]         in4_flit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FLIT_W-1:0]         in4_flit,                 // overlay unused
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in4_valid,
   output logic [FLIT_W-1:0]         out0_flit,
   output logic                      out0_valid,
@@ -79,10 +89,14 @@ module fls_switch
 );
 
   // PIN GROUPS
+  // The overlay (bits 287:263) is zero off a link and the framer fills it, so the crossbar,
+  // output stages and holding entries carry only the bits below it.
+  localparam int BODY_W = OVERLAY_LO;
+
   logic [N_SW-1:0]                      req_valid;
   logic [N_SW-1:0][VN_W-1:0]            req_vn;
   logic [N_SW-1:0][NODE_W-1:0]          req_dst;
-  logic [N_SW-1:0][FLIT_W-1:0]          in_flit;
+  logic [N_SW-1:0][BODY_W-1:0]          in_flit;
   logic [N_SW-1:0]                      in_valid;
   logic [N_SW-1:0]                      hold_pin;
   logic [N_SW-1:0]                      up_pin;
@@ -91,7 +105,8 @@ module fls_switch
   assign req_valid = {in4_req_valid, in3_req_valid, in2_req_valid, in1_req_valid, in0_req_valid};
   assign req_vn = {in4_req_vn, in3_req_vn, in2_req_vn, in1_req_vn, in0_req_vn};
   assign req_dst = {in4_req_dst, in3_req_dst, in2_req_dst, in1_req_dst, in0_req_dst};
-  assign in_flit = {in4_flit, in3_flit, in2_flit, in1_flit, in0_flit};
+  assign in_flit = {in4_flit[BODY_W-1:0], in3_flit[BODY_W-1:0], in2_flit[BODY_W-1:0], in1_flit[BODY_W-1:0],
+                   in0_flit[BODY_W-1:0]};
   assign in_valid = {in4_valid, in3_valid, in2_valid, in1_valid, in0_valid};
   assign hold_pin = {out4_hold, out3_hold, out2_hold, out1_hold, out0_hold};
   assign up_pin = {out4_up, out3_up, out2_up, out1_up, out0_up};
@@ -221,23 +236,27 @@ module fls_switch
 
   // CROSSBAR
   logic [N_SW-1:0][N_SW-1:0]            crossbar_select;
-  logic [N_SW-1:0][FLIT_W-1:0]          crossbar_flit;
+  logic [N_SW-1:0][BODY_W-1:0]          crossbar_flit;
 
   assign crossbar_select = select_q[SW_OUTPUT_DELAY-2];
 
-  fls_sw_crossbar u_crossbar (
+  fls_sw_crossbar #(
+    .WIDTH (BODY_W)
+  ) u_crossbar (
     .in_flit  (in_flit),
     .select   (crossbar_select),
     .out_flit (crossbar_flit)
   );
 
   // OUTPUT STAGES
-  logic [N_SW-1:0][FLIT_W-1:0]          out_flit;
+  logic [N_SW-1:0][BODY_W-1:0]          out_flit;
   logic [N_SW-1:0]                      out_valid;
   logic [N_SW-1:0]                      out_discard;
 
   for (genvar j = 0; j < N_SW; j++) begin : g_output
-    fls_sw_output u_output (
+    fls_sw_output #(
+      .WIDTH (BODY_W)
+    ) u_output (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
@@ -252,19 +271,19 @@ module fls_switch
     );
   end
 
-  assign out0_flit = out_flit[0];
+  assign out0_flit = {{(FLIT_W - BODY_W){1'b0}}, out_flit[0]};
   assign out0_valid = out_valid[0];
   assign out0_discard = out_discard[0];
-  assign out1_flit = out_flit[1];
+  assign out1_flit = {{(FLIT_W - BODY_W){1'b0}}, out_flit[1]};
   assign out1_valid = out_valid[1];
   assign out1_discard = out_discard[1];
-  assign out2_flit = out_flit[2];
+  assign out2_flit = {{(FLIT_W - BODY_W){1'b0}}, out_flit[2]};
   assign out2_valid = out_valid[2];
   assign out2_discard = out_discard[2];
-  assign out3_flit = out_flit[3];
+  assign out3_flit = {{(FLIT_W - BODY_W){1'b0}}, out_flit[3]};
   assign out3_valid = out_valid[3];
   assign out3_discard = out_discard[3];
-  assign out4_flit = out_flit[4];
+  assign out4_flit = {{(FLIT_W - BODY_W){1'b0}}, out_flit[4]};
   assign out4_valid = out_valid[4];
   assign out4_discard = out_discard[4];
 
