@@ -1,6 +1,3 @@
-# ORFS runs for each level, built under build/flow/LEVEL.
-# make -C flow fls_port-place      synthesis to placement with timing repair
-# make -C flow fls_port-synth      synthesis only
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -22,15 +19,27 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
+
+# The synthesized netlist alone, which needs no views of the partitions
+$(foreach level,$(LEVELS),$(eval $(level)-netlist: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) \
+  $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/1_2_yosys.v))
+
+# The top reads the partitions' views, written from their placed databases
+VIEWS_DIR := $(ROOT)/build/flow/views
+fls_top-synth fls_top-floorplan fls_top-place: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+$(foreach level,fls_port fls_switch,$(eval $(VIEWS_DIR)/$(level)/$(level)_fast.lib: \
+  $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/3_6_place_repair_timing.odb ; $$(MAKE) $(level)-views))
+$(foreach level,fls_port fls_switch,$(eval $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/3_6_place_repair_timing.odb: ; \
+  $$(MAKE) $(level)-place))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(level)-synth ; $$(call orfs,$(level)) floorplan))
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
 $(foreach level,$(LEVELS),$(eval $(level)-clean: ; rm -rf $(ROOT)/build/flow/$(level)))
 
 # Floorplan and scan targets of a placed partition
-$(foreach level,fls_port fls_switch,$(eval $(level)-check: ; \
+$(foreach level,$(LEVELS),$(eval $(level)-check: ; \
   LEVEL=$(level) ODB=$(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(REPORT_ODB) \
   openroad -exit -no_splash -threads 1 $(ROOT)/scripts/check_floorplan.tcl))
 
@@ -41,9 +50,9 @@ $(foreach level,$(LEVELS),$(eval $(level)-route-estimate: ; $$(call orfs,$(level
 ABSTRACT_ODB ?= 3_6_place_repair_timing.odb
 $(foreach level,fls_port fls_switch,$(eval $(level)-views: ; \
   $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=slow \
-    ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(ROOT)/build/flow/views && \
+    ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(VIEWS_DIR)/$(level) && \
   $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=fast \
-    ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(ROOT)/build/flow/views))
+    ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(VIEWS_DIR)/$(level)))
 
 # Figures and worst paths of a placed level
 $(foreach level,$(LEVELS),$(eval $(level)-report: ; $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/scripts/report_placed.tcl REPORT_ODB=$(REPORT_ODB)))

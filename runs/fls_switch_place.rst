@@ -65,5 +65,46 @@ of five), or the pop is registered and the head moves a cycle later with the
 allocator masking a head that has just been granted. Either gives about
 100 ps.
 
-Not yet checked: clock tree (the switch has 10 clock gates on one tree),
-routing, hold with real clocks.
+Run 3: two holding entries
+--------------------------
+
+Commit e33ee4c sets ``N_HOLD`` to 2 and ``SCAN_SWITCH`` to 6. Run 3 is that
+switch, same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline (um)
+     - util.
+     - cells
+     - flops
+     - clock gates
+     - SS WNS (ps)
+     - SS TNS (ps)
+     - FF hold WNS (ps)
+     - SLVT
+   * - 3
+     - 63.9 x 145.8
+     - 48.3%
+     - 29,259
+     - 5,892
+     - 15
+     - -5.5
+     - -16.7
+     - +2.1
+     - 0.1%
+
+Four endpoints miss, again in the request mirrors. The worst,
+``up_q[3]`` to ``g_mirror[2].u_mirror/g_vn[2].count_q[2]`` (27 cells, 859 ps
+against 853.5 ps), is the same loop: 600 ps of allocator, then the pop
+decrements the FIFO count (INV, OR3, OA22, XOR2, AND2) in the same cycle. A
+registered pop, or a count kept as a one-hot or with a precomputed decrement,
+takes it off the path. Six chains of 982 flops each stay under 1,000.
+
+The picture ``fls_switch_placed.png`` shows run 3 after
+``3_6_place_repair_timing`` (flops red, logic green, buffers orange, clock gates
+purple).
+
+Not yet checked: clock tree (15 clock gates on one tree), routing, hold with
+real clocks.

@@ -83,3 +83,40 @@ the switch's 5,897 flops need six chains of at most 1,000, one more than
 Scan adds no cells: each DFFHQNx1 (0.292 um2) becomes an SDFHx1 (0.365 um2),
 which the outlines already count. Placement adds buffers, taps and hold cells,
 so placed counts come out above these.
+
+At commit 7abb20b
+-----------------
+
+``N_HOLD`` is now 2 and ``SCAN_SWITCH`` 6 (commit e33ee4c), and the port
+registers its configuration inputs (commit 3c5e29b). The same synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - cells each
+     - flops each
+     - cells in all
+   * - fls_port
+     - 4
+     - 9,338 (10 SRAMs among them)
+     - 1,498
+     - 37,352
+   * - fls_switch
+     - 1
+     - 26,632
+     - 5,892
+     - 26,632
+   * - fls_top, own logic
+     - 1
+     - 10,623
+     - 4,338
+     - 10,623
+   * - all
+     -
+     -
+     -
+     - 74,607
+
+The switch's six chains hold 982 flops each, under the limit of 1,000.

@@ -1,7 +1,3 @@
-# Holds a placed partition and its flow settings to the floorplan and scan targets.
-# openroad -exit -no_splash scripts/check_floorplan.tcl with LEVEL (fls_port or
-# fls_switch) and ODB set in the environment; prints one line a check and ends
-# with CHECK PASS, or CHECK FAIL and exit status 1.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(LEVEL)
@@ -11,16 +7,24 @@ set failures 0
 # Utilization of cells, taps and macros over the core, from the requirements,
 # with room for repair above it.
 set targets {
-  fls_port   {utilization 0.52 top_layer M5 chains 3 north {cfg_* ev_* clk rst_n scan_*}
+  fls_port   {utilization 0.52 top_layer M5 chains SCAN_PORT north {cfg_* ev_* clk rst_n scan_*}
               south {phy_*} east {sw_*} west {} lanes {sw_out_flit sw_in_flit}}
-  fls_switch {utilization 0.46 top_layer M6 chains 5
+  fls_switch {utilization 0.46 top_layer M6 chains SCAN_SWITCH
               north {in4_* out4_* cfg_* clk rst_n scan_*}
               west {in0_* out0_* in1_* out1_*} east {in2_* out2_* in3_* out3_*} south {}
               lanes {in0_flit out0_flit in1_flit out1_flit in2_flit out2_flit in3_flit out3_flit}}
+  fls_top    {utilization 0.0 top_layer M7 chains SCAN_TOP
+              north {lcl_* fab_clk fab_rst_n scan_clk scan_en test_mode scan_in* scan_out*}
+              south {phy*} east {ahb_*} west {} lanes {}}
 }
 set target [dict get $targets $level]
-set utilization_low [expr {[dict get $target utilization] - 0.02}]
-set utilization_high [expr {[dict get $target utilization] + 0.08}]
+
+# Chains of the level, from the package
+set package [open [file join $root rtl pkg fls_pkg.sv]]
+regexp "[dict get $target chains] = (\\d+);" [read $package] -> chain_target
+close $package
+set utilization_low [expr {max(0.0, [dict get $target utilization] - 0.02)}]
+set utilization_high [expr {[dict get $target utilization] > 0 ? [dict get $target utilization] + 0.08 : 1.0}]
 set chain_limit 1000
 set tap_reach 30.0
 set channel_width 15.0
@@ -129,6 +133,9 @@ for {set bit 0} {$bit < 288} {incr bit} {
       lappend heights [um [[[lindex [$bterm getBPins] 0] getBBox] yCenter]]
     }
   }
+  if {[llength $heights] == 0} {
+    continue
+  }
   set heights [lsort -real $heights]
   set worst [expr {max($worst, [lindex $heights end] - [lindex $heights 0])}]
 }
@@ -175,6 +182,50 @@ if {$level eq "fls_port"} {
     }
   }
   check channel_keepout [expr {$soft == 1}] "$soft soft blockage over the channel"
+} elseif {$level eq "fls_top"} {
+  # Partitions west to east on the south edge, ports 2 and 3 mirrored, channels
+  # of at most 12 um, and none in the east tenth of the die
+  set row {}
+  foreach name {u_port0 u_port1 u_switch u_port2 u_port3} {
+    set inst [$block findInst $name]
+    lappend row [list $name [$inst getOrient] [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] \
+      [um [[$inst getBBox] yMin]]]
+  }
+  set bad {}
+  set widest 0.0
+  set previous ""
+  foreach entry $row {
+    lassign $entry name orient x0 x1 y0
+    set want [expr {$name in {u_port2 u_port3} ? "MY" : "R0"}]
+    if {$orient ne $want} {
+      lappend bad "$name $orient"
+    }
+    if {$previous ne ""} {
+      set widest [expr {max($widest, $x0 - $previous)}]
+    }
+    set previous $x1
+  }
+  check macro_orientation [expr {[llength $bad] == 0}] "[llength $bad] wrong [lrange $bad 0 2]"
+  check channels [expr {$widest <= 12.0 && $widest > 0}] [format "widest channel %.2f um" $widest]
+  set reserve [expr {[um [$die xMax]] * 0.9}]
+  check east_reserve [expr {$previous <= $reserve}] [format "partitions end at %.2f um, reserve from %.2f um" $previous $reserve]
+  set low [lsort -real [lmap entry $row {lindex $entry 4}]]
+  check south_row [expr {[lindex $low end] - [um [$die yMin]] < 2.0}] [format "partitions stand %.2f um above the south edge" [lindex $low end]]
+  # Each PHY pin stands directly under the port pin of the same name
+  set off 0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^phy(\d)_(.*)$} [$bterm getName] -> port rest]} {
+      continue
+    }
+    incr count
+    set x [um [[[lindex [$bterm getBPins] 0] getBBox] xCenter]]
+    set box [[[$block findInst u_port$port] findITerm "phy_$rest"] getBBox]
+    if {abs(([um [$box xMin]] + [um [$box xMax]]) / 2.0 - $x) >= 0.05} {
+      incr off
+    }
+  }
+  check phy_pins [expr {$off == 0 && $count > 0}] "$off of $count PHY pins not under their port pin"
 } else {
   check macro_count [expr {[llength $macros] == 0}] "[llength $macros] macros"
 }
@@ -284,6 +335,18 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
     continue
   }
+  # chains of a partition instance are its own run's to check
+  set into_block 0
+  foreach reached [buffered_nets [$bterm getNet]] {
+    foreach iterm [$reached getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set into_block 1
+      }
+    }
+  }
+  if {$into_block} {
+    continue
+  }
   incr chains
   set length 0
   set net [$bterm getNet]
@@ -298,7 +361,7 @@ foreach bterm [$block getBTerms] {
   check "chain_$bit" [expr {$length > 0 && $length <= $chain_limit && $ends}] \
     "$length flops, ends on scan_out\[$bit\]: $ends"
 }
-check chain_count [expr {$chains == [dict get $target chains]}] "$chains chains"
+check chain_count [expr {$chains == $chain_target}] "$chains chains, [dict get $target chains] $chain_target"
 set loose 0
 dict for {name seen} $scan_flops {
   if {$seen != 1} {

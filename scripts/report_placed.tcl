@@ -1,5 +1,3 @@
-# Figures of a placed partition for the run records:
-# make -C flow LEVEL-report (REPORT_ODB names the database under the level's results).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) 3_place.sdc
 estimate_parasitics -placement

@@ -1,5 +1,3 @@
-# Global route of a placed partition, for its overflow and congestion map:
-# make -C flow LEVEL-route-estimate (REPORT_ODB names the database).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) 3_place.sdc
 source $::env(FASTROUTE_TCL)

@@ -1,5 +1,3 @@
-# Picture of a placed block from its boxes (scripts/write_boxes.tcl):
-# klayout -zz -r scripts/save_picture.py -rd boxes=BLOCK.boxes -rd png=BLOCK.png
 import pya
 
 # COLOURS, drawn in this order

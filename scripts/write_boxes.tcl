@@ -1,5 +1,4 @@
-# Boxes of a database for its picture, one "kind x0 y0 x1 y1" line each in
-# database units: openroad with ODB and BOXES set in the environment.
+# One "kind x0 y0 x1 y1" line a box, in database units
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set out [open $::env(BOXES) w]

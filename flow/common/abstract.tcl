@@ -1,5 +1,6 @@
-# Views of a placed partition for the top: its LEF, and a Liberty timing model
-# for the one corner that this session reads (CORNERS names it). The SDC is read
+# PARTITION VIEWS
+# One corner a session (CORNERS names it), as with two loaded the fast model
+# gets the slow clock-to-output. The SDC is read
 # with FLS_VIEWS set, so it has no driving cell on the clock port, which would
 # otherwise be counted into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl

@@ -1,5 +1,5 @@
-# Bit lanes shared by the port's inner edge and the switch's west and east edges.
-# Lane n carries bit n of the flit buses in both directions, so a port pin and
+# BIT LANES
+# The port's inner edge and the switch's west and east edges share them. Lane n carries bit n of the flit buses in both directions, so a port pin and
 # the switch pin it meets sit at the same height. Control bits take the middle
 # lanes, beside the switch allocator.
 

@@ -1,5 +1,6 @@
-# Partition outline from the synthesized netlist: the height is the row of
-# partitions at the top, the width gives the utilization that the level asks for.
+# PARTITION OUTLINE
+# The height is the row of partitions at the top; the width gives the
+# utilization that the level asks for, from the synthesized netlist.
 source $::env(FLOW_COMMON)/scan.tcl
 
 # Standard cell area, counting each plain flop at its scan flop's size

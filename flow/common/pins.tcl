@@ -1,5 +1,3 @@
-# Pin placement helpers: track grids from the database, pins on die edges.
-
 # Offset and pitch in um of a layer's tracks across its routing direction
 proc track_pattern {layer_name} {
   set block [ord::get_db_block]
@@ -111,11 +109,18 @@ proc spread_pins {names edge slots} {
   }
 }
 
-# Bus bit names of a port, lowest bit first
-proc bus_bits {name width} {
+# Bit names of a bus port as the netlist has it, lowest bit first
+proc bus_bits {name} {
+  set prefix "$name\["
   set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set pin [$bterm getName]
+    if {[string first $prefix $pin] == 0} {
+      set bit [string range $pin [string length $prefix] end-1]
+      if {[string is integer -strict $bit]} {
+        lappend bits [list $bit $pin]
+      }
+    }
   }
-  return $bits
+  return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
 }

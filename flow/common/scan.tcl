@@ -1,6 +1,6 @@
-# Full scan on ASAP7 by odb edits: plain flops become SDFH scan flops after
-# the floorplan, and chains are stitched by location after the first placement.
-# SDFH has only QN, so every chain inverts at each flop. Flops with an
+# SCAN
+# Plain flops become SDFH scan flops after the floorplan, and chains are
+# stitched by location after the first placement. SDFH has only QN, so every chain inverts at each flop. Flops with an
 # asynchronous reset have no scan twin and stay out of the chains.
 
 set ::scan_max_length 1000
@@ -33,7 +33,8 @@ proc scan_connect {inst pin net} {
 }
 
 # SWAP
-# Replace each plain flop by its scan flop under the same name, with SE on scan_en
+# Replace each plain flop by its scan flop under the same name, with SE on
+# scan_en, in the placement region and at the place that the flop had
 proc scan_swap_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -48,8 +49,20 @@ proc scan_swap_flops {} {
     set clock [scan_pin_net $inst CLK]
     set data [scan_pin_net $inst D]
     set output [scan_pin_net $inst QN]
+    set group [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block [$db findMaster $scan] $name]
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $flop setOrient $orient
+      $flop setLocation $x $y
+      $flop setPlacementStatus $status
+    }
     scan_connect $flop CLK $clock
     scan_connect $flop D $data
     if {$output ne ""} {

@@ -1,5 +1,6 @@
-# Supply strap settings shared by the grids and by the pin placement, which
-# keeps M5 pins off the straps. Each strap is a VDD and VSS pair.
+# SUPPLY STRAPS
+# The grids and the pin placement share them, so that M5 pins stay off the
+# straps. Each strap is a VDD and VSS pair.
 set ::strap_m5_width 0.12
 set ::strap_m5_spacing 0.072
 set ::strap_m5_pitch 2.88

@@ -1,4 +1,5 @@
-# Tap cells every 25 um in alternate rows, so every cell is within 30 um of a
+# TAP CELLS
+# Every 25 um in alternate rows, so every cell is within 30 um of a
 # tap along both its wells. Rows stop a halo short of each macro; end caps
 # close each row segment, short ones beside macros included.
 tapcell \

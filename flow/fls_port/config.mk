@@ -33,3 +33,17 @@ export MAX_ROUTING_LAYER = M5
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE, ROUTING AND FINISH
+# LVT BUFx12 tree sized for M5 wires; SRAM clock pins join the register tree
+# after the build. Timing is repaired once the SDC has been read again with the
+# tree built, so port budgets count from the registers' mean arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLS_SDC_FILE = $(SDC_FILE)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+
+# The SRAMs have no layout, so the GDS merge keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*

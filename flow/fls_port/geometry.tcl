@@ -1,5 +1,6 @@
-# Port partition geometry, in um, as seen for u_port0 and u_port1: the SRAM
-# columns stand on the west (outer) edge and the switch is to the east.
+# GEOMETRY
+# In um, as seen for u_port0 and u_port1: the SRAM columns stand on the west
+# (outer) edge and the switch is to the east.
 
 # SRAM COLUMNS
 # Receive buffer on the edge, replay buffer inside it. The channel between the

@@ -33,8 +33,8 @@ foreach entry [lane_list] {
 }
 
 # NORTH: REGISTERS, CLOCK, RESET, SCAN
-set north [concat cfg_enable [bus_bits cfg_retry_timeout 16] [bus_bits cfg_n_reinit 4] \
-  cfg_err_inject scan_en [bus_bits scan_in 3] rst_n clk [bus_bits scan_out 3] \
+set north [concat cfg_enable [bus_bits cfg_retry_timeout] [bus_bits cfg_n_reinit] \
+  cfg_err_inject scan_en [bus_bits scan_in] rst_n clk [bus_bits scan_out] \
   ev_link_state[0] ev_link_state[1] ev_crc_err ev_seq_err ev_nack ev_timeout \
   ev_replay ev_discard]
 spread_pins $north north [layer_slots M3 [free_tracks M3 $start $end]]

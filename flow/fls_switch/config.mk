@@ -23,3 +23,18 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY = 0.56
+
+# CLOCK TREE, ROUTING AND FINISH
+# LVT BUFx12 tree sized for M5 wires. Timing is repaired once the SDC has been
+# read again with the tree built, so port budgets count from the registers'
+# mean arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLS_SDC_FILE = $(SDC_FILE)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+
+# scan_en gates the clock at each clock gate ahead of the reference pin that
+# the port budgets may name, and report_checks -from then does not end.
+export SKIP_REPORT_METRICS = 1

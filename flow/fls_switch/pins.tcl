@@ -38,11 +38,11 @@ switch_lane_pins east 3 0 1 $height $pitch $offset
 set local {}
 for {set bit 0} {$bit < 288} {incr bit} {
   if {$bit == 144} {
-    set local [concat $local in4_req_valid [bus_bits in4_req_vn 2] [bus_bits in4_req_dst 5] \
-      in4_grant_valid [bus_bits in4_grant_vn 2] in4_valid out4_valid out4_hold out4_up \
-      out4_discard [bus_bits out4_crd_inc 20] rst_n clk scan_en \
-      [bus_bits scan_in 5] [bus_bits scan_out 5] [bus_bits cfg_node_id 5] \
-      [bus_bits cfg_route 96]]
+    set local [concat $local in4_req_valid [bus_bits in4_req_vn] [bus_bits in4_req_dst] \
+      in4_grant_valid [bus_bits in4_grant_vn] in4_valid out4_valid out4_hold out4_up \
+      out4_discard [bus_bits out4_crd_inc] rst_n clk scan_en \
+      [bus_bits scan_in] [bus_bits scan_out] [bus_bits cfg_node_id] \
+      [bus_bits cfg_route]]
   }
   lappend local "in4_flit\[$bit\]" "out4_flit\[$bit\]"
 }

@@ -12,16 +12,17 @@ export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/canonicalize.tcl
 # Every module keeps its hierarchy, so placement regions can name its cells.
 # The size threshold would need a cost for the partitions' black boxes.
 export SYNTH_MINIMUM_KEEP_SIZE =
-# Partition views, written from each partition's placed database
-export VIEWS_DIR = $(ROOT_DIR)/build/flow/views
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(VIEWS_DIR)/fls_port.lef $(VIEWS_DIR)/fls_switch.lef
+# Partition views, one folder a partition, written from each partition's
+# placed database; VIEWS_DIR may name those of a later stage instead.
+export VIEWS_DIR ?= $(ROOT_DIR)/build/flow/views
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(VIEWS_DIR)/fls_port/fls_port.lef $(VIEWS_DIR)/fls_switch/fls_switch.lef
 # Synthesis takes the partitions' ports from their RTL, so their Liberty
 # views stay out of it and serve only the timing corners.
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) \
-                        $(VIEWS_DIR)/fls_port_slow.lib $(VIEWS_DIR)/fls_switch_slow.lib
+                        $(VIEWS_DIR)/fls_port/fls_port_slow.lib $(VIEWS_DIR)/fls_switch/fls_switch_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) \
-                        $(VIEWS_DIR)/fls_port_fast.lib $(VIEWS_DIR)/fls_switch_fast.lib
+                        $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 export SDC_FILE = $(ROOT_DIR)/constraints/fls_top.sdc
 
 # FLOORPLAN
@@ -39,4 +40,5 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.40

@@ -71,7 +71,7 @@ top_region channel_east [expr {$east_x0 + $::top_halo}] $row_y \
 # Local adapter in the north strip over ports 1 and 2 and the switch
 lassign [partition_box u_port1] strip_x0
 lassign [partition_box u_port2] - - strip_x1
-top_region north_strip $strip_x0 [expr {$row_top + $::top_halo}] $strip_x1 $core_y1 {u_local}
+top_region north_strip $strip_x0 [expr {$core_y1 - $::top_strip}] $strip_x1 $core_y1 {u_local}
 
 # Registers in the east reserve
 top_region east_reserve [expr {[top_reserve_x] + $::top_halo}] $row_y $core_x1 $core_y1 {u_regs}

@@ -1,6 +1,8 @@
-# Top floorplan geometry, in um. One row of partitions stands on the south edge,
-# west to east, with channels between them; the north strip above holds the
-# local adapter and the clock root; the east reserve holds the registers.
+# GEOMETRY
+# In um. One row of partitions stands on the south edge,
+# west to east, with channels between them; above the row, one channel for the
+# local port's buses into the switch, then the north strip with the local
+# adapter and the clock root; the east reserve holds the registers.
 set ::top_row {u_port0 u_port1 u_switch u_port2 u_port3}
 set ::top_mirrored {u_port2 u_port3}
 set ::top_channel 10.0

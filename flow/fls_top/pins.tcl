@@ -32,9 +32,9 @@ foreach port {0 1 2 3} {
 set local {}
 for {set bit 0} {$bit < 288} {incr bit} {
   if {$bit == 144} {
-    set local [concat $local lcl_in_valid [bus_bits lcl_in_crd 4] lcl_rdy \
-      fab_clk fab_rst_n scan_clk test_mode scan_en [bus_bits scan_in 23] [bus_bits scan_out 23] \
-      lcl_peer_rdy lcl_out_valid [bus_bits lcl_out_crd 4]]
+    set local [concat $local lcl_in_valid [bus_bits lcl_in_crd] lcl_rdy \
+      fab_clk fab_rst_n scan_clk test_mode scan_en [bus_bits scan_in] [bus_bits scan_out] \
+      lcl_peer_rdy lcl_out_valid [bus_bits lcl_out_crd]]
   }
   lappend local "lcl_in_flit\[$bit\]" "lcl_out_flit\[$bit\]"
 }
@@ -45,8 +45,8 @@ set slots [concat [layer_slots M3 [free_tracks M3 $start $end]] \
 spread_pins $local north $slots
 
 # EAST: AHB-LITE
-set ahb [concat ahb_hsel [bus_bits ahb_haddr 12] [bus_bits ahb_htrans 2] ahb_hwrite \
-  [bus_bits ahb_hsize 3] [bus_bits ahb_hwdata 32] ahb_hready [bus_bits ahb_hrdata 32] \
+set ahb [concat ahb_hsel [bus_bits ahb_haddr] [bus_bits ahb_htrans] ahb_hwrite \
+  [bus_bits ahb_hsize] [bus_bits ahb_hwdata] ahb_hready [bus_bits ahb_hrdata] \
   ahb_hreadyout ahb_hresp]
 set middle [expr {($y0 + $y1) / 2.0}]
 spread_pins $ahb east [layer_slots M4 [free_tracks M4 [expr {$middle - 20}] [expr {$middle + 20}]]]

@@ -1,0 +1,172 @@
+Runs
+====
+
+Each row is one run of ``make -C flow``. Timing is at placement with ideal
+clocks, placement parasitics, 5% OCV and 27 ps setup uncertainty (SS setup,
+FF hold). No run has reached clock tree or routing, so hold is not yet real,
+and overflow is from a separate global route of the placed database; DRC has
+not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - commit
+     - stage reached
+     - SS WNS (ps)
+     - SS TNS (ps)
+     - FF hold (ps)
+     - GR overflow
+     - DRC
+     - outline, utilization
+     - record
+   * - fls_port synth, all Vt
+     - 667efab +RTL
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,275 um2 with SRAMs
+     - synthesis_vt
+   * - fls_port synth, LVT
+     - 667efab +RTL
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,271 um2 with SRAMs
+     - synthesis_counts
+   * - fls_port floorplan 1, 2
+     - 667efab +RTL
+     - failed at pins, then macros
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fls_port_floorplan_fixes
+   * - fls_port place 1
+     - 667efab +RTL
+     - 3_6 repair
+     - +44.9
+     - 0
+     - 0.0
+     - 
+     - 
+     - 59.6 x 145.3 core, 54.3%
+     - fls_port_place
+   * - fls_port place 2
+     - 002d7d6
+     - 3_6 repair
+     - +0.5
+     - 0
+     - -0.1
+     - 44,000
+     - 
+     - 59.6 x 145.3 core, 54.4%
+     - fls_port_congestion
+   * - fls_port place, 72 um
+     - 002d7d6
+     - 3_6 repair
+     - +2.6
+     - 0
+     - 0.0
+     - 0
+     - 
+     - 71.3 x 145.3 core, 45.4%
+     - fls_port_congestion
+   * - fls_port place 3, PHY pins on M3
+     - 002d7d6
+     - 3_6 repair
+     - +3.9
+     - 0
+     - -0.2
+     - 
+     - 
+     - 71.3 x 145.3 core, 45.5%
+     - fls_port_place
+   * - fls_port place 4, configuration registered
+     - 3c5e29b
+     - 3_6 repair
+     - +102.6
+     - 0
+     - -0.1
+     - 
+     - 
+     - 71.3 x 145.3 core, 45.5%
+     - fls_port_place
+   * - fls_port place 5
+     - 32995d1
+     - 3_6 repair
+     - +89.1
+     - 0
+     - 0.0
+     - 
+     - 
+     - 71.3 x 145.3 core, 45.5%
+     - fls_port_place
+   * - fls_switch place 1
+     - 667efab +RTL
+     - 3_6 repair
+     - -3.9
+     - -11.2
+     - +6.6
+     - 
+     - 
+     - 54.0 x 145.3 core, 46.8%
+     - fls_switch_place
+   * - fls_switch place 2
+     - 667efab +RTL
+     - 3_6 repair
+     - -2.7
+     - -9.1
+     - +8.5
+     - 0
+     - 
+     - 54.0 x 145.3 core, 47.2%
+     - fls_switch_place
+   * - fls_switch place 3, N_HOLD 2
+     - e33ee4c
+     - 3_6 repair
+     - -5.5
+     - -16.7
+     - +2.1
+     - 
+     - 
+     - 63.1 x 145.3 core, 48.3%
+     - fls_switch_place
+   * - fls_switch synth, N_HOLD 2
+     - 667efab +RTL
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,779 um2
+     - synthesis_counts
+   * - fls_top place 1
+     - 4602771
+     - 3_6 repair
+     - -54.5
+     - -351.7
+     - +2.2
+     - 
+     - 
+     - 448.4 x 176.0 core, 68.7% with partitions
+     - fls_top_place
+   * - fls_top place 3
+     - 48310ae
+     - 3_6 repair
+     - -2.5
+     - -7.9
+     - +0.1
+     - 843
+     - 
+     - 448.4 x 176.0 core, 68.3% with partitions
+     - fls_top_place
