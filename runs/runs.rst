@@ -170,3 +170,23 @@ not been run.
      - 
      - 448.4 x 176.0 core, 68.3% with partitions
      - fls_top_place
+   * - fls_port clock tree 4 (variant final)
+     - 4602771
+     - 4_cts with repair
+     - +61.4
+     - 0
+     - +7.5
+     - 
+     - 
+     - 71.3 x 145.3 core
+     - fls_port_clock_tree
+   * - fls_port route 1 (variant final)
+     - 4602771
+     - detailed route stopped at iteration 8
+     - +2.0 (global route)
+     - 0
+     - 
+     - 0
+     - 278 (router markers, not sign-off DRC)
+     - 71.3 x 145.3 core, 46.8%
+     - fls_port_route
