@@ -32,6 +32,7 @@ package fls_pkg;
   localparam int F_CRD_CNT = 283;            // crd_cnt[4:0]
   localparam int F_CRC = 288;                // crc[31:0] of a link flit
   localparam int OVERLAY_LO = 263;           // overlay is bits 287:263
+  localparam int BODY_W = OVERLAY_LO;        // flit without its overlay, as the switch carries it
 
   localparam logic [CRC_W-1:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [CRC_W-1:0] CRC_INIT = 32'hFFFF_FFFF;

@@ -11,13 +11,12 @@ module fls_sw_mirror
   input  logic                          req_valid,
   input  logic [VN_W-1:0]               req_vn,
   input  logic [NODE_W-1:0]             req_dst,
-  input  logic [N_VN-1:0]               pop,
+  input  logic [N_VN-1:0]               pop,          // late: end of the allocator's cycle
   output logic [N_VN-1:0]               head_valid,
   output logic [N_VN-1:0][N_SW-1:0]     head_output   // one-hot output of each head
 );
 
   localparam int PTR_W = $clog2(DEPTH);
-  localparam int LEVEL_W = $clog2(DEPTH + 1);
 
   // ROUTE LOOKUP
   logic [OUT_W-1:0] table_output;
@@ -36,29 +35,45 @@ module fls_sw_mirror
   end
 
   // QUEUE PER VN
+  // The pop arrives at the end of the allocator's cycle. The next head and head_valid are formed for
+  // both pop cases from registers and the request pins, so the pop only selects. No count register:
+  // an adder on the pop missed timing, and the pointers with head_valid give the level.
   for (genvar v = 0; v < N_VN; v++) begin : g_vn
     logic [DEPTH-1:0][OUT_W-1:0] entry_q;
     logic [PTR_W-1:0]            write_ptr_q;
     logic [PTR_W-1:0]            read_ptr_q;
     logic [PTR_W-1:0]            read_next;
-    logic [LEVEL_W-1:0]          count_q;
-    logic [LEVEL_W-1:0]          count_next;
     logic [N_SW-1:0]             head_q;
     logic                        head_valid_q;
     logic                        push;
-    logic [OUT_W-1:0]            second;
+    logic                        several;        // a second entry stands behind the head
+    logic                        full;
     logic [N_SW-1:0]             second_onehot;
+    logic                        valid_keep;     // next head_valid without a pop
+    logic                        valid_pop;      // next head_valid with a pop
+    logic [N_SW-1:0]             head_keep;
+    logic [N_SW-1:0]             head_pop;
 
     assign push = req_valid && (req_vn == VN_W'(v));
 
+    // NEXT STATE FOR BOTH POP CASES
     always_comb begin
       read_next = (read_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : read_ptr_q + PTR_W'(1);
-      second = entry_q[read_next];
-      second_onehot = N_SW'(1) << second;
-      count_next = count_q + LEVEL_W'(push) - LEVEL_W'(pop[v]);
+      second_onehot = N_SW'(1) << entry_q[read_next];
+      several = head_valid_q && (read_next != write_ptr_q);
+      full = head_valid_q && (read_ptr_q == write_ptr_q);
+      valid_keep = head_valid_q || push;
+      valid_pop = several || push;
+      head_keep = (push && !head_valid_q) ? route_onehot : head_q;
+      if (several)
+        head_pop = second_onehot;
+      else if (push)
+        head_pop = route_onehot;
+      else
+        head_pop = head_q;
     end
 
-    // storage and pointers
+    // STORAGE AND POINTERS
     always_ff @(posedge clk) begin
       if (push)
         entry_q[write_ptr_q] <= route_output;
@@ -68,13 +83,11 @@ module fls_sw_mirror
       if (!rst_n) begin
         write_ptr_q <= '0;
         read_ptr_q <= '0;
-        count_q <= '0;
       end else begin
         if (push)
           write_ptr_q <= (write_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : write_ptr_q + PTR_W'(1);
         if (pop[v])
           read_ptr_q <= read_next;
-        count_q <= count_next;
       end
     end
 
@@ -84,11 +97,8 @@ module fls_sw_mirror
         head_q <= '0;
         head_valid_q <= 1'b0;
       end else begin
-        head_valid_q <= (count_next != '0);
-        if (pop[v] && count_q > LEVEL_W'(1))
-          head_q <= second_onehot;
-        else if (push && (count_q == '0 || (pop[v] && count_q == LEVEL_W'(1))))
-          head_q <= route_onehot;
+        head_valid_q <= pop[v] ? valid_pop : valid_keep;
+        head_q <= pop[v] ? head_pop : head_keep;
       end
     end
 
@@ -98,8 +108,9 @@ module fls_sw_mirror
     // CHECKS
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(push && !pop[v] && count_q == LEVEL_W'(DEPTH)));
+        assert (!(push && !pop[v] && full));
         assert (!pop[v] || head_valid_q);
+        assert (head_valid_q || (read_ptr_q == write_ptr_q));
       end
     end
   end

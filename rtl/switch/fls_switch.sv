@@ -90,8 +90,7 @@ module fls_switch
 
   // PIN GROUPS
   // The overlay (bits 287:263) is zero off a link and the framer fills it, so the crossbar,
-  // output stages and holding entries carry only the bits below it.
-  localparam int BODY_W = OVERLAY_LO;
+  // output stages and holding entries carry only the bits below it (BODY_W).
 
   logic [N_SW-1:0]                      req_valid;
   logic [N_SW-1:0][VN_W-1:0]            req_vn;
