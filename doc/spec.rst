@@ -659,6 +659,12 @@ Output stage and holding entries
 ``out<j>_flit`` and ``out<j>_valid`` are registers loaded at G+4. Behind each
 output are N_HOLD holding entries.
 
+The crossbar, the output stages and the holding entries carry bits 262:0 of a
+flit (``BODY_W``). The overlay is zero off a link and the framer refills all of
+its 25 bits, so the switch drives it as zero and ignores it at its inputs. This
+also leaves the ports' constant overlay outputs without a timing end point at
+the switch.
+
 - When the output is not stalled, the oldest holding entry goes out first and a
   new arrival queues behind it. With the holding entries empty, an arrival goes
   straight out.
