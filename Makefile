@@ -104,8 +104,9 @@ synth:
 place:
 	for level in $(LEVELS); do $(MAKE) -C flow $$level-place NUM_CORES=$(THREADS) || exit 1; done
 
-# FULL SIGN-OFF (hours; outside CI)
-signoff:
+# FULL SIGN-OFF (hours; outside CI). The flow targets stop at placement for now, so the
+# routed databases that sign-off reads are still missing.
+signoff: place
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; done
 	$(MAKE) measure fourstate scan
 

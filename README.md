@@ -32,7 +32,8 @@ table is `runs/runs.rst` and the records beside it give the commits.
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | fls_port's own tree 177.7 ps, spread 17.7 ps; the flat figure waits for the other trees | scripts/measure_clock.tcl on fls_port's clock tree (run 4, 4602771) |
 | SLVT share | at most 28% of cells | 0.34% | scripts/measure_slvt.tcl on the placed levels |
 | static IR drop | 3% per rail, shared between levels | not measured | |
-| bench, coverage, mutants | sign-off's bars | all pass at every level; lines 100%, branches 99.2% | `signoff run --only lock,design,bench,coverage,mutants` |
+| bench, coverage, mutants | sign-off's bars | all pass at every level; lines 100%, branches 99.2% | `signoff run --only lock,design,bench,coverage,mutants`, b0c8442 |
+| constraints | sign-off's early checks | PARTIAL (all judged items pass) on placed fls_port and fls_switch and on fls_top's synthesized netlist | `signoff run --early`, b0c8442 |
 
 ## Closed and open
 
@@ -50,7 +51,8 @@ Closed:
   notes (`doc/`).
 - Constraints for `func` and `shift` at every level (`constraints/`), sign-off
   configurations (`signoff/`), and the flow through placement at every level
-  (`flow/`), with `signoff run --early` passing on the placed port and switch.
+  (`flow/`), with `signoff run --early` passing on the placed port and switch
+  and on the top's synthesized netlist.
 - Four-state reset simulation and scan shift simulation through every chain of
   the placed partitions (`tests/fourstate/`, `tests/scan/`).
 
