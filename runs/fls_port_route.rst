@@ -111,3 +111,166 @@ leaves room there is not checked), or the pin field split into two rows of
 pins at different depths. Either changes the pin script and the top's pin
 offsets, and needs a new placement. No 6_final, GDS, views or sign-off came
 from this run.
+
+Run 2
+-----
+
+Runs: fls_port in the ORFS variant ``final``, 6 threads. Attempt A at commit
+b639800 (synthesis of run 1), attempt B at commit 1c6fe3a (synthesized again,
+LVT only, the same 9,337 cells). Both from a new floorplan, since the pin
+script is part of it.
+
+The package changed while B was being placed, so the stock ``cts`` target
+synthesized again with the placement's cell list, which lets in RVT and
+SLVT (2,481 and 4,576 cells). We stopped that try, synthesized through
+``make -C flow fls_port-place`` and ran the later stages with the ``do-``
+targets, which do not look back at the RTL.
+
+Pin access in run 1
+~~~~~~~~~~~~~~~~~~~
+
+The pin positions of run 1, read back from its ``3_place.odb``, spread the 642
+PHY pins over x 42.0 to 71.6 um (29.6 um), not 23.1 um: 460 neighbours stand
+one M3 track apart (0.036 um) and 181 two tracks apart. 86 pins stood on
+the tracks under the M5 strap pairs, where the M2-M5 via stack of every rail
+(every 0.54 um) puts an M3 landing 0.2 um above the pin. Its marker report at
+iteration 5 shows the nets of pins 12 to 20 bits apart meeting on V3 and V4
+in the first micron above the edge (``phy_rx_flit[107]`` against
+``phy_rx_flit[124]``), and 150 of the 422 markers lie within 0.3 um of a strap
+pair's centre, against 21% of the edge's length.
+
+``strap_spans`` placed each span 0.06 um east of the straps: pdngen puts the
+first strap's centre line at the offset, not its edge. It now matches the
+grid (VSS 1.812 to 1.932 um, VDD 2.004 to 2.124 um for the first pair).
+
+Attempt A: every second track
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PHY pins on every second M3 track with the strap tracks skipped take the
+easternmost 53 um of the edge, x 18.6 to 71.6 um, so 290 pins stand under the
+replay SRAM column (x 23.8 to 40.5 um) or in the channel west of it. Their
+wires can only leave eastwards below the lowest replay SRAM, 6.2 um high
+(about 190 horizontal tracks on M2 and M4 after the router's adjustment).
+Global route failed::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              193602         90104           46.54%             2 /  0 / 190
+    M3              245308        151901           61.92%             0 /  2 / 142
+    M4              190793         66668           34.94%             3 /  1 / 117
+    M5              178052         57449           32.27%             0 /  1 / 53
+    Total           807755        366122           45.33%             5 /  4 / 502
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow sat at x 25 to 40 um, y 0 to 30 um, with nets routed across the
+SRAMs (capacity 0). Every second track does not fit this floorplan, since
+the logic strip east of the SRAM columns is 30.1 um wide and the pins need 46
+to 53 um.
+
+Attempt B: pin field east of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin field now runs from 4 um inside the replay column's edge to the east
+corner (x 37.5 to 71.6 um), skips the strap tracks, and each M3 pin is 0.252
+um long (up to the first rail) instead of 0.072 um, so that the router can
+put a pin's via at any of five M4 heights or several M2 heights and stagger it against
+its neighbours. The 642 pins take 642 of 828 free tracks: 448 neighbours one
+track apart, 181 two tracks apart, and none on a strap's track. The pin order
+is unchanged.
+
+The top's pins stand under the ports' pins, so they move with these: the top
+reads them from the port's abstract, which must be written again from this
+run before the top is placed again.
+
+Global route of attempt B again overflowed at the column's edge, x 38 to 40
+um, below and beside the lowest replay SRAM::
+
+    M2              193576         72688           37.55%             2 /  0 / 15
+    M3              245308        118338           48.24%             0 /  3 /  9
+    M4              190793         64456           33.78%             2 /  0 / 21
+    M5              178052         47141           26.48%             0 /  1 /  4
+    Total           807729        302623           37.47%             4 /  4 / 49
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+We ran it again with ``-allow_congestion`` in GLOBAL_ROUTE_ARGS, to see the
+detailed router's markers at the pins. The first pass ended with the same 49
+overflows, repair_design inserted 31 buffers on 20 slew violations, and the
+incremental route after it stopped, 24.5 minutes in::
+
+    [INFO RSZ-0038] Inserted 31 buffers in 20 nets.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2, A
+     - run 2, B
+   * - PHY pin field (um)
+     - 42.0 to 71.6
+     - 18.6 to 71.6
+     - 37.5 to 71.6
+   * - pins one track from a neighbour
+     - 460
+     - 0
+     - 448
+   * - pins on a strap's track
+     - 86
+     - 0
+     - 0
+   * - M3 pin length (um)
+     - 0.072
+     - 0.072
+     - 0.252
+   * - SS setup WNS at placement (ps)
+     - +89.1
+     - +55.0
+     - +98.0
+   * - SS setup / hold WNS after the tree (ps)
+     - +61.4 / +23.4
+     - +66.3 / +21.7
+     - +70.7 / +23.6
+   * - FF hold WNS after the tree (ps)
+     - +7.5
+     - +10.0
+     - +9.4
+   * - global route overflow
+     - 0
+     - 502
+     - 49
+   * - detailed route markers
+     - 278 at iteration 7, stopped
+     - not run
+     - not run
+
+The tree figures are the FIGURE lines of ``4_1_cts.log``. Setup at placement
+in attempt A lost 34 ps to the longer input wires from the western pins.
+
+The incremental pass does not take ``-allow_congestion``, so attempt B never
+reached detailed route. No detailed route, 6_final, GDS, views or sign-off
+came from run 2, and no marker count of the new pins exists.
+
+Open
+~~~~
+
+- Every second track needs 46 um of edge (53 um with the strap tracks
+  skipped), and the strip east of the SRAM columns is 30.1 um. Pins under the
+  replay column need an escape lane below it: the lowest replay SRAM stands
+  6.2 um above the core edge and carries about 190 horizontal tracks, and 290
+  pins overflowed it. Raising that SRAM by about 8 um, or ending the pin
+  field at the column's edge, are the two changes left to try.
+- Whether the longer pins and the free strap tracks alone clear the markers
+  of run 1 is not known. A run with the pin field east of x 41.5 um (about
+  720 free tracks for 642 pins) would answer it without the overflow at the
+  column's edge.
+
+The pin-script changes of attempts A and B are not committed, because neither
+passed global route. The committed scripts are those of run 1. Two findings
+from reading run 1 carry over to the next attempt: the strap spans that the
+pin script avoids sit 0.06 um east of the straps that pdngen draws, and 86 PHY
+pins stand on M3 tracks under the M5 strap pairs, where the power via stacks
+land 0.2 um above the pins.
