@@ -108,3 +108,19 @@ purple).
 
 Not yet checked: clock tree (15 clock gates on one tree), routing, hold with
 real clocks.
+
+Run 4
+-----
+
+Run 4 (commit b0c8442) places the switch with the request mirror that keeps no
+count register and prepares its next head for pop and no pop, and with the
+crossbar, output stages and holding entries cut to bits 262:0. Before repair
+the worst endpoint was again a mirror head register (``g_mirror[4]``, -11.1
+ps); ``repair_timing`` resized 10 cells and ended at::
+
+    final |       0 |      10 |        0 |      0 |     0 |    +0.0% |    2.854 |   -38999.9 |        0.0 |      0 | g_mirror\[0\].u_mirror/g_vn\[2\].head_q\[0\]$_SDFFE_PN0P_/D
+
+so the stage's own timer reads +2.9 ps at SS. The stage report
+(``3_place_repair_timing.rpt``) was not written again in this run, because the
+configuration now sets ``SKIP_REPORT_METRICS``, so no TNS, hold or utilization
+figure of run 4 is given here.

@@ -190,3 +190,13 @@ not been run.
      - 278 (router markers, not sign-off DRC)
      - 71.3 x 145.3 core, 46.8%
      - fls_port_route
+   * - fls_switch place 4, mirror without count register
+     - b0c8442
+     - 3_6 repair
+     - +2.9 (repair's last line)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fls_switch_place

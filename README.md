@@ -22,7 +22,7 @@ table is `runs/runs.rst` and the records beside it give the commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_port +89.1 ps, fls_switch -5.5 ps, fls_top -2.5 ps worst slack after placement (ideal clocks, placement parasitics) | fls_port place 5, fls_switch place 3, fls_top place 3 |
+| fabric clock, setup at SS | 0.909 ns met | fls_port +89.1 ps, fls_switch +2.9 ps (repair's own timer), fls_top -2.5 ps worst slack after placement (ideal clocks, placement parasitics) | fls_port place 5, fls_switch place 4 (b0c8442), fls_top place 3 |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, RTL, 32995d1 |
 | port-in to port-out latency | at most 16 cycles | 12 cycles | bench `workload`, RTL, 32995d1 |
 | cell count | about 113,000 placed cells | 86,753 placed (4 x 11,390 + 29,259 + 11,934), 74,607 synthesized | placement runs above; runs/synthesis_counts.rst |
