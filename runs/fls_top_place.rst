@@ -133,3 +133,22 @@ Not checked: clock tree (the top's tree reaches the partitions' clock pins,
 whose insertion is inside their models), routing, IR drop and the supply
 connection to the partitions beyond pdngen's own messages (a few
 ``PDN-0110`` where an M7 strap only grazes the switch's M6 pins).
+
+Run 4
+-----
+
+Run 4 (commit b0c8442) places the top again on views of fls_switch place 4
+(the switch that carries only the flit body, slow, fast and typical views) and
+the port views of run 5. ``signoff run --early`` on its ``3_place.odb`` with
+these views passes every judged item (lock, placement, exceptions,
+constrained 19 of 19, sdc 21 of 21); run 3's views had left 50 switch inputs
+(the ports' constant overlay bits) unconstrained.
+
+Setup repair ended worse than in run 3::
+
+    final |      11 |     578 |       41 |      6 |    40 |    +0.0% |  -88.515 |   -21456.6 |     -242.9 |      6 | ahb_hrdata[2]
+
+The six failing endpoints are AHB read-data outputs from u_regs to the east
+pins against their 500 ps budget (run 3 missed five of them by 2.5 ps). The
+cause has not been read yet: the paths of run 4 are not reported in this
+record, because the stage report was not written again.

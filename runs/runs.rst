@@ -200,3 +200,13 @@ not been run.
      - 
      - 
      - fls_switch_place
+   * - fls_top place 4, switch views from place 4
+     - b0c8442
+     - 3_6 repair
+     - -88.5 (repair's last line)
+     - -242.9
+     - +0.07 (184 hold buffers)
+     - 
+     - 
+     - 448.4 x 176.0 core
+     - fls_top_place

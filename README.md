@@ -22,7 +22,7 @@ table is `runs/runs.rst` and the records beside it give the commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_port +89.1 ps, fls_switch +2.9 ps (repair's own timer), fls_top -2.5 ps worst slack after placement (ideal clocks, placement parasitics) | fls_port place 5, fls_switch place 4 (b0c8442), fls_top place 3 |
+| fabric clock, setup at SS | 0.909 ns met | fls_port +89.1 ps, fls_switch +2.9 ps (repair's own timer), fls_top -88.5 ps (six AHB read-data outputs; run 3 had -2.5 ps) worst slack after placement (ideal clocks, placement parasitics) | fls_port place 5, fls_switch place 4 (b0c8442), fls_top place 4 (b0c8442) |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, RTL, 32995d1 |
 | port-in to port-out latency | at most 16 cycles | 12 cycles | bench `workload`, RTL, 32995d1 |
 | cell count | about 113,000 placed cells | 86,753 placed (4 x 11,390 + 29,259 + 11,934), 74,607 synthesized | placement runs above; runs/synthesis_counts.rst |
@@ -33,7 +33,7 @@ table is `runs/runs.rst` and the records beside it give the commits.
 | SLVT share | at most 28% of cells | 0.34% | scripts/measure_slvt.tcl on the placed levels |
 | static IR drop | 3% per rail, shared between levels | not measured | |
 | bench, coverage, mutants | sign-off's bars | all pass at every level; lines 100%, branches 99.2% | `signoff run --only lock,design,bench,coverage,mutants`, b0c8442 |
-| constraints | sign-off's early checks | PARTIAL (all judged items pass) on placed fls_port and fls_switch and on fls_top's synthesized netlist | `signoff run --early`, b0c8442 |
+| constraints | sign-off's early checks | PARTIAL (all judged items pass) on the placed databases of all three levels, and on fls_top's synthesized netlist in CI | `signoff run --early`, b0c8442 |
 
 ## Closed and open
 
@@ -51,8 +51,8 @@ Closed:
   notes (`doc/`).
 - Constraints for `func` and `shift` at every level (`constraints/`), sign-off
   configurations (`signoff/`), and the flow through placement at every level
-  (`flow/`), with `signoff run --early` passing on the placed port and switch
-  and on the top's synthesized netlist.
+  (`flow/`), with `signoff run --early` passing on the placed database of
+  every level.
 - Four-state reset simulation and scan shift simulation through every chain of
   the placed partitions (`tests/fourstate/`, `tests/scan/`).
 
@@ -66,6 +66,8 @@ Open (rows in `signoff/pending` where they have a figure):
   IR sum across levels; the narrow revision. The port partition has a clock
   tree and a global route (`runs/fls_port_clock_tree.rst`,
   `runs/fls_port_route.rst`).
+- The top's setup at placement regressed to -88.5 ps in run 4 on six AHB
+  read-data outputs; not yet analysed (`runs/fls_top_place.rst`).
 - The top's global route estimate overflows by 843 tracks beside the switch's
   east edge, where port 3's buses come down from M6 (`runs/fls_top_place.rst`).
 - The locked limit files give a 3.0% static drop at every level, while the
