@@ -149,6 +149,20 @@ Setup repair ended worse than in run 3::
     final |      11 |     578 |       41 |      6 |    40 |    +0.0% |  -88.515 |   -21456.6 |     -242.9 |      6 | ahb_hrdata[2]
 
 The six failing endpoints are AHB read-data outputs from u_regs to the east
-pins against their 500 ps budget (run 3 missed five of them by 2.5 ps). The
-cause has not been read yet: the paths of run 4 are not reported in this
-record, because the stage report was not written again.
+pins against their 500 ps budget (run 3 missed five of them by 2.5 ps).
+``make -C flow fls_top-report`` on run 4 (setup -89.9 ps, TNS -259.8 ps at
+SS; hold +0.1 ps at FF; 3.0% SLVT) gives the worst path::
+
+    u_regs/route_index_q[0]  SDFHx4_ASAP7_75t_SL   QN          55.9
+    rebuffer6132, rebuffer6133, place5230, u_regs/rebuffer6141,
+    u_regs/rebuffer6139, u_regs/rebuffer6134 (six buffers)    252.4
+    OA211x2, OA21x2, OR4x1, AND4x2, OR3x2 (route entry select) 409.8
+    place3912  BUFx12f, then ahb_hrdata[2]                     471.9
+    required 382.0 (909 - 27 uncertainty - 500 output budget)  -89.9
+
+The registered route index is binary and fans out to the select of all 32
+route entries, so repair strings six buffers ahead of a five-level select.
+The read data then has 382 ps from the registered address for the whole
+select. A one-hot word select registered in the address phase (the
+specification's own rule for the data phase) removes the decode and most of
+the fanout; that RTL change is the next step and has not been made.
