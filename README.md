@@ -17,8 +17,10 @@ reserve.*
 ## Targets and results
 
 Nothing is signed off: no level has been through a full sign-off run, and the
-base revision has no routed database yet. Each figure names its run; the runs
-table is `runs/runs.rst` and the records beside it give the commits.
+base revision has no routed database yet. The figures come from runs at
+commits 32995d1 to b0c8442, and each row names its run; the runs table is
+`runs/runs.rst`, and the records beside it give each run's commit. CI passed
+on a clean clone of b0c8442.
 
 | target | specification | measured | run |
 |---|---|---|---|
