@@ -57,10 +57,9 @@ module fls_regs
   logic port_hit;
   logic write_q;
   logic [N_GLOBAL_REGS-1:0] global_sel_q;
-  logic route_sel_q;
-  logic [ROUTE_W-1:0] route_index_q;
-  logic [N_FABRIC-1:0] port_sel_q;
-  logic [N_PORT_REGS-1:0] preg_sel_q;
+  // One-hot word selects, so that read data leave flops through one AND-OR level.
+  logic [N_NODE-1:0] route_sel_q;
+  logic [N_PORT_REGS-1:0] port_sel_q [N_FABRIC];
   logic [NODE_W-1:0] node_id_q;
   logic [OUT_W-1:0] route_q [N_NODE];
   logic [N_FABRIC-1:0] enable_q;
@@ -97,23 +96,20 @@ module fls_regs
     if (!rst_n) begin
       write_q <= 1'b0;
       global_sel_q <= '0;
-      route_sel_q <= 1'b0;
-      port_sel_q <= '0;
-      preg_sel_q <= '0;
+      route_sel_q <= '0;
+      for (int p = 0; p < N_FABRIC; p++)
+        port_sel_q[p] <= '0;
     end else begin
       write_q <= active & ahb_hwrite;
       for (int r = 0; r < N_GLOBAL_REGS; r++)
         global_sel_q[r] <= active & global_hit & (word[GLOBAL_W-1:0] == GLOBAL_W'(r));
-      route_sel_q <= active & route_hit;
+      for (int n = 0; n < N_NODE; n++)
+        route_sel_q[n] <= active & route_hit & (word[ROUTE_W-1:0] == ROUTE_W'(n));
       for (int p = 0; p < N_FABRIC; p++)
-        port_sel_q[p] <= active & port_hit & (word[PREG_W +: PORT_W] == PORT_W'(p));
-      for (int r = 0; r < N_PORT_REGS; r++)
-        preg_sel_q[r] <= word[PREG_W-1:0] == PREG_W'(r);
+        for (int r = 0; r < N_PORT_REGS; r++)
+          port_sel_q[p][r] <= active & port_hit & (word[PREG_W +: PORT_W] == PORT_W'(p))
+                              & (word[PREG_W-1:0] == PREG_W'(r));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    route_index_q <= word[ROUTE_W-1:0];
   end
 
   // CONFIGURATION
@@ -141,7 +137,7 @@ module fls_regs
     for (int n = 0; n < N_NODE; n++) begin
       if (!rst_n)
         route_q[n] <= '0;
-      else if (write_q && route_sel_q && route_index_q == ROUTE_W'(n))
+      else if (write_q && route_sel_q[n])
         route_q[n] <= ahb_hwdata[OUT_W-1:0];
     end
   end
@@ -189,7 +185,7 @@ module fls_regs
       for (int k = 0; k < N_COUNT; k++) begin
         if (!rst_n)
           count_q[p][k] <= '0;
-        else if (write_q && port_sel_q[p] && preg_sel_q[k + 1])
+        else if (write_q && port_sel_q[p][k + 1])
           count_q[p][k] <= '0;
         else if (k == PREG_DISCARD - 1)
           count_q[p][k] <= count_up(count_q[p][k], INC_W'(ev_q[k][p]) + INC_W'(sw_discard_q[p]));
@@ -223,15 +219,20 @@ module fls_regs
       global_data = global_data | AHB_DATA_W'(local_count_q);
   end
 
-  assign route_data = route_sel_q ? AHB_DATA_W'(route_q[route_index_q]) : '0;
+  always_comb begin
+    route_data = '0;
+    for (int n = 0; n < N_NODE; n++)
+      if (route_sel_q[n])
+        route_data = route_data | AHB_DATA_W'(route_q[n]);
+  end
 
   always_comb begin
     port_data = '0;
     for (int p = 0; p < N_FABRIC; p++) begin
-      if (port_sel_q[p] && preg_sel_q[PREG_LINK_STATE])
+      if (port_sel_q[p][PREG_LINK_STATE])
         port_data = port_data | AHB_DATA_W'(link_state_q[2 * p +: 2]);
       for (int k = 0; k < N_COUNT; k++)
-        if (port_sel_q[p] && preg_sel_q[k + 1])
+        if (port_sel_q[p][k + 1])
           port_data = port_data | AHB_DATA_W'(count_q[p][k]);
     end
   end
