@@ -13,7 +13,7 @@ LEVELS := fls_port fls_switch fls_top
 .PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum signoff clean
+        measure-ir-sum final signoff clean
 
 # CI
 test: lint unit pytest fourstate function check-floorplan early
@@ -104,10 +104,18 @@ synth:
 place:
 	for level in $(LEVELS); do $(MAKE) -C flow $$level-place NUM_CORES=$(THREADS) || exit 1; done
 
-# FULL SIGN-OFF (hours; outside CI). The flow targets stop at placement for now, so the
-# routed databases that sign-off reads are still missing.
-signoff: place
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; done
+# ROUTED LEVELS: clock tree, routing and GDS of every level (the top reads the
+# partitions' views, which the flow writes from their routed databases)
+final:
+	$(MAKE) -C flow fls_top-final NUM_CORES=$(THREADS)
+
+# FULL SIGN-OFF (hours; outside CI). Every level runs, in order port, switch, top,
+# whatever the verdict of the one before; the summary line of each is printed at the end.
+signoff: final
+	mkdir -p build/signoff
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1; \
+	done; tail -n 1 $(addprefix build/signoff/,$(addsuffix .log,$(LEVELS)))
 	$(MAKE) measure fourstate scan
 
 clean:

@@ -8,8 +8,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
 set ::env(FLS_VIEWS) 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed database brings its extracted parasitics; a placed one is estimated.
+set spef [file rootname $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)].spef
+if {[file exists $spef]} {
+  puts "views: parasitics from $spef"
+  read_spef $spef
+} elseif {[string match 6_* $::env(ABSTRACT_ODB)]} {
+  error "views: $spef is missing for the routed database"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model includes the source latency, so it is zero here.
 set_clock_latency -source 0 [all_clocks]

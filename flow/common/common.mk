@@ -40,3 +40,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # HOOKS
 export FLOW_COMMON = $(FLOW_DIR)/common
+
+# The typical corner, read only when a partition's typical view is written
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)

@@ -45,10 +45,12 @@ proc pin_width {layer_name} {
 }
 
 # Place one pin on an edge (north south east west) at a position along it
-proc edge_pin {name edge layer position} {
+proc edge_pin {name edge layer position {length {}}} {
   lassign [die_box] x0 y0 x1 y1
   set width [pin_width $layer]
-  set length [pin_length $layer]
+  if {$length eq ""} {
+    set length [pin_length $layer]
+  }
   switch $edge {
     south { set location [list $position $y0]; set size [list $width $length] }
     north { set location [list $position $y1]; set size [list $width $length] }
@@ -81,11 +83,12 @@ proc free_tracks {layer_name start end {blocked {}}} {
   return $tracks
 }
 
-# Spans of the vertical supply straps on a layer, from the strap settings
+# Spans of the vertical supply straps on a layer, from the strap settings.
+# pdngen puts the first strap's centre line at the offset.
 proc strap_spans {start end offset pitch width spacing} {
   set spans {}
   for {set x [expr {$start + $offset}]} {$x < $end} {set x [expr {$x + $pitch}]} {
-    lappend spans [list $x [expr {$x + 2 * $width + $spacing}]]
+    lappend spans [list [expr {$x - $width / 2}] [expr {$x + 1.5 * $width + $spacing}]]
   }
   return $spans
 }
@@ -96,7 +99,7 @@ proc layer_slots {layer_name positions} {
 }
 
 # Spread pins evenly over {position layer} slots, in the order given
-proc spread_pins {names edge slots} {
+proc spread_pins {names edge slots {length {}}} {
   set slots [lsort -real -index 0 $slots]
   set count [llength $names]
   set available [llength $slots]
@@ -105,7 +108,7 @@ proc spread_pins {names edge slots} {
   }
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $slots [expr {int(($index + 0.5) * $available / $count)}]] position layer
-    edge_pin [lindex $names $index] $edge $layer $position
+    edge_pin [lindex $names $index] $edge $layer $position $length
   }
 }
 

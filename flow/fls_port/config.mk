@@ -31,6 +31,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/field.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 

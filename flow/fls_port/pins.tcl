@@ -1,6 +1,7 @@
 source $::env(FLOW_COMMON)/pins.tcl
 source $::env(FLOW_COMMON)/lanes.tcl
 source $::env(LEVEL_DIR)/geometry.tcl
+source $::env(FLOW_COMMON)/straps.tcl
 
 lassign [die_box] x0 y0 x1 y1
 set start [expr {[port_logic_x0] + 0.5}]
@@ -16,7 +17,17 @@ for {set bit 0} {$bit < 320} {incr bit} {
   }
   lappend phy "phy_rx_flit\[$bit\]" "phy_tx_flit\[$bit\]"
 }
-spread_pins $phy south [layer_slots M3 [free_tracks M3 $start $end]]
+
+# The field stays east of the SRAM columns (attempts reaching under the replay
+# column overflowed below its lowest SRAM). The M2-M5 via stacks under the
+# straps stand on M3, so no pin takes a strap's track. Pins 0.252 um long, up
+# to the first rail, give the router several via heights on each pin, so that
+# neighbours can stagger their vias; macros.tcl keeps the rows above the field
+# free of cells for the same reason.
+set straps [strap_spans [lindex [core_box] 0] $x1 $::strap_m5_offset $::strap_m5_pitch \
+  $::strap_m5_width $::strap_m5_spacing]
+set phy_start $start
+spread_pins $phy south [layer_slots M3 [free_tracks M3 $phy_start $end $straps]] 0.252
 
 # EAST: SWITCH
 # Slots 2 and 3 of each lane, as the switch's inputs and outputs 1 and 2 have them.

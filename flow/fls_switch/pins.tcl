@@ -21,16 +21,37 @@ proc switch_lane_pins {edge port slot_to slot_from height pitch offset} {
   }
 }
 
+# Lane pins of a far port (0 or 3), on M6 tracks clear of the M6 straps, in
+# lane order. That port's buses reach the switch over its neighbour on M6 at
+# the top, so they stay on M6 to the pin (placement run 3 of the top overflowed
+# 815 tracks where they dropped to M4 beside the near port's lane wires).
+proc switch_far_pins {edge port} {
+  lassign [die_box] x0 y0 x1 y1
+  set names {}
+  foreach entry [lane_list] {
+    lassign $entry - - to from
+    foreach name [list $to $from] {
+      if {$name ne ""} {
+        lappend names [format $name $port]
+      }
+    }
+  }
+  set straps [strap_spans [lindex [core_box] 1] $y1 $::strap_m6_offset $::strap_m6_pitch \
+    $::strap_m6_width $::strap_m6_spacing]
+  set tracks [free_tracks M6 [expr {$y0 + $::lane_margin}] [expr {$y1 - $::lane_margin}] $straps]
+  spread_pins $names $edge [layer_slots M6 $tracks]
+}
+
 # WEST: PORTS 0 AND 1
 # Port 1 abuts across one channel and meets slots 2 and 3, which are the port
-# partition's own; port 0 comes through its repeaters on slots 0 and 1.
-switch_lane_pins west 0 0 1 $height $pitch $offset
+# partition's own; port 0 comes over port 1 through its repeaters, on M6.
+switch_far_pins west 0
 switch_lane_pins west 1 2 3 $height $pitch $offset
 
 # EAST: PORTS 2 AND 3
 # Ports 2 and 3 are mirrored copies, so their pins keep the same heights.
 switch_lane_pins east 2 2 3 $height $pitch $offset
-switch_lane_pins east 3 0 1 $height $pitch $offset
+switch_far_pins east 3
 
 # NORTH: LOCAL PORT, REGISTERS, CLOCK, SCAN
 # Local flit bits alternate in and out, control and clock in the middle, on

@@ -42,3 +42,28 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.40
+
+# CLOCK TREE, ROUTING AND FINISH
+# LVT BUFx12 tree sized for M5 wires. The partitions' clock pins stay on the
+# tree, which reaches each of them ahead of the top's registers by the insertion
+# that its view gives. Timing is repaired once the SDC has been read again with
+# the tree built, so port budgets count from the registers' mean arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLS_SDC_FILE = $(SDC_FILE)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
+
+# scan_en reaches the clock gates' SE pins ahead of the reference pin that the
+# port budgets may name, and report_checks -from then does not end, as in the
+# switch.
+export SKIP_REPORT_METRICS = 1
+
+# The grid ends on M7, so the final report's drop analysis needs no resistance
+# for M8 and M9. The GDS takes each partition's own layout, and the SRAMs inside
+# them have none.
+export ADDITIONAL_GDS = $(ROOT_DIR)/build/flow/fls_port/results/asap7/fls_port/base/6_final.gds \
+                        $(ROOT_DIR)/build/flow/fls_switch/results/asap7/fls_switch/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
