@@ -13,10 +13,10 @@ LEVELS := fls_port fls_switch fls_top
 .PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum final signoff clean
+        measure-ir-sum final signoff clean flat flat-test sources
 
 # CI
-test: lint unit pytest fourstate function check-floorplan early
+test: lint unit pytest flat-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -74,6 +74,22 @@ early-fls_port: place-port
 early-fls_switch early-fls_top: early-%:
 	$(MAKE) -C flow $*-netlist NUM_CORES=$(THREADS)
 	signoff run signoff/$*.toml --early build/flow/$*/results/asap7/$*/base/1_2_yosys.v --out build/signoff/$*.early
+
+# FLAT TIMING over the hierarchy, from each level's sign-off netlist and parasitics:
+# setup at SS and hold at FF, in both modes (exit 1 when endpoints fail)
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+flat:
+	mkdir -p build/flat
+	status=0; for run in $(FLAT_RUNS); do \
+	  MODE=$${run%-*} CORNER=$${run#*-} OUT=build/flat/$$run sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	    > build/flat/$$run.log 2>&1; tail -n 1 build/flat/$$run.log; \
+	  grep -q '^flat_timing: PASS' build/flat/$$run.log || status=1; \
+	done; exit $$status
+
+# The flat timing script on a tiny three-level design and broken copies of it
+flat-test:
+	tests/flat/run.sh
 
 # PROJECT MEASUREMENTS over all levels (flat figures and targets that sign-off does not judge)
 MEASURE := openroad -exit -no_splash -threads 1

@@ -16,9 +16,11 @@ sizes).
 Hand-off views
 --------------
 
-``make views`` builds the views of both revisions from a clean checkout, under
-``build/views/base/`` and ``build/views/narrow/``. Nothing under ``build/`` is
-committed.
+The views below are the plan for the hand-off. They are not built yet: no
+``make views`` target exists, and the narrow revision has no run. The flow
+writes only the partitions' own views, which the top reads, under
+``build/flow/views/`` (``make -C flow fls_port-views fls_switch-views``, one
+corner a session). Nothing under ``build/`` is committed.
 
 ==================  ================================  ===================================
 View                File                              Note
@@ -38,8 +40,8 @@ pin order           ``fls_top.pins``                  each pin with its edge, la
 
 The Liberty models are written in one session per corner, from an SDC without a
 driving cell on the clock port, so that each corner's arcs are its own. The
-partitions' LEF, GDS and Liberty are built on the way and stay under
-``build/views/``.
+partitions' LEF and Liberty stay under ``build/flow/views/``, their GDS under
+each partition's flow results.
 
 
 Pins

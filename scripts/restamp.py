@@ -12,6 +12,7 @@ Usage: restamp.py [--manifest PATH] [--root DIR]
 Exit status 1 if git cannot list the files (never a silent pass).
 """
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -43,6 +44,11 @@ def main():
     except (subprocess.CalledProcessError, FileNotFoundError) as err:
         print(f"restamp: cannot list tracked files: {err}", file=sys.stderr)
         return 1
+    os.makedirs(os.path.dirname(manifest_path), exist_ok=True)
+    # Two flows started together both restamp: one holds the lock while the
+    # other waits, so the manifest is read and written by one at a time.
+    lock = open(manifest_path + ".lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
     try:
         with open(manifest_path) as f:
             manifest = json.load(f)
@@ -61,11 +67,11 @@ def main():
         else:
             manifest[rel] = {"sha256": sha, "mtime_ns": os.stat(path).st_mtime_ns}
             changed += 1
-    os.makedirs(os.path.dirname(manifest_path), exist_ok=True)
-    tmp = manifest_path + ".tmp"
+    tmp = f"{manifest_path}.{os.getpid()}.tmp"
     with open(tmp, "w") as f:
         json.dump(manifest, f, indent=0, sort_keys=True)
     os.replace(tmp, manifest_path)
+    fcntl.flock(lock, fcntl.LOCK_UN)
     print(f"restamp: {restored} files given their earlier dates, {changed} new or changed")
     return 0
 

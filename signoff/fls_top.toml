@@ -4,7 +4,7 @@ name = "fls_top-$variant"
 
 [vars]
 variant = "base"
-views = "build/views"                 # partition views; the placement runs write theirs to build/flow/views
+views = "build/flow/views"            # partition views, written by the flow from each partition's routed database
 
 [files]
 synth = "build/flow/fls_top/results/asap7/fls_top/$variant/1_2_yosys.v"

@@ -59,15 +59,16 @@ proc clock_buffer_count {} {
   set buffers 0
   set delays 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
       continue
     }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      incr buffers
-      if {[string match delaybuf_* [$inst getName]]} {
-        incr delays
-      }
+    incr buffers
+    if {[string match delaybuf_* [$inst getName]]} {
+      incr delays
     }
   }
   return [list $buffers $delays]
@@ -95,9 +96,21 @@ proc report_tree {stage} {
   }
 }
 
+# Worst hold slack at FF, ps, outside the PHY inputs that the ports hold
+proc hold_outside_phy {} {
+  set paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack -group_path_count 5000 -endpoint_path_count 1]
+  foreach path $paths {
+    if {![string match */phy_rx_* [get_full_name [get_property $path endpoint]]]} {
+      return [get_property $path slack]
+    }
+  }
+  return 0.0
+}
+
 # Worst setup slack at SS and hold slack at FF
 proc report_slack {stage} {
   puts [format "FIGURE %s_setup_wns_slow_ps %.1f" $stage [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
   puts [format "FIGURE %s_hold_wns_fast_ps %.1f" $stage [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+  puts [format "FIGURE %s_hold_wns_fast_outside_phy_ps %.1f" $stage [hold_outside_phy]]
   puts [format "FIGURE %s_setup_tns_slow_ps %.1f" $stage [total_negative_slack -scene slow -max]]
 }

@@ -49,6 +49,9 @@ export PLACE_DENSITY = 0.40
 # that its view gives. Timing is repaired once the SDC has been read again with
 # the tree built, so port budgets count from the registers' mean arrival.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The builder's own choice of 50 um clusters left the top's registers 145 ps
+# apart at SS; 30 um clusters gave 92 ps.
+export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -16,8 +16,17 @@ estimate_parasitics -placement
 report_tree cts_built
 report_slack cts_built
 
+# PHY PINS
+# A PHY pin stands under its port partition's pin with no top cell between
+# them, and a top buffer there could only sit in a channel, up to 30 um away.
+# The port's own flow keeps the margin on these paths, so repair leaves them.
+set_dont_touch [get_nets {phy*_rx_* phy*_tx_*}]
+
 # REPAIR
-repair_timing_helper
+# Flops are a third of the top's cells, and its shift paths need about one
+# hold buffer a flop, as in the partitions. The default cap of 20% of the
+# instances stopped repair with RSZ-0060 at 3,858 buffers.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
