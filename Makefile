@@ -10,7 +10,8 @@ UNITS := rx port_pair switch top
 THREADS ?= 4
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
+LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
+.PHONY: $(LEVEL_SIGNOFF) test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
         measure-ir-sum final signoff clean flat flat-test sources
@@ -75,6 +76,15 @@ early-fls_switch early-fls_top: early-%:
 	$(MAKE) -C flow $*-netlist NUM_CORES=$(THREADS)
 	signoff run signoff/$*.toml --early build/flow/$*/results/asap7/$*/base/1_2_yosys.v --out build/signoff/$*.early
 
+# POWER FEED POINTS of the top for sign-off's IR check, from its routed database.
+# The committed copy (signoff/fls_top.sources.toml) must equal the built one:
+# sign-off's rebuilt check compares them.
+TOP_FINAL_ODB := build/flow/fls_top/results/asap7/fls_top/base/6_final.odb
+
+sources:
+	mkdir -p build/sources
+	ODB=$(TOP_FINAL_ODB) OUT=build/sources/fls_top.sources.toml $(MEASURE) scripts/power_sources.tcl
+
 # FLAT TIMING over the hierarchy, from each level's sign-off netlist and parasitics:
 # setup at SS and hold at FF, in both modes (exit 1 when endpoints fail)
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
@@ -128,11 +138,15 @@ final:
 # FULL SIGN-OFF (hours; outside CI). Every level runs, in order port, switch, top,
 # whatever the verdict of the one before; the summary line of each is printed at the end.
 signoff: final
+	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level; done
+	tail -n 1 $(addprefix build/signoff/,$(addsuffix .log,$(LEVELS)))
+	$(MAKE) measure flat fourstate scan
+
+# One level's whole run; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+$(addprefix signoff-,$(LEVELS)): signoff-%:
 	mkdir -p build/signoff
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1; \
-	done; tail -n 1 $(addprefix build/signoff/,$(addsuffix .log,$(LEVELS)))
-	$(MAKE) measure fourstate scan
+	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_ARGS) > build/signoff/$*.log 2>&1; tail -n 1 build/signoff/$*.log
 
 clean:
 	rm -rf build/unit build/signoff

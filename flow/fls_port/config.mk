@@ -45,6 +45,8 @@ export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLS_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard_off.tcl
 
 # The SRAMs have no layout, so the GDS merge keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fake.*

@@ -26,7 +26,16 @@ set_dont_touch [get_nets {phy*_rx_* phy*_tx_*}]
 # Flops are a third of the top's cells, and its shift paths need about one
 # hold buffer a flop, as in the partitions. The default cap of 20% of the
 # instances stopped repair with RSZ-0060 at 3,858 buffers.
-repair_timing_helper -max_buffer_percent 40
+# Should the cap be reached, repair stops where it is and the flow goes on, so
+# that the remaining misses reach routing and sign-off, which judge them; the
+# log says so in a FIGURE line.
+if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  utl::warn FLW 934 "repair stopped at the buffer cap: $message"
+  puts "FIGURE cts_repair_stopped_at_buffer_cap 1"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
