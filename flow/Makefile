@@ -24,25 +24,45 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-final $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final fls_top-route $(level)-route-estimate $(level)-check $(level)-clean)
 
-$(foreach level,$(LEVELS),$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
+$(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
 
 # The synthesized netlist alone, which needs no views of the partitions
 $(foreach level,$(LEVELS),$(eval $(level)-netlist: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) \
   $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/1_2_yosys.v))
 
-# The top reads the partitions' views, written from their routed databases
+# The top is implemented from the partitions' views written at their global
+# route (IMPL_VIEWS_DIR: both trees built, parasitics estimated), so that it
+# need not wait for their detailed routes; sign-off reads the views written
+# from their routed databases and extracted parasitics (VIEWS_DIR). The top's
+# GDS takes the partitions' routed GDS, so only its finish waits for them.
 VIEWS_DIR := $(ROOT)/build/flow/views
-fls_top-synth fls_top-floorplan fls_top-place: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+IMPL_VIEWS_DIR := $(ROOT)/build/flow/views_impl
+IMPL_ODB := 5_1_grt.odb
+partition_results = $(ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+top_orfs = $(call orfs,fls_top,$(1)) VIEWS_DIR=$(IMPL_VIEWS_DIR)
+fls_top-synth fls_top-floorplan fls_top-place: $(IMPL_VIEWS_DIR)/fls_port/fls_port_fast.lib $(IMPL_VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+$(foreach level,fls_port fls_switch,$(eval $(IMPL_VIEWS_DIR)/$(level)/$(level)_fast.lib: \
+  $(call partition_results,$(level))/$(IMPL_ODB) ; $$(MAKE) $(level)-impl-views))
+$(foreach level,fls_port fls_switch,$(eval $(call partition_results,$(level))/$(IMPL_ODB): ; \
+  $$(call orfs,$(level)) grt))
 $(foreach level,fls_port fls_switch,$(eval $(VIEWS_DIR)/$(level)/$(level)_fast.lib: \
-  $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.odb ; $$(MAKE) $(level)-views))
-$(foreach level,fls_port fls_switch,$(eval $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.odb: ; \
+  $(call partition_results,$(level))/6_final.odb ; $$(MAKE) $(level)-views))
+$(foreach level,fls_port fls_switch,$(eval $(call partition_results,$(level))/6_final.odb: ; \
   $$(MAKE) $(level)-final))
-$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(level)-synth ; $$(call orfs,$(level)) floorplan))
-$(foreach level,$(LEVELS),$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
+fls_top-synth: ; $(call top_orfs,$(SYNTH_DONT_USE)) synth
+fls_top-floorplan: fls_top-synth ; $(call top_orfs) floorplan
+fls_top-place: fls_top-synth ; $(call top_orfs) place place_repair_timing
+# Clock tree, global and detailed route of the top
+fls_top-route: fls_top-place ; $(call top_orfs) route
+# Fill, final report and GDS, once the partitions are routed and their sign-off views written
+fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+	$(call top_orfs) finish
+$(foreach level,fls_port fls_switch,$(eval $(level)-floorplan: $(level)-synth ; $$(call orfs,$(level)) floorplan))
+$(foreach level,fls_port fls_switch,$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
 # Clock tree, global and detailed route, fill, final report and GDS
-$(foreach level,$(LEVELS),$(eval $(level)-final: $(level)-place ; $$(call orfs,$(level)) finish))
+$(foreach level,fls_port fls_switch,$(eval $(level)-final: $(level)-place ; $$(call orfs,$(level)) finish))
 $(foreach level,$(LEVELS),$(eval $(level)-clean: ; rm -rf $(ROOT)/build/flow/$(level)))
 
 # Floorplan and scan targets of a placed partition
@@ -57,10 +77,12 @@ $(foreach level,$(LEVELS),$(eval $(level)-route-estimate: ; $$(call orfs,$(level
 # writes the LEF), from the routed database and its extracted parasitics
 ABSTRACT_ODB ?= 6_final.odb
 views_corner = $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=$(2) \
-  ABSTRACT_ODB=$(ABSTRACT_ODB) VIEWS_DIR=$(VIEWS_DIR)/$(1)
-$(foreach level,fls_port fls_switch,$(eval $(level)-views: ; \
-  $$(call views_corner,$(level),slow) && $$(call views_corner,$(level),typical) && \
-  $$(call views_corner,$(level),fast)))
+  ABSTRACT_ODB=$(3) VIEWS_DIR=$(4)/$(1)
+views_all = $(call views_corner,$(1),slow,$(2),$(3)) && $(call views_corner,$(1),typical,$(2),$(3)) && \
+  $(call views_corner,$(1),fast,$(2),$(3))
+$(foreach level,fls_port fls_switch,$(eval $(level)-views: ; $$(call views_all,$(level),$(ABSTRACT_ODB),$(VIEWS_DIR))))
+# The same from the global-routed database, for the top's implementation
+$(foreach level,fls_port fls_switch,$(eval $(level)-impl-views: ; $$(call views_all,$(level),$(IMPL_ODB),$(IMPL_VIEWS_DIR))))
 
 # Figures and worst paths of a placed level
 $(foreach level,$(LEVELS),$(eval $(level)-report: ; $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/scripts/report_placed.tcl REPORT_ODB=$(REPORT_ODB)))
