@@ -274,3 +274,63 @@ from reading run 1 carry over to the next attempt: the strap spans that the
 pin script avoids sit 0.06 um east of the straps that pdngen draws, and 86 PHY
 pins stand on M3 tracks under the M5 strap pairs, where the power via stacks
 land 0.2 um above the pins.
+
+Run 3
+-----
+
+Runs: ``make -C flow fls_port-final NUM_CORES=8`` at commit f2e1b0f, from
+synthesis on an empty build folder. The pin field runs from x 41.5 um
+(``port_logic_x0`` + 0.5) to the east edge, pins 0.252 um long and off the M5
+strap tracks, with a soft placement blockage 4.32 um deep over it
+(``flow/fls_port/field.tcl``; a hard one stopped detailed placement with
+DPL-0033 on the taps and end caps inside it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - clock tree (``4_1_cts.log``)
+     - SS setup +26.6 ps, SS hold +21.9 ps, FF hold +9.9 ps; arrival at SS
+       201.9 / 207.3 / 213.9 ps (min / mean / max), at FF 116.6 / 120.8 /
+       125.9 ps; 1,231 hold buffers
+   * - global route (``5_1_grt.log``)
+     - no overflow; usage M2 39.9%, M3 53.7%, M4 34.8%, M5 33.9%; 171 hold
+       buffers; setup slack at SS +0.368 ps (the flow's FLW-0009 line)
+   * - detailed route (``5_2_route.log``)
+     - 4,525 markers after iteration 0, 937 after 1, then 1 from iteration
+       about 10 to the last (64)
+
+The one marker left was a short on M4 between replay SRAM 2
+(``u_replay_buf/g_slice[2].u_sram/u_macro``) and the net of its pin
+``wd_in[51]``, box (40.453, 79.248) to (40.456, 79.272) um. The routed DEF
+shows the cause: the net comes up on M5 along x 40.476 um, 0.004 um inside the
+macro's east edge, from y 60.5 to 79.26 um, and drops onto the 0.024 um pin
+with a V4 via whose M4 enclosure reaches 0.003 um west of the pin into the
+macro's obstruction. Every other pin of that macro is reached along M4 from
+the east; no other wire stands on that M4 track east of the pin.
+
+A second routing pass of the marker's net alone, with its wire removed and
+M5 blocked over the pin, was tried in a scratch session. The detailed router,
+started on the routed database, assigned tracks to every net again and took
+about 7 minutes an iteration at 4 threads, with one marker still open after
+two iterations, so it was stopped; no result of it is used.
+
+Run 4
+-----
+
+Runs: ``make -C flow fls_port-final NUM_CORES=8`` at commit 88b78d6, from run
+3's global route (``5_1_grt.odb`` kept; the detailed route and later stages
+removed). ``flow/common/macro_pin_guard.tcl`` (PRE_DETAIL_ROUTE_TCL) blocks
+M5 over each SRAM signal pin and 0.1 um around it, 1,730 blockages, and
+``macro_pin_guard_off.tcl`` (POST_DETAIL_ROUTE_TCL) removes them before the
+database is written.
+
+Detailed route, markers after each iteration (``5_2_route.log``)::
+
+    4551 961 760 23 2 2 0
+
+It took 29 minutes 40 seconds. Fill, the final report and the GDS followed
+(``6_final.odb``, ``6_final.gds``, ``6_final.spef``). The flow's own drop
+analysis in ``6_report.log`` gives 0.62% on VDD and 0.69% on VSS, fed over
+all top straps; sign-off's figures are in the sign-off record.
