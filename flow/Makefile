@@ -24,7 +24,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final fls_top-route $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-route $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
 
@@ -63,6 +63,14 @@ $(foreach level,fls_port fls_switch,$(eval $(level)-floorplan: $(level)-synth ; 
 $(foreach level,fls_port fls_switch,$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
 # Clock tree, global and detailed route, fill, final report and GDS
 $(foreach level,fls_port fls_switch,$(eval $(level)-final: $(level)-place ; $$(call orfs,$(level)) finish))
+# Routed ECO between detailed route and fill (flow/common/eco.tcl), not part
+# of -final: on the port its detailed route stopped with a segmentation fault
+# after 75 'checkConnectivity break' errors (runs/fls_port_route.rst, run 4).
+# Its stamp is newer than the database that it rewrites.
+$(foreach level,fls_port fls_switch,$(eval $(level)-eco: $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/5_eco.done))
+$(foreach level,fls_port fls_switch,$(eval $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/5_eco.done: \
+  $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/5_2_route.odb ; \
+  $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco && touch $$@))
 $(foreach level,$(LEVELS),$(eval $(level)-clean: ; rm -rf $(ROOT)/build/flow/$(level)))
 
 # Floorplan and scan targets of a placed partition

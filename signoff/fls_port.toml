@@ -84,3 +84,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# The overlay (bits 287:263) of a fabric flit is zero everywhere but on a link
+# (specification, Flit formats): the port sends the switch flits with it zero
+# and does not read it in the flits that the switch sends.
+[[allow]]
+what = "constant_output"
+names = ["sw_out_flit[263]", "sw_out_flit[264]", "sw_out_flit[265]", "sw_out_flit[266]", "sw_out_flit[267]", "sw_out_flit[268]", "sw_out_flit[269]", "sw_out_flit[270]", "sw_out_flit[271]", "sw_out_flit[272]", "sw_out_flit[273]", "sw_out_flit[274]", "sw_out_flit[275]", "sw_out_flit[276]", "sw_out_flit[277]", "sw_out_flit[278]", "sw_out_flit[279]", "sw_out_flit[280]", "sw_out_flit[281]", "sw_out_flit[282]", "sw_out_flit[283]", "sw_out_flit[284]", "sw_out_flit[285]", "sw_out_flit[286]", "sw_out_flit[287]"]
+reason = "the overlay of a fabric flit, zero inside the block (specification, Flit formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["sw_in_flit[263]", "sw_in_flit[264]", "sw_in_flit[265]", "sw_in_flit[266]", "sw_in_flit[267]", "sw_in_flit[268]", "sw_in_flit[269]", "sw_in_flit[270]", "sw_in_flit[271]", "sw_in_flit[272]", "sw_in_flit[273]", "sw_in_flit[274]", "sw_in_flit[275]", "sw_in_flit[276]", "sw_in_flit[277]", "sw_in_flit[278]", "sw_in_flit[279]", "sw_in_flit[280]", "sw_in_flit[281]", "sw_in_flit[282]", "sw_in_flit[283]", "sw_in_flit[284]", "sw_in_flit[285]", "sw_in_flit[286]", "sw_in_flit[287]"]
+reason = "the overlay of a fabric flit, zero inside the block; the transmitter fills it from its own state"

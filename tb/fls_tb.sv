@@ -1463,6 +1463,12 @@ module fls_tb;
 
   // SEQUENCE
   initial begin
+    // The design's assertions judge its state, which is undefined until the
+    // reset has reached every register: the partitions get their reset through
+    // a pipeline of plain flops, so for the first cycles their rst_n is as
+    // random as the rest (a gate-level run from all ones failed an assertion
+    // of fls_sw_output at the first edge). They are off until then.
+    $assertoff;
     scoreboard_reset();
     crc_self_check();
     own_node = OWN_NODE;
@@ -1504,6 +1510,7 @@ module fls_tb;
     $display("test %s, PHY latency %0d cycles each way", test, phy_latency);
 
     wait_cycles(RESET_CYCLES);
+    $asserton;
     fab_rst_n = 1;
     wait_cycles(1);
     model_rst_n = 1;
