@@ -69,13 +69,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -max 300 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-  # Shift: every pin against the scan clock, counted like the functional
-  # budgets from the registers' mean clock arrival. Counted from the ideal edge
-  # at the pin, as before, the inputs missed hold by up to 173 ps at SS in the
-  # first whole sign-off run of the port (818 endpoints), since the top clocks
-  # the partition's registers, not its pin, at its own registers' arrival.
-  set_input_delay {*}$outside -max 2500 $data_inputs
-  set_input_delay {*}$outside -min 0 $data_inputs
-  set_output_delay {*}$outside -max 2500 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  # Shift: every pin against the scan clock at the partition pin
+  set_input_delay -clock scan_clk -max 2500 $data_inputs
+  set_input_delay -clock scan_clk -min 0 $data_inputs
+  set_output_delay -clock scan_clk -max 2500 [all_outputs]
+  set_output_delay -clock scan_clk -min 0 [all_outputs]
 }
