@@ -57,6 +57,16 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLS_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+# Route run 1 overflowed in 4,823 gcells after 5 congestion iterations, 665
+# after 10, 39 after 15, 26 after 20 and 44 after 25, with each five taking
+# longer (3, 5, 10, 19 minutes): it had stopped converging. The hot spots are
+# single tracks at the north edge of port 1 (x 153 to 166 um, y 144 to 146.5
+# um) and along y 127 um. Global route stops at 15 iterations and leaves those
+# to the detailed router. The repair after global route would reroute
+# incrementally, which does not take -allow_congestion (GRT-0232 in port run
+# 2), so it is skipped; the tree's repair stands.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the

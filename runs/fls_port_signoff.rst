@@ -1,0 +1,106 @@
+Port partition sign-off
+=======================
+
+Run 3
+-----
+
+``make signoff-fls_port SIGNOFF_ARGS=--record`` at commit a47f93d, on the
+routed database of route run 4 (``runs/fls_port_route.rst``), both modes,
+corners SS, TT and FF. Verdict::
+
+    SIGNOFF FAIL fls_port (not signed off): 24 passed; failed: gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Check lines (``build/signoff/fls_port.log``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  grid         7 of 7 items passed, 37 s
+    PASS  macros       11 of 11 items passed, 43 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  parasitics   3 of 3 items passed, 118 s
+    FAIL  electrical   7 of 13 items passed, 122 s
+    FAIL  slack        32 of 36 items passed, 123 s
+    PASS  corners      11 of 11 items passed, 123 s
+    PASS  crossings    2 of 2 items passed, 133 s
+    PASS  lvs          7 of 7 items passed, 212 s
+    PASS  rtl          7 of 7 items passed, 327 s
+    PASS  routing      6 of 6 items passed, 388 s
+    PASS  exceptions   3 of 3 items passed, 392 s
+    PASS  clocks       10 of 10 items passed, 392 s
+    PASS  constrained  19 of 19 items passed, 392 s
+    PASS  sdc          20 of 20 items passed, 398 s
+    PASS  coverage     3 of 3 items passed, 684 s
+    PASS  bench        15 of 15 items passed, 686 s
+    FAIL  gatesim      23 of 24 items passed, 741 s
+    PASS  power        3 of 3 items passed, 782 s
+    PASS  mutants      2 of 2 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 828 s
+    PASS  ir           2 of 2 items passed, 860 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Failing items, as printed::
+
+    fail slew/func/SS: 5 pins over; worst u_rx_check.u_crc32/_2235_/A 0.3552 ns (at most 0.32), u_rx_check.u_crc32/_2725_/A 0.355 ns (at most 0.32)
+    fail slew/func/TT: 5 pins over; worst u_rx_check.u_crc32/_2235_/A 0.3412 ns (at most 0.32), u_rx_check.u_crc32/_2725_/A 0.341 ns (at most 0.32)
+    fail slew/func/FF: 5 pins over; worst u_rx_check.u_crc32/_2235_/A 0.3383 ns (at most 0.32), u_rx_check.u_crc32/_2725_/A 0.3381 ns (at most 0.32)
+    fail slew/shift/SS: 5 pins over; worst u_rx_check.u_crc32/_2235_/A 0.3552 ns (at most 0.32), u_rx_check.u_crc32/_2725_/A 0.355 ns (at most 0.32)
+    fail slew/shift/TT: 5 pins over; worst u_rx_check.u_crc32/_2235_/A 0.3412 ns (at most 0.32), u_rx_check.u_crc32/_2725_/A 0.341 ns (at most 0.32)
+    fail slew/shift/FF: 5 pins over; worst u_rx_check.u_crc32/_2235_/A 0.3383 ns (at most 0.32), u_rx_check.u_crc32/_2725_/A 0.3381 ns (at most 0.32)
+    fail setup/func/SS: -0.021969 ns (at least 0), u_rx_check.wr_flit[255]$_DFF_P_/QN to u_rx_check.s2_crc_ok_q$_SDFF_PN0_/D; 1 of 3703 endpoints miss, by 0.02197 ns in all
+    fail hold/shift/SS: -0.17301 ns (at least 0), phy_rx_flit[316] to u_rx_check.wr_flit[316]$_DFF_P_/D; 818 of 3703 endpoints miss, by 95.91 ns in all
+    fail hold/shift/TT: -0.12952 ns (at least 0), phy_rx_flit[316] to u_rx_check.wr_flit[316]$_DFF_P_/D; 827 of 3703 endpoints miss, by 77.06 ns in all
+    fail hold/shift/FF: -0.10878 ns (at least 0), cfg_retry_timeout[1] to cfg_retry_timeout_q[1]$_SDFF_PN0_/D; 833 of 3703 endpoints miss, by 68.39 ns in all
+    fail final/test=drops: fails from seed1, ones: BENCH FAIL drops: port 2 replayed 0 times and sent 2 NACKs, after: drops: port 0 seq 195 nack 7 timeout 0 replay 4, partner nacks 4 timeouts 0; see /var/cache/burbot-fls/build/signoff/fls_port/gatesim/final/run.test=drops.seed1.log
+
+Figures (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core (um)
+     - 72.144 x 145.8, 71.28 x 145.26
+   * - placed cells, of them logic
+     - 13,037, 8,632 (synthesized 9,337)
+   * - utilisation (cells, taps and SRAMs over the core)
+     - 47.1%
+   * - setup slack at SS, func
+     - -22.0 ps (1 of 3,703 endpoints)
+   * - hold slack at FF, func; worst hold, shift at SS
+     - +6.8 ps; -173.0 ps
+   * - clock latency, skew at SS
+     - 211.0 ps, 22.9 ps
+   * - static IR drop
+     - 0.43% (3.04 mV)
+   * - power, of it the SRAMs (estimates)
+     - 74.1 mW, 63.3 mW
+   * - router markers, judged DRC markers, LVS
+     - 0, 0, pass
+   * - lines, branches; mutants, control mutants
+     - 100%, 100%; 100%, 100%
+
+Causes, as far as read:
+
+- slack, setup: the receive CRC into ``u_rx_check.s2_crc_ok_q``; the flow saw
+  +0.4 ps at global route on estimated parasitics, sign-off -22 ps on extracted
+  ones. The routed ECO that was to mend it and the five slews stopped in the
+  detailed router (``flow/common/eco.tcl``, ``runs/fls_port_route.rst``).
+- electrical: five input pins in the receive CRC tree (``u_rx_check.u_crc32``)
+  at 0.355 ns of slew against Liberty's 0.32 ns, on extracted parasitics.
+- slack, hold in shift: inputs timed from the pin's scan clock edge (the
+  specification's rule for shift) reach registers clocked 211 ps later; the
+  flow repairs hold in the functional mode only. Shift-mode hold repair after
+  the clock tree is the fix, not yet made.
+- gatesim: on the final netlist, test=drops from seed 1 and from all ones
+  (port 2 replayed 0 times); the synthesized netlist passes from every start.
+  Under study.
