@@ -600,6 +600,7 @@ module fls_tb;
   localparam int WARMUP = 200;
   localparam int WINDOW = 1000;
   localparam int MARGIN = 100;               // after a link is up again, before its loss window closes
+  localparam int DROP_WINDOWS = 4;           // loss windows at most, until every port has met a loss each way
   localparam int RETRY_SHORT = 64;           // RETRY_TIMEOUT for runs that want timeouts
   localparam int REINIT_SHORT = 2;           // N_REINIT in partner_down
   localparam int REINIT_LONG = 13;           // then this, so that every bit of the field is both 0 and 1
@@ -872,10 +873,22 @@ module fls_tb;
     expect_idle(ALL_PORTS, "crc_errors");
   endtask
 
+  // every port has replayed and sent a NACK, and ports 1 and 2, whose NACKs are lost, have timed out
+  task automatic drops_seen(output bit seen);
+    int counts [N_COUNTER];
+    seen = 1;
+    for (int p = 0; p < N_FABRIC; p++) begin
+      read_counters(p, counts);
+      if (counts[4] == 0 || counts[2] == 0 || ((p == 1 || p == 2) && counts[3] == 0))
+        seen = 0;
+    end
+  endtask
+
   // DROPS: lost data flits both ways and lost NACKs, so both ends time out
   task automatic run_drops();
     int counts [N_COUNTER];
     int inits [N_FABRIC];
+    bit seen;
     finding("DR-3", "back-to-back flits across replays after flits and NACKs are lost on the wire");
     program_dut(ALL_PORTS);
     ahb_write(ADDR_RETRY_TIMEOUT, RETRY_SHORT);
@@ -893,6 +906,13 @@ module fls_tb;
     uniform('1);
     traffic(1);
     wait_cycles(WINDOW + WARMUP);
+    // Losses are random at 10 per mille, so one window can pass a port without a loss one way.
+    for (int w = 1; w < DROP_WINDOWS; w++) begin
+      drops_seen(seen);
+      if (seen)
+        break;
+      wait_cycles(WINDOW);
+    end
     traffic(0);
     wait_cycles(MARGIN);
     for (int p = 0; p < N_FABRIC; p++) begin
