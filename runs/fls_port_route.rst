@@ -334,3 +334,18 @@ It took 29 minutes 40 seconds. Fill, the final report and the GDS followed
 (``6_final.odb``, ``6_final.gds``, ``6_final.spef``). The flow's own drop
 analysis in ``6_report.log`` gives 0.62% on VDD and 0.69% on VSS, fed over
 all top straps; sign-off's figures are in the sign-off record.
+
+Routed ECO on run 4 (stopped)
+-----------------------------
+
+``make -C flow fls_port-eco NUM_CORES=8`` at commit 88b78d6 plus the ECO
+script (``flow/common/eco.tcl``, committed in a874b48). On the routed
+database with its extracted parasitics the script read setup -22.0 ps at SS,
+hold +6.5 ps at FF and five slew misses, as sign-off does. Repair inserted 7
+buffers on 9 slew nets and resized 10 cells (9 of them to a faster Vt) for the
+one setup endpoint. The detailed router, started on the routed database after
+the changed nets lost their wires, reported 75 "checkConnectivity break"
+errors and stopped with a segmentation fault before anything was written, so
+route run 4's database stands. A first attempt of the same script read no
+parasitics (extraction fills the database; the timer needs the SPEF that it
+writes) and was stopped. The ECO is not part of ``fls_port-final``.

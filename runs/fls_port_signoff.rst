@@ -1,14 +1,14 @@
 Port partition sign-off
 =======================
 
-Run 3
+Run 4
 -----
 
-``make signoff-fls_port SIGNOFF_ARGS=--record`` at commit a47f93d, on the
+``make signoff-fls_port SIGNOFF_ARGS=--record`` at commit b92155a, on the
 routed database of route run 4 (``runs/fls_port_route.rst``), both modes,
 corners SS, TT and FF. Verdict::
 
-    SIGNOFF FAIL fls_port (not signed off): 24 passed; failed: gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL fls_port (not signed off): 25 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Check lines (``build/signoff/fls_port.log``)::
 
@@ -16,32 +16,32 @@ Check lines (``build/signoff/fls_port.log``)::
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 27 s
-    PASS  grid         7 of 7 items passed, 37 s
-    PASS  macros       11 of 11 items passed, 43 s
-    PASS  size         2 of 2 items passed, 76 s
-    PASS  structure    7 of 7 items passed, 82 s
-    PASS  design       14 of 14 items passed, 92 s
-    PASS  equiv        6 of 6 items passed, 111 s
-    PASS  parasitics   3 of 3 items passed, 118 s
-    FAIL  electrical   7 of 13 items passed, 122 s
-    FAIL  slack        32 of 36 items passed, 123 s
-    PASS  corners      11 of 11 items passed, 123 s
-    PASS  crossings    2 of 2 items passed, 133 s
-    PASS  lvs          7 of 7 items passed, 212 s
-    PASS  rtl          7 of 7 items passed, 327 s
-    PASS  routing      6 of 6 items passed, 388 s
-    PASS  exceptions   3 of 3 items passed, 392 s
-    PASS  clocks       10 of 10 items passed, 392 s
-    PASS  constrained  19 of 19 items passed, 392 s
-    PASS  sdc          20 of 20 items passed, 398 s
-    PASS  coverage     3 of 3 items passed, 684 s
-    PASS  bench        15 of 15 items passed, 686 s
-    FAIL  gatesim      23 of 24 items passed, 741 s
-    PASS  power        3 of 3 items passed, 782 s
-    PASS  mutants      2 of 2 items passed, 802 s
-    PASS  drc          3 of 3 items passed, 828 s
-    PASS  ir           2 of 2 items passed, 860 s
+    PASS  placement    4 of 4 items passed, 18 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  macros       11 of 11 items passed, 34 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  parasitics   3 of 3 items passed, 73 s
+    FAIL  electrical   7 of 13 items passed, 76 s
+    FAIL  slack        32 of 36 items passed, 78 s
+    PASS  crossings    2 of 2 items passed, 84 s
+    PASS  corners      11 of 11 items passed, 86 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  lvs          7 of 7 items passed, 145 s
+    PASS  bench        15 of 15 items passed, 187 s
+    PASS  rtl          7 of 7 items passed, 204 s
+    PASS  routing      6 of 6 items passed, 322 s
+    PASS  exceptions   3 of 3 items passed, 327 s
+    PASS  clocks       10 of 10 items passed, 327 s
+    PASS  constrained  19 of 19 items passed, 327 s
+    PASS  sdc          20 of 20 items passed, 332 s
+    PASS  power        3 of 3 items passed, 389 s
+    PASS  coverage     3 of 3 items passed, 392 s
+    PASS  gatesim      24 of 24 items passed, 402 s
+    PASS  mutants      2 of 2 items passed, 432 s
+    PASS  ir           2 of 2 items passed, 443 s
+    PASS  drc          3 of 3 items passed, 450 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
@@ -59,9 +59,8 @@ Failing items, as printed::
     fail hold/shift/SS: -0.17301 ns (at least 0), phy_rx_flit[316] to u_rx_check.wr_flit[316]$_DFF_P_/D; 818 of 3703 endpoints miss, by 95.91 ns in all
     fail hold/shift/TT: -0.12952 ns (at least 0), phy_rx_flit[316] to u_rx_check.wr_flit[316]$_DFF_P_/D; 827 of 3703 endpoints miss, by 77.06 ns in all
     fail hold/shift/FF: -0.10878 ns (at least 0), cfg_retry_timeout[1] to cfg_retry_timeout_q[1]$_SDFF_PN0_/D; 833 of 3703 endpoints miss, by 68.39 ns in all
-    fail final/test=drops: fails from seed1, ones: BENCH FAIL drops: port 2 replayed 0 times and sent 2 NACKs, after: drops: port 0 seq 195 nack 7 timeout 0 replay 4, partner nacks 4 timeouts 0; see /var/cache/burbot-fls/build/signoff/fls_port/gatesim/final/run.test=drops.seed1.log
 
-Figures (``report.json``):
+Figures (``report.json``; run 3 at a47f93d gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +100,13 @@ Causes, as far as read:
   specification's rule for shift) reach registers clocked 211 ps later; the
   flow repairs hold in the functional mode only. Shift-mode hold repair after
   the clock tree is the fix, not yet made.
-- gatesim: on the final netlist, test=drops from seed 1 and from all ones
-  (port 2 replayed 0 times); the synthesized netlist passes from every start.
-  Under study.
+
+Earlier runs of the same database: run 1 (f2e1b0f configuration) also failed
+structure, since the overlay bits 287:263 of the fabric flits (constant
+outputs, unread inputs) had no [[allow]], and gatesim from all ones and seed
+3, where an RTL assertion judged the partitions' state before the pipelined
+reset reached them. Run 2 (a874b48) counted the shift budgets from the
+registers' mean arrival and failed sdc, which the specification's shift rule
+judges from the pin edge; they went back. Run 3 (a47f93d) failed gatesim,
+test=drops on the final netlist from seed 1 and all ones: one partner made no
+random loss in the run's one window, which b92155a mended in the bench.
