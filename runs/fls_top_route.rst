@@ -70,3 +70,76 @@ nothing. The spread among the top's own registers, about 150 ps, is above the
 100 ps that the specification allows over all levels, so the tree needs
 shaping (the register block nearer the clock entry or its branch driven
 earlier) before the top can close; the first pass goes on with it.
+
+Route run 1
+-----------
+
+Runs: ``make -C flow fls_top-route NUM_CORES=8`` at commit 2626afc, from
+synthesis, with the partitions' views written from their global-routed
+databases (``build/flow/views_impl``).
+
+Clock tree (``4_1_cts.log``, FIGURE lines, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - top registers (4,383), min / mean / max (ps)
+     - 327.2 / 411.8 / 446.3
+     - 194.8 / 242.8 / 290.8
+   * - port clock pins (ps)
+     - 284.4 to 300.2
+     - 171.8 to 173.8
+   * - port registers by the views' clock tree path (ps)
+     - 366.4 to 416.7
+     - 220.9 to 242.4
+   * - switch clock pin, registers (ps)
+     - 210.2; 352.6 to 393.1
+     - 117.7; 201.0 to 223.1
+   * - flat insertion, skew (ps)
+     - 446.3, 119.1
+     - 290.8, 96.0
+   * - setup WNS at SS, hold WNS at FF, tree built, before repair (ps)
+     - -405.9
+     - -99.9
+   * - after repair (ps)
+     - -167.4 (TNS -2,789.4)
+     - -36.5
+
+Repair inserted 7,755 hold buffers and stopped at the buffer cap (RSZ-0060,
+FLW-0934); the flow went on. 229 clock buffers, 14 of them delay buffers.
+
+Global route stopped converging: the overflowing gcells numbered 4,823,
+665, 39, 26 and 44 after 5, 10, 15, 20 and 25 congestion iterations
+(``reports/congestion-N.rpt``), and each five iterations took longer than the
+last (3, 5, 10, 19 minutes). The run was stopped at iteration 27. The
+overflow lies in single tracks: vertical ones at the north end of the channel
+between port 1 and the switch (x 153 to 166 um, y 144 to 146.5 um; port 1
+ends at x 155.95 um and the switch starts at 166.32 um, so the channel is
+10.4 um wide and the partitions block M2 to M5 on both sides), and
+horizontal ones along y 127 um over x 142 to 156 um. The nets there are
+the switch's and the port's north-edge pins (credits, holds, grants,
+requests, events) on their way to the north strip.
+
+Route run 2
+-----------
+
+Runs: the same at commit 3e5b1c2, global route again from the clock tree with
+15 congestion iterations and ``-allow_congestion``, and no incremental repair.
+The first pass ended with 540 tracks of overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              777675        159030           20.45%             0 /  0 /  0
+    M3              839748        196190           23.36%             0 /  0 /  0
+    M4              763529        154849           20.28%             1 /  0 /  1
+    M5              628662         96766           15.39%             0 /  8 / 413
+    M6              842042        136231           16.18%             1 /  0 / 43
+    M7             1014174         46811            4.62%             0 /  2 / 83
+    Total          4865830        789877           16.23%             2 / 10 / 540
+
+The flow's step then rerouted incrementally after power recovery, which does
+not take ``-allow_congestion``, and stopped with GRT-0116. From commit
+7aedfda the top's global route is the project's step
+(``flow/fls_top/global_route.tcl``) without the incremental passes.

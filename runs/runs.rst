@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of ``make -C flow``. Timing is at placement with ideal
-clocks, placement parasitics, 5% OCV and 27 ps setup uncertainty (SS setup,
-FF hold). No run has reached clock tree or routing, so hold is not yet real,
-and overflow is from a separate global route of the placed database; DRC has
-not been run.
+Each row is one run of ``make -C flow``. Rows up to "fls_top place 4" are
+timed at placement with ideal clocks, placement parasitics, 5% OCV and 27 ps
+setup uncertainty (SS setup, FF hold), with overflow from a separate global
+route of the placed database. The first-pass rows (session of 2026-12-20)
+give the flow's figures at the clock tree and global route, on estimated
+parasitics; sign-off's figures on extracted parasitics are in the sign-off
+records (``fls_port_signoff``, ``fls_switch_signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +212,63 @@ not been run.
      - 
      - 448.4 x 176.0 core
      - fls_top_place
+   * - fls_port route 3 (first pass)
+     - f2e1b0f
+     - 6_final, GDS; 1 router marker
+     - +26.6 (tree), +0.4 (global route)
+     - 0
+     - +9.9 (tree)
+     - 0
+     - 1 (short at an SRAM pin)
+     - 71.3 x 145.3 core, 47.1%
+     - fls_port_route
+   * - fls_port route 4 (detailed route again, macro pin guard)
+     - 88b78d6
+     - 6_final, GDS
+     - +0.4 (global route)
+     - 0
+     - +9.9 (tree)
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 71.3 x 145.3 core, 47.1%
+     - fls_port_route, fls_port_signoff
+   * - fls_switch route 1 (first pass)
+     - f2e1b0f
+     - 6_final, GDS
+     - +0.2 (tree), +0.1 (global route)
+     - 
+     - +9.8 (tree)
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 58.3 x 145.3 core, 54.8%
+     - fls_switch_route, fls_switch_signoff
+   * - fls_top clock-tree trial, tree views
+     - b3ef95a
+     - 4_cts (scratch folder)
+     - -132.5 (tree)
+     - -756.1
+     - -45.8 (tree)
+     - 
+     - 
+     - 
+     - fls_top_route
+   * - fls_top route 1, views at global route
+     - 2626afc
+     - global route stopped at iteration 27
+     - -167.4 (tree)
+     - -2,789.4
+     - -36.5 (tree)
+     - 44 gcells at iteration 25
+     - 
+     - 448.4 x 176.0 core
+     - fls_top_route
+   * - fls_top route 2
+     - 3e5b1c2
+     - global route, then GRT-0116 in the incremental pass
+     - 
+     - 
+     - 
+     - 540 tracks at iteration 15
+     - 
+     - 
+     - fls_top_route
