@@ -132,8 +132,15 @@ place:
 
 # ROUTED LEVELS: clock tree, routing and GDS of every level (the top reads the
 # partitions' views, which the flow writes from their routed databases)
+# Each level at the thread count of its runs of record, since results repeat
+# exactly only at a fixed count
+PORT_CORES ?= 8
+SWITCH_CORES ?= 6
+TOP_CORES ?= 8
 final:
-	$(MAKE) -C flow fls_top-final NUM_CORES=$(THREADS)
+	$(MAKE) -C flow fls_port-final NUM_CORES=$(PORT_CORES)
+	$(MAKE) -C flow fls_switch-final NUM_CORES=$(SWITCH_CORES)
+	$(MAKE) -C flow fls_top-final NUM_CORES=$(TOP_CORES)
 
 # FULL SIGN-OFF (hours; outside CI). Every level runs, in order port, switch, top,
 # whatever the verdict of the one before; the summary line of each is printed at the end.
