@@ -151,6 +151,8 @@ signoff: final
 
 # One level's whole run; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
+# The top's run compares the committed feed points with those built here
+signoff-fls_top: sources
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_ARGS) > build/signoff/$*.log 2>&1; tail -n 1 build/signoff/$*.log
