@@ -1,0 +1,118 @@
+Switch partition sign-off
+=========================
+
+Run 3
+-----
+
+``make signoff-fls_switch SIGNOFF_ARGS=--record`` at commit b92155a, on the
+routed database of route run 1 (``runs/fls_switch_route.rst``), both modes,
+corners SS, TT and FF. Verdict::
+
+    SIGNOFF FAIL fls_switch (not signed off): 25 passed; failed: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Check lines (``build/signoff/fls_switch.log``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  design       14 of 14 items passed, 105 s
+    PASS  crossings    2 of 2 items passed, 141 s
+    PASS  equiv        5 of 5 items passed, 190 s
+    PASS  rtl          5 of 5 items passed, 223 s
+    PASS  coverage     3 of 3 items passed, 224 s
+    PASS  bench        15 of 15 items passed, 224 s
+    PASS  parasitics   3 of 3 items passed, 239 s
+    PASS  electrical   13 of 13 items passed, 242 s
+    FAIL  slack        26 of 30 items passed, 246 s
+    PASS  corners      11 of 11 items passed, 247 s
+    PASS  lvs          7 of 7 items passed, 328 s
+    PASS  power        3 of 3 items passed, 580 s
+    PASS  gatesim      24 of 24 items passed, 623 s
+    PASS  ir           2 of 2 items passed, 724 s
+    PASS  routing      6 of 6 items passed, 765 s
+    PASS  mutants      2 of 2 items passed, 774 s
+    PASS  drc          3 of 3 items passed, 780 s
+    PASS  exceptions   3 of 3 items passed, 1826 s
+    PASS  clocks       10 of 10 items passed, 1828 s
+    PASS  constrained  19 of 19 items passed, 1828 s
+    PASS  sdc          20 of 20 items passed, 1836 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Failing items, as printed::
+
+    fail setup/func/SS: -0.00625 ns (at least 0), in0_req_dst[0] to g_mirror[0].u_mirror/g_vn[2].head_q[2]$_SDFFE_PN0P_/D; 7 of 10873 endpoints miss, by 0.02881 ns in all
+    fail hold/shift/SS: -0.23902 ns (at least 0), scan_in[1] to g_output[1].u_output/g_holding[1].entry_q[69]$_DFF_P_/SI; 5421 of 10873 endpoints miss, by 950.9 ns in all
+    fail hold/shift/TT: -0.1732 ns (at least 0), scan_in[1] to g_output[1].u_output/g_holding[1].entry_q[69]$_DFF_P_/SI; 5395 of 10873 endpoints miss, by 716.4 ns in all
+    fail hold/shift/FF: -0.14463 ns (at least 0), in0_flit[5] to g_output[0].u_output/g_holding[0].entry_q[5]$_DFF_P_/D; 5381 of 10873 endpoints miss, by 606.5 ns in all
+
+Figures (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core (um)
+     - 59.184 x 145.8, 58.32 x 145.26
+   * - placed cells, of them logic
+     - 33,260, 22,943 (synthesized 25,022)
+   * - utilisation
+     - 54.8%
+   * - setup slack at SS, func
+     - -6.2 ps
+   * - hold slack at FF, func; worst hold, shift at SS
+     - +0.8 ps; -239.0 ps
+   * - clock latency, skew at SS
+     - 280.9 ps, 51.9 ps
+   * - static IR drop
+     - 0.19% (1.35 mV)
+   * - power
+     - 12.6 mW
+   * - router markers, judged DRC markers, LVS
+     - 0, 0, pass
+   * - lines, branches; mutants, control mutants
+     - 100%, 100%; 93.3%, 95%
+
+Causes, as far as read:
+
+- slack, setup: seven endpoints from ``in0_req_dst`` into the request
+  mirrors' heads (``g_mirror[0].u_mirror/g_vn[*].head_q``); the flow saw
+  +0.1 ps at global route on estimated parasitics.
+- slack, hold in shift: inputs and scan inputs timed from the pin's scan
+  clock edge reach registers clocked about 281 ps later; the flow repairs hold
+  in the functional mode only.
+
+Earlier runs of the same database: run 1 (f2e1b0f configuration) also failed
+structure (the overlay bits and the input valids, now under [[allow]]) and
+gatesim, where the port RTL's assertion ``a_window`` judged the state before
+the pipelined reset had reached it. Run 2 (a47f93d) failed gatesim on the
+synthesized netlist, test=drops from seed 1 and all ones (one partner without
+a loss in the window), mended in the bench at b92155a.
+
+Scan
+----
+
+``SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch`` at commit
+611a8b4 shifted a pattern through every chain of both routed netlists::
+
+    CHECK PASS fls_port trace: 1498 of 1498 scan flops chained, 0 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_port chain 0: 499 flops, inverts 1, 102 bits compared
+    CHECK PASS fls_port chain 1: 499 flops, inverts 1, 102 bits compared
+    CHECK PASS fls_port chain 2: 500 flops, inverts 0, 101 bits compared
+    CHECK PASS fls_switch trace: 5429 of 5429 scan flops chained, 0 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_switch chain 0: 904 flops, inverts 0, 114 bits compared
+    CHECK PASS fls_switch chain 1: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 2: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 3: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 4: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 5: 905 flops, inverts 1, 113 bits compared
+    scan: 11 passed, 0 failed

@@ -46,7 +46,7 @@ The narrow revision has no run.
 | static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV) | not run; sum across levels not measured |
 | SLVT share | 0.38% | 0.99% | all levels 1.11% (top at the clock tree) |
 | router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | not routed |
-| run | route run 4, sign-off run 4 (b92155a) | route run 1, sign-off run 2 (a47f93d) | route run 3 (7aedfda), in progress |
+| run | route run 4, sign-off run 4 (b92155a) | route run 1, sign-off run 3 (b92155a) | route run 3 (7aedfda), in progress |
 
 Sources: `runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`,
 `runs/fls_port_route.rst`, `runs/fls_switch_route.rst`,
@@ -85,9 +85,14 @@ Closed:
   configurations (`signoff/`), and the flow from RTL to GDS for both
   partitions (`flow/`).
 - Both partitions routed with no router marker, and a whole sign-off run of
-  each in both modes: routing, drc, lvs, grid, ir, power, placement, macros,
-  equiv, rtl, structure, crossings, clocks, sdc, constrained, exceptions,
-  corners, parasitics, design, bench, coverage, mutants and gatesim pass.
+  each in both modes: 25 checks pass at each (routing, drc, lvs, grid, ir,
+  power, placement, equiv, rtl, structure, crossings, clocks, sdc,
+  constrained, exceptions, corners, parasitics, design, bench, coverage,
+  mutants, gatesim and more); fls_port fails slack and electrical, fls_switch
+  slack only (`runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`).
+- Scan: a pattern shifted through every chain of both partitions' routed
+  netlists (3 chains of at most 500 flops in fls_port, 6 of at most 905 in
+  fls_switch; `SCAN_STAGE=6_final tests/scan/run.sh`, commit 611a8b4).
 - Flat timing script (`scripts/flat_timing.tcl`) with its tests on a tiny
   three-level design and 13 broken copies (`make flat-test`, in CI).
 
