@@ -143,3 +143,62 @@ The flow's step then rerouted incrementally after power recovery, which does
 not take ``-allow_congestion``, and stopped with GRT-0116. From commit
 7aedfda the top's global route is the project's step
 (``flow/fls_top/global_route.tcl``) without the incremental passes.
+
+Route run 3 (stopped in detailed route)
+---------------------------------------
+
+Runs: ``make -C flow fls_top-route NUM_CORES=8`` at commit 7aedfda, global
+route by ``flow/fls_top/global_route.tcl`` from the clock tree of run 1, then
+the flow's detailed route.
+
+Global route (``5_1_grt.log``) ended with the same 540 tracks of overflow as
+run 2 and wrote its database. Its FIGURE lines, on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - top registers, min / mean / max (ps)
+     - 356.1 / 430.9 / 507.9
+     - 218.2 / 255.4 / 345.7
+   * - switch clock pin, registers (ps)
+     - 220.9; 363.3 to 403.9
+     - 124.8; 208.0 to 230.2
+   * - flat insertion, skew (ps)
+     - 507.9, 151.8
+     - 345.7, 137.7
+   * - setup WNS at SS (TNS), hold WNS at FF (ps)
+     - -475.7 (-11,605.9)
+     - -86.1
+
+Detailed route, markers after each iteration (``5_2_route.log``)::
+
+    16096 9591 9175 8473 8441 8424
+
+The first three iterations took about 24 minutes each at 8 threads. At
+iteration 5 the marker report (``5_route_drc.rpt-5.rpt``) holds 8,424
+markers, all but 27 of them on M6, M7 and V6 (5,427, 1,805 and 1,170), and
+all in two columns: the switch's west edge (x 166.3 um) and east edge (x 225.5
+um), over its whole height. By kind: 3,936 RECTONLY, 2,086 shorts (1,173 with
+the switch's obstruction, 1,186 with VDD and VSS), 1,170 cut shorts, 626
+end-of-line keep-outs, 600 metal spacings. The nets are the lanes of ports 0
+and 3 (``switch_in_flit``, ``switch_out_flit``, grants and credits), whose
+switch pins stand on M6 at those edges. Example::
+
+    Short | srcs: net:switch_in_flit[873] inst:u_switch | bbox = (225.4610, 6.6560) - (225.5040, 6.6720) on Layer M6
+    Cut Short | srcs: net:switch_in_flit[873] | bbox = (225.4720, 6.6720) - (225.5040, 6.6880) on Layer V6
+
+The router reaches each M6 pin with a V6 via from M7 at the pin itself, as it
+did at the port's SRAM pin in port route run 3: the via's M6 enclosure
+reaches into the switch's obstruction and makes the pin's M6 shape
+non-rectangular. The count had stopped falling (8,441 to 8,424), so the run
+was stopped after iteration 5; no routed database, GDS or sign-off run of the
+top came from it.
+
+Next: the macro pin guard (M7 blocked over each M6 partition pin, and the
+layer above every other partition pin) is in the top's configuration from
+the commit after this record, not yet run; then detailed route again from this
+global route. The channel congestion of run 1 (M5, north end of the channel
+between port 1 and the switch) and the skew of the top's tree stay open.
