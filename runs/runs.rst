@@ -272,3 +272,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 
      - fls_top_route
+   * - fls_top route 3, own global route step
+     - 7aedfda
+     - detailed route stopped after iteration 5
+     - -475.7 (global route)
+     - -11,605.9
+     - -86.1 (global route)
+     - 540 tracks
+     - 8,424 router markers, all at the switch's M6 lane pins
+     - 448.4 x 176.0 core
+     - fls_top_route

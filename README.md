@@ -19,10 +19,12 @@ run 3 is `runs/fls_top_placed.png`.*
 
 Nothing is signed off: no level has a SIGNOFF PASS. The first full pass
 (issue 3) has reached routing, GDS and a whole sign-off run in both modes for
-both partitions; the top is being routed from its clock tree, and has no
-GDS, sign-off run, flat timing or IR result yet. The figures below come from
-runs at commits f2e1b0f to the head of this branch; each names its run, and
-`runs/runs.rst` indexes the records.
+both partitions. The top has a clock tree and a global route, but no routed
+database: its detailed route stopped at 8,424 router markers, all at the
+switch's M6 lane pins (`runs/fls_top_route.rst`, route run 3), so it has no
+GDS, sign-off run, flat timing, flat clock measure or IR result yet. The
+figures below come from runs at commits f2e1b0f to cc59f59; each names its
+run, and `runs/runs.rst` indexes the records.
 
 RTL freeze: the RTL is frozen at commit a9bb044 (the last change to `rtl/`).
 The first-pass runs called for no RTL change: their misses are physical
@@ -38,15 +40,15 @@ The narrow revision has no run.
 | placed cells (logic cells) | 13,037 (8,632) | 33,260 (22,943) | 19,993 at the clock tree |
 | utilization (cells, taps, macros over the core) | 47.1% (target 52%) | 54.8% (target 46%) | not measured |
 | die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26 | 450.6 x 178.2 die (placement run 3) |
-| setup WNS at SS, func (abstract) | -22.0 ps, 1 endpoint | -6.3 ps, 7 endpoints | -167.4 ps at the clock tree (flow's figure) |
-| hold WNS at FF, func | +6.8 ps | +0.8 ps | -36.5 ps at the clock tree (flow's figure) |
+| setup WNS at SS, func (abstract) | -22.0 ps, 1 endpoint | -6.3 ps, 7 endpoints | -167.4 ps at the clock tree, -475.7 ps at global route (flow's figures, partition views) |
+| hold WNS at FF, func | +6.8 ps | +0.8 ps | -36.5 ps at the clock tree, -86.1 ps at global route (flow's figures) |
 | hold WNS, shift | -173.0 ps at SS, 818 endpoints | -239.0 ps at SS, 5,421 endpoints | not timed |
 | setup and hold, flat over all levels | not run (needs the top's sign-off outputs) | | |
-| clock insertion, skew at SS | 211.0 ps, 22.9 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 446.3 ps, 119.1 ps at the clock tree (flow's figure; limit 595 ps, 100 ps) |
+| clock insertion, skew at SS | 211.0 ps, 22.9 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 446.3 ps, 119.1 ps at the clock tree; 507.9 ps, 151.8 ps at global route (flow's figures from the views' clock tree paths; limit 595 ps, 100 ps) |
 | static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV) | not run; sum across levels not measured |
 | SLVT share | 0.38% | 0.99% | all levels 1.11% (top at the clock tree) |
-| router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | not routed |
-| run | route run 4, sign-off run 4 (b92155a) | route run 1, sign-off run 3 (b92155a) | route run 3 (7aedfda), in progress |
+| router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | 8,424 router markers at detailed-route iteration 5 (stopped); no DRC or LVS |
+| run | route run 4, sign-off run 4 (b92155a) | route run 1, sign-off run 3 (b92155a) | route runs 1 (2626afc) and 3 (7aedfda) |
 
 Sources: `runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`,
 `runs/fls_port_route.rst`, `runs/fls_switch_route.rst`,
@@ -97,14 +99,18 @@ Closed:
   three-level design and 13 broken copies (`make flat-test`, in CI).
 
 Open (rows in `signoff/pending` where they have a figure):
-- The top: global route overflows at the north end of the 10.4 um channel
-  between port 1 and the switch (540 tracks after 15 iterations, 413 of them
-  on M5) and is left to the detailed router; its clock tree leaves 119 ps of
-  skew at SS (the ungated register block `u_regs` 150 ps after the earliest
-  gated registers) and hold repair stopped at the buffer cap with -36.5 ps
-  left; setup is -167.4 ps. Its routing, GDS, sign-off run, the views of
-  its routed partitions at sign-off, flat timing, the flat clock measure and
-  the IR sum wait for it (`runs/fls_top_route.rst`).
+- The top: detailed route stopped at 8,424 markers, all at the switch's M6
+  lane pins, where V6 vias land on the pins and their enclosure reaches into
+  the switch's obstruction (route run 3); the macro pin guard that cleared the
+  same fault at the port's SRAM pins is now in the top's configuration and
+  has not finished a run. Global route overflows at the north end of the
+  10.4 um channel between port 1 and the switch (540 tracks after 15
+  iterations, 413 on M5), left to the detailed router. The clock tree leaves
+  119 ps of skew at SS (152 ps at global route): the ungated register block
+  `u_regs` comes about 150 ps after the earliest gated registers. Hold repair
+  stopped at the buffer cap (7,755 buffers) with -36.5 ps left, and setup is
+  -167.4 ps at the clock tree. The top's GDS, sign-off run, the flat timing
+  and clock measure and the IR sum wait for its routed database.
 - Shift-mode hold at both partitions: inputs timed from the pin's scan clock
   edge, as the specification's shift rule has them, reach registers clocked
   211 ps (port) and 281 ps (switch) later; the flow repairs hold in the
