@@ -43,7 +43,7 @@ The narrow revision has no run.
 | setup WNS at SS, func (abstract) | -22.0 ps, 1 endpoint | -6.3 ps, 7 endpoints | -167.4 ps at the clock tree, -475.7 ps at global route (flow's figures, partition views) |
 | hold WNS at FF, func | +6.8 ps | +0.8 ps | -36.5 ps at the clock tree, -86.1 ps at global route (flow's figures) |
 | hold WNS, shift | -173.0 ps at SS, 818 endpoints | -239.0 ps at SS, 5,421 endpoints | not timed |
-| setup and hold, flat over all levels | not run (needs the top's sign-off outputs) | | |
+| setup and hold, flat over all levels | not run: `make flat` needs the top's routed netlist and parasitics | | |
 | clock insertion, skew at SS | 211.0 ps, 22.9 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 446.3 ps, 119.1 ps at the clock tree; 507.9 ps, 151.8 ps at global route (flow's figures from the views' clock tree paths; limit 595 ps, 100 ps) |
 | static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV) | not run; sum across levels not measured |
 | SLVT share | 0.38% | 0.99% | all levels 1.11% (top at the clock tree) |
@@ -54,8 +54,9 @@ Sources: `runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`,
 `runs/fls_port_route.rst`, `runs/fls_switch_route.rst`,
 `runs/fls_top_route.rst`; utilization and SLVT from `make measure-utilization
 measure-slvt` on the same databases. The shift-mode figures are sign-off's
-(corners SS, TT, FF); "flow's figure" means the FIGURE lines of the flow's
-clock-tree step on placement parasitics.
+(corners SS, TT, FF); "flow's figures" are the FIGURE lines that the flow's
+clock-tree step prints on placement parasitics and its global-route step on
+global-route parasitics, with the partitions timed by their views.
 
 ## Targets
 
@@ -68,7 +69,7 @@ clock-tree step on placement parasitics.
 | utilization | port 52%, switch 46% (base) | port 47.1%, switch 54.8% | `make measure-utilization` |
 | channels between partitions | at most 12 um | 10.2 to 10.4 um | scripts/measure_channels.tcl on fls_top place 3 |
 | outline | about 2.5:1, long edge south | 450.6 x 178.2 um (2.53:1) | fls_top place 3 |
-| insertion delay, skew | at most 595 ps and 100 ps over all levels | 446.3 ps and 119.1 ps at SS at the top's clock tree, placement parasitics | top route run 1 (flow's figure); the project's flat measure waits for the top's sign-off outputs |
+| insertion delay, skew | at most 595 ps and 100 ps over all levels | 446.3 ps and 119.1 ps at SS at the top's clock tree, placement parasitics | top route run 1 (flow's figure); the project's flat measure (scripts/measure_clock.tcl) waits for the top's routed netlist |
 | SLVT share | at most 28% of cells | 1.11% | `make measure-slvt` |
 | static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; top not run | sign-off runs above |
 | bench, coverage, mutants | sign-off's bars | pass at both partitions; lines and branches 100% | sign-off runs above |
