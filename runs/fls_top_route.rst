@@ -197,8 +197,18 @@ non-rectangular. The count had stopped falling (8,441 to 8,424), so the run
 was stopped after iteration 5; no routed database, GDS or sign-off run of the
 top came from it.
 
-Next: the macro pin guard (M7 blocked over each M6 partition pin, and the
-layer above every other partition pin) is in the top's configuration from
-the commit after this record, not yet run; then detailed route again from this
-global route. The channel congestion of run 1 (M5, north end of the channel
-between port 1 and the switch) and the skew of the top's tree stay open.
+Route run 4 (stopped in the first iteration)
+--------------------------------------------
+
+Runs: detailed route again from run 3's global route at commit cc59f59, with
+the macro pin guard of the port (``flow/common/macro_pin_guard.tcl``) in the
+top's configuration: 8,344 blockages, M7 over the 1,224 partition pins on M6,
+M6 over those on M5, M5 over those on M4 and M4 over those on M3. At 60% of
+iteration 0 the router counted 9,023 markers, against 7,688 at the same point
+of run 3, so the guard does not clear this fault as it stands. The run was
+stopped there, and the guard taken out of the top's configuration.
+
+Open for the top's routing: how the router should reach the switch's M6 lane
+pins (pin length and layer, or an access lane beside the switch's edges), the
+channel congestion of run 1 (M5, north end of the channel between port 1 and
+the switch) and the skew of the top's tree.

@@ -282,3 +282,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 8,424 router markers, all at the switch's M6 lane pins
      - 448.4 x 176.0 core
      - fls_top_route
+   * - fls_top route 4, macro pin guard
+     - cc59f59
+     - detailed route stopped at 60% of iteration 0
+     - 
+     - 
+     - 
+     - 540 tracks
+     - 9,023 router markers at 60% of iteration 0 (7,688 in run 3)
+     - 448.4 x 176.0 core
+     - fls_top_route

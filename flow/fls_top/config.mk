@@ -67,15 +67,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
 # 2), so it is skipped; the tree's repair stands.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# Route run 3 stopped at 8,424 markers after five iterations, all on the
-# switch's west and east edges (x 166.3 and 225.5 um) at its M6 lane pins:
-# V6 vias dropped onto the pins, whose M6 enclosure reached into the switch's
-# obstruction (shorts), made non-rectangular M6 shapes (RECTONLY) and came
-# too near the M7 supply straps. The port's SRAM pins had the same fault
-# (port route run 3), and blocking the layer above each pin cleared it there.
-# Not yet run at the top.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard_off.tcl
+# Route run 3 stopped at 8,424 markers, all at the switch's M6 lane pins
+# (runs/fls_top_route.rst). The macro pin guard, which cleared the same kind of
+# fault at the port's SRAM pins, did not help here (route run 4: 9,023 markers
+# at 60% of the first iteration against 7,688 without it), so it is not used.
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the

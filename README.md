@@ -23,7 +23,7 @@ both partitions. The top has a clock tree and a global route, but no routed
 database: its detailed route stopped at 8,424 router markers, all at the
 switch's M6 lane pins (`runs/fls_top_route.rst`, route run 3), so it has no
 GDS, sign-off run, flat timing, flat clock measure or IR result yet. The
-figures below come from runs at commits f2e1b0f to cc59f59; each names its
+figures below come from runs at commits f2e1b0f to cc59f59 (the top's route run 4); each names its
 run, and `runs/runs.rst` indexes the records.
 
 RTL freeze: the RTL is frozen at commit a9bb044 (the last change to `rtl/`).
@@ -103,8 +103,8 @@ Open (rows in `signoff/pending` where they have a figure):
 - The top: detailed route stopped at 8,424 markers, all at the switch's M6
   lane pins, where V6 vias land on the pins and their enclosure reaches into
   the switch's obstruction (route run 3); the macro pin guard that cleared the
-  same fault at the port's SRAM pins is now in the top's configuration and
-  has not finished a run. Global route overflows at the north end of the
+  same fault at the port's SRAM pins did not help there (route run 4, stopped
+  in its first iteration). Global route overflows at the north end of the
   10.4 um channel between port 1 and the switch (540 tracks after 15
   iterations, 413 on M5), left to the detailed router. The clock tree leaves
   119 ps of skew at SS (152 ps at global route): the ungated register block
