@@ -69,9 +69,18 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -max 300 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-  # Shift: every pin against the scan clock at the partition pin
-  set_input_delay -clock scan_clk -max 2500 $data_inputs
-  set_input_delay -clock scan_clk -min 0 $data_inputs
-  set_output_delay -clock scan_clk -max 2500 [all_outputs]
-  set_output_delay -clock scan_clk -min 0 [all_outputs]
+  # Shift: every pin against the scan clock, counted like the functional
+  # budgets from the registers' mean clock arrival (specification, clocking:
+  # port budgets count from the mean clock arrival), since the top drives and
+  # captures a partition's pins from registers on its own tree, balanced to the
+  # partition's registers. The 2.5 ns budgets against the scan clock at the pin
+  # are the top's own pins' (interface, budgets). Counted from the ideal edge at
+  # the partition pin, the inputs missed hold by the partition's whole insertion
+  # delay (sign-off runs 4 of fls_port and 3 of fls_switch: 818 and 5,421
+  # endpoints). Flat timing in shift mode (scripts/flat_timing.tcl) times the
+  # same paths through both levels.
+  set_input_delay {*}$outside -max 2500 $data_inputs
+  set_input_delay {*}$outside -min 0 $data_inputs
+  set_output_delay {*}$outside -max 2500 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
 }

@@ -71,7 +71,7 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-against = "pin"
+against = "mean"
 
 [[timing.port]]
 name = ["*"]

@@ -10,6 +10,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
+# M6 tracks through the switch's M6 pins (route run 5)
+source $::env(LEVEL_DIR)/tracks.tcl
 
 pin_access
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
