@@ -997,6 +997,10 @@ total, limit                       595 ps
 - Registers on port paths arrive within 45 ps of the mean.
 - The PHY and the engine balance to our insertion delay. Port budgets count from
   the mean clock arrival at our registers.
+- A partition's port budgets count from the mean clock arrival at its registers
+  in both modes, since the top drives and captures its pins from registers on
+  the same balanced tree. Only the top's own pins are timed in shift against
+  ``scan_clk`` at the pin (interface, budgets).
 - Flops, clock buffers and logic are LVT. SLVT comes only from repair, at most
   28% of all cells. RVT is used for hold buffers and logic with slack to spare.
 - The same budgets hold in both revisions. ``narrow`` shortens the trunk on the
