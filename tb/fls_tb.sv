@@ -7,6 +7,8 @@ module fls_tb;
   localparam int RESET_CYCLES = 8;           // fab_rst_n low, at least 4
   localparam int RESET_MIN = 4;              // the shortest fab_rst_n pulse allowed
   localparam int RESET_SETTLE = 3;           // edges before every output shows the reset
+  localparam real RESET_FALL = 0.25;         // periods from time 0 to the first fall of fab_rst_n, before edge 1 at 0.5
+  localparam real PERIOD_DEFAULT_NS = 1.0;   // fab_clk period without +period_ns
   localparam int RELEASE_LIMIT = 6;          // edges from release to ahb_hreadyout
   localparam int RELEASE_EDGE = 3;           // the edge that releases the internal resets
   localparam int ENABLE_SETTLE = 4;          // edges for a PORT_ENABLE write to reach the PHY
@@ -88,9 +90,16 @@ module fls_tb;
   );
 
   // CLOCK
+  // the fab_clk period; the first reset reads it at time 0 too, before the clock's process may have run
+  function automatic real period_arg();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value))
+      value = PERIOD_DEFAULT_NS;
+    return value;
+  endfunction
+
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
+    period_ns = period_arg();
     fab_clk = 0;
     forever #(period_ns / 2.0) fab_clk = ~fab_clk;
   end
@@ -1526,8 +1535,12 @@ module fls_tb;
     scan_in = '0;
     lcl_in_flit = '0;
     model_rst_n = 0;
-    fab_rst_n = 0;
+    // The first reset is asserted as an event, as the specification's asynchronous assertion has it:
+    // from a start value of 0 a plain low level gives the synchronizer's clear no falling edge, so
+    // the reset would act only at the first fab_clk edge and reach the partitions one edge late.
+    fab_rst_n = 1;
     $display("test %s, PHY latency %0d cycles each way", test, phy_latency);
+    #(period_arg() * RESET_FALL) fab_rst_n = 0;
 
     wait_cycles(RESET_CYCLES);
     $asserton;
