@@ -14,10 +14,10 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
 .PHONY: $(LEVEL_SIGNOFF) test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum final signoff clean flat flat-test sources
+        measure-ir-sum final signoff clean flat flat-test flow-test sources
 
 # CI
-test: lint unit pytest flat-test fourstate function check-floorplan early
+test: lint unit pytest flat-test flow-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -100,6 +100,10 @@ flat:
 # The flat timing script on a tiny three-level design and broken copies of it
 flat-test:
 	tests/flat/run.sh
+
+# Tests of the flow's own scripts that need no layout
+flow-test:
+	tclsh tests/flow/route_repair_test.tcl
 
 # PROJECT MEASUREMENTS over all levels (flat figures and targets that sign-off does not judge)
 MEASURE := openroad -exit -no_splash -threads 1

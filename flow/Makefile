@@ -71,14 +71,13 @@ $(foreach level,fls_port fls_switch,$(eval $(level)-floorplan: $(level)-synth ; 
 $(foreach level,fls_port fls_switch,$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
 # Clock tree, global and detailed route, fill, final report and GDS
 $(foreach level,fls_port fls_switch,$(eval $(level)-final: $(level)-place ; $$(call orfs,$(level)) finish))
-# Routed ECO between detailed route and fill (flow/common/eco.tcl), not part
-# of -final: on the port its detailed route stopped with a segmentation fault
-# after 75 'checkConnectivity break' errors (runs/fls_port_route.rst, run 4).
-# Its stamp is newer than the database that it rewrites.
-$(foreach level,fls_port fls_switch,$(eval $(level)-eco: $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/5_eco.done))
-$(foreach level,fls_port fls_switch,$(eval $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/5_eco.done: \
-  $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/5_2_route.odb ; \
-  $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco && touch $$@))
+# Routed threshold-voltage ECO (flow/common/eco_vt.tcl): each partition's
+# POST_DETAIL_ROUTE hook, so that -final runs it after detailed route. This
+# target runs the same script on a database already routed without it, and
+# writes 5_2_route.odb again only if a cell changed; -final then redoes fill,
+# the final report and the GDS.
+$(foreach level,fls_port fls_switch,$(eval $(level)-eco: ; \
+  $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt))
 $(foreach level,$(LEVELS),$(eval $(level)-clean: ; rm -rf $(ROOT)/build/flow/$(level)))
 
 # Floorplan and scan targets of a placed partition

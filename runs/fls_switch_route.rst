@@ -35,3 +35,42 @@ M6 tracks clear of the M6 straps, in lane order
 The clock-tree figures are the FIGURE lines that ``flow/common/cts_repair.tcl``
 prints on placement parasitics; sign-off's figures on extracted parasitics
 are in the sign-off record.
+
+Routed ECO (threshold voltage)
+------------------------------
+
+Runs: ``make -C flow fls_switch-eco NUM_CORES=4`` on run 1's
+``5_2_route.odb`` at commit 4a6b3d7 (``flow/common/eco_vt.tcl``), then fill,
+final report and GDS by the flow's ``do-5_3_fillcell do-5_route
+do-5_route.sdc do-finish do-gds`` (6 threads), and the views again
+(``make -C flow fls_switch-views``). The script is the switch's
+POST_DETAIL_ROUTE hook from this commit on; here it ran on a database routed
+without it. Its own report (``5_eco_vt.rpt``), on parasitics extracted as the
+final report does, with the SDC read again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup WNS at SS
+     - -6.75 ps (sign-off run 3: -6.3 ps)
+     - +5.15 ps
+   * - hold WNS at FF
+     - +0.84 ps
+     - +0.84 ps
+   * - slew misses
+     - 0
+     - 0
+   * - SLVT cells
+     - 330 of 33,260 (0.99%)
+     - 340 (1.02%)
+
+Ten cells changed flavour, LVT to SLVT of the same size (nine on the paths
+into the request mirrors' heads, one driver whose far pins stood within the
+10% slew margin). ASAP7's flavours of one cell share footprint, pins and
+obstructions, so no wire moved. The resizer's own threshold-voltage move
+(``repair_timing -sequence vt_swap -match_cell_footprint``) stopped with a
+segmentation fault in the global router on both partitions in a scratch run,
+and is not used.

@@ -212,3 +212,107 @@ Open for the top's routing: how the router should reach the switch's M6 lane
 pins (pin length and layer, or an access lane beside the switch's edges), the
 channel congestion of run 1 (M5, north end of the channel between port 1 and
 the switch) and the skew of the top's tree.
+
+Route run 5 (M6 tracks through the switch's pins)
+-------------------------------------------------
+
+Diagnosis of runs 3 and 4: the switch stands at y = 1.104 um, which is 17.25
+M6 pitches (0.064 um). Its 1,224 M6 lane pins lie on its own M6 tracks, and
+so a quarter pitch (0.016 um) off the top's M6 tracks, whose offset was the
+platform's 0.016 um. Read from ``5_1_grt.odb`` of run 3, every M6 pin centre
+stood at 32 dbu modulo 64 against the tracks' 16; every pin of the ports
+(M3, M4) and of the switch on M3, M4 and M5 was on its track. The router then
+warned DRT-0419 ("No routing tracks pass through the center of Term
+u_switch/in0_flit[0]" and 1,000 more) and reached each pin by an off-track
+jog or a V6 via, whose shapes made the pin non-rectangular (RECTONLY) and
+reached into the switch's obstruction (shorts).
+
+Fix: ``flow/fls_top/tracks.tcl``, sourced by the top's global-route step,
+lays the M6 tracks again at the same pitch with the offset read from the
+blocks' M6 pins (FLW-0942: 0.016 -> 0.032 um, through 1,224 pins), and stops
+if those pins lie on more than one pattern (FLW-0941; seen on a bad input,
+``tests/flow/tracks_bad_input.tcl``).
+
+Runs: global route again from run 1's clock tree at commit c9bb96e
+(``make -C flow .../5_1_grt.odb NUM_CORES=8``), then ``make -C flow
+fls_top-route NUM_CORES=8`` for the detailed route.
+
+Global route (``5_1_grt.log``): 605 tracks of overflow (M3 7, M4 1, M5 565,
+M6 17, M7 15) in 33 gcells, most with capacity 0 at partition pins inside
+the partitions' obstructions (port 2's west edge, x 236 to 240 um, y 125 to
+131 um) and over port 1 (x 141 to 160 um). 11 minutes. FIGURE lines on
+global-route parasitics: top registers at SS 356.3 / 433.2 / 506.9 ps, flat
+skew 134.0 ps at FF; setup WNS at SS -636.5 ps (TNS -12,284.2 ps), hold WNS
+at FF -79.4 ps.
+
+Detailed route (``5_2_route.log``): no DRT-0419 warning. Markers after each
+iteration::
+
+    7350 1227 788 39 19 17 17 2 2 1 (then 1 to iteration 49)
+
+1 hour 38 minutes at 8 threads (iteration 0 about 30 minutes, iteration 1
+about 25), 19.7 GB. Wire 453,470 um, 246,046 vias. The marker left::
+
+    Metal Spacing | srcs: net:net6244 net:VSS | (127.872, 163.097) - (127.890, 163.111) on Layer M3
+
+an M3 spacing between a signal net of the north strip and a VSS via stack,
+unchanged from iteration 9 to the end.
+
+Route repair: ``flow/fls_top/route_repair.tcl`` (the top's
+POST_DETAIL_ROUTE hook from this commit on; run here on its own on
+``5_2_route.odb``) takes the wires off the signal nets that the marker
+report names and routes them again from their guides. Its first run stopped
+with DRT-1231 ("Pin u_local/g_entry[6].entry_q[107]$_DFF_P_/SE does not have
+access point"), on a net that it had not touched; the step now also unroutes
+the net of such a pin and runs the router again, up to ten times.
+
+Top timing: what binds (route run 5, global-route database)
+-----------------------------------------------------------
+
+Read from ``5_1_grt.odb`` of run 5 with the SDC again (tree built),
+propagated clocks and placement parasitics (a scratch report, not a flow
+stage). The worst setup endpoints at SS fall in four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst slack
+     - cause
+   * - far ports' requests into the switch (``u_switch/in3_req_dst[0]``)
+     - -203.6 ps
+     - port 3's clock pin at 339.1 ps, its pin-to-output 263.3 ps (slew
+       176.9 ps into 28 fF of top wire, against the 5 fF that the port's
+       budget assumes), 174 ps of buffer and wire across port 2 to the switch,
+       whose view asks 519.3 ps of setup at its pin. The two budgets (port
+       output 450 ps, switch input 250 ps) leave the top's 100 um of wire
+       nothing, and port 3's registers are clocked about 60 ps after the
+       switch's.
+   * - configuration from ``u_regs`` into the switch (``cfg_route``, ``cfg_node_id``)
+     - -160.8 ps
+     - ``u_regs`` sits in the east reserve, about 200 um from the switch, and
+       its clock arrives at 494 to 524 ps, the latest of the top's registers.
+   * - AHB read data (``ahb_hrdata``)
+     - -158.4 ps
+     - launched from ``u_regs`` at about 536 ps against a budget that counts
+       from the mean arrival (about 440 ps): the late branch costs about
+       95 ps, and the read multiplexer four levels of OR.
+   * - clock-gate enables in ``u_local``
+     - -139.5 ps
+     - the gate's clock pin arrives ahead of its registers by the depth of
+       the gated branch.
+
+Register arrivals by block at SS (min / mean / max, ps; at FF in brackets):
+``u_local`` 2,690 registers 390 / 426 / 471 (228 / 258 / 329); ``u_regs``
+634 at 494 / 510 / 524 (354 / 372 / 388); the repeaters ``u_rep_in0``,
+``u_rep_out0``, ``u_rep_in3``, ``u_rep_out3`` 264 each at 355 to 556 (231 to
+408). The worst hold endpoints (-125 ps at FF) are repeater registers whose
+clocks arrive 185 ps apart.
+
+What follows for closure, none of it tried yet: the top's tree shaped so that
+``u_regs`` and the repeaters meet the mean (their branches driven from the
+trunk, not from the end of the register branch); the far-port request path
+either re-budgeted between port and switch with the port's pins driving the
+top wire's real load, or registered in the top like the flits (an RTL change
+to the request timing, which needs the reason that this record gives); and
+the configuration path into the switch treated likewise.

@@ -44,7 +44,7 @@ export FLOW_COMMON = $(FLOW_DIR)/common
 # The typical corner, read only when a partition's typical view is written
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# ROUTED ECO (flow/common/eco.tcl): setup margin in ps, slew and capacitance
-# margin in percent of Liberty's limits
+# ROUTED ECO (flow/common/eco_vt.tcl): setup margin in ps, slew margin in
+# percent of Liberty's limits
 export ECO_SETUP_MARGIN ?= 5
 export ECO_SLEW_MARGIN ?= 10

@@ -45,8 +45,15 @@ export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLS_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+# Repair slews to 80% of Liberty's limits at placement and global route: on
+# extracted parasitics, five receive-CRC pins that the estimate had under the
+# limit came out at 0.355 ns against 0.32 ns (sign-off run 4), and the routed
+# ECO cannot mend a miss that the wire's own RC makes.
+export SLEW_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard_off.tcl
+# After detailed route, the threshold-voltage ECO on extracted parasitics
+# (flow/common/eco_vt.tcl), which also takes the pin guard's blockages away
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/eco_vt.tcl
 
 # The SRAMs have no layout, so the GDS merge keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fake.*

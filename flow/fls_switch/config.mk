@@ -34,6 +34,9 @@ export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLS_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+# After detailed route, the threshold-voltage ECO on extracted parasitics
+# (flow/common/eco_vt.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/eco_vt.tcl
 
 # scan_en gates the clock at each clock gate ahead of the reference pin that
 # the port budgets may name, and report_checks -from then does not end.

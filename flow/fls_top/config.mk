@@ -72,6 +72,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # fault at the port's SRAM pins, did not help here (route run 4: 9,023 markers
 # at 60% of the first iteration against 7,688 without it), so it is not used.
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
+# Route run 5 ended with one marker that 55 iterations left in place; the
+# nets in the router's markers are routed again from their guides.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the
 # port budgets may name, and report_checks -from then does not end, as in the

@@ -1,0 +1,121 @@
+# ROUTE REPAIR (the top's POST_DETAIL_ROUTE_TCL, or a run of its own on
+# 5_2_route.odb through the flow's `run` target)
+# Route run 5 ended its 64 iterations with one marker, an M3 spacing between
+# a signal net and a VSS via stack in the north strip, which the router had
+# left in place since iteration 9. The signal nets named in the router's
+# marker report lose their wires here and are routed again from their
+# guides, the rest held as routed. The step fails if any marker remains.
+# tests/flow/route_repair_test.tcl reads its procedures alone
+# (::route_repair_procs_only set).
+
+# Signal nets named in a marker report; supply nets are the grid's and stay
+proc marked_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set name [string map {\\[ [ \\] ]} $name]
+      if {$name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
+# Markers in a report
+proc marker_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Unroutes the nets named, so that the router routes them again
+proc unroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 950 "route repair: no net $name in the marker report's design"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# The pin that a DRT-1231 message names, or "" for any other error
+proc pin_without_access {message} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
+    return [string map {\\[ [ \\] ]} $pin]
+  }
+  return ""
+}
+
+# Routes the unrouted nets. The router can stop with DRT-1231 on a pin of a
+# net that was not touched (a routed ECO's known trap); that net loses its
+# wire too and the router runs again, up to ten times.
+proc route_again {report nets} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    # The caught error holds the message's code alone: its text is read
+    # from a copy of the log
+    set copy $::env(REPORTS_DIR)/5_route_repair_attempt.log
+    utl::teeFileBegin $copy
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set file [open $copy]
+    set pin [pin_without_access [read $file]]
+    close $file
+    if {$pin eq ""} {
+      error $message
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 954 "route repair: DRT-1231 names $pin, which has no net"
+    }
+    set net [[$iterm getNet] getName]
+    puts "route repair: attempt $attempt stopped on $pin; net $net is routed again too"
+    unroute [list $net]
+  }
+  utl::error FLW 955 "route repair: the router stopped ten times"
+}
+
+if {[info exists ::route_repair_procs_only]} {
+  return
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+set alone [expr {[ord::get_db_block] eq "NULL"}]
+if {$alone} {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
+set before $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $before]} {
+  utl::error FLW 951 "route repair: no marker report $before"
+}
+set nets [marked_nets $before]
+puts "route repair: [marker_count $before] markers, signal nets [llength $nets]: $nets"
+if {[marker_count $before] > 0 && [llength $nets] == 0} {
+  utl::error FLW 952 "route repair: markers on supply nets alone, which this step cannot reroute"
+}
+if {[llength $nets] > 0} {
+  unroute $nets
+  set after $::env(REPORTS_DIR)/5_route_drc_repair.rpt
+  route_again $after $nets
+  set left [marker_count $after]
+  puts "route repair: $left markers after rerouting"
+  if {$left > 0} {
+    utl::error FLW 953 "route repair: $left markers left ($after)"
+  }
+  if {$alone} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  }
+}
