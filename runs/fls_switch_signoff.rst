@@ -1,6 +1,82 @@
 Switch partition sign-off
 =========================
 
+Run 4: SIGNOFF PASS
+-------------------
+
+``make signoff-fls_switch SIGNOFF_ARGS=--record`` at commit dd36bd9 (the
+pending row for setup removed before the run), on route run 1 with the routed
+threshold-voltage ECO (``runs/fls_switch_route.rst``), fill, final report and
+GDS made again, and the views written again. Both modes, corners SS, TT and
+FF. Since run 3: shift-mode budgets count from the registers' mean arrival
+(c9bb96e), and the bench's first reset falls as an event (4a6b3d7). Verdict::
+
+    SIGNOFF PASS fls_switch: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Check lines (``build/signoff/fls_switch.log``)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  design       14 of 14 items passed, 107 s
+    PASS  crossings    2 of 2 items passed, 151 s
+    PASS  equiv        5 of 5 items passed, 179 s
+    PASS  bench        15 of 15 items passed, 191 s
+    PASS  coverage     3 of 3 items passed, 193 s
+    PASS  rtl          5 of 5 items passed, 226 s
+    PASS  parasitics   3 of 3 items passed, 248 s
+    PASS  electrical   13 of 13 items passed, 252 s
+    PASS  corners      11 of 11 items passed, 259 s
+    PASS  slack        30 of 30 items passed, 263 s
+    PASS  lvs          7 of 7 items passed, 337 s
+    PASS  routing      6 of 6 items passed, 670 s
+    PASS  power        3 of 3 items passed, 861 s
+    PASS  gatesim      24 of 24 items passed, 863 s
+    PASS  drc          3 of 3 items passed, 1022 s
+    PASS  ir           2 of 2 items passed, 1023 s
+    PASS  mutants      2 of 2 items passed, 1050 s
+    PASS  exceptions   3 of 3 items passed, 2092 s
+    PASS  clocks       10 of 10 items passed, 2093 s
+    PASS  constrained  19 of 19 items passed, 2094 s
+    PASS  sdc          20 of 20 items passed, 2100 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``report.json``)
+     - run 4
+   * - setup WNS at SS, func (TT, FF)
+     - +5.1 ps (+128.8 ps, +186.2 ps)
+   * - hold WNS at FF, func and shift (SS, TT)
+     - +0.8 ps (+17.4 ps, +7.4 ps)
+   * - setup WNS at SS, shift
+     - +6,847 ps
+   * - clock latency, skew at SS; port skew; clock slew
+     - 280.9 ps, 51.9 ps; 33.2 ps; 29.4 ps
+   * - static IR drop
+     - 0.19% (1.35 mV)
+   * - power (workload)
+     - 12.6 mW
+   * - placed cells, logic cells, registers
+     - 33,260, 22,943, 5,429
+   * - utilization
+     - 54.8%
+   * - router markers, DRC markers judged
+     - 0, 0
+   * - lines, branches; mutants (control)
+     - 100%, 100%; 93.3% (95.0%)
+
+
 Run 3
 -----
 

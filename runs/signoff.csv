@@ -26,10 +26,10 @@ fls_switch,core_area_um2,8471.56
 fls_switch,die_area_um2,8629.03
 fls_switch,excepted_endpoints,0
 fls_switch,exceptions,2
-fls_switch,hold_slack_ns,-0.239022
+fls_switch,hold_slack_ns,0.00084
 fls_switch,period_ns,0.909
-fls_switch,power_mw,12.6239
-fls_switch,setup_slack_ns,-0.00625
+fls_switch,power_mw,12.6242
+fls_switch,setup_slack_ns,0.005148
 fls_switch,synth_cells,25022
 fls_switch,timed_endpoints,24438
 fls_switch,wire_length_um,264850

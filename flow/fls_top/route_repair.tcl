@@ -17,7 +17,6 @@ proc marked_nets {report} {
       continue
     }
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\[ [ \\] ]} $name]
       if {$name ni {VDD VSS} && $name ni $names} {
         lappend names $name
       }
@@ -39,7 +38,7 @@ proc marker_count {report} {
 proc unroute {names} {
   set block [ord::get_db_block]
   foreach name $names {
-    set net [$block findNet $name]
+    set net [find_net $name]
     if {$net eq "NULL"} {
       utl::error FLW 950 "route repair: no net $name in the marker report's design"
     }
@@ -53,9 +52,40 @@ proc unroute {names} {
 # The pin that a DRT-1231 message names, or "" for any other error
 proc pin_without_access {message} {
   if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
-    return [string map {\\[ [ \\] ]} $pin]
+    return $pin
   }
   return ""
+}
+
+# A report's name as the database has it: the database keeps the escapes of
+# hierarchical names (u_local/g_entry\[6\].entry_q...) but not those of
+# bus bits on the top's own nets (switch_in_flit[873])
+proc db_names {name} {
+  return [lsort -unique [list $name [string map {\\[ [ \\] ]} $name]]]
+}
+
+# The net of a report's name, or NULL
+proc find_net {name} {
+  foreach candidate [db_names $name] {
+    set net [[ord::get_db_block] findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# The instance pin of a name inst/pin, where the instance's own name may
+# hold '/' (flattened hierarchy)
+proc pin_iterm {name} {
+  set split [string last / $name]
+  foreach candidate [db_names [string range $name 0 [expr {$split - 1}]]] {
+    set inst [[ord::get_db_block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    }
+  }
+  return NULL
 }
 
 # Routes the unrouted nets. The router can stop with DRT-1231 on a pin of a
@@ -78,7 +108,7 @@ proc route_again {report nets} {
     if {$pin eq ""} {
       error $message
     }
-    set iterm [[ord::get_db_block] findITerm $pin]
+    set iterm [pin_iterm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 954 "route repair: DRT-1231 names $pin, which has no net"
     }

@@ -146,7 +146,8 @@ The test command, which CI runs (`.ci/run`), is:
     make test
 
 It runs the RTL lint, the unit benches, the reference model's tests, the flat
-timing script's tests, the four-state simulation, sign-off's function checks
+timing script's tests, the route repair step's tests (tclsh), the four-state
+simulation, sign-off's function checks
 at every level (`signoff run --only lock,design,bench,coverage,mutants`), the
 flow through placement of the port partition with its floorplan check and
 scan shift, and `signoff run --early` at every level.
@@ -166,7 +167,7 @@ count.
 
 Tools it needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and rumur for
+Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3 with pytest, and rumur for
 `make model`. The ASAP7 platform is read from `$FLOW_HOME`; nothing of it is
 copied here.
 
