@@ -349,3 +349,37 @@ errors and stopped with a segmentation fault before anything was written, so
 route run 4's database stands. A first attempt of the same script read no
 parasitics (extraction fills the database; the timer needs the SPEF that it
 writes) and was stopped. The ECO is not part of ``fls_port-final``.
+
+Route run 5 (slew margin, threshold-voltage ECO)
+------------------------------------------------
+
+Runs: ``make -C flow fls_port-final NUM_CORES=8`` at commit dd36bd9, from
+synthesis (the edited configuration made the flow start again), with
+SLEW_MARGIN = 20: placement and global route repair slews to 80% of
+Liberty's limits, since run 4's five receive-CRC pins were under the limit on
+estimated parasitics and at 0.355 ns against 0.32 ns on extracted ones, and
+a threshold-voltage ECO cannot mend a miss that the wire's own RC makes. The
+macro pin guard stays; the routed ECO ``flow/common/eco_vt.tcl`` is the
+POST_DETAIL_ROUTE hook and takes the guard away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - clock tree (``4_1_cts.log``, placement parasitics)
+     - SS setup +58.6 ps, SS hold +22.8 ps, FF hold +9.9 ps; arrival at SS
+       203.2 / 207.6 / 213.4 ps, at FF 117.6 / 120.9 / 124.6 ps
+   * - global route (``5_1_grt.log``)
+     - no overflow; usage M2 40.3%, M3 54.0%, M4 34.6%, M5 34.2%; 8 minutes
+   * - detailed route (``5_2_route.log``)
+     - markers after each iteration: 4,465, 1,079, 739, 34, 1, 1, 0; 40 minutes
+   * - routed ECO (``5_eco_vt.rpt``, extracted parasitics)
+     - setup at SS -31.75 -> +9.05 ps with 6 swaps to SLVT; hold at FF
+       +5.50 ps unchanged; 0 slew misses; SLVT 66 of 13,178 cells (0.50%)
+   * - final report (``6_report.log``)
+     - design area 4,888 um2, 47% utilization
+
+The margin cleared the slews (0 misses on extracted parasitics, against 5);
+setup on extracted parasitics came out at -31.75 ps before the ECO, which the
+hook mended.
