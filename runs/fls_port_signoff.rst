@@ -1,6 +1,83 @@
 Port partition sign-off
 =======================
 
+Run 5: SIGNOFF PASS
+-------------------
+
+``make signoff-fls_port SIGNOFF_ARGS=--record`` at commit 276bf1e (with the
+pending rows for the port's setup and slews removed before the run), on route
+run 5 (``runs/fls_port_route.rst``: slew margin 20%, routed
+threshold-voltage ECO), views written again. Both modes, corners SS, TT and
+FF. Verdict::
+
+    SIGNOFF PASS fls_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Check lines (``build/signoff/fls_port.log``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  grid         7 of 7 items passed, 28 s
+    PASS  macros       11 of 11 items passed, 37 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  parasitics   3 of 3 items passed, 82 s
+    PASS  electrical   13 of 13 items passed, 83 s
+    PASS  slack        36 of 36 items passed, 86 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  corners      11 of 11 items passed, 87 s
+    PASS  crossings    2 of 2 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  lvs          7 of 7 items passed, 167 s
+    PASS  exceptions   3 of 3 items passed, 269 s
+    PASS  clocks       10 of 10 items passed, 269 s
+    PASS  constrained  19 of 19 items passed, 270 s
+    PASS  sdc          20 of 20 items passed, 274 s
+    PASS  bench        15 of 15 items passed, 400 s
+    PASS  coverage     3 of 3 items passed, 431 s
+    PASS  rtl          7 of 7 items passed, 458 s
+    PASS  gatesim      24 of 24 items passed, 547 s
+    PASS  routing      6 of 6 items passed, 554 s
+    PASS  power        3 of 3 items passed, 563 s
+    PASS  mutants      2 of 2 items passed, 568 s
+    PASS  drc          3 of 3 items passed, 590 s
+    PASS  ir           2 of 2 items passed, 621 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``report.json``)
+     - run 5
+   * - setup WNS at SS, func (TT, FF)
+     - +9.1 ps (+120.5 ps, +166.2 ps)
+   * - hold WNS at FF, func and shift (SS, TT)
+     - +5.5 ps (+29.1 ps, +15.3 ps)
+   * - setup WNS at SS, shift
+     - +6,910 ps
+   * - clock latency, skew at SS; port skew; clock slew
+     - 204.9 ps, 14.7 ps; 7.5 ps; 23.9 ps
+   * - static IR drop
+     - 0.43% (3.04 mV)
+   * - power (workload)
+     - 74.2 mW
+   * - placed cells, logic cells, registers
+     - 13,178, 8,632, 1,498
+   * - utilization
+     - 47.2%
+   * - die, core (um)
+     - 72.144 x 145.8, 71.28 x 145.26
+   * - router markers, DRC markers judged
+     - 0, 0
+   * - lines, branches; mutants (control)
+     - 100%, 100%; 100% (100%)
+
+
 Run 4
 -----
 

@@ -4,18 +4,18 @@ fls_port,bench_latency_cycles,12
 fls_port,bench_throughput_pct,100
 fls_port,bench_window_from_ns,349
 fls_port,bench_window_to_ns,2400
-fls_port,cell_area_um2,1830.46
+fls_port,cell_area_um2,1844.94
 fls_port,core_area_um2,10354.1
 fls_port,die_area_um2,10518.6
 fls_port,excepted_endpoints,0
 fls_port,exceptions,2
-fls_port,hold_slack_ns,-0.173008
+fls_port,hold_slack_ns,0.005501
 fls_port,period_ns,0.909
-fls_port,power_mw,74.1365
-fls_port,setup_slack_ns,-0.021969
+fls_port,power_mw,74.1665
+fls_port,setup_slack_ns,0.009053
 fls_port,synth_cells,9337
 fls_port,timed_endpoints,8658
-fls_port,wire_length_um,193297
+fls_port,wire_length_um,194390
 fls_switch,bench_cycles,3077
 fls_switch,bench_latency_cycles,12
 fls_switch,bench_throughput_pct,100
