@@ -264,7 +264,14 @@ POST_DETAIL_ROUTE hook from this commit on; run here on its own on
 report names and routes them again from their guides. Its first run stopped
 with DRT-1231 ("Pin u_local/g_entry[6].entry_q[107]$_DFF_P_/SE does not have
 access point"), on a net that it had not touched; the step now also unroutes
-the net of such a pin and runs the router again, up to ten times.
+the net of such a pin and runs the router again, up to ten times. Its second
+run (commit 276bf1e, 8 threads) did so once (net6511, the scan enable of 41
+flops), and the router then went over the whole design: 15 markers after
+iteration 0 (about 20 minutes), then 15, 7, 2 and 1 at 10%, 30%, 50% and
+80% of iteration 1 (20 minutes into it). It was stopped there to leave time
+for the top's finish and sign-off in this session, and wrote nothing: the top
+goes on from run 5's database with its one marker. The step is not the top's
+hook until a run of it has ended clean.
 
 Top timing: what binds (route run 5, global-route database)
 -----------------------------------------------------------

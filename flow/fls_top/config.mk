@@ -72,9 +72,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # fault at the port's SRAM pins, did not help here (route run 4: 9,023 markers
 # at 60% of the first iteration against 7,688 without it), so it is not used.
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
-# Route run 5 ended with one marker that 55 iterations left in place; the
-# nets in the router's markers are routed again from their guides.
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+# Route run 5 ended with one marker (M3 spacing to a VSS via stack) that 40
+# iterations left in place. flow/fls_top/route_repair.tcl routes the nets in
+# the router's markers again; its one run on route run 5 was stopped with 15
+# markers after its first iteration and 1 at 80% of its second (about 20
+# minutes each), so it is not yet the top's POST_DETAIL_ROUTE hook
+# (runs/fls_top_route.rst).
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the
 # port budgets may name, and report_checks -from then does not end, as in the
