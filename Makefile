@@ -107,7 +107,7 @@ flow-test:
 
 # PROJECT MEASUREMENTS over all levels (flat figures and targets that sign-off does not judge)
 MEASURE := openroad -exit -no_splash -threads 1
-SPEF_CORNER ?= slow
+SPEF_CORNER ?= SS
 
 measure: measure-slvt measure-channels measure-utilization measure-clock measure-ir-sum
 

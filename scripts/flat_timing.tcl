@@ -6,7 +6,8 @@
 #   CORNER          slow (SS Liberty, setup) or fast (FF Liberty, hold); slow
 #   MODE            func or shift, given to the constraints as SIGNOFF_MODE; func
 #   TOP_NETLIST     and PORT_NETLIST, SWITCH_NETLIST: build/signoff/LEVEL/layout/final.v
-#   TOP_SPEF        and PORT_SPEF, SWITCH_SPEF: build/signoff/LEVEL/parasitics/CORNER.spef
+#   TOP_SPEF        and PORT_SPEF, SWITCH_SPEF: build/signoff/LEVEL/parasitics/SS.spef (slow)
+#                   or FF.spef (fast), as sign-off writes them
 #   OUT             build/flat/MODE-CORNER
 #   PLATFORM_DIR    $FLOW_HOME/platforms/asap7
 # Default paths start at the repository root. OUT receives summary.txt, paths.rpt (the five
@@ -109,10 +110,12 @@ foreach name {summary.txt paths.rpt endpoints.rpt annotation.rpt} {
   file delete -force [file join $out $name]
 }
 
+# Sign-off writes its parasitics by corner name: SS.spef (slow) and FF.spef (fast)
+set spef_name [dict get {slow SS fast FF} $corner]
 set files {}
 foreach {level prefix} {fls_top TOP fls_port PORT fls_switch SWITCH} {
   dict set files ${prefix}_NETLIST [input ${prefix}_NETLIST [file join $root build signoff $level layout final.v]]
-  dict set files ${prefix}_SPEF [input ${prefix}_SPEF [file join $root build signoff $level parasitics $corner.spef]]
+  dict set files ${prefix}_SPEF [input ${prefix}_SPEF [file join $root build signoff $level parasitics $spef_name.spef]]
 }
 set sdc [file join $root constraints fls_top.sdc]
 set platform [input PLATFORM_DIR [file join [input FLOW_HOME /opt/orfs/flow] platforms asap7]]
