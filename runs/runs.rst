@@ -292,3 +292,33 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 9,023 router markers at 60% of iteration 0 (7,688 in run 3)
      - 448.4 x 176.0 core
      - fls_top_route
+   * - fls_top route 5, M6 tracks through the switch's pins
+     - c9bb96e
+     - 6_final, GDS (one router marker)
+     - -636.5 (global route); -611.8 sign-off; -663.6 flat
+     - -12,284.2 (global route)
+     - -79.4 (global route); -114.1 sign-off and flat
+     - 605 tracks
+     - 1 router marker (M3 spacing); sign-off drc TOP_DRC
+     - 445.4 x 178.2 die
+     - fls_top_route, fls_top_signoff, flat_timing
+   * - fls_switch routed ECO (threshold voltage), on route 1
+     - 4a6b3d7
+     - 6_final, GDS
+     - +5.1 sign-off
+     - 0
+     - +0.8 sign-off
+     - 
+     - 0 router markers; sign-off drc 0
+     - 58.3 x 145.3 core, 54.8%
+     - fls_switch_route, fls_switch_signoff
+   * - fls_port route 5, slew margin 20%, routed ECO
+     - dd36bd9
+     - 6_final, GDS
+     - +58.6 (tree); +9.1 sign-off
+     - 0
+     - +9.9 (tree); +5.5 sign-off
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 71.3 x 145.3 core, 47.2%
+     - fls_port_route, fls_port_signoff

@@ -1,0 +1,111 @@
+Flat timing and flat clock measure
+==================================
+
+Run 1
+-----
+
+Runs: ``make flat THREADS=4`` and ``make measure-clock`` at commit 6163292,
+on the sign-off outputs of fls_top sign-off run 1 (top route run 5),
+fls_port sign-off run 5 and fls_switch sign-off run 4: each level's
+``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``, each
+partition instance linked as its own netlist with its own parasitics
+(``read_spef -path``), the top's SDC, 5% derates, clocks propagated through
+all levels. Before this commit the script looked for ``slow.spef`` and
+``fast.spef``, which sign-off 1.6d does not write, and could not run.
+
+Verdict lines::
+
+    flat_timing: FAIL (slow func setup: WNS -663.6 ps, TNS -75118.9 ps, 714 failing endpoints)
+    flat_timing: FAIL (fast func hold: WNS -114.1 ps, TNS -41037.3 ps, 1600 failing endpoints)
+    flat_timing: PASS (slow shift setup: WNS 6446.6 ps, TNS 0.0 ps, 0 failing endpoints)
+    flat_timing: FAIL (fast shift hold: WNS -335.1 ps, TNS -467488.9 ps, 1545 failing endpoints)
+
+Setup at SS, functional mode, by group (``build/flat/func-slow/summary.txt``)::
+
+    group                    endpoints  failing     WNS ps       TNS ps
+    inside u_port0                3144        0        9.0          0.0
+    inside u_port1                3163        0        9.0          0.0
+    inside u_port2                3164        0        9.0          0.0
+    inside u_port3                3123        0        9.1          0.0
+    inside u_switch               7639        0        5.2          0.0
+    top to partition              4243       97     -361.2      -9040.6
+    partition to top              2641        0       12.9          0.0
+    partition to partition        1192      438     -342.6     -54825.5
+    top only                      7732      179     -663.6     -11252.8
+    Each endpoint is counted once, in the group of its worst path.
+    
+Hold at FF, functional mode (``func-fast``)::
+
+    group                    endpoints  failing     WNS ps       TNS ps
+    inside u_port0                3077        0        5.5          0.0
+    inside u_port1                3078        0        5.5          0.0
+    inside u_port2                3076        0        5.5          0.0
+    inside u_port3                3057        0        5.5          0.0
+    inside u_switch               8411        0        1.8          0.0
+    top to partition              4271     1561      -46.2     -40543.1
+    partition to top              2662        0       36.0          0.0
+    partition to partition         698        0        6.0          0.0
+    top only                      7709       39     -114.1       -494.2
+    Each endpoint is counted once, in the group of its worst path.
+    
+Hold at FF, shift mode (``shift-fast``)::
+
+    group                    endpoints  failing     WNS ps       TNS ps
+    inside u_port0                3340        0        5.5          0.0
+    inside u_port1                3323        0        5.5          0.0
+    inside u_port2                3338        0        5.5          0.0
+    inside u_port3                3057        0        5.5          0.0
+    inside u_switch               2803        0        9.0          0.0
+    top to partition              1711     1301     -335.1    -412745.0
+    partition to top              1340        0       36.0          0.0
+    partition to partition         137        0       44.6          0.0
+    top only                      1351      244     -270.4     -54743.9
+    Each endpoint is counted once, in the group of its worst path.
+    
+Inside each partition the flat figures equal the partition's own sign-off
+(setup +9.0 ps port, +5.2 ps switch; hold +5.5 ps port, +1.8 ps switch at
+FF): the partitions close flat. Every miss is on a path that the top carries:
+
+- setup: the worst path is ``lcl_in_flit[122]`` into ``u_local`` (-663.6
+  ps; the input buffer, a BUFx2, drives 69 fF at a slew of 1.2 ns), then
+  partition to partition (438 endpoints, -342.6 ps; the far ports'
+  requests into the switch, ``runs/fls_top_route.rst``) and top to
+  partition (97 endpoints, -361.2 ps; configuration from ``u_regs``).
+- hold: top registers into partitions (1,561 endpoints at FF, -46.2 ps) and
+  the repeaters (-114.1 ps), whose clocks arrive apart; in shift, the top's
+  scan and data inputs, timed from the pin (-335.1 ps).
+
+Comparison with the top's abstract-based timing (sign-off run 1, the
+partitions by their Liberty views): setup at SS -611.8 ps (128 endpoints)
+against -663.6 ps flat (714 endpoints); hold at FF -114.1 ps in both. The
+views hide most partition-to-partition misses, since each view's setup
+arc carries the budget split, not the partner's real arrival.
+
+Flat clock measure (``scripts/measure_clock.tcl``, SS, derates 1.0)::
+
+    registers: 15804 flops, arrival 358.8 / 476.8 / 540.6 ps (min / mean / max)
+    SRAM clock pins: 40, arrival 440.8 to 536.5 ps, not judged
+    insertion, all levels                540.6 ps  (at most 595)  ok  u_port2/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    skew, all levels                     181.8 ps  (at most 100)  FAIL  u_rep_out3/out_valid$_SDFF_PN0_/CLK to u_port2/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port0 own tree                     187.6 ps  (at most 250)  ok  u_port0/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port0 skew                          15.4 ps  (at most 40)  ok  u_port0/u_rx_check.s2_crc_ok_q$_SDFF_PN0_/CLK to u_port0/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port1 own tree                     190.5 ps  (at most 250)  ok  u_port1/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port1 skew                          15.4 ps  (at most 40)  ok  u_port1/u_rx_check.s2_crc_ok_q$_SDFF_PN0_/CLK to u_port1/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port2 own tree                     193.6 ps  (at most 250)  ok  u_port2/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port2 skew                          15.4 ps  (at most 40)  ok  u_port2/u_rx_check.s2_crc_ok_q$_SDFF_PN0_/CLK to u_port2/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port3 own tree                     182.9 ps  (at most 250)  ok  u_port3/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_port3 skew                          15.4 ps  (at most 40)  ok  u_port3/u_rx_check.s2_crc_ok_q$_SDFF_PN0_/CLK to u_port3/u_tx_framer/phy_tx_flit[178]$_DFF_P_/CLK
+    u_switch own tree                    266.6 ps  (at most 250)  FAIL  u_switch/g_output[4].u_output/g_holding[0].entry_q[93]$_DFF_P_/CLK
+    u_switch skew                         53.0 ps  (at most 40)  FAIL  u_switch/g_output[4].u_output/g_holding[0].entry_q[100]$_DFF_P_/CLK to u_switch/g_output[4].u_output/g_holding[0].entry_q[93]$_DFF_P_/CLK
+    top tree (top flops, partition pins)   540.5 ps  (at most 300)  FAIL  
+    u_port0 to top registers             109.2 ps  (at most 25)  FAIL  u_rep_in0/flit_q[185]$_DFF_P_/CLK / u_port0/u_rx_buf/out_data_q[185]$_DFF_P_/CLK
+    u_port1 to top registers              98.7 ps  (at most 25)  FAIL  u_regs/cfg_retry_timeout[15]$_SDFFE_PN0P_/CLK / u_port1/cfg_retry_timeout_q[15]$_SDFF_PN0_/CLK
+    u_port2 to top registers             110.8 ps  (at most 25)  FAIL  u_regs/cfg_retry_timeout[15]$_SDFFE_PN0P_/CLK / u_port2/cfg_retry_timeout_q[15]$_SDFF_PN0_/CLK
+
+Insertion over all levels is 540.6 ps (limit 595 ps); skew over all levels
+181.8 ps (limit 100 ps), from the early repeater registers of port 3 to the
+late port 2 registers. The switch's own tree reads 266.6 ps and 53.0 ps here
+(its own sign-off run: latency 280.9 ps, skew 51.9 ps), above the
+specification's budget of 250 ps and 40 ps for a partition's own tree, which
+sign-off does not judge; the top's tree, from the clock pin to its flops and
+the partitions' clock pins, reads 540.5 ps against its budget of 300 ps.

@@ -1,0 +1,136 @@
+Top sign-off
+============
+
+Run 1
+-----
+
+``make signoff-fls_top SIGNOFF_ARGS=--record`` at commit 23cdc4f (patience
+4), on top route run 5 (``runs/fls_top_route.rst``: one router marker), its
+GDS merged with fls_port route run 5's and the switch's ECO GDS, the
+partitions by their views written from those databases
+(``build/flow/views``). Feed points: the 328 crossings of the chip's M8
+straps with the top's M7 straps a rail (``make sources``, equal to the
+committed ``signoff/fls_top.sources.toml``: rebuilt passes). Both modes,
+corners SS, TT and FF; 44 minutes, drc most of it. Verdict::
+
+    SIGNOFF FAIL fls_top-base (not signed off): 22 passed; failed: rtl, structure, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+Check lines (``build/signoff/fls_top.log``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  size         2 of 2 items passed, 52 s
+    FAIL  structure    4 of 6 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 86 s
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  crossings    3 of 3 items passed, 112 s
+    PASS  parasitics   3 of 3 items passed, 118 s
+    FAIL  electrical   0 of 13 items passed, 120 s
+    FAIL  slack        20 of 33 items passed, 122 s
+    PASS  corners      11 of 11 items passed, 128 s
+    PASS  bench        16 of 16 items passed, 140 s
+    PASS  macros       11 of 11 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  gatesim      24 of 24 items passed, 235 s
+    PASS  power        3 of 3 items passed, 291 s
+    PASS  mutants      2 of 2 items passed, 769 s
+    PASS  exceptions   3 of 3 items passed, 905 s
+    FAIL  clocks       8 of 10 items passed, 908 s
+    PASS  constrained  19 of 19 items passed, 910 s
+    FAIL  ir           0 of 2 items passed, 924 s
+    PASS  sdc          21 of 21 items passed, 929 s
+    FAIL  routing      5 of 6 items passed, 988 s
+    FAIL  rtl          3 of 6 items passed, 1155 s
+    PASS  lvs          7 of 7 items passed, 1849 s
+    FAIL  drc          3 of 4 items passed, 2612 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+Failing items, as printed (lines cut at 260 characters)::
+
+    fail constant_output: 42 constant outputs not listed under [[allow]] what = "constant_output": ahb_hrdata[16], ahb_hrdata[17], ahb_hrdata[18], ahb_hrdata[19], ahb_hrdata[20] and 37 more
+    fail unread_input: 47 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ahb_haddr[1], ahb_hsize[0], ahb_hsize[1], ahb_hsize[2] and 42 more
+    fail slew/func/SS: 1139 pins over; worst u_local/g_entry[3].entry_q[122]$_DFF_P_/D 1.215 ns (at most 0.32), u_local/g_entry[2].entry_q[122]$_DFF_P_/D 1.215 ns (at most 0.32)
+    fail capacitance/func/SS: 54 pins over; worst u_rep_in0/_379_/Y 59.77 fF (at most 46.08), u_rep_in0/_377_/Y 59.6 fF (at most 46.08)
+    fail slew/func/TT: 578 pins over; worst u_local/g_entry[3].entry_q[122]$_DFF_P_/D 1.139 ns (at most 0.32), u_local/g_entry[2].entry_q[122]$_DFF_P_/D 1.139 ns (at most 0.32)
+    fail capacitance/func/TT: 54 pins over; worst u_rep_in0/_379_/Y 59.8 fF (at most 46.08), u_rep_in0/_377_/Y 59.63 fF (at most 46.08)
+    fail slew/func/FF: 309 pins over; worst u_local/g_entry[3].entry_q[122]$_DFF_P_/D 1.107 ns (at most 0.32), u_local/g_entry[2].entry_q[122]$_DFF_P_/D 1.107 ns (at most 0.32)
+    fail capacitance/func/FF: 55 pins over; worst u_rep_in0/_379_/Y 59.84 fF (at most 46.08), u_rep_in0/_377_/Y 59.68 fF (at most 46.08)
+    fail slew/shift/SS: 1139 pins over; worst u_local/g_entry[3].entry_q[122]$_DFF_P_/D 1.215 ns (at most 0.32), u_local/g_entry[2].entry_q[122]$_DFF_P_/D 1.215 ns (at most 0.32)
+    fail capacitance/shift/SS: 54 pins over; worst u_rep_in0/_379_/Y 59.77 fF (at most 46.08), u_rep_in0/_377_/Y 59.6 fF (at most 46.08)
+    fail slew/shift/TT: 578 pins over; worst u_local/g_entry[3].entry_q[122]$_DFF_P_/D 1.139 ns (at most 0.32), u_local/g_entry[2].entry_q[122]$_DFF_P_/D 1.139 ns (at most 0.32)
+    fail capacitance/shift/TT: 54 pins over; worst u_rep_in0/_379_/Y 59.8 fF (at most 46.08), u_rep_in0/_377_/Y 59.63 fF (at most 46.08)
+    fail slew/shift/FF: 309 pins over; worst u_local/g_entry[3].entry_q[122]$_DFF_P_/D 1.107 ns (at most 0.32), u_local/g_entry[2].entry_q[122]$_DFF_P_/D 1.107 ns (at most 0.32)
+    fail capacitance/shift/FF: 55 pins over; worst u_rep_in0/_379_/Y 59.84 fF (at most 46.08), u_rep_in0/_377_/Y 59.68 fF (at most 46.08)
+    fail setup/func/SS: -0.61183 ns (at least 0), lcl_in_flit[122] to u_local/g_entry[2].entry_q[122]$_DFF_P_/D; 128 of 12789 endpoints miss, by 11.64 ns in all
+    fail output_setup/func/SS: -0.052842 ns (at least 0), u_local/egress_flit_q[15]$_DFF_P_/QN to lcl_out_flit[15]; 29 of 1594 endpoints miss, by 0.5735 ns in all
+    fail hold/func/SS: -0.070171 ns (at least 0), u_rep_out0/flit_q[144]$_DFF_P_/QN to u_rep_in0/out_valid$_SDFF_PN0_/SI; 132 of 12789 endpoints miss, by 2.762 ns in all
+    fail output_hold/func/SS: -0.026371 ns (at least 0), u_port0/phy_tx_flit[12] to phy0_tx_flit[12]; 352 of 1594 endpoints miss, by 4.011 ns in all
+    fail setup/func/TT: -0.49614 ns (at least 0), lcl_in_flit[122] to u_local/g_entry[2].entry_q[122]$_DFF_P_/D; 16 of 12789 endpoints miss, by 4.64 ns in all
+    fail hold/func/TT: -0.099554 ns (at least 0), u_rep_out0/flit_q[144]$_DFF_P_/QN to u_rep_in0/out_valid$_SDFF_PN0_/SI; 344 of 12789 endpoints miss, by 8.96 ns in all
+    fail output_hold/func/TT: -0.021235 ns (at least 0), u_port0/phy_tx_flit[12] to phy0_tx_flit[12]; 548 of 1594 endpoints miss, by 4.3 ns in all
+    fail setup/func/FF: -0.44221 ns (at least 0), lcl_in_flit[122] to u_local/g_entry[2].entry_q[122]$_DFF_P_/D; 10 of 12789 endpoints miss, by 3.613 ns in all
+    fail hold/func/FF: -0.1141 ns (at least 0), u_rep_out0/flit_q[144]$_DFF_P_/QN to u_rep_in0/out_valid$_SDFF_PN0_/SI; 550 of 12789 endpoints miss, by 17.31 ns in all
+    fail output_hold/func/FF: -0.01941 ns (at least 0), u_port0/phy_tx_flit[12] to phy0_tx_flit[12]; 812 of 1594 endpoints miss, by 6.315 ns in all
+    fail hold/shift/SS: -0.44809 ns (at least 0), lcl_in_flit[44] to u_local/g_entry[0].entry_q[44]$_DFF_P_/D; 3772 of 12788 endpoints miss, by 1260 ns in all
+    fail hold/shift/TT: -0.3238 ns (at least 0), lcl_in_flit[44] to u_local/g_entry[0].entry_q[44]$_DFF_P_/D; 3991 of 12788 endpoints miss, by 948.7 ns in all
+    fail slew/func/TT: 89.131 ps (at most 60), u_rep_out3/flit_q[262]$_DFF_P_/CLK; 58 of 4383 pins over
+    fail slew/shift/TT: 89.131 ps (at most 60), u_rep_out3/flit_q[262]$_DFF_P_/CLK; 58 of 4383 pins over
+    fail drop/VDD: 7.7517 % (at most 3), 54.3 mV at u_port3 (353.958, 74.004)
+    fail drop/VSS: 8.1409 % (at most 3), 57 mV at u_port3 (354.15, 74.004)
+    fail rules/Metal_Spacing/M3: 1 in /var/cache/burbot-fls/build/signoff/fls_top/routing/violations.txt: VSS and net6244 at 127.881 163.104 um
+    fail outputs: 22 of 1612 outputs differ from the RTL: ahb_hreadyout, lcl_rdy, ahb_hrdata[0], ahb_hrdata[1], ahb_hrdata[2] and 17 more
+    fail registers: 2913 of 4251 registers' next states differ from the RTL: u_local.out_flit_q[0], u_local.out_flit_q[100], u_local.out_flit_q[101], u_local.out_flit_q[102], u_local.out_flit_q[103] and 2908 more
+    fail macros: 31 of 4279 macro inputs differ from the RTL: u_switch/cfg_node_id[0], u_switch/cfg_node_id[1], u_switch/cfg_node_id[2], u_switch/cfg_node_id[3], u_switch/cfg_node_id[4] and 26 more
+    fail rule/V6.S.1-2-3: 45317 of 'Min. spacing between V6 : 45nm' at (247.48, 163.35) in fls_top, (252.88, 163.35) in fls_top, (252.95, 163.35) in fls_top and 45314 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``report.json``)
+     - run 1
+   * - setup WNS at SS, func; shift
+     - -611.8 ps; +6,450.7 ps
+   * - hold WNS, func at FF; shift at SS; shift at FF
+     - -114.1 ps; -448.1 ps; -270.4 ps
+   * - clock latency, skew (the top's registers and the partitions' pins); port skew; clock slew at TT
+     - 464.9 ps, 180.7 ps; 34.4 ps; 89.1 ps
+   * - static IR drop, worst rail
+     - 8.14% (57.0 mV) on VSS at u_port3; VDD 7.75%
+   * - power (workload, each partition at its own run's figure)
+     - 322.0 mW
+   * - placed cells, logic cells, registers
+     - 19,993, 9,887, 4,383
+   * - router markers; DRC markers judged (on 162 of 810 windows)
+     - 1; 45,317 (V6.S.1-2-3)
+   * - lines, branches; mutants (control)
+     - 100%, 99.2%; 100% (95.0%)
+
+Passing checks of note: levels (both partitions signed off, their views
+and GDS as sign-off read them), lvs (traced to the partitions' pins, not
+inside them), gatesim (24 of 24: the bench on the top's final netlist with
+both partitions' final netlists), equiv, crossings, exceptions,
+constrained, sdc, power and mutants.
+
+What each failing item needs is in the pending rows (``signoff/pending``)
+and in the README's open list. The IR sum over levels (``make
+measure-ir-sum`` on this run and the partitions' runs)::
+
+    supply 0.7000 V, from the top's ir_drop_mv over ir_drop_pct
+    VDD  u_port0   top 7.751% + port 0.434% = 8.185% (at most 3.0%) FAIL  [top over its 2.0%]
+    VDD  u_port1   top 7.465% + port 0.434% = 7.899% (at most 3.0%) FAIL  [top over its 2.0%]
+    VDD  u_port2   top 7.449% + port 0.434% = 7.884% (at most 3.0%) FAIL  [top over its 2.0%]
+    VDD  u_port3   top 7.752% + port 0.434% = 8.186% (at most 3.0%) FAIL  [top over its 2.0%]
+    VDD  u_switch  top 0.547% + switch 0.193% = 0.740% (at most 3.0%) ok
+    VSS  u_port0   top 8.133% + port 0.328% = 8.461% (at most 3.0%) FAIL  [top over its 2.0%]
+    VSS  u_port1   top 7.834% + port 0.328% = 8.162% (at most 3.0%) FAIL  [top over its 2.0%]
+    VSS  u_port2   top 7.839% + port 0.328% = 8.167% (at most 3.0%) FAIL  [top over its 2.0%]
+    VSS  u_port3   top 8.141% + port 0.328% = 8.468% (at most 3.0%) FAIL  [top over its 2.0%]
+    VSS  u_switch  top 0.539% + switch 0.188% = 0.727% (at most 3.0%) ok
+    measure_ir_sum: FAIL (VDD u_port0 8.185%; VDD u_port1 7.899%; VDD u_port2 7.884%; VDD u_port3 8.186%; VSS u_port0 8.461%; VSS u_port1 8.162%; VSS u_port2 8.167%; VSS u_port3 8.468%)
