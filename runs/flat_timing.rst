@@ -101,6 +101,9 @@ Flat clock measure (``scripts/measure_clock.tcl``, SS, derates 1.0)::
     u_port0 to top registers             109.2 ps  (at most 25)  FAIL  u_rep_in0/flit_q[185]$_DFF_P_/CLK / u_port0/u_rx_buf/out_data_q[185]$_DFF_P_/CLK
     u_port1 to top registers              98.7 ps  (at most 25)  FAIL  u_regs/cfg_retry_timeout[15]$_SDFFE_PN0P_/CLK / u_port1/cfg_retry_timeout_q[15]$_SDFF_PN0_/CLK
     u_port2 to top registers             110.8 ps  (at most 25)  FAIL  u_regs/cfg_retry_timeout[15]$_SDFFE_PN0P_/CLK / u_port2/cfg_retry_timeout_q[15]$_SDFF_PN0_/CLK
+    u_port3 to top registers             152.4 ps  (at most 25)  FAIL  u_rep_out3/out_valid$_SDFF_PN0_/CLK / u_port3/u_tx_framer/wr_flit[82]$_DFF_P_/CLK
+    u_switch to top registers            108.1 ps  (at most 25)  FAIL  u_rep_in0/flit_q[93]$_DFF_P_/CLK / u_switch/g_output[4].u_output/g_holding[0].entry_q[93]$_DFF_P_/CLK
+    measure_clock: FAIL (skew, all levels 181.8 ps; u_switch own tree 266.6 ps; u_switch skew 53.0 ps; top tree (top flops, partition pins) 540.5 ps; u_port0 to top registers 109.2 ps; u_port1 to top registers 98.7 ps; u_port2 to top registers 110.8 ps; u_port3 to top registers 152.4 ps; u_switch to top registers 108.1 ps)
 
 Insertion over all levels is 540.6 ps (limit 595 ps); skew over all levels
 181.8 ps (limit 100 ps), from the early repeater registers of port 3 to the

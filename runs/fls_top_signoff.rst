@@ -134,3 +134,50 @@ measure-ir-sum`` on this run and the partitions' runs)::
     VSS  u_port3   top 8.141% + port 0.328% = 8.468% (at most 3.0%) FAIL  [top over its 2.0%]
     VSS  u_switch  top 0.539% + switch 0.188% = 0.727% (at most 3.0%) ok
     measure_ir_sum: FAIL (VDD u_port0 8.185%; VDD u_port1 7.899%; VDD u_port2 7.884%; VDD u_port3 8.186%; VSS u_port0 8.461%; VSS u_port1 8.162%; VSS u_port2 8.167%; VSS u_port3 8.468%)
+
+Scan
+----
+
+``SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch fls_top`` at
+commit abb7236, on fls_port route run 5, the switch's ECO database and top
+route run 5: a pattern shifted through every chain of the whole block, the
+top's netlist with both partitions' netlists (24 chains; the top's own six
+of at most 731 flops)::
+
+    CHECK PASS fls_port trace: 1498 of 1498 scan flops chained, 0 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_port chain 0: 499 flops, inverts 1, 102 bits compared
+    CHECK PASS fls_port chain 1: 499 flops, inverts 1, 102 bits compared
+    CHECK PASS fls_port chain 2: 500 flops, inverts 0, 101 bits compared
+    CHECK PASS fls_switch trace: 5429 of 5429 scan flops chained, 0 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_switch chain 0: 904 flops, inverts 0, 114 bits compared
+    CHECK PASS fls_switch chain 1: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 2: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 3: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 4: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_switch chain 5: 905 flops, inverts 1, 113 bits compared
+    CHECK PASS fls_top trace: 4381 of 4381 scan flops chained, 2 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_top chain 0: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 1: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 2: 500 flops, inverts 0, 590 bits compared
+    CHECK PASS fls_top chain 3: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 4: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 5: 500 flops, inverts 0, 590 bits compared
+    CHECK PASS fls_top chain 6: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 7: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 8: 500 flops, inverts 0, 590 bits compared
+    CHECK PASS fls_top chain 9: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 10: 499 flops, inverts 1, 591 bits compared
+    CHECK PASS fls_top chain 11: 500 flops, inverts 0, 590 bits compared
+    CHECK PASS fls_top chain 12: 904 flops, inverts 0, 186 bits compared
+    CHECK PASS fls_top chain 13: 905 flops, inverts 1, 185 bits compared
+    CHECK PASS fls_top chain 14: 905 flops, inverts 1, 185 bits compared
+    CHECK PASS fls_top chain 15: 905 flops, inverts 1, 185 bits compared
+    CHECK PASS fls_top chain 16: 905 flops, inverts 1, 185 bits compared
+    CHECK PASS fls_top chain 17: 905 flops, inverts 1, 185 bits compared
+    CHECK PASS fls_top chain 18: 730 flops, inverts 0, 360 bits compared
+    CHECK PASS fls_top chain 19: 730 flops, inverts 0, 360 bits compared
+    CHECK PASS fls_top chain 20: 730 flops, inverts 0, 360 bits compared
+    CHECK PASS fls_top chain 21: 730 flops, inverts 0, 360 bits compared
+    CHECK PASS fls_top chain 22: 730 flops, inverts 0, 360 bits compared
+    CHECK PASS fls_top chain 23: 731 flops, inverts 1, 359 bits compared
+    scan: 36 passed, 0 failed

@@ -23,11 +23,11 @@ Signed off: `fls_port` (sign-off run 5) and `fls_switch` (sign-off run 4)
 each have a SIGNOFF PASS in both modes, base revision. `fls_top` is not
 signed off: it is routed to GDS (route run 5, one router marker left) and
 has had its first whole sign-off run, which fails rtl, structure, routing,
-ir, drc, slack, clocks and electrical (22 checks pass, levels among them); each failing item has a pending row
-(`signoff/pending`). The narrow revision has no run. The first full pass
+ir, drc, slack, clocks and electrical (22 checks pass, levels among them);
+each failing item has a pending row (`signoff/pending`). The narrow revision has no run. The first full pass
 (issue 3) has thus reached every stage at every level; what it showed the
 top needs is below under Open. The figures below come from runs at commits
-dd36bd9 to 6163292; each names its run, and `runs/runs.rst` indexes the
+dd36bd9 to abb7236; each names its run, and `runs/runs.rst` indexes the
 records.
 
 RTL freeze: the RTL is frozen at commit a9bb044 (the last change to `rtl/`).
@@ -45,9 +45,9 @@ reason from a report, a review or a failing test.
 | die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26 | 445.392 x 178.2 die |
 | setup WNS at SS, func (abstract) | +9.1 ps | +5.1 ps | -611.8 ps, 128 endpoints |
 | hold WNS at FF, func (abstract) | +5.5 ps | +0.8 ps | -114.1 ps, 550 endpoints |
-| hold WNS at FF, shift (abstract) | +5.5 ps | +0.8 ps | -448.1 ps at SS (pin-edge inputs) |
-| setup WNS at SS / hold WNS at FF, flat over all levels, func | | | -663.6 ps (714 endpoints) / -114.1 ps (1,600); inside each partition as alone |
-| setup / hold, flat, shift | | | +6,446.6 ps / -335.1 ps (1,545) |
+| hold WNS at FF, shift (abstract) | +5.5 ps | +0.8 ps | -270.4 ps (-448.1 ps at SS; pin-timed inputs) |
+| setup WNS at SS / hold WNS at FF, flat over all levels, func | +9.0 / +5.5 ps inside each port | +5.2 / +1.8 ps inside the switch | -663.6 ps (714 endpoints) / -114.1 ps (1,600), all on paths through the top |
+| setup / hold, flat, shift | no miss inside the ports | no miss inside the switch | +6,446.6 ps / -335.1 ps (1,545) |
 | clock insertion, skew at SS | 204.9 ps, 14.7 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 540.6 ps, 181.8 ps (limit 595 ps, 100 ps) |
 | static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV) | 7.75% VDD, 8.14% VSS at u_port3 |
 | SLVT share | 0.50% | 1.02% | 3.24%; all levels 1.18% |
@@ -97,10 +97,11 @@ Closed:
   (`flow/common/eco_vt.tcl`).
 - `fls_port` and `fls_switch`: SIGNOFF PASS in both modes
   (`runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`).
-- Scan: a pattern shifted through every chain of both partitions' routed
-  netlists (3 chains of at most 500 flops in fls_port, 6 of at most 905 in
-  fls_switch; `SCAN_STAGE=6_final tests/scan/run.sh`, on port route run 5
-  and the switch's ECO database).
+- Scan: a pattern shifted through all 24 chains of the whole routed block,
+  the top's netlist with both partitions' (3 chains of at most 500 flops in
+  each port, 6 of at most 905 in the switch, 6 of at most 731 in the top;
+  `SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch fls_top`,
+  `runs/fls_top_signoff.rst`).
 - Flat timing (`scripts/flat_timing.tcl`, `make flat`) and the flat clock
   measure (`scripts/measure_clock.tcl`) run on every level's sign-off outputs
   (`runs/flat_timing.rst`); the flat timing script's tests run in CI.
@@ -119,8 +120,10 @@ Open (rows in `signoff/pending` where they have a figure):
     nets and repeater drivers.
   - clocks: clock-pin slew of 89.1 ps at TT against 60 ps on 58 repeater
     registers; flat skew 181.8 ps against 100 ps; the top's tree 540.5 ps
-    against its 300 ps budget, and the switch's own tree 266.6 ps and
-    53.0 ps against 250 ps and 40 ps (flat measure).
+    against its 300 ps budget, the switch's own tree 266.6 ps and 53.0 ps
+    against 250 ps and 40 ps, and 98.7 to 152.4 ps between a partition's
+    registers and the top registers they talk to, against 25 ps (flat
+    measure).
   - ir: 7.75% (VDD) and 8.14% (VSS) at port 3 against 3%, fed at the 328
     crossings of the chip's M8 straps; the flow's own analysis, fed over all
     the top's straps, read 0.33%. The grid into the ports is not yet
