@@ -118,7 +118,15 @@ inside them), gatesim (24 of 24: the bench on the top's final netlist with
 both partitions' final netlists), equiv, crossings, exceptions,
 constrained, sdc, power and mutants.
 
-What each failing item needs is in the pending rows (``signoff/pending``)
+Structure after the run: the 42 constant outputs and 47 unread inputs are
+the AHB bits that the interface fixes or does not decode (read data and write
+data above bit 15, the response, haddr[1:0], hsize, htrans[0]) and the
+local flits' overlay (bits 287:263, zero inside the block). Listed under
+``[[allow]]`` in ``signoff/fls_top.toml`` with those reasons, ``signoff run
+signoff/fls_top.toml --only structure`` at commit 269a991 passed it ("constant
+outputs that are listed: 42", "unread inputs that are listed: 47").
+
+What each other failing item needs is in the pending rows (``signoff/pending``)
 and in the README's open list. The IR sum over levels (``make
 measure-ir-sum`` on this run and the partitions' runs)::
 

@@ -22,9 +22,11 @@ flow's final report.*
 Signed off: `fls_port` (sign-off run 5) and `fls_switch` (sign-off run 4)
 each have a SIGNOFF PASS in both modes, base revision. `fls_top` is not
 signed off: it is routed to GDS (route run 5, one router marker left) and
-has had its first whole sign-off run, which fails rtl, structure, routing,
-ir, drc, slack, clocks and electrical (22 checks pass, levels among them);
-each failing item has a pending row (`signoff/pending`). The narrow revision has no run. The first full pass
+has had its first whole sign-off run, which failed rtl, structure, routing,
+ir, drc, slack, clocks and electrical (22 checks passed, levels among them).
+Structure has passed since in a run of its own, with the AHB bits and flit
+overlay bits that the interface leaves constant or unread listed under
+`[[allow]]`; each other failing item has a pending row (`signoff/pending`). The narrow revision has no run. The first full pass
 (issue 3) has thus reached every stage at every level; what it showed the
 top needs is below under Open. The figures below come from runs at commits
 dd36bd9 to abb7236; each names its run, and `runs/runs.rst` indexes the
@@ -52,7 +54,7 @@ reason from a report, a review or a failing test.
 | static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV) | 7.75% VDD, 8.14% VSS at u_port3 |
 | SLVT share | 0.50% | 1.02% | 3.24%; all levels 1.18% |
 | router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | 1 (M3 spacing); 45,317 V6 spacing in the top's via arrays (162 of 810 windows); pass (traced to the partitions' pins) |
-| sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 26 checks | FAIL: 8 checks fail, all pending; 22 pass |
+| sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 26 checks | FAIL: 8 checks failed, 22 passed; structure passes since (`--only structure`); the other 7 pending |
 | run | route run 5, sign-off run 5 | route run 1 + ECO, sign-off run 4 | route run 5, sign-off run 1, flat run 1 |
 
 Sources: `runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`,
@@ -132,9 +134,6 @@ Open (rows in `signoff/pending` where they have a figure):
     stack. The route repair step (`flow/fls_top/route_repair.tcl`) reached 1
     marker 80% into its second full iteration and was stopped for time; it
     is not yet in the flow.
-  - structure: 42 constant outputs and 47 unread inputs not yet listed under
-    `[[allow]]` (the AHB bits that the interface leaves undecoded or zero,
-    and the local flits' overlay bits).
   - drc: 45,317 V6 spacing markers (34 nm against 45 nm) in the top grid's
     via arrays on the 162 windows that the deck drew: the top grid's M2-M7
     connection has no `-cut_pitch`, unlike its partition grids.
