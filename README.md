@@ -79,7 +79,7 @@ parasitics.
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 540.6 ps and 181.8 ps at SS | `make measure-clock`, flat run 1 |
 | SLVT share | at most 28% of cells | 1.18% | `make measure-slvt` |
 | static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.9% to 8.5% at the ports, top + switch 0.74% | sign-off runs above; `make measure-ir-sum` |
-| bench, coverage, mutants | sign-off's bars | pass at every level; lines and branches 100% | sign-off runs above |
+| bench, coverage, mutants | sign-off's bars | pass at every level; lines 100% at every level, branches 100% in the partitions and 99.2% at the top | sign-off runs above |
 
 ## Closed and open
 
@@ -139,7 +139,7 @@ Open (rows in `signoff/pending` where they have a figure):
     connection has no `-cut_pitch`, unlike its partition grids.
   - rtl: 22 outputs and 2,913 register next states differ from the RTL over
     random cycles, with 147 RTL registers and 138 netlist registers unpaired
-    by name (multi-dimensional registers in `u_local` and `u_regs`), while
+    by name (in `u_local` and `u_regs`), while
     equiv and gatesim pass on the same netlist; cause not yet found.
 - Cell count: 105,965 placed over all levels against about 113,000, with
   N_HOLD = 2, its nearest setting.
