@@ -56,13 +56,17 @@ fls_top-floorplan: fls_top-synth ; $(call top_orfs) floorplan
 fls_top-place: fls_top-synth ; $(call top_orfs) place place_repair_timing
 # Clock tree, global and detailed route of the top. Global route is the
 # project's step (flow/fls_top/global_route.tcl), without the flow's
-# incremental passes, which stop on the overflow left to the detailed router.
+# incremental passes, which stop on the overflow left to the detailed router;
+# repair on global-route parasitics (flow/fls_top/grt_repair.tcl) comes
+# before it, on a global route of its own.
 TOP_RESULTS := $(ROOT)/build/flow/fls_top/results/asap7/fls_top/base
 fls_top-route: fls_top-place
 	$(call top_orfs) $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_orfs) route
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_0_grt_repair.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib

@@ -37,3 +37,39 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# PORT BUFFERS
+# The regions fence global placement: a port buffer belongs to none, so it
+# cannot stand in the north strip or the east reserve, where its pin and its
+# logic are. Route run 5 left the buffer of lcl_in_flit[122] at (164.1, 56.7)
+# um, 120 um from its pin and its eight loads at the north edge, and that of
+# lcl_peer_rdy at (227.1, 15.4) um (top sign-off run 1: -611.8 ps, 63 fF on the
+# pin, 1,139 slew misses). Each port buffer moves here to the core point
+# nearest its pin, and legalization finds it a site there.
+# Core point nearest a port's pin, in database units, for an instance
+proc beside_pin {bterm inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  return [list $x $y]
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]]} {
+      continue
+    }
+    $inst setLocation {*}[beside_pin $bterm $inst]
+    incr moved
+  }
+}
+utl::info FLW 905 "moved $moved port buffers beside their pins"

@@ -14,7 +14,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stock V6 arrays of the rails' via stacks broke the deck's cut spacing
+# 45,317 times (V6.S.1-2-3, top sign-off run 1); the partitions' grids had
+# cleared the same rule with this cut pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 
 # PARTITIONS
 # A port has its supply pins on M5 straps: M6 straps over it cross them and

@@ -44,12 +44,16 @@ module fls_clkrst
   assign release_n = sync_rst_n | test_mode;
 
   // DISTRIBUTION
-  always_ff @(posedge clk) begin
-    rst_port_n_q <= {N_FABRIC{release_n}};
-    rst_switch_n_q <= release_n;
-    rst_top_n_q <= release_n;
-    rst_done_q <= release_n;
+  // One register a branch, each kept: synthesis had merged the seven copies,
+  // which share their input, into one flop driving every branch (top sign-off
+  // run 1: ahb_hreadyout -37.9 ps from it; its rtl check left the copies
+  // without partners).
+  for (genvar p = 0; p < N_FABRIC; p++) begin : g_port
+    (* keep *) always_ff @(posedge clk) rst_port_n_q[p] <= release_n;
   end
+  (* keep *) always_ff @(posedge clk) rst_switch_n_q <= release_n;
+  (* keep *) always_ff @(posedge clk) rst_top_n_q <= release_n;
+  (* keep *) always_ff @(posedge clk) rst_done_q <= release_n;
 
   assign rst_port_n = rst_port_n_q;
   assign rst_switch_n = rst_switch_n_q;
