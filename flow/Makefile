@@ -32,17 +32,22 @@ $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(leve
 $(foreach level,$(LEVELS),$(eval $(level)-netlist: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) \
   $(ROOT)/build/flow/$(level)/results/asap7/$(level)/base/1_2_yosys.v))
 
-# The top is implemented from the partitions' views written at their global
-# route (IMPL_VIEWS_DIR: both trees built, parasitics estimated), so that it
-# need not wait for their detailed routes; sign-off reads the views written
-# from their routed databases and extracted parasitics (VIEWS_DIR). The top's
-# GDS takes the partitions' routed GDS, so only its finish waits for them.
+# The top is implemented from the partitions' sign-off views, written from
+# their routed databases and extracted parasitics (VIEWS_DIR). Route runs 1 to
+# 5 of the top read views written at the partitions' global route
+# (IMPL_VIEWS_DIR), whose clock tree paths were 40 to 85 ps shorter at SS
+# (port 82 to 116 ps against 125 to 188 ps; switch 142 to 183 ps against 205
+# to 269 ps), so the top's tree clocked each partition that much too late
+# (flat clock measure of top sign-off run 1: 98.7 to 152.4 ps between
+# partition and top registers). IMPL_VIEWS_DIR stays for a top run ahead of
+# the partitions' detailed routes.
 VIEWS_DIR := $(ROOT)/build/flow/views
 IMPL_VIEWS_DIR := $(ROOT)/build/flow/views_impl
 IMPL_ODB := 5_1_grt.odb
 partition_results = $(ROOT)/build/flow/$(1)/results/asap7/$(1)/base
-top_orfs = $(call orfs,fls_top,$(1)) VIEWS_DIR=$(IMPL_VIEWS_DIR)
-fls_top-synth fls_top-floorplan fls_top-place: $(IMPL_VIEWS_DIR)/fls_port/fls_port_fast.lib $(IMPL_VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+TOP_VIEWS_DIR ?= $(VIEWS_DIR)
+top_orfs = $(call orfs,fls_top,$(1)) VIEWS_DIR=$(TOP_VIEWS_DIR)
+fls_top-synth fls_top-floorplan fls_top-place: $(TOP_VIEWS_DIR)/fls_port/fls_port_fast.lib $(TOP_VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 $(foreach level,fls_port fls_switch,$(eval $(IMPL_VIEWS_DIR)/$(level)/$(level)_fast.lib: \
   $(call partition_results,$(level))/$(IMPL_ODB) ; $$(MAKE) $(level)-impl-views))
 $(foreach level,fls_port fls_switch,$(eval $(call partition_results,$(level))/$(IMPL_ODB): ; \
