@@ -127,6 +127,12 @@ measure-clock-port:
 	ODB=build/flow/fls_port/results/asap7/fls_port/final/4_cts.odb OUT=build/measure/clock/fls_port $(MEASURE) scripts/measure_clock_export.tcl
 	PORT_NETLIST=build/measure/clock/fls_port/fls_port.v PORT_SPEF=build/measure/clock/fls_port/fls_port.spef sta -no_splash -exit scripts/measure_clock.tcl
 
+# HAND-OFF VIEWS of the block for chip integration (build/handoff/fls_top):
+# GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC, from
+# the routed top
+handoff:
+	$(MAKE) -C flow fls_top-handoff NUM_CORES=$(THREADS)
+
 # IMPLEMENTATION
 synth:
 	for level in $(LEVELS); do $(MAKE) -C flow $$level-synth NUM_CORES=$(THREADS) || exit 1; done

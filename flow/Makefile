@@ -108,6 +108,22 @@ $(foreach level,fls_port fls_switch,$(eval $(level)-views: ; $$(call views_all,$
 # The same from the global-routed database, for the top's implementation
 $(foreach level,fls_port fls_switch,$(eval $(level)-impl-views: ; $$(call views_all,$(level),$(IMPL_ODB),$(IMPL_VIEWS_DIR))))
 
+# HAND-OFF of a routed level for chip integration, in build/handoff/LEVEL: GDS,
+# LEF and Liberty (one corner a session, as for the partitions' views), the
+# final netlist, the flow's extracted SPEF and each mode's SDC as written by
+# OpenSTA (flow/common/handoff.tcl)
+HANDOFF_DIR := $(ROOT)/build/handoff
+handoff_orfs = $(if $(filter fls_top,$(1)),$(call top_orfs),$(call orfs,$(1))) run HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
+handoff_view = $(call handoff_orfs,$(1)) RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=$(2) \
+  ABSTRACT_ODB=6_final.odb ABSTRACT_DIR=$(HANDOFF_DIR)/$(1)
+handoff_mode = $(call handoff_orfs,$(1)) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=$(2)
+$(foreach level,$(LEVELS),$(eval $(level)-handoff: ; \
+  $$(call handoff_view,$(level),slow) && $$(call handoff_view,$(level),typical) && \
+  $$(call handoff_view,$(level),fast) && \
+  $$(call handoff_mode,$(level),func) && $$(call handoff_mode,$(level),shift) && \
+  cp $(call partition_results,$(level))/6_final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+  cp $(call partition_results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level)/$(level).spef))
+
 # Figures and worst paths of a placed level
 $(foreach level,$(LEVELS),$(eval $(level)-report: ; $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/scripts/report_placed.tcl REPORT_ODB=$(REPORT_ODB)))
 

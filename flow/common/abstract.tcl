@@ -23,8 +23,15 @@ if {[file exists $spef]} {
 # The model includes the source latency, so it is zero here.
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-file mkdir $::env(VIEWS_DIR)
-write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The top's own VIEWS_DIR names the partitions' views that it reads, so its
+# hand-off names its folder in ABSTRACT_DIR.
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set out_dir $::env(ABSTRACT_DIR)
+} else {
+  set out_dir $::env(VIEWS_DIR)
+}
+file mkdir $out_dir
+write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
 }
