@@ -58,7 +58,10 @@ $(foreach level,fls_port fls_switch,$(eval $(call partition_results,$(level))/6_
   $$(MAKE) $(level)-final))
 fls_top-synth: ; $(call top_orfs,$(SYNTH_DONT_USE)) synth
 fls_top-floorplan: fls_top-synth ; $(call top_orfs) floorplan
-fls_top-place: fls_top-synth ; $(call top_orfs) place place_repair_timing
+# The clock tree starts from 3_place.odb, so the flow's timing repair after
+# placement (3_6) is a report only; at the top it stops at the buffer cap
+# (RSZ-0060, route run 6) and is left out.
+fls_top-place: fls_top-synth ; $(call top_orfs) place
 # Clock tree, global and detailed route of the top. Global route is the
 # project's step (flow/fls_top/global_route.tcl), without the flow's
 # incremental passes, which stop on the overflow left to the detailed router;

@@ -299,7 +299,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - -12,284.2 (global route)
      - -79.4 (global route); -114.1 sign-off and flat
      - 605 tracks
-     - 1 router marker (M3 spacing); sign-off drc TOP_DRC
+     - 1 router marker (M3 spacing); sign-off drc 45,317 (V6.S.1-2-3)
      - 445.4 x 178.2 die
      - fls_top_route, fls_top_signoff, flat_timing
    * - fls_switch routed ECO (threshold voltage), on route 1
