@@ -42,11 +42,14 @@ set_placement_padding -global \
 route_globally
 slack_figures before
 
-# Slews and loads, then setup and hold, on the routed wires. The buffer cap
-# is that of the tree's repair (cts_repair.tcl); should it be reached, repair
-# stops there and the misses go on to sign-off, which judges them.
+# Slews and loads, then setup, on the routed wires. The buffer cap is that of
+# the tree's repair (cts_repair.tcl); should it be reached, repair stops there
+# and the misses go on to sign-off, which judges them. Hold stays with the
+# tree's repair: here, in route run 6, it found 3,419 endpoints led by the
+# PHY outputs (-103.0 ps), whose nets are not touched, and gained about
+# 700 ps of its -95,864 ps a minute, so it was stopped.
 repair_design_helper
-if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
+if {[catch {repair_timing_helper -setup -max_buffer_percent 40} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
