@@ -2,10 +2,16 @@ include = "signoff/fls_switch.limits.toml"
 design = "designs/fls_switch.json"
 name = "fls_switch"
 
+# The revision's flow folder; narrow by -D variant=narrow. The name stays
+# fls_switch in both revisions, since runs/signoff.csv records base's figures
+# under it.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/fls_switch/results/asap7/fls_switch/base/1_2_yosys.v"
-odb = "build/flow/fls_switch/results/asap7/fls_switch/base/6_final.odb"
-gds = "build/flow/fls_switch/results/asap7/fls_switch/base/6_final.gds"
+synth = "build/flow/fls_switch/results/asap7/fls_switch/$variant/1_2_yosys.v"
+odb = "build/flow/fls_switch/results/asap7/fls_switch/$variant/6_final.odb"
+gds = "build/flow/fls_switch/results/asap7/fls_switch/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
