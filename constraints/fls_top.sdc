@@ -77,14 +77,10 @@ if {$mode eq "func"} {
 }
 
 if {$mode eq "shift"} {
-  # Tester pins, timed at the scan clock pin. The tester drives its inputs
-  # 2.5 ns after the scan clock's edge at the pin (interface, budgets), so that
-  # is their earliest arrival too. With 0 as the earliest, every input missed
-  # hold by the top's whole insertion delay (top sign-off run 1: -448.1 ps at
-  # SS, lcl_in_flit to u_local's entries; -416.5 ps from scan_in).
+  # Tester pins, timed at the scan clock pin
   set shift_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports scan_clk]]
   set_input_delay -clock scan_clk -max 2500 $shift_inputs
-  set_input_delay -clock scan_clk -min 2500 $shift_inputs
+  set_input_delay -clock scan_clk -min 0 $shift_inputs
   set_output_delay -clock scan_clk -max 2500 [all_outputs]
   set_output_delay -clock scan_clk -min 0 [all_outputs]
 }

@@ -97,9 +97,6 @@ every port          shift      2.5 ns        2.5 ns         ``scan_clk``
   most 595 ps).
 - An input delay is the time after the edge at which the signal reaches our pin.
   An output delay is the time the receiver needs before the next edge.
-- In shift, the tester drives every input 2.5 ns after the edge of ``scan_clk``
-  at our pin, and holds it until 2.5 ns after the next edge; it samples every
-  output 2.5 ns before the next edge.
 - Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 - ``fab_rst_n`` is synchronized inside and has no budget. ``test_mode`` and
   ``scan_en`` are held static in each mode.
