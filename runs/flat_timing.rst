@@ -112,3 +112,53 @@ late port 2 registers. The switch's own tree reads 266.6 ps and 53.0 ps here
 specification's budget of 250 ps and 40 ps for a partition's own tree, which
 sign-off does not judge; the top's tree, from the clock pin to its flops and
 the partitions' clock pins, reads 540.5 ps against its budget of 300 ps.
+
+Run 2
+-----
+
+Runs: ``make flat THREADS=4`` and ``make measure-clock`` at commit 6c855a0 (work
+tree with records only), on the sign-off outputs of fls_top sign-off run 2 (top
+route run 6), and of the partitions' sign-off runs of this session on their
+unchanged databases (fls_port route run 5, fls_switch route run 1 with its
+ECO). Verdict lines::
+
+    flat_timing: FAIL (slow func setup: WNS -120.8 ps, TNS -33025.1 ps, 420 failing endpoints)
+    flat_timing: FAIL (fast func hold: WNS -85.1 ps, TNS -17091.5 ps, 1361 failing endpoints)
+    flat_timing: PASS (slow shift setup: WNS 6512.6 ps, TNS 0.0 ps, 0 failing endpoints)
+    flat_timing: FAIL (fast shift hold: WNS -307.5 ps, TNS -419477.1 ps, 1543 failing endpoints)
+
+Setup at SS, functional mode (``func-slow``)::
+
+    group                    endpoints  failing     WNS ps       TNS ps
+    inside u_port0                3125        0        9.0          0.0
+    inside u_switch               8798        0        5.2          0.0
+    top to partition              3149        0      127.0          0.0
+    partition to top              2640        0      128.1          0.0
+    partition to partition        1124      415     -120.8     -33006.2
+    top only                      7745        5       -4.6        -18.8
+
+The 415 partition-to-partition misses are the requests of ``u_port3``
+(-120.8 ps) and ``u_port0`` (-98.6 ps) into the switch's mirror registers; the
+five top-only misses are ``ahb_hrdata`` (-4.6 ps). The local inputs (-663.6 ps
+in run 1), the repeater into the switch (-361.2 ps) and port 0's credits
+(-342.6 ps) are met. The route table into the switch, -96.7 ps in the
+abstract timing, is met flat.
+
+Hold at FF, functional mode (``func-fast``)::
+
+    group                    endpoints  failing     WNS ps       TNS ps
+    inside u_switch               8915        0        1.6          0.0
+    top to partition              3339     1124      -37.0     -16045.5
+    partition to top              2662        0       21.3          0.0
+    partition to partition        1122        0       21.9          0.0
+    top only                      7721      237      -85.1      -1046.0
+
+Hold at FF, shift mode: top to partition 1,299 misses (-307.5 ps), top only
+244 (-280.8 ps); every path inside a partition meets hold.
+
+Flat clock measure (``make measure-clock``, SS): insertion 529.0 ps (limit
+595 ps), skew 150.3 ps (limit 100 ps; run 1: 540.6 ps and 181.8 ps), the
+registers at 378.7 / 443.5 / 529.0 ps (min / mean / max); between a
+partition's registers and the top registers they talk to 34.2 ps (port 2) to
+121.6 ps (switch) against 25 ps (run 1: 98.7 to 152.4 ps); the switch's own
+tree 266.8 ps and 53.0 ps against 250 ps and 40 ps.

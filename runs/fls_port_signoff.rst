@@ -187,3 +187,12 @@ registers' mean arrival and failed sdc, which the specification's shift rule
 judges from the pin edge; they went back. Run 3 (a47f93d) failed gatesim,
 test=drops on the final netlist from seed 1 and all ones: one partner made no
 random loss in the run's one window, which b92155a mended in the bench.
+
+Run 6
+-----
+
+``signoff run signoff/fls_port.toml -j 3 --out build/signoff/fls_port`` at commit
+b03cdb0, on the same routed database and GDS as run 5, after the RTL of the
+top's reset distribution changed (9d52a36), which the top's ``levels`` check
+needs the partition's run to have seen. SIGNOFF PASS in both modes, with run
+5's timing, power and IR figures.

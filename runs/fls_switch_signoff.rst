@@ -192,3 +192,15 @@ Scan
     CHECK PASS fls_switch chain 4: 905 flops, inverts 1, 113 bits compared
     CHECK PASS fls_switch chain 5: 905 flops, inverts 1, 113 bits compared
     scan: 11 passed, 0 failed
+
+Run 5
+-----
+
+``signoff run signoff/fls_switch.toml -j 3 --out build/signoff/fls_switch`` at commit
+b03cdb0, on the same routed database and GDS as run 4, after the RTL of the
+top's reset distribution changed (9d52a36), which the top's ``levels`` check
+needs the partition's run to have seen. SIGNOFF PASS in both modes, with run
+4's timing, power and IR figures. Its mutants, which ran after the bench
+change of 27e8d35 had landed, left two survivors beside the known control
+one: a clock gate's clock inverted at another output's holding gate, and bit
+237 of holding entry 1 of the local output stuck at 0 (no test written yet).

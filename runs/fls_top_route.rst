@@ -323,3 +323,103 @@ either re-budgeted between port and switch with the port's pins driving the
 top wire's real load, or registered in the top like the flits (an RTL change
 to the request timing, which needs the reason that this record gives); and
 the configuration path into the switch treated likewise.
+
+Route run 6 (from synthesis: reset copies, port buffers, repair on routed wires)
+---------------------------------------------------------------------------------
+
+Inputs, each from top sign-off run 1 (``runs/fls_top_signoff.rst``) or the
+timing read above:
+
+- ``rtl/top/fls_clkrst.sv``: the seven reset distribution registers kept
+  apart (synthesis had merged them into one flop).
+- ``flow/fls_top/global_place.tcl``: port buffers moved beside their pins
+  after global placement (FLW-0905: 619 moved).
+- ``flow/fls_top/grt_repair.tcl``: repair of slews, loads and setup on a
+  first global route's parasitics, then a fresh global route.
+- ``flow/fls_top/pdn.tcl``: ``-cut_pitch {0.34 0.08}`` on the core grid's
+  M2-M7 via stacks.
+- ``flow/Makefile``: the top reads the partitions' sign-off views (routed
+  databases, extracted parasitics) in every stage.
+- ``constraints/fls_top.sdc``: shift-mode inputs arriving 2.5 ns after the
+  scan clock edge at the earliest too. Taken back at 6c855a0, before the
+  top's sign-off: the limits require an earliest shift input delay of at most
+  0 (``signoff --early`` failed ``sdc`` on it in a CI run on a clean clone).
+
+Runs: ``make -C flow fls_top-route NUM_CORES=8`` at commit b03cdb0 (the flow
+times func only, so the SDC's shift branch of that commit does not enter
+the database), started four times:
+
+1. Stopped by hand in placement, to take the RTL change in.
+2. Its CTS invocation synthesized again, since the SDC had been edited while
+   it ran (ORFS checks the SDC's date at each invocation): about 20 minutes
+   lost. Stopped by hand at the clock tree, to read the sign-off views
+   instead of the global-route ones.
+3. Stopped by the flow's post-placement repair (3_6) at the buffer cap
+   (RSZ-0060 after 3,745 hold buffers); the clock tree does not read 3_6, so
+   the top's placement target leaves it out.
+4. Clock tree (``4_1_cts.log``; FIGURE lines, estimated parasitics): the
+   built tree puts the top's registers at 362.0 / 450.8 / 498.1 ps at SS
+   (min / mean / max), the port pins at 249.6 to 277.5 ps with their
+   registers at 374.3 to 465.7 ps, the switch pin at 166.7 ps with its
+   registers at 371.3 to 435.2 ps; flat insertion 498.1 ps, skew 136.1 ps.
+   Repair after the tree: setup -230.4 to -80.5 ps (TNS -23,588.7 to
+   -2,995.0 ps), hold at FF -157.2 to -107.1 ps, stopped at the 40% buffer
+   cap. Repair on global-route parasitics (``5_0_grt_repair.log``) began at
+   setup -145.1 ps, hold -135.2 ps and 601 slew misses; its hold pass found
+   3,419 endpoints, led by the PHY outputs (-103.0 ps, nets not touched),
+   and gained about 700 ps of its -95,864 ps TNS a minute, so it was stopped
+   and the step now repairs slews, loads and setup only.
+
+Global route (``5_1_grt.log``, 12 minutes): no overflow on any layer (run 5:
+605 tracks), usage 18.6% on M2, 18.0% on M3, 8.8% on M5, 1.1% on M7. FIGURE
+lines on global-route parasitics: top registers at SS 377.5 / 468.4 / 516.0
+ps, port pins 265.7 to 284.1 ps with their registers at 390.4 to 472.2 ps,
+switch pin 175.2 ps with its registers at 379.7 to 443.7 ps; flat insertion
+516.0 ps, skew 138.5 ps at SS (115.4 ps at FF); setup WNS at SS -132.1 ps
+(TNS -3,812.8 ps), hold WNS at FF -104.3 ps.
+
+Detailed route (``5_2_route.log``): markers after each iteration::
+
+    6190 1332 1100 62 21 21 4 4 3 3 3 3 3 3 13 4 3 3 3 3 3 3 3 2 2 1 1 1 1 3
+    1 1 1 1 1 1 1 0
+
+0 markers after 38 iterations, 2 hours 17 minutes at 8 threads on a loaded
+machine (load 15 to 18 on 15 cores), 23.7 GB peak; 210,602 vias. Fill,
+final report and GDS by ORFS's ``do-finish`` and ``do-gds`` (the SDC's date
+would have made the flow's own targets synthesize again). Picture:
+``runs/fls_top_routed.png``.
+
+Timing read from ``6_final.odb`` with the flow's extracted ``6_final.spef``
+and the SS libraries (a scratch report, not a flow stage): setup WNS -111.8
+ps, TNS -1,680.6 ps, all of it on six endpoint groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - worst slack
+     - count
+   * - ``u_switch/in3_req_dst``
+     - -111.8 ps
+     - 3
+   * - ``u_switch/cfg_route``
+     - -96.7 ps
+     - 39
+   * - ``u_switch/cfg_node_id``
+     - -93.6 ps
+     - 5
+   * - ``u_switch/in0_req_dst``
+     - -81.6 ps
+     - 5
+   * - ``u_port0/sw_in_valid``
+     - -24.4 ps
+     - 1
+   * - ``u_regs/route_q`` (D)
+     - -11.5 ps
+     - 1
+
+The local inputs (-611.8 ps in run 5) and the repeater into the switch
+(-535.7 ps) are met. What is left is the route lookup path at the switch's
+request and configuration pins: the far ports' requests and the route table,
+which the request and route-table stages of commit 6f2d766 (branch
+``top-stages``, merged after this run's sign-off) take out of that cycle.

@@ -322,3 +322,23 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 router markers; sign-off drc 0
      - 71.3 x 145.3 core, 47.2%
      - fls_port_route, fls_port_signoff
+   * - fls_switch narrow run 1 (131.49 um tall, 51%), routed ECO
+     - 9d52a36 config
+     - 6_final, GDS
+     - +0.2 (global route); +5.9 sign-off
+     - 0
+     - +2.9 sign-off
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 59.184 x 131.49 die, 60.6%
+     - fls_switch_narrow
+   * - fls_top route 6: reset copies, port buffers, repair on global-route parasitics, sign-off views
+     - b03cdb0
+     - 6_final, GDS
+     - -132.1 (global route); -111.8 (flow's SPEF)
+     - -3,812.8 (global route); -1,680.6 (flow's SPEF)
+     - -104.3 (global route)
+     - 0
+     - 0 router markers
+     - 445.4 x 178.2 die
+     - fls_top_route, fls_top_signoff

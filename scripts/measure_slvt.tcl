@@ -2,9 +2,12 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set limit_pct 28.0
 set copies {fls_port 4 fls_switch 1 fls_top 1}
 
-# Newest database of a level, over all flow variants
+# REVISION is base (default) or narrow: the flow variant whose databases count
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+
+# Newest database of a level in the revision's flow variant
 proc latest_odb {root level} {
-  set found [glob -nocomplain [file join $root build flow $level results asap7 $level * {[0-9]_*.odb}]]
+  set found [glob -nocomplain [file join $root build flow $level results asap7 $level $::revision {[0-9]_*.odb}]]
   if {[llength $found] == 0} {
     return ""
   }

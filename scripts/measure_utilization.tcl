@@ -12,9 +12,9 @@ set tolerance 2.0
 # REVISION is base (default) or narrow.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 
-# Newest database of a level, over all flow variants
+# Newest database of a level in the revision's flow variant
 proc newest_odb {root level} {
-  set found [glob -nocomplain [file join $root build flow $level results asap7 $level * {[0-9]_*.odb}]]
+  set found [glob -nocomplain [file join $root build flow $level results asap7 $level $::revision {[0-9]_*.odb}]]
   return [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $found] end]
 }
 
