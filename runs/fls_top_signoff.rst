@@ -143,6 +143,143 @@ measure-ir-sum`` on this run and the partitions' runs)::
     VSS  u_switch  top 0.539% + switch 0.188% = 0.727% (at most 3.0%) ok
     measure_ir_sum: FAIL (VDD u_port0 8.185%; VDD u_port1 7.899%; VDD u_port2 7.884%; VDD u_port3 8.186%; VSS u_port0 8.461%; VSS u_port1 8.162%; VSS u_port2 8.167%; VSS u_port3 8.468%)
 
+Run 2
+-----
+
+``make signoff-fls_top`` at commit 6c855a0 (patience 4), on top route run 6
+(``runs/fls_top_route.rst``: no router marker), its GDS merged with fls_port
+route run 5's and the switch's ECO GDS, the partitions by their sign-off views
+(``build/flow/views``) and their sign-off runs of this session (fls_port run
+6, fls_switch run 5). Feed points as in run 1 (``make sources`` equal to the
+committed file). Both modes, corners SS, TT and FF; 55 minutes on a loaded
+machine, drc most of it. Verdict::
+
+    SIGNOFF FAIL fls_top-base (not signed off): 23 passed; failed: routing, drc, record; open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, faults
+
+Check lines (``build/signoff/fls_top.log``)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  size         2 of 2 items passed, 80 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  design       14 of 14 items passed, 114 s
+    PASS  grid         7 of 7 items passed, 119 s
+    PASS  parasitics   3 of 3 items passed, 175 s
+    OPEN  electrical   6 of 13 items passed, 182 s
+    PASS  crossings    3 of 3 items passed, 186 s
+    PASS  corners      11 of 11 items passed, 190 s
+    OPEN  slack        23 of 33 items passed, 191 s
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  bench        16 of 16 items passed, 211 s
+    PASS  macros       11 of 11 items passed, 213 s
+    PASS  coverage     3 of 3 items passed, 234 s
+    PASS  gatesim      24 of 24 items passed, 387 s
+    PASS  power        3 of 3 items passed, 468 s
+    FAIL  routing      6 of 7 items passed, 751 s
+    PASS  mutants      2 of 2 items passed, 924 s
+    PASS  exceptions   3 of 3 items passed, 1168 s
+    OPEN  clocks       8 of 10 items passed, 1170 s
+    PASS  constrained  19 of 19 items passed, 1171 s
+    OPEN  ir           0 of 2 items passed, 1202 s
+    PASS  sdc          21 of 21 items passed, 1210 s
+    OPEN  rtl          3 of 6 items passed, 1255 s
+    PASS  lvs          7 of 7 items passed, 2144 s
+    FAIL  drc          3 of 4 items passed, 3110 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       18 of 20 items passed, 0 s
+
+Failing items, as printed (lines cut at 260 characters, the pending rows'
+text left out)::
+
+    fail slew/func/SS: 101 pins over; worst place5536/A 0.5165 ns (at most 0.32), place5533/A 0.5165 ns (at most 0.32)
+    fail slew/func/TT: 17 pins over; worst place5536/A 0.5098 ns (at most 0.32), place5533/A 0.5098 ns (at most 0.32)
+    fail slew/func/FF: 16 pins over; worst place5536/A 0.5084 ns (at most 0.32), place5533/A 0.5084 ns (at most 0.32)
+    fail slew/shift/SS: 101 pins over; worst place5536/A 0.5165 ns (at most 0.32), place5533/A 0.5165 ns (at most 0.32)
+    fail slew/shift/TT: 17 pins over; worst place5536/A 0.5098 ns (at most 0.32), place5533/A 0.5098 ns (at most 0.32)
+    fail slew/shift/FF: 16 pins over; worst place5536/A 0.5084 ns (at most 0.32), place5533/A 0.5084 ns (at most 0.32)
+    fail port_buffers: 2568 ports meet logic with no buffer or pad between: phy0_rx_flit[0], phy0_rx_flit[100], phy0_rx_flit[101], phy0_rx_flit[102], phy0_rx_flit[103] and 2563 more
+    fail setup/func/SS: -0.11181 ns (at least 0), u_port3/sw_out_req_dst[1] to u_switch/in3_req_dst[1]; 62 of 12801 endpoints miss, by 1.638 ns in all
+    fail hold/func/SS: -0.14564 ns (at least 0), u_switch/out3_flit[129] to u_rep_out3/flit_q[129]$_DFF_P_/D; 734 of 12801 endpoints miss, by 35.79 ns in all
+    fail output_hold/func/SS: -0.11156 ns (at least 0), u_port0/phy_tx_flit[12] to phy0_tx_flit[12]; 1174 of 1594 endpoints miss, by 86.06 ns in all
+    fail hold/func/TT: -0.1264 ns (at least 0), u_switch/out3_flit[129] to u_rep_out3/flit_q[129]$_DFF_P_/D; 926 of 12801 endpoints miss, by 42.02 ns in all
+    fail output_hold/func/TT: -0.081453 ns (at least 0), u_port0/phy_tx_flit[12] to phy0_tx_flit[12]; 1190 of 1594 endpoints miss, by 67.21 ns in all
+    fail hold/func/FF: -0.12052 ns (at least 0), u_switch/out4_flit[251] to u_local/egress_flit_q[251]$_DFF_P_/D; 1266 of 12801 endpoints miss, by 47.65 ns in all
+    fail output_hold/func/FF: -0.065743 ns (at least 0), u_port0/phy_tx_flit[12] to phy0_tx_flit[12]; 1211 of 1594 endpoints miss, by 57.28 ns in all
+    fail hold/shift/SS: -0.46617 ns (at least 0), scan_in[20] to u_local/g_entry[4].entry_q[111]$_DFF_P_/SI; 4383 of 12794 endpoints miss, by 1245 ns in all
+    fail hold/shift/TT: -0.34592 ns (at least 0), scan_in[20] to u_local/g_entry[4].entry_q[111]$_DFF_P_/SI; 4580 of 12794 endpoints miss, by 969.4 ns in all
+    fail hold/shift/FF: -0.28076 ns (at least 0), lcl_out_crd[3] to u_local/out_crd_q[3]$_SDFF_PN0_/D; 4910 of 12794 endpoints miss, by 826.1 ns in all
+    fail pending/*: nothing fails under the pending row fls_top:routing: remove the row
+    fail slew/func/TT: 69.176 ps (at most 60), u_local/g_entry[3].entry_q[237]$_DFF_P_/CLK; 16 of 4389 pins over
+    fail slew/shift/TT: 69.176 ps (at most 60), u_local/g_entry[3].entry_q[237]$_DFF_P_/CLK; 16 of 4389 pins over
+    fail drop/VDD: 7.7517 % (at most 3), 54.3 mV at u_port3 (353.958, 74.004)
+    fail drop/VSS: 8.1409 % (at most 3), 57 mV at u_port3 (354.15, 74.004)
+    fail outputs: 3 of 1612 outputs differ from the RTL: ahb_hrdata[0], ahb_hrdata[1], ahb_hrdata[2]
+    fail registers: 329 of 4357 registers' next states differ from the RTL: u_local.lcl_in_crd[1], u_regs.route_q[1][0], u_regs.route_q[1][1], u_regs.route_q[1][2], u_local.owed_q[0] and 324 more
+    fail macros: 6 of 4279 macro inputs differ from the RTL: u_switch/cfg_route[3], u_switch/cfg_route[4], u_switch/cfg_route[5], u_switch/cfg_route[48], u_switch/cfg_route[49] and 1 more
+    fail pending/*: nothing fails under the pending row fls_top:drc: remove the row
+    fail setup_slack_ns: -0.11181, recorded as -0.61183 (within 0.0182)
+    fail wire_length_um: 3.6929e+05, recorded as 4.5347e+05 (within 9.07e+03)
+
+routing and drc fail only on their pending rows, under which nothing fails
+any more: the router left no marker, and the deck's judged rules have no
+marker (the V6 spacing of run 1 is gone with the cut pitch on the core grid's
+M2-M7 stacks). Both rows are removed. record fails because
+``runs/signoff.csv`` holds run 1's figures; it has a pending row until a whole
+run is made with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``report.json``)
+     - run 1
+     - run 2
+   * - setup WNS at SS, func; shift
+     - -611.8 ps; +6,450.7 ps
+     - -111.8 ps; +6,543.2 ps
+   * - hold WNS, func at SS / FF; shift at SS / FF
+     - -70.2 / -114.1 ps; -448.1 / -270.4 ps
+     - -145.6 / -120.5 ps; -466.2 / -280.8 ps
+   * - clock latency, skew (the top's registers and the partitions' pins); port skew; clock slew at TT
+     - 464.9 ps, 180.7 ps; 34.4 ps; 89.1 ps
+     - 487.8 ps, 148.2 ps; 45.1 ps; 69.2 ps
+   * - static IR drop, worst rail
+     - 8.14% (57.0 mV) on VSS at u_port3; VDD 7.75%
+     - the same
+   * - power (workload, each partition at its own run's figure)
+     - 322.0 mW
+     - 321.4 mW
+   * - placed cells, logic cells, registers
+     - 19,993, 9,887, 4,383
+     - 19,693, 9,838, 4,389
+   * - wire length, vias
+     - 453,470 um, 246,046
+     - 369,291 um, 210,602
+   * - router markers; DRC markers judged (on 162 of 810 windows)
+     - 1; 45,317 (V6.S.1-2-3)
+     - 0; 0 (72,971 in 16 rules that stock blocks break too, not judged)
+   * - lines, branches; mutants (control)
+     - 100%, 99.2%; 100% (95.0%)
+     - 100%, 99.2%; 100% (95.0%)
+
+rtl: 3 outputs (``ahb_hrdata[2:0]``), 329 register next states and 6 switch
+inputs (``cfg_route``) differ over random cycles, against 22, 2,913 and 31 in
+run 1: keeping the reset copies apart paired them. What is left is 27 RTL and
+3 netlist registers that have no partner by name, in unpacked arrays of
+``u_regs`` and ``u_local`` (``route_q``, ``ev_q``, ``owed_q``; the netlist
+has ``u_regs.route_q[0][5:3]`` where the RTL has ``route_q[16][2:0]``), so
+their start states are not matched. equiv and gatesim pass on the same
+netlist. Sign-off's help names the cure (flip-flops that keep their names
+through synthesis); it is not yet in the top's synthesis.
+
+The IR sum over levels (``make measure-ir-sum`` on this run and the
+partitions' runs) is unchanged from run 1: top + port 7.88% to 8.47% at the
+four ports, top + switch 0.73% to 0.74% (``runs/fls_top_ir.rst``).
+
 Scan
 ----
 

@@ -14,81 +14,86 @@ each), the switch partition `fls_switch`, and the top `fls_top`.
 ![fls_top after routing](runs/fls_top_routed.png)
 
 *fls_port route run 5 (commit dd36bd9), fls_switch route run 1 with the
-routed ECO (4a6b3d7) and fls_top route run 5 (c9bb96e), each drawn by the
+routed ECO (4a6b3d7) and fls_top route run 6 (b03cdb0), each drawn by the
 flow's final report.*
 
 ## Status
 
-Signed off: `fls_port` (sign-off run 5) and `fls_switch` (sign-off run 4)
-each have a SIGNOFF PASS in both modes, base revision. `fls_top` is not
-signed off: it is routed to GDS (route run 5, one router marker left) and
-has had its first whole sign-off run, which failed rtl, structure, routing,
-ir, drc, slack, clocks and electrical (22 checks passed, levels among them).
-Structure has passed since in a run of its own, with the AHB bits and flit
-overlay bits that the interface leaves constant or unread listed under
-`[[allow]]`; each other failing item has a pending row (`signoff/pending`). The narrow revision has no run. The first full pass
-(issue 3) has thus reached every stage at every level; what it showed the
-top needs is below under Open. The figures below come from runs at commits
-dd36bd9 to abb7236; each names its run, and `runs/runs.rst` indexes the
-records.
+Signed off: `fls_port` (sign-off run 6) and `fls_switch` (sign-off run 5)
+each have a SIGNOFF PASS in both modes, base revision, rerun in this state of
+the RTL. The narrow revision of `fls_switch` is routed to GDS and passes 26
+of sign-off's checks; `record` fails only because `runs/signoff.csv` holds
+base's figures under the same name (`runs/fls_switch_narrow.rst`). `fls_top`
+is not signed off: route run 6 reaches GDS with no router marker, and its
+sign-off run 2 passes 23 checks, levels and lvs among them, and leaves
+slack, electrical, clocks, ir and rtl open. Routing and drc failed there only
+on their pending rows, under which nothing failed any more (no router marker,
+no judged DRC marker; the rows are removed), and record on run 1's stale
+figures in `runs/signoff.csv`. Each failing item
+has a pending row (`signoff/pending`). The narrow revision of the top has no
+run. The figures below come from runs at commits dd36bd9 to 6c855a0; each
+names its run, and `runs/runs.rst` indexes the records.
 
-RTL freeze: the RTL is frozen at commit a9bb044 (the last change to `rtl/`).
-The first-pass runs called for no RTL change yet: the partitions closed
-without one. The top's far-port request paths may need one (registering the
-requests in the top, `runs/fls_top_route.rst`); later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: declared at a9bb044. Changes since, each with a reason from a
+report: 9d52a36 keeps the seven reset distribution copies apart (synthesis had
+merged them; top sign-off run 1), and commit 6f2d766 (merged with this
+README) adds a register stage on the requests of ports 0 and 3 and on the
+route table beside the switch, since the switch's route lookup takes both
+straight from its pins (top route run 6: -111.8 ps abstract, -120.8 ps flat,
+all on those paths). Route run 6 and its sign-off are of the RTL before that
+merge; the top's next run takes the stages in.
 
 ## First pass, base revision
 
 | figure | fls_port | fls_switch | fls_top |
 |---|---|---|---|
-| placed cells (logic cells) | 13,178 (8,632) | 33,260 (22,943) | 19,993 |
-| utilization (cells, taps, macros over the core) | 47.2% (target 52%) | 54.8% (target 46%) | not a target |
-| die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26 | 445.392 x 178.2 die |
-| setup WNS at SS, func (abstract) | +9.1 ps | +5.1 ps | -611.8 ps, 128 endpoints |
-| hold WNS at FF, func (abstract) | +5.5 ps | +0.8 ps | -114.1 ps, 550 endpoints |
-| hold WNS at FF, shift (abstract) | +5.5 ps | +0.8 ps | -270.4 ps (-448.1 ps at SS; pin-timed inputs) |
-| setup WNS at SS / hold WNS at FF, flat over all levels, func | +9.0 / +5.5 ps inside each port | +5.2 / +1.8 ps inside the switch | -663.6 ps (714 endpoints) / -114.1 ps (1,600), all on paths through the top |
-| setup / hold, flat, shift | no miss inside the ports | no miss inside the switch | +6,446.6 ps / -335.1 ps (1,545) |
-| clock insertion, skew at SS | 204.9 ps, 14.7 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 540.6 ps, 181.8 ps (limit 595 ps, 100 ps) |
-| static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV) | 7.75% VDD, 8.14% VSS at u_port3 |
-| SLVT share | 0.50% | 1.02% | 3.24%; all levels 1.18% |
-| router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | 1 (M3 spacing); 45,317 V6 spacing in the top's via arrays (162 of 810 windows); pass (traced to the partitions' pins) |
-| sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 26 checks | FAIL: 8 checks failed, 22 passed; structure passes since (`--only structure`); the other 7 pending |
-| run | route run 5, sign-off run 5 | route run 1 + ECO, sign-off run 4 | route run 5, sign-off run 1, flat run 1 |
+| placed cells | 13,178 | 33,260 | 19,693 |
+| utilization (cells, taps, macros over the core) | 47.2% (target 52%) | 54.8% (target 46%); narrow 60.6% (target 51%) | not a target |
+| die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26; narrow 59.184 x 131.49 die | 445.392 x 178.2 die |
+| setup WNS at SS, func (abstract) | +9.1 ps | +5.1 ps (narrow +5.9 ps) | -111.8 ps, 62 endpoints |
+| hold WNS at FF, func (abstract) | +5.5 ps | +0.8 ps (narrow +2.9 ps) | -120.5 ps, 1,266 endpoints; PHY outputs -65.7 ps |
+| hold WNS at SS, shift (abstract) | pass | pass | -466.2 ps (pin-timed inputs) |
+| setup at SS / hold at FF, flat over all levels, func | +9.0 / +5.5 ps inside each port | +5.2 / +1.6 ps inside the switch | -120.8 ps (420 endpoints, far ports' requests) / -85.1 ps (1,361) |
+| setup / hold, flat, shift | no miss inside the ports | no miss inside the switch | +6,512.6 ps / -307.5 ps (1,543) |
+| clock insertion, skew at SS | 204.9 ps, 14.7 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 529.0 ps, 150.3 ps (limit 595 ps, 100 ps) |
+| static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV); narrow 0.17% | 7.75% VDD, 8.14% VSS at u_port3 |
+| SLVT share | 0.50% | 1.02% | 13.44%; all levels 3.08% |
+| router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | 0; 0 (162 of 810 windows); pass (traced to the partitions' pins) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (narrow: FAIL on record only) | FAIL: 23 passed; slack, electrical, clocks, ir, rtl open; record failed |
+| run | route run 5, sign-off run 6 | route run 1 + ECO, sign-off run 5; narrow run 1 | route run 6, sign-off run 2, flat run 2 |
 
 Sources: `runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`,
-`runs/fls_top_signoff.rst`, `runs/flat_timing.rst`, the route records
-`runs/fls_*_route.rst`; cells, utilization, SLVT and channels from `make
-measure-slvt measure-utilization measure-channels` on the same databases.
-"Abstract" figures are sign-off's, with the partitions timed by their Liberty
-views; "flat" figures are `make flat`'s, with every level's netlist and
-parasitics.
+`runs/fls_switch_narrow.rst`, `runs/fls_top_signoff.rst`,
+`runs/flat_timing.rst`, the route records `runs/fls_*_route.rst`; cells,
+utilization, SLVT and channels from `make measure-slvt measure-utilization
+measure-channels` on the same databases. "Abstract" figures are sign-off's,
+with the partitions timed by their Liberty views; "flat" figures are `make
+flat`'s, with every level's netlist and parasitics.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.1 ps; fls_top -611.8 ps (abstract), -663.6 ps (flat) | sign-off runs above; flat run 1 |
-| throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, fls_port sign-off run 5 |
-| port-in to port-out latency | at most 16 cycles | 12 cycles | same |
-| cell count | about 113,000 placed cells | 105,965 over all levels (4 x 13,178 + 33,260 + 19,993) | `make measure-slvt` |
-| utilization | port 52%, switch 46% (base) | port 47.2%, switch 54.8% | `make measure-utilization` |
-| channels between partitions | at most 12 um | 10.2 to 10.4 um | `make measure-channels`, top route run 5 |
-| outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 5 |
-| insertion delay, skew | at most 595 ps and 100 ps over all levels | 540.6 ps and 181.8 ps at SS | `make measure-clock`, flat run 1 |
-| SLVT share | at most 28% of cells | 1.18% | `make measure-slvt` |
-| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.9% to 8.5% at the ports, top + switch 0.74% | sign-off runs above; `make measure-ir-sum` |
-| bench, coverage, mutants | sign-off's bars | pass at every level; lines 100% at every level, branches 100% in the partitions and 99.2% at the top | sign-off runs above |
+| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.1 ps; fls_top -111.8 ps (abstract), -120.8 ps (flat) | sign-off runs above; flat run 2 |
+| throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, top sign-off run 2 |
+| port-in to port-out latency | at most 16 cycles | 12 cycles (13 with the request stages of 6f2d766) | same; bench on 6f2d766 |
+| cell count | about 113,000 placed cells | 105,665 over all levels (4 x 13,178 + 33,260 + 19,693) | `make measure-slvt`, top route run 6 |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 54.8%, narrow switch 60.6% | `make measure-utilization` |
+| channels between partitions | at most 12 um | 10.2 to 10.4 um | `make measure-channels`, top route run 6 |
+| outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 6 |
+| insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
+| SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
+| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
+| bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
 
 ## Closed and open
 
 Closed:
 - RTL of all three levels with unit benches (`tests/unit/`), and the top-level
   bench (`tb/`, twelve runs, passing in RTL and on every level's
-  synthesized and final netlists from random starts and all ones; from seeds
-  1 to 30 in a sweep of the gate-level runs since the first reset falls as an
-  event, commit 4a6b3d7).
+  synthesized and final netlists). The contention run turns the fabric routes
+  round and takes another own node (27e8d35), which catches a route-table
+  mutant that survived before.
 - Reference model (`model/`) with its vectors in `tests/cases/`, and Murphi
   models of the link protocol and the receive pipeline (`model/murphi/`).
 - Specification, interface description, design review table and integration
@@ -96,65 +101,66 @@ Closed:
 - Constraints for `func` and `shift` at every level (`constraints/`), sign-off
   configurations (`signoff/`), and the flow from RTL to GDS for every level
   (`flow/`), with a routed threshold-voltage ECO in the partitions' flow
-  (`flow/common/eco_vt.tcl`).
-- `fls_port` and `fls_switch`: SIGNOFF PASS in both modes
-  (`runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`).
-- Scan: a pattern shifted through all 24 chains of the whole routed block,
-  the top's netlist with both partitions' (3 chains of at most 500 flops in
-  each port, 6 of at most 905 in the switch, 6 of at most 731 in the top;
-  `SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch fls_top`,
-  `runs/fls_top_signoff.rst`).
+  (`flow/common/eco_vt.tcl`) and repair on global-route parasitics at the top
+  (`flow/fls_top/grt_repair.tcl`).
+- `fls_port` and `fls_switch`: SIGNOFF PASS in both modes.
+- The top routes with no router marker (route run 6), and its sign-off passes
+  routing, lvs, levels, structure, equiv, gatesim, bench, coverage and
+  mutants.
+- Hand-off views of the block: `make handoff` writes `build/handoff/fls_top`
+  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each
+  mode as written by OpenSTA) from the routed top.
+- Scan: a pattern shifted through all 24 chains of the whole routed block
+  (first pass; `SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch
+  fls_top`), and through the six chains of the narrow switch.
 - Flat timing (`scripts/flat_timing.tcl`, `make flat`) and the flat clock
-  measure (`scripts/measure_clock.tcl`) run on every level's sign-off outputs
-  (`runs/flat_timing.rst`); the flat timing script's tests run in CI.
+  measure (`scripts/measure_clock.tcl`) on every level's sign-off outputs
+  (`runs/flat_timing.rst`).
 
 Open (rows in `signoff/pending` where they have a figure):
-- fls_top, sign-off run 1 (`runs/fls_top_signoff.rst`):
-  - slack: setup at SS -611.8 ps and hold at FF -114.1 ps (abstract),
-    -663.6 ps and -114.1 ps flat. What binds (`runs/fls_top_route.rst`):
-    unrepaired input nets from the local port (a BUFx2 driving 69 fF at a
-    1.2 ns slew), the far ports' requests into the switch, whose two budgets
-    leave the 100 um of top wire nothing, configuration and AHB paths from
-    `u_regs`, whose clock is the latest, and the repeaters, whose clocks
-    arrive up to 185 ps apart. Shift-mode hold at the top's own inputs
-    (timed from the pin) is not repaired by the flow.
-  - electrical: 1,139 slew and 54 capacitance misses at SS on the same input
-    nets and repeater drivers.
-  - clocks: clock-pin slew of 89.1 ps at TT against 60 ps on 58 repeater
-    registers; flat skew 181.8 ps against 100 ps; the top's tree 540.5 ps
-    against its 300 ps budget, the switch's own tree 266.6 ps and 53.0 ps
-    against 250 ps and 40 ps, and 98.7 to 152.4 ps between a partition's
-    registers and the top registers they talk to, against 25 ps (flat
-    measure).
-  - ir: 7.75% (VDD) and 8.14% (VSS) at port 3 against 3%, fed at the 328
-    crossings of the chip's M8 straps; the flow's own analysis, fed over all
-    the top's straps, read 0.33%. The grid into the ports is not yet
-    analysed.
-  - routing: one M3 spacing marker between a north-strip net and a VSS via
-    stack. The route repair step (`flow/fls_top/route_repair.tcl`) reached 1
-    marker 80% into its second full iteration and was stopped for time; it
-    is not yet in the flow.
-  - drc: 45,317 V6 spacing markers (34 nm against 45 nm) in the top grid's
-    via arrays on the 162 windows that the deck drew: the top grid's M2-M7
-    connection has no `-cut_pitch`, unlike its partition grids.
-  - rtl: 22 outputs and 2,913 register next states differ from the RTL over
-    random cycles, with 147 RTL registers and 138 netlist registers unpaired
-    by name (in `u_local` and `u_regs`), while
-    equiv and gatesim pass on the same netlist; cause not yet found.
-- Cell count: 105,965 placed over all levels against about 113,000, with
+- fls_top, sign-off run 2 (`runs/fls_top_signoff.rst`):
+  - slack: setup at SS -111.8 ps, all on the far ports' requests and the route
+    table into the switch's route lookup, which the stages of 6f2d766 are for;
+    hold at FF -120.5 ps (1,266 endpoints) where the top's registers clock up
+    to 139 ps apart and the clock tree's hold repair stopped at its buffer cap;
+    PHY output hold -111.6 ps at SS (ports clocked ahead of the top's mean);
+    shift hold -466.2 ps at the top's pin-timed inputs, which the flow does not
+    repair.
+  - electrical: 101 slew misses (worst 0.517 ns against 0.32 ns), and 2,568
+    PHY pins that meet a port partition's pin with no top buffer, as designed
+    (the partition buffers them inside).
+  - clocks: clock-pin slew 69.2 ps at TT against 60 ps on 16 registers; flat
+    skew 150.3 ps against 100 ps; the top's tree 529.0 ps against its 300 ps
+    budget; 34.2 to 121.6 ps between partition and top registers against 25 ps.
+  - ir: 7.75% (VDD) and 8.14% (VSS) at the ports against 3%. The solver takes
+    each port's 106 mA at its mid-height row; eleven grid variants
+    (`runs/fls_top_ir.rst`) reached 3.01% at best within the deck's 640 nm
+    width limit, so the grid is unchanged.
+  - rtl: 3 outputs and 329 register next states differ over random cycles,
+    with 27 RTL and 3 netlist registers unpaired by name (`route_q`, `ev_q`,
+    `owed_q`, unpacked arrays that synthesis names otherwise), while equiv and
+    gatesim pass; before the reset copies were kept apart it was 22 outputs
+    and 2,913 registers.
+  - record: `runs/signoff.csv` holds run 1's figures, which run 2 improved
+    beyond the record's tolerance; the next whole run is to be made with
+    `--record`.
+- Cell count: 105,665 placed over all levels against about 113,000, with
   N_HOLD = 2, its nearest setting.
 - Utilization: port 47.2% against 52% (its outline was widened for the PHY
-  pins), switch 54.8% against 46% (4,436 hold buffers, mostly for shift).
+  pins), switch 54.8% against 46% and narrow switch 60.6% against 51% (about
+  4,500 hold buffers, mostly for shift).
 - The locked limit files give a 3.0% static drop at every level, while the
   requirements share 3% between levels (2.0% top, 1.0% partition);
-  `make measure-ir-sum` adds them: top + port 7.9% to 8.5% at the four
-  ports (the top's share alone 7.4% to 8.1%), top + switch 0.74%.
-- Mutant survivors: fls_switch 93.3% and 95% of control mutants caught; the
-  survivor in control is `!rst_n` stuck at 0 in `fls_sw_output.sv:93`
-  (`count_q`), which the two-stage reset pipeline clears before any output
-  sees it.
-- The narrow revision has no run, and the hand-off views of `fls_top`
-  (`doc/integration.rst`) are not built.
+  `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
+  ports, top + switch 0.73%.
+- Mutant survivors: fls_switch's draw in its sign-off run 5 left two (a clock
+  gate's clock inverted at another output's holding gate, and bit 237 of
+  holding entry 1 of the local output stuck at 0) and a control survivor,
+  `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
+  two-stage reset pipeline clears before any output sees it; the check
+  passes, and no test was written yet for the two.
+- Narrow revision of the top: no run; `scripts/check_floorplan.tcl` and the
+  views targets know only base.
 
 ## Use
 
@@ -175,6 +181,7 @@ Implementation and sign-off, outside CI (hours):
     make signoff-fls_port         # one level's whole sign-off run
     make signoff                  # every level, then measure, flat, fourstate, scan
     make flat                     # flat timing from the sign-off outputs
+    make handoff                  # the block's hand-off views in build/handoff/fls_top
     make measure                  # SLVT, channels, utilization, clock, IR sum
 
 Each level is built at the fixed thread count of its runs of record, 8 for
