@@ -17,12 +17,14 @@
     "rtl/switch/fls_sw_mirror.sv",
     "rtl/switch/fls_sw_output.sv",
     "rtl/switch/fls_switch.sv",
+    "rtl/top/fls_cfg_stage.sv",
     "rtl/top/fls_clkgate.sv",
     "rtl/top/fls_clkmux.sv",
     "rtl/top/fls_clkrst.sv",
     "rtl/top/fls_local.sv",
     "rtl/top/fls_regs.sv",
     "rtl/top/fls_repeater.sv",
+    "rtl/top/fls_req_stage.sv",
     "rtl/top/fls_sync.sv",
     "rtl/top/fls_top.sv"
   ],

@@ -2,6 +2,7 @@
   "top": "fls_switch",
   "files": [
     "rtl/pkg/fls_pkg.sv",
+    "rtl/top/fls_cfg_stage.sv",
     "rtl/top/fls_clkgate.sv",
     "rtl/switch/fls_rr_arbiter.sv",
     "rtl/switch/fls_sw_alloc.sv",
@@ -41,6 +42,7 @@
       "rtl/top/fls_local.sv",
       "rtl/top/fls_regs.sv",
       "rtl/top/fls_repeater.sv",
+      "rtl/top/fls_req_stage.sv",
       "rtl/top/fls_sync.sv",
       "rtl/top/fls_top.sv",
       "tb/fls_tb_pkg.sv",

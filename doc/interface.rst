@@ -308,9 +308,10 @@ replay                                       stops. Unacknowledged flits are los
 NACK and retry timeout in one cycle          the replay starts from either point, the order
                                              is free (the far end drops duplicates)
 ``ROUTE`` or ``NODE_ID`` written with        a request already in the switch keeps its
-flits in flight                              output. Requests written after the write's data
-                                             phase use the new value. A request that meets
-                                             the write may use either value. Per-VN order
+flits in flight                              output. Requests that reach the switch from the
+                                             second edge after the write's data phase use the
+                                             new value. A request that meets the write may use
+                                             either value. Per-VN order
                                              holds on each route, but order between two
                                              routes to one destination is free.
 AHB write then read of one register          the read returns the new value

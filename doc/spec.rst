@@ -787,16 +787,19 @@ cycle after ``u_regs``. We added this stage after placement, because the retry
 timer compare had the long wire from the east reserve in its cycle. A write to
 ``PORT_ENABLE``, ``RETRY_TIMEOUT`` or ``N_REINIT`` therefore reaches the port
 one edge after the register changes, and an ``ERR_INJECT`` pulse acts one cycle
-later than the register's own pulse. The switch takes ``cfg_node_id`` and
-``cfg_route`` without a register, because they change only while no traffic for
-the entries concerned is in flight.
+later than the register's own pulse. The route table and node id pass one
+register stage beside the switch (``u_cfg_stage``), because the switch's route
+lookup takes them straight from its pins into the mirror write, and the wire
+from the east reserve did not fit in that cycle (top route run 5: -156.8 ps at
+``cfg_route``). A ``ROUTE`` or ``NODE_ID`` write therefore reaches the lookup one
+edge after the register changes.
 
 
 Pipeline and latency
 --------------------
 
 Without contention a flit takes 12 edges from the PHY input register to the PHY
-output register, against the limit of 16.
+output register, against the limit of 16, and 13 from inputs 0 and 3.
 
 ====  ==========================================  ======
 Edge  Stage                                       Level
@@ -816,7 +819,15 @@ Edge  Stage                                       Level
 ====  ==========================================  ======
 
 Outputs 1 and 2 take 11 edges. From the local input to a fabric output is 10
-edges, and from a fabric input to the local output is also 10.
+edges, and from a fabric input to the local output is also 10. Requests from
+inputs 0 and 3 pass one register stage beside the switch (``u_req_stage0`` and
+``u_req_stage3``) before edge 4, which adds one edge to every path from those
+inputs. The switch's mirror write takes its request straight from the pins,
+through the route lookup, and a request from port 0 or 3 crosses port 1 or 2 on
+its way (top route run 5: -174.4 ps flat from ``u_port0``, -161.6 ps from
+``u_port3``). A far input's entry is still read at the same edge as before,
+because its grant is not held back a cycle as for inputs 1 and 2, so the credit
+loop below keeps its length.
 
 Fabric credit loop
 ~~~~~~~~~~~~~~~~~~

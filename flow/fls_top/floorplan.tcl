@@ -68,10 +68,21 @@ lassign [partition_box u_port3] east_x1
 top_region channel_east [expr {$east_x0 + $::top_halo}] $row_y \
   [expr {$east_x1 - $::top_halo}] $row_top {u_rep_in3 u_rep_out3}
 
-# Local adapter in the north strip over ports 1 and 2 and the switch
+# Request stages of ports 0 and 3 in the channels beside the switch, at its
+# request pins
+lassign [partition_box u_port1] - - beside_west_x0
+lassign [partition_box u_switch] beside_west_x1 - beside_east_x0
+lassign [partition_box u_port2] beside_east_x1
+top_region beside_switch_west [expr {$beside_west_x0 + $::top_halo}] $row_y \
+  [expr {$beside_west_x1 - $::top_halo}] $row_top {u_req_stage0}
+top_region beside_switch_east [expr {$beside_east_x0 + $::top_halo}] $row_y \
+  [expr {$beside_east_x1 - $::top_halo}] $row_top {u_req_stage3}
+
+# Local adapter in the north strip over ports 1 and 2 and the switch, with
+# the stage of the route table beside the switch's configuration pins
 lassign [partition_box u_port1] strip_x0
 lassign [partition_box u_port2] - - strip_x1
-top_region north_strip $strip_x0 [expr {$core_y1 - $::top_strip}] $strip_x1 $core_y1 {u_local}
+top_region north_strip $strip_x0 [expr {$core_y1 - $::top_strip}] $strip_x1 $core_y1 {u_local u_cfg_stage}
 
 # Registers in the east reserve
 top_region east_reserve [expr {[top_reserve_x] + $::top_halo}] $row_y $core_x1 $core_y1 {u_regs}

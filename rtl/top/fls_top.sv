@@ -72,6 +72,9 @@ module fls_top
   logic [N_FABRIC-1:0][N_VN*CRD_W-1:0] port_crd_inc;
 
   // Switch side of the same links, after the repeaters of ports 0 and 3
+  logic [N_FABRIC-1:0] switch_req_valid;
+  logic [N_FABRIC-1:0][VN_W-1:0] switch_req_vn;
+  logic [N_FABRIC-1:0][NODE_W-1:0] switch_req_dst;
   logic [N_FABRIC-1:0][FLIT_W-1:0] switch_in_flit;
   logic [N_FABRIC-1:0] switch_in_valid;
   logic [N_FABRIC-1:0][FLIT_W-1:0] switch_out_flit;
@@ -96,6 +99,8 @@ module fls_top
   // Configuration and events
   logic [NODE_W-1:0] cfg_node_id;
   logic [N_NODE*OUT_W-1:0] cfg_route;
+  logic [NODE_W-1:0] switch_node_id;
+  logic [N_NODE*OUT_W-1:0] switch_route;
   logic [N_FABRIC-1:0] cfg_enable;
   logic [COUNT_W-1:0] cfg_retry_timeout;
   logic [3:0] cfg_n_reinit;
@@ -305,7 +310,47 @@ module fls_top
     .out_valid (port_in_valid[3])
   );
 
+  // REQUEST AND CONFIGURATION STAGES
+  // The switch's route lookup sits between its request pins and its mirror
+  // registers, so a request must reach its pin about 250 ps after the clock.
+  // The requests of ports 0 and 3, which cross port 1 or 2, and the route
+  // table from u_regs in the east reserve, take one register stage beside the
+  // switch (top route run 5: -174.4 ps flat from u_port0, -156.8 ps at
+  // cfg_route).
+  fls_req_stage u_req_stage0 (
+    .clk       (clk),
+    .rst_n     (rst_top_n),
+    .in_valid  (port_req_valid[0]),
+    .in_vn     (port_req_vn[0]),
+    .in_dst    (port_req_dst[0]),
+    .out_valid (switch_req_valid[0]),
+    .out_vn    (switch_req_vn[0]),
+    .out_dst   (switch_req_dst[0])
+  );
+
+  fls_req_stage u_req_stage3 (
+    .clk       (clk),
+    .rst_n     (rst_top_n),
+    .in_valid  (port_req_valid[3]),
+    .in_vn     (port_req_vn[3]),
+    .in_dst    (port_req_dst[3]),
+    .out_valid (switch_req_valid[3]),
+    .out_vn    (switch_req_vn[3]),
+    .out_dst   (switch_req_dst[3])
+  );
+
+  fls_cfg_stage u_cfg_stage (
+    .clk         (clk),
+    .in_node_id  (cfg_node_id),
+    .in_route    (cfg_route),
+    .out_node_id (switch_node_id),
+    .out_route   (switch_route)
+  );
+
   for (genvar p = 1; p < N_FABRIC - 1; p++) begin : g_direct
+    assign switch_req_valid[p] = port_req_valid[p];
+    assign switch_req_vn[p] = port_req_vn[p];
+    assign switch_req_dst[p] = port_req_dst[p];
     assign switch_in_flit[p] = port_out_flit[p];
     assign switch_in_valid[p] = port_out_valid[p];
     assign port_in_flit[p] = switch_out_flit[p];
@@ -319,32 +364,32 @@ module fls_top
     .scan_en         (scan_en),
     .scan_in         (scan_in[SCAN_SWITCH_LO +: SCAN_SWITCH]),
     .scan_out        (scan_out[SCAN_SWITCH_LO +: SCAN_SWITCH]),
-    .cfg_node_id     (cfg_node_id),
-    .cfg_route       (cfg_route),
-    .in0_req_valid   (port_req_valid[0]),
-    .in0_req_vn      (port_req_vn[0]),
-    .in0_req_dst     (port_req_dst[0]),
+    .cfg_node_id     (switch_node_id),
+    .cfg_route       (switch_route),
+    .in0_req_valid   (switch_req_valid[0]),
+    .in0_req_vn      (switch_req_vn[0]),
+    .in0_req_dst     (switch_req_dst[0]),
     .in0_grant_valid (port_grant_valid[0]),
     .in0_grant_vn    (port_grant_vn[0]),
     .in0_flit        (switch_in_flit[0]),
     .in0_valid       (switch_in_valid[0]),
-    .in1_req_valid   (port_req_valid[1]),
-    .in1_req_vn      (port_req_vn[1]),
-    .in1_req_dst     (port_req_dst[1]),
+    .in1_req_valid   (switch_req_valid[1]),
+    .in1_req_vn      (switch_req_vn[1]),
+    .in1_req_dst     (switch_req_dst[1]),
     .in1_grant_valid (port_grant_valid[1]),
     .in1_grant_vn    (port_grant_vn[1]),
     .in1_flit        (switch_in_flit[1]),
     .in1_valid       (switch_in_valid[1]),
-    .in2_req_valid   (port_req_valid[2]),
-    .in2_req_vn      (port_req_vn[2]),
-    .in2_req_dst     (port_req_dst[2]),
+    .in2_req_valid   (switch_req_valid[2]),
+    .in2_req_vn      (switch_req_vn[2]),
+    .in2_req_dst     (switch_req_dst[2]),
     .in2_grant_valid (port_grant_valid[2]),
     .in2_grant_vn    (port_grant_vn[2]),
     .in2_flit        (switch_in_flit[2]),
     .in2_valid       (switch_in_valid[2]),
-    .in3_req_valid   (port_req_valid[3]),
-    .in3_req_vn      (port_req_vn[3]),
-    .in3_req_dst     (port_req_dst[3]),
+    .in3_req_valid   (switch_req_valid[3]),
+    .in3_req_vn      (switch_req_vn[3]),
+    .in3_req_dst     (switch_req_dst[3]),
     .in3_grant_valid (port_grant_valid[3]),
     .in3_grant_vn    (port_grant_vn[3]),
     .in3_flit        (switch_in_flit[3]),
