@@ -385,7 +385,7 @@ module fls_tb;
   task automatic program_dut(logic [3:0] enables);
     int op;
     logic [31:0] unused;
-    op = ahb_push(1, ADDR_NODE_ID, OWN_NODE);
+    op = ahb_push(1, ADDR_NODE_ID, own_node);
     for (int n = 0; n < N_NODE; n++)
       op = ahb_push(1, ADDR_ROUTE + 12'(ADDR_WORD * n), route_plan(n));
     ahb_wait(op, unused);
@@ -1500,11 +1500,12 @@ module fls_tb;
     $assertoff;
     scoreboard_reset();
     crc_self_check();
-    own_node = OWN_NODE;
-    for (int n = 0; n < N_NODE; n++)
-      route_table[n] = route_plan(n);
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    route_flip = test == "contention";
+    own_node = route_flip ? OWN_NODE_FLIPPED : OWN_NODE;
+    for (int n = 0; n < N_NODE; n++)
+      route_table[n] = route_plan(n);
     if (!$value$plusargs("phy_latency=%d", phy_latency))
       phy_latency = PHY_LATENCY_DEFAULT;
     if (phy_latency > PHY_LATENCY_MAX)

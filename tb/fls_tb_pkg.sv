@@ -67,15 +67,22 @@ package fls_tb_pkg;
     return ADDR_PORT + 12'(port * ADDR_PORT_STRIDE) + offset;
   endfunction
 
+  // The contention run turns the fabric routes round (3 - node % 4) and takes
+  // another own node, so that each bit of the fabric routes, ROUTE[OWN_NODE]
+  // among them, is seen at both values over the runs.
+  bit route_flip;
+  int own_node;
+  localparam int OWN_NODE_FLIPPED = 27;     // routed to the local output either way
+
   // ROUTE value the bench writes for a node
   function automatic int route_plan(int node);
-    if (node == OWN_NODE)
+    if (node == own_node)
       return 2;
     if (node >= NODE_ROUTE_HIGH)
       return ROUTE_LOCAL_FIRST + node % 3;
     if (node >= NODE_ROUTE_LOCAL)
       return LOCAL;
-    return node % N_FABRIC;
+    return route_flip ? N_FABRIC - 1 - node % N_FABRIC : node % N_FABRIC;
   endfunction
 
   // SOURCE AND SINK CONTROL
@@ -247,7 +254,6 @@ package fls_tb_pkg;
 
   // ROUTE MODEL
   int route_table [N_NODE];
-  int own_node;
 
   // output that the DUT must pick for a node
   function automatic int route_output(int node);
