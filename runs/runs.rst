@@ -335,10 +335,10 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
    * - fls_top route 6: reset copies, port buffers, repair on global-route parasitics, sign-off views
      - b03cdb0
      - 6_final, GDS
-     - -132.1 (global route); -111.8 (flow's SPEF)
+     - -132.1 (global route); -111.8 sign-off; -120.8 flat
      - -3,812.8 (global route); -1,680.6 (flow's SPEF)
-     - -104.3 (global route)
+     - -104.3 (global route); -120.5 sign-off; -85.1 flat
      - 0
-     - 0 router markers
+     - 0 router markers; sign-off drc 0
      - 445.4 x 178.2 die
-     - fls_top_route, fls_top_signoff
+     - fls_top_route, fls_top_signoff, flat_timing

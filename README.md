@@ -104,9 +104,9 @@ Closed:
   (`flow/common/eco_vt.tcl`) and repair on global-route parasitics at the top
   (`flow/fls_top/grt_repair.tcl`).
 - `fls_port` and `fls_switch`: SIGNOFF PASS in both modes.
-- The top routes with no router marker (route run 6), and its sign-off passes
-  routing, lvs, levels, structure, equiv, gatesim, bench, coverage and
-  mutants.
+- The top routes with no router marker (route run 6); its sign-off run 2
+  finds no routing or judged DRC marker and passes lvs, levels, structure,
+  equiv, gatesim, bench, coverage and mutants.
 - Hand-off views of the block: `make handoff` writes `build/handoff/fls_top`
   (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each
   mode as written by OpenSTA) from the routed top.
