@@ -49,7 +49,7 @@ merge; the top's next run takes the stages in.
 |---|---|---|---|
 | placed cells | 13,178 | 33,260 | 19,693 |
 | utilization (cells, taps, macros over the core) | 47.2% (target 52%) | 54.8% (target 46%); narrow 60.6% (target 51%) | not a target |
-| die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26; narrow 59.184 x 131.49 die | 445.392 x 178.2 die |
+| die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26; narrow 59.184 x 131.49 die | 445.392 x 178.2, 443.232 x 176.04 |
 | setup WNS at SS, func (abstract) | +9.1 ps | +5.1 ps (narrow +5.9 ps) | -111.8 ps, 62 endpoints |
 | hold WNS at FF, func (abstract) | +5.5 ps | +0.8 ps (narrow +2.9 ps) | -120.5 ps, 1,266 endpoints; PHY outputs -65.7 ps |
 | hold WNS at SS, shift (abstract) | pass | pass | -466.2 ps (pin-timed inputs) |
