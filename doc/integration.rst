@@ -16,11 +16,15 @@ sizes).
 Hand-off views
 --------------
 
-The views below are the plan for the hand-off. They are not built yet: no
-``make views`` target exists, and the narrow revision has no run. The flow
-writes only the partitions' own views, which the top reads, under
-``build/flow/views/`` (``make -C flow fls_port-views fls_switch-views``, one
-corner a session). Nothing under ``build/`` is committed.
+``make handoff`` writes the views below under ``build/handoff/fls_top/``
+from the routed top (``flow/common/handoff.tcl`` and
+``flow/common/abstract.tcl``; first built from top route run 6). Two rows
+are not built yet: the kit has one set of RC rules, so the SPEF is one file
+(``fls_top.spef``) for every corner, and no pin order file is written. The
+narrow revision has no top run. The partitions' own views, which the top
+reads, stay under ``build/flow/views/`` (``make -C flow fls_port-views
+fls_switch-views``, one corner a session). Nothing under ``build/`` is
+committed.
 
 ==================  ================================  ===================================
 View                File                              Note
