@@ -77,10 +77,10 @@ if {$mode eq "func"} {
 }
 
 if {$mode eq "shift"} {
-  # Tester pins, timed at the scan clock pin
+  # Tester pins, timed at the scan clock pin. Inputs are driven at mid-cycle.
   set shift_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports scan_clk]]
-  set_input_delay -clock scan_clk -max 2500 $shift_inputs
-  set_input_delay -clock scan_clk -min 0 $shift_inputs
+  set_input_delay -clock scan_clk -max 6000 $shift_inputs
+  set_input_delay -clock scan_clk -min 4000 $shift_inputs
   set_output_delay -clock scan_clk -max 2500 [all_outputs]
   set_output_delay -clock scan_clk -min 0 [all_outputs]
 }
