@@ -14,7 +14,7 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
 .PHONY: $(LEVEL_SIGNOFF) test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum final signoff clean flat flat-test flow-test sources
+        measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views
 
 # CI
 test: lint unit pytest flat-test flow-test fourstate function check-floorplan early
@@ -49,8 +49,13 @@ vectors:
 model:
 	$(MAKE) -C model/murphi
 
+# SRAM VIEWS without the kit's power groups, read by the flow and by sign-off
+sram-views:
+	test -n "$(FLOW_HOME)"
+	python3 scripts/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM build/sram fakeram7_128x64 fakeregfile_64x64
+
 # SIGN-OFF FUNCTION CHECKS: bench, coverage and mutants at every level
-function:
+function: sram-views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
@@ -67,7 +72,7 @@ check-floorplan: place-port
 	tests/scan/run.sh fls_port
 
 # EARLY CONSTRAINT CHECKS: the placed port partition, the other levels' synthesized netlists
-early: early-fls_port early-fls_switch early-fls_top
+early: sram-views early-fls_port early-fls_switch early-fls_top
 
 early-fls_port: place-port
 	signoff run signoff/fls_port.toml --early build/flow/fls_port/results/asap7/fls_port/base/3_place.odb --out build/signoff/fls_port.early
@@ -163,7 +168,7 @@ signoff: final
 SIGNOFF_ARGS ?=
 # The top's run compares the committed feed points with those built here
 signoff-fls_top: sources
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS)): signoff-%: sram-views
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_ARGS) > build/signoff/$*.log 2>&1; tail -n 1 build/signoff/$*.log
 

@@ -8,6 +8,12 @@ REPORT_ODB ?= 3_6_place_repair_timing.odb
 RESTAMP_FAILED := $(shell python3 $(ROOT)/scripts/restamp.py >&2 || echo failed)
 $(if $(RESTAMP_FAILED),$(error scripts/restamp.py failed))
 
+# SRAM views without the kit's power groups (build/sram), which every level's
+# flow reads. The file is written only when its content changes.
+SRAM_VIEWS_FAILED := $(shell python3 $(ROOT)/scripts/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+  $(ROOT)/build/sram fakeram7_128x64 fakeregfile_64x64 >&2 || echo failed)
+$(if $(SRAM_VIEWS_FAILED),$(error scripts/sram_views.py failed))
+
 # DFFHQx4 has no scan twin, so synthesis must keep to DFFHQN.
 # The platform sets DONT_USE_CELLS itself, so only the command line wins.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*

@@ -15,17 +15,18 @@ sdc = ["constraints/fls_port.sdc"]
 name = "shift"
 sdc = ["constraints/fls_port.sdc"]
 
-# SRAM macros: the kit's LEF and Liberty, the project's simulation models
+# SRAM macros: the kit's LEF, its Liberty without power groups (make sram-views),
+# the project's simulation models
 [[macro]]
 name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+lib = { typical = "build/sram/fakeram7_128x64.lib" }
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/sram/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # Port budgets at the partition pins, split from the top's paths (specification, port budgets)

@@ -13,8 +13,10 @@ export CORNER = WC
 
 export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# Liberty: the kit's views without their power groups (scripts/sram_views.py,
+# run by flow/Makefile), since sign-off counts each macro's estimated power on top
+export SRAM_LIBS = $(ROOT_DIR)/build/sram/fakeram7_128x64.lib \
+                   $(ROOT_DIR)/build/sram/fakeregfile_64x64.lib
 
 # The SRAM Liberty has one corner, so both corners read it and the SDC derates it.
 export CORNERS = slow fast
