@@ -44,14 +44,19 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.40
 
 # CLOCK TREE, ROUTING AND FINISH
-# LVT BUFx12 tree sized for M5 wires. The partitions' clock pins stay on the
-# tree, which reaches each of them ahead of the top's registers by the insertion
-# that its view gives. Timing is repaired once the SDC has been read again with
-# the tree built, so port budgets count from the registers' mean arrival.
+# The project's trunk (flow/fls_top/cts.tcl) runs along the channel over the
+# partition row, with a repeater over each partition clock pin and a tap for
+# each group of top registers; the builder makes the trees under the taps and
+# the clock gates only, and cts_balance.tcl then pads each leaf and partition
+# to one arrival at SS. The stock tree of the first pass left the top's
+# registers 139 ps apart and the partitions 34 to 122 ps from the top
+# registers they talk to. LVT BUFx12 buffers, sized for M5 wires.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The builder's own choice of 50 um clusters left the top's registers 145 ps
-# apart at SS; 30 um clusters gave 92 ps.
+# apart at SS; 30 um clusters gave 92 ps. Twenty sinks a cluster keep the
+# clock pins' slew under 60 ps at TT (69.2 ps on the first pass).
 export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE = 20
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

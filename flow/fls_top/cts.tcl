@@ -6,26 +6,13 @@ source $::env(LEVEL_DIR)/clock_figures.tcl
 # it will get.
 set_wire_rc -clock -layer M5
 
-# CLOCK MUX
-# The builder moves the cells that drive a clock net to the middle of their
-# sinks, which took the clock mux 100 um from fab_clk and cost 50 ps at SS
-# ahead of the tree. It stays beside the pin; cts_repair.tcl releases it.
-set ::clock_mux_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match u_clkrst/u_clkmux/* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend ::clock_mux_cells $inst
-  }
-}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# PARTITION CLOCK PINS
-# The pins stay on the clock net, unlike the SRAM pins inside the partitions.
-# The builder puts block pins on a tree of their own ahead of the register
-# tree, then adds delay buffers until each pin's arrival plus the max
-# clock_tree_path of its view meets the arrival at the top's registers. A view
-# written from a partition without a built tree, or with an ideal clock, has
-# no such path, and its pin would then be clocked with the top's registers, a
-# whole partition tree late.
+# PARTITION VIEWS
+# A view written from a partition without a built tree, or with an ideal
+# clock, has no clock tree path, and the trunk would then clock that partition
+# a whole tree late.
 foreach inst [partitions] {
   set master [[$inst getMaster] getName]
   lassign [view_insertion $master slow] low high
@@ -34,3 +21,145 @@ foreach inst [partitions] {
   }
   utl::info FLW 933 [format "%s clock tree path at SS %.1f to %.1f ps" [$inst getName] $low $high]
 }
+
+# CLOCK ROOT
+# The scan clock mux drives every partition clock pin and every top register.
+# It stays beside fab_clk, where the placer put it.
+set root [[[$block findInst u_switch] findITerm clk] getNet]
+set root_driver [[$root getFirstOutput] getInst]
+$root_driver setPlacementStatus LOCKED
+set ::clock_mux_cells [list $root_driver]
+lassign [$root_driver getLocation] root_x root_y
+
+# Centre of a list of instances, in database units
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# New clock buffer at a point, driving a new net; returns the buffer
+proc clock_buffer {name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# SINK GROUPS
+# The top's registers fall in groups by the data flow: the local adapter and
+# route table stage in the north strip, the registers in the east reserve,
+# the repeater stages in the channels beyond ports 1 and 2, the request stages
+# beside the switch, and the reset distribution. Each group gets a tap on the
+# trunk, and the builder makes a tree under each tap.
+set group_of {
+  u_local local u_cfg_stage local u_regs registers
+  u_rep_in0 west u_rep_out0 west u_rep_in3 east u_rep_out3 east
+  u_req_stage0 request_west u_req_stage3 request_east u_clkrst reset
+}
+set sinks {}
+set partition_pins {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root_driver} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_pins $iterm
+    continue
+  }
+  set module [lindex [split [$inst getName] /] 0]
+  if {![dict exists $group_of $module]} {
+    utl::error FLW 950 "clock sink [$inst getName] belongs to no sink group"
+  }
+  dict lappend sinks [dict get $group_of $module] $iterm
+}
+
+# TRUNK
+# One row of repeaters in the channel over the partition row, from the clock
+# mux west and east: one above each partition clock pin and one at each
+# group's centre, merged where two fall within 20 um.
+set row_top 0
+foreach inst [partitions] {
+  set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+}
+set trunk_y [expr {$row_top + round(2.0 * $dbu)}]
+set stops {}
+foreach iterm $partition_pins {
+  set box [$iterm getBBox]
+  lappend stops [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+}
+set tap_nets {}
+dict for {group iterms} $sinks {
+  set insts {}
+  foreach iterm $iterms {
+    lappend insts [$iterm getInst]
+  }
+  lassign [centre $insts] x y
+  set tap [clock_buffer clk_tap_$group $x $trunk_y]
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+  lappend stops [list $x [$tap findITerm A]]
+  utl::info FLW 951 [format "clock tap %s: %d sinks, centre (%.1f, %.1f) um" $group [llength $iterms] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set west {}
+set east {}
+foreach stop $stops {
+  if {[lindex $stop 0] < $root_x} {
+    lappend west $stop
+  } else {
+    lappend east $stop
+  }
+}
+set west [lsort -integer -decreasing -index 0 $west]
+set east [lsort -integer -increasing -index 0 $east]
+set merge [expr {round(20.0 * $dbu)}]
+foreach side {west east} {
+  set upstream $root
+  set count 0
+  set last_x ""
+  foreach stop [set $side] {
+    lassign $stop x load
+    if {$last_x eq "" || abs($x - $last_x) > $merge} {
+      set repeater [clock_buffer clk_trunk_${side}_$count $x $trunk_y]
+      [$repeater findITerm A] connect $upstream
+      set upstream [[$repeater findITerm Y] getNet]
+      set last_x $x
+      incr count
+    }
+    $load disconnect
+    $load connect $upstream
+  }
+  utl::info FLW 952 "clock trunk $side: $count repeaters"
+}
+
+# GATED BRANCHES
+# A net behind a clock gate gets a tree only if the builder is given it.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# BUILDER
+# Trees under the taps and the clock gates only: the trunk stays as built.
+# Each net's levels are balanced, and cts_repair.tcl then matches the leaves'
+# arrivals to the partitions' registers.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat $tap_nets $gated_nets]]

@@ -16,10 +16,19 @@ estimate_parasitics -placement
 report_tree cts_built
 report_slack cts_built
 
+# BALANCE
+# The SDC is read again afterwards, since the port budgets count from the
+# registers' mean arrival, which the balance moves.
+source $::env(LEVEL_DIR)/cts_balance.tcl
+read_sdc $::env(FLS_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_tree cts_balanced
+report_slack cts_balanced
+
 # PHY PINS
-# A PHY pin stands under its port partition's pin with no top cell between
-# them, and a top buffer there could only sit in a channel, up to 30 um away.
-# The port's own flow keeps the margin on these paths, so repair leaves them.
+# Each PHY pin has one port buffer in the band under its port. Repair may size
+# it but adds nothing on the pin's own net.
 set_dont_touch [get_nets {phy*_rx_* phy*_tx_*}]
 
 # REPAIR

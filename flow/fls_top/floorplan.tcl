@@ -11,8 +11,8 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # switch. Each copy stands where its pins meet the top's tracks: y on the M4
 # grid (0.048 um), x on the M3 and M5 grids (0.144 um) or, mirrored, with its
 # east edge half an M3 pitch off the M3 grid, since mirroring turns the port's
-# M3 offset (0.009 um) around.
-set row_y [expr {0.048 * ceil($::top_margin / 0.048)}]
+# M3 offset (0.009 um) around. The row stands on the band of PHY port buffers.
+set row_y [expr {0.048 * ceil(($::top_margin + $::top_band) / 0.048)}]
 dict for {name x} [top_partition_x] {
   set inst [$block findInst $name]
   set width [lindex [instance_size $name] 0]

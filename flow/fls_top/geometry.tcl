@@ -1,12 +1,16 @@
 # GEOMETRY
-# In um. One row of partitions stands on the south edge,
-# west to east, with channels between them; above the row, one channel for the
+# In um. One row of partitions stands on the band of PHY port buffers along
+# the south edge, west to east, with channels between them; above the row, one
+# channel for the
 # local port's buses into the switch, then the north strip with the local
 # adapter and the clock root; the east reserve holds the registers.
 set ::top_row {u_port0 u_port1 u_switch u_port2 u_port3}
 set ::top_mirrored {u_port2 u_port3}
 set ::top_channel 10.0
 set ::top_strip 20.0
+# Band of PHY port buffers under the partition row: ten rows, of which the
+# partitions' row halo takes the upper 1 um
+set ::top_band 2.7
 set ::top_margin 1.08
 set ::top_reserve 0.10
 set ::top_halo 1.0

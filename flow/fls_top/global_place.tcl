@@ -1,30 +1,44 @@
 # PHY PORT BUFFERS
-# A PHY pin stands directly under its port partition's pin, and the partition
-# buffers it inside. The top's own port buffer can only sit in a channel, up to
-# 30 um away, which costs 200 ps of wire at SS, so it is taken out again.
+# Each PHY pin keeps exactly one top buffer, the port buffer, which moves below
+# to the band under its port, on its pin's column. Timing-driven placement may
+# have chained more buffers between it and the partition's pin: those go.
 set block [ord::get_db_block]
-set removed 0
-for {set round 0} {$round < 4} {incr round} {
-  # one buffer a PHY pin each round, as timing-driven placement may chain two
-  set extra {}
-  foreach bterm [$block getBTerms] {
-    if {![string match phy* [$bterm getName]]} {
+
+# Buffers on a net other than the one given, with the net they lead to
+proc chain_buffers {net skip} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $skip || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend extra [$inst getName]
+    foreach other [$inst getITerms] {
+      if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne $net && [$other getNet] ne "NULL"} {
+        lappend found [list $inst [$other getNet]]
       }
     }
   }
-  if {[llength $extra] == 0} {
-    break
-  }
-  remove_buffers {*}$extra
-  incr removed [llength $extra]
+  return $found
 }
-utl::info FLW 904 "removed $removed PHY port buffers"
+
+set extra {}
+foreach bterm [$block getBTerms] {
+  if {![string match phy* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set step [chain_buffers [$bterm getNet] NULL]
+  while {[llength $step] == 1} {
+    lassign [lindex $step 0] inst net
+    if {![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]]} {
+      lappend extra [$inst getName]
+    }
+    set step [chain_buffers $net $inst]
+  }
+}
+if {[llength $extra] > 0} {
+  remove_buffers {*}$extra
+}
+utl::info FLW 904 "removed [llength $extra] buffers chained behind the PHY port buffers"
 
 # REGIONS
 # The regions have done their work once global placement has put each group's
@@ -41,7 +55,7 @@ foreach region [$block getRegions] {
 # PORT BUFFERS
 # The regions fence global placement: a port buffer belongs to none, so it
 # cannot stand in the north strip or the east reserve, where its pin and its
-# logic are. Route run 5 left the buffer of lcl_in_flit[122] at (164.1, 56.7)
+# logic are. A PHY pin's nearest core point is in the band under its port. Route run 5 left the buffer of lcl_in_flit[122] at (164.1, 56.7)
 # um, 120 um from its pin and its eight loads at the north edge, and that of
 # lcl_peer_rdy at (227.1, 15.4) um (top sign-off run 1: -611.8 ps, 63 fF on the
 # pin, 1,139 slew misses). Each port buffer moves here to the core point
