@@ -194,3 +194,75 @@ stage of that run.
      - New flits take the next number, replayed flits keep their stored one.
      - ``nack_load``
      - passed at 32995d1
+
+Review of the closure plan
+--------------------------
+
+The plan for closing the base revision and for the late change was reviewed in
+the same way. It found five faults (CR-1 to CR-5), each fixed in the plan and
+in the locked limits before the runs that they concern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - CR-1
+     - Sign-off adds each SRAM's estimated power to the power that its Liberty
+       view already carries. The kit's views carry about 3.1 mW (128x64) and
+       6.05 mW (64x64) at 1.1 GHz, so a port read 74.1 mW with 63.3 mW in its
+       SRAMs, against 17.5 mW of SRAM power in the requirements, and the top's
+       IR drop grew with it.
+     - serious
+     - The flow and sign-off read views of the two SRAMs without power groups,
+       written from the kit's files at build time (``scripts/sram_views.py``),
+       so each macro counts exactly 1.5 or 2.0 mW.
+     - port sign-off power and the top's ``ir`` after the change
+     - open: port power measured with the new views; top ``ir`` not yet run
+   * - CR-2
+     - The own IR check that stands in for the solver judged the top's drop plus
+       the partition's against 3%, which let the top take more than its 2.0%.
+     - serious
+     - The stand-in judges the top's drop alone against 2.0%. The sum of the
+       top's drop at each partition and that partition's own worst drop is a
+       separate check against 3% (``make measure-ir-sum``).
+     - the stand-in and ``make measure-ir-sum``
+     - open
+   * - CR-3
+     - A mirrored port cannot put PHY pins on both M3 and M5 on the top's tracks
+       with the first pass's offsets (M3 at 0.009 um, M5 at 0.012 um differ by
+       6 nm modulo 12 nm), and on M3 alone the port needs about 69.5 um, over
+       its 52% outline.
+     - serious
+     - M3 and M5 track offsets that agree modulo 6 nm at both levels, and a
+       script that finds every PHY pin of the four instances on the top's
+       track of its layer.
+     - that script on the top's floorplan, and the port's ``die_area_um2`` goal
+     - open
+   * - CR-4
+     - A top outline of 78,000 um2 left no room for the band of PHY port
+       buffers under the partition row, nor for 12 um channels (78,214 um2
+       without the band).
+     - serious
+     - The goal is 80,000 um2, with the band and channels up to 12 um. The base
+       aspect comes out near 2.4:1, and the narrow one is 0.9 of it by the late
+       change itself.
+     - the top's ``die_area_um2`` goal
+     - open
+   * - CR-5
+     - The late change freezes the netlist with its scan chains, while the
+       closure plan restitched chains after each tree. The narrow re-placement
+       would then either fail the frozen netlist or keep base's chains and
+       bring back the hold buffers that cost the first narrow switch its
+       utilization (4,407 buffers, 60.6% against 51%).
+     - serious
+     - Base's chains are frozen with the netlist. The chain order and the
+       tree's leaf clusters are chosen so that chain hops meet hold after a new
+       placement too.
+     - the narrow switch's hold-buffer count and utilization
+     - open
