@@ -30,7 +30,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-route $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
 
@@ -74,6 +74,8 @@ fls_top-place: fls_top-synth ; $(call top_orfs) place
 # repair on global-route parasitics (flow/fls_top/grt_repair.tcl) comes
 # before it, on a global route of its own.
 TOP_RESULTS := $(ROOT)/build/flow/fls_top/results/asap7/fls_top/base
+fls_top-cts: fls_top-place
+	$(call top_orfs) $(TOP_RESULTS)/4_cts.odb
 fls_top-route: fls_top-place
 	$(call top_orfs) $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb

@@ -42,6 +42,11 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.40
+# Routability mode inflated the east reserve's registers by 88% on the first
+# place of run 7 and then diverged (GPL-0305). The regions and the low density
+# already keep the top routable: run 6 placed with no inflation and routed
+# with no global-route overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE, ROUTING AND FINISH
 # The project's trunk (flow/fls_top/cts.tcl) runs along the channel over the

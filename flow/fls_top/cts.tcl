@@ -162,4 +162,4 @@ foreach inst [$block getInsts] {
 # arrivals to the partitions' registers.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat $tap_nets $gated_nets]]
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [concat $tap_nets $gated_nets] " "]]
