@@ -74,6 +74,11 @@ fls_top-place: fls_top-synth ; $(call top_orfs) place
 # repair on global-route parasitics (flow/fls_top/grt_repair.tcl) comes
 # before it, on a global route of its own.
 TOP_RESULTS := $(ROOT)/build/flow/fls_top/results/asap7/fls_top/base
+# The flow does not count the top's canonicalize step among the inputs of
+# synthesis, so a change to it removes the step's result, which is then redone.
+$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ROOT)/flow/fls_top/canonicalize.tcl
+	rm -f $@
+fls_top-synth fls_top-netlist: $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 fls_top-route: fls_top-place
 	$(call top_orfs) $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
