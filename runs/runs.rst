@@ -152,6 +152,16 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 3,779 um2
      - synthesis_counts
+   * - fls_top synth, register arrays mapped in the canonicalize step
+     - ed92f2e
+     - synthesis (rtl check passes on it)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,886 cells (10,985 before)
+     - fls_top_rtl_names
    * - fls_top place 1
      - 4602771
      - 3_6 repair

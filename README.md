@@ -137,10 +137,12 @@ Open (rows in `signoff/pending` where they have a figure):
     (`runs/fls_top_ir.rst`) reached 3.01% at best within the deck's 640 nm
     width limit, so the grid is unchanged.
   - rtl: 3 outputs and 329 register next states differ over random cycles,
-    with 27 RTL and 3 netlist registers unpaired by name (`route_q`, `ev_q`,
-    `owed_q`, unpacked arrays that synthesis names otherwise), while equiv and
-    gatesim pass; before the reset copies were kept apart it was 22 outputs
-    and 2,913 registers.
+    with 27 RTL and 3 netlist registers unpaired by name, while equiv and
+    gatesim pass. Synthesis had folded the register arrays `route_q`, `ev_q`
+    and `owed_q` into wider words and named their flip-flops after those. The
+    top's canonicalize step now maps them word by word (ed92f2e), and rtl
+    passes on the top synthesized that way, with every register and output
+    proved (`runs/fls_top_rtl_names.rst`). Route run 6 predates the fix.
   - record: `runs/signoff.csv` holds run 1's figures, which run 2 improved
     beyond the record's tolerance; the next whole run is to be made with
     `--record`.
