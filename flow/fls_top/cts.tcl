@@ -44,9 +44,9 @@ proc centre {insts} {
 }
 
 # New clock buffer at a point, driving a new net; returns the buffer
-proc clock_buffer {name x y} {
+proc clock_buffer {name x y {master BUFx12_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -85,9 +85,11 @@ foreach iterm [$root getITerms] {
 }
 
 # TRUNK
-# One row of repeaters in the channel over the partition row, from the clock
-# mux west and east: one above each partition clock pin and one at each
-# group's centre, merged where two fall within 20 um.
+# One row of BUFx16f repeaters in the channel over the partition row, from the
+# clock mux west and east: one above each partition clock pin and one at each
+# group's centre, merged where two fall within 20 um, and none more than 40 um
+# from the next. With 80 to 100 um between BUFx12 repeaters, the east end was
+# reached 278 ps after the mux at SS (run 7, first tree).
 set row_top 0
 foreach inst [partitions] {
   set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
@@ -128,18 +130,25 @@ foreach stop $stops {
 set west [lsort -integer -decreasing -index 0 $west]
 set east [lsort -integer -increasing -index 0 $east]
 set merge [expr {round(20.0 * $dbu)}]
+set span [expr {round(40.0 * $dbu)}]
 foreach side {west east} {
   set upstream $root
   set count 0
-  set last_x ""
+  set last_x $root_x
+  set first 1
   foreach stop [set $side] {
     lassign $stop x load
-    if {$last_x eq "" || abs($x - $last_x) > $merge} {
-      set repeater [clock_buffer clk_trunk_${side}_$count $x $trunk_y]
-      [$repeater findITerm A] connect $upstream
-      set upstream [[$repeater findITerm Y] getNet]
+    if {$first || abs($x - $last_x) > $merge} {
+      set steps [expr {max(1, int(ceil(double(abs($x - $last_x)) / $span)))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set repeater_x [expr {$last_x + ($x - $last_x) * $step / $steps}]
+        set repeater [clock_buffer clk_trunk_${side}_$count $repeater_x $trunk_y BUFx16f_ASAP7_75t_L]
+        [$repeater findITerm A] connect $upstream
+        set upstream [[$repeater findITerm Y] getNet]
+        incr count
+      }
       set last_x $x
-      incr count
+      set first 0
     }
     $load disconnect
     $load connect $upstream
