@@ -153,12 +153,14 @@ Open (rows in `signoff/pending` where they have a figure):
   requirements share 3% between levels (2.0% top, 1.0% partition);
   `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
   ports, top + switch 0.73%.
-- Mutant survivors: fls_switch's draw in its sign-off run 5 left two (a clock
-  gate's clock inverted at another output's holding gate, and bit 237 of
-  holding entry 1 of the local output stuck at 0) and a control survivor,
-  `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
-  two-stage reset pipeline clears before any output sees it; the check
-  passes, and no test was written yet for the two.
+- Mutant survivors: fls_switch's draw leaves three (sign-off run 5, and the
+  function run at 090bf91) and the top's draw one, all in the switch's output
+  stages. The mutants check passes at every level. None of the four changes
+  any pin of `fls_top` in any run, and no bench at those pins can kill them.
+  They need the local output to hold a flit, which it never does with
+  `out4_hold` tied to 0, a switch reset of one edge, which the reset
+  synchronizer never gives, or a holding entry written and read in the same
+  cycle, which the hold loop rules out (`runs/fls_switch_mutants.rst`).
 - Narrow revision of the top: no run; `scripts/check_floorplan.tcl` and the
   views targets know only base.
 
