@@ -84,7 +84,7 @@ flat`'s, with every level's netlist and parasitics.
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
 | static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
-| bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
+| bench, coverage, mutants | sign-off's bars | pass at every level, with 3 survivors in the switch's draw and 1 in the top's | sign-off runs above; function runs at 090bf91 (`runs/fls_switch_mutants.rst`) |
 
 ## Closed and open
 
