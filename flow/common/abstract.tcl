@@ -7,6 +7,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
 set ::env(FLS_VIEWS) 1
+# The tree is built, so the SDC propagates the clock and every arc counts from
+# the clock pin through the partition's own tree. Read with an ideal clock,
+# the first pass's views gave the switch's out3_flit 94 ps from clk at SS
+# against 391 ps through the tree, so the top timed each partition as if its
+# registers stood at its clock pin.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 # A routed database brings its extracted parasitics; a placed one is estimated.
 set spef [file rootname $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)].spef
