@@ -14,10 +14,10 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
 .PHONY: $(LEVEL_SIGNOFF) test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views
+        measure-ir-top measure-ir-sum ir-test final signoff clean flat flat-test flow-test sources sram-views
 
 # CI
-test: lint unit pytest flat-test flow-test fourstate function check-floorplan early
+test: lint unit pytest flat-test flow-test ir-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -119,8 +119,20 @@ measure: measure-slvt measure-channels measure-utilization measure-clock measure
 measure-slvt measure-channels measure-utilization: measure-%:
 	$(MEASURE) scripts/measure_$*.tcl
 
-measure-ir-sum:
-	python3 scripts/measure_ir_sum.py build/signoff/fls_top build/signoff/fls_port build/signoff/fls_switch
+# Static drop of the top's grid with each partition's current drawn where its
+# cells are, in place of sign-off's ir, which loads a partition at one row
+# across its middle. Solved at the typical corner's supply, as sign-off's ir.
+IR_SUPPLY_V := 0.7
+measure-ir-top:
+	python3 scripts/measure_ir_top.py --top build/signoff/fls_top --partition fls_port=build/signoff/fls_port \
+	  --partition fls_switch=build/signoff/fls_switch --supply $(IR_SUPPLY_V) --out build/measure/ir_top
+
+measure-ir-sum: measure-ir-top
+	python3 scripts/measure_ir_sum.py build/measure/ir_top/summary.json build/signoff/fls_port build/signoff/fls_switch
+
+# The sum on hand-made inputs
+ir-test:
+	tests/ir/run.sh
 
 measure-clock:
 	TOP_NETLIST=build/signoff/fls_top/layout/final.v TOP_SPEF=build/signoff/fls_top/parasitics/$(SPEF_CORNER).spef \

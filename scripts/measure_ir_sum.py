@@ -87,15 +87,36 @@ def pin_drops_pct(rows, rail_volts, supply, where):
     return worst
 
 
+def stand_in_drops(path, rail):
+    """Worst drop at each partition instance's pins on one rail, from scripts/measure_ir_top.py's summary."""
+    with open(path) as stream:
+        summary = json.load(stream)
+    found = summary.get("rails", {}).get(rail)
+    if found is None:
+        raise CannotMeasure(f"{path} has no rail {rail}")
+    missing = sorted(set(PARTITIONS) - set(found))
+    if missing:
+        raise CannotMeasure(f"{path} has no drop at the pins of {', '.join(missing)} on {rail}")
+    try:
+        return {instance: float(found[instance]["pct"]) for instance in PARTITIONS}
+    except (KeyError, TypeError, ValueError):
+        raise CannotMeasure(f"{path} has no figure pct for a partition on {rail}")
+
+
 def measure(top, partitions, rails):
     """Lines of the sums per rail and instance, and the failures."""
-    top_report = load_report(top)
-    supply = supply_volts(top_report)
-    lines = [f"supply {supply:.4f} V, from the top's ir_drop_mv over ir_drop_pct"]
+    if Path(top).is_file():
+        lines = [f"top: {top}, the stand-in solve with each partition's current where its cells are"]
+    else:
+        supply = supply_volts(load_report(top))
+        lines = [f"supply {supply:.4f} V, from the top's ir_drop_mv over ir_drop_pct"]
     failures = []
     for rail in rails:
-        rail_volts = 0.0 if rail.upper().startswith(("VSS", "GND")) else supply
-        top_drops = pin_drops_pct(voltage_rows(top, rail), rail_volts, supply, f"top {rail}")
+        if Path(top).is_file():
+            top_drops = stand_in_drops(top, rail)
+        else:
+            rail_volts = 0.0 if rail.upper().startswith(("VSS", "GND")) else supply
+            top_drops = pin_drops_pct(voltage_rows(top, rail), rail_volts, supply, f"top {rail}")
         own = {level: own_drop_pct(load_report(folder), rail, f"{level} report.json")
                for level, folder in partitions.items()}
         for instance, level in PARTITIONS.items():
@@ -117,7 +138,8 @@ def measure(top, partitions, rails):
 def main():
     """Print one line a rail and partition instance, then the verdict."""
     parser = argparse.ArgumentParser(description="Static IR drop summed over the levels.")
-    parser.add_argument("top", help="the top's sign-off folder (report.json, ir/NET.voltage.csv)")
+    parser.add_argument("top", help="the top's sign-off folder (report.json, ir/NET.voltage.csv), "
+                                    "or the summary.json of scripts/measure_ir_top.py")
     parser.add_argument("port", help="fls_port's sign-off folder (report.json)")
     parser.add_argument("switch", help="fls_switch's sign-off folder (report.json)")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
