@@ -192,9 +192,16 @@ def measure(arguments):
         partitions[master] = total
         if arguments.injection == "cells":
             loads[master] = nets
-    # Partition instances of the top, from its database
-    instances = {name: master for name, master in top_master_names(arguments.odb, out, arguments.threads).items()
-                 if master in partitions}
+    # Partition instances of the top, and its own cells that draw current
+    found = top_instances(arguments.odb, out, arguments.threads)
+    instances = {name: master for name, (kind, master, _) in found.items() if kind == "macro" and master in partitions}
+    left_out = sorted(name for name, watts in top_watts.items()
+                      if watts > 0 and name not in instances and not (name in found and found[name][2]))
+    if left_out and not arguments.unplaced:
+        raise CannotMeasure(f"{len(left_out)} of the top's cells that draw current are not placed in {arguments.odb}, "
+                            f"such as {left_out[0]}")
+    if left_out:
+        lines.append(f"top: {len(left_out)} cells not placed, their {sum(top_watts[name] for name in left_out) * 1e3:.3f} mW left out")
     if arguments.injection == "centre":
         centre = {name: partitions[master] for name, master in instances.items()}
     summary = {"injection": arguments.injection, "supply_v": arguments.supply, "limit_pct": arguments.limit,
@@ -234,12 +241,12 @@ def measure(arguments):
     return lines, failures
 
 
-def top_master_names(odb, out, threads):
-    """{instance: master} of the top's macros, from its database."""
+def top_instances(odb, out, threads):
+    """{instance: (kind, master, placed)} of the top's database."""
     dump = out / "top.cells.txt"
     run_openroad("partition_cells.tcl", out / "top.cells.log", threads, ODB=odb, OUT=dump)
-    return {field[1].replace("\\", ""): field[2] for field in map(str.split, read_text(dump).splitlines())
-            if field[0] == "macro"}
+    return {field[1].replace("\\", ""): (field[0], field[2], field[7] == "placed")
+            for field in map(str.split, read_text(dump).splitlines()) if field[0] in ("cell", "macro")}
 
 
 def main():
@@ -256,6 +263,8 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--injection", choices=["cells", "centre"], default="cells",
                         help="cells: each partition's current where its cells are; centre: as one instance, as the solver loads a macro")
+    parser.add_argument("--unplaced", action="store_true",
+                        help="leave out the top's own cells that the database does not place, as in a floorplan")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -11,9 +11,10 @@ puts $out [format "die %.4f %.4f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-  puts $out [format "%s %s %s %.4f %.4f %.4f %.4f" $kind [$inst getName] [[$inst getMaster] getName] \
+  puts $out [format "%s %s %s %.4f %.4f %.4f %.4f %s" $kind [$inst getName] [[$inst getMaster] getName] \
     [expr {([$box xMin] - $x0) / $dbu}] [expr {([$box yMin] - $y0) / $dbu}] \
-    [expr {([$box xMax] - $x0) / $dbu}] [expr {([$box yMax] - $y0) / $dbu}]]
+    [expr {([$box xMax] - $x0) / $dbu}] [expr {([$box yMax] - $y0) / $dbu}] \
+    [expr {[$inst isPlaced] ? "placed" : "unplaced"}]]
 }
 
 # SUPPLY PINS
