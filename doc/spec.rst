@@ -1042,6 +1042,12 @@ total                                      3.0%
 A project script adds the top's drop at each partition's pins to that partition's
 own worst drop and holds the sum to 3%.
 
+The top's drop is solved with each partition's current drawn where its cells
+and SRAMs are, from that partition's own per-instance power, since the
+partition draws it over its whole area. A port draws about 28.5 mW (41 mA),
+which the top's M6 straps take from every M5 pin of the port each 5.76 um
+and its M7 straps carry to the M8 feed rows.
+
 The macro power is 1.5 mW a 128x64 and 2.0 mW a 64x64 (estimates). A port's ten
 macros draw 17.5 mW, about 25 mA at 0.7 V, all on its outer edge, and the four
 ports 70 mW. The logic power comes from the sign-off power run on the workload.

@@ -23,6 +23,10 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 # A port has its supply pins on M5 straps: M6 straps over it cross them and
 # the top's M7. The switch has its pins on M6 straps, under the top's M7.
 # The stock V6 arrays break the deck's cut spacing.
+# The M6 straps join every M5 pin of a port each 5.76 um over its whole
+# height. The grid is sized for the current that a port's cells and SRAMs
+# draw over its area. Sign-off's ir loads a partition at one row across its
+# middle instead, which this grid does not meet (runs/fls_top_ir.rst).
 define_pdn_grid -name port -voltage_domains CORE -macro -cells fls_port -halo {0 0 0 0}
 add_pdn_stripe -grid port -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 2.88
 add_pdn_connect -grid port -layers {M5 M6}

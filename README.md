@@ -83,7 +83,7 @@ flat`'s, with every level's netlist and parasitics.
 | outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 6 |
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
-| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
+| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.24% / 0.21%, fls_switch 0.19%; fls_top 2.98% / 3.13% in sign-off's `ir`, which loads a partition at one row; 0.91% at the ports' pins and 1.44% at the top's own cells with each partition's current where its cells are; top + partition 1.11% at most | power and ir of port route run 5 and top route run 6 with the SRAM views of 090bf91 (`runs/fls_top_ir.rst`); `make measure-ir-top measure-ir-sum` |
 | bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
 
 ## Closed and open
@@ -132,10 +132,14 @@ Open (rows in `signoff/pending` where they have a figure):
   - clocks: clock-pin slew 69.2 ps at TT against 60 ps on 16 registers; flat
     skew 150.3 ps against 100 ps; the top's tree 529.0 ps against its 300 ps
     budget; 34.2 to 121.6 ps between partition and top registers against 25 ps.
-  - ir: 7.75% (VDD) and 8.14% (VSS) at the ports against 3%. The solver takes
-    each port's 106 mA at its mid-height row; eleven grid variants
-    (`runs/fls_top_ir.rst`) reached 3.01% at best within the deck's 640 nm
-    width limit, so the grid is unchanged.
+  - ir: sign-off's solver loads each hardened partition at one row across
+    its middle and reads 2.98% (VDD) and 3.13% (VSS) at u_port3 against the
+    top's 2.0% (route run 6, ports at 28.5 mW with the SRAM views of 090bf91).
+    With each partition's current drawn where its cells are, `make
+    measure-ir-top` gives 0.91% at the ports' pins and 1.44% at the top's own
+    cells, so the grid is unchanged. That script stands in for sign-off's
+    `ir` at the top, and the pending row is a 'tool:' row
+    (`runs/fls_top_ir.rst`).
   - rtl: 3 outputs and 329 register next states differ over random cycles,
     with 27 RTL and 3 netlist registers unpaired by name (`route_q`, `ev_q`,
     `owed_q`, unpacked arrays that synthesis names otherwise), while equiv and
@@ -149,10 +153,6 @@ Open (rows in `signoff/pending` where they have a figure):
 - Utilization: port 47.2% against 52% (its outline was widened for the PHY
   pins), switch 54.8% against 46% and narrow switch 60.6% against 51% (about
   4,500 hold buffers, mostly for shift).
-- The locked limit files give a 3.0% static drop at every level, while the
-  requirements share 3% between levels (2.0% top, 1.0% partition);
-  `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
-  ports, top + switch 0.73%.
 - Mutant survivors: fls_switch's draw in its sign-off run 5 left two (a clock
   gate's clock inverted at another output's holding gate, and bit 237 of
   holding entry 1 of the local output stuck at 0) and a control survivor,
@@ -169,7 +169,8 @@ The test command, which CI runs (`.ci/run`), is:
     make test
 
 It runs the RTL lint, the unit benches, the reference model's tests, the flat
-timing script's tests, the route repair step's tests (tclsh), the four-state
+timing script's tests, the route repair step's tests (tclsh), the IR sum
+script's tests (`tests/ir/run.sh`), the four-state
 simulation, sign-off's function checks
 at every level (`signoff run --only lock,design,bench,coverage,mutants`), the
 flow through placement of the port partition with its floorplan check and
@@ -183,15 +184,23 @@ Implementation and sign-off, outside CI (hours):
     make flat                     # flat timing from the sign-off outputs
     make handoff                  # the block's hand-off views in build/handoff/fls_top
     make measure                  # SLVT, channels, utilization, clock, IR sum
+    make measure-ir-top           # the top's IR drop with each partition's current where its cells are
 
 Each level is built at the fixed thread count of its runs of record, 8 for
 fls_port and fls_top and 6 for fls_switch (`PORT_CORES`, `SWITCH_CORES`,
 `TOP_CORES` in the Makefile), since results repeat exactly only at a fixed
 count.
 
+`make measure-ir-top` stands in for sign-off's `ir` at the top, whose solver
+loads each hardened partition at one row across its middle. It solves the
+top's grid with OpenROAD, with each partition's per-instance power placed on
+its nearest supply pin, and holds the worst drop to the top's 2.0%; `make
+measure-ir-sum` then holds the top's drop at each partition's pins plus the
+partition's own worst to 3%.
+
 Tools it needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3 with pytest, and rumur for
+Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3.11 or later (tomllib) with pytest, and rumur for
 `make model`. The ASAP7 platform is read from `$FLOW_HOME`; nothing of it is
 copied here.
 
