@@ -7,32 +7,46 @@
 set m8_pitch 40.0
 set m8_offset 20.0
 
-# Centre lines of a net's M7 straps, in um
-proc strap_centres {net_name} {
+# Centre line and ends of each of a net's M7 straps, in um
+proc straps {net_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "power_sources: no net $net_name"
   }
-  set centres {}
+  set found {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
         continue
       }
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend found [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
-  return [lsort -real -unique $centres]
+  return [lsort -real -index 0 $found]
 }
 
 # Feed points of one net as TOML rows
+# An M8 strap feeds an M7 strap only where it crosses it: the die's last row
+# can lie beyond the straps' north ends.
 proc feed_rows {net_name y_list} {
+  set spans {}
+  foreach strap [straps $net_name] {
+    lassign $strap x low high
+    dict lappend spans $x [list $low $high]
+  }
   set rows {}
-  foreach x [strap_centres $net_name] {
+  dict for {x pieces} $spans {
     foreach y $y_list {
-      lappend rows [format {["M7", %.3f, %.3f]} $x $y]
+      foreach piece $pieces {
+        lassign $piece low high
+        if {$y >= $low && $y <= $high} {
+          lappend rows [format {["M7", %.3f, %.3f]} $x $y]
+          break
+        }
+      }
     }
   }
   if {[llength $rows] == 0} {
