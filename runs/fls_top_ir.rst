@@ -269,9 +269,10 @@ sign-off run 2), so D's cost lies in the rail stacks rather than in M7.
 Result
 ------
 
-``scripts/measure_ir_top.py`` as ``make measure-ir-top`` runs it, on the top's
-run ``build/signoff/fls_top.ir`` with the partitions' runs ``fls_port.power``
-and ``fls_switch`` (sign-off run 5), worst port and switch lines shown::
+``scripts/measure_ir_top.py`` with the arguments of ``make measure-ir-top``
+but the folders of these runs (the top's ``fls_top.ir``, the port's
+``fls_port.power``, the switch's sign-off run 5), worst port and switch lines
+shown::
 
     VDD  top cells  1.437% (10.06 mV at 315.90, 112.05)
     VDD  u_port0    0.865% (6.06 mV at 3.50, 41.74)
@@ -299,9 +300,28 @@ seen to fail on a bad input, ``tests/cases/ir_top/one_feed.sources.toml``
     VDD  worst 1325.772% at u_port3 (at most 2.0%) FAIL
     measure_ir_top: FAIL (VDD 1325.772% at u_port3; VSS 1341.499% at u_port3)
 
+Taller die
+----------
+
+A placed database of the top on a raised floorplan (die 180.9 um high,
+partitions 2.69 um higher than in route run 6), not a run of this branch,
+shows two things. Its M7 straps end at 179.83 um, and ``power_sources.tcl``
+as it was wrote 82 feed points a net on the M8 row at 180 um, on no wire,
+where sign-off's ``ir`` cannot run. It now writes a point only where the row
+crosses a strap (commit b05953d; route run 6's points are unchanged). The
+grid, which ``pdn.tcl`` finds by the partitions' masters, was built there by
+the flow. The own solve with ``--partitions-only``, which takes the top's
+own cells off the nets, gives 0.855% (VDD) and 0.911% (VSS) at the ports'
+pins there. On route run 6's floorplan database (``2_floorplan.odb``) it gives
+0.865% and 0.905%, the routed figures, so the top's cells move the drop at the
+ports' pins by under 0.01 mV and a grid can be judged before placement.
+A first try that only took unplaced cells off the nets stopped on the
+solver's connectivity check (PSM-0069, 193 cells placed at the origin of the
+floorplan).
+
 Not checked: the variants were solved but not routed, and no DRC was run on
-them; none of them, nor the grid, was solved on the redrawn floorplan with
-the band of PHY buffers. The load cells rest on each cell's nearest pin
+them; none of them was solved on the floorplan being redrawn with the band of
+PHY buffers and 65.6 um ports. The load cells rest on each cell's nearest pin
 shape, which leaves out the partition's own grid between the cell and that
 pin (the partition's ``ir`` counts it). The port's figures are those of its
 route run 5 database at 72.1 um, not of the 65.6 um outline.

@@ -157,7 +157,7 @@ def solve(net, arguments, top_watts, loads, centre, out):
     """Voltage rows of one net's static solve."""
     data = out / f"{net}.data.tcl"
     with open(data, "w") as stream:
-        stream.write(f"set net {net}\nset volts {arguments.supply}\n")
+        stream.write(f"set net {net}\nset volts {arguments.supply}\nset partitions_only {int(arguments.partitions_only)}\n")
         stream.write("set watts [dict create " + " ".join(f"{{{name}}} {watts:.6e}" for name, watts in (top_watts | centre).items()) + "]\n")
         stream.write("set loads [list")
         for master, nets in loads.items():
@@ -195,16 +195,17 @@ def measure(arguments):
     # Partition instances of the top, and its own cells that draw current
     found = top_instances(arguments.odb, out, arguments.threads)
     instances = {name: master for name, (kind, master, _) in found.items() if kind == "macro" and master in partitions}
-    left_out = sorted(name for name, watts in top_watts.items()
-                      if watts > 0 and name not in instances and not (name in found and found[name][2]))
-    if left_out and not arguments.unplaced:
+    if arguments.partitions_only:
+        top_watts = {}
+        lines.append("top: its own cells left out, the partitions' pins alone judged")
+    elif left_out := sorted(name for name, watts in top_watts.items()
+                            if watts > 0 and name not in instances and not (name in found and found[name][2])):
         raise CannotMeasure(f"{len(left_out)} of the top's cells that draw current are not placed in {arguments.odb}, "
                             f"such as {left_out[0]}")
-    if left_out:
-        lines.append(f"top: {len(left_out)} cells not placed, their {sum(top_watts[name] for name in left_out) * 1e3:.3f} mW left out")
     if arguments.injection == "centre":
         centre = {name: partitions[master] for name, master in instances.items()}
-    summary = {"injection": arguments.injection, "supply_v": arguments.supply, "limit_pct": arguments.limit,
+    summary = {"injection": arguments.injection, "partitions_only": arguments.partitions_only,
+               "supply_v": arguments.supply, "limit_pct": arguments.limit,
                "odb": str(arguments.odb), "rails": {}}
     failures = []
     for net in arguments.nets:
@@ -263,8 +264,8 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--injection", choices=["cells", "centre"], default="cells",
                         help="cells: each partition's current where its cells are; centre: as one instance, as the solver loads a macro")
-    parser.add_argument("--unplaced", action="store_true",
-                        help="leave out the top's own cells that the database does not place, as in a floorplan")
+    parser.add_argument("--partitions-only", action="store_true",
+                        help="leave out the top's own cells, as on a floorplan, and judge the partitions' pins alone")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -35,6 +35,22 @@ if {$supply eq "NULL"} {
   error "measure_ir_top: no net $net"
 }
 
+# TOP CELLS LEFT OUT
+# On a floorplan the top's cells are not placed and fail the solver's
+# connectivity check, so for a solve of the partitions alone they are taken
+# off the net.
+if {$partitions_only} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $supply} {
+          $iterm disconnect
+        }
+      }
+    }
+  }
+}
+
 # PARTITION LOADS
 # A load is a small cell whose only pin, a square on the partition's supply
 # pin, draws the current of the partition's cells beside that point. The
