@@ -126,7 +126,8 @@ each macro counts exactly the specification's 1.5 or 2.0 mW. Port and top
 were measured again on the same databases as before (port route run 5, top
 route run 6) with ``signoff run ... --only power,ir`` (the port also with
 ``lvs``, which puts its GDS among the run's inputs, so that the top takes the
-port's power from that run). Scripts are those of commit bc84f12.
+port's power from that run). The own solves below were made at commit bc84f12,
+and the result and the bad input again at af0eb2d with the same figures.
 
 .. list-table::
    :header-rows: 1
