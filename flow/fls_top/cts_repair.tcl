@@ -45,7 +45,10 @@ if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 934 "repair stopped at the buffer cap: $message"
   puts "FIGURE cts_repair_stopped_at_buffer_cap 1"
 }
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_cts-failed.odb
+  error $message
+}
 check_placement -verbose
 estimate_parasitics -placement
 
