@@ -1,0 +1,90 @@
+Top clock tree: trunk, taps and balance
+=======================================
+
+The first pass left the top's tree to the stock builder. Top sign-off run 2
+and flat run 2 read 529.0 ps of insertion and 150.3 ps of flat skew at SS, the
+top's registers 139 ps apart, and 34 to 122 ps between partition registers and
+the top registers that they talk to. Run 7 replaces it with a designed tree
+(``flow/fls_top/cts.tcl``, ``flow/fls_top/cts_balance.tcl``).
+
+Structure
+---------
+
+- The scan clock mux stays beside ``fab_clk``. From it a row of BUFx16f
+  repeaters runs west and east along the channel over the partition row, at
+  most 40 um apart, with a repeater over each partition clock pin.
+- The top's registers fall in seven groups by the data flow: the local
+  adapter and route table stage in the north strip, the registers in the east
+  reserve, the repeater stages of ports 0 and 3 in the channels beyond ports 1
+  and 2, the request stages beside the switch, and the reset distribution.
+  Each group has a BUFx12 tap on the trunk at its centre's x.
+- The builder makes the trees under the taps and under the 14 clock gates
+  only (``-clk_nets``), so the trunk stays as drawn.
+- The balance step then brings every top register, and every partition (its
+  pin's arrival plus the middle of its view's clock tree path), to the latest
+  of them at SS. Delay buffers (BUFx2 RVT, the last stage of a chain sized by
+  its loads) go as high in the tree as the registers below allow. The target
+  is the first round's latest sink, and each round rounds down, so the rounds
+  approach it from below.
+
+A first trunk of BUFx12 repeaters 80 to 100 um apart reached the east end 278
+ps after the mux at SS. The first balance counted 22 ps a stage, and the
+chains took 30 to 45 ps with their loads, so each round overshot and the next
+raised every other sink to the new latest (710 ps at SS after four rounds). A
+BUFx2 last stage driving a leaf's twenty flops took 60 to 80 ps.
+
+Partition views
+---------------
+
+The balance showed that the first pass's partition views were written with
+an ideal clock: the switch's view gave ``out3_flit`` 94 ps after ``clk`` at SS,
+while its routed database gives 391 ps through its own tree (305 ps to the
+output register). The top therefore timed each partition as if its registers
+stood at its clock pin, which is where the first pass's hold misses on
+partition paths and its PHY output hold came from. The views are now written
+with the tree propagated (``flow/common/abstract.tcl``); on the first pass's
+partitions, the hold misses on paths out of the partitions went from 134 ps to
+none, before repair.
+
+Figures
+-------
+
+Scratch trees on run 7's placement (first-pass partition views, synthesized
+before the rtl naming fix), estimated parasitics, at SS unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - top registers (ps)
+     - partition registers by their views (ps)
+     - flat insertion, skew (ps)
+     - balance buffers
+   * - builder alone under the taps, BUFx12 trunk
+     - 215.4 to 496.7
+     - 247.8 to 448.8
+     - 496.7, 281.3
+     - none
+   * - BUFx16f trunk, balance at 22 ps a stage
+     - 581.1 to 710.4
+     - 627.6 to 693.6
+     - 710.4, 129.2
+     - 705
+   * - BUFx16f trunk, balance at 35 ps a stage, sized last stage
+     - 464.1 to 517.4
+     - 439.3 to 516.0
+     - 517.4, 78.1 (FF: 306.4, 62.3)
+     - 473
+
+The flow's own tree stage on the same placement with the propagated views
+(``do-4_1_cts``) gave 464.3 to 519.2 ps at the top's registers and 79.9 ps of
+flat skew by the views, with 445 balance buffers; setup -144.5 ps and hold
+-47.2 ps before repair. Its hold repair (2,807 buffers for 5,857 endpoints,
+most of them the local adapter's entry registers against ``lcl_in_flit`` and
+the PHY inputs) left 17 port and hold buffers without a site in the ten-row
+PHY buffer band, so the band has twelve rows from run 8 on.
+
+Not yet measured: the flat figures over all levels on routed databases
+(``make measure-clock`` needs each level's sign-off run), clock-pin slew at TT,
+and the spread inside the local adapter's gated groups, which reaches 50 ps
+where a chain overshoots.
