@@ -352,3 +352,23 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 router markers; sign-off drc 0
      - 445.4 x 178.2 die
      - fls_top_route, fls_top_signoff, flat_timing
+   * - fls_top run 7: PHY buffer band, designed tree (first-pass partitions, views with an ideal clock)
+     - dd554d5
+     - failed at global placement (GPL-0305 after 88% routability inflation in the east reserve); with routability off, failed at the tree's final legalization (DPL-0036, 17 cells in the ten-row band)
+     - -144.5 (tree, before repair)
+     - 
+     - -47.2 (tree, before repair)
+     - 
+     - 
+     - 445.4 x 180.9 die
+     - fls_top_clock_tree
+   * - fls_top run 8: twelve-row band, views with the clock propagated (first-pass partitions)
+     - 3d3a3e5
+     - global route (trial of the flow before the partitions' new runs)
+     - -10.4 (tree, repaired); -23.5 (global route)
+     - -19.5 (tree); -131.0 (global route)
+     - +8.4 (tree); +3.1 (global route)
+     - 488, at the foot of port 2 and in the band (M6 281, M4 88, M2 82)
+     - 
+     - 445.4 x 181.4 die; flat skew 92.6 ps and insertion 526.2 ps at SS by the views
+     - fls_top_clock_tree
