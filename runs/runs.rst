@@ -363,7 +363,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 445.4 x 180.9 die
      - fls_top_clock_tree
    * - fls_top run 8: twelve-row band, views with the clock propagated (first-pass partitions)
-     - 3d3a3e5
+     - e4ee714
      - global route (trial of the flow before the partitions' new runs)
      - -10.4 (tree, repaired); -23.5 (global route)
      - -19.5 (tree); -131.0 (global route)
