@@ -34,53 +34,41 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 
-if {$mode eq "func"} {
-  # Requests from the ports and the local adapter: the mirror's write path holds the route lookup
-  set_input_delay {*}$outside -max 250 [get_ports {in?_req_*}]
-  set_input_delay {*}$outside -min 0 [get_ports {in?_req_*}]
+# PORT BUDGETS
+# The same in both modes. In shift the pins are driven and captured by the
+# same top and port registers, on the same trees, as in the functional mode,
+# only on the scan clock.
 
-  # Hold, up and credits: registered at the pins
-  set_input_delay {*}$outside -max 250 [get_ports {out?_hold out?_up out?_crd_inc*}]
-  set_input_delay {*}$outside -min 0 [get_ports {out?_hold out?_up out?_crd_inc*}]
+# Requests from the ports and the local adapter: the mirror's write path holds the route lookup
+set_input_delay {*}$outside -max 250 [get_ports {in?_req_*}]
+set_input_delay {*}$outside -min 0 [get_ports {in?_req_*}]
 
-  # Flits for the crossbar, from a port's output register or the top's repeater
-  set_input_delay {*}$outside -max 300 [get_ports {in?_flit* in?_valid}]
-  set_input_delay {*}$outside -min 0 [get_ports {in?_flit* in?_valid}]
+# Hold, up and credits: registered at the pins
+set_input_delay {*}$outside -max 250 [get_ports {out?_hold out?_up out?_crd_inc*}]
+set_input_delay {*}$outside -min 0 [get_ports {out?_hold out?_up out?_crd_inc*}]
 
-  # Grants drive a port's receive buffer read address
-  set_output_delay {*}$outside -max 400 [get_ports {in?_grant_*}]
-  set_output_delay {*}$outside -min 0 [get_ports {in?_grant_*}]
+# Flits for the crossbar, from a port's output register or the top's repeater
+set_input_delay {*}$outside -max 300 [get_ports {in?_flit* in?_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {in?_flit* in?_valid}]
 
-  # Output stage to a port's framer or the top's repeater
-  set_output_delay {*}$outside -max 300 [get_ports {out?_flit* out?_valid}]
-  set_output_delay {*}$outside -min 0 [get_ports {out?_flit* out?_valid}]
+# Grants drive a port's receive buffer read address
+set_output_delay {*}$outside -max 400 [get_ports {in?_grant_*}]
+set_output_delay {*}$outside -min 0 [get_ports {in?_grant_*}]
 
-  # Discard events to the registers in the east reserve
-  set_output_delay {*}$outside -max 500 [get_ports {out?_discard}]
-  set_output_delay {*}$outside -min 0 [get_ports {out?_discard}]
+# Output stage to a port's framer or the top's repeater
+set_output_delay {*}$outside -max 300 [get_ports {out?_flit* out?_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {out?_flit* out?_valid}]
 
-  # Route table and node id come from registers in the east reserve
-  set_input_delay {*}$outside -max 300 [get_ports {cfg_*}]
-  set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+# Discard events to the registers in the east reserve
+set_output_delay {*}$outside -max 500 [get_ports {out?_discard}]
+set_output_delay {*}$outside -min 0 [get_ports {out?_discard}]
 
-  # Reset pipeline register and scan pins, both in the north strip
-  set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
-  set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
-  set_output_delay {*}$outside -max 300 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-} else {
-  # Shift: every pin against the scan clock, counted like the functional
-  # budgets from the registers' mean clock arrival (specification, clocking:
-  # port budgets count from the mean clock arrival), since the top drives and
-  # captures a partition's pins from registers on its own tree, balanced to the
-  # partition's registers. The 2.5 ns budgets against the scan clock at the pin
-  # are the top's own pins' (interface, budgets). Counted from the ideal edge at
-  # the partition pin, the inputs missed hold by the partition's whole insertion
-  # delay (sign-off runs 4 of fls_port and 3 of fls_switch: 818 and 5,421
-  # endpoints). Flat timing in shift mode (scripts/flat_timing.tcl) times the
-  # same paths through both levels.
-  set_input_delay {*}$outside -max 2500 $data_inputs
-  set_input_delay {*}$outside -min 0 $data_inputs
-  set_output_delay {*}$outside -max 2500 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
-}
+# Route table and node id come from registers in the east reserve
+set_input_delay {*}$outside -max 300 [get_ports {cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+
+# Reset pipeline register and scan pins, both in the north strip
+set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
