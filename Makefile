@@ -150,7 +150,7 @@ place:
 # Each level at the thread count of its runs of record, since results repeat
 # exactly only at a fixed count
 PORT_CORES ?= 8
-SWITCH_CORES ?= 6
+SWITCH_CORES ?= 4
 TOP_CORES ?= 8
 final:
 	$(MAKE) -C flow fls_port-final NUM_CORES=$(PORT_CORES)

@@ -8,8 +8,13 @@ export SDC_FILE = $(ROOT_DIR)/constraints/fls_switch.sdc
 
 # FLOORPLAN
 # Outline: the row height of the partitions at the top; width for 46% utilization.
+# The width from the synthesized netlist (59.184 um) leaves out the tree, the
+# buffers of repair and the taps, and route run 1 placed 4,309 um2 without its
+# hold buffers, 50.9% of that core. 66.096 um holds 4,379 um2 (that area with
+# the hold buffers on functional inputs that remain) at 46%.
 export PARTITION_HEIGHT = 145.8
 export PARTITION_UTILIZATION = 0.46
+export PARTITION_MIN_WIDTH = 66.096
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
@@ -22,6 +27,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_ORDER_TCL = $(LEVEL_DIR)/scan_order.tcl
 export PLACE_DENSITY = 0.56
 
 # CLOCK TREE, ROUTING AND FINISH

@@ -185,7 +185,7 @@ Implementation and sign-off, outside CI (hours):
     make measure                  # SLVT, channels, utilization, clock, IR sum
 
 Each level is built at the fixed thread count of its runs of record, 8 for
-fls_port and fls_top and 6 for fls_switch (`PORT_CORES`, `SWITCH_CORES`,
+fls_port and fls_top and 4 for fls_switch (`PORT_CORES`, `SWITCH_CORES`,
 `TOP_CORES` in the Makefile), since results repeat exactly only at a fixed
 count.
 
