@@ -14,7 +14,8 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
 .PHONY: $(LEVEL_SIGNOFF) test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views
+        measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views \
+        check-phy-pins check-phy-pins-test
 
 # CI
 test: lint unit pytest flat-test flow-test fourstate function check-floorplan early
@@ -110,6 +111,19 @@ flat-test:
 flow-test:
 	tclsh tests/flow/route_repair_test.tcl
 
+# PHY pins of the four port copies on the top's M3 and M5 tracks, on a top
+# database from the floorplan on, and the same check held to a port moved by
+# one M3 track (tests/cases/phy_pins), which it must fail
+PHY_PINS_ODB ?= build/flow/fls_top/results/asap7/fls_top/base/2_1_floorplan.odb
+check-phy-pins:
+	ODB=$(PHY_PINS_ODB) openroad -exit -no_splash -threads 1 scripts/check_phy_pins.tcl
+
+check-phy-pins-test:
+	@if ODB=$(PHY_PINS_ODB) CASE=tests/cases/phy_pins/port2_one_track.txt \
+	  openroad -exit -no_splash -threads 1 scripts/check_phy_pins.tcl; then \
+	  echo "FAIL: check_phy_pins passed a port one track off"; exit 1; \
+	else echo "PASS: check_phy_pins failed on a port one track off"; fi
+
 # PROJECT MEASUREMENTS over all levels (flat figures and targets that sign-off does not judge)
 MEASURE := openroad -exit -no_splash -threads 1
 SPEF_CORNER ?= SS
@@ -149,7 +163,7 @@ place:
 # partitions' views, which the flow writes from their routed databases)
 # Each level at the thread count of its runs of record, since results repeat
 # exactly only at a fixed count
-PORT_CORES ?= 8
+PORT_CORES ?= 4
 SWITCH_CORES ?= 6
 TOP_CORES ?= 8
 final:

@@ -40,53 +40,60 @@ foreach macro {fakeram7_128x64 fakeregfile_64x64} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 
+# In shift, the switch and the top's registers are this partition's neighbours
+# on the same trees as in func, so the budgets of their pins are the same. The
+# PHY and scan pins meet the top's pins, which the tester drives and strobes
+# against the scan clock (2.5 ns budgets at the pin, see the specification's
+# interface budgets). Counted from the ideal edge at the partition pin, the
+# inputs missed hold by the partition's whole insertion delay (sign-off runs 4
+# of fls_port and 3 of fls_switch: 818 and 5,421 endpoints).
+
+# PHY PCS
 if {$mode eq "func"} {
-  # PHY PCS: the top's 320 ps plus the top's wire to the pins above it
+  # The top's 320 ps plus the top's wire to the pins above it
   set_input_delay {*}$outside -max 500 [get_ports {phy_rx_flit* phy_rx_valid}]
-  set_input_delay {*}$outside -min 0 [get_ports {phy_rx_flit* phy_rx_valid}]
   set_output_delay {*}$outside -max 500 [get_ports {phy_tx_flit* phy_tx_valid}]
-  set_output_delay {*}$outside -min 0 [get_ports {phy_tx_flit* phy_tx_valid}]
-
-  # Switch: grants drive the receive buffer's read address directly
-  set_input_delay {*}$outside -max 250 [get_ports {sw_grant_valid sw_grant_vn*}]
-  set_input_delay {*}$outside -min 0 [get_ports {sw_grant_valid sw_grant_vn*}]
-
-  # Switch: flits to transmit, from the switch's output stage or the top's repeater
-  set_input_delay {*}$outside -max 250 [get_ports {sw_in_flit* sw_in_valid}]
-  set_input_delay {*}$outside -min 0 [get_ports {sw_in_flit* sw_in_valid}]
-
-  # Switch: received flits into the crossbar or the top's repeater
-  set_output_delay {*}$outside -max 500 [get_ports {sw_out_flit* sw_out_valid}]
-  set_output_delay {*}$outside -min 0 [get_ports {sw_out_flit* sw_out_valid}]
-
-  # Switch: requests, hold, up and credits, registered at the switch's pins
-  set_output_delay {*}$outside -max 450 [get_ports {sw_out_req_* sw_hold sw_up sw_crd_inc*}]
-  set_output_delay {*}$outside -min 0 [get_ports {sw_out_req_* sw_hold sw_up sw_crd_inc*}]
-
-  # Registers: configuration and events travel to the east reserve
-  set_input_delay {*}$outside -max 450 [get_ports {cfg_*}]
-  set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
-  set_output_delay {*}$outside -max 500 [get_ports {ev_*}]
-  set_output_delay {*}$outside -min 0 [get_ports {ev_*}]
-
-  # Reset pipeline register and scan pins, both in the north strip
-  set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
-  set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
-  set_output_delay {*}$outside -max 300 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-  # Shift: every pin against the scan clock, counted like the functional
-  # budgets from the registers' mean clock arrival (specification, clocking:
-  # port budgets count from the mean clock arrival), since the top drives and
-  # captures a partition's pins from registers on its own tree, balanced to the
-  # partition's registers. The 2.5 ns budgets against the scan clock at the pin
-  # are the top's own pins' (interface, budgets). Counted from the ideal edge at
-  # the partition pin, the inputs missed hold by the partition's whole insertion
-  # delay (sign-off runs 4 of fls_port and 3 of fls_switch: 818 and 5,421
-  # endpoints). Flat timing in shift mode (scripts/flat_timing.tcl) times the
-  # same paths through both levels.
-  set_input_delay {*}$outside -max 2500 $data_inputs
-  set_input_delay {*}$outside -min 0 $data_inputs
-  set_output_delay {*}$outside -max 2500 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  set_input_delay {*}$outside -max 2500 [get_ports {phy_rx_flit* phy_rx_valid}]
+  set_output_delay {*}$outside -max 2500 [get_ports {phy_tx_flit* phy_tx_valid}]
 }
+set_input_delay {*}$outside -min 0 [get_ports {phy_rx_flit* phy_rx_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {phy_tx_flit* phy_tx_valid}]
+
+# SWITCH
+# Grants drive the receive buffer's read address directly
+set_input_delay {*}$outside -max 250 [get_ports {sw_grant_valid sw_grant_vn*}]
+set_input_delay {*}$outside -min 0 [get_ports {sw_grant_valid sw_grant_vn*}]
+
+# Flits to transmit, from the switch's output stage or the top's repeater
+set_input_delay {*}$outside -max 250 [get_ports {sw_in_flit* sw_in_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {sw_in_flit* sw_in_valid}]
+
+# Received flits into the crossbar or the top's repeater
+set_output_delay {*}$outside -max 500 [get_ports {sw_out_flit* sw_out_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {sw_out_flit* sw_out_valid}]
+
+# Requests, hold, up and credits, registered at the switch's pins
+set_output_delay {*}$outside -max 450 [get_ports {sw_out_req_* sw_hold sw_up sw_crd_inc*}]
+set_output_delay {*}$outside -min 0 [get_ports {sw_out_req_* sw_hold sw_up sw_crd_inc*}]
+
+# REGISTERS
+# Configuration and events travel to the east reserve
+set_input_delay {*}$outside -max 450 [get_ports {cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+set_output_delay {*}$outside -max 500 [get_ports {ev_*}]
+set_output_delay {*}$outside -min 0 [get_ports {ev_*}]
+
+# RESET AND SCAN
+# The reset pipeline register stands in the north strip
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+} else {
+  set_input_delay {*}$outside -max 2500 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
+}
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

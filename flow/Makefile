@@ -21,11 +21,18 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 # Synthesis maps to LVT alone; RVT and SLVT come in only through repair.
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
+# M3 and M5 tracks at half a pitch (flow/common/tracks.tcl) at the levels whose
+# PHY pins meet, so that mirrored ports keep them on the top's tracks. The
+# platform sets MAKE_TRACKS itself, so only the command line wins.
+TRACKS_fls_port := $(ROOT)/flow/common/tracks.tcl
+TRACKS_fls_top := $(ROOT)/flow/common/tracks.tcl
+
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(ROOT)/build/flow/$(1) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(if $(2),$(2),$(DONT_USE))' \
+  $(if $(TRACKS_$(1)),MAKE_TRACKS=$(TRACKS_$(1))) \
   $(EXTRA)
 
 LEVELS := fls_port fls_switch fls_top

@@ -29,7 +29,10 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "build/sram/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# Port budgets at the partition pins, split from the top's paths (specification, port budgets)
+# Port budgets at the partition pins, split from the top's paths (specification,
+# port budgets). The switch and the top's registers are the same neighbours in
+# both modes; the PHY and scan pins meet the top's pins, which the tester times
+# in shift.
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
@@ -38,31 +41,36 @@ output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["sw_grant_*", "sw_in_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["sw_out_flit", "sw_out_valid"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["sw_out_req_*", "sw_hold", "sw_up", "sw_crd_inc"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["cfg_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["ev_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
-name = ["rst_n", "scan_in", "scan_out"]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]

@@ -9,14 +9,14 @@ export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # FLOORPLAN
-# Outline: the row height of the partitions at the top, and the width for 52%
-# utilization, but never below the planned 72 um. The logic strip east of the
-# SRAM columns and channel (41.1 um) must hold the 642 PHY pins on M3 (23.1 um)
-# and route on M1-M5: at 52% it was 19 um wide and global routing overflowed,
-# while 72 um routed without overflow.
+# Outline: the row height of the partitions at the top, and 65.664 um of width,
+# which gives 52% utilization once the clock tree, repair and hold buffers are
+# in (52% of the synthesized netlist alone would be about 57 um). The PHY pins
+# fit east of the SRAM columns only on M3 and M5 together, so both layers'
+# tracks are set for mirrored copies at the top (TRACKS in flow/Makefile).
 export PARTITION_HEIGHT = 145.8
 export PARTITION_UTILIZATION = 0.52
-export PARTITION_MIN_WIDTH = 72.144
+export PARTITION_MIN_WIDTH = 65.664
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
@@ -37,11 +37,12 @@ export PLACE_DENSITY = 0.62
 
 # CLOCK TREE, ROUTING AND FINISH
 # LVT BUFx12 tree sized for M5 wires; SRAM clock pins join the register tree
-# after the build. Timing is repaired once the SDC has been read again with the
-# tree built, so port budgets count from the registers' mean arrival.
+# after the build, and each scan chain is stitched again leaf by leaf. Timing
+# is repaired once the SDC has been read again with the tree built, so port
+# budgets count from the registers' mean arrival.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
-export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLS_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl

@@ -8,8 +8,9 @@ set start [expr {[port_logic_x0] + 0.5}]
 set end [expr {$x1 - 0.5}]
 
 # SOUTH: PHY PCS
-# Receive and transmit bits alternate, valids in the middle, on M3 alone: a
-# mirrored copy keeps M3 pins on the top's tracks, but never M3 and M5 together.
+# Receive and transmit bits alternate, valids in the middle, on M3 and M5
+# tracks together in port order. The tracks (flow/common/tracks.tcl) keep both
+# layers on the top's tracks in a mirrored copy too.
 set phy {}
 for {set bit 0} {$bit < 320} {incr bit} {
   if {$bit == 160} {
@@ -19,15 +20,17 @@ for {set bit 0} {$bit < 320} {incr bit} {
 }
 
 # The field stays east of the SRAM columns (attempts reaching under the replay
-# column overflowed below its lowest SRAM). The M2-M5 via stacks under the
-# straps stand on M3, so no pin takes a strap's track. Pins 0.252 um long, up
-# to the first rail, give the router several via heights on each pin, so that
-# neighbours can stagger their vias; macros.tcl keeps the rows above the field
-# free of cells for the same reason.
+# column overflowed below its lowest SRAM). On M3 alone it needs about 69.5 um
+# of width. The M2-M5 via stacks under the straps stand on M3, so no pin takes
+# a strap's track on either layer. Pins 0.252 um long, up to the first rail,
+# give the router several via heights on each pin, so that neighbours can
+# stagger their vias; field.tcl keeps the rows above the field free of cells
+# for the same reason.
 set straps [strap_spans [lindex [core_box] 0] $x1 $::strap_m5_offset $::strap_m5_pitch \
   $::strap_m5_width $::strap_m5_spacing]
-set phy_start $start
-spread_pins $phy south [layer_slots M3 [free_tracks M3 $phy_start $end $straps]] 0.252
+set slots [concat [layer_slots M3 [free_tracks M3 $start $end $straps]] \
+  [layer_slots M5 [free_tracks M5 $start $end $straps]]]
+spread_pins $phy south $slots 0.252
 
 # EAST: SWITCH
 # Slots 2 and 3 of each lane, as the switch's inputs and outputs 1 and 2 have them.

@@ -9,19 +9,17 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # PARTITIONS
 # Ports 2 and 3 are mirrored about their height, so their inner edge faces the
 # switch. Each copy stands where its pins meet the top's tracks: y on the M4
-# grid (0.048 um), x on the M3 and M5 grids (0.144 um) or, mirrored, with its
-# east edge half an M3 pitch off the M3 grid, since mirroring turns the port's
-# M3 offset (0.009 um) around.
+# grid (0.048 um) and x on the M3 and M5 grids (0.144 um). A port is a whole
+# number of 0.432 um steps wide and its M3 and M5 tracks lie at half a pitch
+# (flow/common/tracks.tcl), so a mirrored copy on the same grid keeps its pins
+# on the tracks too.
 set row_y [expr {0.048 * ceil($::top_margin / 0.048)}]
 dict for {name x} [top_partition_x] {
   set inst [$block findInst $name]
-  set width [lindex [instance_size $name] 0]
+  set x [expr {0.144 * ceil($x / 0.144)}]
   if {$name in $::top_mirrored} {
-    set east [expr {0.036 * ceil(($x + $width) / 0.036) + 0.018}]
-    set x [expr {$east - $width}]
     $inst setOrient MY
   } else {
-    set x [expr {0.144 * ceil($x / 0.144)}]
     $inst setOrient R0
   }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
