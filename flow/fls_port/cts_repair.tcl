@@ -53,6 +53,24 @@ proc chain_prune {net} {
   chain_prune $input
 }
 
+# Pin on a net that leads to a scan output port, through plain buffers
+proc chain_tail {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[chain_tail [[$inst findITerm Y] getNet] $port] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 set hops_before 0
 set hops_after 0
@@ -60,11 +78,6 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
     continue
   }
-  set output_buffer [$block findInst "scan_out_buffer_$bit"]
-  if {$output_buffer eq "NULL"} {
-    utl::error FLW 950 "chains: no scan_out_buffer_$bit"
-  }
-
   # Chain as stitched
   set flops {}
   set flop [chain_next [$bterm getNet]]
@@ -77,6 +90,10 @@ foreach bterm [$block getBTerms] {
   }
   if {[llength $flops] == 0} {
     utl::error FLW 952 "chains: chain $bit has no flop"
+  }
+  set tail [chain_tail [[[lindex $flops end] findITerm QN] getNet] "scan_out\[$bit\]"]
+  if {$tail eq ""} {
+    utl::error FLW 950 "chains: chain $bit does not reach scan_out\[$bit\]"
   }
 
   # Leaf order
@@ -105,12 +122,10 @@ foreach bterm [$block getBTerms] {
     }
     set previous [[$flop findITerm QN] getNet]
   }
-  set tail [$output_buffer findITerm A]
   set old [$tail getNet]
   if {$old ne $previous} {
     $tail disconnect
     $tail connect $previous
-    chain_prune $old
   }
 }
 utl::info FLW 953 "chains: hops between leaves $hops_before -> $hops_after"
