@@ -27,8 +27,15 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
       exit 1
     }
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "CHECK FAIL phy_pins: case names no instance $name"
+      exit 1
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + round($dx * $dbu)}] $y
+    $inst setPlacementStatus $status
     puts "case: $name moved by $dx um"
   }
   close $file
