@@ -383,3 +383,115 @@ POST_DETAIL_ROUTE hook and takes the guard away.
 The margin cleared the slews (0 misses on extracted parasitics, against 5);
 setup on extracted parasitics came out at -31.75 ps before the ECO, which the
 hook mended.
+
+Route run 6 (65.664 um, PHY pins on M3 and M5)
+----------------------------------------------
+
+Runs: ``make -C flow fls_port-place`` and ``fls_port-final``, NUM_CORES=4, at
+commit 4c0ef16, from synthesis on an empty build folder (the SRAM views
+without power groups changed the flow's library input). The outline is 65.664
+x 145.8 um (die 9,573.8 um2 against the goal of 9,650). The 642 PHY pins run
+in port order over x 42.0 to 65.1 um, 364 on M3 and 278 on M5, with M3 tracks
+at 0.018 um and M5 tracks at 0.024 um (``flow/common/tracks.tcl``). The chains
+are stitched again leaf by leaf after the tree (``runs/fls_port_hold_buffers.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - placement (``3_3_place_gp.log``, ``3_6_place_repair_timing.json``)
+     - RUDY at its minimum 1.24 (route run 5: 1.20); setup at SS +66.6 ps;
+       design area 4,710 um2, 50% utilization
+   * - clock tree (``4_1_cts.log``)
+     - SS setup +23.7 ps, SS hold +21.3 ps, FF hold +10.0 ps; arrival at SS
+       211.7 / 217.3 / 227.9 ps, at FF 120.7 / 125.6 / 133.0 ps; chain hops
+       between leaves 916 -> 237
+   * - global route (``5_1_grt.log``)
+     - stopped with GRT-0116 after 30 congestion iterations
+
+The router's overflow stood near 1,800 from the tenth iteration on::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              168508         83206           49.38%             3 /  1 / 758
+    M3              214737        150369           70.02%             1 /  2 / 464
+    M4              167504         66314           39.59%             2 /  1 / 325
+    M5              155700         64868           41.66%             1 /  2 / 258
+    Total           706449        364757           51.63%             7 /  6 / 1805
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Sorted by place (``congestion.rpt``), 1,023 of the overflows are horizontal
+over the replay column (x 23.8 to 40.5 um), 824 of them in gcells over an SRAM
+(capacity 0), and 520 are vertical in the logic strip east of it; 60% lie
+below y 50 um. The receive buffer's pins face the channel, so its 700 or so
+nets cross the replay column in the six gaps between the replay SRAMs, on M2
+and M4 alone (the SRAMs block M1 to M4). Those gaps held 327 cells, whose
+pins and wires took the same lanes. The strip is 23.6 um wide here against
+30.1 um in route run 5, which is where the vertical overflow comes from.
+
+Route run 7 (66.096 um, replay gaps kept free)
+----------------------------------------------
+
+Runs: the same targets at commit 050885f, from the floorplan (synthesis kept).
+The outline is 66.096 x 145.8 um (9,636.8 um2), the widest under the goal, and
+the soft blockage of the channel now reaches over the replay column, so global
+placement leaves its gaps to the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - placement (``3_3_place_gp.log``, ``3_6_place_repair_timing.json``)
+     - RUDY at its minimum 1.27; setup at SS +70.4 ps; design area 4,716 um2,
+       50% utilization
+   * - clock tree (``4_1_cts.log``)
+     - SS setup +20.4 ps, SS hold +27.0 ps, FF hold +10.0 ps; arrival at SS
+       194.5 / 204.0 / 211.9 ps, at FF 111.1 / 118.0 / 123.5 ps; chain hops
+       between leaves 1,025 -> 238
+   * - global route (``congestion-5.rpt``, ``congestion-10.rpt``)
+     - overflow 8,362 after 5 congestion iterations and 3,908 after 10,
+       against 4,194 and 1,895 in run 6; stopped by hand at iteration 14
+
+Keeping the gaps free made both parts worse. At the tenth iteration, the
+overflow across the replay column was 2,088 (run 6: 1,294), 1,800 of it over
+the SRAMs, and the vertical overflow in the strip 1,317 (run 6: 356). The
+cells that had stood in the gaps were the receive buffer's own, beside its
+SRAMs' nets; moved into the strip, they crowded it and lengthened the nets
+that cross. The blockage over the gaps is taken out again; 66.096 um is kept.
+That combination has not been run.
+
+Where the outline stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 52% the strip east of the SRAM columns is about 24 um wide, and all of the
+port's logic and its 1,292 signal pins share it, while every net of the
+receive buffer crosses the replay column through 37 um of gaps on two layers.
+Route run 5 routed with a 30.1 um strip. Neither run here reached detailed
+route, so no 6_final, GDS, views or sign-off came from them, and the port's
+views and sign-off remain route run 5's (72.144 um). What the 52% outline
+needs is more crossing room or a narrower escape channel (the floorplan check
+holds it at 15 um), which changes the floorplan's plan and is not tried here.
+
+PHY pins at the top
+~~~~~~~~~~~~~~~~~~~
+
+``make check-phy-pins`` ran on a top floorplan (``2_1_floorplan.odb``) built
+with the port's abstract written from run 7's floorplan and the top's netlist
+synthesized at commit 090bf91, with the top's tracks from
+``flow/common/tracks.tcl``::
+
+    top M3 tracks: offset 0.018 um, pitch 0.036 um
+    top M5 tracks: offset 0.024 um, pitch 0.048 um
+    u_port0 R0: 642 PHY pins (M5 276, M3 366), 0 off track
+    u_port1 R0: 642 PHY pins (M5 276, M3 366), 0 off track
+    u_port2 MY: 642 PHY pins (M5 276, M3 366), 0 off track
+    u_port3 MY: 642 PHY pins (M5 276, M3 366), 0 off track
+    CHECK PASS phy_pins: 2568 PHY pins of 4 copies on the top's M3 and M5 tracks
+
+With u_port2 moved one M3 pitch east (``tests/cases/phy_pins/port2_one_track.txt``,
+``make check-phy-pins-test``) it fails on all 276 of that copy's M5 pins and
+none of its M3 pins, as it should. The top floorplan used the switch's views
+of the switch's sign-off run, whose M3 and M5 pins still stand on the
+platform's tracks (0.009 and 0.012 um), a quarter pitch off
+the top's new ones; the check covers only PHY pins and did not look at them.

@@ -322,6 +322,26 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 router markers; sign-off drc 0
      - 71.3 x 145.3 core, 47.2%
      - fls_port_route, fls_port_signoff
+   * - fls_port route 6, 65.664 um, PHY pins on M3 and M5
+     - 4c0ef16
+     - global route, failed
+     - +66.6 (placement); +23.7 (tree)
+     - 
+     - +10.0 (tree)
+     - 1,805
+     - 
+     - 64.8 x 145.3 core, 50% at placement
+     - fls_port_route, fls_port_hold_buffers
+   * - fls_port route 7, 66.096 um, replay gaps blocked
+     - 050885f
+     - global route, stopped
+     - +70.4 (placement); +20.4 (tree)
+     - 
+     - +10.0 (tree)
+     - 3,908 at iteration 10
+     - 
+     - 65.2 x 145.3 core, 50% at placement
+     - fls_port_route, fls_port_hold_buffers
    * - fls_switch narrow run 1 (131.49 um tall, 51%), routed ECO
      - 9d52a36 config
      - 6_final, GDS

@@ -52,14 +52,10 @@ foreach name [port_macros $::port_outer_master] {
 }
 port_column $::port_inner_master $inner_x $core_y $height
 
-# CHANNEL AND REPLAY GAPS
-# Soft blockage, so global placement leaves the escape channel and the gaps
-# between the replay SRAMs to the router, and repair can still put buffers
-# there. The gaps are the only M2 and M4 lanes across the replay column, and
-# cells in them took those lanes (route run 6 overflowed 1,023 times across
-# the column, with 327 cells placed in its gaps).
-set inner_width [lindex [master_size $::port_inner_master] 0]
+# CHANNEL
+# Soft blockage, so global placement leaves the escape channel to the router
+# and repair can still put buffers there.
 set channel [odb::dbBlockage_create $block \
   [expr {round(($core_x + $outer_width + $::port_halo) * $dbu)}] [$core yMin] \
-  [expr {round(($inner_x + $inner_width + $::port_halo) * $dbu)}] [$core yMax]]
+  [expr {round(($inner_x - $::port_halo) * $dbu)}] [$core yMax]]
 $channel setSoft

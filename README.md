@@ -184,10 +184,10 @@ Implementation and sign-off, outside CI (hours):
     make handoff                  # the block's hand-off views in build/handoff/fls_top
     make measure                  # SLVT, channels, utilization, clock, IR sum
 
-Each level is built at the fixed thread count of its runs of record, 8 for
-fls_port and fls_top and 6 for fls_switch (`PORT_CORES`, `SWITCH_CORES`,
-`TOP_CORES` in the Makefile), since results repeat exactly only at a fixed
-count.
+Each level is built at a fixed thread count, 4 for fls_port, 8 for fls_top
+and 6 for fls_switch (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
+Makefile), since results repeat exactly only at a fixed count. The port's
+signed-off route run 5 was made at 8 threads, and its later runs at 4.
 
 Tools it needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
