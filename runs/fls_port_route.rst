@@ -458,8 +458,12 @@ overflow across the replay column was 2,088 (run 6: 1,294), 1,800 of it over
 the SRAMs, and the vertical overflow in the strip 1,317 (run 6: 356). The
 cells that had stood in the gaps were the receive buffer's own, beside its
 SRAMs' nets; moved into the strip, they crowded it and lengthened the nets
-that cross. The blockage over the gaps is taken out again; 66.096 um is kept.
-That combination has not been run.
+that cross. The blockage over the gaps is taken out again, and the outline
+is back at 65.664 um, so the configuration is run 6's again. The floorplan
+check (``scripts/check_floorplan.tcl``) passed every target on the placed
+databases of both runs but utilization, 49.9% (run 6, ``3_place.odb``) and
+49.8% (run 7, ``3_6_place_repair_timing.odb``) against its window of 50 to
+60%, which the pending row of the port's utilization covers.
 
 Where the outline stands
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,15 +9,15 @@ export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # FLOORPLAN
-# Outline: the row height of the partitions at the top, and 66.096 um of width,
-# the widest under the die-area goal (9,650 um2), which gives about 52%
-# utilization once the clock tree, repair and hold buffers are in (52% of the
-# synthesized netlist alone would be about 57 um). The PHY pins
-# fit east of the SRAM columns only on M3 and M5 together, so both layers'
-# tracks are set for mirrored copies at the top (TRACKS in flow/Makefile).
+# Outline: the row height of the partitions at the top, and 65.664 um of width
+# for 52% utilization once the clock tree, repair and hold buffers are in
+# (49.9% at placement in route run 6; 52% of the synthesized netlist alone would
+# be about 57 um). The PHY pins fit east of the SRAM columns only on M3 and M5
+# together, so both layers' tracks are set for mirrored copies at the top
+# (TRACKS in flow/Makefile).
 export PARTITION_HEIGHT = 145.8
 export PARTITION_UTILIZATION = 0.52
-export PARTITION_MIN_WIDTH = 66.096
+export PARTITION_MIN_WIDTH = 65.664
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
