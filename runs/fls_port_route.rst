@@ -388,7 +388,7 @@ Route run 6 (65.664 um, PHY pins on M3 and M5)
 ----------------------------------------------
 
 Runs: ``make -C flow fls_port-place`` and ``fls_port-final``, NUM_CORES=4, at
-commit 4c0ef16, from synthesis on an empty build folder (the SRAM views
+commit 4c0ef16 with the chain restitch as committed in 050885f, from synthesis on an empty build folder (the SRAM views
 without power groups changed the flow's library input). The outline is 65.664
 x 145.8 um (die 9,573.8 um2 against the goal of 9,650). The 642 PHY pins run
 in port order over x 42.0 to 65.1 um, 364 on M3 and 278 on M5, with M3 tracks

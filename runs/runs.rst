@@ -323,7 +323,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 71.3 x 145.3 core, 47.2%
      - fls_port_route, fls_port_signoff
    * - fls_port route 6, 65.664 um, PHY pins on M3 and M5
-     - 4c0ef16
+     - 4c0ef16, restitch of 050885f
      - global route, failed
      - +66.6 (placement); +23.7 (tree)
      - 
