@@ -9,15 +9,16 @@ export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # FLOORPLAN
-# Outline: the row height of the partitions at the top, and 65.664 um of width
-# for 52% utilization once the clock tree, repair and hold buffers are in
-# (49.9% at placement in route run 6; 52% of the synthesized netlist alone would
-# be about 57 um). The PHY pins fit east of the SRAM columns only on M3 and M5
-# together, so both layers' tracks are set for mirrored copies at the top
-# (TRACKS in flow/Makefile).
+# Outline: the row height of the partitions at the top, and the width for 52%
+# utilization, but never below 72.144 um. At 65.664 um (52%) the strip east
+# of the SRAM columns is 23.6 um wide, and global routing overflowed across
+# the replay column and in the strip in three tries (route runs 6 to 8),
+# while 72.144 um routes. The PHY pins stand on M3 and M5 together, with both
+# layers' tracks set for mirrored copies at the top (TRACKS in flow/Makefile),
+# so that the 52% outline needs no other pin change.
 export PARTITION_HEIGHT = 145.8
 export PARTITION_UTILIZATION = 0.52
-export PARTITION_MIN_WIDTH = 65.664
+export PARTITION_MIN_WIDTH = 72.144
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
