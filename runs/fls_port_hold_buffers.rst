@@ -97,36 +97,44 @@ top only move or mirror, so no later placement of the port changes a leaf.
      - route run 5 (72.144 um)
      - route run 6 (65.664 um)
      - route run 7 (66.096 um)
+     - route run 8 (65.664 um)
    * - functional input
      - 970
      - 956
      - 1,038
+     - 858
    * - scan hop
      - 89
      - 17
      - 5
+     - 13
    * - scan input
      - 5
      - 9
      - 10
+     - 9
    * - internal
      - 39
      - 2
      - 23
+     - 3
    * - total
      - 1,103
      - 984
      - 1,076
+     - 883
    * - chain hops between leaves
      - not counted
      - 916 -> 237
      - 1,025 -> 238
+     - 934 -> 245
 
-All three are counted on ``4_cts.odb``, since runs 6 (commit 4c0ef16) and 7
-(050885f) stopped at global route. The scan hops fell from 89 to 17 and 5,
-and the internal buffers on nets that also feed an SI pin from 17 to none. The
-functional inputs move with each new placement (``phy_rx_flit`` took 692, 660
-and 743), and in run 7 they took back more than the chains gave. No routed
+All are counted on ``4_cts.odb``, since runs 6 to 8 (commits 4c0ef16,
+050885f, 6f7001f) stopped at global route. The scan hops fell from 89 to 5
+to 17, and the internal buffers on nets that also feed an SI pin from 17 to
+none. The functional inputs move with each new placement (``phy_rx_flit``
+took 692, 660, 743 and 567), and in run 7 they took back more than the
+chains gave. No routed
 count of the new chains exists yet, so the routed total after the change is
 not known.
 

@@ -465,17 +465,54 @@ databases of both runs but utilization, 49.9% (run 6, ``3_place.odb``) and
 49.8% (run 7, ``3_6_place_repair_timing.odb``) against its window of 50 to
 60%, which the pending row of the port's utilization covers.
 
+Route run 8 (65.664 um, gaps wider at the bottom)
+-------------------------------------------------
+
+Runs: the same targets at commit 6f7001f, from the floorplan. In run 6 the
+three lowest gaps of the replay column overflowed and the upper three did
+not, so the column's free height was shared over its six gaps in the weights
+6, 6, 5, 4, 4 and 3 from the bottom (8.0 um at the bottom, 4.0 um at the top,
+against 6.2 um each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - placement (``3_3_place_gp.log``)
+     - RUDY at its minimum 1.25
+   * - clock tree (``4_1_cts.log``)
+     - SS setup +15.3 ps, SS hold +22.5 ps, FF hold +9.9 ps; arrival at SS
+       204.6 / 212.8 / 224.6 ps, at FF 116.9 / 123.3 / 132.7 ps; chain hops
+       between leaves 934 -> 245
+   * - global route (``congestion-*.rpt``)
+     - overflow 8,030 after 5 congestion iterations, 6,623 after 10 and 6,748
+       after 15; stopped by hand
+
+The overflow now ran the whole height of the replay column (4,226 across it,
+3,245 of that over the SRAMs) and 1,603 in the strip, at y 30 to 50 and 80 to
+90 um. The three placements of runs 6 to 8 ended far apart at global route
+(1,805, about 3,900 and about 6,700), so the gaps' order was not the cause.
+Counted on run 8's tree, 725 nets cross the replay column, 719 of them from
+a receive buffer SRAM pin; the six gaps carry about 1,200 M2 and M4 tracks
+after the router's derating, more than those nets need. The nets went over
+the SRAMs because the strip east of the column had no vertical room left to
+take them to a free gap.
+
 Where the outline stands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 52% the strip east of the SRAM columns is about 24 um wide, and all of the
-port's logic and its 1,292 signal pins share it, while every net of the
-receive buffer crosses the replay column through 37 um of gaps on two layers.
-Route run 5 routed with a 30.1 um strip. Neither run here reached detailed
-route, so no 6_final, GDS, views or sign-off came from them, and the port's
-views and sign-off remain route run 5's (72.144 um). What the 52% outline
-needs is more crossing room or a narrower escape channel (the floorplan check
-holds it at 15 um), which changes the floorplan's plan and is not tried here.
+At 52% the strip east of the SRAM columns is 23.6 um wide, and all of the
+port's logic and its 1,292 signal pins share it. Its 320-bit buses run its
+whole height (PHY pins at the bottom, switch lanes along the east edge, SRAMs
+in every row), and the strip's M3 and M5 tracks, about 860 after derating,
+do not carry them; route run 5 routed with a 30.1 um strip. Three tries at
+65.664 to 66.096 um (runs 6 to 8) stopped at global route, so no 6_final,
+GDS, views or sign-off came from them. What the 52% outline needs is more
+vertical room beside the logic, for example a narrower escape channel (the
+floorplan check holds it at 15 um) or a different place for the replay
+column, which changes the floorplan's plan and is not tried here. Route run 9
+goes back to 72.144 um with everything else of these runs kept.
 
 PHY pins at the top
 ~~~~~~~~~~~~~~~~~~~

@@ -342,6 +342,16 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 65.2 x 145.3 core, 50% at placement
      - fls_port_route, fls_port_hold_buffers
+   * - fls_port route 8, 65.664 um, replay gaps 6:6:5:4:4:3
+     - 6f7001f
+     - global route, stopped
+     - +15.3 (tree)
+     - 
+     - +9.9 (tree)
+     - 6,623 at iteration 10
+     - 
+     - 64.8 x 145.3 core
+     - fls_port_route, fls_port_hold_buffers
    * - fls_switch narrow run 1 (131.49 um tall, 51%), routed ECO
      - 9d52a36 config
      - 6_final, GDS
