@@ -28,8 +28,14 @@ for {set bit 0} {$bit < 320} {incr bit} {
 # for the same reason.
 set straps [strap_spans [lindex [core_box] 0] $x1 $::strap_m5_offset $::strap_m5_pitch \
   $::strap_m5_width $::strap_m5_spacing]
+
+# An M5 pin keeps two tracks clear of a strap. With one, the pin's wire and its
+# V4 via broke M5 spacing at the strap's south end, 0.324 um up, and the
+# router left 7 such markers (route run 9).
+set pitch_m5 [lindex [track_pattern M5] 1]
+set straps_m5 [lmap span $straps {list [expr {[lindex $span 0] - $pitch_m5}] [expr {[lindex $span 1] + $pitch_m5}]}]
 set slots [concat [layer_slots M3 [free_tracks M3 $start $end $straps]] \
-  [layer_slots M5 [free_tracks M5 $start $end $straps]]]
+  [layer_slots M5 [free_tracks M5 $start $end $straps_m5]]]
 spread_pins $phy south $slots 0.252
 
 # EAST: SWITCH
