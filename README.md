@@ -83,6 +83,131 @@ flat`'s, with every level's netlist and parasitics.
 | outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 6 |
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
+<<<<<<< HEAD
+| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
+| bench, coverage, mutants | sign-off's bars | pass at every level, with 3 survivors in the switch's draw and 1 in the top's | sign-off runs above; function runs at 090bf91 (`runs/fls_switch_mutants.rst`) |
+=======
+| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.24% / 0.21%, fls_switch 0.19%; fls_top 2.98% / 3.13% in sign-off's `ir`, which loads a partition at one row; 0.91% at the ports' pins and 1.44% at the top's own cells with each partition's current where its cells are; top + partition 1.11% at most | power and ir of port route run 5 and top route run 6 with the SRAM views of 090bf91 (`runs/fls_top_ir.rst`); `make measure-ir-top measure-ir-sum` |
+| bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
+>>>>>>> ir
+
+## Closed and open
+
+Closed:
+- RTL of all three levels with unit benches (`tests/unit/`), and the top-level
+  bench (`tb/`, twelve runs, passing in RTL and on every level's
+  synthesized and final netlists). The contention run turns the fabric routes
+  round and takes another own node (27e8d35), which catches a route-table
+  mutant that survived before.
+- Reference model (`model/`) with its vectors in `tests/cases/`, and Murphi
+  models of the link protocol and the receive pipeline (`model/murphi/`).
+- Specification, interface description, design review table and integration
+  notes (`doc/`).
+- Constraints for `func` and `shift` at every level (`constraints/`), sign-off
+  configurations (`signoff/`), and the flow from RTL to GDS for every level
+  (`flow/`), with a routed threshold-voltage ECO in the partitions' flow
+  (`flow/common/eco_vt.tcl`) and repair on global-route parasitics at the top
+  (`flow/fls_top/grt_repair.tcl`).
+- `fls_port` and `fls_switch`: SIGNOFF PASS in both modes.
+- The top routes with no router marker (route run 6); its sign-off run 2
+  finds no routing or judged DRC marker and passes lvs, levels, structure,
+  equiv, gatesim, bench, coverage and mutants.
+- Hand-off views of the block: `make handoff` writes `build/handoff/fls_top`
+  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each
+  mode as written by OpenSTA) from the routed top.
+- Scan: a pattern shifted through all 24 chains of the whole routed block
+  (first pass; `SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch
+  fls_top`), and through the six chains of the narrow switch.
+- Flat timing (`scripts/flat_timing.tcl`, `make flat`) and the flat clock
+  measure (`scripts/measure_clock.tcl`) on every level's sign-off outputs
+  (`runs/flat_timing.rst`).
+
+Open (rows in `signoff/pending` where they have a figure):
+- fls_top, sign-off run 2 (`runs/fls_top_signoff.rst`):
+  - slack: setup at SS -111.8 ps, all on the far ports' requests and the route
+    table into the switch's route lookup, which the stages of 6f2d766 are for;
+    hold at FF -120.5 ps (1,266 endpoints) where the top's registers clock up
+    to 139 ps apart and the clock tree's hold repair stopped at its buffer cap;
+    PHY output hold -111.6 ps at SS (ports clocked ahead of the top's mean);
+    shift hold -466.2 ps at the top's pin-timed inputs, which the flow does not
+    repair.
+  - electrical: 101 slew misses (worst 0.517 ns against 0.32 ns), and 2,568
+    PHY pins that meet a port partition's pin with no top buffer, as designed
+    (the partition buffers them inside).
+  - clocks: clock-pin slew 69.2 ps at TT against 60 ps on 16 registers; flat
+    skew 150.3 ps against 100 ps; the top's tree 529.0 ps against its 300 ps
+    budget; 34.2 to 121.6 ps between partition and top registers against 25 ps.
+  - ir: sign-off's solver loads each hardened partition at one row across
+    its middle and reads 2.98% (VDD) and 3.13% (VSS) at u_port3 against the
+    top's 2.0% (route run 6, ports at 28.5 mW with the SRAM views of 090bf91).
+    With each partition's current drawn where its cells are, `make
+    measure-ir-top` gives 0.91% at the ports' pins and 1.44% at the top's own
+    cells, so the grid is unchanged. That script stands in for sign-off's
+    `ir` at the top, and the pending row is a 'tool:' row
+    (`runs/fls_top_ir.rst`).
+  - rtl: 3 outputs and 329 register next states differ over random cycles,
+    with 27 RTL and 3 netlist registers unpaired by name, while equiv and
+    gatesim pass. Synthesis had folded the register arrays `route_q`, `ev_q`
+    and `owed_q` into wider words and named their flip-flops after those. The
+    top's canonicalize step now maps them word by word (ed92f2e), and rtl
+    passes on the top synthesized that way, with every register and output
+    proved (`runs/fls_top_rtl_names.rst`). Route run 6 predates the fix.
+  - record: `runs/signoff.csv` holds run 1's figures, which run 2 improved
+    beyond the record's tolerance; the next whole run is to be made with
+    `--record`.
+- Cell count: 105,665 placed over all levels against about 113,000, with
+  N_HOLD = 2, its nearest setting.
+- Utilization: port 47.2% against 52% (its outline was widened for the PHY
+  pins), switch 54.8% against 46% and narrow switch 60.6% against 51% (about
+  4,500 hold buffers, mostly for shift).
+<<<<<<< HEAD
+- The locked limit files give a 3.0% static drop at every level, while the
+  requirements share 3% between levels (2.0% top, 1.0% partition);
+  `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
+  ports, top + switch 0.73%.
+- Mutant survivors: fls_switch's draw leaves three (sign-off run 5, and the
+  function run at 090bf91) and the top's draw one, all in the switch's output
+  stages. The mutants check passes at every level. None of the four changes
+  any pin of `fls_top` in any run, and no bench at those pins can kill them.
+  They need the local output to hold a flit, which it never does with
+  `out4_hold` tied to 0, a switch reset of one edge, which the reset
+  synchronizer never gives, or a holding entry written and read in the same
+  cycle, which the hold loop rules out (`runs/fls_switch_mutants.rst`).
+=======
+- Mutant survivors: fls_switch's draw in its sign-off run 5 left two (a clock
+  gate's clock inverted at another output's holding gate, and bit 237 of
+  holding entry 1 of the local output stuck at 0) and a control survivor,
+  `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
+  two-stage reset pipeline clears before any output sees it; the check
+  passes, and no test was written yet for the two.
+>>>>>>> ir
+- Narrow revision of the top: no run; `scripts/check_floorplan.tcl` and the
+  views targets know only base.
+
+## Use
+
+The test command, which CI runs (`.ci/run`), is:
+
+    make test
+
+It runs the RTL lint, the unit benches, the reference model's tests, the flat
+timing script's tests, the route repair step's tests (tclsh), the IR sum
+script's tests (`tests/ir/run.sh`), the four-state
+simulation, sign-off's function checks
+at every level (`signoff run --only lock,design,bench,coverage,mutants`), the
+flow through placement of the port partition with its floorplan check and
+scan shift, and `signoff run --early` at every level.
+
+Implementation and sign-off, outside CI (hours):
+
+    make final                    # partitions to GDS, their views, then the top
+    make signoff-fls_port         # one level's whole sign-off run
+    make signoff                  # every level, then measure, flat, fourstate, scan
+    make flat                     # flat timing from the sign-off outputs
+    make handoff                  # the block's hand-off views in build/handoff/fls_top
+    make measure                  # SLVT, channels, utilization, clock, IR sum
+    make measure-ir-top           # the top's IR drop with each partition's current where its cells are
+
 Each level is built at a fixed thread count, 4 for fls_port and fls_switch
 and 8 for fls_top (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
 Makefile), since results repeat exactly only at a fixed count.
