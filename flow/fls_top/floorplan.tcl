@@ -27,17 +27,6 @@ dict for {name x} [top_partition_x] {
 }
 set row_top [expr {$row_y + [top_row_height]}]
 
-# BAND ROUTING
-# The band under the partition row carries the PHY pins' vertical wires to
-# their buffers and up to the ports. Without blockages, global routing took
-# the band as a horizontal way round the ports for the far ports' buses (402
-# overflows there in run 8's repair route), which belong on M6 over ports 1
-# and 2. M4 and M6 are blocked along the band; M2 stays for the cells' pins.
-foreach layer {M4 M6} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    0 0 [[$block getDieArea] xMax] [expr {round($row_y * $dbu)}]
-}
-
 # Box in um of a placed partition
 proc partition_box {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
