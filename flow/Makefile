@@ -21,10 +21,14 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 # Synthesis maps to LVT alone; RVT and SLVT come in only through repair.
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-# M3 and M5 tracks at half a pitch (flow/common/tracks.tcl) at the levels whose
-# PHY pins meet, so that mirrored ports keep them on the top's tracks. The
-# platform sets MAKE_TRACKS itself, so only the command line wins.
+# M3 and M5 tracks at half a pitch (flow/common/tracks.tcl) at every level,
+# so that mirrored ports keep their PHY pins on the top's tracks. The switch's
+# local-port and configuration pins on M3 and M5 meet the top's tracks too: on
+# the platform's tracks they stood 9 and 12 nm off them, and no place of the
+# switch puts both layers on (top run 9: DRT-0073 at u_switch/cfg_node_id[0]).
+# The platform sets MAKE_TRACKS itself, so only the command line wins.
 TRACKS_fls_port := $(ROOT)/flow/common/tracks.tcl
+TRACKS_fls_switch := $(ROOT)/flow/common/tracks.tcl
 TRACKS_fls_top := $(ROOT)/flow/common/tracks.tcl
 
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
