@@ -84,6 +84,57 @@ most of them the local adapter's entry registers against ``lcl_in_flit`` and
 the PHY inputs) left 17 port and hold buffers without a site in the ten-row
 PHY buffer band, so the band has twelve rows from run 8 on.
 
+Run 9 (commit ffd132c with the band's routing limits of the next commit
+still to come) is the first top run on the closure pass's partitions: switch
+route run 2 (66.096 um) from its routed database, port route run 9 (72.144 um,
+PHY pins on M3 and M5) from its global-routed database, both written with the
+clock propagated. Eight threads, from synthesis to the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder alone
+     - after the balance
+     - after repair
+   * - top registers at SS (ps)
+     - 
+     - 454.8 to 507.8, mean 476.1
+     - 456.1 to 509.2, mean 477.2
+   * - partition registers at SS by their views (ps)
+     - 
+     - 427.1 to 519.5
+     - 429.2 to 520.5
+   * - flat insertion, skew at SS by the views (ps)
+     - 
+     - 519.5, 92.4
+     - 520.5, 91.4
+   * - top registers at FF (ps)
+     - 104.8 to 290.5
+     - 248.1 to 291.8
+     - 250.8 to 292.1
+   * - setup WNS at SS, hold WNS at FF (ps)
+     - 
+     - -137.4, -45.3
+     - -12.1, +8.2
+   * - clock buffers (balance)
+     - 345
+     - 951 (606)
+     - 951
+
+Hold repair inserted 6,510 buffers for 5,559 endpoints. Most are the local
+adapter's 2,104 entry registers against ``lcl_in_flit`` (its minimum input
+delay is 0 ps against the registers' mean arrival, so every entry register
+clocked after the mean needs delay) and the PHY inputs.
+
+Its global route stopped at pin access (DRT-0073, no access point for
+``u_switch/cfg_node_id[0]``). The port's PHY pins on M3 and M5 put the port's
+and the top's M3 and M5 tracks at half a pitch, and the switch, built on the
+platform's tracks, has its local-port and configuration pins 9 nm (M3) and
+12 nm (M5) off them. No x of the switch puts both layers on the tracks, since
+the two offsets differ by 3 nm and the pitches share 12 nm, so the switch is
+built on the half-pitch tracks too from the next commit on.
+
 Not yet measured: the flat figures over all levels on routed databases
 (``make measure-clock`` needs each level's sign-off run), clock-pin slew at TT,
 and the spread inside the local adapter's gated groups, which reaches 50 ps
