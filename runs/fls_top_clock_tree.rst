@@ -84,8 +84,7 @@ most of them the local adapter's entry registers against ``lcl_in_flit`` and
 the PHY inputs) left 17 port and hold buffers without a site in the ten-row
 PHY buffer band, so the band has twelve rows from run 8 on.
 
-Run 9 (commit ffd132c with the band's routing limits of the next commit
-still to come) is the first top run on the closure pass's partitions: switch
+Run 9 (commit 147c6f3) is the first top run on the closure pass's partitions: switch
 route run 2 (66.096 um) from its routed database, port route run 9 (72.144 um,
 PHY pins on M3 and M5) from its global-routed database, both written with the
 clock propagated. Eight threads, from synthesis to the tree:

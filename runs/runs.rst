@@ -403,7 +403,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 445.4 x 181.4 die; flat skew 92.6 ps and insertion 526.2 ps at SS by the views
      - fls_top_clock_tree
    * - fls_top run 9: closure partitions (switch route 2, port route 9 at global route), band limits, eight threads
-     - ffd132c
+     - 147c6f3
      - clock tree; global route stopped at pin access (DRT-0073 at u_switch/cfg_node_id[0], switch pins off the half-pitch tracks)
      - -137.4 (tree, before repair); -12.1 (tree, repaired)
      - 
