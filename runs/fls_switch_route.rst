@@ -74,3 +74,91 @@ obstructions, so no wire moved. The resizer's own threshold-voltage move
 (``repair_timing -sequence vt_swap -match_cell_footprint``) stopped with a
 segmentation fault in the global router on both partitions in a scratch run,
 and is not used.
+
+Run 2: chains by clock net, 66.096 um outline
+---------------------------------------------
+
+Runs: ``make -C flow fls_switch-place NUM_CORES=4``, then ``make -C flow
+fls_switch-final NUM_CORES=4``, at commit 67d90d6, from synthesis on an
+empty build folder, with the routed threshold-voltage ECO as the
+POST_DETAIL_ROUTE hook. Two changes from run 1, besides the shift budgets of
+89181f5, which the flow does not time:
+
+- The chains are ordered by clock net (``flow/fls_switch/scan_order.tcl``).
+  Run 1's order by place alone crossed from one clock gate's tree to another
+  at 3,592 of 5,423 hops, and those hops carried 3,251 of its hold buffers
+  (``runs/fls_switch_hold_buffers.rst``). Placed, run 2's chains change clock
+  net at 15 hops.
+- The outline is 66.096 um wide in place of 59.184 um (die 9,636.8 um2,
+  goal at most 10,400 um2), from run 1's placed area without its hold
+  buffers (4,309 um2) and the input hold buffers expected to remain.
+  The synthesized netlist is run 1's (25,022 cells), and the pins keep their
+  edges and order.
+
+The tree is built as in run 1. Its arrival figures are the FIGURE lines of
+``flow/common/cts_repair.tcl`` on placement parasitics, from the switch's
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (log)
+     - run 1
+     - run 2
+   * - placement (``3_5_place_dp.log``, ``3_6_place_repair_timing.log``)
+     - 27,378 cells with taps; setup at SS +0.2 ps
+     - 27,117 cells with taps; setup at SS +1.6 ps
+   * - clock tree (``4_1_cts.log``)
+     - 4,436 hold buffers (5,271 endpoints under the 10 ps margin); setup at
+       SS +0.2 ps, hold at FF +9.8 ps
+     - 923 hold buffers (1,198 endpoints); setup at SS +0.5 ps, hold at FF
+       +10.0 ps
+   * - arrival at SS, min / mean / max (ps)
+     - 238.5 / 276.1 / 291.8
+     - 261.9 / 276.2 / 297.0
+   * - arrival at FF, min / mean / max (ps)
+     - 135.1 / 158.4 / 170.5
+     - 147.7 / 157.9 / 174.7
+   * - global route (``5_1_grt.log``)
+     - no overflow; M2 50.0%, M3 54.3%, M4 43.3%; 264 hold buffers; 319,439
+       um; setup at SS +0.084 ps
+     - no overflow; M2 42.8%, M3 42.6%, M4 37.1%, M5 26.2%, M6 9.6%; 255
+       hold buffers; 285,150 um; setup at SS -0.568 ps (FLW-0009)
+   * - detailed route (``5_2_route.log``)
+     - 0 markers after 9 iterations; 264,850 um; 1 hour 20 minutes at 6
+       threads
+     - markers 14,551, 3,165, 2,703, 116, 8, 1, 1, 0; 235,822 um; 1 hour 46
+       minutes at 4 threads
+   * - routed ECO (``5_eco_vt.rpt``, extracted parasitics)
+     - setup at SS -6.75 to +5.15 ps, 10 swaps
+     - setup at SS +2.50 to +5.81 ps, one swap (``u_alloc/_2501_``, AOI22
+       to SLVT); hold at FF +1.90 ps
+   * - final report (``6_report.log``)
+     - drop 1.65 mV on VDD, 1.75 mV on VSS
+     - drop 1.62 mV on VDD, 1.72 mV on VSS
+   * - hold buffers in the final database (``scripts/hold_buffers.tcl``)
+     - 4,617
+     - 1,124
+   * - utilization (``make measure-utilization``)
+     - 54.8% (4,645.8 um2 over 8,471.6 um2)
+     - 45.6% (4,321.3 um2 over 9,475.6 um2)
+
+The ECO's report also names two nets within the 10% slew margin, not over
+Liberty's limit, whose wires alone make the slew
+(``u_crossbar/place5012``, ``g_output[4].u_output/place4766``).
+
+What the run leaves open:
+
+- The tree's mean arrival at SS stays at 276 ps against the partition's
+  250 ps budget, and its spread at 35 ps (run 1: 53 ps), under the 40 ps
+  limit but over the 25 ps aim. Scratch trees on run 1's placement with
+  larger or smaller leaf clusters (30 sinks and 60 um, 10 sinks and
+  20 um), a BUFx24 root and buffer list,
+  level balancing, a 40 um buffer distance and no gate insertion delay gave
+  means from 276 to 322 ps, none lower. The gated trees cross the whole
+  height under their clock gates, whose leaf stages take 39 to 54 ps, and
+  the ungated tree gets a 44 ps delay buffer to meet them.
+- 357 hops still carry hold buffers where a chain passes from one leaf to
+  another, and a new placement will have about as many. Leaves formed from
+  chain segments cut them to 123 in a scratch session
+  (``runs/fls_switch_hold_buffers.rst``); the flow does not have that step.
