@@ -150,8 +150,9 @@ Liberty's limit, whose wires alone make the slew
 What the run leaves open:
 
 - The tree's mean arrival at SS stays at 276 ps against the partition's
-  250 ps budget, and its spread at 35 ps (run 1: 53 ps), under the 40 ps
-  limit but over the 25 ps aim. Scratch trees on run 1's placement with
+  250 ps budget, and its spread is 35 ps here (run 1: 53 ps). Sign-off run 6
+  measures 275.1 ps and 41.5 ps of skew on extracted parasitics, against
+  40 ps (``runs/fls_switch_signoff.rst``). Scratch trees on run 1's placement with
   larger or smaller leaf clusters (30 sinks and 60 um, 10 sinks and
   20 um), a BUFx24 root and buffer list,
   level balancing, a 40 um buffer distance and no gate insertion delay gave

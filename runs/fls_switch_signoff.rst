@@ -1,6 +1,79 @@
 Switch partition sign-off
 =========================
 
+Run 6: SIGNOFF PASS, route run 2
+--------------------------------
+
+``signoff run signoff/fls_switch.toml -j 3 --out build/signoff/fls_switch
+--record`` at commit 67d90d6, on route run 2 (``runs/fls_switch_route.rst``),
+both modes, corners SS, TT and FF. The shift mode now takes the functional
+budgets at every pin (89181f5). Verdict::
+
+    SIGNOFF PASS fls_switch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``goals`` is judged for the first time (``die_area_um2`` at most 10,400) and
+passes. The run took 63 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``report.json``)
+     - run 5 (route run 1)
+     - run 6 (route run 2)
+   * - die, core (um)
+     - 59.184 x 145.8, 58.32 x 145.26
+     - 66.096 x 145.8, 65.232 x 145.26
+   * - die area (goal at most 10,400 um2)
+     - 8,629.0 um2
+     - 9,636.8 um2
+   * - utilization
+     - 54.8%
+     - 45.6%
+   * - placed cells, logic cells, registers
+     - 33,260, 22,943, 5,429
+     - 29,241, 22,943, 5,429
+   * - setup WNS at SS, func (TT, FF)
+     - +5.1 ps (+128.8 ps, +186.2 ps)
+     - +5.8 ps (+192.4 ps, +242.0 ps)
+   * - hold WNS at FF, func and shift (SS, TT)
+     - +0.8 ps (+17.4 ps, +7.4 ps)
+     - +1.9 ps (+20.3 ps, +12.8 ps)
+   * - setup WNS at SS, shift
+     - +6,847 ps
+     - +9,096.8 ps
+   * - clock latency, skew at SS; port skew; clock slew
+     - 280.9 ps, 51.9 ps; 33.2 ps; 29.4 ps
+     - 275.1 ps, 41.5 ps; 21.8 ps; 48.7 ps
+   * - static IR drop
+     - 0.19% (1.35 mV)
+     - 0.15% (1.04 mV)
+   * - power (workload)
+     - 12.6 mW
+     - 11.6 mW
+   * - wire length
+     - 
+     - 235,822 um
+   * - router markers, DRC markers judged
+     - 0, 0
+     - 0, 0
+   * - lines, branches; mutants (control)
+     - 100%, 100%; 93.3% (95.0%)
+     - 100%, 100%; 93.3% (95.0%)
+
+The mutant draw left the same survivors as run 5: a clock gate's clock
+inverted at another output's holding gate, bit 237 of holding entry 1 of the
+local output stuck at 0, and the control survivor in ``count_q``. The bench
+figures are those of the RTL with the request stages of 6f2d766 (13 cycles).
+
+The switch's own tree, at SS from its clock pin on extracted parasitics,
+has a mean arrival of 275.1 ps against its 250 ps budget and 41.5 ps of
+skew against 40 ps; neither is a check of this configuration. The scan
+shift simulation passed on the routed netlist (``SCAN_STAGE=6_final
+tests/scan/run.sh fls_switch``: six chains of 904 and 905 flops, 5,429 of
+5,429 scan flops chained). ``scripts/check_floorplan.tcl`` on the placed
+database fails utilization (43.0% against its window of 44% to 54%) and bit
+lanes, as pending states.
+
 Run 4: SIGNOFF PASS
 -------------------
 

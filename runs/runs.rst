@@ -342,3 +342,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 router markers; sign-off drc 0
      - 445.4 x 178.2 die
      - fls_top_route, fls_top_signoff, flat_timing
+   * - fls_switch route 2: chains by clock net, 66.096 um outline, routed ECO
+     - 67d90d6
+     - 6_final, GDS
+     - +0.5 (tree); -0.6 (global route); +5.8 (ECO); +5.8 sign-off
+     - 
+     - +10.0 (tree); +1.9 sign-off
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 66.096 x 145.8 die, 45.6%
+     - fls_switch_route, fls_switch_hold_buffers, fls_switch_signoff

@@ -13,17 +13,18 @@ each), the switch partition `fls_switch`, and the top `fls_top`.
 
 ![fls_top after routing](runs/fls_top_routed.png)
 
-*fls_port route run 5 (commit dd36bd9), fls_switch route run 1 with the
-routed ECO (4a6b3d7) and fls_top route run 6 (b03cdb0), each drawn by the
-flow's final report.*
+*fls_port route run 5 (commit dd36bd9), fls_switch route run 2 (67d90d6)
+and fls_top route run 6 (b03cdb0), each drawn by the flow's final report.*
 
 ## Status
 
-Signed off: `fls_port` (sign-off run 6) and `fls_switch` (sign-off run 5)
-each have a SIGNOFF PASS in both modes, base revision, rerun in this state of
-the RTL. The narrow revision of `fls_switch` is routed to GDS and passes 26
-of sign-off's checks; `record` fails only because `runs/signoff.csv` holds
-base's figures under the same name (`runs/fls_switch_narrow.rst`). `fls_top`
+Signed off: `fls_port` (sign-off run 6) and `fls_switch` (sign-off run 6,
+route run 2 at 66.096 x 145.8 um with its die-area goal) each have a SIGNOFF
+PASS in both modes, base revision, in this state of the RTL. The narrow
+revision of `fls_switch`, from route run 1's netlist and chains, is routed to
+GDS and passes 26 of sign-off's checks; `record` fails only because
+`runs/signoff.csv` holds base's figures under the same name
+(`runs/fls_switch_narrow.rst`). `fls_top`
 is not signed off: route run 6 reaches GDS with no router marker, and its
 sign-off run 2 passes 23 checks, levels and lvs among them, and leaves
 slack, electrical, clocks, ir and rtl open. Routing and drc failed there only
@@ -31,7 +32,7 @@ on their pending rows, under which nothing failed any more (no router marker,
 no judged DRC marker; the rows are removed), and record on run 1's stale
 figures in `runs/signoff.csv`. Each failing item
 has a pending row (`signoff/pending`). The narrow revision of the top has no
-run. The figures below come from runs at commits dd36bd9 to 6c855a0; each
+run. The figures below come from runs at commits dd36bd9 to 67d90d6; each
 names its run, and `runs/runs.rst` indexes the records.
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
@@ -74,16 +75,16 @@ flat`'s, with every level's netlist and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.1 ps; fls_top -111.8 ps (abstract), -120.8 ps (flat) | sign-off runs above; flat run 2 |
+| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.8 ps; fls_top -111.8 ps (abstract), -120.8 ps (flat) | sign-off runs above; flat run 2 |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, top sign-off run 2 |
 | port-in to port-out latency | at most 16 cycles | 12 cycles (13 with the request stages of 6f2d766) | same; bench on 6f2d766 |
 | cell count | about 113,000 placed cells | 105,665 over all levels (4 x 13,178 + 33,260 + 19,693) | `make measure-slvt`, top route run 6 |
-| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 54.8%, narrow switch 60.6% | `make measure-utilization` |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6% (route run 2), narrow switch 60.6% | `make measure-utilization` |
 | channels between partitions | at most 12 um | 10.2 to 10.4 um | `make measure-channels`, top route run 6 |
 | outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 6 |
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
-| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
+| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.15%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
 | bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
 
 ## Closed and open
@@ -147,8 +148,10 @@ Open (rows in `signoff/pending` where they have a figure):
 - Cell count: 105,665 placed over all levels against about 113,000, with
   N_HOLD = 2, its nearest setting.
 - Utilization: port 47.2% against 52% (its outline was widened for the PHY
-  pins), switch 54.8% against 46% and narrow switch 60.6% against 51% (about
-  4,500 hold buffers, mostly for shift).
+  pins) and narrow switch 60.6% against 51% (about 4,500 hold buffers, mostly
+  on scan hops). Base switch route run 2 orders its chains by clock net and
+  keeps 1,124 hold buffers in place of 4,617 (`runs/fls_switch_hold_buffers.rst`);
+  the narrow revision has not been run with these chains.
 - The locked limit files give a 3.0% static drop at every level, while the
   requirements share 3% between levels (2.0% top, 1.0% partition);
   `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
