@@ -13,17 +13,18 @@ each), the switch partition `fls_switch`, and the top `fls_top`.
 
 ![fls_top after routing](runs/fls_top_routed.png)
 
-*fls_port route run 5 (commit dd36bd9), fls_switch route run 1 with the
-routed ECO (4a6b3d7) and fls_top route run 6 (b03cdb0), each drawn by the
-flow's final report.*
+*fls_port route run 5 (commit dd36bd9), fls_switch route run 2 (67d90d6)
+and fls_top route run 6 (b03cdb0), each drawn by the flow's final report.*
 
 ## Status
 
-Signed off: `fls_port` (sign-off run 6) and `fls_switch` (sign-off run 5)
-each have a SIGNOFF PASS in both modes, base revision, rerun in this state of
-the RTL. The narrow revision of `fls_switch` is routed to GDS and passes 26
-of sign-off's checks; `record` fails only because `runs/signoff.csv` holds
-base's figures under the same name (`runs/fls_switch_narrow.rst`). `fls_top`
+Signed off: `fls_port` (sign-off run 6) and `fls_switch` (sign-off run 6,
+route run 2 at 66.096 x 145.8 um with its die-area goal) each have a SIGNOFF
+PASS in both modes, base revision, in this state of the RTL. The narrow
+revision of `fls_switch`, from route run 1's netlist and chains, is routed to
+GDS and passes 26 of sign-off's checks; `record` fails only because
+`runs/signoff.csv` holds base's figures under the same name
+(`runs/fls_switch_narrow.rst`). `fls_top`
 is not signed off: route run 6 reaches GDS with no router marker, and its
 sign-off run 2 passes 23 checks, levels and lvs among them, and leaves
 slack, electrical, clocks, ir and rtl open. Routing and drc failed there only
@@ -31,7 +32,7 @@ on their pending rows, under which nothing failed any more (no router marker,
 no judged DRC marker; the rows are removed), and record on run 1's stale
 figures in `runs/signoff.csv`. Each failing item
 has a pending row (`signoff/pending`). The narrow revision of the top has no
-run. The figures below come from runs at commits dd36bd9 to 6c855a0; each
+run. The figures below come from runs at commits dd36bd9 to 67d90d6; each
 names its run, and `runs/runs.rst` indexes the records.
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
@@ -74,22 +75,17 @@ flat`'s, with every level's netlist and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.1 ps; fls_top -111.8 ps (abstract), -120.8 ps (flat) | sign-off runs above; flat run 2 |
+| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.8 ps; fls_top -111.8 ps (abstract), -120.8 ps (flat) | sign-off runs above; flat run 2 |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, top sign-off run 2 |
 | port-in to port-out latency | at most 16 cycles | 12 cycles (13 with the request stages of 6f2d766) | same; bench on 6f2d766 |
 | cell count | about 113,000 placed cells | 105,665 over all levels (4 x 13,178 + 33,260 + 19,693) | `make measure-slvt`, top route run 6 |
-| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 54.8%, narrow switch 60.6% | `make measure-utilization` |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6% (route run 2), narrow switch 60.6% | `make measure-utilization` |
 | channels between partitions | at most 12 um | 10.2 to 10.4 um | `make measure-channels`, top route run 6 |
 | outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 6 |
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
-<<<<<<< HEAD
-| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.19%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
-| bench, coverage, mutants | sign-off's bars | pass at every level, with 3 survivors in the switch's draw and 1 in the top's | sign-off runs above; function runs at 090bf91 (`runs/fls_switch_mutants.rst`) |
-=======
-| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.24% / 0.21%, fls_switch 0.19%; fls_top 2.98% / 3.13% in sign-off's `ir`, which loads a partition at one row; 0.91% at the ports' pins and 1.44% at the top's own cells with each partition's current where its cells are; top + partition 1.11% at most | power and ir of port route run 5 and top route run 6 with the SRAM views of 090bf91 (`runs/fls_top_ir.rst`); `make measure-ir-top measure-ir-sum` |
+| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.15%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
 | bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
->>>>>>> ir
 
 ## Closed and open
 
@@ -137,50 +133,35 @@ Open (rows in `signoff/pending` where they have a figure):
   - clocks: clock-pin slew 69.2 ps at TT against 60 ps on 16 registers; flat
     skew 150.3 ps against 100 ps; the top's tree 529.0 ps against its 300 ps
     budget; 34.2 to 121.6 ps between partition and top registers against 25 ps.
-  - ir: sign-off's solver loads each hardened partition at one row across
-    its middle and reads 2.98% (VDD) and 3.13% (VSS) at u_port3 against the
-    top's 2.0% (route run 6, ports at 28.5 mW with the SRAM views of 090bf91).
-    With each partition's current drawn where its cells are, `make
-    measure-ir-top` gives 0.91% at the ports' pins and 1.44% at the top's own
-    cells, so the grid is unchanged. That script stands in for sign-off's
-    `ir` at the top, and the pending row is a 'tool:' row
-    (`runs/fls_top_ir.rst`).
+  - ir: 7.75% (VDD) and 8.14% (VSS) at the ports against 3%. The solver takes
+    each port's 106 mA at its mid-height row; eleven grid variants
+    (`runs/fls_top_ir.rst`) reached 3.01% at best within the deck's 640 nm
+    width limit, so the grid is unchanged.
   - rtl: 3 outputs and 329 register next states differ over random cycles,
-    with 27 RTL and 3 netlist registers unpaired by name, while equiv and
-    gatesim pass. Synthesis had folded the register arrays `route_q`, `ev_q`
-    and `owed_q` into wider words and named their flip-flops after those. The
-    top's canonicalize step now maps them word by word (ed92f2e), and rtl
-    passes on the top synthesized that way, with every register and output
-    proved (`runs/fls_top_rtl_names.rst`). Route run 6 predates the fix.
+    with 27 RTL and 3 netlist registers unpaired by name (`route_q`, `ev_q`,
+    `owed_q`, unpacked arrays that synthesis names otherwise), while equiv and
+    gatesim pass; before the reset copies were kept apart it was 22 outputs
+    and 2,913 registers.
   - record: `runs/signoff.csv` holds run 1's figures, which run 2 improved
     beyond the record's tolerance; the next whole run is to be made with
     `--record`.
 - Cell count: 105,665 placed over all levels against about 113,000, with
   N_HOLD = 2, its nearest setting.
 - Utilization: port 47.2% against 52% (its outline was widened for the PHY
-  pins), switch 54.8% against 46% and narrow switch 60.6% against 51% (about
-  4,500 hold buffers, mostly for shift).
-<<<<<<< HEAD
+  pins) and narrow switch 60.6% against 51% (about 4,500 hold buffers, mostly
+  on scan hops). Base switch route run 2 orders its chains by clock net and
+  keeps 1,124 hold buffers in place of 4,617 (`runs/fls_switch_hold_buffers.rst`);
+  the narrow revision has not been run with these chains.
 - The locked limit files give a 3.0% static drop at every level, while the
   requirements share 3% between levels (2.0% top, 1.0% partition);
   `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
   ports, top + switch 0.73%.
-- Mutant survivors: fls_switch's draw leaves three (sign-off run 5, and the
-  function run at 090bf91) and the top's draw one, all in the switch's output
-  stages. The mutants check passes at every level. None of the four changes
-  any pin of `fls_top` in any run, and no bench at those pins can kill them.
-  They need the local output to hold a flit, which it never does with
-  `out4_hold` tied to 0, a switch reset of one edge, which the reset
-  synchronizer never gives, or a holding entry written and read in the same
-  cycle, which the hold loop rules out (`runs/fls_switch_mutants.rst`).
-=======
 - Mutant survivors: fls_switch's draw in its sign-off run 5 left two (a clock
   gate's clock inverted at another output's holding gate, and bit 237 of
   holding entry 1 of the local output stuck at 0) and a control survivor,
   `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
   two-stage reset pipeline clears before any output sees it; the check
   passes, and no test was written yet for the two.
->>>>>>> ir
 - Narrow revision of the top: no run; `scripts/check_floorplan.tcl` and the
   views targets know only base.
 
@@ -191,8 +172,7 @@ The test command, which CI runs (`.ci/run`), is:
     make test
 
 It runs the RTL lint, the unit benches, the reference model's tests, the flat
-timing script's tests, the route repair step's tests (tclsh), the IR sum
-script's tests (`tests/ir/run.sh`), the four-state
+timing script's tests, the route repair step's tests (tclsh), the four-state
 simulation, sign-off's function checks
 at every level (`signoff run --only lock,design,bench,coverage,mutants`), the
 flow through placement of the port partition with its floorplan check and
@@ -206,22 +186,15 @@ Implementation and sign-off, outside CI (hours):
     make flat                     # flat timing from the sign-off outputs
     make handoff                  # the block's hand-off views in build/handoff/fls_top
     make measure                  # SLVT, channels, utilization, clock, IR sum
-    make measure-ir-top           # the top's IR drop with each partition's current where its cells are
 
-Each level is built at a fixed thread count, 4 for fls_port and fls_switch
-and 8 for fls_top (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
-Makefile), since results repeat exactly only at a fixed count.
-
-`make measure-ir-top` stands in for sign-off's `ir` at the top, whose solver
-loads each hardened partition at one row across its middle. It solves the
-top's grid with OpenROAD, with each partition's per-instance power placed on
-its nearest supply pin, and holds the worst drop to the top's 2.0%; `make
-measure-ir-sum` then holds the top's drop at each partition's pins plus the
-partition's own worst to 3%.
+Each level is built at the fixed thread count of its runs of record, 8 for
+fls_port and fls_top and 4 for fls_switch (`PORT_CORES`, `SWITCH_CORES`,
+`TOP_CORES` in the Makefile), since results repeat exactly only at a fixed
+count.
 
 Tools it needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3.11 or later (tomllib) with pytest, and rumur for
+Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3 with pytest, and rumur for
 `make model`. The ASAP7 platform is read from `$FLOW_HOME`; nothing of it is
 copied here.
 
