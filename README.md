@@ -7,163 +7,148 @@ local port to the coherence engine. The block is built in ASAP7 at 1.1 GHz in
 three levels: the port partition `fls_port` (placed four times, ten SRAM macros
 each), the switch partition `fls_switch`, and the top `fls_top`.
 
+![fls_top after the clock tree, run 9](runs/fls_top_placed.png)
+
+*fls_top run 9 after its clock tree (commit 147c6f3): ports 0 to 3 and the
+switch in the row, the PHY port buffers in the band under the ports, the
+repeater stages in the channels beyond ports 1 and 2, the local adapter in the
+north strip and the registers in the east reserve.*
+
 | fls_port, routed | fls_switch, routed |
 |---|---|
 | ![fls_port after routing](runs/fls_port_routed.png) | ![fls_switch after routing](runs/fls_switch_routed.png) |
 
-![fls_top after routing](runs/fls_top_routed.png)
-
-*fls_port route run 5 (commit dd36bd9), fls_switch route run 2 (67d90d6)
-and fls_top route run 6 (b03cdb0), each drawn by the flow's final report.*
+*fls_port route run 5 (commit dd36bd9) and fls_switch route run 2 (67d90d6),
+each drawn by the flow's final report.*
 
 ## Status
 
-Signed off: `fls_port` (sign-off run 6) and `fls_switch` (sign-off run 6,
-route run 2 at 66.096 x 145.8 um with its die-area goal) each have a SIGNOFF
-PASS in both modes, base revision, in this state of the RTL. The narrow
-revision of `fls_switch`, from route run 1's netlist and chains, is routed to
-GDS and passes 26 of sign-off's checks; `record` fails only because
-`runs/signoff.csv` holds base's figures under the same name
-(`runs/fls_switch_narrow.rst`). `fls_top`
-is not signed off: route run 6 reaches GDS with no router marker, and its
-sign-off run 2 passes 23 checks, levels and lvs among them, and leaves
-slack, electrical, clocks, ir and rtl open. Routing and drc failed there only
-on their pending rows, under which nothing failed any more (no router marker,
-no judged DRC marker; the rows are removed), and record on run 1's stale
-figures in `runs/signoff.csv`. Each failing item
-has a pending row (`signoff/pending`). The narrow revision of the top has no
-run. The figures below come from runs at commits dd36bd9 to 67d90d6; each
-names its run, and `runs/runs.rst` indexes the records.
+Nothing is signed off as a whole block. The figures below name their runs;
+`runs/runs.rst` indexes the records.
+
+- `fls_switch`: route run 2 (66.096 um outline, chains ordered by clock net)
+  has a SIGNOFF PASS in both modes (sign-off run 6, commit 67d90d6). Since
+  355abcf the switch is built on the half-pitch M3 and M5 tracks that the top
+  now uses, so its next run (route run 3) must be signed off again.
+- `fls_port`: the last SIGNOFF PASS is route run 5 of the first pass
+  (sign-off run 6). The closure pass moved the PHY pins to M3 and M5 on
+  half-pitch tracks. Three outlines at the 52% target (65.664 to 66.096 um,
+  route runs 6 to 8) stopped at global route, so the port stays at 72.144 um;
+  route run 10 there was in detailed route when this README was written.
+- `fls_top`: the last whole sign-off is run 2 on route run 6 (first pass,
+  FAIL on slack, electrical, clocks, ir, rtl and record). The closure pass
+  brought a PHY port buffer band, a designed clock tree with a balance step,
+  partition views with the clock propagated and register names kept through
+  synthesis. Run 9 on the closure partitions reached the tree with setup
+  -12.1 ps at SS and hold +8.2 ps at FF after repair, and its global route
+  stopped at the switch's pins, which were off the new tracks.
+- Narrow revision (the late change): the ECO flow `eco/narrow/` (`make
+  narrow`) places and routes the switch and the top again from base's
+  databases, with its own sign-off configurations. It has run on the first
+  pass's base databases only (`runs/narrow_eco.rst`).
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
-report: 9d52a36 keeps the seven reset distribution copies apart (synthesis had
-merged them; top sign-off run 1), and commit 6f2d766 (merged with this
-README) adds a register stage on the requests of ports 0 and 3 and on the
-route table beside the switch, since the switch's route lookup takes both
-straight from its pins (top route run 6: -111.8 ps abstract, -120.8 ps flat,
-all on those paths). Route run 6 and its sign-off are of the RTL before that
-merge; the top's next run takes the stages in.
+report: 9d52a36 keeps the seven reset distribution copies apart (top sign-off
+run 1), and 6f2d766 adds a register stage on the requests of ports 0 and 3 and
+on the route table beside the switch (top route run 6). No RTL changed in the
+closure pass.
 
-## First pass, base revision
+## Closure pass, base revision
 
 | figure | fls_port | fls_switch | fls_top |
 |---|---|---|---|
-| placed cells | 13,178 | 33,260 | 19,693 |
-| utilization (cells, taps, macros over the core) | 47.2% (target 52%) | 54.8% (target 46%); narrow 60.6% (target 51%) | not a target |
-| die, core (um) | 72.144 x 145.8, 71.28 x 145.26 | 59.184 x 145.8, 58.32 x 145.26; narrow 59.184 x 131.49 die | 445.392 x 178.2, 443.232 x 176.04 |
-| setup WNS at SS, func (abstract) | +9.1 ps | +5.1 ps (narrow +5.9 ps) | -111.8 ps, 62 endpoints |
-| hold WNS at FF, func (abstract) | +5.5 ps | +0.8 ps (narrow +2.9 ps) | -120.5 ps, 1,266 endpoints; PHY outputs -65.7 ps |
-| hold WNS at SS, shift (abstract) | pass | pass | -466.2 ps (pin-timed inputs) |
-| setup at SS / hold at FF, flat over all levels, func | +9.0 / +5.5 ps inside each port | +5.2 / +1.6 ps inside the switch | -120.8 ps (420 endpoints, far ports' requests) / -85.1 ps (1,361) |
-| setup / hold, flat, shift | no miss inside the ports | no miss inside the switch | +6,512.6 ps / -307.5 ps (1,543) |
-| clock insertion, skew at SS | 204.9 ps, 14.7 ps (own tree) | 280.9 ps, 51.9 ps (own tree) | flat 529.0 ps, 150.3 ps (limit 595 ps, 100 ps) |
-| static IR drop | 0.43% (3.04 mV) | 0.19% (1.35 mV); narrow 0.17% | 7.75% VDD, 8.14% VSS at u_port3 |
-| SLVT share | 0.50% | 1.02% | 13.44%; all levels 3.08% |
-| router markers, DRC markers judged, LVS | 0, 0, pass | 0, 0, pass | 0; 0 (162 of 810 windows); pass (traced to the partitions' pins) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (narrow: FAIL on record only) | FAIL: 23 passed; slack, electrical, clocks, ir, rtl open; record failed |
-| run | route run 5, sign-off run 6 | route run 1 + ECO, sign-off run 5; narrow run 1 | route run 6, sign-off run 2, flat run 2 |
+| run | route run 10 (72.144 um), in progress | route run 2, sign-off run 6 | run 9, to the clock tree |
+| die (um) | 72.144 x 145.8 (10,518.6 um2, goal 9,650) | 66.096 x 145.8 (9,636.8 um2, goal 10,400) | 452.736 x 181.44 (82,144 um2, goal 80,000) |
+| utilization | 47.2% (route run 5; target 52%) | 45.6% (target 46%) | not a target |
+| setup WNS at SS | | +5.8 ps (sign-off) | -12.1 ps (tree, repaired, estimated parasitics) |
+| hold WNS at FF | | +1.9 ps, both modes (sign-off) | +8.2 ps (tree, repaired) |
+| hold buffers | 1,227 in route run 5, 1,029 of them on functional inputs | 1,124 (4,617 in route run 1: scan hops 3,639 to 357) | 6,510 (5,559 endpoints) |
+| clock tree at SS | 204.9 ps, 14.7 ps (route run 5, own tree) | 275.1 ps, 41.5 ps (own tree, budget 250 ps, 40 ps) | top registers 456 to 509 ps; 520.5 ps and 91.4 ps over all levels by the views |
+| static IR drop | 0.24% / 0.21% (route run 5 with the SRAM views) | 0.15% | sign-off's one-row load 2.98% / 3.13% on route run 6; 0.91% at the ports and 1.44% at the top's cells with each partition's current where its cells are |
+| sign-off verdict | SIGNOFF PASS (route run 5, first pass) | SIGNOFF PASS | FAIL (route run 6, first pass) |
 
-Sources: `runs/fls_port_signoff.rst`, `runs/fls_switch_signoff.rst`,
-`runs/fls_switch_narrow.rst`, `runs/fls_top_signoff.rst`,
-`runs/flat_timing.rst`, the route records `runs/fls_*_route.rst`; cells,
-utilization, SLVT and channels from `make measure-slvt measure-utilization
-measure-channels` on the same databases. "Abstract" figures are sign-off's,
-with the partitions timed by their Liberty views; "flat" figures are `make
-flat`'s, with every level's netlist and parasitics.
+Sources: `runs/fls_switch_signoff.rst`, `runs/fls_switch_hold_buffers.rst`,
+`runs/fls_port_route.rst`, `runs/fls_top_clock_tree.rst`,
+`runs/fls_top_ir.rst`. Figures at the tree are the flow's own, on estimated
+parasitics; "by the views" means the partitions' registers counted from their
+clock pins by the middle and the ends of their views' clock tree path.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_port +9.1 ps, fls_switch +5.8 ps; fls_top -111.8 ps (abstract), -120.8 ps (flat) | sign-off runs above; flat run 2 |
-| throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload`, top sign-off run 2 |
-| port-in to port-out latency | at most 16 cycles | 12 cycles (13 with the request stages of 6f2d766) | same; bench on 6f2d766 |
-| cell count | about 113,000 placed cells | 105,665 over all levels (4 x 13,178 + 33,260 + 19,693) | `make measure-slvt`, top route run 6 |
-| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6% (route run 2), narrow switch 60.6% | `make measure-utilization` |
-| channels between partitions | at most 12 um | 10.2 to 10.4 um | `make measure-channels`, top route run 6 |
-| outline | about 2.5:1, long edge south | 445.392 x 178.2 um (2.50:1) | top route run 6 |
-| insertion delay, skew | at most 595 ps and 100 ps over all levels | 529.0 ps and 150.3 ps at SS | `make measure-clock`, flat run 2 |
-| SLVT share | at most 28% of cells | 3.08% | `make measure-slvt` |
-| static IR drop | 3% per rail, shared between levels (2.0% top, 1.0% partition) | fls_port 0.43%, fls_switch 0.15%; fls_top 7.75% / 8.14%; top + port 7.88% to 8.47% at the ports, top + switch 0.73% | sign-off runs above; `make measure-ir-sum` |
-| bench, coverage, mutants | sign-off's bars | pass at every level | sign-off runs above |
+| fabric clock, setup at SS | 0.909 ns met | fls_switch +5.8 ps; fls_top -12.1 ps at its tree, -111.8 ps at its last sign-off | switch sign-off run 6; top run 9; top sign-off run 2 |
+| throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload` |
+| port-in to port-out latency | at most 16 cycles | 13 cycles | bench `workload` |
+| cell count | about 113,000 placed cells | 105,665 over all levels at the first pass (N_HOLD = 2, its nearest setting) | `make measure-slvt`, top route run 6 |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6% | `make measure-utilization`; switch sign-off run 6 |
+| channels between partitions | at most 12 um | 10.0 um by the floorplan (top run 9); 10.2 to 10.4 um measured on route run 6 | `make measure-channels` |
+| outline | about 2.5:1, long edge south | 452.736 x 181.44 um (2.50:1) | top run 9 |
+| insertion delay, skew | at most 595 ps and 100 ps over all levels | 520.5 ps and 91.4 ps at SS by the views (top run 9); 529.0 ps and 150.3 ps measured flat on the first pass | top run 9; `make measure-clock`, flat run 2 |
+| SLVT share | at most 28% of cells | 3.08% (first pass) | `make measure-slvt` |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partitions 0.24% and 0.15%; top 0.91% to 1.44% by the own solve; top + partition 1.11% at most | `make measure-ir-top measure-ir-sum` on route run 6 |
+| bench, coverage, mutants | sign-off's bars | pass at every level; 3 survivors in the switch's draw and 1 in the top's, none observable at the top's pins | function runs at 090bf91 (`runs/fls_switch_mutants.rst`) |
 
 ## Closed and open
 
-Closed:
-- RTL of all three levels with unit benches (`tests/unit/`), and the top-level
-  bench (`tb/`, twelve runs, passing in RTL and on every level's
-  synthesized and final netlists). The contention run turns the fabric routes
-  round and takes another own node (27e8d35), which catches a route-table
-  mutant that survived before.
-- Reference model (`model/`) with its vectors in `tests/cases/`, and Murphi
-  models of the link protocol and the receive pipeline (`model/murphi/`).
-- Specification, interface description, design review table and integration
-  notes (`doc/`).
-- Constraints for `func` and `shift` at every level (`constraints/`), sign-off
-  configurations (`signoff/`), and the flow from RTL to GDS for every level
-  (`flow/`), with a routed threshold-voltage ECO in the partitions' flow
-  (`flow/common/eco_vt.tcl`) and repair on global-route parasitics at the top
-  (`flow/fls_top/grt_repair.tcl`).
-- `fls_port` and `fls_switch`: SIGNOFF PASS in both modes.
-- The top routes with no router marker (route run 6); its sign-off run 2
-  finds no routing or judged DRC marker and passes lvs, levels, structure,
-  equiv, gatesim, bench, coverage and mutants.
-- Hand-off views of the block: `make handoff` writes `build/handoff/fls_top`
-  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each
-  mode as written by OpenSTA) from the routed top.
-- Scan: a pattern shifted through all 24 chains of the whole routed block
-  (first pass; `SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch
-  fls_top`), and through the six chains of the narrow switch.
-- Flat timing (`scripts/flat_timing.tcl`, `make flat`) and the flat clock
-  measure (`scripts/measure_clock.tcl`) on every level's sign-off outputs
-  (`runs/flat_timing.rst`).
+Closed in the closure pass:
+- Locked limits copied again: the IR split (2.0% top, 1.0% partition), the
+  die-area goals, and shift inputs driven 4 to 6 ns after the scan clock,
+  which the top's shift SDC now takes.
+- SRAM views without the kit's power groups (`scripts/sram_views.py`, written
+  to `build/sram` at build time) for the flow and sign-off: the port's power
+  fell from 74.2 to 28.5 mW, and each macro counts exactly the estimate.
+- The top keeps every flip-flop's RTL name through synthesis, and `rtl`
+  passes on the synthesized top (`runs/fls_top_rtl_names.rst`).
+- The switch's hold buffers: chains ordered by clock net, 1,124 buffers in
+  place of 4,617, utilization 45.6% against 46%, SIGNOFF PASS at the 66.096 um
+  outline. Shift budgets of both partitions equal their functional ones.
+- The port's PHY pins on M3 and M5 on half-pitch tracks, and a script that
+  finds every PHY pin of the four instances on the top's tracks (`make
+  check-phy-pins`, with its bad input).
+- The top's PHY port buffers in a band under the partition row, one a PHY pin
+  on its column; the band's M4 and M6 are kept for its own wires.
+- The top's clock tree, designed: a BUFx16f trunk over the partition row, a
+  tap a group of top registers, trees under taps and gates, and a balance
+  step that brings every register and partition to one arrival at SS
+  (`runs/fls_top_clock_tree.rst`).
+- Partition views with the clock propagated through the partitions' own
+  trees. The first pass's views left the partitions' insertion out of every
+  arc, so the top had timed the partitions' registers at their clock pins.
+- The top's own IR solve with each partition's current where its cells are
+  (`make measure-ir-top`), and the IR sum against 3%.
+- The narrow revision as an ECO flow with its own sign-off configurations,
+  `[frozen]` tables and goals, pin-order files of both revisions
+  (`doc/pins/`), and `make handoff` for both revisions.
+- The design review's closure findings CR-1 to CR-5 are in
+  `doc/design_review.rst`.
 
 Open (rows in `signoff/pending` where they have a figure):
-- fls_top, sign-off run 2 (`runs/fls_top_signoff.rst`):
-  - slack: setup at SS -111.8 ps, all on the far ports' requests and the route
-    table into the switch's route lookup, which the stages of 6f2d766 are for;
-    hold at FF -120.5 ps (1,266 endpoints) where the top's registers clock up
-    to 139 ps apart and the clock tree's hold repair stopped at its buffer cap;
-    PHY output hold -111.6 ps at SS (ports clocked ahead of the top's mean);
-    shift hold -466.2 ps at the top's pin-timed inputs, which the flow does not
-    repair.
-  - electrical: 101 slew misses (worst 0.517 ns against 0.32 ns), and 2,568
-    PHY pins that meet a port partition's pin with no top buffer, as designed
-    (the partition buffers them inside).
-  - clocks: clock-pin slew 69.2 ps at TT against 60 ps on 16 registers; flat
-    skew 150.3 ps against 100 ps; the top's tree 529.0 ps against its 300 ps
-    budget; 34.2 to 121.6 ps between partition and top registers against 25 ps.
-  - ir: 7.75% (VDD) and 8.14% (VSS) at the ports against 3%. The solver takes
-    each port's 106 mA at its mid-height row; eleven grid variants
-    (`runs/fls_top_ir.rst`) reached 3.01% at best within the deck's 640 nm
-    width limit, so the grid is unchanged.
-  - rtl: 3 outputs and 329 register next states differ over random cycles,
-    with 27 RTL and 3 netlist registers unpaired by name (`route_q`, `ev_q`,
-    `owed_q`, unpacked arrays that synthesis names otherwise), while equiv and
-    gatesim pass; before the reset copies were kept apart it was 22 outputs
-    and 2,913 registers.
-  - record: `runs/signoff.csv` holds run 1's figures, which run 2 improved
-    beyond the record's tolerance; the next whole run is to be made with
-    `--record`.
-- Cell count: 105,665 placed over all levels against about 113,000, with
-  N_HOLD = 2, its nearest setting.
-- Utilization: port 47.2% against 52% (its outline was widened for the PHY
-  pins) and narrow switch 60.6% against 51% (about 4,500 hold buffers, mostly
-  on scan hops). Base switch route run 2 orders its chains by clock net and
-  keeps 1,124 hold buffers in place of 4,617 (`runs/fls_switch_hold_buffers.rst`);
-  the narrow revision has not been run with these chains.
-- The locked limit files give a 3.0% static drop at every level, while the
-  requirements share 3% between levels (2.0% top, 1.0% partition);
-  `make measure-ir-sum` adds them: top + port 7.88% to 8.47% at the four
-  ports, top + switch 0.73%.
-- Mutant survivors: fls_switch's draw in its sign-off run 5 left two (a clock
-  gate's clock inverted at another output's holding gate, and bit 237 of
-  holding entry 1 of the local output stuck at 0) and a control survivor,
-  `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
-  two-stage reset pipeline clears before any output sees it; the check
-  passes, and no test was written yet for the two.
-- Narrow revision of the top: no run; `scripts/check_floorplan.tcl` and the
-  views targets know only base.
+- fls_top: no routed database of the closure pass. Run 9 stopped at global
+  route, since the switch was built on the platform's M3 and M5 tracks and its
+  north pins stood off the top's half-pitch tracks. The switch's route run 3
+  on those tracks, then the top's next run, come first. Until the top is
+  signed off again, its rows quote sign-off run 2 (route run 6) with the
+  closure figures beside them.
+- fls_top: sign-off's `ir` loads each hardened partition at one row, and the
+  top's own solve stands in (a 'tool:' row).
+- fls_top: die area 82,144 um2 against the 80,000 um2 goal, which follows from
+  the port's 72.144 um outline.
+- fls_port: the 52% outline (die area goal 9,650 um2) missed global route
+  three times (route runs 6 to 8); utilization 47.2%.
+- fls_switch: the own tree at 275.1 ps and 41.5 ps against its 250 ps and
+  40 ps budget; `scripts/check_floorplan.tcl` reads 43.0% at placement against
+  its window of 44% to 54%, and the bit lanes 3.292 um against 0.457 um.
+- Cell count: 105,665 placed over all levels at the first pass against about
+  113,000.
+- Mutant survivors: the switch's draw leaves three and the top's one, all in
+  the switch's output stages. None changes any pin of `fls_top` in any run, so
+  no bench at those pins can kill them (`runs/fls_switch_mutants.rst`). The
+  local output's holding entries serve no function while `out4_hold` is tied
+  to 0, which is a weakness of the RTL that the freeze leaves in place.
+- Narrow revision: runs of record start from the signed-off base, which does
+  not exist yet.
+- Release 1.0: not tagged.
 
 ## Use
 
@@ -172,10 +157,10 @@ The test command, which CI runs (`.ci/run`), is:
     make test
 
 It runs the RTL lint, the unit benches, the reference model's tests, the flat
-timing script's tests, the route repair step's tests (tclsh), the four-state
-simulation, sign-off's function checks
-at every level (`signoff run --only lock,design,bench,coverage,mutants`), the
-flow through placement of the port partition with its floorplan check and
+timing script's tests, the route repair step's tests (tclsh), the IR scripts'
+tests (`tests/ir/run.sh`), the four-state simulation, sign-off's function
+checks at every level (`signoff run --only lock,design,bench,coverage,mutants`),
+the flow through placement of the port partition with its floorplan check and
 scan shift, and `signoff run --early` at every level.
 
 Implementation and sign-off, outside CI (hours):
@@ -184,18 +169,27 @@ Implementation and sign-off, outside CI (hours):
     make signoff-fls_port         # one level's whole sign-off run
     make signoff                  # every level, then measure, flat, fourstate, scan
     make flat                     # flat timing from the sign-off outputs
-    make handoff                  # the block's hand-off views in build/handoff/fls_top
+    make handoff                  # the block's hand-off views of both revisions
     make measure                  # SLVT, channels, utilization, clock, IR sum
+    make measure-ir-top           # the top's IR drop with each partition's current where its cells are
+    make check-phy-pins           # every PHY pin of the four ports on the top's tracks
+    make narrow                   # the late change: narrow switch and top from base's databases
 
-Each level is built at the fixed thread count of its runs of record, 8 for
-fls_port and fls_top and 4 for fls_switch (`PORT_CORES`, `SWITCH_CORES`,
-`TOP_CORES` in the Makefile), since results repeat exactly only at a fixed
-count.
+Each level is built at a fixed thread count, 4 for fls_port and fls_switch
+and 8 for fls_top (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
+Makefile), since results repeat exactly only at a fixed count.
+
+`make measure-ir-top` stands in for sign-off's `ir` at the top, whose solver
+loads each hardened partition at one row across its middle. It solves the
+top's grid with OpenROAD, with each partition's per-instance power placed on
+its nearest supply pin, and holds the worst drop to the top's 2.0%; `make
+measure-ir-sum` then holds the top's drop at each partition's pins plus the
+partition's own worst to 3%.
 
 Tools it needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3 with pytest, and rumur for
-`make model`. The ASAP7 platform is read from `$FLOW_HOME`; nothing of it is
-copied here.
+Verilator, Icarus Verilog, KLayout, Tcl (tclsh), Python 3.11 or later
+(tomllib) with pytest, and rumur for `make model`. The ASAP7 platform is read
+from `$FLOW_HOME`; nothing of it is copied here.
 
 `build/` holds every output and is not committed.
