@@ -129,14 +129,44 @@ top only move or mirror, so no later placement of the port changes a leaf.
      - 1,025 -> 238
      - 934 -> 245
 
-All are counted on ``4_cts.odb``, since runs 6 to 8 (commits 4c0ef16,
+These are counted on ``4_cts.odb``, since runs 6 to 8 (commits 4c0ef16,
 050885f, 6f7001f) stopped at global route. The scan hops fell from 89 to 5
 to 17, and the internal buffers on nets that also feed an SI pin from 17 to
 none. The functional inputs move with each new placement (``phy_rx_flit``
 took 692, 660, 743 and 567), and in run 7 they took back more than the
-chains gave. No routed
-count of the new chains exists yet, so the routed total after the change is
-not known.
+chains gave.
+
+Route run 9 went back to route run 5's outline and reached detailed route, so
+the two compare at the same outline. Its global-route database holds every
+hold buffer that a routed one would (detailed route and the routed ECO add
+none; route run 5 had 1,227 at both stages).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route run 5, global route (dd36bd9)
+     - route run 9, global route (2a8c959)
+   * - functional input
+     - 1,029 (``phy_rx_flit`` 697, ``sw_in_flit`` 293)
+     - 1,149 (816, 290)
+   * - scan hop
+     - 102
+     - 20
+   * - scan input
+     - 6
+     - 9
+   * - internal
+     - 90 (28 on a net that also feeds an SI pin)
+     - 37 (2)
+   * - total
+     - 1,227
+     - 1,215
+
+The chains' own buffers (hops, and internal nets that feed an SI pin) fell
+from 130 to 22. The receive inputs took 119 more in run 9, whose PHY pins
+stand on M3 and M5 and whose input registers were placed afresh, so the total
+moved by 12 only.
 
 Not done
 --------

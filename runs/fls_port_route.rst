@@ -512,27 +512,79 @@ GDS, views or sign-off came from them. What the 52% outline needs is more
 vertical room beside the logic, for example a narrower escape channel (the
 floorplan check holds it at 15 um) or a different place for the replay
 column, which changes the floorplan's plan and is not tried here. Route run 9
-goes back to 72.144 um with everything else of these runs kept.
+went back to 72.144 um with everything else of these runs kept.
+
+Route run 9 (72.144 um, PHY pins on M3 and M5)
+----------------------------------------------
+
+Runs: ``make -C flow fls_port-final NUM_CORES=4`` at commit 2a8c959, from the
+floorplan: route run 5's outline with the pin field, tracks and chains of
+runs 6 to 8. The 642 PHY pins run over x 42.0 to 71.6 um, 367 on M3 and 275
+on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - placement (``3_3_place_gp.log``, ``3_6_place_repair_timing.json``)
+     - RUDY at its minimum 1.19; setup at SS +88.6 ps; design area 4,719
+       um2, 46% utilization
+   * - clock tree (``4_1_cts.log``)
+     - SS setup +0.9 ps, SS hold +21.6 ps, FF hold +10.0 ps; arrival at SS
+       201.5 / 207.2 / 218.5 ps, at FF 116.8 / 120.7 / 128.5 ps; chain hops
+       between leaves 855 -> 244
+   * - global route (``5_1_grt.log``)
+     - no overflow, with no extra iteration (route run 5 needed 20); usage M2
+       37.0%, M3 51.7%, M4 37.7%, M5 37.9%; repair added 75 slew buffers and
+       193 hold buffers; setup at SS +0.447 ps (FLW-0009); design area 4,867
+       um2, 47%
+   * - detailed route (``5_2_route.log``)
+     - markers after each iteration: 4,584, 763, 578, 25, 9, 8, 8, 7, 7, 7,
+       7; stopped by hand in the twelfth, about 65 minutes in
+
+All 7 markers left were M5 spacing between a PHY pin's net and a strap, at
+the straps' south end (``5_route_drc.rpt-10.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:phy_tx_flit[252]
+        bbox = (65.4840, 0.3240) - (65.5320, 0.3710) on Layer M5
+
+The VDD strap of that pair spans x 65.364 to 65.484 um from y 0.324 um up,
+and the pin stands at 65.532 to 65.556 um, one M5 track clear. The router's
+wire leaves the pin northwards on the same track, and its V4 via just above
+the strap's end came closer than the spacing allows. Seven of the 275 M5 pins
+had such a via, and the stubborn-tile iterations did not move them.
+
+Fix (commit c50c92e): an M5 pin keeps two tracks clear of a strap (0.096 um
+edge to edge, checked on a new floorplan). No 6_final, GDS, sign-off views or
+sign-off came from run 9. Views for the top's implementation were written from
+its global route (``make -C flow fls_port-impl-views``, ``build/flow/views_impl``);
+their pins are run 9's. With the fix the pins are spread over a different
+set of tracks, and 364 of the 642 stand elsewhere on a new floorplan (285 of
+them on the other layer), so the top must read new views after the next run.
 
 PHY pins at the top
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-phy-pins`` ran on a top floorplan (``2_1_floorplan.odb``) built
-with the port's abstract written from run 7's floorplan and the top's netlist
-synthesized at commit 090bf91, with the top's tracks from
-``flow/common/tracks.tcl``::
+``make check-phy-pins`` ran on two top floorplans (``2_1_floorplan.odb``),
+built from the top's netlist as synthesized at commit 090bf91 with the top's
+tracks from ``flow/common/tracks.tcl``: one with the port's abstract written
+from run 7's floorplan (66.096 um, 276 M5 pins), and one with run 9's views
+for the top's implementation (72.144 um)::
 
     top M3 tracks: offset 0.018 um, pitch 0.036 um
     top M5 tracks: offset 0.024 um, pitch 0.048 um
-    u_port0 R0: 642 PHY pins (M5 276, M3 366), 0 off track
-    u_port1 R0: 642 PHY pins (M5 276, M3 366), 0 off track
-    u_port2 MY: 642 PHY pins (M5 276, M3 366), 0 off track
-    u_port3 MY: 642 PHY pins (M5 276, M3 366), 0 off track
+    u_port0 R0: 642 PHY pins (M5 275, M3 367), 0 off track
+    u_port1 R0: 642 PHY pins (M5 275, M3 367), 0 off track
+    u_port2 MY: 642 PHY pins (M5 275, M3 367), 0 off track
+    u_port3 MY: 642 PHY pins (M5 275, M3 367), 0 off track
     CHECK PASS phy_pins: 2568 PHY pins of 4 copies on the top's M3 and M5 tracks
 
-With u_port2 moved one M3 pitch east (``tests/cases/phy_pins/port2_one_track.txt``,
-``make check-phy-pins-test``) it fails on all 276 of that copy's M5 pins and
-none of its M3 pins, as it should. The top floorplan used the switch's views
+Both passed. With u_port2 moved one M3 pitch east
+(``tests/cases/phy_pins/port2_one_track.txt``, ``make check-phy-pins-test``)
+the check fails on every M5 pin of that copy (276 and 275) and none of its M3
+pins, as it should. The top floorplan used the switch's views
 of the switch's sign-off run, whose M3 and M5 pins still stand on the
 platform's tracks (0.009 and 0.012 um), a quarter pitch off
 the top's new ones; the check covers only PHY pins and did not look at them.
