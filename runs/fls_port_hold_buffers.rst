@@ -147,26 +147,33 @@ none; route run 5 had 1,227 at both stages).
    * - class
      - route run 5, global route (dd36bd9)
      - route run 9, global route (2a8c959)
+     - route run 10, global route (106e334)
    * - functional input
      - 1,029 (``phy_rx_flit`` 697, ``sw_in_flit`` 293)
      - 1,149 (816, 290)
+     - 1,013
    * - scan hop
      - 102
      - 20
+     - 17
    * - scan input
      - 6
      - 9
+     - 6
    * - internal
      - 90 (28 on a net that also feeds an SI pin)
      - 37 (2)
+     - 26
    * - total
      - 1,227
      - 1,215
+     - 1,062
 
 The chains' own buffers (hops, and internal nets that feed an SI pin) fell
-from 130 to 22. The receive inputs took 119 more in run 9, whose PHY pins
-stand on M3 and M5 and whose input registers were placed afresh, so the total
-moved by 12 only.
+from 130 to 22 in run 9. The receive inputs took 119 more there, whose PHY
+pins stand on M3 and M5 and whose input registers were placed afresh, so the
+total moved by 12 only; in run 10 the inputs took 1,013 and the total was
+1,062 (-165).
 
 Not done
 --------

@@ -564,6 +564,33 @@ their pins are run 9's. With the fix the pins are spread over a different
 set of tracks, and 364 of the 642 stand elsewhere on a new floorplan (285 of
 them on the other layer), so the top must read new views after the next run.
 
+Route run 10 (72.144 um, M5 pins two tracks off the straps)
+-----------------------------------------------------------
+
+Runs: ``make -C flow fls_port-final NUM_CORES=4`` at commit 106e334 (the flow
+of c50c92e), from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log)
+   * - clock tree (``4_1_cts.log``)
+     - SS setup +30.5 ps, SS hold +25.3 ps, FF hold +10.0 ps; arrival at SS
+       199.2 / 208.1 / 217.5 ps, at FF 115.5 / 121.3 / 128.7 ps; chain hops
+       between leaves 873 -> 239
+   * - global route (``5_1_grt.log``)
+     - no overflow after 13 extra iterations; usage M2 34.6%, M3 46.9%, M4
+       34.2%, M5 30.0%; repair added 74 slew buffers and 133 hold buffers;
+       setup at SS +0.431 ps (FLW-0009)
+   * - detailed route (``5_2_route.log``)
+     - markers after iterations 0 to 2: 5,013, 1,040, 944; stopped at the end
+       of the session, 42 minutes in, on a machine with a load of about 9
+
+The run was stopped for lack of time, not for want of convergence, so whether
+the M5 markers of run 9 are gone is not known. No 6_final, GDS, views or
+sign-off came from it.
+
 PHY pins at the top
 ~~~~~~~~~~~~~~~~~~~
 

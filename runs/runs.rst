@@ -362,6 +362,16 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 7 router markers (M5 pins at the straps)
      - 71.3 x 145.3 core, 47% at global route
      - fls_port_route, fls_port_hold_buffers
+   * - fls_port route 10, 72.144 um, M5 pins two tracks off the straps
+     - 106e334
+     - detailed route, stopped at iteration 3 (out of time)
+     - +0.4 (global route)
+     - 
+     - +10.0 (tree)
+     - 0
+     - 944 after iteration 2
+     - 71.3 x 145.3 core
+     - fls_port_route, fls_port_hold_buffers
    * - fls_switch narrow run 1 (131.49 um tall, 51%), routed ECO
      - 9d52a36 config
      - 6_final, GDS

@@ -13,7 +13,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 # utilization, but never below 72.144 um. At 65.664 um (52%) the strip east
 # of the SRAM columns is 23.6 um wide, and global routing overflowed across
 # the replay column and in the strip in three tries (route runs 6 to 8),
-# while 72.144 um routes. The PHY pins stand on M3 and M5 together, with both
+# while 72.144 um passes it without overflow. The PHY pins stand on M3 and M5 together, with both
 # layers' tracks set for mirrored copies at the top (TRACKS in flow/Makefile),
 # so that the 52% outline needs no other pin change.
 export PARTITION_HEIGHT = 145.8
