@@ -33,8 +33,12 @@ Nothing is signed off as a whole block. The figures below name their runs;
 - `fls_port`: the last SIGNOFF PASS is route run 5 of the first pass
   (sign-off run 6). The closure pass moved the PHY pins to M3 and M5 on
   half-pitch tracks. Three outlines at the 52% target (65.664 to 66.096 um,
-  route runs 6 to 8) stopped at global route, so the port stays at 72.144 um;
-  route run 10 there was in detailed route when this README was written.
+  route runs 6 to 8) stopped at global route, so the port stays at 72.144 um.
+  There route run 9 routed to 7 markers (M5 PHY pins against the ends of the
+  M5 straps), and route run 10, with those pins two tracks clear of the
+  straps, passed global route with no overflow and was stopped in detailed
+  route (944 markers after its second iteration). No port of the closure pass
+  has a GDS or a sign-off run.
 - `fls_top`: the last whole sign-off is run 2 on route run 6 (first pass,
   FAIL on slack, electrical, clocks, ir, rtl and record). The closure pass
   brought a PHY port buffer band, a designed clock tree with a balance step,
@@ -57,13 +61,13 @@ closure pass.
 
 | figure | fls_port | fls_switch | fls_top |
 |---|---|---|---|
-| run | route run 10 (72.144 um), in progress | route run 2, sign-off run 6 | run 9, to the clock tree |
+| run | route run 10 (72.144 um), global route | route run 2, sign-off run 6 | run 9, to the clock tree |
 | die (um) | 72.144 x 145.8 (10,518.6 um2, goal 9,650) | 66.096 x 145.8 (9,636.8 um2, goal 10,400) | 452.736 x 181.44 (82,144 um2, goal 80,000) |
 | utilization | 47.2% (route run 5; target 52%) | 45.6% (target 46%) | not a target |
 | setup WNS at SS | | +5.8 ps (sign-off) | -12.1 ps (tree, repaired, estimated parasitics) |
 | hold WNS at FF | | +1.9 ps, both modes (sign-off) | +8.2 ps (tree, repaired) |
-| hold buffers | 1,227 in route run 5, 1,029 of them on functional inputs | 1,124 (4,617 in route run 1: scan hops 3,639 to 357) | 6,510 (5,559 endpoints) |
-| clock tree at SS | 204.9 ps, 14.7 ps (route run 5, own tree) | 275.1 ps, 41.5 ps (own tree, budget 250 ps, 40 ps) | top registers 456 to 509 ps; 520.5 ps and 91.4 ps over all levels by the views |
+| hold buffers | 1,062 at route run 10's global route (1,227 in route run 5; scan hops 102 to 17) | 1,124 (4,617 in route run 1: scan hops 3,639 to 357) | 6,510 (5,559 endpoints) |
+| clock tree at SS | mean 208.1 ps, 199.2 to 217.5 ps (route run 10, own tree, estimated parasitics) | 275.1 ps, 41.5 ps (own tree, budget 250 ps, 40 ps) | top registers 456 to 509 ps; 520.5 ps and 91.4 ps over all levels by the views |
 | static IR drop | 0.24% / 0.21% (route run 5 with the SRAM views) | 0.15% | sign-off's one-row load 2.98% / 3.13% on route run 6; 0.91% at the ports and 1.44% at the top's cells with each partition's current where its cells are |
 | sign-off verdict | SIGNOFF PASS (route run 5, first pass) | SIGNOFF PASS | FAIL (route run 6, first pass) |
 
