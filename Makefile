@@ -14,7 +14,8 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
 .PHONY: $(LEVEL_SIGNOFF) test lint unit unit-% pytest bench function early-% check-floorplan vectors model \
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
-        measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views
+        measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views \
+        narrow
 
 # CI
 test: lint unit pytest flat-test flow-test fourstate function check-floorplan early
@@ -137,6 +138,12 @@ measure-clock-port:
 # the routed top
 handoff:
 	$(MAKE) -C flow fls_top-handoff NUM_CORES=$(THREADS)
+
+# NARROW REVISION (eco/narrow/): the switch and the top placed and routed again
+# from base's databases, at a thread count of its own
+NARROW_CORES ?= 3
+narrow:
+	$(MAKE) -f eco/narrow/Makefile narrow NUM_CORES=$(NARROW_CORES)
 
 # IMPLEMENTATION
 synth:

@@ -38,18 +38,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
 # (flow/common/eco_vt.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/eco_vt.tcl
 
-# NARROW REVISION
-# The east reserve is cut off and the switch is placed again 10% shorter at
-# 51%. 487 rows (131.49 um) keep the base width of 59.184 um by the outline's
-# own rule; its bottom edge stays where it is in the top, and the pin script
-# spreads the lanes over the shorter edges. Placement density keeps base's
-# margin of about 9 points over the placed utilization.
-ifeq ($(FLOW_VARIANT),narrow)
-export PARTITION_HEIGHT = 131.49
-export PARTITION_UTILIZATION = 0.51
-export PLACE_DENSITY = 0.61
-endif
-
 # scan_en gates the clock at each clock gate ahead of the reference pin that
 # the port budgets may name, and report_checks -from then does not end.
 export SKIP_REPORT_METRICS = 1

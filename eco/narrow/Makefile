@@ -1,0 +1,113 @@
+# Narrow revision: the east 10% of the block's width ceded. Built from base's
+# databases, which flow/Makefile makes; base's files are read, never written.
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+ECO := $(ROOT)/eco/narrow
+NUM_CORES ?= 3
+
+# Cells kept out as in flow/Makefile
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+results = $(ROOT)/build/flow/$(1)/results/asap7/$(1)/$(2)
+narrow_orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO)/$(1).mk \
+  WORK_HOME=$(ROOT)/build/flow/$(1) FLOW_VARIANT=narrow NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
+
+.PHONY: narrow switch top switch-place switch-cts switch-grt switch-views-impl switch-views \
+        top-floorplan top-place top-cts top-grt top-route check-port
+
+narrow: switch top
+
+# SWITCH
+SWITCH_BASE := $(call results,fls_switch,base)
+SWITCH := $(call results,fls_switch,narrow)
+switch_orfs = $(call narrow_orfs,fls_switch)
+
+$(SWITCH)/2_floorplan.odb: $(SWITCH_BASE)/3_place.odb $(SWITCH_BASE)/6_final.odb $(ECO)/switch_floorplan.tcl $(ECO)/fls_switch.mk
+	$(switch_orfs) run RUN_SCRIPT=$(ECO)/switch_floorplan.tcl RUN_LOG_NAME_STEM=2_eco_floorplan \
+	  ECO_START_ODB=$(SWITCH_BASE)/3_place.odb ECO_BASE_FINAL_ODB=$(SWITCH_BASE)/6_final.odb
+$(SWITCH)/3_place.odb: $(SWITCH)/2_floorplan.odb
+	$(switch_orfs) do-place
+$(SWITCH)/4_cts.odb: $(SWITCH)/3_place.odb
+	$(switch_orfs) do-cts
+$(SWITCH)/5_1_grt.odb: $(SWITCH)/4_cts.odb
+	$(switch_orfs) do-5_1_grt
+$(SWITCH)/5_route.odb: $(SWITCH)/5_1_grt.odb
+	$(switch_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SWITCH)/6_final.gds: $(SWITCH)/5_route.odb
+	$(switch_orfs) do-finish do-gds
+
+switch-place: $(SWITCH)/3_place.odb
+switch-cts: $(SWITCH)/4_cts.odb
+switch-grt: $(SWITCH)/5_1_grt.odb
+switch: $(SWITCH)/6_final.gds switch-views
+
+# Views of the narrow switch for the top, one corner a session, from its
+# routed database, or from its global route for a top run ahead of that
+VIEWS := $(ROOT)/build/flow/views_narrow
+IMPL_VIEWS := $(ROOT)/build/flow/views_narrow_impl
+switch_views = $(switch_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=$(1) \
+  ABSTRACT_ODB=$(2) VIEWS_DIR=$(3)/fls_switch RUN_LOG_NAME_STEM=views_$(1)
+$(IMPL_VIEWS)/fls_switch/fls_switch_fast.lib: $(SWITCH)/5_1_grt.odb
+	$(call switch_views,slow,5_1_grt.odb,$(IMPL_VIEWS)) && $(call switch_views,typical,5_1_grt.odb,$(IMPL_VIEWS)) && \
+	  $(call switch_views,fast,5_1_grt.odb,$(IMPL_VIEWS))
+$(VIEWS)/fls_switch/fls_switch_fast.lib: $(SWITCH)/6_final.gds
+	$(call switch_views,slow,6_final.odb,$(VIEWS)) && $(call switch_views,typical,6_final.odb,$(VIEWS)) && \
+	  $(call switch_views,fast,6_final.odb,$(VIEWS))
+switch-views-impl: $(IMPL_VIEWS)/fls_switch/fls_switch_fast.lib
+switch-views: $(VIEWS)/fls_switch/fls_switch_fast.lib
+
+# TOP
+# The top reads base's port views and GDS, which must stay the files that
+# its floorplan started from, and the narrow switch's views (TOP_VIEWS names
+# the impl views for a run ahead of the switch's detailed route).
+TOP_BASE := $(call results,fls_top,base)
+TOP := $(call results,fls_top,narrow)
+TOP_VIEWS ?= $(VIEWS)
+PORT_FILES := $(ROOT)/build/flow/views/fls_port/fls_port.lef \
+  $(foreach corner,slow typical fast,$(ROOT)/build/flow/views/fls_port/fls_port_$(corner).lib) \
+  $(call results,fls_port,base)/6_final.gds
+top_orfs = $(call narrow_orfs,fls_top) NARROW_VIEWS_DIR=$(TOP_VIEWS)
+
+$(TOP)/eco_start.def: $(TOP_BASE)/3_place.odb
+	mkdir -p $(TOP)
+	ODB=$< DEF=$@ openroad -exit -no_splash -threads 1 $(ECO)/write_def.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/eco_start.def $(TOP_VIEWS)/fls_switch/fls_switch_fast.lib $(ECO)/top_floorplan.tcl $(ECO)/fls_top.mk
+	sha256sum $(PORT_FILES) > $(TOP)/port_files.sha256
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_floorplan.tcl RUN_LOG_NAME_STEM=2_eco_floorplan \
+	  ECO_START_DEF=$(TOP)/eco_start.def ECO_START_SDC=$(TOP_BASE)/3_place.sdc ECO_BASE_ODB=$(TOP_BASE)/3_place.odb
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
+	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(top_orfs) do-place
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb
+	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(top_orfs) do-cts
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
+	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(top_orfs) NARROW_VIEWS_DIR=$(VIEWS) do-finish do-gds
+
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top: $(TOP)/6_final.gds
+
+# The port's views and GDS against the copy of their digests taken at the floorplan
+check-port:
+	sha256sum -c $(TOP)/port_files.sha256
+
+# POWER FEED POINTS of the narrow top for sign-off's IR check, from its routed
+# database (TOP_ODB may name an earlier stage: the grid is made at the floorplan)
+TOP_ODB ?= $(TOP)/6_final.odb
+.PHONY: sources
+sources:
+	mkdir -p $(ROOT)/build/sources
+	ODB=$(TOP_ODB) OUT=$(ROOT)/build/sources/fls_top_narrow.sources.toml \
+	  openroad -exit -no_splash -threads 1 $(ROOT)/scripts/power_sources.tcl

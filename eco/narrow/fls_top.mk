@@ -1,0 +1,23 @@
+# The top of the narrow revision: base's configuration, placed again from
+# base's database on a die cut to 90% of base's width by
+# eco/narrow/top_floorplan.tcl
+include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/fls_top/config.mk
+
+# PARTITION VIEWS
+# The port partition is base's, frozen: its views and GDS are base's own
+# files. The switch's come from the narrow switch (NARROW_VIEWS_DIR).
+NARROW_VIEWS_DIR ?= $(ROOT_DIR)/build/flow/views_narrow
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(VIEWS_DIR)/fls_port/fls_port.lef $(NARROW_VIEWS_DIR)/fls_switch/fls_switch.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+                        $(VIEWS_DIR)/fls_port/fls_port_slow.lib $(NARROW_VIEWS_DIR)/fls_switch/fls_switch_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+                        $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(NARROW_VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+export ADDITIONAL_GDS = $(ROOT_DIR)/build/flow/fls_port/results/asap7/fls_port/base/6_final.gds \
+                        $(ROOT_DIR)/build/flow/fls_switch/results/asap7/fls_switch/narrow/6_final.gds
+
+# FLOORPLAN
+export ECO_WIDTH_SHARE = 0.90
+
+# PLACEMENT
+# Base's chains come with the netlist and are not stitched again.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =

@@ -1,0 +1,154 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_COMMON)/pins.tcl
+source $::env(LEVEL_DIR)/geometry.tcl
+
+# START
+# Base's placed top, read as DEF over the narrow switch's LEF: the netlist
+# with base's chains, the partitions where base put them, every pin at base's
+# coordinates.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_START_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+
+# OUTLINE
+# The die keeps its west edge and height and loses the east 10% of its width,
+# rounded down to the manufacturing grid.
+lassign [die_box] x0 y0 base_x1 y1
+set x1 [expr {$x0 + floor([[$block getDieArea] dx] * $::env(ECO_WIDTH_SHARE) / $grid + 1e-6) * $grid / $dbu}]
+set core_x1 [expr {$x1 - $::top_margin}]
+utl::info FLW 970 [format "narrow outline: %.3f x %.3f um, base %.3f x %.3f um" \
+  [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$base_x1 - $x0}] [expr {$y1 - $y0}]]
+
+# Every partition and every signal pin but the AHB pins must lie inside the
+# new die. The supply pins are the grid's, which is made again.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] / double($dbu) > $core_x1} {
+    utl::error FLW 971 "[$inst getName] reaches x [expr {[$box xMax] / double($dbu)}] um, beyond the narrow core"
+  }
+}
+set ahb {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      odb::dbBPin_destroy $bpin
+    } elseif {[string match ahb_* $name]} {
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+      lappend ahb [list $name $layer [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      odb::dbBPin_destroy $bpin
+    } elseif {[$box xMax] / double($dbu) > $x1} {
+      utl::error FLW 972 "pin $name lies beyond the narrow die"
+    }
+  }
+}
+
+# CLEARING
+# Rows, tracks, supply wires and taps follow the outline, so they are made
+# again; the top's cells are placed again, the partitions stay.
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+foreach track_grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $track_grid
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    odb::dbInst_destroy $inst
+  } elseif {[$master isBlock]} {
+    $inst setPlacementStatus FIRM
+  } else {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# FLOORPLAN
+initialize_floorplan -die_area [list $x0 $y0 $x1 $y1] \
+  -core_area [list [expr {$x0 + $::top_margin}] [expr {$y0 + $::top_margin}] $core_x1 [expr {$y1 - $::top_margin}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# AHB PINS
+# On the new east edge in base's order, each at base's height and on base's layer
+foreach entry $ahb {
+  lassign $entry name layer y
+  edge_pin $name east $layer $y
+}
+utl::info FLW 973 "narrow outline: [llength $ahb] AHB pins moved to x $x1 um"
+
+# REGIONS
+# As in base, with the registers in the north strip over port 3, the part of
+# the strip nearest the AHB pins, since the east reserve is gone.
+proc top_region {name x0 y0 x1 y1 prefixes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string match "$prefix/*" [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  utl::info FLW 974 "region $name: $count cells"
+}
+
+# Box in um of a placed partition
+proc partition_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+lassign [core_box] - core_y0 - core_y1
+lassign [partition_box u_port0] - row_y west_x0
+set row_top [expr {$row_y + [top_row_height]}]
+lassign [partition_box u_port1] west_x1 - beside_west_x0
+lassign [partition_box u_switch] beside_west_x1 - beside_east_x0
+lassign [partition_box u_port2] beside_east_x1 - east_x0
+lassign [partition_box u_port3] east_x1
+
+top_region channel_west [expr {$west_x0 + $::top_halo}] $row_y [expr {$west_x1 - $::top_halo}] $row_top \
+  {u_rep_in0 u_rep_out0}
+top_region channel_east [expr {$east_x0 + $::top_halo}] $row_y [expr {$east_x1 - $::top_halo}] $row_top \
+  {u_rep_in3 u_rep_out3}
+top_region beside_switch_west [expr {$beside_west_x0 + $::top_halo}] $row_y \
+  [expr {$beside_west_x1 - $::top_halo}] $row_top {u_req_stage0}
+top_region beside_switch_east [expr {$beside_east_x0 + $::top_halo}] $row_y \
+  [expr {$beside_east_x1 - $::top_halo}] $row_top {u_req_stage3}
+lassign [partition_box u_port1] strip_x0
+lassign [partition_box u_port2] - - strip_x1
+top_region north_strip $strip_x0 [expr {$core_y1 - $::top_strip}] $strip_x1 $core_y1 {u_local u_cfg_stage}
+top_region north_strip_east $east_x0 [expr {$core_y1 - $::top_strip}] $core_x1 $core_y1 {u_regs}
+
+# TAPS AND GRID
+source $::env(TAPCELL_TCL)
+source $::env(PDN_TCL)
+pdngen
+
+orfs_write_db $::env(RESULTS_DIR)/2_floorplan.odb
+file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/2_floorplan.sdc
