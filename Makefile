@@ -15,10 +15,10 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
         measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views \
-        narrow
+        narrow pin-orders pin-moves pin-moves-test
 
 # CI
-test: lint unit pytest flat-test flow-test fourstate function check-floorplan early
+test: lint unit pytest flat-test flow-test pin-moves-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -144,6 +144,22 @@ handoff:
 NARROW_CORES ?= 3
 narrow:
 	$(MAKE) -f eco/narrow/Makefile narrow NUM_CORES=$(NARROW_CORES)
+
+# PIN ORDERS of both revisions (doc/pins/), from the routed tops; NARROW_TOP_ODB
+# may name an earlier stage of the narrow top, whose pins are fixed at its floorplan
+NARROW_TOP_ODB ?= build/flow/fls_top/results/asap7/fls_top/narrow/6_final.odb
+pin-orders:
+	REVISION=base ODB=$(TOP_FINAL_ODB) OUT=doc/pins/fls_top_base.txt $(MEASURE) scripts/pin_order.tcl
+	REVISION=narrow ODB=$(NARROW_TOP_ODB) OUT=doc/pins/fls_top_narrow.txt $(MEASURE) scripts/pin_order.tcl
+
+# The late change's pin moves: only the AHB pins, to the new east edge in order
+pin-moves:
+	python3 scripts/pin_moves.py doc/pins/fls_top_base.txt doc/pins/fls_top_narrow.txt
+
+# The pin-move script on a good pair and on a bad one, which it must refuse
+pin-moves-test:
+	python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow.txt > /dev/null
+	! python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_bad.txt > /dev/null
 
 # IMPLEMENTATION
 synth:
