@@ -15,7 +15,7 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
         measure-ir-sum final signoff clean flat flat-test flow-test sources sram-views \
-        narrow pin-orders pin-moves pin-moves-test
+        narrow pin-orders pin-moves pin-moves-test handoff-base handoff-narrow
 
 # CI
 test: lint unit pytest flat-test flow-test pin-moves-test fourstate function check-floorplan early
@@ -133,11 +133,17 @@ measure-clock-port:
 	ODB=build/flow/fls_port/results/asap7/fls_port/final/4_cts.odb OUT=build/measure/clock/fls_port $(MEASURE) scripts/measure_clock_export.tcl
 	PORT_NETLIST=build/measure/clock/fls_port/fls_port.v PORT_SPEF=build/measure/clock/fls_port/fls_port.spef sta -no_splash -exit scripts/measure_clock.tcl
 
-# HAND-OFF VIEWS of the block for chip integration (build/handoff/fls_top):
-# GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC, from
-# the routed top
-handoff:
+# HAND-OFF VIEWS of the block for chip integration, both revisions
+# (build/handoff/fls_top, build/handoff/fls_top_narrow): GDS, LEF, Liberty at
+# three corners, netlist, SPEF per corner and each mode's SDC, from the routed
+# tops
+handoff: handoff-base handoff-narrow
+
+handoff-base:
 	$(MAKE) -C flow fls_top-handoff NUM_CORES=$(THREADS)
+
+handoff-narrow:
+	$(MAKE) -f eco/narrow/Makefile handoff NUM_CORES=$(THREADS)
 
 # NARROW REVISION (eco/narrow/): the switch and the top placed and routed again
 # from base's databases, at a thread count of its own

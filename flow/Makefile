@@ -119,19 +119,25 @@ $(foreach level,fls_port fls_switch,$(eval $(level)-impl-views: ; $$(call views_
 
 # HAND-OFF of a routed level for chip integration, in build/handoff/LEVEL: GDS,
 # LEF and Liberty (one corner a session, as for the partitions' views), the
-# final netlist, the flow's extracted SPEF and each mode's SDC as written by
-# OpenSTA (flow/common/handoff.tcl)
+# final netlist, the flow's extracted SPEF under each corner's name and each
+# mode's SDC as written by OpenSTA (flow/common/handoff.tcl). The kit has one
+# set of RC rules, so the three SPEF files hold one extraction.
 HANDOFF_DIR := $(ROOT)/build/handoff
 handoff_orfs = $(if $(filter fls_top,$(1)),$(call top_orfs),$(call orfs,$(1))) run HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
+# The top's configuration gives the partitions' views at the slow and fast
+# corners only; its typical model needs theirs too, or they are left untimed.
+HANDOFF_TYPICAL_fls_top := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) \
+  $(TOP_VIEWS_DIR)/fls_port/fls_port_typical.lib $(TOP_VIEWS_DIR)/fls_switch/fls_switch_typical.lib'
 handoff_view = $(call handoff_orfs,$(1)) RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=$(2) \
-  ABSTRACT_ODB=6_final.odb ABSTRACT_DIR=$(HANDOFF_DIR)/$(1)
+  ABSTRACT_ODB=6_final.odb ABSTRACT_DIR=$(HANDOFF_DIR)/$(1) $(if $(filter typical,$(2)),$(HANDOFF_TYPICAL_$(1)))
 handoff_mode = $(call handoff_orfs,$(1)) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=$(2)
+handoff_spef = cp $(call partition_results,$(1))/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef
 $(foreach level,$(LEVELS),$(eval $(level)-handoff: ; \
   $$(call handoff_view,$(level),slow) && $$(call handoff_view,$(level),typical) && \
   $$(call handoff_view,$(level),fast) && \
   $$(call handoff_mode,$(level),func) && $$(call handoff_mode,$(level),shift) && \
   cp $(call partition_results,$(level))/6_final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-  cp $(call partition_results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level)/$(level).spef))
+  $$(call handoff_spef,$(level),SS) && $$(call handoff_spef,$(level),TT) && $$(call handoff_spef,$(level),FF)))
 
 # Figures and worst paths of a placed level
 $(foreach level,$(LEVELS),$(eval $(level)-report: ; $$(call orfs,$(level)) run RUN_SCRIPT=$(ROOT)/scripts/report_placed.tcl REPORT_ODB=$(REPORT_ODB)))

@@ -111,3 +111,23 @@ sources:
 	mkdir -p $(ROOT)/build/sources
 	ODB=$(TOP_ODB) OUT=$(ROOT)/build/sources/fls_top_narrow.sources.toml \
 	  openroad -exit -no_splash -threads 1 $(ROOT)/scripts/power_sources.tcl
+
+# HAND-OFF of the narrow top in build/handoff/fls_top_narrow, as flow/Makefile
+# makes base's: Liberty one corner a session from an SDC without driving
+# cells (the typical one with the partitions' typical views, which the
+# configuration does not list), each mode's SDC, the netlist, the GDS, and the
+# one extraction under each corner's name
+HANDOFF := $(ROOT)/build/handoff/fls_top_narrow
+top_handoff = $(call narrow_orfs,fls_top) NARROW_VIEWS_DIR=$(VIEWS) run HANDOFF_DIR=$(HANDOFF)
+top_handoff_view = $(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=$(1) \
+  ABSTRACT_ODB=6_final.odb ABSTRACT_DIR=$(HANDOFF) RUN_LOG_NAME_STEM=handoff_$(1)
+.PHONY: handoff
+handoff: $(TOP)/6_final.gds
+	$(call top_handoff_view,slow)
+	$(call top_handoff_view,typical) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) \
+	  $(ROOT)/build/flow/views/fls_port/fls_port_typical.lib $(VIEWS)/fls_switch/fls_switch_typical.lib'
+	$(call top_handoff_view,fast)
+	$(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=func RUN_LOG_NAME_STEM=handoff_func
+	$(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=handoff_shift
+	cp $(TOP)/6_final.gds $(HANDOFF)/fls_top.gds
+	for corner in SS TT FF; do cp $(TOP)/6_final.spef $(HANDOFF)/fls_top_$$corner.spef; done
