@@ -4,10 +4,12 @@ set reserve_share 0.10
 set strip_height 20.0
 
 # INPUTS
-# TOP_ODB, else the top's newest database under build/flow; TOP_SDC names the clock ports
+# TOP_ODB, else the top's newest database under build/flow, of the flow variant
+# REVISION (base or narrow) if it is set; TOP_SDC names the clock ports
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "*"}]
 set odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : ""}]
 if {$odb eq ""} {
-  set found [glob -nocomplain [file join $root build flow fls_top results asap7 fls_top * {[0-9]_*.odb}]]
+  set found [glob -nocomplain [file join $root build flow fls_top results asap7 fls_top $revision {[0-9]_*.odb}]]
   set odb [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $found] end]
 }
 set sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : [file join $root constraints fls_top.sdc]}]
@@ -118,6 +120,16 @@ puts [format "north strip from y %.3f um: %d u_local cells below it, lowest at y
   $strip_bottom $below $lowest]
 
 # EAST RESERVE
+# The narrow revision has ceded it, and has none to keep free.
+if {$revision eq "narrow"} {
+  puts "east reserve: none in the narrow revision, die [format %.3f [um [$die dx]]] um wide"
+  if {[llength $failures] > 0} {
+    puts "measure_channels: FAIL ([join $failures {; }])"
+    exit 1
+  }
+  puts "measure_channels: PASS"
+  exit 0
+}
 set reserve_x [expr {[um [$die xMax]] - $reserve_share * [um [$die dx]]}]
 puts [format "east reserve: x %.3f to %.3f um (east %.0f%% of %.3f um)" \
   $reserve_x [um [$die xMax]] [expr {100 * $reserve_share}] [um [$die dx]]]

@@ -2,7 +2,8 @@
 # Usage: tests/scan/run.sh [LEVEL ...]   (default: fls_port fls_switch fls_top)
 # SCAN_STAGE picks the placed database (default 3_place), SCAN_RESULTS the folder
 # that holds each level's flow results (default build/flow), SCAN_OUT the output folder
-# (default build/sim/scan).
+# (default build/sim/scan), SCAN_VARIANT the revision (default base; narrow takes
+# the port partition from base, whose database it keeps).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -25,7 +26,9 @@ fail_level() {
 # Verilog netlist of a level from its placed database, in kit cell names
 write_netlist() {
   local level=$1
-  local odb=$results/$level/results/asap7/$level/base/$stage.odb
+  local variant=${SCAN_VARIANT:-base}
+  [ "$level" = fls_port ] && variant=base
+  local odb=$results/$level/results/asap7/$level/$variant/$stage.odb
   [ -f "$odb" ] || return 1
   SCAN_ODB=$odb SCAN_NETLIST=$out/$level.placed.v \
     timeout 900 openroad -exit -no_splash -threads 1 "$root/tests/scan/netlist.tcl" \
@@ -73,7 +76,7 @@ done
 # LEVELS
 for level in "${levels[@]}"; do
   if ! write_netlist "$level"; then
-    fail_level "$level" "no netlist from $results/$level/results/asap7/$level/base/$stage.odb"
+    fail_level "$level" "no netlist from $results/$level/results/asap7/$level/${SCAN_VARIANT:-base}/$stage.odb"
     continue
   fi
   # A trace failure is counted, and the chains it found are still shifted.
