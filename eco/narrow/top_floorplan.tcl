@@ -97,23 +97,31 @@ utl::info FLW 973 "narrow outline: [llength $ahb] AHB pins moved to x $x1 um"
 # REGIONS
 # As in base, with the registers in the north strip over port 3, the part of
 # the strip nearest the AHB pins, since the east reserve is gone.
+# A region with no cells is left out: the placer diverges on an empty one
+# (GPL-0304). Base's first-pass netlist has no request stages, for one.
 proc top_region {name x0 y0 x1 y1 prefixes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string match "$prefix/*" [$inst getName]]} {
+        lappend members $inst
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::info FLW 975 "region $name: no cells of $prefixes, left out"
+    return
+  }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach prefix $prefixes {
-      if {[string match "$prefix/*" [$inst getName]]} {
-        $group addInst $inst
-        incr count
-      }
-    }
+  foreach inst $members {
+    $group addInst $inst
   }
-  utl::info FLW 974 "region $name: $count cells"
+  utl::info FLW 974 "region $name: [llength $members] cells"
 }
 
 # Box in um of a placed partition
