@@ -12,9 +12,11 @@ set tolerance 2.0
 # REVISION is base (default) or narrow.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 
-# Newest database of a level in the revision's flow variant
+# Newest database of a level in the revision's flow variant. The narrow
+# revision keeps base's port partition, so the port is always base's.
 proc newest_odb {root level} {
-  set found [glob -nocomplain [file join $root build flow $level results asap7 $level $::revision {[0-9]_*.odb}]]
+  set variant [expr {$level eq "fls_port" ? "base" : $::revision}]
+  set found [glob -nocomplain [file join $root build flow $level results asap7 $level $variant {[0-9]_*.odb}]]
   return [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $found] end]
 }
 
