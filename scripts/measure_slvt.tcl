@@ -5,9 +5,11 @@ set copies {fls_port 4 fls_switch 1 fls_top 1}
 # REVISION is base (default) or narrow: the flow variant whose databases count
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 
-# Newest database of a level in the revision's flow variant
+# Newest database of a level in the revision's flow variant. The narrow
+# revision keeps base's port partition, so the port is always base's.
 proc latest_odb {root level} {
-  set found [glob -nocomplain [file join $root build flow $level results asap7 $level $::revision {[0-9]_*.odb}]]
+  set variant [expr {$level eq "fls_port" ? "base" : $::revision}]
+  set found [glob -nocomplain [file join $root build flow $level results asap7 $level $variant {[0-9]_*.odb}]]
   if {[llength $found] == 0} {
     return ""
   }

@@ -131,3 +131,46 @@ handoff: $(TOP)/6_final.gds
 	$(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=handoff_shift
 	cp $(TOP)/6_final.gds $(HANDOFF)/fls_top.gds
 	for corner in SS TT FF; do cp $(TOP)/6_final.spef $(HANDOFF)/fls_top_$$corner.spef; done
+
+# SIGN-OFF of the narrow levels, each whole, switch first: the top's levels
+# check needs the switch's run under build/signoff
+SIGNOFF := $(ROOT)/build/signoff
+SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-switch signoff-top
+signoff: signoff-switch signoff-top
+signoff-switch signoff-top: signoff-%:
+	mkdir -p $(SIGNOFF)
+	cd $(ROOT) && signoff run signoff/fls_$*_narrow.toml --out build/signoff/fls_$*_narrow $(SIGNOFF_ARGS) \
+	  > build/signoff/fls_$*_narrow.log 2>&1; tail -n 1 build/signoff/fls_$*_narrow.log
+signoff-top: $(ROOT)/build/sources/fls_top_narrow.sources.toml
+$(ROOT)/build/sources/fls_top_narrow.sources.toml: $(TOP)/6_final.odb
+	$(MAKE) -f $(ECO)/Makefile sources
+
+# PROJECT MEASUREMENTS of the narrow revision, as on base: from the narrow
+# levels' sign-off outputs with base's port, and from the narrow databases
+MEASURE := openroad -exit -no_splash -threads 1
+narrow_netlists = TOP_NETLIST=$(SIGNOFF)/fls_top_narrow/layout/final.v \
+  TOP_SPEF=$(SIGNOFF)/fls_top_narrow/parasitics/$(1).spef \
+  PORT_NETLIST=$(SIGNOFF)/fls_port/layout/final.v PORT_SPEF=$(SIGNOFF)/fls_port/parasitics/$(1).spef \
+  SWITCH_NETLIST=$(SIGNOFF)/fls_switch_narrow/layout/final.v \
+  SWITCH_SPEF=$(SIGNOFF)/fls_switch_narrow/parasitics/$(1).spef
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+.PHONY: measure flat measure-clock measure-ir-sum measure-utilization measure-channels measure-slvt scan
+measure: flat measure-clock measure-ir-sum measure-utilization measure-channels measure-slvt scan
+flat:
+	mkdir -p $(ROOT)/build/flat/narrow
+	status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%-*}; corner=$${run#*-}; spef=$$([ $$corner = slow ] && echo SS || echo FF); \
+	  MODE=$$mode CORNER=$$corner OUT=$(ROOT)/build/flat/narrow/$$run \
+	  $(call narrow_netlists,$$spef) sta -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/flat_timing.tcl \
+	    > $(ROOT)/build/flat/narrow/$$run.log 2>&1; tail -n 1 $(ROOT)/build/flat/narrow/$$run.log; \
+	  grep -q '^flat_timing: PASS' $(ROOT)/build/flat/narrow/$$run.log || status=1; \
+	done; exit $$status
+measure-clock:
+	$(call narrow_netlists,SS) sta -no_splash -exit $(ROOT)/scripts/measure_clock.tcl
+measure-ir-sum:
+	python3 $(ROOT)/scripts/measure_ir_sum.py $(SIGNOFF)/fls_top_narrow $(SIGNOFF)/fls_port $(SIGNOFF)/fls_switch_narrow
+measure-utilization measure-channels measure-slvt: measure-%:
+	REVISION=narrow $(MEASURE) $(ROOT)/scripts/measure_$*.tcl
+scan:
+	SCAN_VARIANT=narrow SCAN_STAGE=6_final $(ROOT)/tests/scan/run.sh fls_port fls_switch fls_top
