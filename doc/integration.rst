@@ -1,30 +1,36 @@
 Integration notes
 =================
 
-Burbot-FLS is delivered as one hard block, ``fls_top``, about 445 x 178 um in the
-base revision and about 400.5 x 178 um in the narrow one. It sits with its long
-edge on the PHY PCS to the south, the coherence engine to the north and the AHB
-fabric to the east. The block has one functional clock, one asynchronous reset and
-one supply pair. The ports and registers are described in the interface
-description (Burbot-FLS interface).
+Burbot-FLS is delivered as one hard block, ``fls_top``, in two revisions. The
+base revision has an east reserve of 10% of its width. The narrow revision cedes
+that strip to the snoop filter and is otherwise the same block: the same
+netlist, the same port partitions and every pin but the AHB pins at the same
+coordinates. The block sits with its long edge on the PHY PCS to the south, the
+coherence engine to the north and the AHB fabric to the east. It has one
+functional clock, one asynchronous reset and one supply pair. The ports and
+registers are described in the interface description (Burbot-FLS interface).
 
-The widths assume a switch partition 46 um wide. The switch at ``N_HOLD`` 2 comes
-out wider, and the outline grows with it (Burbot-FLS specification, Partition
-sizes).
+=============  =====================  ==========  ===============================
+Revision       Die (um)               Aspect      Source
+=============  =====================  ==========  ===============================
+base           445.392 x 178.200      2.50:1      top route run 6
+narrow         400.852 x 178.200      2.25:1      narrow ECO run 1 (floorplan)
+=============  =====================  ==========  ===============================
+
+The narrow die is 90% of base's width, to the manufacturing grid, at the same
+height and origin, so its aspect is 0.9 of base's. Figures marked "first pass"
+below come from the first-pass base databases (top route run 6 and its
+sign-off run 2, commit 6c855a0). Base is being closed again, and those figures
+will change with it.
 
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below under ``build/handoff/fls_top/``
-from the routed top (``flow/common/handoff.tcl`` and
-``flow/common/abstract.tcl``; first built from top route run 6). Two rows
-are not built yet: the kit has one set of RC rules, so the SPEF is one file
-(``fls_top.spef``) for every corner, and no pin order file is written. The
-narrow revision has no top run. The partitions' own views, which the top
-reads, stay under ``build/flow/views/`` (``make -C flow fls_port-views
-fls_switch-views``, one corner a session). Nothing under ``build/`` is
-committed.
+``make handoff`` writes both revisions' views from their routed tops:
+``make handoff-base`` to ``build/handoff/fls_top/`` and ``make
+handoff-narrow`` to ``build/handoff/fls_top_narrow/``. Nothing under
+``build/`` is committed.
 
 ==================  ================================  ===================================
 View                File                              Note
@@ -32,86 +38,101 @@ View                File                              Note
 layout              ``fls_top.gds``                   partitions and SRAMs merged
 abstract            ``fls_top.lef``                   pins, M1-M7 obstruction, M7 supply
                                                       straps as pins
-timing              ``fls_top_<corner>.lib``          one per corner (SS, TT, FF)
-netlist             ``fls_top.v``                     hierarchical, partitions and SRAMs
-                                                      as cells
-parasitics          ``fls_top_<corner>.spef``         one per corner
-constraints         ``fls_top_func.sdc``,             one per mode
-                    ``fls_top_shift.sdc``
-pin order           ``fls_top.pins``                  each pin with its edge, layer and
-                                                      coordinates
+timing              ``fls_top_<corner>.lib``          slow, typical and fast
+netlist             ``fls_top.v``                     partitions and SRAMs as cells
+parasitics          ``fls_top_<corner>.spef``         SS, TT and FF
+constraints         ``fls_top_func.sdc``,             one per mode, as OpenSTA reads
+                    ``fls_top_shift.sdc``             the project's SDC
+pin order           ``doc/pins/fls_top_base.txt``,    committed, written by
+                    ``doc/pins/fls_top_narrow.txt``   ``make pin-orders``
 ==================  ================================  ===================================
 
-The Liberty models are written in one session per corner, from an SDC without a
-driving cell on the clock port, so that each corner's arcs are its own. The
-partitions' LEF and Liberty stay under ``build/flow/views/``, their GDS under
-each partition's flow results.
+- Each Liberty model is written in a session of its own, from the SDC without
+  driving cells, so that each corner's arcs are its own. The typical model
+  reads the partitions' typical views.
+- ASAP7 has one set of RC rules, so the three SPEF files of a revision hold the
+  same extraction.
+- The partitions' own LEF and Liberty stay under ``build/flow/views/`` (base)
+  and ``build/flow/views_narrow/`` (the narrow switch). The narrow top uses
+  base's port views and GDS unchanged.
+- Base's views were built from top route run 6 (first pass). The narrow top has
+  not been routed, so ``make handoff-narrow`` does not yet run.
 
 
 Pins
 ----
 
-Every pin is on the block's edge. The pin order file is the authority for
-coordinates. The order below is the rule it follows.
+Every signal pin is on the block's edge. The pin order files list every pin
+edge by edge, with its layer and centre, and are the authority for coordinates.
+They are generated from the routed databases by ``scripts/pin_order.tcl``.
 
-South edge, PHY
-~~~~~~~~~~~~~~~
+=======  ======================================  ======  ==========  ==========
+Edge     Interface                               Pins    Layers      Order
+=======  ======================================  ======  ==========  ==========
+south    PHY PCS, ports 0 to 3                   2,568   M3          west to east
+north    local port, clock, reset, test          641     M3, M5      west to east
+east     AHB-Lite                                86      M4          south to north
+west     none                                    0
+=======  ======================================  ======  ==========  ==========
 
-- Ports in order 0, 1, 2, 3 from west to east, each port's pins directly under
-  its partition (x 13 to 85, 95 to 167, 233 to 305 and 315 to 387 um).
-- Within a port the pins run ``phyN_rx_valid``, ``phyN_tx_valid``, then
-  ``phyN_rx_flit[b]`` and ``phyN_tx_flit[b]`` side by side for b = 0 to 319.
-- The order runs west to east for ports 0 and 1, and east to west for the mirrored
-  ports 2 and 3, so that it matches the partition's own pins.
-- Pins are on M5, about one on every second track.
-
-North edge
-~~~~~~~~~~
-
-West to east, centred on the switch (x 200 um):
-
-- ``scan_in[23:0]``, ``scan_en``, ``test_mode``, ``fab_rst_n``
-- ``lcl_in_valid``, ``lcl_in_flit[287:0]``, ``lcl_in_crd[3:0]``, ``lcl_peer_rdy``
-- ``fab_clk``, ``scan_clk``
-- ``lcl_rdy``, ``lcl_out_crd[3:0]``, ``lcl_out_valid``, ``lcl_out_flit[287:0]``
-- ``scan_out[23:0]``
-
-East edge, AHB
-~~~~~~~~~~~~~~
-
-South to north, in the upper part of the edge near ``u_regs``:
-``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
-``ahb_hready``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hrdata[31:0]``,
-``ahb_hreadyout``, ``ahb_hresp``.
+- South: each port's 642 pins lie directly under its partition, ports 0 to 3
+  from west to east. Within a port the receive and transmit bits alternate.
+- North: the local flit bits alternate in and out over the local adapter, with
+  the clock, reset, test and scan pins in the middle over the switch
+  (``fab_clk`` at x 186.828 um).
+- East: ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+  ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hrdata``,
+  ``ahb_hreadyout``, ``ahb_hresp``, each bus from bit 0 up, from y 69.324 to
+  108.876 um.
+- In the narrow revision the 86 AHB pins stand on the new east edge, with
+  their centres at x 400.804 um in place of 445.344 um, at the same heights,
+  on the same layer and in the same order.
+  The other 3,209 pins keep base's coordinates (``make pin-moves``).
 
 
 Clock and reset
 ---------------
 
-- ``fab_clk`` runs at 1.1 GHz. Our insertion delay from the pin to the registers is
-  at most 595 ps at SS, with at most 100 ps of skew, in both revisions.
-- The PHY PCS and the coherence engine balance their clocks to our insertion
-  delay. Our port budgets (320 ps PHY, 410 ps local, 500 ps AHB) count from the
-  mean clock arrival at our registers.
-- ``scan_clk`` comes from the tester and is used only with ``test_mode`` 1. The two
-  clocks never run at once.
+- ``fab_clk`` runs at 1.1 GHz. The insertion delay over all levels is at most
+  595 ps at SS, with at most 100 ps of skew, in both revisions.
+- The PHY PCS and the coherence engine balance their clocks to the mean arrival
+  at our registers, from which our port budgets count (320 ps PHY, 410 ps
+  local, 500 ps AHB). The table gives that arrival as sign-off measures it at
+  the top's registers.
+
+=============  ==========  ==========  ==========  ========================================
+Revision       SS          TT          FF          Source
+=============  ==========  ==========  ==========  ========================================
+base           450.4 ps    334.0 ps    269.1 ps    top sign-off run 2 (first pass)
+narrow         404.7 ps    not given   241.5 ps    narrow ECO run 1, tree on estimated
+                                                   parasitics (``4_1_cts.log``)
+=============  ==========  ==========  ==========  ========================================
+
+- First pass, base: the flat insertion delay is 529.0 ps and the flat skew
+  150.3 ps at SS (flat run 2), over the 100 ps limit. The narrow top's tree
+  gave 445.5 ps and 109.9 ps on estimated parasitics (ECO run 1). The skew
+  has to be met in both revisions once the tops are closed, and the figures
+  above will move with it.
+- ``scan_clk`` comes from the tester and is used only with ``test_mode`` 1. The
+  two clocks never run at once.
 - ``fab_rst_n`` may be asserted at any time. It must stay low for at least 4
-  ``fab_clk`` cycles with the clock running, and its release may come at any time
-  because it is synchronized inside.
+  ``fab_clk`` cycles with the clock running, and its release may come at any
+  time because it is synchronized inside.
 - No chip-level clock gate is needed. The block gates its own clocks.
 
 
 Power
 -----
 
-- The supply pins are the top's M7 straps, VDD and VSS, which run north to south
-  over the whole height.
-- The chip feeds them with vias where its M8 straps cross them. The
-  specification assumes an M8 strap pitch of 40 um, so each M7 strap has four or
-  five feed points.
-- Static IR drop is at most 3% from the block's pins to any cell. The block
-  takes 2.0% in the top and 1.0% inside a partition. A wider M8 pitch needs a new
-  IR run.
+- The supply pins are the top's M7 straps, VDD and VSS, which run north to
+  south over the whole height (0.544 um wide, 5.4 um pitch).
+- The IR figures assume that the chip feeds them with vias where its M8 straps
+  cross them, at an M8 pitch of 40 um from y 20 um (rows at y 20, 60, 100 and
+  140 um). That gives 328 feed points a net in base and 296 in narrow, listed in
+  ``signoff/fls_top.sources.toml`` and ``signoff/fls_top_narrow.sources.toml``.
+  A wider M8 pitch needs a new IR run.
+- Static IR drop is at most 3% from the block's pins to any cell: 2.0% in the
+  top and 1.0% inside a partition.
 - The 40 SRAMs are fed inside the block. Their estimated power is 70 mW in all,
   17.5 mW under each port partition.
 
@@ -119,13 +140,56 @@ Power
 Scan
 ----
 
-- There are 24 chains, each from ``scan_in[k]`` to ``scan_out[k]``, at most 1,000
-  flops long. Chains 0 to 11 are in the ports (three each), 12 to 17 in the switch
-  and 18 to 23 in the top's own logic.
-- Shift runs at up to 100 MHz with ``test_mode`` 1 and ``scan_en`` 1. The reset is
-  held off in ``test_mode``, and the clock gates pass the clock while ``scan_en``
-  is 1.
-- The chain lengths and orders are in the scan report of each level's build.
+- There are 24 chains, each from ``scan_in[k]`` to ``scan_out[k]``, stitched
+  once in base and kept as they are in narrow.
+
+==========  ==========  ============================
+Chains      Level       Flops a chain
+==========  ==========  ============================
+0 to 11     fls_port    499 to 500 (three a port)
+12 to 17    fls_switch  904 to 905
+18 to 23    fls_top     731 to 732
+==========  ==========  ============================
+
+- Shift runs at up to 100 MHz with ``test_mode`` 1 and ``scan_en`` 1. The
+  tester drives inputs 4 to 6 ns after the ``scan_clk`` edge and strobes
+  outputs 7.5 ns after it.
+- The reset is held off in ``test_mode``, and the clock gates pass the clock
+  while ``scan_en`` is 1.
+
+
+Narrow revision
+---------------
+
+The narrow revision is built by ``make narrow`` (``eco/narrow/``) from base's
+databases, which base's own flow makes. The frozen items are checked by
+sign-off's ``frozen`` check against base's routed databases.
+
+- The netlist of every level is frozen, with base's scan chains. Only cell
+  sizes and buffers may differ.
+- The port partition is frozen: the narrow top reads base's port LEF, Liberty
+  and GDS, and ``make -f eco/narrow/Makefile check-port`` compares their
+  digests with those taken when the narrow floorplan was made. The four
+  instances keep their places and orientations.
+- Every pin but the AHB pins keeps base's coordinates, and the AHB pins keep
+  base's order (``pin_order`` and ``pins`` frozen, the AHB pins excepted).
+- The switch is placed and routed again in its place in the row and at base's
+  width, 0.27 um shorter in the first-pass run, at 51% utilization.
+- ``u_regs`` moves from the east reserve into the north strip over port 3.
+
+
+Open items
+----------
+
+- Neither revision is signed off. The first-pass base top fails slack,
+  electrical, clocks, ir and rtl (top sign-off run 2), and base is being closed
+  again.
+- The narrow top is placed and has its tree (narrow ECO run 1), but is not
+  routed, so it has no GDS, no hand-off views and no pin order written from a
+  routed database (``doc/pins/fls_top_narrow.txt`` comes from its floorplan,
+  where its pins are fixed).
+- Flat timing, the flat clock measure, the IR sum and the four-state and scan
+  runs have not been made on the narrow revision.
 
 
 Coherence engine
@@ -148,8 +212,8 @@ PHY and link partners
 - For the full rate it adds at most 20 cycles each way beyond a direct register
   to register connection.
 - A link restart is safe only while the PHY and channel add at most 26 cycles
-  each way, because the ``INIT`` quiet time must cover a full round trip (Burbot-FLS
-  specification, Why the quiet time).
+  each way, because the ``INIT`` quiet time must cover a full round trip
+  (Burbot-FLS specification, Why the quiet time).
 - The far end runs the same link protocol. A port whose partner never comes up
   stays out of ``UP``, and the other ports are not affected.
 
@@ -159,29 +223,10 @@ Software
 
 - After reset, software writes ``NODE_ID`` and the 32 ``ROUTE`` entries, then
   sets ``PORT_ENABLE``.
-- Route tables must be deadlock-free. With one buffer class a VN, the routes of all
-  nodes together must have no cycle of channel dependencies in any VN. The block
-  does not check this.
-- Software changes ``ROUTE`` or ``NODE_ID`` only while no traffic for the entries
-  concerned is in flight.
-- Software reads ``LINK_STATE`` to see a link come up and the counters for errors.
-  Counters saturate and are cleared by a write.
-
-
-Narrow revision
----------------
-
-After base sign-off the block cedes the east 10% of its width (44.5 um) to the
-snoop filter.
-
-- The die becomes about 400.5 x 178 um.
-- The AHB pins move to the new east edge in the same order and at the same
-  heights. No other pin moves.
-- ``u_regs`` moves from the east reserve into the north strip.
-- The port partition's database is frozen. Its four instances keep their places,
-  so the PHY, local, clock and test pins keep their coordinates.
-- The netlist is frozen. The switch partition is placed and routed again about
-  10% shorter (46% to 51% utilization), and the top is placed and routed again.
-- The narrow revision is made from the base database by an ECO script and has its
-  own sign-off configuration with the same limits. Its views replace those of the
-  base revision for chips that take the narrow block.
+- Route tables must be deadlock-free. With one buffer class a VN, the routes of
+  all nodes together must have no cycle of channel dependencies in any VN. The
+  block does not check this.
+- Software changes ``ROUTE`` or ``NODE_ID`` only while no traffic for the
+  entries concerned is in flight.
+- Software reads ``LINK_STATE`` to see a link come up and the counters for
+  errors. Counters saturate and are cleared by a write.
