@@ -4,9 +4,9 @@ set reserve_share 0.10
 set strip_height 20.0
 
 # INPUTS
-# TOP_ODB, else the top's newest database under build/flow, of the flow variant
-# REVISION (base or narrow) if it is set; TOP_SDC names the clock ports
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "*"}]
+# TOP_ODB, else the top's newest database under build/flow in the flow variant
+# REVISION (base, the default, or narrow); TOP_SDC names the clock ports
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : ""}]
 if {$odb eq ""} {
   set found [glob -nocomplain [file join $root build flow fls_top results asap7 fls_top $revision {[0-9]_*.odb}]]
