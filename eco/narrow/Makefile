@@ -75,7 +75,7 @@ $(TOP)/eco_start.def: $(TOP_BASE)/3_place.odb
 $(TOP)/2_floorplan.odb: $(TOP)/eco_start.def $(TOP_VIEWS)/fls_switch/fls_switch_fast.lib $(ECO)/top_floorplan.tcl $(ECO)/fls_top.mk
 	sha256sum $(PORT_FILES) > $(TOP)/port_files.sha256
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_floorplan.tcl RUN_LOG_NAME_STEM=2_eco_floorplan \
-	  ECO_START_DEF=$(TOP)/eco_start.def ECO_START_SDC=$(TOP_BASE)/3_place.sdc ECO_BASE_ODB=$(TOP_BASE)/3_place.odb
+	  ECO_START_DEF=$(TOP)/eco_start.def ECO_START_SDC=$(TOP_BASE)/3_place.sdc
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) do-place

@@ -86,6 +86,11 @@ initialize_floorplan -die_area [list $x0 $y0 $x1 $y1] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
+# The routing layers live in the database, which the flow sets at its
+# floorplan and a DEF does not carry. Without them ECO run 1's global route
+# used M8 and M9.
+source $::env(FASTROUTE_TCL)
+
 # AHB PINS
 # On the new east edge in base's order, each at base's height and on base's layer
 foreach entry $ahb {
@@ -95,11 +100,13 @@ foreach entry $ahb {
 utl::info FLW 973 "narrow outline: [llength $ahb] AHB pins moved to x $x1 um"
 
 # REGIONS
-# As in base, with the registers in the north strip over port 3, the part of
-# the strip nearest the AHB pins, since the east reserve is gone.
+# As in base, with the registers beside their AHB pins, since the east
+# reserve is gone: the channel east of port 3 and the north strip over it.
+# ECO run 1 held them to the strip alone, a 20 um band 50 to 100 um from the
+# pins, and the AHB read data missed its budget by 118.9 ps at placement.
 # A region with no cells is left out: the placer diverges on an empty one
 # (GPL-0304). Base's first-pass netlist has no request stages, for one.
-proc top_region {name x0 y0 x1 y1 prefixes} {
+proc top_region {name boxes prefixes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members {}
@@ -115,8 +122,11 @@ proc top_region {name x0 y0 x1 y1 prefixes} {
     return
   }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
@@ -140,18 +150,21 @@ lassign [partition_box u_switch] beside_west_x1 - beside_east_x0
 lassign [partition_box u_port2] beside_east_x1 - east_x0
 lassign [partition_box u_port3] east_x1
 
-top_region channel_west [expr {$west_x0 + $::top_halo}] $row_y [expr {$west_x1 - $::top_halo}] $row_top \
+set strip_y0 [expr {$core_y1 - $::top_strip}]
+top_region channel_west [list [list [expr {$west_x0 + $::top_halo}] $row_y [expr {$west_x1 - $::top_halo}] $row_top]] \
   {u_rep_in0 u_rep_out0}
-top_region channel_east [expr {$east_x0 + $::top_halo}] $row_y [expr {$east_x1 - $::top_halo}] $row_top \
+top_region channel_east [list [list [expr {$east_x0 + $::top_halo}] $row_y [expr {$east_x1 - $::top_halo}] $row_top]] \
   {u_rep_in3 u_rep_out3}
-top_region beside_switch_west [expr {$beside_west_x0 + $::top_halo}] $row_y \
-  [expr {$beside_west_x1 - $::top_halo}] $row_top {u_req_stage0}
-top_region beside_switch_east [expr {$beside_east_x0 + $::top_halo}] $row_y \
-  [expr {$beside_east_x1 - $::top_halo}] $row_top {u_req_stage3}
+top_region beside_switch_west [list [list [expr {$beside_west_x0 + $::top_halo}] $row_y \
+  [expr {$beside_west_x1 - $::top_halo}] $row_top]] {u_req_stage0}
+top_region beside_switch_east [list [list [expr {$beside_east_x0 + $::top_halo}] $row_y \
+  [expr {$beside_east_x1 - $::top_halo}] $row_top]] {u_req_stage3}
 lassign [partition_box u_port1] strip_x0
 lassign [partition_box u_port2] - - strip_x1
-top_region north_strip $strip_x0 [expr {$core_y1 - $::top_strip}] $strip_x1 $core_y1 {u_local u_cfg_stage}
-top_region north_strip_east $east_x0 [expr {$core_y1 - $::top_strip}] $core_x1 $core_y1 {u_regs}
+top_region north_strip [list [list $strip_x0 $strip_y0 $strip_x1 $core_y1]] {u_local u_cfg_stage}
+lassign [partition_box u_port3] port3_x0 - port3_x1
+top_region registers [list [list [expr {$port3_x1 + $::top_halo}] $row_y $core_x1 $strip_y0] \
+  [list $port3_x0 $strip_y0 $core_x1 $core_y1]] {u_regs}
 
 # TAPS AND GRID
 source $::env(TAPCELL_TCL)
