@@ -104,8 +104,8 @@ Clock and reset
 Revision       SS          TT          FF          Source
 =============  ==========  ==========  ==========  ========================================
 base           450.4 ps    334.0 ps    269.1 ps    top sign-off run 2 (first pass)
-narrow         404.7 ps    not given   241.5 ps    narrow ECO run 1, tree on estimated
-                                                   parasitics (``4_1_cts.log``)
+narrow         404.7 ps    not given   241.5 ps    narrow ECO run 1 after its tree
+                                                   (``4_1_cts.log``), estimated
 =============  ==========  ==========  ==========  ========================================
 
 - First pass, base: the flat insertion delay is 529.0 ps and the flat skew
@@ -174,8 +174,10 @@ sign-off's ``frozen`` check against base's routed databases.
 - Every pin but the AHB pins keeps base's coordinates, and the AHB pins keep
   base's order (``pin_order`` and ``pins`` frozen, the AHB pins excepted).
 - The switch is placed and routed again in its place in the row and at base's
-  width, 0.27 um shorter in the first-pass run, at 51% utilization.
-- ``u_regs`` moves from the east reserve into the north strip over port 3.
+  width, at 51% utilization: 0.27 um shorter than the first-pass base, whose
+  cells without their hold buffers already fill 50.9% of its core.
+- ``u_regs`` moves from the east reserve into the channel east of port 3 and
+  the north strip over it, beside the AHB pins.
 
 
 Open items
@@ -184,12 +186,16 @@ Open items
 - Neither revision is signed off. The first-pass base top fails slack,
   electrical, clocks, ir and rtl (top sign-off run 2), and base is being closed
   again.
-- The narrow top is placed and has its tree (narrow ECO run 1), but is not
-  routed, so it has no GDS, no hand-off views and no pin order written from a
-  routed database (``doc/pins/fls_top_narrow.txt`` comes from its floorplan,
-  where its pins are fixed).
-- Flat timing, the flat clock measure, the IR sum and the four-state and scan
-  runs have not been made on the narrow revision.
+- The narrow switch and top are globally routed with no overflow (narrow ECO
+  runs 1 and 2). The top's run 2 tree left the clock pin of one ``u_local``
+  clock gate unconnected, so that run must be redone from its tree. Neither
+  level is routed in detail, so neither has a GDS, the top has no hand-off
+  views, and its pin order (``doc/pins/fls_top_narrow.txt``) comes from its
+  global route, its pins being fixed from the floorplan on.
+- Flat timing, the flat clock measure and the IR sum have not been run on the
+  narrow revision, which has no sign-off outputs yet. The scan flush passed on
+  its trees (ECO run 1), and the four-state run is of the RTL, which both
+  revisions share.
 
 
 Coherence engine

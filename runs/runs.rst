@@ -342,3 +342,33 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 router markers; sign-off drc 0
      - 445.4 x 178.2 die
      - fls_top_route, fls_top_signoff, flat_timing
+   * - fls_switch narrow ECO run 1, from base's placed database (145.53 um tall, 51%)
+     - f0b8f85
+     - 5_1_grt (detailed route running)
+     - +0.9 (global route)
+     - 
+     - +0.0 (tree and global route, repaired to 0 ps)
+     - 0
+     - 
+     - 59.184 x 145.53 die, 51.9%
+     - narrow_eco
+   * - fls_top narrow ECO run 1, from base's placed database (400.852 um wide), u_regs in the strip
+     - 6534373
+     - 4_1_cts; global route stopped (no routing layers set, M8 and M9 used)
+     - -118.9 (placement); -7.1 (tree)
+     - -1,331.5 (placement); -15.3 (tree)
+     - -114.6 (placement); -67.1 (tree)
+     - 6,197 with M2-M7 after 2 iterations, over ports 1 and 2
+     - 
+     - 400.852 x 178.2 die
+     - narrow_eco
+   * - fls_top narrow ECO run 2: routing layers, u_regs beside the AHB pins
+     - d6b12b1
+     - 5_1_grt; the tree left 263 registers unclocked (frozen fails)
+     - -46.5 (placement); -23.5 (tree); -24.9 (global route)
+     - -1,501.2 (placement); -89.8 (tree); -241.6 (global route)
+     - -115.4 (placement); -58.4 (tree); -62.7 (global route)
+     - 0
+     - 
+     - 400.852 x 178.2 die
+     - narrow_eco

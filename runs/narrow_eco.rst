@@ -1,0 +1,378 @@
+Narrow revision as an ECO, run 1
+================================
+
+The narrow revision cedes the east 10% of the block's width. It is built by
+``make narrow`` (``eco/narrow/``) from base's databases, which base's flow
+makes, and base's RTL, flow scripts, constraints and configurations are not
+touched. Run 1 started from the base databases as they stood in the build
+folder, which are the first pass (switch route run 1 with its ECO, top route
+run 6, commit 6c855a0 and before). Base is being closed again, so run 1 tests
+the scripts and judges the ideas at placement and global route. It is not the
+run of record, which starts from the signed-off base.
+
+Runs: ``make -f eco/narrow/Makefile switch-grt NUM_CORES=3``, then ``make -f
+eco/narrow/Makefile top-place TOP_VIEWS=build/flow/views_narrow_impl
+NUM_CORES=3`` (the narrow switch's views from its global route), then
+``top-cts`` and ``top-grt`` alike, with the scripts of commit f0b8f85 for the
+switch, 6534373 for the top's run 1 and d6b12b1 for its run 2.
+
+
+Switch
+------
+
+``eco/narrow/switch_floorplan.tcl`` reads base's placed database
+(``3_place.odb``: the netlist with base's six chains, before the tree and the
+hold repair), keeps the die's width and place, and sets the core height so
+that base's routed cells, without their hold buffers, fill 51% of it::
+
+    [INFO FLW-0960] narrow outline: base cells 4309.2 um2 (hold buffers 336.6 um2 left out), 59.184 x 145.530 um for 51%
+
+Rows, tracks, pins (``flow/fls_switch/pins.tcl``), taps and grid are made
+again, every cell is unplaced, and ORFS places, builds the tree and routes
+globally with base's hooks. The chains are not stitched again.
+
+On the first-pass base the outline is only 0.27 um shorter than base's
+145.8 um. Base's cells fill 50.9% of its core once its 4,617 hold buffers are
+left out, so the 51% target leaves almost nothing to cede. The first narrow
+run (``runs/fls_switch_narrow.rst``) was 131.49 um tall by the outline rule
+of synthesis area at 51%, and measured 60.6%. A base closed at 46% would give
+a narrow switch about 10% shorter by the same script.
+
+Hold at the scan hops
+~~~~~~~~~~~~~~~~~~~~~
+
+The first narrow run and base spent 4,407 and 4,436 hold buffers at the clock
+tree, most on the scan hops (``QN`` straight to the next flop's ``SI``). We
+timed the hops on base's placed database after a stock tree, without repair,
+taking the worse of SS and FF (scripts not kept):
+
+- With ideal clocks every hop has at least 15.4 ps of hold slack (median
+  16.7 ps).
+- After the stock tree 3,306 of the 5,429 ``SI`` pins lie under base's 10 ps
+  repair margin and 990 under 0 ps. The hold skew between registers is
+  111.6 ps.
+
+A leaf buffer for each run of consecutive chain flops on one clock net was
+tried first, so that a hop would have both ends on one leaf. It made things
+worse: 2,531 hops under 0 ps and 245.1 ps of hold skew. About 3,200 of the
+5,429 chained flops have no chain neighbour on their own clock net, because
+base's chains run across the bit-sliced holding entries of all five outputs,
+which sit on different clock gates, and the builder does not balance the 473
+small leaf nets against the gated trees (``-balance_levels`` changed nothing).
+With base's chains frozen, leaf clustering cannot follow them.
+
+The narrow switch therefore keeps the stock tree and repairs hold to 0 ps, not
+base's 10 ps (``HOLD_SLACK_MARGIN`` in ``eco/narrow/fls_switch.mk``). Sign-off
+on extracted parasitics must show whether 0 ps at estimated parasitics holds.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (log)
+     - narrow ECO run 1
+     - first narrow run
+     - base, route run 1
+   * - outline
+     - 59.184 x 145.530 um, core 8,455.8 um2
+     - 59.184 x 131.490 um, core 7,637.0 um2
+     - 59.184 x 145.800 um, core 8,471.6 um2
+   * - placed cells (``3_place``, taps aside)
+     - 27,351 cells, no hold buffers
+     - 27,332 cells
+     - 27,378 cells
+   * - clock tree (``4_1_cts``)
+     - 1,165 hold endpoints, 1,046 hold buffers; setup at SS +0.1 ps, hold
+       at FF -0.0 ps; arrival at SS 263.4 / 275.3 / 288.3 ps (min / mean /
+       max), at FF 148.9 / 157.9 / 166.7 ps
+     - 4,407 hold buffers; -0.1 ps; 252.6 / 267.5 / 282.4 ps
+     - 4,436 hold buffers; +0.2 ps; 238.5 / 276.1 / 291.8 ps
+   * - global route (``5_1_grt``)
+     - no overflow; M2 49.5%, M3 53.0%, M4 43.1%, M5 37.8%, M6 13.1%;
+       216 hold endpoints, 214 hold buffers; setup at SS +0.9 ps (FLW-0009)
+     - no overflow; M2 54.6%, M3 56.2%, M4 49.0%; 159 hold buffers; +0.2 ps
+     - no overflow; 264 hold buffers; +0.1 ps
+   * - cells after global route, hold buffers among them
+     - 29,794; 1,260
+     - 33,100 routed; 4,566
+     - 33,260; 4,617
+   * - utilization (``measure_utilization.tcl``, REVISION=narrow)
+     - 51.7% at the tree, 51.9% after global route (target 51%)
+     - 53.6% placed, 60.6% routed
+     - 54.8% routed (target 46%)
+
+The figures are the flow's, on estimated parasitics. Lines from the logs::
+
+    [INFO RSZ-0046] Found 1165 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1046 hold buffers.
+    [INFO GRT-0096] Final congestion report:
+    Total          1050826        441348           42.00%             0 /  0 /  0
+    [INFO RSZ-0032] Inserted 214 hold buffers.
+    [INFO FLW-0009] Clock fab_clk slack 0.878
+
+``signoff run signoff/fls_switch_narrow.toml --only frozen -D stage=4_cts``
+passed: the placed tree's netlist is base's routed one but for sizes and
+buffers (5,331 cells added, 9,016 removed, 515 resized).
+
+
+Top
+---
+
+``eco/narrow/write_def.tcl`` writes base's placed top (``3_place.odb``) as
+DEF, and ``eco/narrow/top_floorplan.tcl`` reads it over the narrow switch's
+LEF, so the switch master is the narrow one and every pin, partition and
+orientation is base's. It cuts the die to 90% of base's width, to the
+manufacturing grid, moves the AHB pins to the new edge at their heights and
+layer, makes rows, tracks, regions, taps and grid again, and unplaces the
+top's own cells::
+
+    [INFO FLW-0970] narrow outline: 400.852 x 178.200 um, base 445.392 x 178.200 um
+    [INFO FLW-0973] narrow outline: 86 AHB pins moved to x 400.852 um
+    [INFO FLW-0975] region beside_switch_west: no cells of u_req_stage0, left out
+
+- The die is 0.9 of base's width at the same height, so its aspect is 0.9 of
+  base's: 2.25:1 against 2.50:1.
+- Base's first-pass netlist has no request stages (6f2d766 came after route
+  run 6), so their regions are left out. The first placement stopped on them
+  (``GPL-0304``, divergence at the first iteration on an empty region).
+- The port views and GDS are base's own files. Their digests are taken when the
+  floorplan is made and checked before each later stage.
+
+Placement and clock tree ran base's hooks (``flow/fls_top/global_place.tcl``,
+``cts.tcl`` and ``cts_repair.tcl``), and global route base's two steps
+(``grt_repair.tcl``, ``global_route.tcl``). The switch's views came from its
+global route (``build/flow/views_narrow_impl``). Base's column is base's own
+placed database of route run 6 (``scripts/report_placed.tcl``) and its logs.
+
+Run 1 held ``u_regs`` to the north strip over port 3. Its global route used
+M8 and M9 (``GRT-0096``: 7,289 on M8, 22 on M9) and needed three rounds of
+15 congestion iterations, with the clock nets' wide rules dropped twice,
+before it ended without overflow. The routing layers live in the database:
+the flow's floorplan sets them, and the DEF that the ECO starts from does not
+carry them. A global route of run 1's tree with M2 to M7 set
+(``-congestion_iterations 2``, scripts not kept) left 6,197 overflowed
+tracks, 4,346 of them on M6, all but 3 over ports 1 and 2, where the buses of
+ports 0 and 3 cross on M6, as base's route run 1 found. Run 1 was stopped in
+its second global route.
+
+Run 2 sets the routing layers as the flow's floorplan does, and gives
+``u_regs`` the channel east of port 3 together with the strip over it, beside
+the AHB pins, as base had it beside them in the reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - narrow ECO run 1
+     - narrow ECO run 2
+     - base, route run 6
+   * - placement (``scripts/report_placed.tcl`` on ``3_place.odb``, ideal
+       clocks)
+     - 11,641 cells, 75.8% of the core with the partitions; setup at SS
+       -118.9 ps (TNS -1,331.5 ps) at ``ahb_hrdata``; hold at FF -114.6 ps
+     - 11,357 cells, 75.7%; -46.5 ps (TNS -1,501.2 ps) at ``u_regs``'s
+       ``port_sel_q``, from the far ports; -115.4 ps
+     - 11,637 cells, 68.2%; -128.1 ps (TNS -6,308.7 ps) at the switch's
+       ``cfg_route`` and ``ahb_hrdata``; -164.3 ps
+   * - clock tree (``4_1_cts.log``, after repair)
+     - flat insertion 445.5 ps, skew 109.9 ps at SS; top registers 339.4 /
+       404.7 / 445.5 ps; setup at SS -7.1 ps (TNS -15.3 ps); hold at FF
+       -67.1 ps after 4,234 hold buffers
+     - 454.6 ps, 108.2 ps; 348.9 / 405.4 / 445.2 ps; -23.5 ps (TNS -89.8 ps);
+       -58.4 ps after 7,253 hold buffers (stopped at the buffer cap)
+     - 498.1 ps, 136.1 ps; setup -80.5 ps (TNS -2,995.0 ps); hold -107.1 ps
+       after 7,608 hold buffers (stopped at the buffer cap)
+   * - global route (``5_0_grt_repair.log``, ``5_1_grt.log``)
+     - stopped in the second route (layers M1 to M9)
+     - no overflow after 13 and 12 congestion iterations; M2 22.2%, M3 22.1%,
+       M4 21.8%, M5 12.8%, M6 19.1%, M7 1.4%; after the repair on its
+       parasitics setup at SS -24.9 ps (TNS -241.6 ps), hold at FF -62.7 ps;
+       flat insertion 464.9 ps, skew 113.3 ps at SS
+     - no overflow after 11 and 12; setup -132.1 ps (TNS -3,812.8 ps), hold
+       -104.3 ps; 516.0 ps, 138.5 ps
+
+- Run 2 is not a sound start for the route. Its tree left the clock pin of
+  ``u_local/g_entry[4].u_gate/u_cell`` without a net, so the 263 registers of
+  that ingress entry have no clock. The pin is on the clock net in run 2's
+  placed database and off it in ``4_cts.odb``, and the tree figures already
+  count 4,126 top registers in place of run 1's 4,389 before the repair
+  (``cts_built``), so it happened inside the tree builder. Run 1's tree, from
+  the same netlist and scripts but for the routing layers and the region,
+  kept it. Sign-off's frozen check found it on run 2's global route::
+
+      FAIL  frozen
+              fail logic: 263 changes: u_local.g_entry[4].entry_q[0] (its logic differs from u_local.g_entry[4].u_gate.u_cell.GCLK on), ...
+
+  Run 2's timing and clock figures leave those registers out. The flow has
+  no check of its own that every register keeps its clock after the tree,
+  and base's top would not catch this either before sign-off.
+- Moving ``u_regs`` beside its pins took the AHB read data off the worst
+  paths. The far ports' event inputs into ``u_regs`` now end there, 40 to
+  47 ps short at placement, and the tree's repair left -23.5 ps against run
+  1's -7.1 ps. After global route run 2 stands at -24.9 ps.
+- In both runs hold at FF misses at the PHY outputs of the ports clocked
+  ahead of the top's mean (``phy1_tx_flit[12]``, ``phy3_tx_flit[12]``), as in
+  base.
+- The tree is 40 to 50 ps shorter than base's and its skew 26 to 28 ps
+  smaller, on the same scripts. The skew is still over the 100 ps limit, as
+  in base.
+- ``measure_channels.tcl`` (REVISION=narrow) on run 2's global route passes:
+  10.2 to 10.4 um between partitions, 11.3 um under the north strip.
+- ``measure_slvt.tcl`` (REVISION=narrow) on the switch's and run 2's global
+  routes, with base's port: 3.00% of 101,700 cells SLVT (limit 28%).
+
+Lines from run 2's logs::
+
+    [INFO FLW-0974] region registers: 3110 cells
+    [ERROR RSZ-0060] Max buffer count reached.
+    Total          3835028        595612           15.53%             0 /  0 /  0
+    FIGURE grt_flat_slow_ps insertion 464.9 skew 113.3
+    FIGURE grt_setup_wns_slow_ps -24.9
+    FIGURE grt_hold_wns_fast_ps -62.7
+
+``signoff run signoff/fls_top_narrow.toml --only frozen -D stage=3_place -D
+narrow_views=build/flow/views_narrow_impl`` on run 1's placement passed
+against base's routed top (the same on run 2's global route failed, as
+above):
+no change in logic, pin order or pins beyond the 86 AHB pins, and every
+exception name matched a change::
+
+    PASS  frozen       4 of 4 items passed, 122 s
+            note: pins: frozen.except allows 86 changes
+
+Pin moves
+~~~~~~~~~
+
+``make pin-orders`` with ``NARROW_TOP_ODB`` on run 2's global route, then
+``make pin-moves``: 86 pins moved, 3,209 did not, PASS. Each AHB pin keeps
+its height and layer (M4) and moves from x 445.344 um to x 400.804 um
+(centres)::
+
+    pin                      layer      old x      old y      new x      new y
+    ahb_hsel                 M4       445.344     69.324    400.804     69.324
+    ahb_haddr[0]             M4       445.344     69.804    400.804     69.804
+    ahb_haddr[1]             M4       445.344     70.284    400.804     70.284
+    ahb_haddr[2]             M4       445.344     70.716    400.804     70.716
+    ahb_haddr[3]             M4       445.344     71.196    400.804     71.196
+    ahb_haddr[4]             M4       445.344     71.676    400.804     71.676
+    ahb_haddr[5]             M4       445.344     72.108    400.804     72.108
+    ahb_haddr[6]             M4       445.344     72.588    400.804     72.588
+    ahb_haddr[7]             M4       445.344     73.068    400.804     73.068
+    ahb_haddr[8]             M4       445.344     73.548    400.804     73.548
+    ahb_haddr[9]             M4       445.344     73.980    400.804     73.980
+    ahb_haddr[10]            M4       445.344     74.460    400.804     74.460
+    ahb_haddr[11]            M4       445.344     74.940    400.804     74.940
+    ahb_htrans[0]            M4       445.344     75.372    400.804     75.372
+    ahb_htrans[1]            M4       445.344     75.852    400.804     75.852
+    ahb_hwrite               M4       445.344     76.332    400.804     76.332
+    ahb_hsize[0]             M4       445.344     76.764    400.804     76.764
+    ahb_hsize[1]             M4       445.344     77.244    400.804     77.244
+    ahb_hsize[2]             M4       445.344     77.724    400.804     77.724
+    ahb_hwdata[0]            M4       445.344     78.156    400.804     78.156
+    ahb_hwdata[1]            M4       445.344     78.636    400.804     78.636
+    ahb_hwdata[2]            M4       445.344     79.116    400.804     79.116
+    ahb_hwdata[3]            M4       445.344     79.548    400.804     79.548
+    ahb_hwdata[4]            M4       445.344     80.028    400.804     80.028
+    ahb_hwdata[5]            M4       445.344     80.508    400.804     80.508
+    ahb_hwdata[6]            M4       445.344     80.940    400.804     80.940
+    ahb_hwdata[7]            M4       445.344     81.420    400.804     81.420
+    ahb_hwdata[8]            M4       445.344     81.900    400.804     81.900
+    ahb_hwdata[9]            M4       445.344     82.380    400.804     82.380
+    ahb_hwdata[10]           M4       445.344     82.812    400.804     82.812
+    ahb_hwdata[11]           M4       445.344     83.292    400.804     83.292
+    ahb_hwdata[12]           M4       445.344     83.772    400.804     83.772
+    ahb_hwdata[13]           M4       445.344     84.204    400.804     84.204
+    ahb_hwdata[14]           M4       445.344     84.684    400.804     84.684
+    ahb_hwdata[15]           M4       445.344     85.164    400.804     85.164
+    ahb_hwdata[16]           M4       445.344     85.596    400.804     85.596
+    ahb_hwdata[17]           M4       445.344     86.076    400.804     86.076
+    ahb_hwdata[18]           M4       445.344     86.556    400.804     86.556
+    ahb_hwdata[19]           M4       445.344     86.988    400.804     86.988
+    ahb_hwdata[20]           M4       445.344     87.468    400.804     87.468
+    ahb_hwdata[21]           M4       445.344     87.948    400.804     87.948
+    ahb_hwdata[22]           M4       445.344     88.380    400.804     88.380
+    ahb_hwdata[23]           M4       445.344     88.860    400.804     88.860
+    ahb_hwdata[24]           M4       445.344     89.340    400.804     89.340
+    ahb_hwdata[25]           M4       445.344     89.820    400.804     89.820
+    ahb_hwdata[26]           M4       445.344     90.252    400.804     90.252
+    ahb_hwdata[27]           M4       445.344     90.732    400.804     90.732
+    ahb_hwdata[28]           M4       445.344     91.212    400.804     91.212
+    ahb_hwdata[29]           M4       445.344     91.644    400.804     91.644
+    ahb_hwdata[30]           M4       445.344     92.124    400.804     92.124
+    ahb_hwdata[31]           M4       445.344     92.604    400.804     92.604
+    ahb_hready               M4       445.344     93.036    400.804     93.036
+    ahb_hrdata[0]            M4       445.344     93.516    400.804     93.516
+    ahb_hrdata[1]            M4       445.344     93.996    400.804     93.996
+    ahb_hrdata[2]            M4       445.344     94.428    400.804     94.428
+    ahb_hrdata[3]            M4       445.344     94.908    400.804     94.908
+    ahb_hrdata[4]            M4       445.344     95.388    400.804     95.388
+    ahb_hrdata[5]            M4       445.344     95.820    400.804     95.820
+    ahb_hrdata[6]            M4       445.344     96.300    400.804     96.300
+    ahb_hrdata[7]            M4       445.344     96.780    400.804     96.780
+    ahb_hrdata[8]            M4       445.344     97.260    400.804     97.260
+    ahb_hrdata[9]            M4       445.344     97.692    400.804     97.692
+    ahb_hrdata[10]           M4       445.344     98.172    400.804     98.172
+    ahb_hrdata[11]           M4       445.344     98.652    400.804     98.652
+    ahb_hrdata[12]           M4       445.344     99.084    400.804     99.084
+    ahb_hrdata[13]           M4       445.344     99.564    400.804     99.564
+    ahb_hrdata[14]           M4       445.344    100.044    400.804    100.044
+    ahb_hrdata[15]           M4       445.344    100.476    400.804    100.476
+    ahb_hrdata[16]           M4       445.344    100.956    400.804    100.956
+    ahb_hrdata[17]           M4       445.344    101.436    400.804    101.436
+    ahb_hrdata[18]           M4       445.344    101.868    400.804    101.868
+    ahb_hrdata[19]           M4       445.344    102.348    400.804    102.348
+    ahb_hrdata[20]           M4       445.344    102.828    400.804    102.828
+    ahb_hrdata[21]           M4       445.344    103.260    400.804    103.260
+    ahb_hrdata[22]           M4       445.344    103.740    400.804    103.740
+    ahb_hrdata[23]           M4       445.344    104.220    400.804    104.220
+    ahb_hrdata[24]           M4       445.344    104.652    400.804    104.652
+    ahb_hrdata[25]           M4       445.344    105.132    400.804    105.132
+    ahb_hrdata[26]           M4       445.344    105.612    400.804    105.612
+    ahb_hrdata[27]           M4       445.344    106.092    400.804    106.092
+    ahb_hrdata[28]           M4       445.344    106.524    400.804    106.524
+    ahb_hrdata[29]           M4       445.344    107.004    400.804    107.004
+    ahb_hrdata[30]           M4       445.344    107.484    400.804    107.484
+    ahb_hrdata[31]           M4       445.344    107.916    400.804    107.916
+    ahb_hreadyout            M4       445.344    108.396    400.804    108.396
+    ahb_hresp                M4       445.344    108.876    400.804    108.876
+    pin_moves: 86 pins moved, 3209 pins did not move
+    pin_moves: PASS
+
+
+Scan
+----
+
+``SCAN_VARIANT=narrow SCAN_STAGE=4_cts tests/scan/run.sh fls_port fls_switch
+fls_top`` shifted a pattern through all 24 chains of the whole narrow block
+after its trees (base's port, the narrow switch and top), with base's chain
+lengths::
+
+    CHECK PASS fls_switch trace: 5429 of 5429 scan flops chained, 0 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_top trace: 4387 of 4387 scan flops chained, 2 flops without scan, 0 scan flops without scan_en on SE
+    CHECK PASS fls_top chain 12: 904 flops, inverts 0, 186 bits compared
+    CHECK PASS fls_top chain 23: 732 flops, inverts 0, 358 bits compared
+    scan: 36 passed, 0 failed
+
+The four-state run (``make fourstate``) is of the RTL, which the narrow
+revision shares with base, so it has no narrow run of its own.
+
+
+Not run
+-------
+
+- The switch's detailed route started at 18:47 UTC at 3 threads and had not
+  finished when this record was written, so the switch has no GDS, no views
+  from a routed database and no sign-off. Whether hold repaired to 0 ps on
+  estimated parasitics holds on extracted ones is therefore still open.
+- The top's detailed route, which took base 2 hours 17 minutes at 8 threads
+  and would take about five at 3, its GDS, hand-off views and sign-off. A
+  third top run, from run 2's floorplan with the tree rebuilt and the lost
+  clock pin found and mended, is the next step.
+- Flat timing, the flat clock measure over all levels and the IR sum, which
+  read the routed levels' sign-off outputs.
+- The scan flush on run 2's tree (it ran on run 1's, whose netlist differs
+  only in buffers).
+- Of sign-off only frozen ran on the narrow levels. Its failure on run 2 has
+  the row ``fls_top-narrow:frozen:logic`` in ``signoff/pending``.
