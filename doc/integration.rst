@@ -186,12 +186,13 @@ Open items
 - Neither revision is signed off. The first-pass base top fails slack,
   electrical, clocks, ir and rtl (top sign-off run 2), and base is being closed
   again.
-- The narrow switch and top are globally routed with no overflow (narrow ECO
-  runs 1 and 2). The top's run 2 tree left the clock pin of one ``u_local``
-  clock gate unconnected, so that run must be redone from its tree. Neither
-  level is routed in detail, so neither has a GDS, the top has no hand-off
-  views, and its pin order (``doc/pins/fls_top_narrow.txt``) comes from its
-  global route, its pins being fixed from the floorplan on.
+- The narrow switch is routed to GDS (narrow ECO run 1) but misses hold by
+  6.8 ps at FF on extracted parasitics, and is not signed off. The narrow top
+  is globally routed with no overflow (run 2), but that run's tree left the
+  clock pin of one ``u_local`` clock gate unconnected, so it must be redone
+  from its tree. The top has no GDS and no hand-off views, and its pin order
+  (``doc/pins/fls_top_narrow.txt``) comes from its global route, its pins
+  being fixed from the floorplan on.
 - Flat timing, the flat clock measure and the IR sum have not been run on the
   narrow revision, which has no sign-off outputs yet. The scan flush passed on
   its trees (ECO run 1), and the four-state run is of the RTL, which both

@@ -94,12 +94,17 @@ Figures
        216 hold endpoints, 214 hold buffers; setup at SS +0.9 ps (FLW-0009)
      - no overflow; M2 54.6%, M3 56.2%, M4 49.0%; 159 hold buffers; +0.2 ps
      - no overflow; 264 hold buffers; +0.1 ps
+   * - detailed route (``5_2_route``), routed ECO (``5_eco_vt.rpt``)
+     - markers 12,464, 3,091, 2,836, 147, 9, 0 (2 h 15 min at 3 threads);
+       extracted: setup at SS +5.0 ps after 4 swaps, hold at FF -6.8 ps
+     - 16,589 down to 0 (1 h 36 min at 4); +5.9 ps, +2.9 ps
+     - 15,439 down to 0 (1 h 12 min at 6); +5.2 ps, +0.8 ps
    * - cells after global route, hold buffers among them
      - 29,794; 1,260
      - 33,100 routed; 4,566
      - 33,260; 4,617
    * - utilization (``measure_utilization.tcl``, REVISION=narrow)
-     - 51.7% at the tree, 51.9% after global route (target 51%)
+     - 51.7% at the tree, 51.9% after global route and routed (target 51%)
      - 53.6% placed, 60.6% routed
      - 54.8% routed (target 46%)
 
@@ -111,6 +116,25 @@ The figures are the flow's, on estimated parasitics. Lines from the logs::
     Total          1050826        441348           42.00%             0 /  0 /  0
     [INFO RSZ-0032] Inserted 214 hold buffers.
     [INFO FLW-0009] Clock fab_clk slack 0.878
+
+Detailed route (``make -f eco/narrow/Makefile switch``, 3 threads) ended
+without a marker after 2 hours 15 minutes; markers after each iteration:
+12,464, 3,091, 2,836, 147, 9, 0. The routed threshold-voltage ECO
+(``flow/common/eco_vt.tcl``, on extracted parasitics) then reported::
+
+    routed, extracted: setup at SS -16.18 ps, hold at FF -6.82 ps (at SS 2.19 ps), 32 slew misses, 344 of 29794 cells SL (1.15%)
+    after 4 swaps: setup at SS 4.99 ps, hold at FF -6.82 ps (at SS 2.19 ps), 32 slew misses, 348 of 29794 cells SL (1.17%)
+
+Hold repaired to 0 ps on estimated parasitics does not hold on extracted
+ones: -6.82 ps at FF. Timed again on the routed database with its extracted
+parasitics and the flow's constraints (``scan_en`` free, scripts not kept),
+287 ``SI`` and 192 ``D`` endpoints miss hold, the worst by 7.23 ps at a
+holding entry's ``D`` and 5.94 ps at a hop's ``SI``. Base's 10 ps margin left +0.8 ps at sign-off. The
+narrow switch therefore needs a margin of about 7 ps on the paths that lose
+it, or a hold repair on extracted parasitics after the route, which the flow
+does not have. A uniform margin brings back hop buffers (on base's
+placement 990 hops lay under 0 ps and 3,306 under 10 ps), so a repair after
+the route, limited to the endpoints that fail there, is the next step.
 
 ``signoff run signoff/fls_switch_narrow.toml --only frozen -D stage=4_cts``
 passed: the placed tree's netlist is base's routed one but for sizes and
@@ -362,10 +386,7 @@ revision shares with base, so it has no narrow run of its own.
 Not run
 -------
 
-- The switch's detailed route started at 18:47 UTC at 3 threads and had not
-  finished when this record was written, so the switch has no GDS, no views
-  from a routed database and no sign-off. Whether hold repaired to 0 ps on
-  estimated parasitics holds on extracted ones is therefore still open.
+- The switch's sign-off, and its views from the routed database.
 - The top's detailed route, which took base 2 hours 17 minutes at 8 threads
   and would take about five at 3, its GDS, hand-off views and sign-off. A
   third top run, from run 2's floorplan with the tree rebuilt and the lost

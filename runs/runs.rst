@@ -344,12 +344,12 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - fls_top_route, fls_top_signoff, flat_timing
    * - fls_switch narrow ECO run 1, from base's placed database (145.53 um tall, 51%)
      - f0b8f85
-     - 5_1_grt (detailed route running)
-     - +0.9 (global route)
+     - 6_final, GDS
+     - +0.9 (global route); +5.0 (routed ECO, extracted)
      - 
-     - +0.0 (tree and global route, repaired to 0 ps)
+     - +0.0 (tree and global route, repaired to 0 ps); -6.8 (routed, extracted)
      - 0
-     - 
+     - 0 router markers
      - 59.184 x 145.53 die, 51.9%
      - narrow_eco
    * - fls_top narrow ECO run 1, from base's placed database (400.852 um wide), u_regs in the strip

@@ -38,8 +38,8 @@ databases, with its own sign-off configurations
 signed off at the top, so its runs of record are to start from the best routed
 base database, today the first pass: `fls_switch` route run 1 with its ECO and
 `fls_top` route run 6. ECO run 1 on those databases placed and globally routed
-the switch and the top (the top in its second run); neither is routed in
-detail or signed off (`runs/narrow_eco.rst`).
+the switch and the top (the top in its second run), and routed the switch to
+GDS; neither is signed off (`runs/narrow_eco.rst`).
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
 report: 9d52a36 keeps the seven reset distribution copies apart (synthesis had
@@ -86,11 +86,11 @@ ECO run 1 ran `make narrow`'s stages on the first-pass base databases
 |---|---|---|
 | start | base's placed database (`3_place.odb`, route run 1's) | base's placed database (route run 6's) |
 | die (um) | 59.184 x 145.53 (base 59.184 x 145.8) | 400.852 x 178.2, 2.25:1 (base 445.392 x 178.2, 2.50:1) |
-| stage reached | global route (detailed route running) | global route (run 2), whose tree left 263 registers of `u_local` unclocked |
-| utilization | 51.9% (target 51%) | not a target |
+| stage reached | GDS, no router marker | global route (run 2), whose tree left 263 registers of `u_local` unclocked |
+| utilization | 51.9% routed (target 51%) | not a target |
 | hold buffers | 1,260 (first narrow run 4,566, base 4,617) | |
-| setup WNS at SS | +0.9 ps (global route) | -24.9 ps (global route; base -132.1 ps) |
-| hold WNS at FF | repaired to 0 ps | -62.7 ps at PHY outputs (global route; base -104.3 ps) |
+| setup WNS at SS | +5.0 ps (routed, extracted, after the threshold-voltage ECO) | -24.9 ps (global route; base -132.1 ps) |
+| hold WNS at FF | -6.8 ps (routed, extracted; repaired to 0 ps on estimates) | -62.7 ps at PHY outputs (global route; base -104.3 ps) |
 | flat insertion, skew at SS | | 464.9 ps, 113.3 ps (global route; base 516.0 ps, 138.5 ps) |
 | global-route overflow | none | none |
 | pins | | 86 AHB pins moved to the new east edge in order, 3,209 unchanged |
@@ -190,16 +190,17 @@ Open (rows in `signoff/pending` where they have a figure):
   `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
   two-stage reset pipeline clears before any output sees it; the check
   passes, and no test was written yet for the two.
-- Narrow revision (`runs/narrow_eco.rst`): the switch and the top are
-  globally routed with no overflow; neither is routed in detail or signed
-  off, and flat timing, the flat clock and the IR sum have not been run on
-  it. Scan shifts through all 24 chains of its trees (top run 1). The top's
-  run 2 tree lost the clock of one `u_local` ingress entry, which
-  sign-off's frozen check found (`fls_top-narrow:frozen:logic`).
-  Its hold at the scan hops is repaired to 0 ps, not base's 10 ps, since
-  base's frozen chains cross clock gates at most hops; sign-off must show
-  that this holds on extracted parasitics. `scripts/check_floorplan.tcl`
-  knows only base.
+- Narrow revision (`runs/narrow_eco.rst`): the switch is routed to GDS and
+  misses hold by 6.8 ps at FF on extracted parasitics (479 endpoints), since
+  its hold was repaired to 0 ps, not base's 10 ps. The margin was lowered
+  because base's frozen chains cross clock gates at most hops, so the tree's
+  leaves cannot follow them; a hold repair after the route is the next step.
+  The top is globally routed with no overflow, but its run 2 tree lost the
+  clock of one `u_local` ingress entry, which sign-off's frozen check found
+  (`fls_top-narrow:frozen:logic`). Neither level is signed off, and flat
+  timing, the flat clock and the IR sum have not been run on the revision.
+  Scan shifts through all 24 chains of its trees (top run 1).
+  `scripts/check_floorplan.tcl` knows only base.
 
 ## Use
 
