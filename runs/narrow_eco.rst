@@ -136,6 +136,27 @@ does not have. A uniform margin brings back hop buffers (on base's
 placement 990 hops lay under 0 ps and 3,306 under 10 ps), so a repair after
 the route, limited to the endpoints that fail there, is the next step.
 
+Part of sign-off ran on the routed switch, ``signoff run
+signoff/fls_switch_narrow.toml --only timing,placement,goals -j 3 --out
+build/signoff/fls_switch_narrow.timing``::
+
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  parasitics   3 of 3 items passed, 161 s
+    FAIL  electrical   7 of 13 items passed, 162 s
+            fail slew/func/SS: 32 pins over; worst u_crossbar/_5377_/C2 0.3699 ns (at most 0.32), u_crossbar/_3874_/C2 0.3697 ns (at most 0.32)
+    FAIL  slack        26 of 30 items passed, 162 s
+            fail hold/func/TT: -0.002366 ns (at least 0), g_output[2].u_output/out_flit[201]$_DFF_P_/QN to g_output[2].u_output/g_holding[0].entry_q[197]$_DFF_P_/SI; 14 of 10873 endpoints miss, by 0.0132 ns in all
+            fail hold/func/FF: -0.006634 ns (at least 0), in1_flit[0] to g_output[2].u_output/g_holding[1].entry_q[0]$_DFF_P_/D; 331 of 10873 endpoints miss, by 0.4302 ns in all
+    PASS  corners      11 of 11 items passed, 162 s
+
+Setup passes at every corner in both modes; hold fails as the flow's own
+timing said, and shift fails alike. The 32 slew misses are the ones the
+routed ECO reported and left (``the wire's RC, not mended``), on crossbar
+buffers whose wires the shorter route could not shorten: the first narrow
+run and base had none. Both failures have rows in ``signoff/pending``. The
+whole sign-off (bench, equivalence, DRC, LVS, IR and the rest) was not run.
+``--only frozen`` on the routed database passed, as on the tree.
+
 ``signoff run signoff/fls_switch_narrow.toml --only frozen -D stage=4_cts``
 passed: the placed tree's netlist is base's routed one but for sizes and
 buffers (5,331 cells added, 9,016 removed, 515 resized).
@@ -386,7 +407,7 @@ revision shares with base, so it has no narrow run of its own.
 Not run
 -------
 
-- The switch's sign-off, and its views from the routed database.
+- The switch's whole sign-off; only timing, placement, goals and frozen ran.
 - The top's detailed route, which took base 2 hours 17 minutes at 8 threads
   and would take about five at 3, its GDS, hand-off views and sign-off. A
   third top run, from run 2's floorplan with the tree rebuilt and the lost
@@ -395,5 +416,7 @@ Not run
   read the routed levels' sign-off outputs.
 - The scan flush on run 2's tree (it ran on run 1's, whose netlist differs
   only in buffers).
-- Of sign-off only frozen ran on the narrow levels. Its failure on run 2 has
-  the row ``fls_top-narrow:frozen:logic`` in ``signoff/pending``.
+- Of sign-off, frozen ran on both narrow levels and timing, placement and
+  goals on the switch. The failures have rows in ``signoff/pending``:
+  ``fls_switch-narrow:slack``, ``fls_switch-narrow:electrical`` and
+  ``fls_top-narrow:frozen:logic``.

@@ -90,7 +90,7 @@ ECO run 1 ran `make narrow`'s stages on the first-pass base databases
 | utilization | 51.9% routed (target 51%) | not a target |
 | hold buffers | 1,260 (first narrow run 4,566, base 4,617) | |
 | setup WNS at SS | +5.0 ps (routed, extracted, after the threshold-voltage ECO) | -24.9 ps (global route; base -132.1 ps) |
-| hold WNS at FF | -6.8 ps (routed, extracted; repaired to 0 ps on estimates) | -62.7 ps at PHY outputs (global route; base -104.3 ps) |
+| hold WNS at FF | -6.6 ps, 331 endpoints (sign-off timing; repaired to 0 ps on estimates) | -62.7 ps at PHY outputs (global route; base -104.3 ps) |
 | flat insertion, skew at SS | | 464.9 ps, 113.3 ps (global route; base 516.0 ps, 138.5 ps) |
 | global-route overflow | none | none |
 | pins | | 86 AHB pins moved to the new east edge in order, 3,209 unchanged |
@@ -190,9 +190,11 @@ Open (rows in `signoff/pending` where they have a figure):
   `!rst_n` stuck at 0 in `fls_sw_output.sv:93` (`count_q`), which the
   two-stage reset pipeline clears before any output sees it; the check
   passes, and no test was written yet for the two.
-- Narrow revision (`runs/narrow_eco.rst`): the switch is routed to GDS and
-  misses hold by 6.8 ps at FF on extracted parasitics (479 endpoints), since
-  its hold was repaired to 0 ps, not base's 10 ps. The margin was lowered
+- Narrow revision (`runs/narrow_eco.rst`): the switch is routed to GDS.
+  Sign-off's timing on it passes setup and misses hold by 6.6 ps at FF (331
+  endpoints, `fls_switch-narrow:slack`), since its hold was repaired to 0 ps,
+  not base's 10 ps, and finds 32 slew misses on crossbar wires
+  (`fls_switch-narrow:electrical`). The margin was lowered
   because base's frozen chains cross clock gates at most hops, so the tree's
   leaves cannot follow them; a hold repair after the route is the next step.
   The top is globally routed with no overflow, but its run 2 tree lost the
