@@ -143,7 +143,7 @@ signoff-switch signoff-top: signoff-%:
 	cd $(ROOT) && signoff run signoff/fls_$*_narrow.toml --out build/signoff/fls_$*_narrow $(SIGNOFF_ARGS) \
 	  > build/signoff/fls_$*_narrow.log 2>&1; tail -n 1 build/signoff/fls_$*_narrow.log
 signoff-top: $(ROOT)/build/sources/fls_top_narrow.sources.toml
-$(ROOT)/build/sources/fls_top_narrow.sources.toml: $(TOP)/6_final.odb
+$(ROOT)/build/sources/fls_top_narrow.sources.toml: $(TOP)/6_final.gds
 	$(MAKE) -f $(ECO)/Makefile sources
 
 # PROJECT MEASUREMENTS of the narrow revision, as on base: from the narrow
