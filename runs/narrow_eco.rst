@@ -154,7 +154,10 @@ timing said, and shift fails alike. The 32 slew misses are the ones the
 routed ECO reported and left (``the wire's RC, not mended``), on crossbar
 buffers whose wires the shorter route could not shorten: the first narrow
 run and base had none. Both failures have rows in ``signoff/pending``. The
-whole sign-off (bench, equivalence, DRC, LVS, IR and the rest) was not run.
+run's clocks, sdc, constrained, exceptions and goals items had not finished
+after 29 minutes and were stopped for lack of time, so the goals (utilization
+and die area) are judged here only by ``measure_utilization.tcl``. The whole
+sign-off (bench, equivalence, DRC, LVS, IR and the rest) was not run.
 ``--only frozen`` on the routed database passed, as on the tree.
 
 ``signoff run signoff/fls_switch_narrow.toml --only frozen -D stage=4_cts``
@@ -407,7 +410,8 @@ revision shares with base, so it has no narrow run of its own.
 Not run
 -------
 
-- The switch's whole sign-off; only timing, placement, goals and frozen ran.
+- The switch's whole sign-off; of it only placement, parasitics, corners,
+  slack, electrical and frozen finished.
 - The top's detailed route, which took base 2 hours 17 minutes at 8 threads
   and would take about five at 3, its GDS, hand-off views and sign-off. A
   third top run, from run 2's floorplan with the tree rebuilt and the lost
@@ -416,7 +420,7 @@ Not run
   read the routed levels' sign-off outputs.
 - The scan flush on run 2's tree (it ran on run 1's, whose netlist differs
   only in buffers).
-- Of sign-off, frozen ran on both narrow levels and timing, placement and
-  goals on the switch. The failures have rows in ``signoff/pending``:
+- Of sign-off, frozen ran on both narrow levels and part of timing and
+  placement on the switch. The failures have rows in ``signoff/pending``:
   ``fls_switch-narrow:slack``, ``fls_switch-narrow:electrical`` and
   ``fls_top-narrow:frozen:logic``.
