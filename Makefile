@@ -15,10 +15,10 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
         measure-ir-top measure-ir-sum ir-test final signoff clean flat flat-test flow-test sources sram-views \
-        check-phy-pins check-phy-pins-test
+        check-phy-pins check-phy-pins-test narrow pin-orders pin-moves pin-moves-test handoff-base handoff-narrow
 
 # CI
-test: lint unit pytest flat-test flow-test ir-test fourstate function check-floorplan early
+test: lint unit pytest flat-test flow-test ir-test pin-moves-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -158,11 +158,39 @@ measure-clock-port:
 	ODB=build/flow/fls_port/results/asap7/fls_port/final/4_cts.odb OUT=build/measure/clock/fls_port $(MEASURE) scripts/measure_clock_export.tcl
 	PORT_NETLIST=build/measure/clock/fls_port/fls_port.v PORT_SPEF=build/measure/clock/fls_port/fls_port.spef sta -no_splash -exit scripts/measure_clock.tcl
 
-# HAND-OFF VIEWS of the block for chip integration (build/handoff/fls_top):
-# GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC, from
-# the routed top
-handoff:
+# HAND-OFF VIEWS of the block for chip integration, both revisions
+# (build/handoff/fls_top, build/handoff/fls_top_narrow): GDS, LEF, Liberty at
+# three corners, netlist, SPEF per corner and each mode's SDC, from the routed
+# tops
+handoff: handoff-base handoff-narrow
+
+handoff-base:
 	$(MAKE) -C flow fls_top-handoff NUM_CORES=$(THREADS)
+
+handoff-narrow:
+	$(MAKE) -f eco/narrow/Makefile handoff NUM_CORES=$(THREADS)
+
+# NARROW REVISION (eco/narrow/): the switch and the top placed and routed again
+# from base's databases, at a thread count of its own
+NARROW_CORES ?= 3
+narrow:
+	$(MAKE) -f eco/narrow/Makefile narrow NUM_CORES=$(NARROW_CORES)
+
+# PIN ORDERS of both revisions (doc/pins/), from the routed tops; NARROW_TOP_ODB
+# may name an earlier stage of the narrow top, whose pins are fixed at its floorplan
+NARROW_TOP_ODB ?= build/flow/fls_top/results/asap7/fls_top/narrow/6_final.odb
+pin-orders:
+	REVISION=base ODB=$(TOP_FINAL_ODB) OUT=doc/pins/fls_top_base.txt $(MEASURE) scripts/pin_order.tcl
+	REVISION=narrow ODB=$(NARROW_TOP_ODB) OUT=doc/pins/fls_top_narrow.txt $(MEASURE) scripts/pin_order.tcl
+
+# The late change's pin moves: only the AHB pins, to the new east edge in order
+pin-moves:
+	python3 scripts/pin_moves.py doc/pins/fls_top_base.txt doc/pins/fls_top_narrow.txt
+
+# The pin-move script on a good pair and on a bad one, which it must refuse
+pin-moves-test:
+	python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow.txt > /dev/null
+	! python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_bad.txt > /dev/null
 
 # IMPLEMENTATION
 synth:
