@@ -48,8 +48,10 @@ Nothing is signed off as a whole block. The figures below name their runs;
   stopped at the switch's pins, which were off the new tracks.
 - Narrow revision (the late change): the ECO flow `eco/narrow/` (`make
   narrow`) places and routes the switch and the top again from base's
-  databases, with its own sign-off configurations. It has run on the first
-  pass's base databases only (`runs/narrow_eco.rst`).
+  databases, with its own sign-off configurations. Its ECO run 1 ran on the
+  first pass's base databases (`fls_switch` route run 1, `fls_top` route run
+  6), since the base of the closure pass has no routed top yet; neither
+  narrow level is signed off (`runs/narrow_eco.rst`).
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
 report: 9d52a36 keeps the seven reset distribution copies apart (top sign-off
@@ -77,6 +79,27 @@ Sources: `runs/fls_switch_signoff.rst`, `runs/fls_switch_hold_buffers.rst`,
 parasitics; "by the views" means the partitions' registers counted from their
 clock pins by the middle and the ends of their views' clock tree path.
 
+## Narrow revision, ECO run 1
+
+ECO run 1 ran `make narrow`'s stages on the first-pass base databases
+(`runs/narrow_eco.rst`). Its figures are the flow's, on estimated parasitics,
+but where marked as sign-off's.
+
+| figure | fls_switch | fls_top |
+|---|---|---|
+| start | base's placed database (route run 1's) | base's placed database (route run 6's) |
+| die (um) | 59.184 x 145.53 (base of the first pass 59.184 x 145.8) | 400.852 x 178.2, 2.25:1 (base 445.392 x 178.2, 2.50:1) |
+| stage reached | GDS, no router marker | global route (run 2), whose tree left 263 registers of `u_local` unclocked |
+| utilization | 51.9% (target 51%) | |
+| hold buffers | 1,260 (first narrow run 4,566) | |
+| setup WNS at SS | +5.0 ps (routed, extracted) | -24.9 ps (global route) |
+| hold WNS at FF | -6.6 ps, 331 endpoints (sign-off timing) | -62.7 ps at PHY outputs (global route) |
+| flat insertion, skew at SS | | 464.9 ps, 113.3 ps (global route) |
+| pins | | 86 AHB pins moved to the new east edge in order, 3,209 unchanged |
+
+The narrow outline's aspect is 0.9 of base's by the late change itself: the
+die keeps its height and loses the east 10% of its width.
+
 ## Targets
 
 | target | specification | measured | run |
@@ -85,9 +108,9 @@ clock pins by the middle and the ends of their views' clock tree path.
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | bench `workload` |
 | cell count | about 113,000 placed cells | 105,665 over all levels at the first pass (N_HOLD = 2, its nearest setting) | `make measure-slvt`, top route run 6 |
-| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6% | `make measure-utilization`; switch sign-off run 6 |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6%; narrow switch 51.9% | `make measure-utilization`; switch sign-off run 6; narrow ECO run 1 |
 | channels between partitions | at most 12 um | 10.0 um by the floorplan (top run 9); 10.2 to 10.4 um measured on route run 6 | `make measure-channels` |
-| outline | about 2.5:1, long edge south | 452.736 x 181.44 um (2.50:1) | top run 9 |
+| outline | about 2.5:1, long edge south; narrow 0.9 of that | 452.736 x 181.44 um (2.50:1); narrow 400.852 x 178.2 um (2.25:1) on the first-pass base | top run 9; narrow ECO run 1 |
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 520.5 ps and 91.4 ps at SS by the views (top run 9); 529.0 ps and 150.3 ps measured flat on the first pass | top run 9; `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% (first pass) | `make measure-slvt` |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partitions 0.24% and 0.15%; top 0.91% to 1.44% by the own solve; top + partition 1.11% at most | `make measure-ir-top measure-ir-sum` on route run 6 |
@@ -150,8 +173,13 @@ Open (rows in `signoff/pending` where they have a figure):
   no bench at those pins can kill them (`runs/fls_switch_mutants.rst`). The
   local output's holding entries serve no function while `out4_hold` is tied
   to 0, which is a weakness of the RTL that the freeze leaves in place.
-- Narrow revision: runs of record start from the signed-off base, which does
-  not exist yet.
+- Narrow revision: the switch misses hold by 6.6 ps at FF (331 endpoints;
+  hold repaired to 0 ps, not base's 10 ps, since base's frozen chains cross
+  clock gates at most hops, so the leaves cannot follow them) and has 32 slew
+  misses on crossbar wires; the top's run 2 tree lost the clock pin of one
+  `u_local` entry gate, which the frozen check found. Flat timing, the flat
+  clock and the IR sum have not run on the revision. Its runs of record are
+  to start from the signed-off base, which does not exist yet.
 - Release 1.0: not tagged.
 
 ## Use
