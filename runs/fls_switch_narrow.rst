@@ -52,8 +52,8 @@ Run 1
 Runs: the ORFS makefile on ``flow/fls_switch/config.mk`` with
 ``FLOW_VARIANT=narrow``, ``NUM_CORES=4``, from the project's root::
 
-    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=/work/main/flow/fls_switch/config.mk \
-      WORK_HOME=/work/main/build/flow/fls_switch FLOW_VARIANT=narrow NUM_CORES=4 \
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/fls_switch/config.mk \
+      WORK_HOME=$PWD/build/flow/fls_switch FLOW_VARIANT=narrow NUM_CORES=4 \
       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*' TARGET
 
 Synthesis ran with ``*_ASAP7_75t_R *_ASAP7_75t_SL`` added to

@@ -84,7 +84,7 @@ Failing items, as printed (lines cut at 260 characters)::
     fail slew/shift/TT: 89.131 ps (at most 60), u_rep_out3/flit_q[262]$_DFF_P_/CLK; 58 of 4383 pins over
     fail drop/VDD: 7.7517 % (at most 3), 54.3 mV at u_port3 (353.958, 74.004)
     fail drop/VSS: 8.1409 % (at most 3), 57 mV at u_port3 (354.15, 74.004)
-    fail rules/Metal_Spacing/M3: 1 in /var/cache/burbot-fls/build/signoff/fls_top/routing/violations.txt: VSS and net6244 at 127.881 163.104 um
+    fail rules/Metal_Spacing/M3: 1 in build/signoff/fls_top/routing/violations.txt: VSS and net6244 at 127.881 163.104 um
     fail outputs: 22 of 1612 outputs differ from the RTL: ahb_hreadyout, lcl_rdy, ahb_hrdata[0], ahb_hrdata[1], ahb_hrdata[2] and 17 more
     fail registers: 2913 of 4251 registers' next states differ from the RTL: u_local.out_flit_q[0], u_local.out_flit_q[100], u_local.out_flit_q[101], u_local.out_flit_q[102], u_local.out_flit_q[103] and 2908 more
     fail macros: 31 of 4279 macro inputs differ from the RTL: u_switch/cfg_node_id[0], u_switch/cfg_node_id[1], u_switch/cfg_node_id[2], u_switch/cfg_node_id[3], u_switch/cfg_node_id[4] and 26 more
