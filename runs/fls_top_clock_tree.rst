@@ -138,3 +138,40 @@ Not yet measured: the flat figures over all levels on routed databases
 (``make measure-clock`` needs each level's sign-off run), clock-pin slew at TT,
 and the spread inside the local adapter's gated groups, which reaches 50 ps
 where a chain overshoots.
+
+Run 10: the port's new pin field, and the band at global route
+----------------------------------------------------------------
+
+Run 10 (commit df30bf6 for the tree, eight threads) reads the switch's route
+run 3 (half-pitch tracks) and the port's route run 10 (M5 PHY pins two tracks
+clear of the straps), both from their global-routed databases. Its tree gave
+the top's registers 499.7 to 547.8 ps at SS after repair, 561.3 ps of flat
+insertion and 103.8 ps of flat skew by the views (the port's global-route
+view spreads its registers over 88 ps), with setup -8.8 ps at SS and hold
++8.1 ps at FF on estimated parasitics (5,886 hold buffers).
+
+Its global route overflowed under the PHY pin fields of the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route before the repair step
+     - overflow (M2, M4, M6, M7)
+     - setup WNS at SS
+   * - band's M4 and M6 at a tenth of their capacity
+     - 15,635 (4,587, 1,761, 5,005, 2,208)
+     - -1,627.9 ps
+   * - band at full capacity
+     - 6,404 (1,052, 982, 2,714, 963)
+     - -1,384.3 ps
+
+The congested gcells lie in the band under each port's PHY field (x 40 to
+60, 260 to 280 and 340 to 360 um, y under 10 um), with 24 to 26 horizontal
+tracks a gcell and 27 to 30 nets: the PHY pins' own nets and their buffers'
+outputs. A port now has its 642 PHY pins on about 31 um of its south edge on
+M3 and M5, and the band's eight usable rows hold their buffers over about 22
+um, so most nets jog sideways in a band only 3.24 um tall. The capacity cut,
+meant for the far ports' buses, took the jogs' own layers and is taken out
+again. The band needs more height (or the buffers a wider spread with more
+rows) before the top routes; run 10 was stopped in the repair step after its
+first global route.

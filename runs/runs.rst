@@ -472,3 +472,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 400.852 x 178.2 die
      - narrow_eco
+   * - fls_top run 10: switch route 3 and port route 10 at global route, eight threads
+     - df30bf6
+     - clock tree; global route overflowed under the PHY fields, stopped in the repair step
+     - -8.8 (tree, repaired); -1,384.3 (global route, before repair)
+     - -13.5 (tree)
+     - +8.1 (tree, repaired)
+     - 15,635 with the band's M4 and M6 cut to a tenth; 6,404 without
+     - 
+     - 452.7 x 181.4 die; flat skew 103.8 ps and insertion 561.3 ps at SS by the views
+     - fls_top_clock_tree

@@ -13,7 +13,6 @@ load_design 5_0_grt_repair.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 # M6 tracks through the switch's M6 pins (route run 5)
 source $::env(LEVEL_DIR)/tracks.tcl
-source $::env(LEVEL_DIR)/band_routing.tcl
 
 pin_access
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)

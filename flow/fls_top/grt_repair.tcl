@@ -14,7 +14,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 # M6 tracks through the switch's M6 pins (route run 5)
 source $::env(LEVEL_DIR)/tracks.tcl
-source $::env(LEVEL_DIR)/band_routing.tcl
 
 # Global route as global_route.tcl runs it
 proc route_globally {} {
