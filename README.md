@@ -45,7 +45,11 @@ Nothing is signed off as a whole block. The figures below name their runs;
   partition views with the clock propagated and register names kept through
   synthesis. Run 9 on the closure partitions reached the tree with setup
   -12.1 ps at SS and hold +8.2 ps at FF after repair, and its global route
-  stopped at the switch's pins, which were off the new tracks.
+  stopped at the switch's pins, which were off the new tracks. Run 10, with
+  the switch on those tracks and the port's final pin field, reached the tree
+  with setup -8.8 ps and hold +8.1 ps, and its global route overflowed 6,404
+  times in the band under the ports' PHY fields, which is too short for the
+  PHY nets' sideways jogs (`runs/fls_top_clock_tree.rst`).
 - Narrow revision (the late change): the ECO flow `eco/narrow/` (`make
   narrow`) places and routes the switch and the top again from base's
   databases, with its own sign-off configurations. Its ECO run 1 ran on the
@@ -63,13 +67,13 @@ closure pass.
 
 | figure | fls_port | fls_switch | fls_top |
 |---|---|---|---|
-| run | route run 10 (72.144 um), global route | route run 2, sign-off run 6 | run 9, to the clock tree |
+| run | route run 10 (72.144 um), global route | route run 2, sign-off run 6 | run 10, to the clock tree |
 | die (um) | 72.144 x 145.8 (10,518.6 um2, goal 9,650) | 66.096 x 145.8 (9,636.8 um2, goal 10,400) | 452.736 x 181.44 (82,144 um2, goal 80,000) |
 | utilization | 47.2% (route run 5; target 52%) | 45.6% (target 46%) | not a target |
-| setup WNS at SS | | +5.8 ps (sign-off) | -12.1 ps (tree, repaired, estimated parasitics) |
-| hold WNS at FF | | +1.9 ps, both modes (sign-off) | +8.2 ps (tree, repaired) |
-| hold buffers | 1,062 at route run 10's global route (1,227 in route run 5; scan hops 102 to 17) | 1,124 (4,617 in route run 1: scan hops 3,639 to 357) | 6,510 (5,559 endpoints) |
-| clock tree at SS | mean 208.1 ps, 199.2 to 217.5 ps (route run 10, own tree, estimated parasitics) | 275.1 ps, 41.5 ps (own tree, budget 250 ps, 40 ps) | top registers 456 to 509 ps; 520.5 ps and 91.4 ps over all levels by the views |
+| setup WNS at SS | | +5.8 ps (sign-off) | -8.8 ps (tree, repaired, estimated parasitics); global route overflowed |
+| hold WNS at FF | | +1.9 ps, both modes (sign-off) | +8.1 ps (tree, repaired) |
+| hold buffers | 1,062 at route run 10's global route (1,227 in route run 5; scan hops 102 to 17) | 1,124 (4,617 in route run 1: scan hops 3,639 to 357) | 5,886 (5,882 endpoints) |
+| clock tree at SS | mean 208.1 ps, 199.2 to 217.5 ps (route run 10, own tree, estimated parasitics) | 275.1 ps, 41.5 ps (own tree, budget 250 ps, 40 ps) | top registers 500 to 548 ps; 561.3 ps and 103.8 ps over all levels by the views (run 9: 520.5 ps and 91.4 ps) |
 | static IR drop | 0.24% / 0.21% (route run 5 with the SRAM views) | 0.15% | sign-off's one-row load 2.98% / 3.13% on route run 6; 0.91% at the ports and 1.44% at the top's cells with each partition's current where its cells are |
 | sign-off verdict | SIGNOFF PASS (route run 5, first pass) | SIGNOFF PASS | FAIL (route run 6, first pass) |
 
@@ -104,14 +108,14 @@ die keeps its height and loses the east 10% of its width.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_switch +5.8 ps; fls_top -12.1 ps at its tree, -111.8 ps at its last sign-off | switch sign-off run 6; top run 9; top sign-off run 2 |
+| fabric clock, setup at SS | 0.909 ns met | fls_switch +5.8 ps; fls_top -8.8 ps at its tree, -111.8 ps at its last sign-off | switch sign-off run 6; top run 10; top sign-off run 2 |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | bench `workload` |
 | cell count | about 113,000 placed cells | 105,665 over all levels at the first pass (N_HOLD = 2, its nearest setting) | `make measure-slvt`, top route run 6 |
 | utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6%; narrow switch 51.9% | `make measure-utilization`; switch sign-off run 6; narrow ECO run 1 |
 | channels between partitions | at most 12 um | 10.0 um by the floorplan (top run 9); 10.2 to 10.4 um measured on route run 6 | `make measure-channels` |
 | outline | about 2.5:1, long edge south; narrow 0.9 of that | 452.736 x 181.44 um (2.50:1); narrow 400.852 x 178.2 um (2.25:1) on the first-pass base | top run 9; narrow ECO run 1 |
-| insertion delay, skew | at most 595 ps and 100 ps over all levels | 520.5 ps and 91.4 ps at SS by the views (top run 9); 529.0 ps and 150.3 ps measured flat on the first pass | top run 9; `make measure-clock`, flat run 2 |
+| insertion delay, skew | at most 595 ps and 100 ps over all levels | 561.3 ps and 103.8 ps at SS by the views (top run 10; run 9 520.5 ps and 91.4 ps); 529.0 ps and 150.3 ps measured flat on the first pass | top runs 9 and 10; `make measure-clock`, flat run 2 |
 | SLVT share | at most 28% of cells | 3.08% (first pass) | `make measure-slvt` |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partitions 0.24% and 0.15%; top 0.91% to 1.44% by the own solve; top + partition 1.11% at most | `make measure-ir-top measure-ir-sum` on route run 6 |
 | bench, coverage, mutants | sign-off's bars | pass at every level; 3 survivors in the switch's draw and 1 in the top's, none observable at the top's pins | function runs at 090bf91 (`runs/fls_switch_mutants.rst`) |
@@ -152,11 +156,12 @@ Closed in the closure pass:
 
 Open (rows in `signoff/pending` where they have a figure):
 - fls_top: no routed database of the closure pass. Run 9 stopped at global
-  route, since the switch was built on the platform's M3 and M5 tracks and its
-  north pins stood off the top's half-pitch tracks. The switch's route run 3
-  on those tracks, then the top's next run, come first. Until the top is
-  signed off again, its rows quote sign-off run 2 (route run 6) with the
-  closure figures beside them.
+  route on the switch's off-track pins (fixed by building the switch on the
+  half-pitch tracks; its route run 3 was in detailed route at the end of the
+  session and has no sign-off). Run 10 overflowed in the PHY buffer band, which
+  needs more height, or the buffers a wider spread, before the top routes.
+  Until the top is signed off again, its rows quote sign-off run 2 (route run
+  6) with the closure figures beside them.
 - fls_top: sign-off's `ir` loads each hardened partition at one row, and the
   top's own solve stands in (a 'tool:' row).
 - fls_top: die area 82,144 um2 against the 80,000 um2 goal, which follows from
