@@ -225,7 +225,8 @@ in the locked limits before the runs that they concern.
        written from the kit's files at build time (``scripts/sram_views.py``),
        so each macro counts exactly 1.5 or 2.0 mW.
      - port sign-off power and the top's ``ir`` after the change
-     - open: port power measured with the new views; top ``ir`` not yet run
+     - port power 28.5 mW in place of 74.2 mW (port route run 5 at 090bf91);
+       the top's ``ir`` open as a 'tool:' row
    * - CR-2
      - The own IR check that stands in for the solver judged the top's drop plus
        the partition's against 3%, which let the top take more than its 2.0%.
@@ -234,7 +235,8 @@ in the locked limits before the runs that they concern.
        top's drop at each partition and that partition's own worst drop is a
        separate check against 3% (``make measure-ir-sum``).
      - the stand-in and ``make measure-ir-sum``
-     - open
+     - both pass on route run 6 (0.91% and 1.44% against 2.0%, sum 1.11%) and
+       fail on their bad inputs (bc84f12)
    * - CR-3
      - A mirrored port cannot put PHY pins on both M3 and M5 on the top's tracks
        with the first pass's offsets (M3 at 0.009 um, M5 at 0.012 um differ by
@@ -245,7 +247,9 @@ in the locked limits before the runs that they concern.
        script that finds every PHY pin of the four instances on the top's
        track of its layer.
      - that script on the top's floorplan, and the port's ``die_area_um2`` goal
-     - open
+     - script passes on top floorplans with port route runs 7 and 9 and fails
+       on its bad input; the goal is open (three outlines at 52% missed global
+       route)
    * - CR-4
      - A top outline of 78,000 um2 left no room for the band of PHY port
        buffers under the partition row, nor for 12 um channels (78,214 um2
@@ -255,7 +259,7 @@ in the locked limits before the runs that they concern.
        aspect comes out near 2.4:1, and the narrow one is 0.9 of it by the late
        change itself.
      - the top's ``die_area_um2`` goal
-     - open
+     - open: 82,144 um2 with the ports at 72.144 um (top runs 9 and 10)
    * - CR-5
      - The late change freezes the netlist with its scan chains, while the
        closure plan restitched chains after each tree. The narrow re-placement
@@ -267,4 +271,6 @@ in the locked limits before the runs that they concern.
        tree's leaf clusters are chosen so that chain hops meet hold after a new
        placement too.
      - the narrow switch's hold-buffer count and utilization
-     - open
+     - open: narrow ECO run 1 has 1,260 hold buffers and 51.9%, and misses
+       hold by 6.6 ps; about 3,200 of the switch's 5,429 chained flops have no
+       chain neighbour on their clock gate, so leaves cannot follow the chains

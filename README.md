@@ -7,9 +7,9 @@ local port to the coherence engine. The block is built in ASAP7 at 1.1 GHz in
 three levels: the port partition `fls_port` (placed four times, ten SRAM macros
 each), the switch partition `fls_switch`, and the top `fls_top`.
 
-![fls_top after the clock tree, run 9](runs/fls_top_placed.png)
+![fls_top after the clock tree, run 10](runs/fls_top_placed.png)
 
-*fls_top run 9 after its clock tree (commit 147c6f3): ports 0 to 3 and the
+*fls_top run 10 after its clock tree (commit df30bf6): ports 0 to 3 and the
 switch in the row, the PHY port buffers in the band under the ports, the
 repeater stages in the channels beyond ports 1 and 2, the local adapter in the
 north strip and the registers in the east reserve.*
