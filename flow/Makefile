@@ -41,7 +41,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route fls_top-eco $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
 
@@ -100,6 +100,12 @@ $(TOP_RESULTS)/5_0_grt_repair.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# The routed hold ECO (flow/fls_top/route_eco.tcl, the route stage's hook) as
+# a run of its own on a database routed without it; it writes 5_2_route.odb
+# again, and fill, the route's copy and the finish are then redone.
+fls_top-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(call top_orfs) finish

@@ -89,6 +89,13 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 # minutes each), so it is not yet the top's POST_DETAIL_ROUTE hook
 # (runs/fls_top_route.rst).
 
+# Hold repair on the routed, extracted block, with the partitions' final views
+# (flow/fls_top/route_eco.tcl): top run 11 was balanced on views written at
+# the partitions' global route, and the routed partitions' views clock their
+# registers up to 30 ps earlier, which left -7.1 ps of hold at FF.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_eco.tcl
+export ECO_HOLD_MARGIN = 5
+
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the
 # port budgets may name, and report_checks -from then does not end, as in the
 # switch.

@@ -8,10 +8,14 @@ set ::top_row {u_port0 u_port1 u_switch u_port2 u_port3}
 set ::top_mirrored {u_port2 u_port3}
 set ::top_channel 10.0
 set ::top_strip 20.0
-# Band of PHY port buffers under the partition row: twelve rows, of which
-# the partitions' row halo takes the upper 1 um. With ten, the PHY input hold
-# buffers of run 7's tree left 17 port and hold buffers without a site.
-set ::top_band 3.24
+# Band of PHY port buffers under the partition row: 24 rows, of which the
+# partitions' row halo takes the upper 1 um. With ten, the PHY input hold
+# buffers of run 7's tree left 17 port and hold buffers without a site. With
+# twelve (runs 8 to 10), the eight free rows held a port's 642 buffers over
+# about 22 um against its PHY pin field of about 31 um, and the PHY nets'
+# sideways jogs overflowed global route 6,404 times in the band (run 10).
+# Twenty free rows hold them on their pins' columns (global_place.tcl).
+set ::top_band 6.48
 set ::top_margin 1.08
 set ::top_reserve 0.10
 set ::top_halo 1.0

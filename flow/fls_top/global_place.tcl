@@ -71,6 +71,72 @@ proc beside_pin {bterm inst} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   return [list $x $y]
 }
+# A PHY pin's port buffer stands on its pin's column in the band, and
+# consecutive pins of a port take the band's free rows in turn, so that no
+# PHY net jogs sideways by more than a buffer's width (run 10: with the
+# buffers gathered at the band's foot and spread by legalization, 642 nets a
+# port jogged in a band of eight free rows and global route overflowed 6,404
+# times there).
+proc band_rows {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set top [expr {round((0.048 * ceil(($::top_margin + $::top_band) / 0.048) - $::top_halo) * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$core yMin] && [$box yMax] <= $top} {
+      lappend rows [$box yMin]
+    }
+  }
+  return [lsort -integer -unique $rows]
+}
+proc phy_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match {input[0-9]*} [$inst getName]] || [string match {output[0-9]*} [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+source $::env(LEVEL_DIR)/geometry.tcl
+set rows [band_rows]
+set site [[lindex [$block getRows] 0] getSite]
+set site_w [$site getWidth]
+set row_x [[lindex [$block getRows] 0] getBBox]
+set row_x [$row_x xMin]
+set phy {}
+foreach bterm [$block getBTerms] {
+  if {![string match phy* [$bterm getName]] || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set inst [phy_buffer $bterm]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend phy [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+}
+set on_column 0
+set on_band {}
+set turn 0
+foreach item [lsort -integer -index 0 $phy] {
+  lassign $item x inst
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$row_x + $site_w * round(double($x - $width / 2 - $row_x) / $site_w)}]
+  $inst setLocation $x [lindex $rows [expr {$turn % [llength $rows]}]]
+  $inst setPlacementStatus PLACED
+  dict set on_band [$inst getName] 1
+  incr turn
+  incr on_column
+}
+utl::info FLW 906 "placed $on_column PHY port buffers on their pins' columns over [llength $rows] band rows"
+
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -80,6 +146,9 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $on_band [$inst getName]]} {
       continue
     }
     $inst setLocation {*}[beside_pin $bterm $inst]
