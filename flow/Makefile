@@ -100,11 +100,13 @@ $(TOP_RESULTS)/5_0_grt_repair.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-# The routed hold ECO (flow/fls_top/route_eco.tcl, the route stage's hook) as
-# a run of its own on a database routed without it; it writes 5_2_route.odb
-# again, and fill, the route's copy and the finish are then redone.
+# The routed ECOs of the route stage's hook (flow/fls_top/post_route.tcl:
+# hold by route_eco.tcl, then setup by eco_vt.tcl) as runs of their own on a
+# database routed without them; each writes 5_2_route.odb again, and fill,
+# the route's copy and the finish are then redone.
 fls_top-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib

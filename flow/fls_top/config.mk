@@ -93,7 +93,10 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 # (flow/fls_top/route_eco.tcl): top run 11 was balanced on views written at
 # the partitions' global route, and the routed partitions' views clock their
 # registers up to 30 ps earlier, which left -7.1 ps of hold at FF.
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_eco.tcl
+# Setup then by threshold-voltage swaps (flow/common/eco_vt.tcl), which keep
+# every wire: top run 11 read -20.8 ps at SS at global route, at the AHB
+# inputs into u_regs and at u_local's clock gate enables.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_route.tcl
 export ECO_HOLD_MARGIN = 5
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the

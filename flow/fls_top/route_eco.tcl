@@ -127,7 +127,7 @@ proc route_eco::repair {alone} {
     lappend lines "FIGURE eco_markers $left"
     if {$left > 0} {
       write_report $lines $nets
-      utl::error FLW 961 "route eco: $left markers left ($drc)"
+      utl::error FLW 981 "route eco: $left markers left ($drc)"
     }
   }
   write_report $lines $nets
@@ -161,7 +161,7 @@ proc route_eco::run_analysis {} {
   unset ::env(ECO_ROLE) ::env(ECO_ODB)
   file delete $::env(RESULTS_DIR)/$scratch
   if {$failed || ![file exists $spef]} {
-    utl::error FLW 962 "route eco: the analysing session failed ($message); see $log"
+    utl::error FLW 982 "route eco: the analysing session failed ($message); see $log"
   }
 }
 
