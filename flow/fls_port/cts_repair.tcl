@@ -53,7 +53,12 @@ proc chain_prune {net} {
   chain_prune $input
 }
 
-# Pin on a net that leads to a scan output port, through plain buffers
+# The chain's own end on the way from a net to a scan output port, through
+# plain buffers: the port itself, or the input of the buffer whose output
+# reaches the port alone. A buffer nearer the flop may also drive functional
+# loads (route run 11: place4153 drove u_rx_check's CRC logic and the scan
+# output's port buffer), so moving its input would move them too; sign-off
+# found that as one register and one SRAM input that differed from the RTL.
 proc chain_tail {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -63,9 +68,15 @@ proc chain_tail {net port} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      if {[chain_tail [[$inst findITerm Y] getNet] $port] ne ""} {
+      set out [[$inst findITerm Y] getNet]
+      set found [chain_tail $out $port]
+      if {$found eq ""} {
+        continue
+      }
+      if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 1} {
         return $iterm
       }
+      return $found
     }
   }
   return ""
@@ -126,6 +137,7 @@ foreach bterm [$block getBTerms] {
   if {$old ne $previous} {
     $tail disconnect
     $tail connect $previous
+    chain_prune $old
   }
 }
 utl::info FLW 953 "chains: hops between leaves $hops_before -> $hops_after"
