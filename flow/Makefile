@@ -105,7 +105,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 # database routed without them; each writes 5_2_route.odb again, and fill,
 # the route's copy and the finish are then redone.
 fls_top-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
-	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written

@@ -54,9 +54,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
 # ECO cannot mend a miss that the wire's own RC makes.
 export SLEW_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/macro_pin_guard.tcl
-# After detailed route, the threshold-voltage ECO on extracted parasitics
-# (flow/common/eco_vt.tcl), which also takes the pin guard's blockages away
-export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/eco_vt.tcl
+# After detailed route, slew, load and hold repair on extracted parasitics
+# (flow/common/route_eco.tcl: route run 11 left one PHY output's port buffer
+# 88 um from its pin, 342.9 ps of slew at SS against 320 ps), then the
+# threshold-voltage ECO (flow/common/eco_vt.tcl), which also takes the pin
+# guard's blockages away
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
+export ECO_HOLD_MARGIN = 5
 
 # The SRAMs have no layout, so the GDS merge keeps them as empty cells.
 export GDS_ALLOW_EMPTY = fake.*

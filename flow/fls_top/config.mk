@@ -83,20 +83,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # at 60% of the first iteration against 7,688 without it), so it is not used.
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 # Route run 5 ended with one marker (M3 spacing to a VSS via stack) that 40
-# iterations left in place. flow/fls_top/route_repair.tcl routes the nets in
+# iterations left in place. flow/common/route_repair.tcl routes the nets in
 # the router's markers again; its one run on route run 5 was stopped with 15
 # markers after its first iteration and 1 at 80% of its second (about 20
 # minutes each), so it is not yet the top's POST_DETAIL_ROUTE hook
 # (runs/fls_top_route.rst).
 
 # Hold repair on the routed, extracted block, with the partitions' final views
-# (flow/fls_top/route_eco.tcl): top run 11 was balanced on views written at
+# (flow/common/route_eco.tcl): top run 11 was balanced on views written at
 # the partitions' global route, and the routed partitions' views clock their
 # registers up to 30 ps earlier, which left -7.1 ps of hold at FF.
 # Setup then by threshold-voltage swaps (flow/common/eco_vt.tcl), which keep
 # every wire: top run 11 read -20.8 ps at SS at global route, at the AHB
 # inputs into u_regs and at u_local's clock gate enables.
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
 export ECO_HOLD_MARGIN = 5
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the

@@ -1,11 +1,11 @@
-# Tests of the marker-report parsing in flow/fls_top/route_repair.tcl, in
+# Tests of the marker-report parsing in flow/common/route_repair.tcl, in
 # plain tclsh: nets named once each, escaped bus bits read, supply nets left
 # out, markers counted, the pin of a DRT-1231 message found, both spellings
 # of an escaped name tried. Each check is run against a wrong answer too, so a
 # parser that returns nothing fails. Exit 1 on any failure.
 set ::route_repair_procs_only 1
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-source $root/flow/fls_top/route_repair.tcl
+source $root/flow/common/route_repair.tcl
 set cases $root/tests/cases/route_repair
 set failures 0
 

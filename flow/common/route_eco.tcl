@@ -1,16 +1,20 @@
-# ROUTED HOLD ECO OF THE TOP
-# The top is placed, its tree balanced and routed ahead of the partitions'
-# detailed routes, on their views written at global route (views_impl). The
-# routed partitions' views clock their registers up to 30 ps earlier at SS
-# (fls_port's min clock tree path 146.1 -> 125.4 ps), so on the final views
-# the top's repeater flops behind port 3 miss hold at FF by a few ps (top run
-# 11 at global route: -7.1 ps at u_rep_in3/flit_q[149], +/-0 with the views
-# of its own run). This stage repairs hold on the routed block as sign-off
-# times it: parasitics extracted, each corner read on its own, the final views
-# and the functional SDC with the tree built.
+# ROUTED SLEW AND HOLD ECO
+# Repairs slew, load and hold on a routed block as sign-off times it:
+# parasitics extracted, each corner read on its own, the functional SDC with
+# the tree built, and at the top the partitions' final views.
+# - The top is placed, its tree balanced and globally routed ahead of the
+#   partitions' detailed routes, on their views written at global route. The
+#   routed partitions' views clock their registers up to 30 ps earlier at SS
+#   (fls_port's min clock tree path 146.1 -> 125.4 ps, fls_switch's 230.9 ->
+#   209.4 ps), which left the top's repeater flops behind the switch at -30.0
+#   ps of hold at FF (top run 11 at global route, u_rep_out3/flit_q[100]).
+# - fls_port route run 11 left one PHY output's port buffer 88 um from its pin
+#   (output1141 at y 87.75 um for phy_tx_flit[209]), 342.9 ps of slew at SS
+#   against 320 ps: the wire's RC, which no swap of flavour mends (eco_vt.tcl).
 #
-# The stage runs as the top's POST_DETAIL_ROUTE_TCL, or on its own on
-# 5_2_route.odb through the flow's `run` target (make -C flow fls_top-eco),
+# The stage runs in the port's and the top's POST_DETAIL_ROUTE hook
+# (post_route.tcl), or on its own on 5_2_route.odb through the flow's `run`
+# target (make -C flow fls_top-eco),
 # which then writes 5_2_route.odb again. Extraction rewrites the wires of the
 # block it runs on (flow/common/eco_vt.tcl), so a second openroad
 # (ECO_ROLE=analyse) extracts a scratch copy and writes results/5_eco.spef,
@@ -18,13 +22,14 @@
 # hold to ECO_HOLD_MARGIN ps, puts the new buffers on sites, unroutes every
 # net of a new, resized or moved cell and routes those again (global route
 # incremental, then the detailed router, whose DRT-1231 trap is handled as in
-# route_repair.tcl). The stage fails if a marker remains.
+# route_repair.tcl). Slews and loads are repaired first (repair_design), then
+# hold. The stage fails if a marker remains.
 # Writes reports/5_eco.rpt: the timing figures on the extracted block before
 # the repair, the count of nets routed again and their names. Sign-off times
 # the result.
 
 set ::route_repair_procs_only 1
-source $::env(LEVEL_DIR)/route_repair.tcl
+source $::env(FLOW_COMMON)/route_repair.tcl
 unset ::route_repair_procs_only
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -71,6 +76,8 @@ proc route_eco::figures {label} {
     lappend lines [format "FIGURE eco_%s_%s_%s_wns_ps %.1f endpoints %d" $label $scene \
       [expr {$kind eq "max" ? "setup" : "hold"}] $worst [llength $paths]]
   }
+  lappend lines [format "FIGURE eco_%s_max_slew_violations %d" $label [sta::max_slew_violation_count]]
+  lappend lines [format "FIGURE eco_%s_max_cap_violations %d" $label [sta::max_capacitance_violation_count]]
   return $lines
 }
 
@@ -111,6 +118,7 @@ proc route_eco::repair {alone} {
   set lines [figures before]
   set before [snapshot]
   global_route -start_incremental
+  repair_design -verbose
   repair_timing -hold -hold_margin $margin -verbose
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
