@@ -82,13 +82,25 @@ proc chain_tail {net port} {
   return ""
 }
 
-set block [ord::get_db_block]
-set hops_before 0
-set hops_after 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
-    continue
+# Each chain of the block taken leaf by leaf; returns the hops between
+# leaves before and after
+proc restitch_chains {} {
+  set block [ord::get_db_block]
+  set hops_before 0
+  set hops_after 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    lassign [restitch_chain $bterm $bit] before after
+    incr hops_before $before
+    incr hops_after $after
   }
+  return [list $hops_before $hops_after]
+}
+
+# One chain, from its scan input port; returns its hops before and after
+proc restitch_chain {bterm bit} {
   # Chain as stitched
   set flops {}
   set flop [chain_next [$bterm getNet]]
@@ -110,16 +122,16 @@ foreach bterm [$block getBTerms] {
   # Leaf order
   set leaves [dict create]
   set previous ""
+  set before 0
   foreach flop $flops {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     if {$previous ne "" && $leaf ne $previous} {
-      incr hops_before
+      incr before
     }
     set previous $leaf
     dict lappend leaves $leaf $flop
   }
   set order [concat {*}[dict values $leaves]]
-  set hops_after [expr {$hops_after + [dict size $leaves] - 1}]
 
   # Stitch again
   set previous [$bterm getNet]
@@ -139,7 +151,14 @@ foreach bterm [$block getBTerms] {
     $tail connect $previous
     chain_prune $old
   }
+  return [list $before [expr {[dict size $leaves] - 1}]]
 }
+
+# tests/flow/chain_restitch_test.tcl reads the procedures alone
+if {[info exists ::chain_procs_only]} {
+  return
+}
+lassign [restitch_chains] hops_before hops_after
 utl::info FLW 953 "chains: hops between leaves $hops_before -> $hops_after"
 
 source $::env(FLOW_COMMON)/cts_repair.tcl
