@@ -277,3 +277,37 @@ needs the partition's run to have seen. SIGNOFF PASS in both modes, with run
 change of 27e8d35 had landed, left two survivors beside the known control
 one: a clock gate's clock inverted at another output's holding gate, and bit
 237 of holding entry 1 of the local output stuck at 0 (no test written yet).
+
+Run 7 (route run 3, half-pitch tracks)
+--------------------------------------
+
+Route run 3 is the switch on the half-pitch M3 and M5 tracks of
+``flow/common/tracks.tcl`` (commit 355abcf), which the top's M3 and M5 pins
+need. It was built on this machine from the committed flow (``make -C flow
+fls_switch-final NUM_CORES=4`` at commit 7b35779, from synthesis; detailed
+route 0 markers), and signed off with ``make signoff-fls_switch
+SIGNOFF_ARGS="-j 3 --record"`` at commit 8a9dca1, whose switch flow and
+configuration are 7b35779's. SIGNOFF PASS in both modes; the run renewed the
+switch's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off run 7)
+     - value
+   * - die, utilization
+     - 66.096 x 145.8 um (9,636.8 um2, goal 10,400); 45.6% (target 46%)
+   * - placed cells, of which hold buffers
+     - 29,228; 1,048 (``scripts/hold_buffers.tcl``: scan hops 301, scan
+       input 9, functional inputs 577, internal 161; route run 2: 1,124)
+   * - setup slack, func
+     - +5.5 ps SS, +179.8 ps TT, +262.0 ps FF
+   * - hold slack, func and shift
+     - +21.4 ps SS, +13.4 ps TT, +3.3 ps FF
+   * - clock at SS
+     - 269.3 ps of insertion, 42.3 ps of skew, 22.6 ps of port skew, 42.3
+       ps of clock slew (own tree; budgets 250 ps and 40 ps)
+   * - power, IR drop
+     - 11.66 mW; 0.16% (1.11 mV)
+   * - mutants
+     - 93.3%, control 95.0%; survivors 6, 11 and 102 as before

@@ -175,3 +175,88 @@ meant for the far ports' buses, took the jogs' own layers and is taken out
 again. The band needs more height (or the buffers a wider spread with more
 rows) before the top routes; run 10 was stopped in the repair step after its
 first global route.
+
+Run 11: a taller band, buffers on their pins' columns
+-----------------------------------------------------
+
+Run 11 (session of 2026-12-22, eight threads) reads the port's route run 11
+and the switch's route run 3, both rebuilt on this machine from the
+committed flow. Two changes to the band (commit 360d9a0):
+
+- ``flow/fls_top/geometry.tcl``: the band is 24 rows (6.48 um) in place of
+  12, so 20 rows stay free under the partitions' halo. The die grows to
+  452.736 x 184.68 um (83,611 um2; aspect 2.45:1).
+- ``flow/fls_top/global_place.tcl``: each PHY pin's port buffer is placed
+  on its pin's column, and consecutive pins (sorted by x) take the band's
+  free rows in turn (FLW-0906: 2,568 buffers over 20 rows), before
+  legalization. No PHY net then jogs sideways by more than a buffer's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10 (12 rows)
+     - run 11a (24 rows, on columns)
+   * - global route overflow before the repair step
+     - 6,404 (M2 1,052, M4 982, M6 2,714, M7 963)
+     - 0
+   * - global route overflow after it (``5_1_grt.log``)
+     - not reached
+     - 0; usage M2 17.2%, M3 15.4%, M4 16.0%, M5 8.6%, M6 11.9%, M7 1.0%
+   * - setup WNS at SS, global route, after repair
+     - 
+     - -20.9 ps (229.8 ps TNS), at ``ahb_hready`` into
+       ``u_regs/port_sel_q[3][4]`` and at ``u_local``'s clock gate enables
+   * - hold WNS at FF, global route
+     - 
+     - -0.4 ps (``u_rep_out3/flit_q[100]``)
+
+The picture ``runs/fls_top_placed.png`` is run 11a's global route: the
+band's buffers stand in columns under each port's PHY field.
+
+Views at global route against routed views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 11a was placed, its tree balanced and globally routed on the
+partitions' views written at their global route (``build/flow/views_impl``),
+so that the top could start before the partitions' detailed routes. The
+routed partitions' views (``build/flow/views``) have shorter clock tree
+paths, as the extracted wires are faster than global route's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view, SS
+     - min clock tree path (ps)
+     - max clock tree path (ps)
+   * - fls_port, global route
+     - 146.1
+     - 233.8
+   * - fls_port, routed
+     - 125.4
+     - 202.6
+   * - fls_switch, global route
+     - 230.9
+     - 295.1
+   * - fls_switch, routed
+     - 209.4
+     - 265.5
+
+Timed again on run 11a's global-routed database with the routed views (a
+scratch script, the global route redone, not kept), hold at FF fell from
+-0.4 ps to -30.0 ps at ``u_rep_out3/flit_q[100]`` (switch output 3 into
+the top's repeater), and setup stayed at -20.8 ps.
+
+The views' min clock tree path is the port's SRAM clock pins: timed on the
+routed port alone (scratch script), its 1,498 flops' clock pins arrive at
+172.8 to 212.8 ps at SS and its 10 SRAMs' at 136.5 to 176.4 ps; the switch's
+5,429 flops at 232.8 to 278.7 ps. ``cts_balance.tcl`` aims each partition at
+the middle of its view's clock tree path, SRAMs included, so it places the
+port's flops' middle (192.8 ps) about 29 ps after the view's (164.0 ps)
+at SS. Noted as a weakness of the balance step; not changed in this run.
+
+Detailed route of run 11a was started at once on the views of global
+route and was killed by the kernel's out-of-memory killer 40 minutes in (at
+the 8th iteration, 36 markers, 25.7 GB resident), while other runs shared the
+machine's 47 GB. Since it had to start again, run 11b redoes the tree, its
+balance and global route from run 11a's placed database, on the routed views.
