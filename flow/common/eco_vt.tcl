@@ -27,7 +27,14 @@
 #   is reported, not mended: no flavour of the driver reaches it.
 # - Flops, clock gates and the clock tree keep their flavour (flow: flops and
 #   clock buffers take the first Vt). Barred cells (DONT_USE_CELLS) are never
-#   chosen.
+#   chosen. With ECO_VT_CLOCK_GATES = 1 (the top), a clock gate whose enable
+#   is under the margin may take its SL twin, whose setup time at SS is about
+#   20 ps less (ICGx1: 57.2 against 33.6 ps at the first index); the flow bars
+#   ICG cells from its repairs, and this swap keeps the gate the RTL placed.
+#   The gate then clocks its registers a little earlier, which still_safe
+#   judges like any other swap (top run 11b: u_local's eight entry gates
+#   missed setup by up to 39.8 ps at global route, their enables coming from
+#   the lcl_in_flit pins' 410 ps budget).
 # - Two sessions: extraction rewrites every wire of the database it runs on
 #   into its own order (fls_port's routed DEF fell from 19.0 to 10.5 MB), so
 #   the stage's block is never extracted. It is written to a scratch
@@ -41,6 +48,7 @@ namespace eval eco_vt {
   variable margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
   variable slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
   variable max_swaps [expr {[info exists ::env(ECO_VT_MAX_SWAPS)] ? $::env(ECO_VT_MAX_SWAPS) : 100}]
+  variable clock_gates [expr {[info exists ::env(ECO_VT_CLOCK_GATES)] && $::env(ECO_VT_CLOCK_GATES) eq "1"}]
   variable swaps {}
   variable registers {}
   variable report
@@ -228,6 +236,30 @@ proc eco_vt::swappable {inst} {
   return [twin [[$db_inst getMaster] getName]]
 }
 
+# The SL twin of a clock gate at a short enable, or "" (ECO_VT_CLOCK_GATES)
+proc eco_vt::gate_twin {inst} {
+  variable clock_gates
+  if {!$clock_gates || ![get_property $inst is_clock_gate]
+      || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    return ""
+  }
+  set name [[[sta::sta_to_db_inst $inst] getMaster] getName]
+  if {![regexp {^(ICG.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set twin ${stem}SL
+  if {[$db findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  set why [footprint_difference [$db findMaster $name] [$db findMaster $twin]]
+  if {$why ne ""} {
+    note "refused $name -> $twin: $why"
+    return ""
+  }
+  return $twin
+}
+
 # Swap an instance to a master; replace_cell changes the timer and the database
 proc eco_vt::swap {inst master} {
   replace_cell $inst $master
@@ -271,6 +303,13 @@ proc eco_vt::path_cells {pins} {
       set name [get_full_name $inst]
       if {![dict exists $found $name]} {
         dict set found $name [swappable $inst]
+      }
+    }
+    if {![$pin is_top_level_port]} {
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if {![dict exists $found $name] || [dict get $found $name] eq ""} {
+        dict set found $name [gate_twin $inst]
       }
     }
   }
@@ -467,7 +506,8 @@ proc eco_vt::run_analysis {} {
 proc eco_vt::apply {swap} {
   lassign $swap name from to
   set inst [get_cells $name]
-  if {[llength $inst] != 1 || [get_property $inst ref_name] ne $from || [twin $from] ne $to} {
+  if {[llength $inst] != 1 || [get_property $inst ref_name] ne $from
+      || ([twin $from] ne $to && [gate_twin $inst] ne $to)} {
     utl::error FLW 962 "eco_vt: swap {$swap} does not fit the block"
   }
   swap $inst $to

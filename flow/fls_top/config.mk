@@ -98,6 +98,11 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 # inputs into u_regs and at u_local's clock gate enables.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
 export ECO_HOLD_MARGIN = 5
+# u_local's entry clock gates take their enables from lcl_in_flit[256:257]
+# within the pins' 410 ps budget, and the gates stand high in the tree (run
+# 11b at global route: -39.8 ps at SS). Their SL twins set up about 20 ps
+# sooner (flow/common/eco_vt.tcl).
+export ECO_VT_CLOCK_GATES = 1
 
 # scan_en reaches the clock gates' SE pins ahead of the reference pin that the
 # port budgets may name, and report_checks -from then does not end, as in the
