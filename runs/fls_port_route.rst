@@ -615,3 +615,41 @@ pins, as it should. The top floorplan used the switch's views
 of the switch's sign-off run, whose M3 and M5 pins still stand on the
 platform's tracks (0.009 and 0.012 um), a quarter pitch off
 the top's new ones; the check covers only PHY pins and did not look at them.
+
+Route run 11 (72.144 um, rebuilt on a new machine)
+--------------------------------------------------
+
+Runs: ``make -C flow fls_port-final NUM_CORES=4`` at commit 7b35779 (route
+run 10's flow), from synthesis, into an empty build folder (the machine was
+new). Detailed route ended with 0 markers (markers after iterations 0 to 2:
+5,013, 1,040, 944, 43, 3, 3 and 0, as in route run 10 up to its stop); the final report read setup +9.3
+ps at SS and hold +4.9 ps at FF, utilization 46.8%.
+
+Sign-off run 7 (``make signoff-fls_port SIGNOFF_ARGS="-j 3 --record"``)
+failed equiv, rtl, gatesim, power, ir and electrical:
+
+- equiv and rtl: one register (``u_rx_check.s2_crc_ok_q``) and one SRAM
+  input (``u_rx_buf.g_slice[4].u_sram.u_macro/wdata_in[55]``) differed from
+  the synthesized netlist and the RTL; gatesim failed all 12 tests from all
+  four starts (CRC errors, NACKs with no replay, links re-initialized), and
+  power and ir, which run the workload on the final netlist, could not run.
+  Cause: the chain restitch after the tree (``flow/fls_port/cts_repair.tcl``,
+  commit 4c0ef16, first run to GDS here) took as the tail of chain 0 the
+  input of the first buffer after the last flop, ``place4153``, which also
+  drove ``u_tx_framer``'s and ``u_rx_check``'s CRC logic (``_1706_``,
+  ``_1177_``), and moved it from ``u_rx_check.wr_flit[311]``'s QN to the new
+  last flop's (``u_tx_framer/phy_tx_flit[259]``). Fix (commit 5196717): the
+  tail is the input of the buffer whose output reaches the port alone. Test:
+  ``tests/flow/chain_restitch_test.tcl`` (``make flow-test``) on a three-flop
+  case, which also fails the restitch of run 11.
+- electrical: one slew over the limit at SS, ``output1141/Y`` 342.9 ps
+  against 320 ps: the port buffer of ``phy_tx_flit[209]`` stood at (52.1,
+  87.8) um, 88 um above its pin. The threshold-voltage ECO cannot mend a
+  wire's own RC. Fix (commit b9ceaf6): the route's hook runs
+  ``flow/common/route_eco.tcl`` first, which repairs slews, loads and hold on
+  the extracted block and routes the touched nets again. Its trial on a copy
+  of run 11's routed database (hold margin 8 ps, scratch) inserted 5 hold
+  buffers and routed 18 nets again to 0 markers in 15 minutes.
+
+Route run 11b is route run 11 again from the tree (``4_*`` to ``6_*`` of run
+11 removed, 3_place.odb kept), with both fixes.

@@ -482,3 +482,43 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 452.7 x 181.4 die; flat skew 103.8 ps and insertion 561.3 ps at SS by the views
      - fls_top_clock_tree
+   * - fls_port route 11: rebuilt on a new machine from route run 10's flow
+     - 7b35779
+     - 6_final, GDS; sign-off run 7 FAIL (equiv, rtl, gatesim: chain restitch moved a functional buffer; electrical: one PHY port buffer 88 um from its pin)
+     - +0.4 (global route); +9.3 (final report)
+     - 
+     - +4.9 (final report)
+     - 0
+     - 0 router markers
+     - 72.144 x 145.8 die, 46.8%
+     - fls_port_route
+   * - fls_switch route 3: half-pitch M3 and M5 tracks, four threads
+     - 7b35779
+     - 6_final, GDS; sign-off run 7 SIGNOFF PASS, recorded
+     - +5.5 sign-off
+     - 
+     - +3.3 sign-off (FF, both modes)
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 66.096 x 145.8 die, 45.6%; 1,048 hold buffers
+     - fls_switch_signoff
+   * - fls_top run 11a: 24-row band, PHY buffers on their pins' columns; views of the partitions' global route
+     - 360d9a0
+     - detailed route killed by the out-of-memory killer at its 8th iteration (36 markers)
+     - -10.3 (tree, repaired); -20.9 (global route); -20.8 on the routed views
+     - -81.7 (tree); -229.8 (global route)
+     - +8.0 (tree); -0.4 (global route); -30.0 on the routed views
+     - 0
+     - 
+     - 452.7 x 184.7 die (83,611 um2)
+     - fls_top_clock_tree
+   * - fls_top run 11b: run 11a's placement, tree and global route again on the routed views
+     - 935e18e
+     - detailed route (see the record)
+     - -30.3 (tree, repaired); -39.8 (global route), u_local's clock gate enables
+     - -386.5 (tree); -284.1 (global route)
+     - +7.3 (tree); -2.6 (global route)
+     - 0
+     - 
+     - 452.7 x 184.7 die; top registers 510.8 to 582.3 ps at SS (global route)
+     - fls_top_clock_tree

@@ -1,5 +1,5 @@
 # ROUTED SLEW AND HOLD ECO
-# Repairs slew, load and hold on a routed block as sign-off times it:
+# Repairs slew and hold on a routed block as sign-off times it:
 # parasitics extracted, each corner read on its own, the functional SDC with
 # the tree built, and at the top the partitions' final views.
 # - The top is placed, its tree balanced and globally routed ahead of the
@@ -22,8 +22,8 @@
 # hold to ECO_HOLD_MARGIN ps, puts the new buffers on sites, unroutes every
 # net of a new, resized or moved cell and routes those again (global route
 # incremental, then the detailed router, whose DRT-1231 trap is handled as in
-# route_repair.tcl). Slews and loads are repaired first (repair_design), then
-# hold. The stage fails if a marker remains.
+# route_repair.tcl). Slews are repaired first, by stronger drivers timed on
+# the extracted wires, then hold. The stage fails if a marker remains.
 # Writes reports/5_eco.rpt: the timing figures on the extracted block before
 # the repair, the count of nets routed again and their names. Sign-off times
 # the result.
@@ -109,7 +109,95 @@ proc route_eco::touched_nets {before} {
   return $nets
 }
 
-# Hold repair on the extracted block, then the touched nets routed again
+# Pins over their max slew on the extracted wires: {pin limit slew}, ps
+proc route_eco::slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 100000 -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)} $line -> pin limit slew]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  return $pins
+}
+
+# Stronger masters of a buffer's or an inverter's family and flavour, weakest first
+proc route_eco::stronger {master} {
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind size fast vt]} {
+    return {}
+  }
+  set ladder [dict get {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}} $kind]
+  set start [lsearch $ladder $size$fast]
+  set found {}
+  foreach step [lrange $ladder [expr {$start + 1}] end] {
+    set name ${kind}x${step}_ASAP7_75t_$vt
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [[ord::get_db] findMaster $name] ne "NULL" && [get_lib_cells -quiet */$name] ne ""} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Worst slew over its limit among these pins, ps (negative when all keep it)
+proc route_eco::slew_excess {pins} {
+  set worst -1e9
+  foreach entry $pins {
+    lassign $entry pin limit
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max] - $limit)}]
+  }
+  return $worst
+}
+
+# SLEW on the extracted wires. repair_design times only estimated parasitics
+# (EST-0027 with a SPEF: it saw none of route run 11b's misses), so a
+# buffer or inverter whose net misses its limit takes the weakest stronger
+# size of its family that clears it. Returns the report's lines.
+proc route_eco::mend_slews {} {
+  set lines {}
+  set drivers {}
+  foreach entry [slew_pins] {
+    set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+      lappend lines "slew: [lindex $entry 0] has no cell driver to resize"
+      continue
+    }
+    dict lappend drivers [get_full_name [$driver instance]] $entry
+  }
+  dict for {name pins} $drivers {
+    set inst [get_cells $name]
+    set from [get_property $inst ref_name]
+    set before [slew_excess $pins]
+    set chosen ""
+    foreach master [stronger $from] {
+      replace_cell $inst $master
+      if {[slew_excess $pins] < 0} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell $inst $from
+      lappend lines [format "slew: %s (%s), %d pins, %.1f ps over: no stronger size clears it" \
+        $name $from [llength $pins] $before]
+      continue
+    }
+    lappend lines [format "slew: %s %s -> %s, %d pins, %.1f ps over before, %.1f ps after" \
+      $name $from $chosen [llength $pins] $before [slew_excess $pins]]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+
+# Slew and hold repair on the extracted block, then the touched nets routed again
 proc route_eco::repair {alone} {
   variable margin
   variable report
@@ -118,10 +206,12 @@ proc route_eco::repair {alone} {
   set lines [figures before]
   set before [snapshot]
   global_route -start_incremental
-  repair_design -verbose
+  set lines [concat $lines [mend_slews]]
   repair_timing -hold -hold_margin $margin -verbose
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  # The route stage keeps only its own variables; the flow's default is 0
+  set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? \
+    $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+  set_placement_padding -global -left $pad -right $pad
   detailed_placement
   check_placement -verbose
   set nets [touched_nets $before]
