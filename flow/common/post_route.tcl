@@ -9,5 +9,9 @@
 # ECO also runs on its own through the flow's `run` target (make -C flow
 # fls_top-eco at the top).
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_dr.odb
+# Markers that the router left (top run 11a: 36 at M3 beside supply vias
+# after eight iterations) go first: their signal nets are routed again
+# (route_repair.tcl, which does nothing on a clean route)
+source $::env(FLOW_COMMON)/route_repair.tcl
 source $::env(FLOW_COMMON)/route_eco.tcl
 source $::env(FLOW_COMMON)/eco_vt.tcl
