@@ -653,3 +653,36 @@ failed equiv, rtl, gatesim, power, ir and electrical:
 
 Route run 11b is route run 11 again from the tree (``4_*`` to ``6_*`` of run
 11 removed, 3_place.odb kept), with both fixes.
+
+Route run 11b (the fixed restitch and the routed ECO)
+-----------------------------------------------------
+
+Runs: ``make -C flow fls_port-final NUM_CORES=4`` from run 11's placed
+database, at commit 7cff87c for the tree (chain tail fixed) and 3347d17 for
+the route's hook. A first try at b9ceaf6 routed to 0 markers and then lost
+its detailed route to an error in the hook (the route stage drops
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``); since 50770f9 the hook writes the
+router's database (``5_2_route_dr.odb``) before its ECOs, and the padding
+falls back to the flow's default of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (log or report)
+   * - clock tree (``4_1_cts.log``)
+     - chain hops between leaves 873 -> 239, as in run 11
+   * - detailed route (``5_2_route.log``)
+     - markers after each iteration 4,567, 1,027, 850, 18, 6, 5, 5, 0
+   * - routed ECO (``reports/5_eco.rpt``)
+     - on the extracted block: setup at SS -28.5 ps (1 endpoint), hold at FF
+       +4.2 ps, 0 slew misses (run 11's ``output1141`` miss does not recur);
+       1 hold buffer; 4 nets routed again, 0 markers
+   * - threshold-voltage ECO (``reports/5_eco_vt.rpt``)
+     - 6 swaps (3 for slew margin, 3 for setup; ``wire5452`` BUFx16f R to SL
+       gained 23.5 ps); setup at SS +13.0 ps, hold at FF +5.5 ps
+   * - final report (``6_report.json``)
+     - setup +13.0 ps, hold +5.6 ps; utilization 46.8%; 15,026 instances
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - 1,056: scan hops 19, scan inputs 6, functional inputs 1,014,
+       internal 17 (route run 5: 1,227)

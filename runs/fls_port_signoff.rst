@@ -196,3 +196,48 @@ b03cdb0, on the same routed database and GDS as run 5, after the RTL of the
 top's reset distribution changed (9d52a36), which the top's ``levels`` check
 needs the partition's run to have seen. SIGNOFF PASS in both modes, with run
 5's timing, power and IR figures.
+
+Run 7 (route run 11)
+--------------------
+
+``make signoff-fls_port SIGNOFF_ARGS="-j 3 --record"`` at commit 8a9dca1 on
+route run 11 (PHY pins on M3 and M5, half-pitch tracks, 72.144 um). FAIL:
+equiv and rtl (``u_rx_check.s2_crc_ok_q`` and one SRAM input differed),
+gatesim (all 12 tests), power and ir (the workload failed on the final
+netlist), electrical (``output1141/Y`` 342.9 ps at SS against 320 ps).
+Causes and fixes are in ``runs/fls_port_route.rst`` (route run 11): the chain
+restitch moved a buffer that also drove functional logic, and a port buffer
+stood 88 um from its pin. Its rows of ``runs/signoff.csv`` were written over
+by run 8.
+
+Run 8 (route run 11b)
+---------------------
+
+``make signoff-fls_port SIGNOFF_ARGS="-j 3 --record"`` at commit 3347d17 on
+route run 11b. SIGNOFF OPEN: all 27 checks pass in both modes, and the
+``die_area_um2`` goal is open (10,518.6 um2 against 9,650; pending row
+``fls_port:goals:die_area_um2``). The run renewed the port's rows of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off run 8)
+     - value
+   * - die, utilization
+     - 72.144 x 145.8 um (10,518.6 um2); 46.8% (target 52%)
+   * - placed cells
+     - 12,728 (cell area 1,803.9 um2)
+   * - setup slack, func
+     - +13.0 ps SS, +142.7 ps TT
+   * - hold slack, func and shift
+     - +24.6 ps SS, +5.8 ps FF
+   * - clock at SS
+     - 207.3 ps of insertion, 56.4 ps of skew (flops and SRAMs), 43.2 ps of
+       port skew, 42.6 ps of clock slew
+   * - power, IR drop
+     - 28.29 mW (SRAMs 17.67 mW); 0.28% (1.93 mV)
+   * - mutants
+     - 100%, control 100%
+   * - router and sign-off drc
+     - 0 markers; 0 violations
