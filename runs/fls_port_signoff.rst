@@ -233,7 +233,7 @@ route run 11b. SIGNOFF OPEN: all 27 checks pass in both modes, and the
    * - hold slack, func and shift
      - +24.6 ps SS, +5.8 ps FF
    * - clock at SS
-     - 207.3 ps of insertion, 56.4 ps of skew (flops and SRAMs), 43.2 ps of
+     - 207.3 ps of insertion, 56.4 ps of skew, 43.2 ps of
        port skew, 42.6 ps of clock slew
    * - power, IR drop
      - 28.29 mW (SRAMs 17.67 mW); 0.28% (1.93 mV)
