@@ -410,10 +410,13 @@ proc eco_vt::slew_drivers {} {
   foreach entry [slew_pins] {
     set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] == 1 && ![$driver is_top_level_port]} {
+    if {[llength $driver] == 1 && ![$driver is_top_level_port]
+        && ![[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock]} {
       dict lappend drivers [get_full_name [$driver instance]] $entry
     } else {
-      note "slew: [lindex $entry 0] is driven by a port: no cell to swap"
+      # A top port or a partition's pin (top run 11b: the partition's many
+      # outputs had stopped the step here) has no cell to swap
+      note "slew: [lindex $entry 0] is driven by a port or a partition: no cell to swap"
     }
   }
   return $drivers

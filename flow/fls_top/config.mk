@@ -97,7 +97,9 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 # every wire: top run 11 read -20.8 ps at SS at global route, at the AHB
 # inputs into u_regs and at u_local's clock gate enables.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
-export ECO_HOLD_MARGIN = 5
+# Hold margin of the routed ECO: with 5 ps, run 11b's ECO left -6.1 ps at FF
+# once the block was extracted again (its repair had stopped at -3.1 ps)
+export ECO_HOLD_MARGIN = 10
 # u_local's entry clock gates take their enables from lcl_in_flit[256:257]
 # within the pins' 410 ps budget, and the gates stand high in the tree (run
 # 11b at global route: -39.8 ps at SS). Their SL twins set up about 20 ps
