@@ -43,13 +43,15 @@ proc centre {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# New clock buffer at a point, driving a new net; returns the buffer
+# New clock buffer at a point, driving a new net; returns the buffer. The net
+# is named <buffer>_out: Verilog keeps nets and instances in one name space,
+# and a net named as its buffer stopped Yosys on the routed top (run 11b).
 proc clock_buffer {name x y {master BUFx12_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst

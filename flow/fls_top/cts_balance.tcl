@@ -131,7 +131,8 @@ proc last_stage_master {loads} {
   return [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 }
 
-# A chain of delay buffers between a net and some of its loads
+# A chain of delay buffers between a net and some of its loads; each
+# buffer's output net is named <buffer>_out (see clock_buffer in cts.tcl)
 proc pad_loads {net_name iterms stages} {
   set block [ord::get_db_block]
   set upstream [$block findNet $net_name]
@@ -147,7 +148,7 @@ proc pad_loads {net_name iterms stages} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $upstream
-    set upstream [odb::dbNet_create $block $name]
+    set upstream [odb::dbNet_create $block ${name}_out]
     $upstream setSigType CLOCK
     [$inst findITerm Y] connect $upstream
   }
