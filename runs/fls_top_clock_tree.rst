@@ -260,3 +260,53 @@ route and was killed by the kernel's out-of-memory killer 40 minutes in (at
 the 8th iteration, 36 markers, 25.7 GB resident), while other runs shared the
 machine's 47 GB. Since it had to start again, run 11b redoes the tree, its
 balance and global route from run 11a's placed database, on the routed views.
+
+Run 11b: the tree on the routed views, measured flat
+----------------------------------------------------
+
+Run 11b redoes run 11a's tree and global route from its placed database, with
+the routed partitions' views (commit 935e18e, eight threads). The balance
+moved the switch's pin 43 ps later than in run 11a (237.3 -> 280.6 ps at
+SS) and the ports' 18 to 42 ps later, as the routed views' paths are
+shorter. Figures of the flow (estimated parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top registers at SS (min / mean / max)
+     - setup WNS at SS
+     - hold WNS at FF
+   * - tree, balanced (765 pad buffers in 5 rounds)
+     - 492.0 / 515.8 / 555.9 ps
+     - -155.3 ps before repair, -30.3 ps after
+     - -49.9 ps before repair, +7.3 ps after
+   * - global route
+     - 510.8 / 537.1 / 582.3 ps
+     - -39.8 ps
+     - -2.6 ps
+
+Measured flat on the sign-off outputs (``make measure-clock``: port sign-off
+run 8, switch sign-off run 7, top sign-off run 3; SS, extracted, derates 1.0)::
+
+    registers: 15927 flops, arrival 477.9 / 526.5 / 584.0 ps (min / mean / max)
+    SRAM clock pins: 40, arrival 470.5 to 530.6 ps, not judged
+    insertion, all levels                584.0 ps  (at most 595)  ok
+    skew, all levels                     106.1 ps  (at most 100)  FAIL
+    u_port0..3 own tree                  224.6 to 225.0 ps  (at most 250)  ok
+    u_port0..3 skew                       57.6 ps  (at most 40)  FAIL
+    u_switch own tree                    281.5 ps  (at most 250)  FAIL
+    u_switch skew                         43.7 ps  (at most 40)  FAIL
+    top tree (top flops, partition pins)   565.0 ps  (at most 300)  FAIL
+    u_port0 to top registers              82.4 ps  (at most 25)  FAIL
+    u_port1 to top registers              14.7 ps  (at most 25)  ok
+    u_port2 to top registers              25.5 ps  (at most 25)  FAIL
+    u_port3 to top registers              87.5 ps  (at most 25)  FAIL
+    u_switch to top registers             64.7 ps  (at most 25)  FAIL
+
+The skew over all levels fell from the first pass's 150.3 ps to 106.1 ps,
+with insertion inside its limit. What is left: the repeater flops of ports 0
+and 3 (``u_rep_in0``, ``u_rep_in3``, ``u_rep_out3``) against the ports'
+receive buffers and the switch's outputs (64.7 to 87.5 ps), and each
+partition's own skew: the port's 57.6 ps (its own sign-off run 8 read 56.4
+ps) and the switch's 43.7 ps, against the 40 ps budget.

@@ -326,3 +326,29 @@ PHY buffers and 65.6 um ports. The load cells rest on each cell's nearest pin
 shape, which leaves out the partition's own grid between the cell and that
 pin (the partition's ``ir`` counts it). The port's figures are those of its
 route run 5 database at 72.1 um, not of the 65.6 um outline.
+
+Top run 11b
+-----------
+
+Top sign-off run 3 on top run 11b (die 452.736 x 184.68 um, 415 feed points
+a rail from ``make sources``; ports at 28.29 mW, switch at 11.66 mW from
+their sign-off runs 8 and 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - sign-off ``ir``, one-row load of each partition
+     - 3.18% (22.3 mV at ``u_port3``)
+     - 3.32% (23.3 mV at ``u_port2``)
+   * - ``make measure-ir-top``, each partition's current where its cells are
+     - 0.962% at ``u_port3``; the top's cells 0.554%
+     - 1.082% at the top's cells; ``u_port3`` 1.033%
+   * - ``make measure-ir-sum``, top at each partition plus its own worst
+     - 1.183% at ``u_port3``
+     - 1.309% at ``u_port3``
+
+The stand-in passes against 2.0% and the sum against 3.0%; sign-off's own
+``ir`` stays open under the 'tool:' row.

@@ -423,3 +423,83 @@ The local inputs (-611.8 ps in run 5) and the repeater into the switch
 request and configuration pins: the far ports' requests and the route table,
 which the request and route-table stages of commit 6f2d766 (branch
 ``top-stages``, merged after this run's sign-off) take out of that cycle.
+
+Route run 7 (top run 11b)
+-------------------------
+
+Top run 11b (``runs/fls_top_clock_tree.rst``): the 24-row band with the PHY
+buffers on their pins' columns, the tree balanced on the routed partitions'
+views (port route run 11, switch route run 3), eight threads. Runs: ``make
+-C flow fls_top-route NUM_CORES=8`` at commit 935e18e (placement of run 11a,
+commit 360d9a0); the route's hook (``flow/common/post_route.tcl``) as of
+3347d17.
+
+Detailed route (``5_2_route.log``, 48 minutes): markers after each
+iteration 6,815, 1,558, 1,251, 81, 32, 27, 27, 2, 2, 1 (eight times), 3, 1,
+1, 1, 0. The hook then wrote the router's database (``5_2_route_dr.odb``)
+and ran its ECOs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures (``5_2_route.log``, ``reports/5_eco.rpt``)
+   * - extracted, before the ECOs (routed views, each corner read alone)
+     - setup at SS +3.0 ps; hold at FF -6.0 ps (92 endpoints), at SS -11.1 ps
+       (16 endpoints); 167 max-slew misses
+   * - slews (``route_eco.tcl``)
+     - 133 drivers sized up, mostly ``u_rep_in0`` and ``u_rep_in3``'s INVx1
+       driving across a port (up to 180.3 ps over at SS); 1 not mended
+   * - hold, 5 ps margin
+     - 418 endpoints, 161 hold buffers; stopped at -3.1 ps on
+       ``u_local/g_entry[0].entry_q[1]`` (RSZ-0064)
+   * - nets routed again
+     - 2,273 (sized and new cells and their moved neighbours); markers
+       5,896, 916, 767, 95, 39, 35, 34, 33, 33, then 1 for seven iterations,
+       then 0
+   * - threshold-voltage ECO, analysing session
+     - extracted again: setup +3.2 ps, hold at FF -6.1 ps (at SS -0.4 ps), 39
+       slew misses; then stopped with STA-2201 on a slew miss that a
+       partition's pin drives
+
+The stage therefore failed and wrote no ``5_2_route.odb``. The ECOs ran again
+as runs of their own (``make -C flow fls_top-eco NUM_CORES=8`` at commit
+e290247, from a copy of ``5_2_route_dr.odb``), with the threshold-voltage
+ECO mended (a net driven by a partition is noted, not taken for a cell) and
+the hold margin at 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures (``logs/top_eco11b.log``, ``reports/5_eco.rpt``, ``reports/5_eco_vt.rpt``)
+   * - slews (``route_eco.tcl``)
+     - the same 133 drivers sized up; ``u_switch``'s 34 output pins toward
+       ``u_rep_out0`` and ``u_rep_out3`` (59.4 ps over at SS) have no cell to
+       size
+   * - hold, 10 ps margin
+     - 1,207 endpoints under the margin; 14 hold buffers, then RSZ-0064 at
+       ``u_local/g_entry[0].entry_q[1]/D`` (-3.1 ps): its data comes straight
+       from ``lcl_in_flit[1]`` through a hold buffer and the port buffer, and
+       the repair found no buffer that keeps its setup
+   * - nets routed again
+     - 5,991; markers 5,148, 946, 781, 105, 32, 25, 25, 2, 2, 0
+   * - threshold-voltage ECO
+     - extracted: setup at SS +2.7 ps, hold at FF +4.5 ps, at SS -2.2 ps, 40
+       slew misses; 105 swaps (most for slew, on the repeaters' inverters),
+       stopped at ECO_VT_MAX_SWAPS = 100 with setup still under its 5 ps
+       margin; then 32 slew misses, the switch's output pins among them
+   * - net names (``flow/fls_top/net_names.tcl``, on ``5_route.odb``)
+     - 784 clock nets renamed ``<buffer>_out``: the first sign-off run of this
+       database stopped in Yosys on a net and a cell both named
+       ``clk_pad_0``; ``cts.tcl`` and ``cts_balance.tcl`` name them so since
+       6dafcde
+   * - finish
+     - ORFS ``do-finish do-gds`` on the renamed ``5_route.odb``
+
+A first ``make -C flow fls_top-final`` after the ECO found the partitions'
+views newer than the top's ``1_synth.odb`` (the port's route run 11b had
+rewritten them, with the same LEF content) and began the top again from
+synthesis; it was stopped at the tree, and the finish ran through ORFS's
+``do-`` targets instead. Its placement results (``2_*`` and ``3_*``) were
+rewritten from the same inputs; the tree, routes and ECOs are run 11b's.
