@@ -225,8 +225,9 @@ in the locked limits before the runs that they concern.
        written from the kit's files at build time (``scripts/sram_views.py``),
        so each macro counts exactly 1.5 or 2.0 mW.
      - port sign-off power and the top's ``ir`` after the change
-     - port power 28.5 mW in place of 74.2 mW (port route run 5 at 090bf91);
-       the top's ``ir`` open as a 'tool:' row
+     - port power 28.29 mW with 17.67 mW in its SRAMs (port sign-off run 8);
+       the top's ``ir`` open as a 'tool:' row (3.18% / 3.32% by sign-off's
+       one-row load, 0.962% / 1.082% by the own solve, top run 11b)
    * - CR-2
      - The own IR check that stands in for the solver judged the top's drop plus
        the partition's against 3%, which let the top take more than its 2.0%.
@@ -235,8 +236,8 @@ in the locked limits before the runs that they concern.
        top's drop at each partition and that partition's own worst drop is a
        separate check against 3% (``make measure-ir-sum``).
      - the stand-in and ``make measure-ir-sum``
-     - both pass on route run 6 (0.91% and 1.44% against 2.0%, sum 1.11%) and
-       fail on their bad inputs (bc84f12)
+     - both pass on top run 11b (0.962% and 1.082% against 2.0%, sum 1.309%)
+       and fail on their bad inputs (bc84f12)
    * - CR-3
      - A mirrored port cannot put PHY pins on both M3 and M5 on the top's tracks
        with the first pass's offsets (M3 at 0.009 um, M5 at 0.012 um differ by
@@ -247,8 +248,9 @@ in the locked limits before the runs that they concern.
        script that finds every PHY pin of the four instances on the top's
        track of its layer.
      - that script on the top's floorplan, and the port's ``die_area_um2`` goal
-     - script passes on top floorplans with port route runs 7 and 9 and fails
-       on its bad input; the goal is open (three outlines at 52% missed global
+     - script passes on top floorplans with port route runs 7 and 9 and on
+       the routed top run 11b (2,568 PHY pins, 0 off track), and fails on its
+       bad input; the goal is open (three outlines at 52% missed global
        route)
    * - CR-4
      - A top outline of 78,000 um2 left no room for the band of PHY port
@@ -259,7 +261,9 @@ in the locked limits before the runs that they concern.
        aspect comes out near 2.4:1, and the narrow one is 0.9 of it by the late
        change itself.
      - the top's ``die_area_um2`` goal
-     - open: 82,144 um2 with the ports at 72.144 um (top runs 9 and 10)
+     - open: 83,611 um2 with the ports at 72.144 um and the band at 24
+       rows (top run 11b; 82,144 um2 with 12 rows in runs 9 and 10, whose
+       band overflowed at global route)
    * - CR-5
      - The late change freezes the netlist with its scan chains, while the
        closure plan restitched chains after each tree. The narrow re-placement
