@@ -162,3 +162,37 @@ registers at 378.7 / 443.5 / 529.0 ps (min / mean / max); between a
 partition's registers and the top registers they talk to 34.2 ps (port 2) to
 121.6 ps (switch) against 25 ps (run 1: 98.7 to 152.4 ps); the switch's own
 tree 266.8 ps and 53.0 ps against 250 ps and 40 ps.
+
+Top run 11b (this session)
+--------------------------
+
+``make flat`` on the sign-off outputs of port sign-off run 8 (route run
+11b), switch sign-off run 7 (route run 3) and top sign-off run 3 (top run
+11b), each partition's netlist and SPEF read flat under the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - worst group
+   * - setup at SS, func
+     - FAIL: WNS -35.0 ps, TNS -275.1 ps, 13 endpoints
+     - top only: ``lcl_in_flit[256:257]`` into ``u_local``'s entry clock gate
+       enables (-35.0 to -26.4 ps); every group across partitions meets setup
+       (top to partition +122.0 ps, partition to top +202.5 ps, partition to
+       partition +51.9 ps; first pass -120.8 ps)
+   * - hold at FF, func
+     - FAIL: WNS -8.8 ps, TNS -75.4 ps, 27 endpoints
+     - partition to top -8.8 ps (19), top only -7.3 ps (7), top to partition
+       -0.9 ps (1); inside each partition +6.0 ps (ports) and +8.0 ps (switch)
+   * - setup at SS, shift
+     - PASS: WNS +4,054.0 ps
+     - 
+   * - hold at FF, shift
+     - PASS: WNS +6.0 ps
+     - first pass: -307.5 ps top to partition
+
+Sign-off's own timing of the top (by the partitions' Liberty views) read
+-22.0 ps of setup and -7.9 ps of hold at FF on the same database; flat
+timing is the stricter here by 13 ps at the clock gates.
