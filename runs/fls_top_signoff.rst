@@ -326,3 +326,53 @@ of at most 731 flops)::
     CHECK PASS fls_top chain 22: 730 flops, inverts 0, 360 bits compared
     CHECK PASS fls_top chain 23: 731 flops, inverts 1, 359 bits compared
     scan: 36 passed, 0 failed
+
+Run 3 (top run 11b)
+-------------------
+
+``make sources`` then ``make signoff-fls_top SIGNOFF_ARGS="-j 10 --record"``
+at commit 6dafcde (``signoff/fls_top.sources.toml`` of 84dfd21), on top run
+11b's ``6_final.odb`` and GDS after its routed ECOs and the net renaming
+(``runs/fls_top_route.rst``, route run 7), with port route run 11b and switch
+route run 3 and their routed views. A first start on the database before the
+renaming stopped at ``crossings``: Yosys refused the netlist, in which a net
+and a cell were both named ``clk_pad_0``; it was stopped and its results
+dropped.
+
+Verdict: SIGNOFF FAIL, 23 checks passed. ``rtl`` and ``record`` failed only
+because their pending rows had nothing left under them (both rows removed
+after the run: every register pairs and the RTL matches, and the run's
+figures went to ``runs/signoff.csv``). Open under pending rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup at SS -22.0 ps (11 endpoints, ``lcl_in_flit[256:257]`` into
+       ``u_local``'s entry gate enables); hold -6.0 ps at SS (2), -7.3 ps at
+       TT (5), -7.9 ps at FF (8), -2.8 ps at FF in shift (1)
+   * - electrical
+     - 32 slews at SS and 2 at TT over 0.32 ns, worst 0.379 ns at
+       ``u_rep_out3/flit_q[87]/D``, on ``u_switch``'s output nets
+   * - clocks
+     - port skew 47.0 ps against 45.5 ps at SS on 2 of 3,013 port registers
+       (``u_local`` entries); clock-pin slew 58.8 ps
+   * - ir
+     - 3.18% (VDD) and 3.32% (VSS) by the one-row load ('tool:' row)
+   * - levels
+     - the port's run 8 reads SIGNOFF OPEN for its die-area goal
+   * - goals
+     - die 83,611 um2 against 80,000 um2
+
+Passed, among others: equiv, crossings, structure, bench, gatesim, power
+(137.78 mW), coverage, mutants (100%, control 95%), sdc, constrained,
+exceptions, routing (0 router markers), lvs (metal traced to pins) and drc
+(0 violations on 175 of 874 windows; 77,282 markers in 16 rules that stock
+blocks break are not judged). Placed cells 22,756; wire length 358,949 um.
+
+Scan on the routed netlists (``SCAN_STAGE=6_final tests/scan/run.sh
+fls_port fls_switch fls_top``): 36 chains of 36 shift through, 1,498, 5,429
+and 4,504 scan flops chained (the top's 2 flops without scan are the reset
+synchronizer's).

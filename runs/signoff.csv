@@ -33,21 +33,21 @@ fls_switch,setup_slack_ns,0.005535
 fls_switch,synth_cells,25022
 fls_switch,timed_endpoints,24438
 fls_switch,wire_length_um,237479
-fls_top-base,bench_cycles,3077
-fls_top-base,bench_latency_cycles,12
+fls_top-base,bench_cycles,3078
+fls_top-base,bench_latency_cycles,13
 fls_top-base,bench_throughput_pct,100
 fls_top-base,bench_window_from_ns,349
-fls_top-base,bench_window_to_ns,2400
-fls_top-base,cell_area_um2,3030.21
-fls_top-base,core_area_um2,78026.6
-fls_top-base,die_area_um2,79368.9
+fls_top-base,bench_window_to_ns,2401
+fls_top-base,cell_area_um2,3261.47
+fls_top-base,core_area_um2,82239.1
+fls_top-base,die_area_um2,83611.3
 fls_top-base,excepted_endpoints,4
 fls_top-base,exceptions,6
-fls_top-base,hold_slack_ns,-0.448092
+fls_top-base,hold_slack_ns,-0.007874
 fls_top-base,max_delays_ns,0.909
 fls_top-base,period_ns,0.909
-fls_top-base,power_mw,321.968
-fls_top-base,setup_slack_ns,-0.611828
-fls_top-base,synth_cells,10777
-fls_top-base,timed_endpoints,28767
-fls_top-base,wire_length_um,453470
+fls_top-base,power_mw,137.78
+fls_top-base,setup_slack_ns,-0.022019
+fls_top-base,synth_cells,10886
+fls_top-base,timed_endpoints,29253
+fls_top-base,wire_length_um,358949
