@@ -7,55 +7,64 @@ local port to the coherence engine. The block is built in ASAP7 at 1.1 GHz in
 three levels: the port partition `fls_port` (placed four times, ten SRAM macros
 each), the switch partition `fls_switch`, and the top `fls_top`.
 
-![fls_top after the clock tree, run 10](runs/fls_top_placed.png)
+![fls_top routed, run 11b](runs/fls_top_routed.png)
 
-*fls_top run 10 after its clock tree (commit df30bf6): ports 0 to 3 and the
-switch in the row, the PHY port buffers in the band under the ports, the
-repeater stages in the channels beyond ports 1 and 2, the local adapter in the
-north strip and the registers in the east reserve.*
+*fls_top run 11b routed (commit 6dafcde), drawn by the flow's final report:
+ports 0 to 3 and the switch in the row, the PHY port buffers in the band
+under the ports' PHY fields, the repeater stages in the channels beyond ports
+1 and 2, the local adapter in the north strip and the registers in the east
+reserve.*
+
+![fls_top at global route, run 11a](runs/fls_top_placed.png)
+
+*fls_top run 11a at global route (commit 360d9a0), its cells drawn from the
+database: the band's PHY buffers in columns under each port's PHY pins.*
 
 | fls_port, routed | fls_switch, routed |
 |---|---|
 | ![fls_port after routing](runs/fls_port_routed.png) | ![fls_switch after routing](runs/fls_switch_routed.png) |
 
-*fls_port route run 5 (commit dd36bd9) and fls_switch route run 2 (67d90d6),
-each drawn by the flow's final report.*
+*fls_port route run 11b (commit 3347d17) and fls_switch route run 3
+(7b35779), each drawn by the flow's final report.*
 
 ## Status
 
-Nothing is signed off as a whole block. The figures below name their runs;
-`runs/runs.rst` indexes the records.
+Nothing is signed off as a whole block: the switch has a SIGNOFF PASS, the
+port passes every check with its die-area goal open, and the top fails on
+the items below. The figures name their runs; `runs/runs.rst` indexes the
+records. The runs are this session's (commits 7b35779 to 6dafcde), each
+named with its commit in its record.
 
-- `fls_switch`: route run 2 (66.096 um outline, chains ordered by clock net)
-  has a SIGNOFF PASS in both modes (sign-off run 6, commit 67d90d6). Since
-  355abcf the switch is built on the half-pitch M3 and M5 tracks that the top
-  now uses, so its next run (route run 3) must be signed off again.
-- `fls_port`: the last SIGNOFF PASS is route run 5 of the first pass
-  (sign-off run 6). The closure pass moved the PHY pins to M3 and M5 on
-  half-pitch tracks. Three outlines at the 52% target (65.664 to 66.096 um,
-  route runs 6 to 8) stopped at global route, so the port stays at 72.144 um.
-  There route run 9 routed to 7 markers (M5 PHY pins against the ends of the
-  M5 straps), and route run 10, with those pins two tracks clear of the
-  straps, passed global route with no overflow and was stopped in detailed
-  route (944 markers after its second iteration). No port of the closure pass
-  has a GDS or a sign-off run.
-- `fls_top`: the last whole sign-off is run 2 on route run 6 (first pass,
-  FAIL on slack, electrical, clocks, ir, rtl and record). The closure pass
-  brought a PHY port buffer band, a designed clock tree with a balance step,
-  partition views with the clock propagated and register names kept through
-  synthesis. Run 9 on the closure partitions reached the tree with setup
-  -12.1 ps at SS and hold +8.2 ps at FF after repair, and its global route
-  stopped at the switch's pins, which were off the new tracks. Run 10, with
-  the switch on those tracks and the port's final pin field, reached the tree
-  with setup -8.8 ps and hold +8.1 ps, and its global route overflowed 6,404
-  times in the band under the ports' PHY fields, which is too short for the
-  PHY nets' sideways jogs (`runs/fls_top_clock_tree.rst`).
+- `fls_switch`: route run 3 (66.096 um outline, half-pitch M3 and M5 tracks,
+  chains ordered by clock net) has a SIGNOFF PASS in both modes, made with
+  `--record` (sign-off run 7, commit 8a9dca1 on the flow of 7b35779):
+  45.6% utilization, 1,048 hold buffers, setup +5.5 ps at SS, hold +3.3 ps
+  at FF (`runs/fls_switch_signoff.rst`).
+- `fls_port`: route run 11b (72.144 um, PHY pins on M3 and M5 on half-pitch
+  tracks) passes all 27 checks of sign-off run 8 (commit 3347d17, made with
+  `--record`), whose verdict is SIGNOFF OPEN for the `die_area_um2` goal
+  alone (10,518.6 um2 against 9,650; the 52% outline missed global route
+  three times). Its first run to GDS, route run 11, failed equiv, rtl and
+  gatesim: the chain restitch after the tree had moved a buffer that also
+  fed the CRC logic, now fixed and tested (`runs/fls_port_route.rst`).
+- `fls_top`: top run 11b (24-row PHY buffer band with each buffer on its
+  pin's column, the designed tree balanced on the routed partitions' views,
+  routed at eight threads with a routed slew, hold and threshold-voltage
+  ECO) has sign-off run 3 (commit 6dafcde, made with `--record`): SIGNOFF
+  FAIL with 23 checks passed (equiv, crossings, gatesim, power, drc among
+  them). `rtl` and `record` failed only because their pending rows had
+  nothing left under them, and the rows are gone. Open: slack (setup -22.0
+  ps at SS into `u_local`'s entry clock gate enables, hold -6.0 to -7.9 ps
+  on 2 to 8 endpoints), electrical (32 slews on the switch's output nets to
+  the repeaters of ports 0 and 3), clocks (port skew 47.0 ps against 45.5 ps
+  on two `u_local` entry registers), `ir` (a 'tool:' row: the one-row load
+  reads 3.18% / 3.32%, the own solve 0.962% / 1.082%), levels (the port's
+  OPEN verdict) and the die-area goal (`runs/fls_top_signoff.rst`,
+  `runs/fls_top_route.rst`). Flat, every partition crossing meets setup and
+  shift passes; flat insertion is 584.0 ps and skew 106.1 ps against 100 ps.
 - Narrow revision (the late change): the ECO flow `eco/narrow/` (`make
   narrow`) places and routes the switch and the top again from base's
-  databases, with its own sign-off configurations. Its ECO run 1 ran on the
-  first pass's base databases (`fls_switch` route run 1, `fls_top` route run
-  6), since the base of the closure pass has no routed top yet; neither
-  narrow level is signed off (`runs/narrow_eco.rst`).
+  databases, with its own sign-off configurations (`runs/narrow_eco.rst`).
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
 report: 9d52a36 keeps the seven reset distribution copies apart (top sign-off
@@ -67,21 +76,23 @@ closure pass.
 
 | figure | fls_port | fls_switch | fls_top |
 |---|---|---|---|
-| run | route run 10 (72.144 um), global route | route run 2, sign-off run 6 | run 10, to the clock tree |
-| die (um) | 72.144 x 145.8 (10,518.6 um2, goal 9,650) | 66.096 x 145.8 (9,636.8 um2, goal 10,400) | 452.736 x 181.44 (82,144 um2, goal 80,000) |
-| utilization | 47.2% (route run 5; target 52%) | 45.6% (target 46%) | not a target |
-| setup WNS at SS | | +5.8 ps (sign-off) | -8.8 ps (tree, repaired, estimated parasitics); global route overflowed |
-| hold WNS at FF | | +1.9 ps, both modes (sign-off) | +8.1 ps (tree, repaired) |
-| hold buffers | 1,062 at route run 10's global route (1,227 in route run 5; scan hops 102 to 17) | 1,124 (4,617 in route run 1: scan hops 3,639 to 357) | 5,886 (5,882 endpoints) |
-| clock tree at SS | mean 208.1 ps, 199.2 to 217.5 ps (route run 10, own tree, estimated parasitics) | 275.1 ps, 41.5 ps (own tree, budget 250 ps, 40 ps) | top registers 500 to 548 ps; 561.3 ps and 103.8 ps over all levels by the views (run 9: 520.5 ps and 91.4 ps) |
-| static IR drop | 0.24% / 0.21% (route run 5 with the SRAM views) | 0.15% | sign-off's one-row load 2.98% / 3.13% on route run 6; 0.91% at the ports and 1.44% at the top's cells with each partition's current where its cells are |
-| sign-off verdict | SIGNOFF PASS (route run 5, first pass) | SIGNOFF PASS | FAIL (route run 6, first pass) |
+| run | route run 11b, sign-off run 8 | route run 3, sign-off run 7 | run 11b (route run 7), sign-off run 3 |
+| die (um) | 72.144 x 145.8 (10,518.6 um2, goal 9,650) | 66.096 x 145.8 (9,636.8 um2, goal 10,400) | 452.736 x 184.68 (83,611 um2, goal 80,000) |
+| utilization | 46.8% (target 52%) | 45.6% (target 46%) | not a target |
+| placed cells | 12,728 | 29,228 | 22,756 |
+| setup WNS at SS | +13.0 ps | +5.5 ps | -22.0 ps (11 endpoints) |
+| hold WNS | +5.8 ps at FF, +24.6 ps at SS | +3.3 ps at FF, +21.4 ps at SS | -7.9 ps at FF (8), -6.0 ps at SS (2), -2.8 ps at FF in shift (1) |
+| hold buffers | 1,056 (route run 5: 1,227; scan hops 102 to 19) | 1,048 (route run 1: 4,617; scan hops 3,639 to 301) | 7,123: scan hops 4,041, scan inputs 26, functional inputs 2,784, internal 272 (run 10 at its tree: 5,886) |
+| clock at SS (sign-off, own level) | 207.3 ps, skew 56.4 ps | 269.3 ps, skew 42.3 ps (budget 250 ps, 40 ps) | port skew 47.0 ps against 45.5 ps on 2 registers |
+| slew misses | 0 | 0 | 32 at SS, on the switch's out0 and out3 nets to the repeater flops |
+| static IR drop | 0.28% | 0.16% | sign-off's one-row load 3.18% / 3.32% ('tool:' row) |
+| power | 28.29 mW (SRAMs 17.67 mW) | 11.66 mW | |
+| sign-off verdict | SIGNOFF OPEN (die-area goal) | SIGNOFF PASS | FAIL |
 
-Sources: `runs/fls_switch_signoff.rst`, `runs/fls_switch_hold_buffers.rst`,
-`runs/fls_port_route.rst`, `runs/fls_top_clock_tree.rst`,
-`runs/fls_top_ir.rst`. Figures at the tree are the flow's own, on estimated
-parasitics; "by the views" means the partitions' registers counted from their
-clock pins by the middle and the ends of their views' clock tree path.
+Sources: `runs/fls_port_signoff.rst`, `runs/fls_port_route.rst`,
+`runs/fls_switch_signoff.rst`, `runs/fls_top_clock_tree.rst`,
+`runs/fls_top_route.rst`. Hold buffers are counted by
+`scripts/hold_buffers.tcl` on each routed database.
 
 ## Narrow revision, ECO run 1
 
@@ -108,46 +119,46 @@ die keeps its height and loses the east 10% of its width.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | fls_switch +5.8 ps; fls_top -8.8 ps at its tree, -111.8 ps at its last sign-off | switch sign-off run 6; top run 10; top sign-off run 2 |
+| fabric clock, setup at SS | 0.909 ns met | fls_port +13.0 ps, fls_switch +5.5 ps, fls_top -22.0 ps (11 endpoints) | port sign-off run 8, switch sign-off run 7, top sign-off run 3 |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | bench `workload` |
-| cell count | about 113,000 placed cells | 105,665 over all levels at the first pass (N_HOLD = 2, its nearest setting) | `make measure-slvt`, top route run 6 |
-| utilization | port 52%, switch 46% (base), 51% (narrow) | port 47.2%, switch 45.6%; narrow switch 51.9% | `make measure-utilization`; switch sign-off run 6; narrow ECO run 1 |
-| channels between partitions | at most 12 um | 10.0 um by the floorplan (top run 9); 10.2 to 10.4 um measured on route run 6 | `make measure-channels` |
-| outline | about 2.5:1, long edge south; narrow 0.9 of that | 452.736 x 181.44 um (2.50:1); narrow 400.852 x 178.2 um (2.25:1) on the first-pass base | top run 9; narrow ECO run 1 |
-| insertion delay, skew | at most 595 ps and 100 ps over all levels | 561.3 ps and 103.8 ps at SS by the views (top run 10; run 9 520.5 ps and 91.4 ps); 529.0 ps and 150.3 ps measured flat on the first pass | top runs 9 and 10; `make measure-clock`, flat run 2 |
-| SLVT share | at most 28% of cells | 3.08% (first pass) | `make measure-slvt` |
-| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partitions 0.24% and 0.15%; top 0.91% to 1.44% by the own solve; top + partition 1.11% at most | `make measure-ir-top measure-ir-sum` on route run 6 |
-| bench, coverage, mutants | sign-off's bars | pass at every level; 3 survivors in the switch's draw and 1 in the top's, none observable at the top's pins | function runs at 090bf91 (`runs/fls_switch_mutants.rst`) |
+| cell count | about 113,000 placed cells | 102,896 over all levels (4 x 12,728 + 29,228 + 22,756; N_HOLD = 2, its nearest setting) | `make measure-slvt` on port route run 11b, switch route run 3, top run 11b |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 46.8%, switch 45.6% | `make measure-utilization` on the same runs |
+| channels between partitions | at most 12 um | 10.224 to 10.368 um; the row to the north strip 11.296 um | `make measure-channels` on top run 11b |
+| outline | about 2.5:1, long edge south; narrow 0.9 of that | 452.736 x 184.68 um (2.45:1) | top run 11b |
+| insertion delay, skew | at most 595 ps and 100 ps over all levels | 584.0 ps and 106.1 ps at SS, measured flat (first pass: 529.0 ps and 150.3 ps); port own trees 225 ps and 57.6 ps, the switch's 281.5 ps and 43.7 ps against 250 ps and 40 ps; 14.7 to 87.5 ps between partitions and the top registers they talk to, against 25 ps | `make measure-clock` on the sign-off outputs of port run 8, switch run 7, top run 3 |
+| SLVT share | at most 28% of cells | 0.79% (811 of 102,896) | `make measure-slvt` |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partitions 0.28% and 0.16% (sign-off); top 0.962% (VDD) and 1.082% (VSS) by the own solve; top + partition 1.309% at most | sign-off; `make measure-ir-top measure-ir-sum` |
+| bench, coverage, mutants | sign-off's bars | pass at every level; 3 survivors in the switch's draw and 1 in the top's, none observable at the top's pins | sign-off runs above (`runs/fls_switch_mutants.rst`) |
 
 ## Closed and open
 
-Closed in the closure pass:
+Closed in the closure pass (sign-off of this session's runs unless named):
 - Locked limits copied again: the IR split (2.0% top, 1.0% partition), the
   die-area goals, and shift inputs driven 4 to 6 ns after the scan clock,
-  which the top's shift SDC now takes.
+  which the top's shift SDC takes.
 - SRAM views without the kit's power groups (`scripts/sram_views.py`, written
-  to `build/sram` at build time) for the flow and sign-off: the port's power
-  fell from 74.2 to 28.5 mW, and each macro counts exactly the estimate.
-- The top keeps every flip-flop's RTL name through synthesis, and `rtl`
-  passes on the synthesized top (`runs/fls_top_rtl_names.rst`).
-- The switch's hold buffers: chains ordered by clock net, 1,124 buffers in
-  place of 4,617, utilization 45.6% against 46%, SIGNOFF PASS at the 66.096 um
-  outline. Shift budgets of both partitions equal their functional ones.
-- The port's PHY pins on M3 and M5 on half-pitch tracks, and a script that
-  finds every PHY pin of the four instances on the top's tracks (`make
-  check-phy-pins`, with its bad input).
-- The top's PHY port buffers in a band under the partition row, one a PHY pin
-  on its column; the band's M4 and M6 are kept for its own wires.
-- The top's clock tree, designed: a BUFx16f trunk over the partition row, a
-  tap a group of top registers, trees under taps and gates, and a balance
-  step that brings every register and partition to one arrival at SS
-  (`runs/fls_top_clock_tree.rst`).
-- Partition views with the clock propagated through the partitions' own
-  trees. The first pass's views left the partitions' insertion out of every
-  arc, so the top had timed the partitions' registers at their clock pins.
-- The top's own IR solve with each partition's current where its cells are
-  (`make measure-ir-top`), and the IR sum against 3%.
+  to `build/sram` at build time): the port's power is 28.29 mW with 17.67 mW
+  in its SRAMs.
+- `rtl` at the top: every register pairs by name, and sign-off run 3 finds
+  nothing under the former pending row.
+- The switch: chains ordered by clock net, 1,048 hold buffers, 45.6% against
+  46%, SIGNOFF PASS on the half-pitch tracks (sign-off run 7).
+- The port: PHY pins on M3 and M5 on half-pitch tracks with `make
+  check-phy-pins`; every check passes in sign-off run 8 after two faults of
+  this session's first run were fixed at their cause: the chain restitch
+  moved a functional buffer (fixed, with `tests/flow/chain_restitch_test.tcl`),
+  and a port buffer 88 um from its pin missed slew (the routed ECO).
+- The top's PHY buffer band: 24 rows, each buffer on its pin's column; no
+  global-route overflow (run 10 had 6,404).
+- The top's clock tree, designed and balanced on the routed partitions'
+  views; the first pass's clock-pin slew miss (69.2 ps) is gone.
+- A routed ECO stage at the port and the top (`flow/common/route_eco.tcl`
+  and `eco_vt.tcl` in the route's hook, `make -C flow fls_top-eco` on its
+  own): slews by driver sizes on extracted wires, hold, then threshold
+  swaps; the top's 133 slew misses on the repeaters' inverters are mended.
+- The top's netlist reads in Yosys: clock nets are named apart from their
+  buffers (`flow/fls_top/net_names.tcl` for run 11b's database).
 - The narrow revision as an ECO flow with its own sign-off configurations,
   `[frozen]` tables and goals, pin-order files of both revisions
   (`doc/pins/`), and `make handoff` for both revisions.
@@ -155,37 +166,44 @@ Closed in the closure pass:
   `doc/design_review.rst`.
 
 Open (rows in `signoff/pending` where they have a figure):
-- fls_top: no routed database of the closure pass. Run 9 stopped at global
-  route on the switch's off-track pins (fixed by building the switch on the
-  half-pitch tracks; its route run 3 was in detailed route at the end of the
-  session and has no sign-off). Run 10 overflowed in the PHY buffer band, which
-  needs more height, or the buffers a wider spread, before the top routes.
-  Until the top is signed off again, its rows quote sign-off run 2 (route run
-  6) with the closure figures beside them.
-- fls_top: sign-off's `ir` loads each hardened partition at one row, and the
-  top's own solve stands in (a 'tool:' row).
-- fls_top: die area 82,144 um2 against the 80,000 um2 goal, which follows from
-  the port's 72.144 um outline.
-- fls_port: the 52% outline (die area goal 9,650 um2) missed global route
-  three times (route runs 6 to 8); utilization 47.2%.
-- fls_switch: the own tree at 275.1 ps and 41.5 ps against its 250 ps and
-  40 ps budget; `scripts/check_floorplan.tcl` reads 43.0% at placement against
-  its window of 44% to 54%, and the bit lanes 3.292 um against 0.457 um.
-- Cell count: 105,665 placed over all levels at the first pass against about
-  113,000.
+- fls_top slack: setup -22.0 ps at SS on 11 endpoints, `lcl_in_flit[256:257]`
+  into `u_local`'s entry clock gate enables. The gates stand high in the
+  tree, about 300 ps before the registers' mean arrival, from which the
+  pins' 410 ps budget counts; the routed ECO's own timing read +2.7 ps there
+  (a 25 ps gap with sign-off not yet explained), and its SL swap of the gates
+  was not tried, its 100 swaps having gone to slews. Hold -6.0 ps at SS and
+  -7.3 / -7.9 ps at TT / FF on 2 to 8 endpoints (`lcl_in_flit[1]` into an
+  entry register, `ahb_haddr[2]` into `u_regs`), and -2.8 ps at FF in shift.
+- fls_top electrical: 32 slew misses at SS on the nets that the switch's
+  `out0_flit` and `out3_flit` pins drive across the channels to the
+  repeater flops; they need a top buffer beside the switch's pins, which the
+  routed ECO does not insert.
+- fls_top clocks: port skew 47.0 ps against 45.5 ps on two `u_local` entry
+  registers; the entry gates' subtrees arrive late.
+- fls_top hold buffers: 7,123, of which 4,041 on scan hops. The top's chains
+  were not ordered by clock net as the switch's were.
+- fls_top `ir`: sign-off's solver loads each hardened partition at one row
+  (3.18% / 3.32% at the ports against 2.0%); `make measure-ir-top` stands in
+  (a 'tool:' row).
+- fls_top die area 83,611 um2 against 80,000 um2: the ports' 72.144 um and
+  the 24-row band.
+- fls_port die area and utilization: the 52% outline missed global route
+  three times (route runs 6 to 8); 46.8%.
+- fls_switch: the own tree at 269.3 ps and 42.3 ps against its 250 ps and
+  40 ps budget; `scripts/check_floorplan.tcl` reads 43.0% at placement
+  against its window of 44% to 54% (route run 2), and the bit lanes 3.292 um
+  against 0.457 um.
+- Cell count: 102,896 placed over all levels against about 113,000.
+- Weakness: the top's balance step aims each partition at the middle of its
+  view's clock tree path, SRAM clock pins included, which puts the port's
+  flops about 29 ps after that middle (`runs/fls_top_clock_tree.rst`).
 - Mutant survivors: the switch's draw leaves three and the top's one, all in
   the switch's output stages. None changes any pin of `fls_top` in any run, so
   no bench at those pins can kill them (`runs/fls_switch_mutants.rst`). The
   local output's holding entries serve no function while `out4_hold` is tied
   to 0, which is a weakness of the RTL that the freeze leaves in place.
-- Narrow revision: the switch misses hold by 6.6 ps at FF (331 endpoints;
-  hold repaired to 0 ps, not base's 10 ps, since base's frozen chains cross
-  clock gates at most hops, so the leaves cannot follow them) and has 32 slew
-  misses on crossbar wires; the top's run 2 tree lost the clock pin of one
-  `u_local` entry gate, which the frozen check found. Flat timing, the flat
-  clock and the IR sum have not run on the revision. Its runs of record are
-  to start from the signed-off base, which does not exist yet.
-- Release 1.0: not tagged.
+- Narrow revision: NARROW_OPEN
+- Release 1.0: not tagged, since the base revision is not signed off.
 
 ## Use
 
@@ -194,7 +212,8 @@ The test command, which CI runs (`.ci/run`), is:
     make test
 
 It runs the RTL lint, the unit benches, the reference model's tests, the flat
-timing script's tests, the route repair step's tests (tclsh), the IR scripts'
+timing script's tests, the route repair step's tests (tclsh), the port's
+chain restitch test on a three-flop case (OpenROAD), the IR scripts'
 tests (`tests/ir/run.sh`), the four-state simulation, sign-off's function
 checks at every level (`signoff run --only lock,design,bench,coverage,mutants`),
 the flow through placement of the port partition with its floorplan check and
@@ -211,6 +230,16 @@ Implementation and sign-off, outside CI (hours):
     make measure-ir-top           # the top's IR drop with each partition's current where its cells are
     make check-phy-pins           # every PHY pin of the four ports on the top's tracks
     make narrow                   # the late change: narrow switch and top from base's databases
+    make -C flow fls_top-eco      # the top's routed slew, hold and threshold ECOs on a database routed without them
+
+The port's and the top's route stage ends with the routed ECOs
+(`flow/common/post_route.tcl`): marker nets routed again, slews mended by
+driver sizes and hold repaired on the extracted block with the final views
+(`route_eco.tcl`), then threshold-voltage swaps (`eco_vt.tcl`). The router's
+own database is kept as `5_2_route_dr.odb`. A top placed or routed on views
+written before a partition's last route starts again from synthesis when
+`make -C flow fls_top-final` finds the views newer; top run 11b was
+finished with ORFS's `do-finish do-gds` instead (`runs/fls_top_route.rst`).
 
 Each level is built at a fixed thread count, 4 for fls_port and fls_switch
 and 8 for fls_top (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
