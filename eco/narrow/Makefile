@@ -8,12 +8,18 @@ NUM_CORES ?= 3
 # Cells kept out as in flow/Makefile
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
+# M3 and M5 tracks at half a pitch, as flow/Makefile gives every level: the
+# port's PHY pins and the switch's pins meet the top's tracks only so. ECO
+# run 1 ran on the platform's tracks; the platform sets MAKE_TRACKS itself, so
+# only the command line wins.
+TRACKS := $(ROOT)/flow/common/tracks.tcl
+
 results = $(ROOT)/build/flow/$(1)/results/asap7/$(1)/$(2)
 narrow_orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO)/$(1).mk \
   WORK_HOME=$(ROOT)/build/flow/$(1) FLOW_VARIANT=narrow NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
+  DONT_USE_CELLS='$(DONT_USE)' MAKE_TRACKS=$(TRACKS) $(EXTRA)
 
-.PHONY: narrow switch top switch-place switch-cts switch-grt switch-views-impl switch-views \
+.PHONY: narrow switch top switch-place switch-cts switch-grt switch-route switch-route-eco switch-views-impl switch-views \
         top-floorplan top-place top-cts top-grt top-route check-port
 
 narrow: switch top
@@ -32,14 +38,22 @@ $(SWITCH)/4_cts.odb: $(SWITCH)/3_place.odb
 	$(switch_orfs) do-cts
 $(SWITCH)/5_1_grt.odb: $(SWITCH)/4_cts.odb
 	$(switch_orfs) do-5_1_grt
-$(SWITCH)/5_route.odb: $(SWITCH)/5_1_grt.odb
-	$(switch_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SWITCH)/5_2_route.odb: $(SWITCH)/5_1_grt.odb
+	$(switch_orfs) do-5_2_route
+# Hold and slew repaired on the routed block's extracted wires, with the
+# typical corner too, which sign-off times; it fills as the flow would
+$(SWITCH)/5_3_fillcell.odb: $(SWITCH)/5_2_route.odb $(ECO)/switch_route_eco.tcl
+	$(switch_orfs) CORNERS='slow typical fast' run RUN_SCRIPT=$(ECO)/switch_route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco
+$(SWITCH)/5_route.odb: $(SWITCH)/5_3_fillcell.odb
+	$(switch_orfs) do-5_route do-5_route.sdc
 $(SWITCH)/6_final.gds: $(SWITCH)/5_route.odb
 	$(switch_orfs) do-finish do-gds
 
 switch-place: $(SWITCH)/3_place.odb
 switch-cts: $(SWITCH)/4_cts.odb
 switch-grt: $(SWITCH)/5_1_grt.odb
+switch-route: $(SWITCH)/5_2_route.odb
+switch-route-eco: $(SWITCH)/5_3_fillcell.odb
 switch: $(SWITCH)/6_final.gds switch-views
 
 # Views of the narrow switch for the top, one corner a session, from its

@@ -21,3 +21,9 @@ export ECO_WIDTH_SHARE = 0.90
 # PLACEMENT
 # Base's chains come with the netlist and are not stitched again.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+
+# CLOCK TREE
+# Base's trunk, taps and balance, with a check between them that every clock
+# sink that the builder was given is still on a net (ECO run 2's tree lost one)
+export PRE_CTS_TCL = $(ROOT_DIR)/eco/narrow/top_cts.tcl
+export POST_CTS_TCL = $(ROOT_DIR)/eco/narrow/top_cts_repair.tcl
