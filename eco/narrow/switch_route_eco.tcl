@@ -175,11 +175,39 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 # A routed block's detailed route can stop on a pin without access point
-# (DRT-1231) on nets that the ECO did not touch. Every signal wire then goes,
-# and the router starts again from the guides.
-if {[catch {detailed_route {*}$route_args} message]} {
+# (DRT-1231) on a net that the ECO did not touch. That net's wires go too and
+# the router starts again, up to five times; after that every signal wire
+# goes, and the router starts from the guides.
+# The pin of the router's last DRT-1231, from the stage's log, since the
+# error that the router raises carries only its number
+proc route_eco_pin_without_access {} {
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_3_route_eco"}]
+  set stream [open $::env(LOG_DIR)/$stem.log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  return [expr {[llength $pins] > 0 ? [lindex $pins end] : ""}]
+}
+
+proc route_eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set pin [route_eco_pin_without_access]
+    if {$message ne "DRT-1231" || $pin eq ""} {
+      break
+    }
+    set net [[$block findITerm $pin] getNet]
+    puts "route_eco: detailed route stopped at $pin; net [$net getName] is routed again"
+    puts $::route_eco_report "detailed route stopped: $message; net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   puts "route_eco: detailed route stopped ($message); every signal net is routed again"
-  puts $route_eco_report "detailed route stopped: $message; routed again from the guides"
+  puts $::route_eco_report "detailed route stopped: $message; every signal net routed again from the guides"
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -187,6 +215,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
   }
   detailed_route {*}$route_args
 }
+route_eco_detailed_route $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 981 "route eco: nets remain unrouted"
