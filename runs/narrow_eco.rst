@@ -1,5 +1,5 @@
-Narrow revision as an ECO, run 1
-================================
+Narrow revision as an ECO, runs 1 and 2
+=======================================
 
 The narrow revision cedes the east 10% of the block's width. It is built by
 ``make narrow`` (``eco/narrow/``) from base's databases, which base's flow
@@ -9,6 +9,9 @@ folder, which are the first pass (switch route run 1 with its ECO, top route
 run 6, commit 6c855a0 and before). Base is being closed again, so run 1 tests
 the scripts and judges the ideas at placement and global route. It is not the
 run of record, which starts from the signed-off base.
+
+Run 1's sections come first. ECO run 2, from the closure pass's base
+databases, follows them.
 
 Runs: ``make -f eco/narrow/Makefile switch-grt NUM_CORES=3``, then ``make -f
 eco/narrow/Makefile top-place TOP_VIEWS=build/flow/views_narrow_impl
@@ -407,8 +410,8 @@ The four-state run (``make fourstate``) is of the RTL, which the narrow
 revision shares with base, so it has no narrow run of its own.
 
 
-Not run
--------
+Not run in run 1
+----------------
 
 - The switch's whole sign-off; of it only placement, parasitics, corners,
   slack, electrical and frozen finished.

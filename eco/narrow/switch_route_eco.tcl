@@ -30,15 +30,22 @@ proc extract_apart {odb spef} {
 
 # Timing as sign-off reads it: extracted wires at every corner, the SDC with
 # the tree built, scan_en left free so that the shift mode's scan paths are
-# timed too
+# timed too. The port budgets count from the register nearest the mean
+# arrival, which the SDC picks as it is read, so the wires are read first;
+# the timer keeps the reduced nets that the pick built, so they are read
+# again after it (eco_vt.tcl).
+proc read_extracted {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
 proc constrain_extracted {spef} {
+  read_extracted $spef
   set ::clock_tree_built 1
   read_sdc $::env(FLS_SDC_FILE)
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_extracted $spef
 }
 
 # Worst slack of a corner and check in ps, and the endpoints under zero
