@@ -427,3 +427,383 @@ Not run in run 1
   placement on the switch. The failures have rows in ``signoff/pending``:
   ``fls_switch-narrow:slack``, ``fls_switch-narrow:electrical`` and
   ``fls_top-narrow:frozen:logic``.
+
+
+ECO run 2
+---------
+
+Run 2 starts from the closure pass's base databases, copied from the base
+build as they appeared. Neither base level is signed off yet, so run 2 is
+not the run of record either: it shows what the ECO gives on the databases
+that base closes on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start file
+     - made by
+     - copied (UTC)
+     - sha256, first 16 digits
+   * - ``fls_switch`` base ``3_place.odb``
+     - switch route run 3 (half-pitch tracks, 66.096 um wide)
+     - 23:37
+     - ``2fdbad5eb723fe1a``
+   * - ``fls_switch`` base ``5_1_grt.odb``
+     - switch route run 3
+     - 23:37
+     - ``3a43001a664e35fc``
+   * - ``fls_switch`` base ``6_final.odb``
+     - switch route run 3
+     - 00:13
+     - ``e37d3ec59f75b0ba``
+   * - ``fls_top`` base ``3_place.odb``
+     - base's top placed at 23:39, with a 6.48 um PHY buffer band (scripts
+       later than 7b35779)
+     - 23:42
+     - ``5a19bd3ef79ccccf``
+   * - ``fls_port`` views from its global route (``fls_port.lef``)
+     - port route run 10's stage, written at 23:32
+     - 23:42
+     - ``7e2b8fbb9ac7ddd8``
+
+Base's switch route run 3, in its own routed threshold-voltage ECO, read
+setup +5.53 ps at SS and hold +2.37 ps at FF on extracted wires
+(``5_eco_vt.rpt``).
+
+The scripts are those of commits 6f9acde (tracks, the top's tree check and
+the routed ECO stage), 91b672b and b4ef4d3 (the stage's route retry and its
+constraints). Thread count 3 throughout.
+
+Switch
+~~~~~~
+
+The stages are those of ``make -f eco/narrow/Makefile switch NUM_CORES=3``,
+run one at a time. The floorplan ran before base's ``6_final.odb`` existed,
+so it took the cell area from base's ``5_1_grt.odb``. Both give the same
+area once ``6_final.odb`` came (4,243.3 um2, with 76.4 um2 of hold buffers
+left out), so the outline is the one that the Makefile's rule makes::
+
+    [INFO FLW-0960] narrow outline: base cells 4243.3 um2 (hold buffers 76.4 um2 left out), 66.096 x 128.250 um for 51%
+
+The switch keeps base's 66.096 um width and its place in the row, and is
+17.55 um shorter than base's 145.8 um. The first start of run 2 laid the
+platform's tracks and was stopped in its detailed route once the top's pin
+access showed the fault (see Top). The figures below are of the second start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (log)
+     - narrow ECO run 2
+     - narrow ECO run 1
+   * - outline
+     - 66.096 x 128.250 um, die 8,476.8 um2 (goal at most 9,380)
+     - 59.184 x 145.530 um
+   * - placement (``3_place``; utilization by ``measure_utilization.tcl``,
+       REVISION=narrow)
+     - 49.0%
+     - 27,351 cells, taps aside
+   * - clock tree (``4_1_cts``)
+     - 135 hold endpoints, 205 hold buffers; setup at SS +0.8 ps, hold at
+       FF -0.1 ps; arrival at SS 255.9 / 268.9 / 298.2 ps, at FF 144.7 /
+       153.6 / 170.2 ps; 51.1%
+     - 1,165 hold endpoints, 1,046 hold buffers; +0.1 ps, -0.0 ps; 51.7%
+   * - global route (``5_1_grt``)
+     - no overflow; M2 46.2%, M3 50.9%, M4 41.5%, M5 31.0%, M6 11.1%; 6
+       hold endpoints, 5 hold buffers; 51.1%
+     - no overflow; 216 hold endpoints, 214 hold buffers; 51.9%
+   * - detailed route (``5_2_route``)
+     - markers 13,983, 2,482, 2,313, 124, 5, 0 (50 minutes at 3 threads)
+     - 12,464, 3,091, 2,836, 147, 9, 0 (2 h 15 min)
+   * - routed, extracted (``5_eco_vt.rpt``)
+     - setup at SS +11.48 ps, hold at FF -3.02 ps, 0 slew misses
+     - +4.99 ps after 4 swaps, -6.82 ps, 32 slew misses
+
+Why hold misses after the route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed database (``5_2_route.odb``) was timed twice in one session
+with the flow's constraints read as sign-off reads them (tree built,
+``scan_en`` free): on global route's estimate (``estimate_parasitics
+-global_routing`` from the guides in the database) and on its extracted
+wires, the SDC read again on each (scripts not kept). At FF, 39 of 12,219
+endpoints miss on the extracted wires and none on the estimate:
+
+- 37 are ``D`` pins of the holding entries fed from the flit inputs through
+  the crossbar (``in1_flit[121]`` to ``g_output[0]``'s entry 1), 2 are the
+  first ``SI`` of a chain (from ``scan_in``). No scan hop between registers
+  misses.
+- These 39 lose 2.1 to 8.1 ps (median 6.1 ps) from the estimate to the
+  extraction, while all endpoints lose 0.6 ps at the median.
+- The registers' clock arrivals at FF move by -7.3 to +3.6 ps (median
+  -2.9 ps) from the estimate to the extraction, and the mean moves with the
+  median (147.4 to 145.3 ps). The failing endpoints' own clocks move by
+  +1.7 ps at the median: they are the holding entries at the ends of the
+  gated trees, which come out later against the mean on extracted wires.
+- Port budgets count from the register nearest the mean arrival, picked
+  again on each read. Input data therefore arrives with the mean, earlier,
+  and is caught later.
+
+The worst endpoint, split up (FF, ps)::
+
+                                      estimate   extracted
+    reference register's clock          148.7       144.9   (g_output[4].out_flit[12] / g_output[2] entry 1 bit 20)
+    data from the pin to D               36.4        35.2
+    capture clock at entry 1 bit 121    167.1       169.9
+    hold slack                           +4.7        -3.2
+
+Base's route run 3 repaired hold to 10 ps and ends at +2.4 ps at FF on
+extracted wires. There, the worst endpoint loses 24.3 ps (+26.7 to +2.4 ps
+at ``g_output[0]`` entry 1 bit 7), most of it because the register picked
+as reference on the estimate arrives 14.9 ps after the mean at FF (166.4
+against 151.6 ps), while the one picked on extracted wires sits on it.
+Register-to-register paths move little: of base's 380 scan hops under
+12 ps, 1% lose more than 2.0 ps. So the flow's own timing before the route
+cannot tell, within several ps, what hold the inputs will have: the
+reference register, the tree's arrivals behind the gates and the input
+wires all shift. A margin large enough to cover that everywhere costs the
+buffers that base's 10 ps cost. The narrow flow keeps 0 ps before the route
+and mends the few endpoints that miss once the wires are known.
+
+Slew: run 2's routed database has no slew miss at Liberty's limits. Three
+buffers (``BUFx10``, 22 to 36 loads on holding-entry and crossbar nets)
+drive pins within 10% of their limits (``5_eco_vt.rpt``: ``the wire's RC,
+not mended``). Run 1's 32 misses were on the crossbar of the 59.184 um wide
+outline; run 2 keeps base's 66.096 um width, and its crossbar wires are
+shorter.
+
+The routed ECO stage
+^^^^^^^^^^^^^^^^^^^^
+
+``eco/narrow/switch_route_eco.tcl`` is the stage between the detailed route
+and fill (``make -f eco/narrow/Makefile switch-route-eco``; ``5_2_route.odb``
+in, ``5_3_fillcell.odb`` out), in place of the flow's fill step:
+
+- It extracts the routed block in a session of its own (extraction rewrites
+  the wires of the block that it runs on, as ``eco_vt.tcl`` notes), and
+  reads the wires at SS, TT and FF, the SDC with the tree built and
+  ``scan_en`` free, and the wires again, so that the port budgets' reference
+  register is picked on them as sign-off picks it.
+- ``repair_design`` with a slew margin of 10% (``ECO_SLEW_MARGIN``), then
+  ``repair_timing -hold`` with a margin of 3 ps (``ECO_HOLD_MARGIN``): the
+  split nets have no parasitics until routed (EST-0027), and TT is timed
+  too.
+- Every cell but the new ones is locked while the new ones are legalized,
+  and the nets whose pins changed lose their wires. The incremental global
+  route (``-start_incremental``, ``-end_incremental``) gives their guides,
+  and the detailed router routes them.
+- On DRT-1231 (a pin without access point on a net that the ECO did not
+  touch, the trap that ``signoff help closing`` names), that net loses its
+  wires as well and the router starts again, up to five times, before every
+  signal wire would go.
+- Fill, then the written block is extracted again and timed.
+
+``eco/narrow/switch_route_repair.tcl`` follows it in the same rule: the
+signal nets in the ECO route's markers lose their wires and are routed again
+with base's procedures from ``flow/fls_top/route_repair.tcl``.
+
+Run (``5_3_route_eco.rpt``, commit b4ef4d3)::
+
+    routed, extracted: slow setup 11.48 ps (0), hold 7.31 ps (0); typical setup 181.93 ps (0), hold 1.96 ps (0); fast setup 263.64 ps (0), hold -3.16 ps (39); 0 slew misses
+    repaired, before placement and routing: slow setup 11.48 ps (0), hold 14.08 ps (0); typical setup 181.93 ps (0), hold 9.03 ps (0); fast setup 250.90 ps (0), hold 3.00 ps (0); 0 slew misses
+    cells added 108, resized 0
+    nets routed again 216
+    detailed route stopped: DRT-1231; net net10960 routed again
+    detailed route stopped: DRT-1231; net g_output\[0\].u_output/_0353_ routed again
+    after the ECO, extracted: slow setup 11.61 ps (0), hold 14.30 ps (0); typical setup 181.91 ps (0), hold 9.02 ps (0); fast setup 249.66 ps (0), hold 2.63 ps (0); 0 slew misses
+
+- 3 buffers on the three ``BUFx10`` nets within 10% of their slew limit, and
+  105 hold buffers for 169 endpoints under 3 ps.
+- The first route stopped 2 minutes in on
+  ``g_output[4].u_output/g_holding[0].entry_q[201]``'s ``SE`` pin (a
+  ``scan_en`` branch), the second in its third iteration on
+  ``g_output[0]``'s entry 1 bit 163 ``SI``; the third ran its 64 iterations
+  and ended at 15 markers (10 shorts, 4 spacing, 1 cut spacing), unchanged
+  from about its eighth, at new hold buffers and their neighbours, 11 of
+  them within 11 um of the west edge, where the flit inputs enter.
+- Hold at FF went from -3.16 ps (39 endpoints) to +2.63 ps, the 3 ps margin
+  less 0.37 ps that the split nets' wires took back once routed. Setup at
+  SS stayed at +11.5 ps; TT hold is +9.0 ps.
+- The stage took 51 minutes at 3 threads, most of it in the three routes.
+
+The first two starts of the stage were killed by the kernel for memory
+(about 12 GB each, at the same time as the base top's detailed route of
+23 GB on the same machine) and the stage then ran alone. The first of them
+ran the stage of 6f9acde, which read the SDC before the wires: it picked
+the reference register with no wires and read FF hold 0.35 ps worse than
+``eco_vt.tcl`` (-3.37 against -3.02 ps); b4ef4d3 reads them first.
+
+The marker repair (``eco/narrow/switch_route_repair.tcl``, e6e0ec8) ran on
+the ECO's ``5_3_fillcell.odb``: 15 markers, 21 signal nets unrouted, fill
+taken out. Its first iteration took 7 minutes over the whole block and left
+140 markers. The second was still running after 7 minutes when the step was
+stopped at 02:59 UTC, so that a whole sign-off could still end in the
+session. It wrote
+nothing, so the ECO's database with its 15 markers went on to the route copy,
+fill, final report and GDS (``do-5_route``, ``do-finish``, ``do-gds``), and
+is the one signed off below. The Makefile's ECO rule runs the repair after
+the ECO; it fails the rule if any marker remains.
+
+Sign-off
+^^^^^^^^
+
+``signoff run signoff/fls_switch_narrow.toml -j 6 --out
+build/signoff/fls_switch_narrow`` on the ECO's database (started 03:02
+UTC). Its verdicts are added when it ends.
+
+Top
+~~~
+
+Run 3 of the narrow top starts from base's placed top of the closure pass
+(``3_place.odb`` of 23:39 UTC, sha256 ``5a19bd3ef79ccccf...``), which was
+placed with a PHY buffer band of 6.48 um, newer than the 3.24 um band of
+commit 7b35779. Its partition views are the port's from its global route
+(``build/flow/views_impl/fls_port``, base route run 10's stage, copied at
+23:42 UTC, ``fls_port.lef`` sha256 ``7e2b8fbb...``) and the narrow switch's
+from its own global route (``build/flow/views_narrow_impl``). The port's
+final views and GDS did not exist in this session. The stages are those of
+``make -f eco/narrow/Makefile top-grt TOP_VIEWS=build/flow/views_narrow_impl
+VIEWS_DIR=build/flow/views_impl NUM_CORES=3``, run one by one, with the
+scripts of commit 6f9acde.
+
+The lost clock pin
+^^^^^^^^^^^^^^^^^^
+
+Run 2's tree left ``u_local/g_entry[4].u_gate/u_cell``'s ``CLK`` without a
+net. Base's hook ``flow/fls_top/cts.tcl`` moves every sink of the clock mux
+onto a tap net and hands the builder the tap nets and the gated nets. The
+builder (TritonCTS) then, for each net that it builds:
+
+- puts the clock gates' ``CLK`` pins on a separate tree from the registers
+  (the log's ``Clock net "clk_tap_local" for macros has 10 sinks``),
+- disconnects every input of the net (``writeClockNetsToDb``,
+  ``disconnectAllSinksFromNet``), and
+- connects to the new leaf nets only the sinks that it kept, which it
+  finds again by their location (``HTreeBuilder``'s ``mapLocationToSink_``,
+  one sink to a point). A sink that it did not keep keeps no net, and no
+  message names it.
+
+The builder's source shows no other place where a sink leaves its net. Run
+2's databases are gone (they were of the first pass), and run 3's tree, on
+the closure pass's placement, kept all 4,520 sinks that it was given
+(4,506 registers and 14 clock gates), so the trigger in run 2 was not seen
+again. Since it cannot be excluded for a placement, the narrow top's tree
+now checks for it:
+
+- ``eco/narrow/top_cts.tcl`` (``PRE_CTS_TCL``) runs base's hook and records
+  every input pin on the nets given to the builder, with its net.
+- ``eco/narrow/top_cts_repair.tcl`` (``POST_CTS_TCL``) joins a recorded pin
+  that has lost its net to the leaf net of the nearest pin of the same kind
+  (clock gate or register) from the same net, says so (``FLW-0992``), then
+  stops the stage if any register or clock gate of the top has a clock pin
+  without a net (``FLW-0994``), and runs base's ``cts_repair.tcl``, whose
+  balance then pads that pin like any other.
+- Base's ``flow/fls_top`` scripts are unchanged.
+
+The check was tested on run 3's placement by cutting the pin by hand after
+the builder (scratch script, not kept)::
+
+    [INFO FLW-0990] clock sinks on the builder's nets: 4520
+    [WARNING FLW-0992] clock sink u_local/g_entry\[4\].u_gate/u_cell/CLK lost its net clk_tap_local in the builder; joined clknet_1_1__leaf_clk_tap_local beside u_local/g_entry\[5\].u_gate/u_cell
+    [INFO FLW-0993] clock sinks left without a net by the builder: 1
+
+and in run 3 itself::
+
+    [INFO FLW-0990] clock sinks on the builder's nets: 4520
+    [INFO FLW-0993] clock sinks left without a net by the builder: 0
+    FIGURE cts_built_arrival_slow_ps top_registers 4506 min 185.7 mean 395.7 max 509.1
+
+Tracks
+^^^^^^
+
+Run 3's first start used the platform's M3 and M5 tracks, as ECO run 1 did,
+since ``eco/narrow/Makefile`` did not pass ``MAKE_TRACKS``. The port's PHY
+and configuration pins lie on the half-pitch tracks of
+``flow/common/tracks.tcl``, and the global route's pin access stopped::
+
+    [ERROR DRT-0073] No access point for u_port0/cfg_enable (fls_port).
+    [ERROR DRT-0073] No access point for u_port2/cfg_enable (fls_port).
+
+The Makefile now passes ``MAKE_TRACKS=flow/common/tracks.tcl`` on both narrow
+levels, as ``flow/Makefile`` does for base (6f9acde). Both levels were run
+again from their floorplans.
+
+Figures
+^^^^^^^
+
+Base's column is base's own top from the same placed database, in the base
+build, with the scripts later than 7b35779 (its ``4_1_cts.log`` and
+``5_1_grt.log``). All figures are the flow's, on estimated parasitics, with
+the partitions by their global-route views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - narrow ECO run 3
+     - base, same placed database
+   * - outline
+     - 407.462 x 184.680 um (75,250 um2, goal at most 72,000), 2.21:1
+     - 452.736 x 184.680 um (83,612 um2), 2.45:1
+   * - placement (``scripts/report_placed.tcl``, ideal clocks)
+     - 14,384 cells, 72.0% of the core with the partitions; setup at SS
+       -82.0 ps (TNS -4,733.0 ps); hold at FF -16.3 ps
+     -
+   * - clock tree (``4_1_cts.log``, after repair)
+     - flat insertion 544.2 ps, skew 99.7 ps at SS; top registers 486.0 /
+       501.1 / 535.9 ps; setup at SS -29.6 ps (TNS -560.2 ps); hold at FF
+       +7.5 ps after 6,185 hold buffers; 480 balance buffers
+     - 560.7 ps, 97.2 ps; -30.3 ps (TNS -386.5 ps); +7.3 ps after 6,069
+       hold buffers
+   * - global route (``5_0_grt_repair.log``, ``5_1_grt.log``)
+     - no overflow; M2 20.3%, M3 23.7%, M4 20.1%, M5 15.2%, M6 14.9%, M7
+       2.5%; setup at SS -57.4 ps (TNS -2,084.8 ps), hold at FF +3.3 ps;
+       flat insertion 553.9 ps, skew 101.4 ps at SS; 91 slew misses after
+       the repair
+     - no overflow; -39.8 ps (TNS -284.1 ps), -2.6 ps; 582.3 ps, 111.5 ps
+
+- The regions hold 1,110 cells in each outer channel, 17 beside the switch
+  on each side (the request stages, which the closure netlist has), 5,083
+  in the north strip and 3,095 in the registers' region east of port 3.
+- ``measure_channels.tcl`` (REVISION=narrow) on run 3's global route
+  passes: 10.224 to 10.368 um between partitions, 11.296 um under the north
+  strip.
+- The tree is 16.5 ps shorter than base's and its skew 2.5 ps larger at the
+  tree; both are over the 100 ps skew limit by about 1 to 11 ps by the views
+  once routed globally, as base is.
+- Setup at SS misses by 57.4 ps at global route against base's 39.8 ps. The
+  top's detailed route was not started: it took base about 2.5 hours at 8
+  threads, and at the narrow flow's 3 threads it could not end before the
+  session's end.
+
+Pin moves
+~~~~~~~~~
+
+``scripts/pin_order.tcl`` on base's placed top and on run 3's global route
+(written under ``build/pins``; the committed ``doc/pins`` files stay those of
+the routed tops, which this session has not made), then
+``scripts/pin_moves.py``::
+
+    pin_moves: 86 pins moved, 3209 pins did not move
+    pin_moves: PASS
+
+Each AHB pin keeps its layer (M4) and height and moves from x 452.688 um to
+x 407.414 um (centres), for example ``ahb_hsel`` at y 72.540 um and
+``ahb_haddr[0]`` at y 73.020 um.
+
+Not run in run 2
+~~~~~~~~~~~~~~~~
+
+- The marker repair to its end (stopped in its second iteration, as above).
+- The narrow switch's views from its routed database (``make -f
+  eco/narrow/Makefile switch-views``), which the narrow top's sign-off reads.
+- The top's detailed route, fill, GDS, hand-off views and sign-off. Base
+  took about 2.5 hours at 8 threads for its detailed route; at 3 threads it
+  could not end in the session, so it was not started.
+- Sign-off's frozen check on the top: its start is base's routed top, which
+  does not exist yet.
+- The scan flush on run 3's tree, flat timing, the flat clock measure over
+  all levels and the IR sum, which read the routed levels' sign-off outputs.
+- The port's final views and GDS did not exist when the top started; the
+  top ran on the port's views from its global route, as base's own top of
+  the same placement did.

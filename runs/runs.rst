@@ -482,3 +482,43 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 452.7 x 181.4 die; flat skew 103.8 ps and insertion 561.3 ps at SS by the views
      - fls_top_clock_tree
+   * - fls_switch narrow ECO run 2, from base's route run 3 (128.25 um tall, 51%), first start on the platform's tracks, stopped in detailed route
+     - 6f9acde
+     - 5_2_route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 66.096 x 128.25 die
+     - narrow_eco
+   * - fls_switch narrow ECO run 2, half-pitch tracks, routed hold and slew ECO
+     - b4ef4d3
+     - 6_final, GDS; 15 router markers after the ECO's route
+     - +0.8 (tree); +11.48 (routed, extracted)
+     - 
+     - -0.1 (tree); -3.16 (routed, extracted, 39 endpoints); +2.63 (routed ECO, extracted)
+     - 0
+     - 15 router markers (ECO route)
+     - 66.096 x 128.25 die, 51.2%
+     - narrow_eco
+   * - fls_top narrow ECO run 3, first start on the platform's tracks
+     - 6f9acde
+     - 5_0_grt_repair; pin access failed (DRT-0073 at u_port0/cfg_enable)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 407.462 x 184.68 die
+     - narrow_eco
+   * - fls_top narrow ECO run 3: base's closure placement, half-pitch tracks, clock-sink check
+     - 6f9acde
+     - 5_1_grt
+     - -82.0 (placement); -29.6 (tree); -57.4 (global route)
+     - -4,733.0 (placement); -560.2 (tree); -2,084.8 (global route)
+     - -16.3 (placement); +7.5 (tree); +3.3 (global route)
+     - 0
+     - 
+     - 407.462 x 184.68 die; flat skew 101.4 ps and insertion 553.9 ps at SS by the views
+     - narrow_eco
