@@ -462,7 +462,7 @@ that base closes on.
      - 23:42
      - ``5a19bd3ef79ccccf``
    * - ``fls_port`` views from its global route (``fls_port.lef``)
-     - port route run 10's stage, written at 23:32
+     - the base build's port at its global route, written at 23:32
      - 23:42
      - ``7e2b8fbb9ac7ddd8``
 
@@ -638,8 +638,7 @@ the ECO's ``5_3_fillcell.odb``: 15 markers, 21 signal nets unrouted, fill
 taken out. Its first iteration took 7 minutes over the whole block and left
 140 markers. The second was still running after 7 minutes when the step was
 stopped at 02:59 UTC, so that a whole sign-off could still end in the
-session. It wrote
-nothing, so the ECO's database with its 15 markers went on to the route copy,
+session. It wrote nothing, so the ECO's database with its 15 markers went on to the route copy,
 fill, final report and GDS (``do-5_route``, ``do-finish``, ``do-gds``), and
 is the one signed off below. The Makefile's ECO rule runs the repair after
 the ECO; it fails the rule if any marker remains.
@@ -658,8 +657,9 @@ Run 3 of the narrow top starts from base's placed top of the closure pass
 (``3_place.odb`` of 23:39 UTC, sha256 ``5a19bd3ef79ccccf...``), which was
 placed with a PHY buffer band of 6.48 um, newer than the 3.24 um band of
 commit 7b35779. Its partition views are the port's from its global route
-(``build/flow/views_impl/fls_port``, base route run 10's stage, copied at
-23:42 UTC, ``fls_port.lef`` sha256 ``7e2b8fbb...``) and the narrow switch's
+(``build/flow/views_impl/fls_port``, written at 23:32 UTC from the base
+build's port at its global route, ``fls_port.lef`` sha256
+``7e2b8fbb...``) and the narrow switch's
 from its own global route (``build/flow/views_narrow_impl``). The port's
 final views and GDS did not exist in this session. The stages are those of
 ``make -f eco/narrow/Makefile top-grt TOP_VIEWS=build/flow/views_narrow_impl
@@ -768,9 +768,9 @@ the partitions by their global-route views.
 - ``measure_channels.tcl`` (REVISION=narrow) on run 3's global route
   passes: 10.224 to 10.368 um between partitions, 11.296 um under the north
   strip.
-- The tree is 16.5 ps shorter than base's and its skew 2.5 ps larger at the
-  tree; both are over the 100 ps skew limit by about 1 to 11 ps by the views
-  once routed globally, as base is.
+- At the tree the narrow top's insertion is 16.5 ps shorter than base's
+  and its skew 2.5 ps larger. After global route the skew by the views is
+  101.4 ps against base's 111.5 ps, both over the 100 ps limit.
 - Setup at SS misses by 57.4 ps at global route against base's 39.8 ps. The
   top's detailed route was not started: it took base about 2.5 hours at 8
   threads, and at the narrow flow's 3 threads it could not end before the
