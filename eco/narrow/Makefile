@@ -41,11 +41,9 @@ $(SWITCH)/5_1_grt.odb: $(SWITCH)/4_cts.odb
 $(SWITCH)/5_2_route.odb: $(SWITCH)/5_1_grt.odb
 	$(switch_orfs) do-5_2_route
 # Hold and slew repaired on the routed block's extracted wires, with the
-# typical corner too, which sign-off times; it fills as the flow would. The
-# nets in its route's markers are then routed again.
-$(SWITCH)/5_3_fillcell.odb: $(SWITCH)/5_2_route.odb $(ECO)/switch_route_eco.tcl $(ECO)/switch_route_repair.tcl
+# typical corner too, which sign-off times; it fills as the flow would
+$(SWITCH)/5_3_fillcell.odb: $(SWITCH)/5_2_route.odb $(ECO)/switch_route_eco.tcl
 	$(switch_orfs) CORNERS='slow typical fast' run RUN_SCRIPT=$(ECO)/switch_route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco
-	$(switch_orfs) run RUN_SCRIPT=$(ECO)/switch_route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair
 $(SWITCH)/5_route.odb: $(SWITCH)/5_3_fillcell.odb
 	$(switch_orfs) do-5_route do-5_route.sdc
 $(SWITCH)/6_final.gds: $(SWITCH)/5_route.odb
