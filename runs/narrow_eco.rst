@@ -700,7 +700,26 @@ database (14 minutes)::
 - The router's 15 markers were not seen by sign-off's routing, drc (36 of
   91 windows) and lvs checks.
 
-@@SIGNOFF3@@
+Whole run 3, the same command at 1c49f63's configuration (shift budgets as
+base's, the two rows removed), on the same database (18 minutes)::
+
+    PASS  frozen       1 of 1 items passed, 116 s
+    PASS  electrical   13 of 13 items passed, 146 s
+    PASS  slack        30 of 30 items passed, 150 s
+    PASS  lvs          7 of 7 items passed, 169 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  routing      6 of 6 items passed, 344 s
+    PASS  drc          3 of 3 items passed, 802 s
+            note: the deck ran on 36 of the die's 91 windows; --seed draws others
+    PASS  sdc          20 of 20 items passed, 975 s
+    PASS  goals        4 of 4 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL fls_switch-narrow (not signed off): 28 passed; failed: record; not applicable: macros, antenna, rebuilt, levels, faults
+    figures: ... die_area_um2=8476.8 core_area_um2=8330.8 cell_area_um2=4220.9 wire_length_um=2.3663e+05 power_mw=11.449 period_ns=0.909 setup_slack_ns=0.01205 hold_slack_ns=0.002677 timed_endpoints=24438 exceptions=2 excepted_endpoints=0
+
+Every check passed but record, which needs the revision's first row in
+``runs/signoff.csv``. Whole run 4 (``--record``, started 03:38 UTC) writes
+it: @@RUN4@@
 
 Top
 ~~~

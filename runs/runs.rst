@@ -499,7 +499,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - -0.1 (tree); -3.16 (routed, extracted, 39 endpoints); +2.63 (routed ECO, extracted)
      - 0
-     - 15 router markers (ECO route)
+     - 15 router markers (ECO route); sign-off's routing, drc and lvs pass
      - 66.096 x 128.25 die, 51.2%
      - narrow_eco
    * - fls_top narrow ECO run 3, first start on the platform's tracks
