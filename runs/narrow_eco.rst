@@ -472,7 +472,8 @@ setup +5.53 ps at SS and hold +2.37 ps at FF on extracted wires
 
 The scripts are those of commits 6f9acde (tracks, the top's tree check and
 the routed ECO stage), 91b672b and b4ef4d3 (the stage's route retry and its
-constraints). Thread count 3 throughout.
+constraints), and the switch's sign-off configuration that of 1c49f63. The
+flow ran at 3 threads throughout, sign-off at 6.
 
 Switch
 ~~~~~~
@@ -518,6 +519,14 @@ access showed the fault (see Top). The figures below are of the second start.
    * - routed, extracted (``5_eco_vt.rpt``)
      - setup at SS +11.48 ps, hold at FF -3.02 ps, 0 slew misses
      - +4.99 ps after 4 swaps, -6.82 ps, 32 slew misses
+   * - routed hold and slew ECO (``5_3_route_eco.rpt``)
+     - 3 slew and 105 hold buffers; hold at FF +2.63 ps, setup at SS
+       +11.61 ps; 15 router markers; 51.2%, 315 hold buffers in all
+     - not run (no such stage)
+   * - sign-off
+     - every check but record passes (whole run 3); hold at FF +2.7 ps,
+       setup at SS +12.0 ps
+     - timing part only: hold at FF -6.6 ps (331 endpoints), 32 slew misses
 
 Why hold misses after the route
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -561,16 +570,17 @@ Register-to-register paths move little: of base's 380 scan hops under
 12 ps, 1% lose more than 2.0 ps. So the flow's own timing before the route
 cannot tell, within several ps, what hold the inputs will have: the
 reference register, the tree's arrivals behind the gates and the input
-wires all shift. A margin large enough to cover that everywhere costs the
-buffers that base's 10 ps cost. The narrow flow keeps 0 ps before the route
-and mends the few endpoints that miss once the wires are known.
+wires all shift. A margin large enough to cover that everywhere brings
+back the buffers that base's 10 ps margin costs. The narrow flow keeps 0 ps
+before the route and mends the few endpoints that miss once the wires are
+known.
 
 Slew: run 2's routed database has no slew miss at Liberty's limits. Three
 buffers (``BUFx10``, 22 to 36 loads on holding-entry and crossbar nets)
 drive pins within 10% of their limits (``5_eco_vt.rpt``: ``the wire's RC,
-not mended``). Run 1's 32 misses were on the crossbar of the 59.184 um wide
-outline; run 2 keeps base's 66.096 um width, and its crossbar wires are
-shorter.
+not mended``). Run 1's 32 misses were on crossbar nets of the 59.184 x
+145.53 um outline; run 2's outline, base's width at 128.25 um, has none, and
+its routed ECO buffered the three nets nearest their limits.
 
 The routed ECO stage
 ^^^^^^^^^^^^^^^^^^^^
@@ -615,8 +625,9 @@ Run (``5_3_route_eco.rpt``, commit b4ef4d3)::
   ``scan_en`` branch), the second in its third iteration on
   ``g_output[0]``'s entry 1 bit 163 ``SI``; the third ran its 64 iterations
   and ended at 15 markers (10 shorts, 4 spacing, 1 cut spacing), unchanged
-  from about its eighth, at new hold buffers and their neighbours, 11 of
-  them within 11 um of the west edge, where the flit inputs enter.
+  from its fourth (494, 35, 22, 15), at new hold buffers and their
+  neighbours, 11 of them within 11 um of the west edge, where the flit
+  inputs enter.
 - Hold at FF went from -3.16 ps (39 endpoints) to +2.63 ps, the 3 ps margin
   less 0.37 ps that the split nets' wires took back once routed. Setup at
   SS stayed at +11.5 ps; TT hold is +9.0 ps.
