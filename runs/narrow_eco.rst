@@ -730,7 +730,14 @@ base's, the two rows removed), on the same database (18 minutes)::
 
 Every check passed but record, which needs the revision's first row in
 ``runs/signoff.csv``. Whole run 4 (``--record``, started 03:38 UTC) writes
-it: @@RUN4@@
+it::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fls_switch-narrow: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The narrow switch of run 2 is signed off (whole run 4, 19 minutes), on a
+base switch that is not yet signed off itself (route run 3). Its run of
+record is to start from the signed-off base.
 
 Top
 ~~~

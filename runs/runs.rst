@@ -494,10 +494,10 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - narrow_eco
    * - fls_switch narrow ECO run 2, half-pitch tracks, routed hold and slew ECO
      - b4ef4d3
-     - 6_final, GDS; 15 router markers after the ECO's route
-     - +0.8 (tree); +11.48 (routed, extracted)
+     - 6_final, GDS; SIGNOFF PASS (whole run 4, with --record)
+     - +0.8 (tree); +11.48 (routed, extracted); +12.0 (sign-off)
      - 
-     - -0.1 (tree); -3.16 (routed, extracted, 39 endpoints); +2.63 (routed ECO, extracted)
+     - -0.1 (tree); -3.16 (routed, extracted, 39 endpoints); +2.63 (routed ECO, extracted); +2.7 (sign-off)
      - 0
      - 15 router markers (ECO route); sign-off's routing, drc and lvs pass
      - 66.096 x 128.25 die, 51.2%

@@ -33,6 +33,23 @@ fls_switch,setup_slack_ns,0.00581
 fls_switch,synth_cells,25022
 fls_switch,timed_endpoints,24438
 fls_switch,wire_length_um,235822
+fls_switch-narrow,bench_cycles,3078
+fls_switch-narrow,bench_latency_cycles,13
+fls_switch-narrow,bench_throughput_pct,100
+fls_switch-narrow,bench_window_from_ns,349
+fls_switch-narrow,bench_window_to_ns,2401
+fls_switch-narrow,cell_area_um2,4220.87
+fls_switch-narrow,core_area_um2,8330.78
+fls_switch-narrow,die_area_um2,8476.81
+fls_switch-narrow,excepted_endpoints,0
+fls_switch-narrow,exceptions,2
+fls_switch-narrow,hold_slack_ns,0.002677
+fls_switch-narrow,period_ns,0.909
+fls_switch-narrow,power_mw,11.4486
+fls_switch-narrow,setup_slack_ns,0.01205
+fls_switch-narrow,synth_cells,25022
+fls_switch-narrow,timed_endpoints,24438
+fls_switch-narrow,wire_length_um,236634
 fls_top-base,bench_cycles,3077
 fls_top-base,bench_latency_cycles,12
 fls_top-base,bench_throughput_pct,100
