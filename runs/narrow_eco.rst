@@ -737,7 +737,9 @@ it::
 
 The narrow switch of run 2 is signed off (whole run 4, 19 minutes), on a
 base switch that is not yet signed off itself (route run 3). Its run of
-record is to start from the signed-off base.
+record is to start from the signed-off base. Its views for the top were then
+written from the routed database (``make -f eco/narrow/Makefile
+switch-views``, ``build/flow/views_narrow``), one corner a session.
 
 Top
 ~~~
@@ -884,8 +886,6 @@ Not run in run 2
 ~~~~~~~~~~~~~~~~
 
 - The marker repair to its end (stopped in its second iteration, as above).
-- The narrow switch's views from its routed database (``make -f
-  eco/narrow/Makefile switch-views``), which the narrow top's sign-off reads.
 - The top's detailed route, fill, GDS, hand-off views and sign-off. Base
   took about 2.5 hours at 8 threads for its detailed route; at 3 threads it
   could not end in the session, so it was not started.
