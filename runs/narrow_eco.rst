@@ -645,8 +645,8 @@ route repair procedures (``flow/fls_top/route_repair.tcl``, from a script
 of e6e0ec8, since removed): 15 markers, 21 signal nets unrouted, fill taken
 out. Its first iteration took 7 minutes over the whole block and left 140
 markers. The second was still running after 7 minutes when the step was
-stopped at 02:59 UTC, so that a whole sign-off could still end in the
-session. It wrote nothing, so the ECO's database with its 15 markers went on
+stopped at 02:59 UTC, so that a whole sign-off could still end by 04:15
+UTC. It wrote nothing, so the ECO's database with its 15 markers went on
 to the route copy, fill, final report and GDS (``do-5_route``,
 ``do-finish``, ``do-gds``), and is the one signed off below. Sign-off's
 routing, drc and lvs checks then passed on it, so the repair is not part of
@@ -752,7 +752,7 @@ commit 7b35779. Its partition views are the port's from its global route
 build's port at its global route, ``fls_port.lef`` sha256
 ``7e2b8fbb...``) and the narrow switch's
 from its own global route (``build/flow/views_narrow_impl``). The port's
-final views and GDS did not exist in this session. The stages are those of
+final views and GDS did not exist yet when it started. The stages are those of
 ``make -f eco/narrow/Makefile top-grt TOP_VIEWS=build/flow/views_narrow_impl
 VIEWS_DIR=build/flow/views_impl NUM_CORES=3``, run one by one, with the
 scripts of commit 6f9acde.
@@ -864,15 +864,15 @@ the partitions by their global-route views.
   101.4 ps against base's 111.5 ps, both over the 100 ps limit.
 - Setup at SS misses by 57.4 ps at global route against base's 39.8 ps. The
   top's detailed route was not started: it took base about 2.5 hours at 8
-  threads, and at the narrow flow's 3 threads it could not end before the
-  session's end.
+  threads, and at the narrow flow's 3 threads it could not end by 04:15
+  UTC.
 
 Pin moves
 ~~~~~~~~~
 
 ``scripts/pin_order.tcl`` on base's placed top and on run 3's global route
 (written under ``build/pins``; the committed ``doc/pins`` files stay those of
-the routed tops, which this session has not made), then
+the routed tops, which run 2 has not made), then
 ``scripts/pin_moves.py``::
 
     pin_moves: 86 pins moved, 3209 pins did not move
@@ -888,7 +888,7 @@ Not run in run 2
 - The marker repair to its end (stopped in its second iteration, as above).
 - The top's detailed route, fill, GDS, hand-off views and sign-off. Base
   took about 2.5 hours at 8 threads for its detailed route; at 3 threads it
-  could not end in the session, so it was not started.
+  could not end by 04:15 UTC, so it was not started.
 - Sign-off's frozen check on the top: its start is base's routed top, which
   does not exist yet.
 - The scan flush on run 3's tree, flat timing, the flat clock measure over
