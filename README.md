@@ -94,23 +94,35 @@ Sources: `runs/fls_port_signoff.rst`, `runs/fls_port_route.rst`,
 `runs/fls_top_route.rst`. Hold buffers are counted by
 `scripts/hold_buffers.tcl` on each routed database.
 
-## Narrow revision, ECO run 1
+## Narrow revision, ECO run 2
 
-ECO run 1 ran `make narrow`'s stages on the first-pass base databases
-(`runs/narrow_eco.rst`). Its figures are the flow's, on estimated parasitics,
-but where marked as sign-off's.
+ECO run 2 ran `make narrow`'s stages on the closure pass's base databases
+(switch route run 3; the top's placed database of run 11a, built with the
+scripts of commit 360d9a0), with the half-pitch M3 and M5 tracks on both
+narrow levels (`runs/narrow_eco.rst`). Base is not signed off as a whole, so
+this is not the run of record.
 
 | figure | fls_switch | fls_top |
 |---|---|---|
-| start | base's placed database (route run 1's) | base's placed database (route run 6's) |
-| die (um) | 59.184 x 145.53 (base of the first pass 59.184 x 145.8) | 400.852 x 178.2, 2.25:1 (base 445.392 x 178.2, 2.50:1) |
-| stage reached | GDS, no router marker | global route (run 2), whose tree left 263 registers of `u_local` unclocked |
-| utilization | 51.9% (target 51%) | |
-| hold buffers | 1,260 (first narrow run 4,566) | |
-| setup WNS at SS | +5.0 ps (routed, extracted) | -24.9 ps (global route) |
-| hold WNS at FF | -6.6 ps, 331 endpoints (sign-off timing) | -62.7 ps at PHY outputs (global route) |
-| flat insertion, skew at SS | | 464.9 ps, 113.3 ps (global route) |
+| start | base's placed database (route run 3) | base's placed database (run 11a), partitions by their global-route views |
+| die (um) | 66.096 x 128.25 (8,476.8 um2, goal 9,380; base 66.096 x 145.8) | 407.462 x 184.68, 2.21:1 (75,250 um2, goal 72,000; base 452.736 x 184.68, 2.45:1) |
+| stage reached | GDS; SIGNOFF PASS (whole run 4, with `--record`) | global route (run 3), no overflow |
+| utilization | 51.2% (target 51%) | |
+| hold buffers | 315 (first narrow run 4,566) | 6,185 |
+| setup WNS at SS | +12.0 ps (sign-off) | -57.4 ps (global route) |
+| hold WNS at FF | +2.7 ps, both modes (sign-off) | +3.3 ps (global route) |
+| flat insertion, skew at SS | | 553.9 ps, 101.4 ps (global route, by the views) |
 | pins | | 86 AHB pins moved to the new east edge in order, 3,209 unchanged |
+
+The narrow switch repairs hold to 0 ps before the route; its routed ECO stage
+(`eco/narrow/switch_route_eco.tcl`) then mends the 39 flit-input and
+chain-head endpoints that miss by up to 3.2 ps on extracted wires, where the
+arrivals behind the clock gates and the port budgets' reference register move
+from the estimate to the extraction. Its ECO route left 15 router markers,
+which sign-off's routing, drc (sampled windows) and lvs checks passed. The
+narrow top's tree checks that every clock sink given to the builder keeps a
+net (ECO run 2's tree lost one gate's clock pin). The top is not routed, and
+its die misses the narrow area goal as base's misses its own.
 
 The narrow outline's aspect is 0.9 of base's by the late change itself: the
 die keeps its height and loses the east 10% of its width.
@@ -123,9 +135,9 @@ die keeps its height and loses the east 10% of its width.
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | bench `workload` |
 | cell count | about 113,000 placed cells | 102,896 over all levels (4 x 12,728 + 29,228 + 22,756; N_HOLD = 2, its nearest setting) | `make measure-slvt` on port route run 11b, switch route run 3, top run 11b |
-| utilization | port 52%, switch 46% (base), 51% (narrow) | port 46.8%, switch 45.6% | `make measure-utilization` on the same runs |
+| utilization | port 52%, switch 46% (base), 51% (narrow) | port 46.8%, switch 45.6%; narrow switch 51.2% | `make measure-utilization` on the same runs; narrow ECO run 2 |
 | channels between partitions | at most 12 um | 10.224 to 10.368 um; the row to the north strip 11.296 um | `make measure-channels` on top run 11b |
-| outline | about 2.5:1, long edge south; narrow 0.9 of that | 452.736 x 184.68 um (2.45:1) | top run 11b |
+| outline | about 2.5:1, long edge south; narrow 0.9 of that | 452.736 x 184.68 um (2.45:1); narrow 407.462 x 184.68 um (2.21:1) | top run 11b; narrow ECO run 3 of the top |
 | insertion delay, skew | at most 595 ps and 100 ps over all levels | 584.0 ps and 106.1 ps at SS, measured flat (first pass: 529.0 ps and 150.3 ps); port own trees 225 ps and 57.6 ps, the switch's 281.5 ps and 43.7 ps against 250 ps and 40 ps; 14.7 to 87.5 ps between partitions and the top registers they talk to, against 25 ps | `make measure-clock` on the sign-off outputs of port run 8, switch run 7, top run 3 |
 | SLVT share | at most 28% of cells | 0.79% (811 of 102,896) | `make measure-slvt` |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partitions 0.28% and 0.16% (sign-off); top 0.962% (VDD) and 1.082% (VSS) by the own solve; top + partition 1.309% at most | sign-off; `make measure-ir-top measure-ir-sum` |
@@ -202,7 +214,14 @@ Open (rows in `signoff/pending` where they have a figure):
   no bench at those pins can kill them (`runs/fls_switch_mutants.rst`). The
   local output's holding entries serve no function while `out4_hold` is tied
   to 0, which is a weakness of the RTL that the freeze leaves in place.
-- Narrow revision: NARROW_OPEN
+- Narrow revision: the switch is signed off on ECO run 2 (from base route
+  run 3), with 15 router markers left by its ECO route that sign-off's
+  checks passed. The top reached global route (setup -57.4 ps at SS, die
+  75,250 um2 against 72,000); its detailed route, sign-off, frozen check,
+  flat timing, flat clock, IR sum, scan flush and hand-off have not run.
+  The narrow switch's routed ECO (`eco/narrow/switch_route_eco.tcl`) and
+  base's (`flow/common/route_eco.tcl`) were written side by side this
+  session and are not yet one script.
 - Release 1.0: not tagged, since the base revision is not signed off.
 
 ## Use
