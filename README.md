@@ -64,7 +64,10 @@ named with its commit in its record.
   shift passes; flat insertion is 584.0 ps and skew 106.1 ps against 100 ps.
 - Narrow revision (the late change): the ECO flow `eco/narrow/` (`make
   narrow`) places and routes the switch and the top again from base's
-  databases, with its own sign-off configurations (`runs/narrow_eco.rst`).
+  databases, with its own sign-off configurations. In ECO run 2 the narrow
+  switch has a SIGNOFF PASS (whole run 4, with `--record`: 51.2%, setup
+  +12.0 ps, hold +2.7 ps), and the narrow top reached global route
+  (`runs/narrow_eco.rst`).
 
 RTL freeze: declared at a9bb044. Changes since, each with a reason from a
 report: 9d52a36 keeps the seven reset distribution copies apart (top sign-off
@@ -86,7 +89,7 @@ closure pass.
 | clock at SS (sign-off, own level) | 207.3 ps, skew 56.4 ps | 269.3 ps, skew 42.3 ps (budget 250 ps, 40 ps) | port skew 47.0 ps against 45.5 ps on 2 registers |
 | slew misses | 0 | 0 | 32 at SS, on the switch's out0 and out3 nets to the repeater flops |
 | static IR drop | 0.28% | 0.16% | sign-off's one-row load 3.18% / 3.32% ('tool:' row) |
-| power | 28.29 mW (SRAMs 17.67 mW) | 11.66 mW | |
+| power | 28.29 mW (SRAMs 17.67 mW) | 11.66 mW | 137.78 mW, the whole block |
 | sign-off verdict | SIGNOFF OPEN (die-area goal) | SIGNOFF PASS | FAIL |
 
 Sources: `runs/fls_port_signoff.rst`, `runs/fls_port_route.rst`,
@@ -118,8 +121,9 @@ The narrow switch repairs hold to 0 ps before the route; its routed ECO stage
 (`eco/narrow/switch_route_eco.tcl`) then mends the 39 flit-input and
 chain-head endpoints that miss by up to 3.2 ps on extracted wires, where the
 arrivals behind the clock gates and the port budgets' reference register move
-from the estimate to the extraction. Its ECO route left 15 router markers,
-which sign-off's routing, drc (sampled windows) and lvs checks passed. The
+from the estimate to the extraction. Its ECO route left 15 router markers;
+sign-off's routing, drc and lvs checks passed, but its drc ran on 36 of the
+die's 91 windows, so the markers are a listed weakness until routed again. The
 narrow top's tree checks that every clock sink given to the builder keeps a
 net (ECO run 2's tree lost one gate's clock pin). The top is not routed, and
 its die misses the narrow area goal as base's misses its own.
