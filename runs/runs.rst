@@ -482,6 +482,16 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 452.7 x 181.4 die; flat skew 103.8 ps and insertion 561.3 ps at SS by the views
      - fls_top_clock_tree
+   * - fls_port route 11b: route run 11 from its placement, chain restitch fixed, routed ECO in the route's hook
+     - 3347d17
+     - 6_final, GDS; sign-off run 8 OPEN (die-area goal alone; 27 checks pass)
+     - +13.0 sign-off
+     - 
+     - +5.8 sign-off (FF)
+     - 0
+     - 0 router markers; sign-off drc 0
+     - 72.144 x 145.8 die, 46.8%; 1,056 hold buffers
+     - fls_port_route, fls_port_signoff
    * - fls_port route 11: rebuilt on a new machine from route run 10's flow
      - 7b35779
      - 6_final, GDS; sign-off run 7 FAIL (equiv, rtl, gatesim: chain restitch moved a functional buffer; electrical: one PHY port buffer 88 um from its pin)
@@ -513,15 +523,15 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 452.7 x 184.7 die (83,611 um2)
      - fls_top_clock_tree
    * - fls_top run 11b: run 11a's placement, tree and global route again on the routed views
-     - 935e18e
-     - detailed route (see the record)
-     - -30.3 (tree, repaired); -39.8 (global route), u_local's clock gate enables
+     - 935e18e (tree); e290247 (routed ECOs); 6dafcde (net names, finish)
+     - 6_final, GDS; sign-off run 3 FAIL (slack, electrical, clocks, ir, levels, goals open)
+     - -30.3 (tree, repaired); -39.8 (global route); +3.0 (routed, extracted); -22.0 sign-off
      - -386.5 (tree); -284.1 (global route)
-     - +7.3 (tree); -2.6 (global route)
+     - +7.3 (tree); -2.6 (global route); -6.0 (routed, extracted); -7.9 sign-off
      - 0
-     - 
-     - 452.7 x 184.7 die; top registers 510.8 to 582.3 ps at SS (global route)
-     - fls_top_clock_tree
+     - 0 router markers (route and ECO routes); sign-off drc 0
+     - 452.7 x 184.7 die; flat 584.0 ps and 106.1 ps at SS; 7,123 hold buffers
+     - fls_top_clock_tree, fls_top_route, fls_top_signoff, flat_timing
    * - fls_switch narrow ECO run 2, from base's route run 3 (128.25 um tall, 51%), first start on the platform's tracks, stopped in detailed route
      - 6f9acde
      - 5_2_route, stopped
