@@ -525,9 +525,9 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
    * - fls_top run 11b: run 11a's placement, tree and global route again on the routed views
      - 935e18e (tree); e290247 (routed ECOs); 6dafcde (net names, finish)
      - 6_final, GDS; sign-off run 3 FAIL (slack, electrical, clocks, ir, levels, goals open)
-     - -30.3 (tree, repaired); -39.8 (global route); +3.0 (routed, extracted); -22.0 sign-off
+     - -30.3 (tree, repaired); -39.8 (global route); +3.0 (routed, extracted, before the ECO); +2.7 (after it); -22.0 sign-off
      - -386.5 (tree); -284.1 (global route)
-     - +7.3 (tree); -2.6 (global route); -6.0 (routed, extracted); -7.9 sign-off
+     - +7.3 (tree); -2.6 (global route); -6.0 (routed, extracted, before the ECO); +4.5 (after it); -7.9 sign-off
      - 0
      - 0 router markers (route and ECO routes); sign-off drc 0
      - 452.7 x 184.7 die; flat 584.0 ps and 106.1 ps at SS; 7,123 hold buffers
