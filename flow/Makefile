@@ -41,7 +41,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route fls_top-eco fls_top-hold-eco fls_top-net-names $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route fls_top-eco fls_top-hold-eco fls_top-setup-eco fls_top-net-names $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
 
@@ -120,8 +120,20 @@ fls_top-hold-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switc
 NET_NAMES_ODB ?= 5_route.odb
 fls_top-net-names:
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/net_names.tcl RUN_LOG_NAME_STEM=5_net_names NET_NAMES_ODB=$(NET_NAMES_ODB)
+# Setup and slew on the routed top after the route's hook
+# (flow/fls_top/setup_eco.tcl): hold buffers off the failing setup paths where
+# hold at FF allows, and the route's slew repair again. It runs once on each
+# detailed route (the hook's first copy of the router's database,
+# 5_2_route_dr.odb), writes 5_2_route.odb again, and fill, the route's copy
+# and the finish are then redone.
+TOP_REPORTS := $(ROOT)/build/flow/fls_top/reports/asap7/fls_top/base
+$(TOP_REPORTS)/5_setup_eco.rpt: $(TOP_RESULTS)/5_2_route_dr.odb $(ROOT)/flow/fls_top/setup_eco.tcl
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+fls_top-setup-eco: $(TOP_REPORTS)/5_setup_eco.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+	$(MAKE) fls_top-setup-eco
 	$(call top_orfs) finish
 $(foreach level,fls_port fls_switch,$(eval $(level)-floorplan: $(level)-synth ; $$(call orfs,$(level)) floorplan))
 $(foreach level,fls_port fls_switch,$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))

@@ -119,6 +119,13 @@ export ECO_INPUT_HOLD_MARGIN = 12
 export HOLD_ECO_MARGIN = 5
 export HOLD_ECO_SETUP_MARGIN = 10
 export HOLD_ECO_BUFFER = BUFx2_ASAP7_75t_R
+# The routed setup and slew ECO (flow/fls_top/setup_eco.tcl, after the
+# route's hook): hold buffers off the paths under 15 ps of setup at SS where
+# every endpoint that they feed keeps 3 ps of hold at FF as sign-off's FF
+# session reads it. Top run 13's hook read -8.85 ps where sign-off run 5 read
+# -20.2 ps, hence the margin.
+export SETUP_ECO_MARGIN = 15
+export SETUP_ECO_HOLD_FLOOR = 3
 # Port budgets from the register nearest the SS mean, as sign-off's SS session
 # takes it (constraints/fls_top.sdc)
 export FLS_REFERENCE_CORNER = slow

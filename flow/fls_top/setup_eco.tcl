@@ -1,0 +1,293 @@
+# TOP SETUP AND SLEW ECO ON THE ROUTED DATABASE
+# Runs on its own through the flow's `run` target on 5_2_route.odb, after the
+# route's hook (route_repair.tcl, route_eco.tcl, eco_vt.tcl), and writes
+# 5_2_route.odb again; fill, the route's copy and the finish are then redone
+# (make -C flow fls_top-setup-eco; fls_top-final runs it).
+#
+# Why a stage of its own (top run 13, top sign-off run 5):
+# - Setup at SS missed by 20.2 ps on 42 endpoints, the AHB address into
+#   u_regs's one-hot selects. The route's hold repair times the local and AHB
+#   inputs' hold with ECO_INPUT_HOLD_MARGIN (12 ps) over its own margin (10
+#   ps), since its session takes the port budgets from the register nearest
+#   the SS mean and sign-off's FF session from the one nearest the FF mean.
+#   Its buffers on those inputs took setup from about 0 to -121.6 ps, and the
+#   flavour swaps (eco_vt.tcl) brought it back only to -8.85 ps. Here a hold
+#   buffer on a failing setup path is removed wherever hold at FF, as
+#   sign-off's FF session times it, stays at or over SETUP_ECO_HOLD_FLOOR ps.
+# - Five slews at SS (u_rep_in0's INVx1 _365_ and _400_, and three nets of
+#   u_switch's out0 pins) came after the route's slew repair, which runs
+#   before its hold repair; eco_vt.tcl only swaps flavours. The route's slew
+#   repair (route_eco::mend_slews: stronger drivers, a top buffer beside a
+#   partition pin) runs here again on the block as the hook left it.
+#
+# Decisions:
+# - Timing as sign-off's SS session takes it: the extraction read for each
+#   corner, the functional SDC with the tree built, the port budgets from the
+#   register nearest the SS mean (FLS_REFERENCE_CORNER = slow), and no extra
+#   input hold margin. Hold at FF of a path that starts at a port is then
+#   offset by the difference, at FF, between the two reference registers'
+#   clock arrivals (sign-off's FF session takes the register nearest the FF
+#   mean), which the report gives.
+# - Endpoints under SETUP_ECO_MARGIN ps at SS are taken worst first; on each
+#   one's worst path, each hold buffer (a buffer named hold* by the repair)
+#   is removed, its loads joined to its input's net, and kept out only if the
+#   endpoint's setup gains, worst setup does not fall, and every endpoint
+#   that the buffer fed keeps SETUP_ECO_HOLD_FLOOR ps of hold at FF.
+# - The flow's barred cells are set; resized cells are legalized, the nets of
+#   every new, resized or moved cell and of every removed buffer are routed
+#   again, and the stage fails on a marker.
+# Writes reports/5_setup_eco.rpt: figures before and after, each trial and
+# the nets routed again.
+
+set ::route_repair_procs_only 1
+source $::env(FLOW_COMMON)/route_repair.tcl
+unset ::route_repair_procs_only
+set ::route_eco_procs_only 1
+source $::env(FLOW_COMMON)/route_eco.tcl
+unset ::route_eco_procs_only
+
+namespace eval setup_eco {
+  variable margin $::env(SETUP_ECO_MARGIN)
+  variable hold_floor $::env(SETUP_ECO_HOLD_FLOOR)
+  variable report $::env(REPORTS_DIR)/5_setup_eco.rpt
+  # Clock arrival at FF of sign-off's FF reference less the session's, ps
+  variable port_offset 0.0
+  variable removed 0
+  variable nets {}
+}
+
+# Worst slack of a pin's paths at a scene, ps (1e9 without a path)
+proc setup_eco::slack {pin kind scene} {
+  set paths [find_timing_paths -path_delay $kind -to [get_pins $pin] -scenes $scene \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [expr {1e12 * [[lindex $paths 0] slack]}]
+}
+
+# Hold at FF of an endpoint as sign-off's FF session would read it, ps
+proc setup_eco::hold_ff {pin} {
+  variable port_offset
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $pin] -scenes fast \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  set slack [expr {1e12 * [$path slack]}]
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    set slack [expr {$slack + $port_offset}]
+  }
+  return $slack
+}
+
+# The reference registers of the two sessions and the offset between them
+proc setup_eco::reference_offset {} {
+  variable port_offset
+  set clock [get_name [lindex [all_clocks] 0]]
+  set pins {}
+  foreach corner {slow fast} {
+    lassign [fls_reference_at $clock $corner] -> name -> pin
+    dict set pins $corner $pin
+  }
+  set times {}
+  foreach corner {slow fast} {
+    set pin [dict get $pins $corner]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict set times $corner [expr {1e12 * [dict get $rising $clock fast]}]
+  }
+  set port_offset [expr {[dict get $times fast] - [dict get $times slow]}]
+  return [format "reference registers: %s (SS mean) at %.1f ps at FF, %s (FF mean) at %.1f ps at FF; port paths' hold at FF offset by %.1f ps" \
+    [get_full_name [dict get $pins slow]] [dict get $times slow] \
+    [get_full_name [dict get $pins fast]] [dict get $times fast] $port_offset]
+}
+
+# Hold buffers on an endpoint's worst setup path at SS, in path order
+proc setup_eco::hold_buffers {end} {
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins $end] -scenes slow \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    if {[string match hold* $name] && [regexp {^(BUF|HB)} $cell] && $name ni $found} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Endpoints that a buffer's output reaches
+proc setup_eco::fed_endpoints {name} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes fast \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $ends]
+}
+
+# Removes a buffer: its loads join its input's net. Returns {input net, loads,
+# master, location} for put_back.
+proc setup_eco::drop {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  set saved [list [$in_net getName] [$out_net getName] $loads [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $saved
+}
+
+# Puts a dropped buffer back as it was
+proc setup_eco::put_back {name saved} {
+  lassign $saved in_name out_name loads master location orient
+  set block [ord::get_db_block]
+  set in_net [$block findNet $in_name]
+  set out_net [odb::dbNet_create $block $out_name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  foreach load $loads {
+    lassign $load load_inst mterm
+    set iterm [[$block findInst $load_inst] findITerm $mterm]
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm ne "NULL"} {
+      $iterm connect [$block findNet $supply]
+    }
+  }
+}
+
+# One endpoint: its path's hold buffers removed while the rules allow
+proc setup_eco::mend {end} {
+  variable hold_floor
+  variable removed
+  variable nets
+  set lines {}
+  foreach name [hold_buffers $end] {
+    # A buffer on a top port's own net stays unless it feeds only buffers:
+    # sign-off wants a buffer at every top port that switches, and the hold
+    # buffer may be that one
+    set inst [[ord::get_db_block] findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    if {[llength [$in_net getBTerms]]} {
+      set logic 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set logic 1
+        }
+      }
+      if {$logic} {
+        lappend lines "setup: $end: $name kept (the only buffer at the port net [$in_net getName])"
+        continue
+      }
+    }
+    set setup [slack $end max slow]
+    set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    set fed [fed_endpoints $name]
+    set saved [drop $name]
+    set new_setup [slack $end max slow]
+    set new_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    set hold 1e9
+    foreach other $fed {
+      set hold [expr {min($hold, [hold_ff $other])}]
+    }
+    if {$new_setup > $setup + 0.5 && $new_worst >= $worst - 0.05 && $hold >= $hold_floor} {
+      incr removed
+      lappend nets [lindex $saved 0]
+      lappend lines [format "setup: %s: %s removed, setup at SS %.1f -> %.1f ps, hold at FF of its %d endpoints %.1f ps" \
+        $end $name $setup $new_setup [llength $fed] $hold]
+    } else {
+      put_back $name $saved
+      lappend lines [format "setup: %s: %s kept (setup at SS %.1f -> %.1f ps, worst %.1f -> %.1f ps, hold at FF %.1f ps)" \
+        $end $name $setup $new_setup $worst $new_worst $hold]
+    }
+  }
+  if {![llength $lines]} {
+    lappend lines [format "setup: %s: %.1f ps at SS, no hold buffer on its worst path" $end [slack $end max slow]]
+  }
+  return $lines
+}
+
+proc setup_eco::run {} {
+  variable margin
+  variable report
+  variable nets
+  variable removed
+  set ::env(FLS_REFERENCE_CORNER) slow
+  set ::env(ECO_INPUT_HOLD_MARGIN) 0
+  route_eco::read_corners
+  route_eco::constrain
+  set_dont_use $::env(DONT_USE_CELLS)
+  set lines [route_eco::figures before]
+  lappend lines [reference_offset]
+  set before [route_eco::snapshot]
+  global_route -start_incremental
+  set lines [concat $lines [route_eco::mend_slews]]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$margin * 1e-12}] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  lappend lines "endpoints under $margin ps at SS: [llength $ends]"
+  foreach end $ends {
+    if {[slack $end max slow] >= $margin} {
+      continue
+    }
+    set lines [concat $lines [mend $end]]
+  }
+  set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? \
+    $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+  set_placement_padding -global -left $pad -right $pad
+  detailed_placement
+  check_placement -verbose
+  set touched [lsort -unique [concat [route_eco::touched_nets $before] $nets]]
+  unroute $touched
+  global_route -end_incremental
+  set lines [concat $lines [route_eco::figures after]]
+  lappend lines "FIGURE setup_eco_removed_buffers $removed" "FIGURE setup_eco_touched_nets [llength $touched]"
+  if {[llength $touched] > 0} {
+    set drc $::env(REPORTS_DIR)/5_setup_eco_drc.rpt
+    route_again $drc $touched
+    set left [marker_count $drc]
+    lappend lines "FIGURE setup_eco_markers $left"
+    if {$left > 0} {
+      set file [open $report w]
+      puts $file [join $lines \n]
+      close $file
+      utl::error FLW 986 "setup eco: $left markers left ($drc)"
+    }
+  }
+  set file [open $report w]
+  puts $file [join $lines \n]
+  puts $file "nets routed again: [join $touched { }]"
+  close $file
+  puts [join $lines \n]
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
+
+load_design 5_2_route.odb 5_1_grt.sdc
+route_eco::run_analysis
+setup_eco::run
