@@ -99,9 +99,13 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# Detailed route with base's hook, then base's routed setup and slew ECO
+# (flow/fls_top/setup_eco.tcl), then fill
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
-	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_orfs) do-5_2_route
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
+	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) NARROW_VIEWS_DIR=$(VIEWS) do-finish do-gds
