@@ -124,10 +124,15 @@ fls_top-net-names:
 # (flow/fls_top/setup_eco.tcl): hold buffers off the failing setup paths where
 # hold at FF allows, and the route's slew repair again. It runs once on each
 # detailed route (the hook's first copy of the router's database,
-# 5_2_route_dr.odb), writes 5_2_route.odb again, and fill, the route's copy
+# 5_2_route_dr.odb, dates the hook's output), reads the hook's output kept as
+# 5_2_route_hook.odb, writes 5_2_route.odb again, and fill, the route's copy
 # and the finish are then redone.
 TOP_REPORTS := $(ROOT)/build/flow/fls_top/reports/asap7/fls_top/base
-$(TOP_REPORTS)/5_setup_eco.rpt: $(TOP_RESULTS)/5_2_route_dr.odb $(ROOT)/flow/fls_top/setup_eco.tcl
+# The hook's output is kept as 5_2_route_hook.odb, the stage's input, taken
+# once on each detailed route.
+$(TOP_RESULTS)/5_2_route_hook.odb: $(TOP_RESULTS)/5_2_route_dr.odb
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+$(TOP_REPORTS)/5_setup_eco.rpt: $(TOP_RESULTS)/5_2_route_hook.odb $(ROOT)/flow/fls_top/setup_eco.tcl
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 fls_top-setup-eco: $(TOP_REPORTS)/5_setup_eco.rpt

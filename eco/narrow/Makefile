@@ -104,6 +104,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) do-5_2_route
+	cp $(TOP)/5_2_route.odb $(TOP)/5_2_route_hook.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib

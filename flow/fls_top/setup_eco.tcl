@@ -1,7 +1,7 @@
 # TOP SETUP AND SLEW ECO ON THE ROUTED DATABASE
-# Runs on its own through the flow's `run` target on 5_2_route.odb, after the
-# route's hook (route_repair.tcl, route_eco.tcl, eco_vt.tcl), and writes
-# 5_2_route.odb again; fill, the route's copy and the finish are then redone
+# Runs on its own through the flow's `run` target on 5_2_route_hook.odb, the
+# copy of 5_2_route.odb as the route's hook (route_repair.tcl, route_eco.tcl,
+# eco_vt.tcl) left it, and writes 5_2_route.odb again; fill, the route's copy and the finish are then redone
 # (make -C flow fls_top-setup-eco; fls_top-final runs it).
 #
 # Why a stage of its own (top run 13, top sign-off run 5):
@@ -116,7 +116,10 @@ proc setup_eco::hold_buffers {end} {
     set inst [$pin instance]
     set name [get_full_name $inst]
     set cell [get_property $inst ref_name]
-    if {[string match hold* $name] && [regexp {^(BUF|HB)} $cell] && $name ni $found} {
+    # By the leaf name: the repair names a buffer inside a module
+    # u_regs/hold11244 (top run 14a left 11 endpoints at -7.2 ps whose paths
+    # had such buffers, matched here only at the top level)
+    if {[regexp {^hold} [lindex [split $name /] end]] && [regexp {^(BUF|HB)} $cell] && $name ni $found} {
       lappend found $name
     }
   }
@@ -288,6 +291,8 @@ proc setup_eco::run {} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 
-load_design 5_2_route.odb 5_1_grt.sdc
+# The route hook's database as the hook left it (5_2_route_hook.odb, a copy
+# that the Makefile takes), so that the stage can run again on its own input
+load_design 5_2_route_hook.odb 5_1_grt.sdc
 route_eco::run_analysis
 setup_eco::run
