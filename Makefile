@@ -216,10 +216,18 @@ final:
 
 # FULL SIGN-OFF (hours; outside CI). Every level runs, in order port, switch, top,
 # whatever the verdict of the one before; the summary line of each is printed at the end.
-signoff: final
+# Both revisions: base's levels, then the narrow switch and top (built from
+# base's databases by `make narrow`), then the project's scripts on each
+# revision; every step runs whatever the verdict before it, and the recipe
+# fails if any script fails.
+signoff: final narrow
 	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level; done
-	tail -n 1 $(addprefix build/signoff/,$(addsuffix .log,$(LEVELS)))
-	$(MAKE) measure flat fourstate scan
+	$(MAKE) --no-print-directory -f eco/narrow/Makefile signoff
+	tail -n 1 $(addprefix build/signoff/,$(addsuffix .log,$(LEVELS) fls_switch_narrow fls_top_narrow))
+	status=0; \
+	$(MAKE) -k measure flat fourstate scan || status=1; \
+	$(MAKE) -k -f eco/narrow/Makefile measure NUM_CORES=$(THREADS) || status=1; \
+	exit $$status
 
 # One level's whole run; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
