@@ -896,3 +896,32 @@ Not run in run 2
 - The port's final views and GDS did not exist when the top started; the
   top ran on the port's views from its global route, as base's own top of
   the same placement did.
+
+
+ECO run 4: the rebuild of 2026-12-22
+------------------------------------
+
+The build machine was replaced and ``build/`` started empty. Base was built
+again from committed files (``make -C flow fls_port-final`` and
+``fls_switch-final`` at 4 threads), and the narrow levels from the rebuilt
+base databases with the ECO flow of commits ca2319b and later.
+
+Switch
+~~~~~~
+
+``make -f eco/narrow/Makefile switch NUM_CORES=3`` (18:26 to 20:27 UTC,
+beside base's top at 8 threads): floorplan from base's placed database,
+place, tree, global and detailed route, the routed ECO stage, fill, GDS and
+the three views. Whole sign-off run 5 with ``--record`` (``make -f
+eco/narrow/Makefile signoff-switch SIGNOFF_ARGS="-j 2 --record"``)::
+
+    PASS  frozen       1 of 1 items passed, 87 s
+    PASS  electrical   13 of 13 items passed, 444 s
+    PASS  slack        30 of 30 items passed, 445 s
+    PASS  drc          3 of 3 items passed, 1948 s
+            note: the deck ran on 36 of the die's 91 windows; --seed draws others
+    figures: ... die_area_um2=8476.8 core_area_um2=8330.8 cell_area_um2=4220.9 wire_length_um=2.3663e+05 power_mw=11.449 period_ns=0.909 setup_slack_ns=0.01205 hold_slack_ns=0.002677 timed_endpoints=24438 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS fls_switch-narrow: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The figures equal whole run 4's to the last digit, and ``runs/signoff.csv``
+did not change: the ECO repeats exactly at its three threads.
