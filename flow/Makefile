@@ -100,14 +100,9 @@ $(TOP_RESULTS)/5_0_grt_repair.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-# The routed ECOs of the route stage's hook (flow/fls_top/post_route.tcl:
-# hold by route_eco.tcl, then setup by eco_vt.tcl) as runs of their own on a
-# database routed without them; each writes 5_2_route.odb again, and fill,
-# the route's copy and the finish are then redone.
-fls_top-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
-	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
-	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
-	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+# The routed slew, hold and threshold-voltage ECOs as one stage of their own
+# after the detailed route (5_2_route_hook.odb, below)
+fls_top-eco: $(TOP_RESULTS)/5_2_route_hook.odb
 # The last hold misses at FF, one endpoint at a time on its own gate's input
 # pin (flow/fls_top/hold_eco.tcl), after fls_top-eco; it writes 5_2_route.odb
 # again, and fill, the route's copy and the finish are then redone.
@@ -128,9 +123,14 @@ fls_top-net-names:
 # 5_2_route_hook.odb, writes 5_2_route.odb again, and fill, the route's copy
 # and the finish are then redone.
 TOP_REPORTS := $(ROOT)/build/flow/fls_top/reports/asap7/fls_top/base
-# The hook's output is kept as 5_2_route_hook.odb, the stage's input, taken
-# once on each detailed route.
+# The routed slew, hold and threshold-voltage ECOs (route_eco.tcl, eco_vt.tcl)
+# on the router's database (5_2_route_dr.odb, which the route's hook
+# flow/fls_top/post_route.tcl writes), each in a session of its own; the
+# result is kept as 5_2_route_hook.odb, the setup ECO's input.
 $(TOP_RESULTS)/5_2_route_hook.odb: $(TOP_RESULTS)/5_2_route_dr.odb
+	cp $(TOP_RESULTS)/5_2_route_dr.odb $(TOP_RESULTS)/5_2_route.odb
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 $(TOP_REPORTS)/5_setup_eco.rpt: $(TOP_RESULTS)/5_2_route_hook.odb $(ROOT)/flow/fls_top/setup_eco.tcl
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco

@@ -2,6 +2,10 @@
 # base's database on a die cut to 90% of base's width by
 # eco/narrow/top_floorplan.tcl
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/fls_top/config.mk
+# The narrow top runs the routed slew, hold and threshold-voltage ECOs in the
+# route's hook (flow/common/post_route.tcl), as ECO run 4 did, and base's
+# setup ECO after it (eco/narrow/Makefile); base runs them as stages of its own
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
 
 # PARTITION VIEWS
 # The port partition is base's, frozen: its views and GDS are base's own

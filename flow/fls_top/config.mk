@@ -97,14 +97,16 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_figures.tcl
 # minutes each), so it is not yet the top's POST_DETAIL_ROUTE hook
 # (runs/fls_top_route.rst).
 
-# Hold repair on the routed, extracted block, with the partitions' final views
-# (flow/common/route_eco.tcl): top run 11 was balanced on views written at
+# The route's hook (flow/fls_top/post_route.tcl) keeps the router's database
+# and mends markers; the routed ECOs then run as stages of their own
+# (flow/Makefile). Hold repair on the routed, extracted block, with the
+# partitions' final views (flow/common/route_eco.tcl): top run 11 was balanced on views written at
 # the partitions' global route, and the routed partitions' views clock their
 # registers up to 30 ps earlier, which left -7.1 ps of hold at FF.
 # Setup then by threshold-voltage swaps (flow/common/eco_vt.tcl), which keep
 # every wire: top run 11 read -20.8 ps at SS at global route, at the AHB
 # inputs into u_regs and at u_local's clock gate enables.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_route.tcl
 # Hold margin of the routed ECO: with 5 ps, run 11b's ECO left -6.1 ps at FF
 # once the block was extracted again (its repair had stopped at -3.1 ps)
 export ECO_HOLD_MARGIN = 10
