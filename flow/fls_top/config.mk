@@ -127,6 +127,10 @@ export HOLD_ECO_BUFFER = BUFx2_ASAP7_75t_R
 # session reads it. Top run 13's hook read -8.85 ps where sign-off run 5 read
 # -20.2 ps, hence the margin.
 export SETUP_ECO_MARGIN = 15
+# Clock gate enables: top run 14b's stage read u_local's entry gates over 15
+# ps where sign-off run 7 read -8.9 ps (lcl_in_flit[257] into
+# g_entry[3].u_gate/u_cell_clone3/ENA); run 11b's ECO showed the same 25 ps gap
+export SETUP_ECO_GATE_MARGIN = 35
 export SETUP_ECO_HOLD_FLOOR = 3
 # Port budgets from the register nearest the SS mean, as sign-off's SS session
 # takes it (constraints/fls_top.sdc)

@@ -28,11 +28,17 @@
 #   offset by the difference, at FF, between the two reference registers'
 #   clock arrivals (sign-off's FF session takes the register nearest the FF
 #   mean), which the report gives.
-# - Endpoints under SETUP_ECO_MARGIN ps at SS are taken worst first; on each
-#   one's worst path, each hold buffer (a buffer named hold* by the repair)
-#   is removed, its loads joined to its input's net, and kept out only if the
-#   endpoint's setup gains, worst setup does not fall, and every endpoint
-#   that the buffer fed keeps SETUP_ECO_HOLD_FLOOR ps of hold at FF.
+# - Endpoints under SETUP_ECO_MARGIN ps at SS (SETUP_ECO_GATE_MARGIN at a
+#   clock gate's enable) are taken worst first; on each one's worst path,
+#   each hold buffer (a buffer named hold* by the repair) is removed, its
+#   loads joined to its input's net, and kept out only if the endpoint's
+#   setup gains, worst setup does not fall, and every endpoint that the
+#   buffer fed keeps SETUP_ECO_HOLD_FLOOR ps of hold at FF. Where a shared
+#   buffer's removal leaves some of its endpoints under the floor, those get
+#   up to three HOLD_ECO_BUFFER stages on their own branch (the input pin of
+#   the last gate of their hold path), each branch kept at or over its setup
+#   before or its margin; top run 14b kept shared buffers on the AHB and
+#   local inputs that fed both setup-critical and hold-critical endpoints.
 # - The flow's barred cells are set; resized cells are legalized, the nets of
 #   every new, resized or moved cell and of every removed buffer are routed
 #   again, and the stage fails on a marker.
@@ -48,6 +54,12 @@ unset ::route_eco_procs_only
 
 namespace eval setup_eco {
   variable margin $::env(SETUP_ECO_MARGIN)
+  # Clock gate enables: the stage's own timing read them 24 ps or more
+  # better than sign-off (top run 14b: over 15 ps here, -8.9 ps there)
+  variable gate_margin [expr {[info exists ::env(SETUP_ECO_GATE_MARGIN)] ? \
+    $::env(SETUP_ECO_GATE_MARGIN) : $::env(SETUP_ECO_MARGIN)}]
+  variable branch_buffers 0
+  variable branch_kept 0
   variable hold_floor $::env(SETUP_ECO_HOLD_FLOOR)
   variable report $::env(REPORTS_DIR)/5_setup_eco.rpt
   # Clock arrival at FF of sign-off's FF reference less the session's, ps
@@ -183,6 +195,74 @@ proc setup_eco::put_back {name saved} {
   }
 }
 
+# The setup margin of an endpoint: the gate margin at a clock gate's enable
+proc setup_eco::end_margin {end} {
+  variable margin
+  variable gate_margin
+  set pin [get_pins $end]
+  if {![$pin is_top_level_port] && [string match ICG* [get_property [$pin instance] ref_name]]} {
+    return $gate_margin
+  }
+  return $margin
+}
+
+# The pin to delay for an endpoint's hold at FF: the input of the last gate
+# on its worst hold path, or the endpoint if a buffer or a port drives it
+# (as flow/fls_top/hold_eco.tcl picks it)
+proc setup_eco::branch_pin {end} {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $end] -scenes fast \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_property $point pin]
+  }
+  if {[llength $pins] >= 3} {
+    set candidate [lindex $pins end-2]
+    if {![$candidate is_top_level_port] && [get_property $candidate direction] eq "input"} {
+      set cell [get_property [$candidate instance] ref_name]
+      if {![string match BUF* $cell] && ![string match HB* $cell]} {
+        return [get_full_name $candidate]
+      }
+    }
+  }
+  return $end
+}
+
+# One hold buffer (HOLD_ECO_BUFFER) ahead of a load pin, at its cell
+proc setup_eco::add_branch_buffer {pin} {
+  variable branch_buffers
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set name setup_eco_branch_[incr branch_buffers]
+  insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -net $net -load_pins [get_pins $pin] -buffer_name $name \
+    -net_name ${name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return $name
+}
+
+# After a shared hold buffer is removed: each endpoint that it fed and that
+# now misses the hold floor gets up to three buffers on its own branch.
+# Returns the buffers added.
+proc setup_eco::branch_hold {fed} {
+  variable hold_floor
+  set added {}
+  foreach other $fed {
+    set hold [hold_ff $other]
+    for {set stage 0} {$stage < 3 && $hold < $hold_floor} {incr stage} {
+      set name [add_branch_buffer [branch_pin $other]]
+      set new_hold [hold_ff $other]
+      if {$new_hold <= $hold} {
+        drop $name
+        break
+      }
+      lappend added $name
+      set hold $new_hold
+    }
+  }
+  return $added
+}
+
 # One endpoint: its path's hold buffers removed while the rules allow
 proc setup_eco::mend {end} {
   variable hold_floor
@@ -210,22 +290,46 @@ proc setup_eco::mend {end} {
     set setup [slack $end max slow]
     set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
     set fed [fed_endpoints $name]
+    set fed_setup {}
+    foreach other $fed {
+      dict set fed_setup $other [slack $other max slow]
+    }
     set saved [drop $name]
-    set new_setup [slack $end max slow]
-    set new_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
     set hold 1e9
     foreach other $fed {
       set hold [expr {min($hold, [hold_ff $other])}]
     }
-    if {$new_setup > $setup + 0.5 && $new_worst >= $worst - 0.05 && $hold >= $hold_floor} {
+    # A shared buffer whose removal leaves some of its endpoints under the
+    # floor: their hold goes onto their own branches, each branch kept at or
+    # over its setup before or its margin, whichever is less
+    set added {}
+    set branches_ok 1
+    if {$hold < $hold_floor && [slack $end max slow] > $setup + 0.5} {
+      set added [branch_hold $fed]
+      set hold 1e9
+      foreach other $fed {
+        set hold [expr {min($hold, [hold_ff $other])}]
+        if {$other ne $end && [slack $other max slow] < min([dict get $fed_setup $other], [end_margin $other])} {
+          set branches_ok 0
+        }
+      }
+    }
+    set new_setup [slack $end max slow]
+    set new_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    if {$new_setup > $setup + 0.5 && $new_worst >= $worst - 0.05 && $hold >= $hold_floor && $branches_ok} {
       incr removed
+      variable branch_kept
+      incr branch_kept [llength $added]
       lappend nets [lindex $saved 0]
-      lappend lines [format "setup: %s: %s removed, setup at SS %.1f -> %.1f ps, hold at FF of its %d endpoints %.1f ps" \
-        $end $name $setup $new_setup [llength $fed] $hold]
+      lappend lines [format "setup: %s: %s removed, %d branch buffers, setup at SS %.1f -> %.1f ps, hold at FF of its %d endpoints %.1f ps" \
+        $end $name [llength $added] $setup $new_setup [llength $fed] $hold]
     } else {
+      foreach buffer [lreverse $added] {
+        drop $buffer
+      }
       put_back $name $saved
-      lappend lines [format "setup: %s: %s kept (setup at SS %.1f -> %.1f ps, worst %.1f -> %.1f ps, hold at FF %.1f ps)" \
-        $end $name $setup $new_setup $worst $new_worst $hold]
+      lappend lines [format "setup: %s: %s kept (setup at SS %.1f -> %.1f ps, worst %.1f -> %.1f ps, hold at FF %.1f ps, %d branch buffers tried)" \
+        $end $name $setup $new_setup $worst $new_worst $hold [llength $added]]
     }
   }
   if {![llength $lines]} {
@@ -249,14 +353,18 @@ proc setup_eco::run {} {
   set before [route_eco::snapshot]
   global_route -start_incremental
   set lines [concat $lines [route_eco::mend_slews]]
+  variable gate_margin
   set ends {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$margin * 1e-12}] \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {max($margin, $gate_margin) * 1e-12}] \
       -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    lappend ends [get_full_name [get_property $path endpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {1e12 * [$path slack] < [end_margin $end]} {
+      lappend ends $end
+    }
   }
-  lappend lines "endpoints under $margin ps at SS: [llength $ends]"
+  lappend lines "endpoints under $margin ps at SS ($gate_margin ps at clock gate enables): [llength $ends]"
   foreach end $ends {
-    if {[slack $end max slow] >= $margin} {
+    if {[slack $end max slow] >= [end_margin $end]} {
       continue
     }
     set lines [concat $lines [mend $end]]
@@ -270,7 +378,9 @@ proc setup_eco::run {} {
   unroute $touched
   global_route -end_incremental
   set lines [concat $lines [route_eco::figures after]]
-  lappend lines "FIGURE setup_eco_removed_buffers $removed" "FIGURE setup_eco_touched_nets [llength $touched]"
+  variable branch_kept
+  lappend lines "FIGURE setup_eco_removed_buffers $removed" "FIGURE setup_eco_branch_buffers $branch_kept" \
+    "FIGURE setup_eco_touched_nets [llength $touched]"
   if {[llength $touched] > 0} {
     set drc $::env(REPORTS_DIR)/5_setup_eco_drc.rpt
     route_again $drc $touched
