@@ -153,6 +153,9 @@ proc setup_eco::fed_endpoints {name} {
 proc setup_eco::drop {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 988 "setup eco: no instance $name to remove"
+  }
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
   set loads {}
@@ -238,7 +241,15 @@ proc setup_eco::add_branch_buffer {pin} {
   set name setup_eco_branch_[incr branch_buffers]
   insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -net $net -load_pins [get_pins $pin] -buffer_name $name \
     -net_name ${name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  return $name
+  # The buffer as inserted is the load pin's new driver (with one load pin
+  # the command may not keep the names given: top run 14c's first start
+  # stopped on a buffer not found by its name)
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [[$other getInst] getName]
+    }
+  }
+  utl::error FLW 987 "setup eco: no driver on $pin after inserting a buffer"
 }
 
 # After a shared hold buffer is removed: each endpoint that it fed and that
