@@ -621,3 +621,82 @@ against run 11b's 7,123. ``make measure-slvt``: 905 SL cells of 101,424 over
 all levels (0.89%). ``make measure-channels``: channels 10.224 to 10.368 um,
 north strip 11.296 um. Sign-off of this database: ``runs/fls_top_signoff.rst``,
 run 4.
+
+Top run 14: the routed setup and slew ECO (second rebuild of 2026-12-22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced again and ``build/`` started empty. The partitions
+and the top were rebuilt from committed files (``make -C flow
+fls_port-final``, ``fls_switch-final`` at 4 threads, ``fls_top-final`` at
+8). Through global route the top repeats top run 13 exactly (global route
+setup at SS -0.8 ps, hold at FF -4.6 ps, no overflow); detailed route at 8
+threads ended with 0 markers.
+
+Cause of top sign-off run 5's misses (top run 13), from its reports and the
+ECO logs:
+
+- Setup, -20.2 ps on 42 endpoints, ``ahb_haddr``/``ahb_hready`` into
+  ``u_regs``'s one-hot selects (``port_sel_q``, ``route_sel_q``,
+  ``global_sel_q``). The route's hold repair (``route_eco.tcl``) times the
+  local and AHB inputs' hold with 12 ps over its own 10 ps margin, since its
+  session takes the port budgets from the register nearest the SS mean and
+  sign-off's FF session from the one nearest the FF mean. Its ``BUFx2`` hold
+  buffers on these inputs (some inside ``u_regs``, named ``u_regs/hold*``)
+  took setup from -0.8 ps to -121.6 ps; flavour swaps (``eco_vt.tcl``)
+  brought it back only to -8.85 ps in the ECO's timing, -20.2 ps in
+  sign-off's.
+- Slew, 5 pins: the route's slew repair runs ahead of its hold repair, whose
+  buffers then loaded ``u_rep_in0``'s ``INVx1`` cells ``_365_``, ``_400_``
+  and ``_269_`` and two of ``u_switch``'s ``out0_flit`` nets; ``eco_vt.tcl``
+  swaps flavours only.
+
+The fix is a stage after the route's ECOs (``flow/fls_top/setup_eco.tcl``,
+``make -C flow fls_top-setup-eco``, run by ``fls_top-final``): the route's
+slew repair again on the block as the ECOs left it, then, on each endpoint
+under the margin at SS, the hold buffers of its worst path taken out where
+every endpoint that a buffer fed keeps 3 ps of hold at FF as sign-off's FF
+session reads it. The stage's own timing is sign-off's SS session (the
+reference register nearest the SS mean, no extra input margin); hold at FF
+of a path from a port is offset by the two reference registers' difference
+at FF (5.3 to 5.6 ps), which its report gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start and change
+     - stage's own figures (``5_setup_eco.rpt``)
+     - top sign-off
+   * - 14a
+     - the route's ECOs in the route hook (149 swaps, as top run 13);
+       setup ECO matching hold buffers by full name (9c0f52e)
+     - setup at SS -20.2 -> -6.2 ps (42 -> 4 endpoints), 34 buffers out;
+       3 slews mended (INVx1 -> INVx2) and 2 pin buffers; 0 markers
+     - run 6a (stopped after lvs, database replaced): setup -7.2 ps on 11
+       endpoints (``ahb_hready`` to ``u_regs/port_sel_q[0][3]``, behind
+       ``u_regs/hold11244``, which the full-name match missed); hold
+       passes; electrical passes (the pending row has nothing under it);
+       ir 3.18% / 3.32% (retried, unchanged)
+   * - 14b
+     - the route's ECOs as a stage of their own on the router's database
+       (``5_2_route_hook.odb``): ``eco_vt.tcl`` made 136 swaps there
+       against 149 in the hook, so the hook's result could not be made
+       again from a saved database (a76a697); leaf-name match (1380822)
+     - setup at SS -13.8 -> -3.9 ps (62 -> 5 endpoints), 26 buffers out;
+       1 slew mended and 2 pin buffers; 0 markers; shared buffers kept
+       where one endpoint they fed would miss hold (for example
+       ``hold10924``: -18.2 ps at FF)
+     - run 7: see ``runs/fls_top_signoff.rst``
+   * - 14c
+     - shared buffers may go with hold buffers on the branches that then
+       miss (up to three ``BUFx2`` each at the last gate's input, each
+       branch kept at its setup or margin); clock gate enables with a 35
+       ps margin (abee548)
+     - see below
+     - see below
+
+Hold buffers on ``6_final.odb`` (``scripts/hold_buffers.tcl``): 14a 5,647
+(hop 2,622, scan input 18, input 2,954, internal 53); 14b 5,658 (hop 2,622,
+scan input 18, input 2,951, internal 67). ``make measure-slvt`` on 14b: 893
+SL cells of 101,400 over all levels (0.88%); ``make measure-channels``:
+PASS (10.224 to 10.368 um, north strip 11.296 um).

@@ -424,3 +424,47 @@ into the same selects) and their 500 ps input budget; eco_vt found no swap
 that gains there. The databases of this run were on a machine that was
 replaced before the next session; the rebuild from committed files is
 recorded as a run of its own.
+
+
+Run 6a (top run 14a) and run 7 (top run 14b): the setup and slew ECO
+--------------------------------------------------------------------
+
+Second rebuild of 2026-12-22 (``make signoff-fls_top SIGNOFF_ARGS="-j 6
+--record"``), the partitions by their rebuilt sign-off runs (fls_port SIGNOFF
+OPEN on its die-area goal alone, fls_switch SIGNOFF PASS, both with the same
+figures as before). The databases: ``runs/fls_top_route.rst``, top run 14.
+
+Run 6a, on top run 14a, was stopped after lvs once the stage's name match was
+found wrong, so it has no drc and no verdict line. Its failing items::
+
+    FAIL  electrical   13 of 14 items passed, 92 s
+            fail pending/*: nothing fails under the pending row fls_top:electrical: remove the row
+    OPEN  slack        32 of 33 items passed, 95 s
+            fail setup/func/SS: -0.007243 ns (at least 0), ahb_hready to u_regs/port_sel_q[0][3]$_DFF_P_/D; 11 of 13072 endpoints miss, by 0.02134 ns in all
+    OPEN  ir           0 of 2 items passed, 567 s
+            fail drop/VDD: 3.1793 % (at most 2), 22.3 mV at u_port3 (360.816, 80.49)
+            fail drop/VSS: 3.3249 % (at most 2), 23.3 mV at u_port2 (278.496, 80.496)
+
+The worst path passed ``u_regs/hold11244`` (a ``BUFx2`` of the route's hold
+repair inside ``u_regs``, 28 ps at SS), which the stage's first match, on
+the full name, did not take for a hold buffer.
+
+Run 7, on top run 14b (whole run, 38 minutes)::
+
+    SIGNOFF FAIL fls_top-base (not signed off): 25 passed; failed: electrical; open: ir, slack, levels, goals; not applicable: frozen, antenna, faults, record
+
+- electrical: every slew and capacitance passes; it fails only because the
+  pending row ``fls_top:electrical`` had nothing left under it, and the row
+  is removed.
+- slack: setup at SS -8.9 ps on 11 endpoints, 37.6 ps in all: two clock
+  gate enables of ``u_local`` (``lcl_in_flit[257]`` through
+  ``u_local/hold11783``, a ``BUFx2`` that takes 100.9 ps at SS into 9.5 fF,
+  to ``g_entry[3].u_gate/u_cell_clone3/ENA`` -8.9 ps and ``clone2`` -5.6
+  ps) and ``u_regs``'s ``route_sel_q`` (-4.3 ps and less, behind shared
+  hold buffers). Hold passes at every corner in both modes. The stage's own
+  timing had the gate enables over 15 ps: a gap of 24 ps or more with
+  sign-off on these paths, as top run 11b's ECO showed (25 ps).
+- ir: 3.18% / 3.32%, retried and unchanged; its 'tool:' row stands.
+- drc, lvs, rtl, equiv, gatesim, clocks, mutants and the rest pass; levels
+  and goals are open on the port's and the top's die-area goals.
+- figures: power 137.81 mW, wire 354,800 um, 13,072 timed endpoints.
