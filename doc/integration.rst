@@ -13,15 +13,15 @@ registers are described in the interface description (Burbot-FLS interface).
 =============  =====================  ==========  ===============================
 Revision       Die (um)               Aspect      Source
 =============  =====================  ==========  ===============================
-base           445.392 x 178.200      2.50:1      top route run 6
-narrow         400.852 x 178.200      2.25:1      narrow ECO run 1 (floorplan)
+base           452.736 x 184.680      2.45:1      top run 14c (routed)
+narrow         407.462 x 184.680      2.21:1      narrow ECO run 4 (floorplan)
 =============  =====================  ==========  ===============================
 
 The narrow die is 90% of base's width, to the manufacturing grid, at the same
-height and origin, so its aspect is 0.9 of base's. Figures marked "first pass"
-below come from the first-pass base databases (top route run 6 and its
-sign-off run 2, commit 6c855a0). Base is being closed again, and those figures
-will change with it.
+height and origin, so its aspect is 0.9 of base's. Base's figures below come
+from top run 14c and its sign-off run 8 (second rebuild of 2026-12-22); the
+narrow top was placed, given its tree and globally routed in ECO run 4, but
+its detailed route did not converge, so it has no routed figures.
 
 
 Hand-off views
@@ -55,8 +55,8 @@ pin order           ``doc/pins/fls_top_base.txt``,    committed, written by
 - The partitions' own LEF and Liberty stay under ``build/flow/views/`` (base)
   and ``build/flow/views_narrow/`` (the narrow switch). The narrow top uses
   base's port views and GDS unchanged.
-- Base's views were built from top route run 6 (first pass). The narrow top has
-  not been routed, so ``make handoff-narrow`` does not yet run.
+- Base's views are built from top run 14c. The narrow top has not been
+  routed, so ``make handoff-narrow`` does not yet run.
 
 
 Pins
@@ -79,15 +79,17 @@ west     none                                    0
   from west to east. Within a port the receive and transmit bits alternate.
 - North: the local flit bits alternate in and out over the local adapter, with
   the clock, reset, test and scan pins in the middle over the switch
-  (``fab_clk`` at x 186.828 um).
+  (``fab_clk`` at x 189.990 um).
 - East: ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
   ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hrdata``,
-  ``ahb_hreadyout``, ``ahb_hresp``, each bus from bit 0 up, from y 69.324 to
-  108.876 um.
+  ``ahb_hreadyout``, ``ahb_hresp``, each bus from bit 0 up, from y 72.540 um
+  (``ahb_hsel``) up.
 - In the narrow revision the 86 AHB pins stand on the new east edge, with
-  their centres at x 400.804 um in place of 445.344 um, at the same heights,
-  on the same layer and in the same order.
-  The other 3,209 pins keep base's coordinates (``make pin-moves``).
+  their centres at x 407.414 um in place of 452.688 um, at the same heights,
+  on the same layer and in the same order; the other 3,209 pins keep base's
+  coordinates (``make pin-moves`` on narrow run 3's global route). The
+  committed ``doc/pins/fls_top_narrow.txt`` is older: it is written again
+  once the narrow top is routed.
 
 
 Clock and reset
@@ -100,19 +102,22 @@ Clock and reset
   local, 500 ps AHB). The table gives that arrival as sign-off measures it at
   the top's registers.
 
-=============  ==========  ==========  ==========  ========================================
-Revision       SS          TT          FF          Source
-=============  ==========  ==========  ==========  ========================================
-base           450.4 ps    334.0 ps    269.1 ps    top sign-off run 2 (first pass)
-narrow         404.7 ps    not given   241.5 ps    narrow ECO run 1 after its tree
-                                                   (``4_1_cts.log``), estimated
-=============  ==========  ==========  ==========  ========================================
+=============  ==========  ========================================================
+Revision       SS          Source
+=============  ==========  ========================================================
+base           487.9 ps    mean over all 15,927 flops of all levels, flat
+                           (``make measure-clock`` on top sign-off run 8)
+narrow         371.3 ps    mean of the top's registers after the tree, estimated
+                           (narrow ECO run 4, ``4_1_cts.log``)
+=============  ==========  ========================================================
 
-- First pass, base: the flat insertion delay is 529.0 ps and the flat skew
-  150.3 ps at SS (flat run 2), over the 100 ps limit. The narrow top's tree
-  gave 445.5 ps and 109.9 ps on estimated parasitics (ECO run 1). The skew
-  has to be met in both revisions once the tops are closed, and the figures
-  above will move with it.
+- Base, flat at SS: insertion 550.7 ps and skew 94.1 ps over all levels,
+  within 595 ps and 100 ps. The partitions' own trees and the crossings
+  between partition and top registers still miss their budgets (port skew
+  57.6 ps against 40 ps, the switch's tree 281.5 ps against 250 ps,
+  crossings 28.5 to 73.1 ps against 25 ps): open items. The narrow top's
+  global route read 529.5 ps and 117.5 ps by the views, over the skew
+  limit.
 - ``scan_clk`` comes from the tester and is used only with ``test_mode`` 1. The
   two clocks never run at once.
 - ``fab_rst_n`` may be asserted at any time. It must stay low for at least 4
@@ -128,13 +133,18 @@ Power
   south over the whole height (0.544 um wide, 5.4 um pitch).
 - The IR figures assume that the chip feeds them with vias where its M8 straps
   cross them, at an M8 pitch of 40 um from y 20 um (rows at y 20, 60, 100 and
-  140 um). That gives 328 feed points a net in base and 296 in narrow, listed in
+  140 and 180 um). That gives 415 feed points a net in base and 296 in narrow, listed in
   ``signoff/fls_top.sources.toml`` and ``signoff/fls_top_narrow.sources.toml``.
   A wider M8 pitch needs a new IR run.
 - Static IR drop is at most 3% from the block's pins to any cell: 2.0% in the
   top and 1.0% inside a partition.
 - The 40 SRAMs are fed inside the block. Their estimated power is 70 mW in all,
-  17.5 mW under each port partition.
+  17.5 mW under each port partition. The base block's power at TT is 137.8 mW
+  (top sign-off run 8).
+- Sign-off's own IR check at the top loads each hardened partition at one row
+  and reads 3.18% / 3.32%; the project's solve with each partition's current
+  where its cells are stands in (``make measure-ir-top``, ``make
+  measure-ir-sum``; open item).
 
 
 Scan
@@ -148,7 +158,7 @@ Chains      Level       Flops a chain
 ==========  ==========  ============================
 0 to 11     fls_port    499 to 500 (three a port)
 12 to 17    fls_switch  904 to 905
-18 to 23    fls_top     731 to 732
+18 to 23    fls_top     750 to 751
 ==========  ==========  ============================
 
 - Shift runs at up to 100 MHz with ``test_mode`` 1 and ``scan_en`` 1. The
@@ -183,20 +193,20 @@ sign-off's ``frozen`` check against base's routed databases.
 Open items
 ----------
 
-- Neither revision is signed off. The first-pass base top fails slack,
-  electrical, clocks, ir and rtl (top sign-off run 2), and base is being closed
-  again.
-- The narrow switch is routed to GDS (narrow ECO run 1) but misses hold by
-  6.8 ps at FF on extracted parasitics, and is not signed off. The narrow top
-  is globally routed with no overflow (run 2), but that run's tree left the
-  clock pin of one ``u_local`` clock gate unconnected, so it must be redone
-  from its tree. The top has no GDS and no hand-off views, and its pin order
-  (``doc/pins/fls_top_narrow.txt``) comes from its global route, its pins
-  being fixed from the floorplan on.
-- Flat timing, the flat clock measure and the IR sum have not been run on the
-  narrow revision, which has no sign-off outputs yet. The scan flush passed on
-  its trees (ECO run 1), and the four-state run is of the RTL, which both
-  revisions share.
+- Neither top is signed off. Base's top (sign-off run 8 on top run 14c)
+  misses setup at SS by 8.9 ps on 8 endpoints (``lcl_in_flit[257]`` into
+  ``u_local``'s entry clock gates, and AHB inputs into ``u_regs``); hold,
+  slews, drc, lvs and the rest pass; its IR row is a tool limit with the
+  project's solve standing in; its die is 83,611 um2 against 80,000.
+- The port partition passes every check but its die-area goal (10,518.6 um2
+  against 9,650). The switch passes in both revisions.
+- The narrow top's detailed route did not converge (narrow ECO run 4): its
+  markers sit over port 3, where the register block is packed. It has no
+  GDS, sign-off, flat or scan results, pin order of the routed database or
+  hand-off views yet.
+- Flat timing of base misses setup at SS by 26.4 ps on 40 endpoints (hold
+  and shift pass); the flat clock measure misses on the partitions' own trees
+  and the crossings (above).
 
 
 Coherence engine

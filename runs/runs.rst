@@ -572,3 +572,53 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 
      - 407.462 x 184.68 die; flat skew 101.4 ps and insertion 553.9 ps at SS by the views
      - narrow_eco
+   * - fls_top run 14a: rebuild, route ECOs in the hook, setup ECO by full name
+     - 9c0f52e
+     - GDS; sign-off run 6a (stopped after lvs)
+     - -7.2 (sign-off, 11 endpoints)
+     - -21.3 (sign-off)
+     - passes (sign-off)
+     - 0
+     - 0 markers
+     - 452.736 x 184.68 die; 5,647 hold buffers
+     - fls_top_route, fls_top_signoff
+   * - fls_top run 14b: route ECOs as a stage, leaf-name match
+     - 1380822, a76a697
+     - GDS; sign-off run 7
+     - -8.9 (sign-off, 11 endpoints)
+     - -37.6 (sign-off)
+     - passes (sign-off)
+     - 0
+     - 0 markers; sign-off drc passes
+     - 452.736 x 184.68 die; 5,658 hold buffers
+     - fls_top_route, fls_top_signoff
+   * - fls_top run 14c: shared hold buffers moved onto branches, 35 ps at gate enables
+     - 95f74d5
+     - GDS; sign-off run 8; hand-off views
+     - -8.9 (sign-off, 8 endpoints); flat -26.4
+     - -27.6 (sign-off); flat -456.9
+     - passes (sign-off); flat +3.9
+     - 0
+     - 0 markers
+     - 452.736 x 184.68 die; 5,653 hold buffers; flat skew 94.1 ps, insertion 550.7 ps
+     - fls_top_route, fls_top_signoff
+   * - fls_switch narrow ECO run 4 (rebuild)
+     - ca2319b
+     - GDS; sign-off run 5, SIGNOFF PASS
+     - +12.0 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - sign-off drc passes
+     - 66.096 x 128.25 die, 51.2%
+     - narrow_eco
+   * - fls_top narrow ECO run 4 (rebuild)
+     - fbfe43f
+     - detailed route stopped at its 18th iteration (2,061 markers)
+     - +3.3 (global route)
+     - 
+     - +3.9 (global route)
+     - 0
+     - 477 to 2,061 markers, all over port 3
+     - 407.462 x 184.68 die; flat skew 117.5 ps, insertion 529.5 ps at SS by the views (global route)
+     - narrow_eco
