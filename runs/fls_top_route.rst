@@ -691,12 +691,27 @@ at FF (5.3 to 5.6 ps), which its report gives.
      - shared buffers may go with hold buffers on the branches that then
        miss (up to three ``BUFx2`` each at the last gate's input, each
        branch kept at its setup or margin); clock gate enables with a 35
-       ps margin (abee548)
-     - see below
-     - see below
+       ps margin (abee548; 95f74d5 finds a branch buffer as its pin's new
+       driver, since insert_buffer with one load pin did not keep the name
+       given and the first start stopped there)
+     - setup at SS -13.8 -> -1.7 ps (62 -> 1 endpoint), 32 buffers out and
+       16 branch buffers in; 1 slew mended and 2 pin buffers; 54 nets
+       routed again, 0 markers. No clock gate enable was under 35 ps in its
+       timing.
+     - run 8: setup -8.9 ps on 8 endpoints (27.6 ps in all), worst still
+       ``lcl_in_flit[257]`` into ``g_entry[3].u_gate/u_cell_clone3/ENA``;
+       see ``runs/fls_top_signoff.rst``
 
 Hold buffers on ``6_final.odb`` (``scripts/hold_buffers.tcl``): 14a 5,647
 (hop 2,622, scan input 18, input 2,954, internal 53); 14b 5,658 (hop 2,622,
 scan input 18, input 2,951, internal 67). ``make measure-slvt`` on 14b: 893
 SL cells of 101,400 over all levels (0.88%); ``make measure-channels``:
-PASS (10.224 to 10.368 um, north strip 11.296 um).
+PASS (10.224 to 10.368 um, north strip 11.296 um). On 14c: 5,653 hold
+buffers (hop 2,622, scan input 18, input 2,950, internal 63); 892 SL cells
+of 101,410 (0.88%).
+
+What limits the last misses: the stage's timing puts the clock gate enable
+that sign-off reads at -8.9 ps over 35 ps, a gap of 44 ps or more, where its
+timing of ``u_regs``'s AHB paths equals sign-off's (-13.8 ps before the
+stage in both top run 12's sign-off and run 14b's stage). The three runs
+are the three attempts of the ``fls_top:slack`` pending row.

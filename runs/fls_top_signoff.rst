@@ -468,3 +468,35 @@ Run 7, on top run 14b (whole run, 38 minutes)::
 - drc, lvs, rtl, equiv, gatesim, clocks, mutants and the rest pass; levels
   and goals are open on the port's and the top's die-area goals.
 - figures: power 137.81 mW, wire 354,800 um, 13,072 timed endpoints.
+
+Run 8 (top run 14c)
+-------------------
+
+``make signoff-fls_top SIGNOFF_ARGS="-j 6 --record"`` on top run 14c (flow of
+95f74d5), 36 minutes::
+
+    OPEN  slack        32 of 33 items passed, 270 s
+            fail setup/func/SS: -0.008872 ns (at least 0), lcl_in_flit[257] to u_local/g_entry[3].u_gate/u_cell_clone3/ENA; 8 of 13072 endpoints miss, by 0.02756 ns in all
+    PASS  mutants      2 of 2 items passed, 1001 s
+    PASS  drc          3 of 3 items passed, 1972 s
+    figures: ... die_area_um2=83611 core_area_um2=82239 cell_area_um2=3135.2 wire_length_um=3.548e+05 power_mw=137.81 period_ns=0.909 setup_slack_ns=-0.008872 hold_slack_ns=0.006549 ...
+    SIGNOFF OPEN fls_top-base (not signed off): 26 passed; open: ir, slack, levels, goals; not applicable: frozen, antenna, faults, record
+
+- electrical passes with its row removed; hold passes at every corner in
+  both modes (+6.5 ps).
+- slack: the same worst path as run 7 (``u_local/hold11783`` on
+  ``lcl_in_flit[257]`` into two entry clock gates); the stage's timing had
+  every gate enable over its 35 ps margin. Fewer ``u_regs`` endpoints miss
+  (8 in all, against 11).
+- ir: retried, 3.18% / 3.32%, unchanged; ``make measure-ir-sum`` on this
+  run passes (top 0.962% on VDD and 1.092% on VSS by the project's solve,
+  1.308% with the partition's own at most).
+- levels (the port's OPEN verdict) and goals (die 83,611 um2) stay open.
+- Flat on this run's outputs (``make flat THREADS=4``): func setup at SS
+  -26.4 ps on 40 endpoints (TNS -456.9 ps), func hold at FF +3.9 ps, shift
+  setup +4,022.6 ps and hold +6.0 ps. ``make measure-clock``: 550.7 ps and
+  94.1 ps over all levels (met); ports' skew 57.6 ps, the switch's tree
+  281.5 ps and 43.7 ps, the top tree 497.2 ps, crossings 28.5 to 73.1 ps
+  (FAIL). Scan flush (``SCAN_STAGE=6_final tests/scan/run.sh fls_port
+  fls_switch fls_top``): 36 passed, 0 failed. ``make handoff-base``: all
+  views written to ``build/handoff/fls_top``.

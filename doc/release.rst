@@ -1,0 +1,74 @@
+Release 1.0 notes
+=================
+
+Status: **not tagged.** Release 1.0 is tagged ``v1.0`` on the commit of one
+clean ``make signoff`` that gives both revisions' verdicts. That run has not
+been made: the narrow top has no routed database, and the base top is not
+signed off. This file says what a release from the current commit would
+ship, what is open, and how to rebuild it.
+
+What ships
+----------
+
+One hard block, ``fls_top``, in two revisions, each with the views that
+``make handoff`` writes (``doc/integration.rst``): GDS, LEF, Liberty at SS,
+TT and FF (each written in a session of its own, from an SDC without a
+driving cell), the final netlist, SPEF per corner, and the SDC of each mode;
+and the pin orders of both revisions (``doc/pins/``, written by ``make
+pin-orders``).
+
+Verdicts at the last runs
+-------------------------
+
+=====================  ==============================================  ==========================
+Level, revision        Verdict                                         Run
+=====================  ==============================================  ==========================
+fls_port               SIGNOFF OPEN (die-area goal alone)              rebuild of 2026-12-22
+fls_switch             SIGNOFF PASS                                    rebuild of 2026-12-22
+fls_top-base           SIGNOFF OPEN (slack, ir, levels, goals)         top run 14c, sign-off run 8
+fls_switch-narrow      SIGNOFF PASS                                    narrow ECO run 4, run 5
+fls_top-narrow         not signed off: detailed route not converged    narrow ECO run 4
+=====================  ==============================================  ==========================
+
+The project's scripts on base (top run 14c): ``make flat`` FAIL (func setup
+at SS -26.4 ps on 40 endpoints; hold and shift pass), ``make measure-clock``
+FAIL (flat 550.7 ps and 94.1 ps met; partition trees and crossings miss),
+``make measure-ir-sum`` PASS (1.308% at most), ``make measure-utilization``
+FAIL (port 46.8% against 52%), ``make measure-channels`` PASS, ``make
+measure-slvt`` PASS (0.88%), scan flush 36 of 36 chains. On narrow: not run,
+since its top has no routed database.
+
+Open
+----
+
+Every open item stands in ``signoff/pending`` and in the README's "Closed
+and open" section, with its best figure and what limits it. In short:
+
+- fls_top-base: setup at SS -8.9 ps on 8 endpoints (``u_local``'s entry
+  clock gate enables and ``u_regs``'s selects), after three routed setup
+  ECO runs; sign-off's IR check on hardened partitions ('tool:' row); die
+  area 83,611 um2 against 80,000.
+- fls_port: die area 10,518.6 um2 against 9,650 (52% utilization missed
+  global route three times).
+- fls_top-narrow: detailed route not converged over port 3, where the
+  register block is packed; everything after it.
+- Flat clock: the partitions' own trees and the crossings to top registers.
+- Cell count 101,410 against about 113,000.
+
+How to rebuild
+--------------
+
+From a clean clone, with the tools that the README lists::
+
+    make test          # the CI suite (.ci/run calls it)
+    make signoff       # both revisions: partitions, base top, narrow switch
+                       # and top, each level's sign-off, then the project's
+                       # scripts on each revision
+    make handoff       # hand-off views of both revisions
+    make pin-orders    # doc/pins/ from the routed tops
+
+Each level runs at its fixed thread count (4 for the partitions, 8 for the
+top, 3 for the narrow switch and 8 for the narrow top), since the flow's
+results repeat exactly only at a fixed count. On the 15-core build machine
+the base levels took about three hours to GDS, and each top's sign-off about
+40 minutes.
