@@ -603,7 +603,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 452.736 x 184.68 die; 5,653 hold buffers; flat skew 94.1 ps, insertion 550.7 ps
      - fls_top_route, fls_top_signoff
    * - fls_switch narrow ECO run 4 (rebuild)
-     - ca2319b
+     - d113468
      - GDS; sign-off run 5, SIGNOFF PASS
      - +12.0 (sign-off)
      - 0

@@ -33,8 +33,8 @@ Not signed off: `fls_port` (SIGNOFF OPEN, its die-area goal alone),
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | route run 11b's flow, rebuilt | a3c3687 |
 | fls_switch | SIGNOFF PASS: 27 passed | route run 3's flow, rebuilt | a3c3687 |
 | fls_top-base | SIGNOFF OPEN: 26 passed; open: ir, slack, levels, goals | top run 14c, sign-off run 8 | 95f74d5 |
-| fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 4, sign-off run 5 | ca2319b |
-| fls_top-narrow | not signed off: detailed route did not converge (2,061 markers at its eighteenth iteration, all in one 40 x 40 um window over port 3 where the register block sits) | narrow ECO run 4 | fbfe43f |
+| fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 4, sign-off run 5 | d113468 (the narrow flow of a3c3687) |
+| fls_top-narrow | not signed off: detailed route did not converge (477 markers at its seventeenth iteration, 2,061 at its eighteenth; at the fifteenth all 529 lay in one 16 x 7 um window over port 3, where the register block sits) | narrow ECO run 4 | fbfe43f |
 
 ## Targets
 
@@ -82,9 +82,11 @@ Open (rows in `signoff/pending`):
 - Flat timing (`make flat`): func setup at SS -26.4 ps on 40 endpoints (TNS -456.9 ps), worst on the same gate enables; func hold at FF +3.9 ps, shift setup +4,022.6 ps and hold +6.0 ps pass.
 - Cell count 101,400 against about 113,000 (N_HOLD at its nearest setting).
 - fls_top-narrow: placed, tree built and globally routed without overflow,
-  but its detailed route did not converge this session: 2,061 markers after
-  18 iterations (9,845 after the first), all of them in the window x 340
-  to 380 um, y 140 to 180 um, where the register block's 2,185 cells sit in
+  but its detailed route did not converge this session: 9,845 markers after
+  the first iteration, 477 after the seventeenth and 2,061 after the
+  eighteenth, when it was stopped; at the tenth 777 of 793 lay in x 340 to
+  380 um, y 140 to 180 um, and at the fifteenth all 529 in x 344.6 to 361.0
+  um, y 156.0 to 162.8 um, where the register block's cells sit packed in
   the north strip over port 3 (`runs/narrow_eco.rst`). It has no GDS, so its
   sign-off, frozen check, flat timing, clock, IR sum, scan flush, pin order
   file and hand-off views are not made. The register block needs a wider
