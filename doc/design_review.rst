@@ -225,9 +225,10 @@ in the locked limits before the runs that they concern.
        written from the kit's files at build time (``scripts/sram_views.py``),
        so each macro counts exactly 1.5 or 2.0 mW.
      - port sign-off power and the top's ``ir`` after the change
-     - port power 28.29 mW with 17.67 mW in its SRAMs (port sign-off run 8);
-       the top's ``ir`` open as a 'tool:' row (3.18% / 3.32% by sign-off's
-       one-row load, 0.962% / 1.082% by the own solve, top run 11b)
+     - port power 28.29 mW with 17.67 mW in its SRAMs (port sign-off run 8,
+       and the same on the rebuild of 2026-12-22); the top's ``ir`` open as a
+       'tool:' row (3.18% / 3.32% by sign-off's one-row load, 0.962% /
+       1.092% by the own solve, top sign-off run 8 on top run 14c)
    * - CR-2
      - The own IR check that stands in for the solver judged the top's drop plus
        the partition's against 3%, which let the top take more than its 2.0%.
@@ -236,8 +237,8 @@ in the locked limits before the runs that they concern.
        top's drop at each partition and that partition's own worst drop is a
        separate check against 3% (``make measure-ir-sum``).
      - the stand-in and ``make measure-ir-sum``
-     - both pass on top run 11b (0.962% and 1.082% against 2.0%, sum 1.309%)
-       and fail on their bad inputs (bc84f12)
+     - both pass on top run 14c (0.962% and 1.092% against 2.0%, sum 1.308%;
+       top run 11b read 1.309%) and fail on their bad inputs (bc84f12)
    * - CR-3
      - A mirrored port cannot put PHY pins on both M3 and M5 on the top's tracks
        with the first pass's offsets (M3 at 0.009 um, M5 at 0.012 um differ by
@@ -262,8 +263,8 @@ in the locked limits before the runs that they concern.
        change itself.
      - the top's ``die_area_um2`` goal
      - open: 83,611 um2 with the ports at 72.144 um and the band at 24
-       rows (top run 11b; 82,144 um2 with 12 rows in runs 9 and 10, whose
-       band overflowed at global route)
+       rows (top runs 11b to 14c; 82,144 um2 with 12 rows in runs 9 and 10,
+       whose band overflowed at global route)
    * - CR-5
      - The late change freezes the netlist with its scan chains, while the
        closure plan restitched chains after each tree. The narrow re-placement
@@ -275,6 +276,7 @@ in the locked limits before the runs that they concern.
        tree's leaf clusters are chosen so that chain hops meet hold after a new
        placement too.
      - the narrow switch's hold-buffer count and utilization
-     - open: narrow ECO run 1 has 1,260 hold buffers and 51.9%, and misses
-       hold by 6.6 ps; about 3,200 of the switch's 5,429 chained flops have no
-       chain neighbour on their clock gate, so leaves cannot follow the chains
+     - closed for the switch: the narrow switch keeps base's chains with 315
+       hold buffers at 51.2% and SIGNOFF PASS (narrow ECO runs 2 and 4; run 1
+       had 1,260 buffers and missed hold by 6.6 ps). The narrow top keeps
+       base's chains too, but is not routed (narrow ECO run 4)
