@@ -109,7 +109,8 @@ proc hold_eco::run {} {
   set lines [route_eco::figures before]
   set before [route_eco::snapshot]
   set ends {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$margin * 1e-12}] \
+  # -slack_max is in the session's time unit (ps, the Liberty's), not seconds
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
       -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     lappend ends [get_full_name [get_property $path endpoint]]
   }

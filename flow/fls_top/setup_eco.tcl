@@ -68,9 +68,19 @@ namespace eval setup_eco {
   variable nets {}
 }
 
+# An endpoint by name: a cell's pin, or a top port (the output ports'
+# paths join the list once the margin counts, ahead of top run 15)
+proc setup_eco::endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+
 # Worst slack of a pin's paths at a scene, ps (1e9 without a path)
 proc setup_eco::slack {pin kind scene} {
-  set paths [find_timing_paths -path_delay $kind -to [get_pins $pin] -scenes $scene \
+  set paths [find_timing_paths -path_delay $kind -to [endpoint $pin] -scenes $scene \
     -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     return 1e9
@@ -81,7 +91,7 @@ proc setup_eco::slack {pin kind scene} {
 # Hold at FF of an endpoint as sign-off's FF session would read it, ps
 proc setup_eco::hold_ff {pin} {
   variable port_offset
-  set path [lindex [find_timing_paths -path_delay min -to [get_pins $pin] -scenes fast \
+  set path [lindex [find_timing_paths -path_delay min -to [endpoint $pin] -scenes fast \
     -group_path_count 1 -endpoint_path_count 1] 0]
   if {$path eq ""} {
     return 1e9
@@ -117,7 +127,7 @@ proc setup_eco::reference_offset {} {
 
 # Hold buffers on an endpoint's worst setup path at SS, in path order
 proc setup_eco::hold_buffers {end} {
-  set path [lindex [find_timing_paths -path_delay max -to [get_pins $end] -scenes slow \
+  set path [lindex [find_timing_paths -path_delay max -to [endpoint $end] -scenes slow \
     -group_path_count 1 -endpoint_path_count 1] 0]
   set found {}
   foreach point [get_property $path points] {
@@ -202,8 +212,8 @@ proc setup_eco::put_back {name saved} {
 proc setup_eco::end_margin {end} {
   variable margin
   variable gate_margin
-  set pin [get_pins $end]
-  if {![$pin is_top_level_port] && [string match ICG* [get_property [$pin instance] ref_name]]} {
+  set pin [get_pins -quiet $end]
+  if {$pin ne "" && [string match ICG* [get_property [$pin instance] ref_name]]} {
     return $gate_margin
   }
   return $margin
@@ -213,7 +223,7 @@ proc setup_eco::end_margin {end} {
 # on its worst hold path, or the endpoint if a buffer or a port drives it
 # (as flow/fls_top/hold_eco.tcl picks it)
 proc setup_eco::branch_pin {end} {
-  set path [lindex [find_timing_paths -path_delay min -to [get_pins $end] -scenes fast \
+  set path [lindex [find_timing_paths -path_delay min -to [endpoint $end] -scenes fast \
     -group_path_count 1 -endpoint_path_count 1] 0]
   set pins {}
   foreach point [get_property $path points] {
@@ -260,8 +270,13 @@ proc setup_eco::branch_hold {fed} {
   set added {}
   foreach other $fed {
     set hold [hold_ff $other]
+    set pin [branch_pin $other]
+    if {[get_pins -quiet $pin] eq ""} {
+      # a top port: no branch of its own to delay
+      continue
+    }
     for {set stage 0} {$stage < 3 && $hold < $hold_floor} {incr stage} {
-      set name [add_branch_buffer [branch_pin $other]]
+      set name [add_branch_buffer $pin]
       set new_hold [hold_ff $other]
       if {$new_hold <= $hold} {
         drop $name
@@ -286,6 +301,12 @@ proc setup_eco::mend {end} {
     # buffer may be that one
     set inst [[ord::get_db_block] findInst $name]
     set in_net [[$inst findITerm A] getNet]
+    # A buffer that drives a top port stays: removing it would leave the
+    # port on a destroyed net
+    if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+      lappend lines "setup: $end: $name kept (it drives a top port)"
+      continue
+    }
     if {[llength [$in_net getBTerms]]} {
       set logic 0
       foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -366,7 +387,13 @@ proc setup_eco::run {} {
   set lines [concat $lines [route_eco::mend_slews]]
   variable gate_margin
   set ends {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {max($margin, $gate_margin) * 1e-12}] \
+  # -slack_max is in the session's time unit (ps, the Liberty's): top runs
+  # 14a to 14c gave it seconds (35e-12 ps), so only failing endpoints were
+  # taken, and an enable at +6.9 ps before the stage (u_local's
+  # g_entry[3].u_gate/u_cell_clone3/ENA) went untouched and read -8.9 ps at
+  # sign-off after the stage's reroute (sign-off run 8)
+  foreach path [find_timing_paths -path_delay max -scenes slow \
+      -slack_max [sta::time_sta_ui [expr {max($margin, $gate_margin) * 1e-12}]] \
       -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set end [get_full_name [get_property $path endpoint]]
     if {1e12 * [$path slack] < [end_margin $end]} {
