@@ -25,7 +25,7 @@ gds = "build/flow/fls_top/results/asap7/fls_top/narrow/6_final.gds"
 start = "build/flow/fls_top/results/asap7/fls_top/base/6_final.odb"
 keep = ["logic", "pin_order", "pins"]
 except = ["ahb_*"]
-reason = "the late change moves the AHB pins to the new east edge, in base's order and at base's heights (requirements, Late change)"
+reason = "the late change moves the AHB pins to the new east edge in base's order (requirements, Late change); eco/narrow/top_floorplan.tcl keeps base's layer and pitch and raises the field beside the register block over port 3"
 
 # The revision's own target: base's die-area goal less the east 10% of the width
 [[goal]]

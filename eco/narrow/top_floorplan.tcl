@@ -92,18 +92,38 @@ source $::env(MAKE_TRACKS)
 source $::env(FASTROUTE_TCL)
 
 # AHB PINS
-# On the new east edge in base's order, each at base's height and on base's layer
+# On the new east edge in base's order, on base's layer and at base's pitch,
+# the whole field raised by a whole number of tracks so that its top pin lies
+# 1 um under the core's north edge. The late change asks for the order alone
+# (requirements, Late change). The register block, whose reserve is gone,
+# stands over port 3 (REGIONS below); at base's heights (72.5 to 112.1 um)
+# the read data crossed about 130 um from it to its pins, and narrow ECO run
+# 5's first placement read -219.7 ps at SS at ahb_hrdata (ideal clocks).
+set ahb [lsort -real -index 2 $ahb]
+set top_y [lindex $ahb end 2]
+set ahb_layer [lindex $ahb end 1]
+lassign [track_pattern $ahb_layer] - ahb_pitch
+set ahb_shift [expr {$ahb_pitch * floor(($y1 - $::top_margin - 1.0 - $top_y) / $ahb_pitch)}]
 foreach entry $ahb {
   lassign $entry name layer y
-  edge_pin $name east $layer $y
+  edge_pin $name east $layer [expr {$y + $ahb_shift}]
 }
-utl::info FLW 973 "narrow outline: [llength $ahb] AHB pins moved to x $x1 um"
+utl::info FLW 973 [format "narrow outline: %d AHB pins moved to x %.3f um and %.3f um up" \
+  [llength $ahb] $x1 $ahb_shift]
 
 # REGIONS
-# As in base, with the registers beside their AHB pins, since the east
-# reserve is gone: the channel east of port 3 and the north strip over it.
+# As in base, but the registers, whose reserve is gone, take the channel and
+# strip over port 3: one box from port 3's top edge (past its halo) to the
+# core's north edge, and from port 3's west edge to the core's east edge.
 # ECO run 1 held them to the strip alone, a 20 um band 50 to 100 um from the
 # pins, and the AHB read data missed its budget by 118.9 ps at placement.
+# ECO run 4 gave them two boxes (the column east of port 3 and the strip over
+# it): the global placer takes a region's bounding box (its log: region
+# area 14,272 um2, which is port 3 and both boxes), put a third of the 2,977
+# cells over port 3's top edge, and legalization piled them into the 10 um
+# channel above it at 80% of its area (223.9 of 280 um2 in x 340 to 365 um),
+# where the detailed route did not converge. A single box has no partition
+# inside it.
 # A region with no cells is left out: the placer diverges on an empty one
 # (GPL-0304). Base's first-pass netlist has no request stages, for one.
 proc top_region {name boxes prefixes} {
@@ -163,8 +183,7 @@ lassign [partition_box u_port1] strip_x0
 lassign [partition_box u_port2] - - strip_x1
 top_region north_strip [list [list $strip_x0 $strip_y0 $strip_x1 $core_y1]] {u_local u_cfg_stage}
 lassign [partition_box u_port3] port3_x0 - port3_x1
-top_region registers [list [list [expr {$port3_x1 + $::top_halo}] $row_y $core_x1 $strip_y0] \
-  [list $port3_x0 $strip_y0 $core_x1 $core_y1]] {u_regs}
+top_region registers [list [list $port3_x0 [expr {$row_top + $::top_halo}] $core_x1 $core_y1]] {u_regs}
 
 # TAPS AND GRID
 source $::env(TAPCELL_TCL)
