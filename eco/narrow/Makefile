@@ -20,7 +20,7 @@ narrow_orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO)/$(1).mk \
   DONT_USE_CELLS='$(DONT_USE)' MAKE_TRACKS=$(TRACKS) $(EXTRA)
 
 .PHONY: narrow switch top switch-place switch-cts switch-grt switch-route switch-route-eco switch-views-impl switch-views \
-        top-floorplan top-place top-cts top-grt top-route check-port
+        top-floorplan top-place top-cts top-grt top-eco top-route check-port
 
 narrow: switch top
 
@@ -99,19 +99,35 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-# Detailed route with base's hook, then base's routed setup and slew ECO
-# (flow/fls_top/setup_eco.tcl), then fill
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+# Detailed route with base's hook, which keeps the router's database; then
+# the names that kept DEF's '\/' given a plain '/' (top_names.tcl, so that
+# the flow's SPEF finds them: flow/common/spef.tcl); then,
+# as base's stages of flow/Makefile, each from its saved input: the routed
+# slew, hold and threshold-voltage ECOs (route_eco.tcl, eco_vt.tcl) on the
+# router's database, kept as 5_2_route_hook.odb; base's routed setup and slew
+# ECO (flow/fls_top/setup_eco.tcl) and threshold-voltage swaps after it at
+# base's margin; then fill
+SETUP_VT_MARGIN := 20
+$(TOP)/5_2_route_dr.odb: $(TOP)/5_1_grt.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) do-5_2_route
-	cp $(TOP)/5_2_route.odb $(TOP)/5_2_route_hook.odb
+$(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl
+	cp $(TOP)/5_2_route_dr.odb $(TOP)/5_2_route.odb
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_names.tcl RUN_LOG_NAME_STEM=5_names
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
+	cp $(TOP)/5_2_route.odb $@
+$(TOP)/5_route.odb: $(TOP)/5_2_route_hook.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_setup_vt ECO_VT_STEM=5_setup_vt \
+	  ECO_SETUP_MARGIN=$(SETUP_VT_MARGIN)
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) NARROW_VIEWS_DIR=$(VIEWS) do-finish do-gds
 
 top-floorplan: $(TOP)/2_floorplan.odb
+top-eco: $(TOP)/5_2_route_hook.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb

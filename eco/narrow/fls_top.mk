@@ -2,10 +2,12 @@
 # base's database on a die cut to 90% of base's width by
 # eco/narrow/top_floorplan.tcl
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/fls_top/config.mk
-# The narrow top runs the routed slew, hold and threshold-voltage ECOs in the
-# route's hook (flow/common/post_route.tcl), as ECO run 4 did, and base's
-# setup ECO after it (eco/narrow/Makefile); base runs them as stages of its own
-export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_route.tcl
+# The route's hook is base's (flow/fls_top/post_route.tcl: the router's
+# database kept as 5_2_route_dr.odb, its markers' nets routed again), and the
+# routed ECOs run after it as stages of their own, as in base
+# (eco/narrow/Makefile). ECO run 5 ran them in the hook
+# (flow/common/post_route.tcl), where the hold repair's incremental global
+# route stopped on congestion (GRT-0116) after 41 minutes of detailed route.
 
 # PARTITION VIEWS
 # The port partition is base's, frozen: its views and GDS are base's own

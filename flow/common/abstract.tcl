@@ -3,6 +3,7 @@
 # gets the slow clock-to-output. The SDC is read
 # with FLS_VIEWS set, so it has no driving cell on the clock port, which would
 # otherwise be counted into every arc.
+source [file join [file dirname [file normalize [info script]]] spef.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
@@ -18,7 +19,7 @@ read_sdc $::env(SDC_FILE)
 set spef [file rootname $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)].spef
 if {[file exists $spef]} {
   puts "views: parasitics from $spef"
-  read_spef $spef
+  fls_read_spef $spef
 } elseif {[string match 6_* $::env(ABSTRACT_ODB)]} {
   error "views: $spef is missing for the routed database"
 } else {

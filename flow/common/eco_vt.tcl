@@ -40,15 +40,19 @@
 #   the stage's block is never extracted. It is written to a scratch
 #   database, a second openroad (ECO_VT_ROLE=analyse) extracts, times and
 #   chooses the swaps there, and the stage's block takes the masters alone.
-# Writes reports/5_eco_vt.rpt and logs/5_eco_vt_analyse.log. A run that finds
+# Writes reports/5_eco_vt.rpt and logs/5_eco_vt_analyse.log (ECO_VT_STEM names another stem). A run that finds
 # nothing to mend changes no cell; a run of its own writes 5_2_route.odb only
 # if a cell changed.
+source [file join [file dirname [file normalize [info script]]] spef.tcl]
 
 namespace eval eco_vt {
   variable margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
   variable slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
   variable max_swaps [expr {[info exists ::env(ECO_VT_MAX_SWAPS)] ? $::env(ECO_VT_MAX_SWAPS) : 100}]
   variable clock_gates [expr {[info exists ::env(ECO_VT_CLOCK_GATES)] && $::env(ECO_VT_CLOCK_GATES) eq "1"}]
+  # Name stem of the stage's report, log, SPEF and swap list: 5_eco_vt, or
+  # ECO_VT_STEM for a second pass (the top's 5_setup_vt after its setup ECO)
+  variable stem [expr {[info exists ::env(ECO_VT_STEM)] ? $::env(ECO_VT_STEM) : "5_eco_vt"}]
   variable swaps {}
   variable registers {}
   variable report
@@ -84,7 +88,7 @@ proc eco_vt::guard_off {} {
 proc eco_vt::extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco_vt.spef
+  set spef $::env(RESULTS_DIR)/$eco_vt::stem.spef
   write_spef $spef
   read_corners $spef
   return $spef
@@ -93,7 +97,7 @@ proc eco_vt::extract {} {
 # One SPEF for every corner of the session
 proc eco_vt::read_corners {spef} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    fls_read_spef -corner $corner $spef
   }
 }
 
@@ -466,7 +470,7 @@ proc eco_vt::analyse {} {
   variable hold_floor
   variable swaps
   load $::env(ECO_VT_ODB)
-  set report [open $::env(REPORTS_DIR)/5_eco_vt.rpt w]
+  set report [open $::env(REPORTS_DIR)/$eco_vt::stem.rpt w]
   constrain [extract]
   foreach reg [all_registers -cells] {
     dict set registers [get_full_name $reg] 1
@@ -482,12 +486,12 @@ proc eco_vt::analyse {} {
 
 # The analysing session on a scratch copy of the block; returns its swaps
 proc eco_vt::run_analysis {} {
-  set scratch 5_eco_vt_scratch.odb
-  set list $::env(RESULTS_DIR)/5_eco_vt.swaps
+  set scratch ${eco_vt::stem}_scratch.odb
+  set list $::env(RESULTS_DIR)/$eco_vt::stem.swaps
   write_db $::env(RESULTS_DIR)/$scratch
   file delete $list
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set log $::env(LOG_DIR)/5_eco_vt_analyse.log
+  set log $::env(LOG_DIR)/${eco_vt::stem}_analyse.log
   set ::env(ECO_VT_ROLE) analyse
   set ::env(ECO_VT_ODB) $scratch
   set ::env(ECO_VT_SWAPS) $list
@@ -531,7 +535,7 @@ proc eco_vt::edit {} {
   set alone [load 5_2_route.odb]
   guard_off
   set swaps [run_analysis]
-  set report [open $::env(REPORTS_DIR)/5_eco_vt.rpt a]
+  set report [open $::env(REPORTS_DIR)/$eco_vt::stem.rpt a]
   foreach swap $swaps {
     apply $swap
   }

@@ -4,6 +4,7 @@
 # since a second SDC read would add to the first. Writes the SDC of the mode as
 # OpenSTA reads it, so that the integrator needs neither this project's SDC
 # procedures nor its mode variable, and in func the final netlist.
+source [file join [file dirname [file normalize [info script]]] spef.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -15,7 +16,7 @@ set mode $::env(SIGNOFF_MODE)
 
 # The mode's SDC, read with the tree built and the extracted parasitics, so
 # that budgets counted from the registers' mean clock arrival find it
-read_spef $::env(RESULTS_DIR)/6_final.spef
+fls_read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -27,6 +27,7 @@
 # Writes reports/5_eco.rpt: the timing figures on the extracted block before
 # the repair, the count of nets routed again and their names. Sign-off times
 # the result.
+source [file join [file dirname [file normalize [info script]]] spef.tcl]
 
 set ::route_repair_procs_only 1
 source $::env(FLOW_COMMON)/route_repair.tcl
@@ -55,7 +56,7 @@ proc route_eco::analyse {} {
 proc route_eco::read_corners {} {
   variable spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    fls_read_spef -corner $corner $spef
   }
 }
 
@@ -285,7 +286,12 @@ proc route_eco::repair {alone} {
   check_placement -verbose
   set nets [touched_nets $before]
   unroute $nets
-  global_route -end_incremental
+  # The new and moved cells' nets may overflow the incremental global route
+  # here and there (narrow ECO run 5: GRT-0116 after the hold repair); the
+  # detailed route of those nets below is the judge, and the stage fails on
+  # any marker it leaves
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   lappend lines "FIGURE eco_touched_nets [llength $nets]"
   if {[llength $nets] > 0} {
     set drc $::env(REPORTS_DIR)/5_eco_drc.rpt

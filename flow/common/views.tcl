@@ -1,5 +1,6 @@
 # One corner a session: with two loaded, the fast model gets the slow
 # clock-to-output and hides hold misses at the top. CORNERS names the corner.
+source [file join [file dirname [file normalize [info script]]] spef.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
@@ -12,10 +13,10 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 if {!([info exists ::env(FLS_VIEWS)] && $::env(FLS_VIEWS))} {
   error "views need FLS_VIEWS=1 in the environment"
 }
-read_spef $spef
+fls_read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(FLS_SDC_FILE)
-read_spef $spef
+fls_read_spef $spef
 
 # TIMING MODEL
 # The model carries the tree's own latency; the source latency is the top's.
