@@ -135,7 +135,18 @@ $(TOP_RESULTS)/5_2_route_hook.odb: $(TOP_RESULTS)/5_2_route_dr.odb
 $(TOP_REPORTS)/5_setup_eco.rpt: $(TOP_RESULTS)/5_2_route_hook.odb $(ROOT)/flow/fls_top/setup_eco.tcl
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-fls_top-setup-eco: $(TOP_REPORTS)/5_setup_eco.rpt
+# Threshold-voltage swaps on the setup ECO's result (eco_vt.tcl as a stage of
+# its own), which keep every wire: top run 15's stage left -6.7 ps at SS on 6
+# of u_regs's AHB input paths, whose hold buffers hold the shorter paths that
+# they share. Its margin covers flat timing too, whose port budgets count
+# from the flat mean arrival, 17.5 ps later than the top's (make flat on top
+# run 15: -23.9 ps on the same paths).
+SETUP_VT_MARGIN := 20
+$(TOP_REPORTS)/5_setup_vt.rpt: $(TOP_REPORTS)/5_setup_eco.rpt
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_setup_vt ECO_VT_STEM=5_setup_vt \
+	  ECO_SETUP_MARGIN=$(SETUP_VT_MARGIN)
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+fls_top-setup-eco: $(TOP_REPORTS)/5_setup_vt.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(MAKE) fls_top-setup-eco
