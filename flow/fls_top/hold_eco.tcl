@@ -146,7 +146,12 @@ proc hold_eco::run {} {
   check_placement -verbose
   set nets [route_eco::touched_nets $before]
   unroute $nets
-  global_route -end_incremental
+  # The new and moved cells' nets may overflow the incremental global route
+  # here and there (narrow ECO run 5: GRT-0116 after the hold repair); the
+  # detailed route of those nets below is the judge, and the stage fails on
+  # any marker it leaves
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
   lappend lines "FIGURE hold_eco_buffers $hold_eco::count" "FIGURE hold_eco_touched_nets [llength $nets]"
   if {[llength $nets] > 0} {
     set drc $::env(REPORTS_DIR)/5_hold_eco_drc.rpt

@@ -414,7 +414,12 @@ proc setup_eco::run {} {
   check_placement -verbose
   set touched [lsort -unique [concat [route_eco::touched_nets $before] $nets]]
   unroute $touched
-  global_route -end_incremental
+  # The new and moved cells' nets may overflow the incremental global route
+  # here and there (narrow ECO run 5: GRT-0116 after the hold repair); the
+  # detailed route of those nets below is the judge, and the stage fails on
+  # any marker it leaves
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_eco.rpt
   set lines [concat $lines [route_eco::figures after]]
   variable branch_kept
   lappend lines "FIGURE setup_eco_removed_buffers $removed" "FIGURE setup_eco_branch_buffers $branch_kept" \
