@@ -696,8 +696,8 @@ at FF (5.3 to 5.6 ps), which its report gives.
        given and the first start stopped there)
      - setup at SS -13.8 -> -1.7 ps (62 -> 1 endpoint), 32 buffers out and
        16 branch buffers in; 1 slew mended and 2 pin buffers; 54 nets
-       routed again, 0 markers. No clock gate enable was under 35 ps in its
-       timing.
+       routed again, 0 markers. Its query took only failing endpoints (see
+       below), so no enable between 0 and 35 ps was taken.
      - run 8: setup -8.9 ps on 8 endpoints (27.6 ps in all), worst still
        ``lcl_in_flit[257]`` into ``g_entry[3].u_gate/u_cell_clone3/ENA``;
        see ``runs/fls_top_signoff.rst``
@@ -710,8 +710,56 @@ PASS (10.224 to 10.368 um, north strip 11.296 um). On 14c: 5,653 hold
 buffers (hop 2,622, scan input 18, input 2,950, internal 63); 892 SL cells
 of 101,410 (0.88%).
 
-What limits the last misses: the stage's timing puts the clock gate enable
-that sign-off reads at -8.9 ps over 35 ps, a gap of 44 ps or more, where its
-timing of ``u_regs``'s AHB paths equals sign-off's (-13.8 ps before the
-stage in both top run 12's sign-off and run 14b's stage). The three runs
-are the three attempts of the ``fls_top:slack`` pending row.
+What limited the three runs: the stage asked its session for the paths under
+its margin with ``-slack_max`` in seconds (35e-12), which the session reads in
+its own time unit, ps, so only failing endpoints were ever taken. Read on
+``5_2_route_hook.odb`` of run 14c with the stage's own setup (both corners,
+the SS reference), ``lcl_in_flit[257]`` into
+``g_entry[3].u_gate/u_cell_clone3/ENA`` stood at +6.9 ps, under the 35 ps
+margin but over 0, and the stage's reroute of ``input399``'s net took
+``hold11783`` from 81.0 to 100.9 ps, so that sign-off read -8.9 ps. On
+``6_final.odb`` a one-corner session of the flow reads sign-off's -8.8721 ps
+to the digit, and so does the two-corner session: the "gap" of the pending
+row was this query, not the timer.
+
+Top run 15 and 15b: the margin counts (8881e75, 2026-12-23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start and change
+     - stage's own figures
+     - top sign-off
+   * - 15
+     - the setup ECO stage again on run 14c's ``5_2_route_hook.odb`` (8
+       threads), its query in ps; output ports as endpoints (its first start
+       stopped at ``ahb_hrdata[1]``, which ``get_pins`` does not find); a
+       buffer that drives a top port is kept
+     - 126 endpoints under the margins (against 62 failing ones before); 43
+       buffers out, 17 branch buffers in, 63 nets routed again, 0 markers;
+       ``hold11783`` out (setup at SS 8.2 -> 38.7 ps at the clone3 enable);
+       setup at SS -13.8 -> -1.7 ps in the stage's timing
+     - run 9: setup -6.7 ps on 6 endpoints (22.7 ps in all), all AHB inputs
+       into ``u_regs``'s ``route_sel_q`` (worst ``ahb_haddr[3]`` to
+       ``route_sel_q[21]``, behind the shared hold buffers ``hold10924``,
+       ``hold10921`` and ``u_regs/hold11166``, which the stage kept since
+       removing them took other endpoints' hold under its 3 ps floor); every
+       clock gate enable passes; hold +6.5 ps
+   * - 15b
+     - threshold-voltage swaps on run 15's result as a stage of their own
+       (``5_setup_vt``: ``eco_vt.tcl`` at a 20 ps margin, b76291f), then fill
+       and the finish again
+     - 53 swaps to SL: setup at SS -6.75 -> -2.37 ps, hold at FF 6.48 ->
+       5.19 ps; "no swap gains" on the last 6 endpoints (54.5 ps short of the
+       margin in all); 479 SL cells of 21,260 at the top
+     - run 10: see ``runs/fls_top_signoff.rst``
+
+``make flat THREADS=4`` on run 15 (sign-off run 9's outputs): func setup at
+SS -23.9 ps on 34 endpoints (TNS -372.0 ps), the same ``route_sel_q`` paths:
+flat timing takes the port budgets from the register nearest the flat mean,
+a switch register at 512.9 ps against the top's 495.4 ps, 17.5 ps later;
+func hold at FF +3.9 ps, shift setup +4,060.7 ps and hold +6.0 ps pass. The
+base setup ECO stage was not run again after c5e443b, whose change acts only
+where its incremental global route overflows, which run 15's did not.
