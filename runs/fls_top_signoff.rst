@@ -500,3 +500,40 @@ Run 8 (top run 14c)
   (FAIL). Scan flush (``SCAN_STAGE=6_final tests/scan/run.sh fls_port
   fls_switch fls_top``): 36 passed, 0 failed. ``make handoff-base``: all
   views written to ``build/handoff/fls_top``.
+
+Runs 9 and 10 (top runs 15 and 15b, 2026-12-23)
+-----------------------------------------------
+
+The build cache was kept from the session before. Each run is ``make
+signoff-fls_top SIGNOFF_ARGS="-j 6 --record"`` with signoff 1.6d, about 36
+minutes.
+
+Run 9, on top run 15 (the setup ECO with its margins counting, 8881e75)::
+
+    OPEN  slack        32 of 33 items passed, 279 s
+            fail setup/func/SS: -0.006749 ns (at least 0), ahb_haddr[3] to u_regs/route_sel_q[21]$_SDFF_PN0_/D; 6 of 13072 endpoints miss, by 0.02272 ns in all
+    OPEN  ir           0 of 2 items passed, 543 s
+            fail drop/VDD: 3.1793 % (at most 2), 22.3 mV at u_port3 (360.816, 80.49)
+            fail drop/VSS: 3.3249 % (at most 2), 23.3 mV at u_port2 (278.496, 80.496)
+    SIGNOFF OPEN fls_top-base (not signed off): 26 passed; open: ir, slack, levels, goals; not applicable: frozen, antenna, faults, record
+
+Run 10, on top run 15b (threshold-voltage swaps after the setup ECO,
+b76291f)::
+
+    OPEN  slack        32 of 33 items passed, 86 s
+            fail setup/func/SS: -0.002367 ns (at least 0), ahb_haddr[2] to u_regs/route_sel_q[14]$_SDFF_PN0_/D; 2 of 13072 endpoints miss, by 0.004723 ns in all
+    PASS  electrical   13 of 13 items passed, 83 s
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  lvs          7 of 7 items passed, 666 s
+    PASS  drc          3 of 3 items passed, 1794 s
+    figures: ... die_area_um2=83611 cell_area_um2=3134.5 wire_length_um=3.5473e+05 power_mw=137.81 setup_slack_ns=-0.002367 hold_slack_ns=0.006549 timed_endpoints=29327 ...
+    SIGNOFF OPEN fls_top-base (not signed off): 26 passed; open: ir, slack, levels, goals; not applicable: frozen, antenna, faults, record
+
+- slack: every clock gate enable of ``u_local`` passes from run 9 on. Run
+  10 leaves ``ahb_haddr[2]`` into ``route_sel_q[14]`` and ``[22]`` at -2.4
+  ps, behind hold buffers shared with endpoints that need them at FF.
+- ir: tried again on both runs with signoff 1.6d, as its notice asks of
+  every 'tool:' row: 3.18% / 3.32%, unchanged; the row stands and ``make
+  measure-ir-sum`` stands in.
+- hold passes at every corner in both modes (+6.5 ps); electrical, drc, lvs
+  and the rest pass; levels and goals stay open on the die-area goals.

@@ -622,3 +622,23 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 477 to 2,061 markers, all over port 3
      - 407.462 x 184.68 die; flat skew 117.5 ps, insertion 529.5 ps at SS by the views (global route)
      - narrow_eco
+   * - fls_top run 15: setup ECO with its margins counting (on 14c's route ECO result)
+     - 8881e75
+     - GDS; sign-off run 9
+     - -6.7 (sign-off, 6 endpoints); flat -23.9
+     - -22.7 (sign-off); flat -372.0
+     - passes (sign-off); flat +3.9
+     - 0
+     - 0 markers
+     - 43 hold buffers out, 17 branch buffers in; every clock gate enable passes
+     - fls_top_route, fls_top_signoff
+   * - fls_top run 15b: threshold-voltage swaps after the setup ECO (5_setup_vt)
+     - b76291f
+     - GDS; sign-off run 10; hand-off views
+     - -2.4 (sign-off, 2 endpoints); flat -19.5
+     - -4.7 (sign-off); flat -44.5
+     - passes (sign-off, +6.5); flat +3.9
+     - 0
+     - 0 markers
+     - 5,644 hold buffers; 943 SL cells of 101,400 (0.93%); flat skew 94.0 ps, insertion 550.7 ps; scan 36 of 36
+     - fls_top_route, fls_top_signoff
