@@ -101,22 +101,25 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 # Detailed route with base's hook, which keeps the router's database; then
 # the names that kept DEF's '\/' given a plain '/' (top_names.tcl, so that
-# the flow's SPEF finds them: flow/common/spef.tcl); the router's detours
-# routed again (top_detour.tcl); then,
+# the flow's SPEF finds them: flow/common/spef.tcl); then,
 # as base's stages of flow/Makefile, each from its saved input: the routed
 # slew, hold and threshold-voltage ECOs (route_eco.tcl, eco_vt.tcl) on the
-# router's database, kept as 5_2_route_hook.odb; base's routed setup and slew
+# router's database, kept as 5_2_route_hook.odb, with the route ECO's detours
+# routed again between them (top_detour.tcl); base's routed setup and slew
 # ECO (flow/fls_top/setup_eco.tcl) and threshold-voltage swaps after it at
 # base's margin; then fill
 SETUP_VT_MARGIN := 20
 $(TOP)/5_2_route_dr.odb: $(TOP)/5_1_grt.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) do-5_2_route
-$(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl $(ECO)/top_detour.tcl
+$(TOP)/5_2_route_eco.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl
 	cp $(TOP)/5_2_route_dr.odb $(TOP)/5_2_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_names.tcl RUN_LOG_NAME_STEM=5_names
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(TOP)/5_2_route.odb $@
+$(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_eco.odb $(ECO)/top_detour.tcl
+	cp $(TOP)/5_2_route_eco.odb $(TOP)/5_2_route.odb
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(TOP)/5_2_route.odb $@
 $(TOP)/5_route.odb: $(TOP)/5_2_route_hook.odb

@@ -1,12 +1,14 @@
-# DETOURS OF THE NARROW TOP'S DETAILED ROUTE, before its routed ECOs
-# Narrow ECO run 5's router left nets whose wires carry several times the
-# capacitance that their pins' span needs: net4297 (place4138 to
-# u_switch/in3_flit[17], 50 um apart) 86.0 fF against 11.4 fF once routed
-# again, ten more (switch_out_flit[918] and others) 56 to 80 fF over 74 to 88
-# um. Read on the extracted block, net4297 alone took setup at SS to -273.3 ps
-# (2,014 ps of slew at the switch's pin), and the hold and slew repair that
-# follows would have worked on those wires. Base's routed top has none such
-# (scripts of this kind on top run 15b: 0), and base's flow does not run this.
+# DETOURS OF THE NARROW TOP'S ROUTE ECO, before its threshold-voltage ECO
+# The route ECO (flow/common/route_eco.tcl) of narrow ECO run 5c rerouted
+# 5,705 nets around its 497 hold buffers and 244 slew repairs, and left nets
+# whose wires carry several times the capacitance that their pins' span
+# needs: net4297 (place4138 to u_switch/in3_flit[17], 50 um apart) 86.0 fF,
+# against 11.4 fF on the router's own database; ten more
+# (switch_out_flit[918] and others) 56 to 80 fF over 74 to 88 um. Read on the
+# extracted block, net4297 alone took setup at SS to -273.3 ps (2,014 ps of
+# slew at the switch's pin). Run ahead of the route ECO (run 5d), the step
+# found none. Base's routed top has none such (top run 15b: 0), and base's
+# flow does not run this.
 #
 # A signal net is a detour if its extracted capacitance exceeds
 # ECO_DETOUR_RATIO times 0.2 fF per um of its pins' half perimeter, plus 10
