@@ -190,10 +190,14 @@ pin-orders:
 pin-moves:
 	python3 scripts/pin_moves.py doc/pins/fls_top_base.txt doc/pins/fls_top_narrow.txt
 
-# The pin-move script on a good pair and on a bad one, which it must refuse
+# The pin-move script on good pairs (the AHB field in place, and raised as a
+# whole) and on bad ones (a PHY pin moved and AHB pins swapped; one AHB pin
+# raised by another height), which it must refuse
 pin-moves-test:
 	python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow.txt > /dev/null
+	python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_raised.txt > /dev/null
 	! python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_bad.txt > /dev/null
+	! python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_uneven.txt > /dev/null
 
 # IMPLEMENTATION
 synth:

@@ -85,11 +85,13 @@ west     none                                    0
   ``ahb_hreadyout``, ``ahb_hresp``, each bus from bit 0 up, from y 72.540 um
   (``ahb_hsel``) up.
 - In the narrow revision the 86 AHB pins stand on the new east edge, with
-  their centres at x 407.414 um in place of 452.688 um, at the same heights,
-  on the same layer and in the same order; the other 3,209 pins keep base's
-  coordinates (``make pin-moves`` on narrow run 3's global route). The
-  committed ``doc/pins/fls_top_narrow.txt`` is older: it is written again
-  once the narrow top is routed.
+  their centres at x 407.414 um in place of 452.688 um, in the same order, on
+  the same layer and at the same pitch, the whole field raised by 70.416 um
+  (``ahb_hsel`` at y 142.956 um, ``ahb_hresp`` at y 182.556 um), beside the
+  register block, which stands over port 3 once the east reserve is gone (the
+  late change keeps their order; at base's heights the read data crossed
+  about 130 um). The other 3,209 pins keep base's coordinates (``make
+  pin-moves`` on narrow ECO run 5d's routed database; ``doc/pins/fls_top_narrow.txt``).
 
 
 Clock and reset
@@ -186,8 +188,8 @@ sign-off's ``frozen`` check against base's routed databases.
 - The switch is placed and routed again in its place in the row and at base's
   width, at 51% utilization: 0.27 um shorter than the first-pass base, whose
   cells without their hold buffers already fill 50.9% of its core.
-- ``u_regs`` moves from the east reserve into the channel east of port 3 and
-  the north strip over it, beside the AHB pins.
+- ``u_regs`` moves from the east reserve into one region over port 3, from
+  port 3's top edge to the core's north edge, beside the raised AHB pins.
 
 
 Open items

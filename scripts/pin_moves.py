@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('base')
     parser.add_argument('narrow')
-    parser.add_argument('--moved', default='ahb_*', help='the pins that may move, to the same edge, height, layer and order')
+    parser.add_argument('--moved', default='ahb_*', help='the pins that may move: same edge, layer and order, and one shift of height for all, which keeps their pitch')
     args = parser.parse_args()
     try:
         base = read_pins(args.base)
@@ -50,8 +50,15 @@ def main():
         moved.append(name)
         if not fnmatch.fnmatchcase(name, args.moved):
             failures.append(f'{name} moved from {old} to {new}')
-        elif old[0] != new[0] or old[2] != new[2] or abs(old[4] - new[4]) > 0.0005:
-            failures.append(f'{name} changed edge, layer or height: {old} to {new}')
+        elif old[0] != new[0] or old[2] != new[2]:
+            failures.append(f'{name} changed edge or layer: {old} to {new}')
+
+    # The pins that move keep their pitch: one shift of height for all
+    # (the late change asks for their order; eco/narrow/top_floorplan.tcl
+    # raises the whole field beside the register block)
+    shifts = [narrow[name][4] - base[name][4] for name in moved if fnmatch.fnmatchcase(name, args.moved)]
+    if shifts and max(shifts) - min(shifts) > 0.0005:
+        failures.append(f'{args.moved} moved by different heights ({min(shifts):.3f} to {max(shifts):.3f} um)')
 
     # Order along the edge of the pins that move
     group = [name for name in base if fnmatch.fnmatchcase(name, args.moved)]
@@ -64,7 +71,8 @@ def main():
     for name in moved:
         old, new = base[name], narrow[name]
         print(f'{name:<24} {new[2]:<5} {old[3]:10.3f} {old[4]:10.3f} {new[3]:10.3f} {new[4]:10.3f}')
-    print(f'pin_moves: {len(moved)} pins moved, {still} pins did not move')
+    shift = f', heights {shifts[0]:+.3f} um' if shifts else ''
+    print(f'pin_moves: {len(moved)} pins moved{shift}, {still} pins did not move')
     if failures:
         for failure in failures:
             print(f'pin_moves: {failure}')
