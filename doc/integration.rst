@@ -195,18 +195,20 @@ sign-off's ``frozen`` check against base's routed databases.
 Open items
 ----------
 
-- Neither top is signed off. Base's top (sign-off run 8 on top run 14c)
-  misses setup at SS by 8.9 ps on 8 endpoints (``lcl_in_flit[257]`` into
-  ``u_local``'s entry clock gates, and AHB inputs into ``u_regs``); hold,
-  slews, drc, lvs and the rest pass; its IR row is a tool limit with the
-  project's solve standing in; its die is 83,611 um2 against 80,000.
+- Neither top is signed off. Base's top (sign-off run 10 on top run 15b)
+  misses setup at SS by 2.4 ps on 2 endpoints (``ahb_haddr[2]`` into
+  ``u_regs``'s ``route_sel_q``); hold, slews, drc, lvs and the rest pass; its
+  IR row is a tool limit with the project's solve standing in; its die is
+  83,611 um2 against 80,000.
 - The port partition passes every check but its die-area goal (10,518.6 um2
   against 9,650). The switch passes in both revisions.
-- The narrow top's detailed route did not converge (narrow ECO run 4): its
-  markers sit over port 3, where the register block is packed. It has no
-  GDS, sign-off, flat or scan results, pin order of the routed database or
-  hand-off views yet.
-- Flat timing of base misses setup at SS by 26.4 ps on 40 endpoints (hold
+- The narrow top is routed (narrow ECO run 5d) but not signed off: the
+  route ECO left detoured nets (setup at SS -201.7 ps at
+  ``u_switch/in3_flit[17]``, 82 slews), its IR row is the tool limit of base
+  with no stand-in solve yet, and its hand-off views were not made this
+  session. Hold, drc, lvs, the frozen netlist and pins pass, and every scan
+  chain flushes.
+- Flat timing of base misses setup at SS by 19.5 ps on 3 endpoints (hold
   and shift pass); the flat clock measure misses on the partitions' own trees
   and the crossings (above).
 

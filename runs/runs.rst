@@ -642,3 +642,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 markers
      - 5,644 hold buffers; 943 SL cells of 101,400 (0.93%); flat skew 94.0 ps, insertion 550.7 ps; scan 36 of 36
      - fls_top_route, fls_top_signoff
+   * - fls_top narrow ECO run 5d: register region over port 3, AHB field raised, names, route ECO stages
+     - dd85cfa
+     - GDS; narrow top sign-off run 1, SIGNOFF FAIL (rebuilt, electrical, slack, frozen row, ir)
+     - -201.7 (sign-off, 1 endpoint); flat -398.8
+     - -201.7 (sign-off); flat -4,992.1
+     - +9.6 (sign-off); flat +3.1
+     - 0
+     - 0 markers; 82 slews at SS on the route ECO's detours
+     - 407.462 x 184.68 die; AHB field +70.416 um; flat skew 97.9 ps, insertion 548.8 ps; scan 36 of 36
+     - narrow_eco
