@@ -105,10 +105,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 # as base's stages of flow/Makefile, each from its saved input: the routed
 # slew, hold and threshold-voltage ECOs (route_eco.tcl, eco_vt.tcl) on the
 # router's database, kept as 5_2_route_hook.odb, with the route ECO's detours
-# routed again between them (top_detour.tcl); base's routed setup and slew
+# routed again between them on guides of their own span (top_detour.tcl); base's routed setup and slew
 # ECO (flow/fls_top/setup_eco.tcl) and threshold-voltage swaps after it at
 # base's margin; then fill
 SETUP_VT_MARGIN := 20
+# Each detour's new guides: its pins' span widened by 2 um on each side
+DETOUR_GUIDE_UM := 2
 $(TOP)/5_2_route_dr.odb: $(TOP)/5_1_grt.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) do-5_2_route
@@ -119,7 +121,7 @@ $(TOP)/5_2_route_eco.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl
 	cp $(TOP)/5_2_route.odb $@
 $(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_eco.odb $(ECO)/top_detour.tcl
 	cp $(TOP)/5_2_route_eco.odb $(TOP)/5_2_route.odb
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour ECO_DETOUR_GUIDE_UM=$(DETOUR_GUIDE_UM)
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(TOP)/5_2_route.odb $@
 $(TOP)/5_route.odb: $(TOP)/5_2_route_hook.odb
@@ -195,7 +197,7 @@ narrow_netlists = TOP_NETLIST=$(SIGNOFF)/fls_top_narrow/layout/final.v \
   SWITCH_NETLIST=$(SIGNOFF)/fls_switch_narrow/layout/final.v \
   SWITCH_SPEF=$(SIGNOFF)/fls_switch_narrow/parasitics/$(1).spef
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
-.PHONY: measure flat measure-clock measure-ir-sum measure-utilization measure-channels measure-slvt scan
+.PHONY: measure flat measure-clock measure-ir-top measure-ir-sum measure-utilization measure-channels measure-slvt scan
 measure: flat measure-clock measure-ir-sum measure-utilization measure-channels measure-slvt scan
 flat:
 	mkdir -p $(ROOT)/build/flat/narrow
@@ -208,8 +210,18 @@ flat:
 	done; exit $$status
 measure-clock:
 	$(call narrow_netlists,SS) sta -no_splash -exit $(ROOT)/scripts/measure_clock.tcl
-measure-ir-sum:
-	python3 $(ROOT)/scripts/measure_ir_sum.py $(SIGNOFF)/fls_top_narrow $(SIGNOFF)/fls_port $(SIGNOFF)/fls_switch_narrow
+# The top's grid solved with each partition's current where its cells are
+# (scripts/measure_ir_top.py, as base's make measure-ir-top), the stand-in
+# for sign-off's ir check, which loads a hardened partition at one row; the
+# sum then adds each partition's own worst drop
+IR_SUPPLY_V := 0.7
+measure-ir-top:
+	cd $(ROOT) && python3 scripts/measure_ir_top.py --top build/signoff/fls_top_narrow \
+	  --config signoff/fls_top_narrow.toml --partition fls_port=build/signoff/fls_port \
+	  --partition fls_switch=build/signoff/fls_switch_narrow --supply $(IR_SUPPLY_V) --out build/measure/ir_top_narrow
+measure-ir-sum: measure-ir-top
+	python3 $(ROOT)/scripts/measure_ir_sum.py $(ROOT)/build/measure/ir_top_narrow/summary.json \
+	  $(SIGNOFF)/fls_port $(SIGNOFF)/fls_switch_narrow
 measure-utilization measure-channels measure-slvt: measure-%:
 	REVISION=narrow $(MEASURE) $(ROOT)/scripts/measure_$*.tcl
 scan:
