@@ -51,9 +51,9 @@ all, N_HOLD 1                                                                   
 all, N_HOLD 2                                                                    74,667
 ==========================  ======  ==============================  ===========  ===========
 
-- We chose N_HOLD 2 at this synthesis because it comes nearest the planned
+- N_HOLD is 2 at this synthesis because it comes nearest the planned
   113,000 cells. A holding entry level costs about 3,000 cells over the five
-  outputs (1,450 flops and their muxes), not the 5,800 we had estimated.
+  outputs (1,450 flops and their muxes), not the 5,800 first estimated.
 - Neither value reaches 113,000, and the sizing parameter cannot close the gap.
   The port partition was estimated at 20,000 cells, far above what its function
   needs, because its storage is in SRAM macros. Its two CRC-32 trees are 4,300
@@ -783,7 +783,7 @@ events come back as registered one-cycle pulses.
 
 Each port registers its configuration inputs (``cfg_enable``,
 ``cfg_retry_timeout``, ``cfg_n_reinit`` and ``cfg_err_inject``) at its pins, one
-cycle after ``u_regs``. We added this stage after placement, because the retry
+cycle after ``u_regs``. This stage was added after placement, because the retry
 timer compare had the long wire from the east reserve in its cycle. A write to
 ``PORT_ENABLE``, ``RETRY_TIMEOUT`` or ``N_REINIT`` therefore reaches the port
 one edge after the register changes, and an ``ERR_INJECT`` pulse acts one cycle
@@ -858,7 +858,7 @@ G+24+2P         next grant that can use the credit
 The loop is 24 + 2P cycles at worst and 20 + 2P at best. One flit a cycle spread
 evenly over four VNs needs 0.25 flit a cycle per VN, so 16 credits must return
 within 64 cycles. Hence 24 + 2P must not exceed 64, and the largest PHY latency
-is P = 20 cycles each way. We assume at most 20.
+is P = 20 cycles each way. At most 20 is assumed.
 
 Other loops at P = 20:
 
@@ -1024,12 +1024,12 @@ Power
 - The port grid runs to M5, the switch grid to M6 and the top grid to M7.
 - SRAM supply pins are on M4 and are strapped on M5.
 - The top's M7 straps run north to south over the whole height and are the
-  block's supply pins. The chip feeds them where its M8 straps cross them. We
-  assume an M8 strap pitch of 40 um, so every M7 strap is fed at four or five
+  block's supply pins. The chip feeds them where its M8 straps cross them. An
+  M8 strap pitch of 40 um is assumed, so every M7 strap is fed at four or five
   points over the 178 um height.
 
 Static IR drop is at most 3% a rail, from the block's pins to any cell. The drops
-of the levels add, so we split the limit between them:
+of the levels add, so the limit is split between them:
 
 =========================================  ======
 Part of the path                           Limit
@@ -1073,7 +1073,7 @@ framer, checker and replay, with error and drop injection. It also drives a
 coherence engine model and an AHB-Lite master. Its scoreboard checks that every
 flit arrives once, unchanged, at the right output and in per-VN order.
 
-- The link partners use P = 20 cycles each way, the largest PHY latency we assume.
+- The link partners use P = 20 cycles each way, the largest PHY latency assumed.
 - A partner returns a credit within 4 cycles of freeing an entry of its receive
   buffer.
 - Each run is selected with ``+test=NAME``, and the bench ends with

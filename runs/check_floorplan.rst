@@ -2,7 +2,7 @@ Floorplan check seen failing
 ============================
 
 ``scripts/check_floorplan.tcl`` (``make -C flow fls_port-check``) holds a placed
-partition and its flow settings to the floorplan and scan targets. We ran it on
+partition and its flow settings to the floorplan and scan targets. It was run on
 a copy of the placed port database (fls_port placement, commit 667efab with
 uncommitted RTL) with three faults put in by hand: one fakeram7_128x64 turned to
 R0, pin ``sw_hold`` moved to the south edge, and the SI pin of one flop in the
@@ -18,5 +18,5 @@ middle of chain 0 disconnected. It failed on each, and on nothing else::
 
 Not covered: the check reads the flow's ``MAX_ROUTING_LAYER`` from the level's
 ``config.mk`` but was not run on a changed one, and the utilization window
-(target minus 2 to plus 8 points) is our own allowance for repair, not a figure
+(target minus 2 to plus 8 points) is the project's own allowance for repair, not a figure
 of the specification.

@@ -16,8 +16,8 @@ Tree
 The tree has 1,498 register sinks under four levels of BUFx12 (137 buffers,
 116 leaves, 101 dummy loads). The builder puts macro clock pins on a tree of
 their own, so the SRAM clock pins leave the net before the build
-(``flow/common/cts.tcl``) and join the register tree after it. We tried four
-ways of joining them.
+(``flow/common/cts.tcl``) and join the register tree after it. Four ways of
+joining them were tried.
 
 .. list-table::
    :header-rows: 1

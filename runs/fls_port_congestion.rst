@@ -34,7 +34,7 @@ blocked and only the gaps between the five macros carry the receive buffer's
 720 nets east; the rest is the strip, where the CRC trees and the pins meet.
 Placement already saw it: the top 5% of RUDY congestion read 1.25.
 
-We then built the port 72.1 um wide, the planned outline (45.4% at placement),
+The port was then built 72.1 um wide, the planned outline (45.4% at placement),
 from the same netlist. Global routing finished with no congestion and no
 overflow, and placed timing stayed the same (+2.6 ps at SS against +0.5 ps).
 The switch at 47% routed globally without overflow too.

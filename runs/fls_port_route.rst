@@ -122,8 +122,8 @@ script is part of it.
 
 The package changed while B was being placed, so the stock ``cts`` target
 synthesized again with the placement's cell list, which lets in RVT and
-SLVT (2,481 and 4,576 cells). We stopped that try, synthesized through
-``make -C flow fls_port-place`` and ran the later stages with the ``do-``
+SLVT (2,481 and 4,576 cells). That try was stopped; synthesis ran through
+``make -C flow fls_port-place`` and the later stages ran with the ``do-``
 targets, which do not look back at the RTL.
 
 Pin access in run 1
@@ -192,7 +192,7 @@ um, below and beside the lowest replay SRAM::
     Total           807729        302623           37.47%             4 /  4 / 49
     [ERROR GRT-0116] Global routing finished with congestion.
 
-We ran it again with ``-allow_congestion`` in GLOBAL_ROUTE_ARGS, to see the
+It ran again with ``-allow_congestion`` in GLOBAL_ROUTE_ARGS, to see the
 detailed router's markers at the pins. The first pass ended with the same 49
 overflows, repair_design inserted 31 buffers on 20 slew violations, and the
 incremental route after it stopped, 24.5 minutes in::

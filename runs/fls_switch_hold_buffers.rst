@@ -3,7 +3,7 @@ Switch partition hold buffers
 
 Route run 1 of the switch carried 4,617 hold buffers in its final database,
 7.2% of its placed area (336.6 of 4,645.8 um2), and they alone took its
-utilization from 50.9% to 54.8%. We counted them by the class of the path
+utilization from 50.9% to 54.8%. They were counted by the class of the path
 that each one delays with ``scripts/hold_buffers.tcl``, which walks from each
 ``hold*`` buffer through plain buffers to the driver and the loads:
 
@@ -109,7 +109,7 @@ and a new tree will cross elsewhere. The narrow revision, which re-places the
 switch with these chains, should therefore expect about as many new hop
 buffers (about 20 um2, 0.3 points of its utilization).
 
-Leaves formed from chain segments would take most of these out. We tried it
+Leaves formed from chain segments would take most of these out. This was tried
 on run 2's placed database in a scratch session, not in the flow: the tree
 built as the flow builds it, then under each of the 46 nets one level above
 the leaves, the flops taken in chain order, cut into as many equal segments
@@ -138,8 +138,8 @@ parasitics, SDC read again, 10 ps hold margin):
 
 Hops under the margin are those that the repair buffers, and the 281 match
 run 2's hop buffers at the tree exactly. The step is not part of the flow yet,
-and the remaining 123 cross between the 46 nets, whose segments we did not
-join.
+and the remaining 123 cross between the 46 nets, whose segments were not
+joined.
 
 Inputs
 ------

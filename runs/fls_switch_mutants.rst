@@ -2,8 +2,8 @@ Switch mutant survivors
 =======================
 
 The mutant draw of fls_switch sign-off run 5 left three survivors, and the
-top's draw one of the same kind. We forced each into the bench and looked for
-a check that kills it. None of them changes any pin of ``fls_top`` in any run,
+top's draw one of the same kind. Each was forced into the bench, and a check
+that kills it was looked for. None of them changes any pin of ``fls_top`` in any run,
 and none can, so the bench is unchanged and the four stay survivors.
 
 .. list-table::

@@ -14,7 +14,7 @@ The outline script (``flow/common/outline.tcl``) sets the width from the
 synthesized cell area (3,890.2 um2, each flop counted at its scan flop's size),
 the utilization and the height, in steps of 0.432 um. At 51% the base width
 comes out only for heights from 131.49 to 132.30 um. 131.22 um (exactly 90%)
-would give 59.616 um. We take 131.49 um, which is 487 rows of 0.27 um.
+would give 59.616 um. The outline takes 131.49 um, which is 487 rows of 0.27 um.
 
 .. list-table::
    :header-rows: 1

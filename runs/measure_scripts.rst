@@ -53,7 +53,7 @@ Notes on the figures:
   edge. The flow's region starts 1.08 um lower, which gives 10.2 um. The line
   ``533 u_local cells below it, lowest at y 80.190 um`` shows that part of the
   local adapter was placed outside the strip once the regions were removed.
-- The utilization tolerance of 2 points is our own. The specification gives
+- The utilization tolerance of 2 points is the project's own. The specification gives
   targets, not windows. The port is 72 um wide for routing (see "Port
   partition: global route estimate and outline"), and the switch at N_HOLD 2
   places 2.3 points above its target.

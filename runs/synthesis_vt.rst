@@ -10,7 +10,7 @@ the logic: in ``synth_stat.txt`` the CRC trees alone held 1,359 XNOR2x1 and
 1,447 XNOR2x2 cells in SLVT against 562 in LVT. The specification allows SLVT
 only through repair and at most 28% of cells.
 
-We now give synthesis a wider ``DONT_USE_CELLS`` (``flow/Makefile``,
+Synthesis now takes a wider ``DONT_USE_CELLS`` (``flow/Makefile``,
 ``SYNTH_DONT_USE``: the RVT and SLVT cells as well), so ABC maps to LVT alone;
 placement and repair see the normal list and may use RVT and SLVT.
 
