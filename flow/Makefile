@@ -146,7 +146,26 @@ $(TOP_REPORTS)/5_setup_vt.rpt: $(TOP_REPORTS)/5_setup_eco.rpt
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_setup_vt ECO_VT_STEM=5_setup_vt \
 	  ECO_SETUP_MARGIN=$(SETUP_VT_MARGIN)
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-fls_top-setup-eco: $(TOP_REPORTS)/5_setup_vt.rpt
+# The setup ECO again on the routed result of the first pass and its swaps
+# (its figures after a pass time the nets it routes again on their global
+# route; sign-off run 10 on top run 15b read -2.4 ps at SS on two endpoints
+# that the first pass had not taken, each with 31 ps or more of hold at FF)
+# Passes 2 to 4, each on the routed result of the one before, until one
+# finds nothing failing, or removes no buffer and defers no endpoint (sign-off
+# run 11 on pass 2's route: -2.1 ps at route_sel_q[22], which pass 2 had read
+# through a net it had changed). SETUP_ECO_PASSES names the passes to run.
+SETUP_ECO_PASSES ?= 2 3 4
+$(TOP_REPORTS)/5_setup_eco2.rpt: $(TOP_REPORTS)/5_setup_vt.rpt
+	for pass in $(SETUP_ECO_PASSES); do \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_vt.odb && \
+	  $(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco$$pass \
+	    SETUP_ECO_ODB=5_2_route_vt.odb SETUP_ECO_STEM=5_setup_eco$$pass || exit 1; \
+	  report=$(TOP_REPORTS)/5_setup_eco$$pass.rpt; \
+	  grep -q '^FIGURE setup_eco_needed 0' $$report && break; \
+	  grep -q '^FIGURE setup_eco_removed_buffers 0' $$report && grep -q '^FIGURE setup_eco_deferred 0' $$report && break; \
+	done; true
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+fls_top-setup-eco: $(TOP_REPORTS)/5_setup_eco2.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(MAKE) fls_top-setup-eco

@@ -756,6 +756,55 @@ Top run 15 and 15b: the margin counts (8881e75, 2026-12-23)
        margin in all); 479 SL cells of 21,260 at the top
      - run 10: see ``runs/fls_top_signoff.rst``
 
+Top run 15c and 15d: later passes of the setup ECO (2026-12-23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing session on sign-off run 10's own outputs (layout database, SS and
+FF extraction, effective SDC) read run 15b's two misses as sign-off did
+(-2.4 ps at SS) and found each behind two hold buffers of its own at its D
+pin, with +37.8 ps (``route_sel_q[14]``) and +31.0 ps (``[22]``) of hold at
+FF. The first pass of the stage had not taken them: its figures after each
+change time the nets it changes without their wires, and it read these
+endpoints over its 15 ps margin when their turn came. So the stage runs
+again on the routed result of the first pass and its swaps
+(``SETUP_ECO_ODB``, ``SETUP_ECO_STEM``; ``flow/Makefile``, ``5_setup_eco2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start and change
+     - stage's own figures
+     - top sign-off
+   * - 15c
+     - pass 2 on run 15b's ``5_2_route.odb`` (8 threads), then fill and the
+       finish
+     - before: -2.4 ps at SS on 2 endpoints (sign-off's figure to the
+       digit), hold at FF +5.2 ps; 9 endpoints under the margins;
+       ``hold11790`` and ``hold10952`` out (``route_sel_q[14]`` -2.4 ->
+       70.2 ps in the stage's timing), ``u_local/hold11130`` out with 4
+       branch buffers; 7 nets routed again, 0 markers
+     - run 11: -2.1 ps at ``route_sel_q[22]`` alone (``runs/fls_top_signoff.rst``)
+   * - 15d
+     - passes 3 and 4 on run 15c's route (``SETUP_ECO_PASSES``: a later
+       pass defers an endpoint whose worst path crosses a net that the
+       pass has changed, and leaves the database as it is when nothing
+       fails; the Makefile stops when a pass removes nothing and defers
+       nothing)
+     - pass 3: before -2.1 ps at SS on 1 endpoint (sign-off run 11's
+       figure to the digit); ``hold11776`` and ``hold11055`` out
+       (``route_sel_q[22]`` -2.1 -> 70.2 ps, its hold at FF 13.3 ps),
+       ``route_sel_q[30]`` deferred, 1 net routed again, 0 markers. Pass 4:
+       before +17.4 ps at SS (worst), hold at FF +5.2 ps and at SS +14.6
+       ps, no slew: nothing needed, database left as it was
+     - run 12 (below)
+
+Run 15c's pass skipped ``route_sel_q[22]`` after a trial on
+``route_sel_q[14]`` had taken ``hold10930`` off the shared address net and
+put it back: the net then has no extracted wire in the session, and
+``[22]``, whose path crosses it, read over its margin. The deferral of run
+15d's passes is that case.
+
 ``make flat THREADS=4`` on run 15 (sign-off run 9's outputs): func setup at
 SS -23.9 ps on 34 endpoints (TNS -372.0 ps), the same ``route_sel_q`` paths:
 flat timing takes the port budgets from the register nearest the flat mean,

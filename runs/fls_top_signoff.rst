@@ -531,9 +531,42 @@ b76291f)::
 
 - slack: every clock gate enable of ``u_local`` passes from run 9 on. Run
   10 leaves ``ahb_haddr[2]`` into ``route_sel_q[14]`` and ``[22]`` at -2.4
-  ps, behind hold buffers shared with endpoints that need them at FF.
+  ps. The run's record first said that they sat behind hold buffers shared
+  with endpoints that need them at FF; that was not so. A timing session on
+  run 10's own outputs (its layout database, extraction and effective SDC,
+  2026-12-23) shows each behind two hold buffers of its own at its D pin
+  (``hold11790`` and ``hold10952``; ``hold11776`` and ``hold11055``), with
+  +37.8 and +31.0 ps of hold at FF: the setup ECO's pass had not taken
+  them, since its own reading of them was over its 15 ps margin
+  (``runs/fls_top_route.rst``, top run 15c).
 - ir: tried again on both runs with signoff 1.6d, as its notice asks of
   every 'tool:' row: 3.18% / 3.32%, unchanged; the row stands and ``make
   measure-ir-sum`` stands in.
 - hold passes at every corner in both modes (+6.5 ps); electrical, drc, lvs
   and the rest pass; levels and goals stay open on the die-area goals.
+
+Run 11 (top run 15c, 2026-12-23)
+--------------------------------
+
+``make signoff-fls_top SIGNOFF_ARGS="-j 6 --record"`` on top run 15c (the
+setup ECO's second pass on run 15b's route), about 36 minutes::
+
+    OPEN  slack        32 of 33 items passed, 279 s
+            fail setup/func/SS: -0.002057 ns (at least 0), ahb_haddr[2] to u_regs/route_sel_q[22]$_SDFF_PN0_/D; 1 of 13072 endpoints miss, by 0.002057 ns in all
+    PASS  electrical   13 of 13 items passed, 278 s
+    OPEN  ir           0 of 2 items passed, 544 s
+            fail drop/VDD: 3.1793 % (at most 2), 22.3 mV at u_port3 (360.816, 80.49)
+            fail drop/VSS: 3.3249 % (at most 2), 23.3 mV at u_port2 (278.496, 80.496)
+    PASS  mutants      2 of 2 items passed, 958 s
+    PASS  drc          3 of 3 items passed, 2142 s
+    figures: ... die_area_um2=83611 cell_area_um2=3134.6 wire_length_um=3.5473e+05 power_mw=137.81 setup_slack_ns=-0.002057 hold_slack_ns=0.006549 timed_endpoints=29327 ...
+    SIGNOFF OPEN fls_top-base (not signed off): 26 passed; open: ir, slack, levels, goals; not applicable: frozen, antenna, faults, record
+
+- slack: ``route_sel_q[14]`` passes (the pass took its two hold buffers
+  off). ``route_sel_q[22]`` misses by 2.1 ps: the pass had read it over its
+  margin after a trial on ``route_sel_q[14]`` had taken ``hold10930`` off
+  the shared address net and put it back, which leaves the session timing
+  that net without its wire. Hold passes at every corner in both modes
+  (+6.5 ps at FF, +14.6 ps at SS).
+- The mutant draw notes its control survivor in ``count_q`` of output 1, as
+  every draw of the switch since run 5 (``runs/fls_switch_mutants.rst``).

@@ -44,6 +44,23 @@
 #   again, and the stage fails on a marker.
 # Writes reports/5_setup_eco.rpt: figures before and after, each trial and
 # the nets routed again.
+#
+# A second pass (SETUP_ECO_ODB, SETUP_ECO_STEM): the stage's figures after
+# its changes time the nets that it routes again on their global route, and
+# sign-off times their detailed route. Top sign-off run 10 on top run 15b
+# read -2.4 ps at SS at u_regs/route_sel_q[14] and [22] (ahb_haddr[2]), each
+# behind two hold buffers of its own (hold11790 and hold10952; hold11776
+# and hold11055) with +37.8 and +31.0 ps of hold at FF on sign-off's
+# extraction; this stage's first pass had not taken them. The same script
+# then runs again on the routed result of the first pass and its
+# threshold-voltage swaps (flow/Makefile, 5_setup_eco2), with its own report
+# names, and reads sign-off's view of the route. A later pass leaves the
+# database as it is when nothing fails at SS (FIGURE setup_eco_needed 0),
+# and defers an endpoint whose worst path crosses a net that the pass has
+# already changed, whose wire it no longer times (FIGURE
+# setup_eco_deferred): the second pass on top run 15b skipped
+# route_sel_q[22] so, and sign-off run 11 read -2.1 ps there. flow/Makefile
+# runs the later passes until one removes no buffer and defers nothing.
 
 set ::route_repair_procs_only 1
 source $::env(FLOW_COMMON)/route_repair.tcl
@@ -61,11 +78,49 @@ namespace eval setup_eco {
   variable branch_buffers 0
   variable branch_kept 0
   variable hold_floor $::env(SETUP_ECO_HOLD_FLOOR)
-  variable report $::env(REPORTS_DIR)/5_setup_eco.rpt
+  # The pass's name: 5_setup_eco, or 5_setup_eco2 for the second pass
+  variable stem [expr {[info exists ::env(SETUP_ECO_STEM)] ? $::env(SETUP_ECO_STEM) : "5_setup_eco"}]
+  variable report $::env(REPORTS_DIR)/$stem.rpt
   # Clock arrival at FF of sign-off's FF reference less the session's, ps
   variable port_offset 0.0
   variable removed 0
   variable nets {}
+  # Nets that this pass changed, whose extracted parasitics it has lost
+  variable changed {}
+  variable deferred 0
+}
+
+# A net whose parasitics this pass has lost: the session then times it as
+# if it had no wire
+proc setup_eco::mark {net_name} {
+  variable changed
+  dict set changed $net_name 1
+}
+
+# Whether an endpoint's worst setup path at SS crosses a net that this pass
+# changed. Its slack is then read without those nets' wires, too good by
+# their delay: the second pass on top run 15b's route read route_sel_q[22]
+# (ahb_haddr[2]) over its margin once a trial on route_sel_q[14] had taken
+# hold10930 off the shared address net and put it back, and skipped it;
+# sign-off run 11 then read -2.1 ps there.
+proc setup_eco::crosses_changed {end} {
+  variable changed
+  set path [lindex [find_timing_paths -path_delay max -to [endpoint $end] -scenes slow \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return 0
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # An endpoint by name: a cell's pin, or a top port (the output ports'
@@ -168,6 +223,8 @@ proc setup_eco::drop {name} {
   }
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
+  mark [$in_net getName]
+  mark [$out_net getName]
   set loads {}
   foreach iterm [$out_net getITerms] {
     if {[$iterm getInst] ne $inst} {
@@ -248,6 +305,7 @@ proc setup_eco::add_branch_buffer {pin} {
   lassign [[$iterm getInst] getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  mark [[$iterm getNet] getName]
   set name setup_eco_branch_[incr branch_buffers]
   insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -net $net -load_pins [get_pins $pin] -buffer_name $name \
     -net_name ${name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -381,6 +439,16 @@ proc setup_eco::run {} {
   route_eco::constrain
   set_dont_use $::env(DONT_USE_CELLS)
   set lines [route_eco::figures before]
+  # A later pass with nothing failing leaves the database as it is
+  if {[info exists ::env(SETUP_ECO_STEM)] && [sta::worst_slack_scene [sta::find_scene slow] max] >= 0 && \
+      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    lappend lines "FIGURE setup_eco_needed 0"
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+    return
+  }
   lappend lines [reference_offset]
   set before [route_eco::snapshot]
   global_route -start_incremental
@@ -401,7 +469,14 @@ proc setup_eco::run {} {
     }
   }
   lappend lines "endpoints under $margin ps at SS ($gate_margin ps at clock gate enables): [llength $ends]"
+  variable deferred
   foreach end $ends {
+    # Later passes only: the first keeps top run 15b's choices
+    if {[info exists ::env(SETUP_ECO_STEM)] && [crosses_changed $end]} {
+      lappend lines "setup: $end: deferred to the next pass (its worst path crosses a net that this pass changed)"
+      incr deferred
+      continue
+    }
     if {[slack $end max slow] >= [end_margin $end]} {
       continue
     }
@@ -419,13 +494,14 @@ proc setup_eco::run {} {
   # detailed route of those nets below is the judge, and the stage fails on
   # any marker it leaves
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_eco.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_[string range $setup_eco::stem 2 end].rpt
   set lines [concat $lines [route_eco::figures after]]
   variable branch_kept
   lappend lines "FIGURE setup_eco_removed_buffers $removed" "FIGURE setup_eco_branch_buffers $branch_kept" \
+    "FIGURE setup_eco_deferred $deferred" \
     "FIGURE setup_eco_touched_nets [llength $touched]"
   if {[llength $touched] > 0} {
-    set drc $::env(REPORTS_DIR)/5_setup_eco_drc.rpt
+    set drc $::env(REPORTS_DIR)/${setup_eco::stem}_drc.rpt
     route_again $drc $touched
     set left [marker_count $drc]
     lappend lines "FIGURE setup_eco_markers $left"
@@ -445,7 +521,8 @@ proc setup_eco::run {} {
 }
 
 # The route hook's database as the hook left it (5_2_route_hook.odb, a copy
-# that the Makefile takes), so that the stage can run again on its own input
-load_design 5_2_route_hook.odb 5_1_grt.sdc
+# that the Makefile takes), so that the stage can run again on its own
+# input; the second pass names its own copy (SETUP_ECO_ODB)
+load_design [expr {[info exists ::env(SETUP_ECO_ODB)] ? $::env(SETUP_ECO_ODB) : "5_2_route_hook.odb"}] 5_1_grt.sdc
 route_eco::run_analysis
 setup_eco::run
