@@ -803,7 +803,10 @@ Run 15c's pass skipped ``route_sel_q[22]`` after a trial on
 ``route_sel_q[14]`` had taken ``hold10930`` off the shared address net and
 put it back: the net then has no extracted wire in the session, and
 ``[22]``, whose path crosses it, read over its margin. The deferral of run
-15d's passes is that case.
+15d's passes is that case. Run 15c's pass ran before the deferral was in the
+script; with it, that pass would have deferred ``[22]`` where it skipped it,
+and changed the same cells, since no other endpoint under its margins
+crosses the address net.
 
 ``make flat THREADS=4`` on run 15 (sign-off run 9's outputs): func setup at
 SS -23.9 ps on 34 endpoints (TNS -372.0 ps), the same ``route_sel_q`` paths:
