@@ -77,6 +77,7 @@ switch-views: $(VIEWS)/fls_switch/fls_switch_fast.lib
 # the impl views for a run ahead of the switch's detailed route).
 TOP_BASE := $(call results,fls_top,base)
 TOP := $(call results,fls_top,narrow)
+TOP_REPORTS := $(ROOT)/build/flow/fls_top/reports/asap7/fls_top/narrow
 TOP_VIEWS ?= $(VIEWS)
 PORT_FILES := $(ROOT)/build/flow/views/fls_port/fls_port.lef \
   $(foreach corner,slow typical fast,$(ROOT)/build/flow/views/fls_port/fls_port_$(corner).lib) \
@@ -109,8 +110,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 # ECO (flow/fls_top/setup_eco.tcl) and threshold-voltage swaps after it at
 # base's margin; then fill
 SETUP_VT_MARGIN := 20
-# Each detour's new guides: its pins' span widened by 2 um on each side
-DETOUR_GUIDE_UM := 2
+# Each detour's new guides: its pins' span widened by 2 um on each side; a
+# net whose guides leave its pins' box by more than 60 um is a detour too
+# (base's routed top: 51.8 um at most, top run 15b)
+DETOUR := ECO_DETOUR_GUIDE_UM=2 ECO_DETOUR_LEAVE_UM=60
 $(TOP)/5_2_route_dr.odb: $(TOP)/5_1_grt.odb
 	sha256sum --quiet -c $(TOP)/port_files.sha256
 	$(top_orfs) do-5_2_route
@@ -121,13 +124,33 @@ $(TOP)/5_2_route_eco.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl
 	cp $(TOP)/5_2_route.odb $@
 $(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_eco.odb $(ECO)/top_detour.tcl
 	cp $(TOP)/5_2_route_eco.odb $(TOP)/5_2_route.odb
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour ECO_DETOUR_GUIDE_UM=$(DETOUR_GUIDE_UM)
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour $(DETOUR)
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(TOP)/5_2_route.odb $@
-$(TOP)/5_route.odb: $(TOP)/5_2_route_hook.odb
+# The setup ECO's partition pin buffers take the same incremental global
+# route, so the detour step runs again after it (5_detour2); then base's
+# later setup passes (flow/Makefile), which stop at once if nothing fails
+SETUP_ECO_PASSES := 2 3 4
+$(TOP)/5_2_route_setup.odb: $(TOP)/5_2_route_hook.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour2 $(DETOUR) ECO_DETOUR_STEM=5_detour2
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_setup_vt ECO_VT_STEM=5_setup_vt \
 	  ECO_SETUP_MARGIN=$(SETUP_VT_MARGIN)
+	for pass in $(SETUP_ECO_PASSES); do \
+	  cp $(TOP)/5_2_route.odb $(TOP)/5_2_route_vt.odb && \
+	  $(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco$$pass \
+	    SETUP_ECO_ODB=5_2_route_vt.odb SETUP_ECO_STEM=5_setup_eco$$pass || exit 1; \
+	  report=$(TOP_REPORTS)/5_setup_eco$$pass.rpt; \
+	  grep -q '^FIGURE setup_eco_needed 0' $$report && break; \
+	  grep -q '^FIGURE setup_eco_removed_buffers 0' $$report && grep -q '^FIGURE setup_eco_deferred 0' $$report && break; \
+	done; true
+	cp $(TOP)/5_2_route.odb $@
+# Slews that no driver size clears (eco/narrow/top_split.tcl: the far half of
+# a net's loads behind a buffer of their own, routed on span guides); then
+# fill
+$(TOP)/5_route.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
+	cp $(TOP)/5_2_route_setup.odb $(TOP)/5_2_route.odb
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_split.tcl RUN_LOG_NAME_STEM=5_split $(DETOUR) ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	sha256sum --quiet -c $(TOP)/port_files.sha256
