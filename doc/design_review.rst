@@ -228,7 +228,7 @@ in the locked limits before the runs that they concern.
      - port power 28.29 mW with 17.67 mW in its SRAMs (port sign-off run 8,
        and the same on the rebuild of 2026-12-22); the top's ``ir`` open as a
        'tool:' row (3.18% / 3.32% by sign-off's one-row load, 0.962% /
-       1.092% by the own solve, top sign-off run 8 on top run 14c)
+       1.092% by the own solve, top sign-off run 12 on top run 15d)
    * - CR-2
      - The own IR check that stands in for the solver judged the top's drop plus
        the partition's against 3%, which let the top take more than its 2.0%.
@@ -237,8 +237,10 @@ in the locked limits before the runs that they concern.
        top's drop at each partition and that partition's own worst drop is a
        separate check against 3% (``make measure-ir-sum``).
      - the stand-in and ``make measure-ir-sum``
-     - both pass on top run 14c (0.962% and 1.092% against 2.0%, sum 1.308%;
-       top run 11b read 1.309%) and fail on their bad inputs (bc84f12)
+     - both pass on top run 15d (0.962% and 1.092% against 2.0%, sum 1.308%;
+       top run 11b read 1.309%) and fail on their bad inputs (bc84f12); the
+       narrow top's stand-in (``make -f eco/narrow/Makefile measure-ir-top``)
+       passes too
    * - CR-3
      - A mirrored port cannot put PHY pins on both M3 and M5 on the top's tracks
        with the first pass's offsets (M3 at 0.009 um, M5 at 0.012 um differ by
@@ -263,7 +265,7 @@ in the locked limits before the runs that they concern.
        change itself.
      - the top's ``die_area_um2`` goal
      - open: 83,611 um2 with the ports at 72.144 um and the band at 24
-       rows (top runs 11b to 14c; 82,144 um2 with 12 rows in runs 9 and 10,
+       rows (top runs 11b to 15d; 82,144 um2 with 12 rows in runs 9 and 10,
        whose band overflowed at global route)
    * - CR-5
      - The late change freezes the netlist with its scan chains, while the

@@ -570,3 +570,46 @@ setup ECO's second pass on run 15b's route), about 36 minutes::
   (+6.5 ps at FF, +14.6 ps at SS).
 - The mutant draw notes its control survivor in ``count_q`` of output 1, as
   every draw of the switch since run 5 (``runs/fls_switch_mutants.rst``).
+
+Run 12 (top run 15d, 2026-12-23)
+--------------------------------
+
+``make signoff-fls_top SIGNOFF_ARGS="-j 6 --record"`` on top run 15d (setup
+ECO passes 3 and 4), at f53af22. Its first start stopped on the slack
+check's "nothing fails under the pending row fls_top:slack: remove the
+row"; the row was removed (f53af22) and the run started again, about 31
+minutes::
+
+    PASS  electrical   13 of 13 items passed, 212 s
+    PASS  slack        33 of 33 items passed, 213 s
+    OPEN  ir           0 of 2 items passed, 522 s
+            fail drop/VDD: 3.1793 % (at most 2), 22.3 mV at u_port3 (360.816, 80.49)
+            fail drop/VSS: 3.3249 % (at most 2), 23.3 mV at u_port2 (278.496, 80.496)
+    PASS  lvs          7 of 7 items passed, 650 s
+    PASS  mutants      2 of 2 items passed, 1110 s
+    PASS  drc          3 of 3 items passed, 1840 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail fls_port: build/signoff/fls_port/report.json says OPEN
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 83611 (at most 80000)
+    figures: ... die_area_um2=83611 cell_area_um2=3134.4 wire_length_um=3.5473e+05 power_mw=137.81 setup_slack_ns=0.017364 hold_slack_ns=0.006549 timed_endpoints=29327 ...
+    SIGNOFF OPEN fls_top-base (not signed off): 27 passed; open: ir, levels, goals; not applicable: frozen, antenna, faults, record
+
+- Setup passes at every corner in both modes: +17.4 ps at SS (func), the
+  figure that pass 4 of the stage read on the same route. Hold +6.5 ps at
+  FF, +14.6 ps at SS.
+- Open: ir (the 'tool:' row, 3.18% / 3.32% as before), levels (the port's
+  own OPEN verdict, its die-area goal) and goals (the top's die area).
+
+Scripts on run 12's outputs (2026-12-23):
+
+- ``make flat THREADS=4``: func setup at SS +0.2 ps (0 failing endpoints;
+  run 15b's flat read -19.5 ps on 3), func hold at FF +3.9 ps, shift setup
+  +4,060.6 ps and hold +6.0 ps: PASS.
+- ``make measure``: SLVT 0.93% (939 of 101,399), channels PASS, IR top
+  0.962% / 1.092% and sum 1.308% PASS; utilization FAIL (port 46.8%);
+  clock FAIL: insertion 550.7 ps and skew 94.0 ps met, the ports' skew 57.6
+  ps, the switch's tree 281.5 ps and 43.7 ps, the top tree 497.3 ps,
+  crossings 28.5 to 73.1 ps.
+- ``SCAN_STAGE=6_final tests/scan/run.sh fls_port fls_switch fls_top``: 36
+  passed, 0 failed.

@@ -642,6 +642,26 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 markers
      - 5,644 hold buffers; 943 SL cells of 101,400 (0.93%); flat skew 94.0 ps, insertion 550.7 ps; scan 36 of 36
      - fls_top_route, fls_top_signoff
+   * - fls_top run 15c: setup ECO pass 2 on run 15b's route
+     - f59119a
+     - GDS; sign-off run 11
+     - -2.1 (sign-off, 1 endpoint)
+     - -2.1 (sign-off)
+     - passes (sign-off, +6.5)
+     - 0
+     - 0 markers
+     - hold11790 and hold10952 out; route_sel_q[22] skipped by the pass
+     - fls_top_route, fls_top_signoff
+   * - fls_top run 15d: setup ECO passes 3 and 4 (deferral; pass 4 finds nothing failing)
+     - f59119a
+     - GDS; sign-off run 12, SIGNOFF OPEN (ir tool row, levels, goals); hand-off views
+     - +17.4 (sign-off); flat +0.2
+     - 0 (sign-off); flat 0
+     - passes (sign-off, +6.5); flat +3.9
+     - 0
+     - 0 markers
+     - 939 SL cells of 101,399 (0.93%); flat skew 94.0 ps, insertion 550.7 ps; scan 36 of 36
+     - fls_top_route, fls_top_signoff
    * - fls_top narrow ECO run 5d: register region over port 3, AHB field raised, names, route ECO stages
      - dd85cfa
      - GDS; narrow top sign-off run 1, SIGNOFF FAIL (rebuilt, electrical, slack, frozen row, ir)

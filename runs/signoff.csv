@@ -55,7 +55,7 @@ fls_top-base,bench_latency_cycles,13
 fls_top-base,bench_throughput_pct,100
 fls_top-base,bench_window_from_ns,349
 fls_top-base,bench_window_to_ns,2401
-fls_top-base,cell_area_um2,3134.58
+fls_top-base,cell_area_um2,3134.44
 fls_top-base,core_area_um2,82239.1
 fls_top-base,die_area_um2,83611.3
 fls_top-base,excepted_endpoints,4
@@ -64,10 +64,10 @@ fls_top-base,hold_slack_ns,0.006549
 fls_top-base,max_delays_ns,0.909
 fls_top-base,period_ns,0.909
 fls_top-base,power_mw,137.808
-fls_top-base,setup_slack_ns,-0.002057
+fls_top-base,setup_slack_ns,0.017364
 fls_top-base,synth_cells,10886
 fls_top-base,timed_endpoints,29327
-fls_top-base,wire_length_um,354726
+fls_top-base,wire_length_um,354725
 fls_top-narrow,bench_cycles,3078
 fls_top-narrow,bench_latency_cycles,13
 fls_top-narrow,bench_throughput_pct,100
