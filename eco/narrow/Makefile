@@ -186,11 +186,14 @@ HANDOFF := $(ROOT)/build/handoff/fls_top_narrow
 top_handoff = $(call narrow_orfs,fls_top) NARROW_VIEWS_DIR=$(VIEWS) run HANDOFF_DIR=$(HANDOFF)
 top_handoff_view = $(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl CORNERS=$(1) \
   ABSTRACT_ODB=6_final.odb ABSTRACT_DIR=$(HANDOFF) RUN_LOG_NAME_STEM=handoff_$(1)
+# (one word each: a line break inside the quotes reached the session as part
+# of the port's file name)
+TYPICAL_LIBS := $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(ROOT)/build/flow/views/fls_port/fls_port_typical.lib \
+  $(VIEWS)/fls_switch/fls_switch_typical.lib
 .PHONY: handoff
 handoff: $(TOP)/6_final.gds
 	$(call top_handoff_view,slow)
-	$(call top_handoff_view,typical) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) \
-	  $(ROOT)/build/flow/views/fls_port/fls_port_typical.lib $(VIEWS)/fls_switch/fls_switch_typical.lib'
+	$(call top_handoff_view,typical) TYPICAL_LIB_FILES='$(TYPICAL_LIBS)'
 	$(call top_handoff_view,fast)
 	$(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=func RUN_LOG_NAME_STEM=handoff_func
 	$(top_handoff) RUN_SCRIPT=$(ROOT)/flow/common/handoff.tcl SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=handoff_shift
