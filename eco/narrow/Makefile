@@ -148,9 +148,17 @@ $(TOP)/5_2_route_setup.odb: $(TOP)/5_2_route_hook.odb
 # Slews that no driver size clears (eco/narrow/top_split.tcl: the far half of
 # a net's loads behind a buffer of their own, routed on span guides); then
 # fill
-$(TOP)/5_route.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
+$(TOP)/5_2_route_split.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
 	cp $(TOP)/5_2_route_setup.odb $(TOP)/5_2_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_split.tcl RUN_LOG_NAME_STEM=5_split $(DETOUR) ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L
+	cp $(TOP)/5_2_route.odb $@
+# Setup by driver size at base's 20 ps margin for flat timing
+# (eco/narrow/top_size.tcl; narrow ECO run 6c: flat -0.5 ps at two clock gate
+# enables, where the swaps found no gain); then fill
+$(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
+	cp $(TOP)/5_2_route_split.odb $(TOP)/5_2_route.odb
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_size.tcl RUN_LOG_NAME_STEM=5_size $(DETOUR) \
+	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	sha256sum --quiet -c $(TOP)/port_files.sha256
