@@ -91,7 +91,7 @@ west     none                                    0
   register block, which stands over port 3 once the east reserve is gone (the
   late change keeps their order; at base's heights the read data crossed
   about 130 um). The other 3,209 pins keep base's coordinates (``make
-  pin-moves`` on narrow ECO run 5d's routed database; ``doc/pins/fls_top_narrow.txt``).
+  pin-moves`` on narrow ECO run 6d's routed database, as on run 5d's; ``doc/pins/fls_top_narrow.txt``).
 
 
 Clock and reset
@@ -195,22 +195,19 @@ sign-off's ``frozen`` check against base's routed databases.
 Open items
 ----------
 
-- Neither top is signed off. Base's top (sign-off run 10 on top run 15b)
-  misses setup at SS by 2.4 ps on 2 endpoints (``ahb_haddr[2]`` into
-  ``u_regs``'s ``route_sel_q``); hold, slews, drc, lvs and the rest pass; its
-  IR row is a tool limit with the project's solve standing in; its die is
-  83,611 um2 against 80,000.
+- Neither top is signed off, though timing, electrical, drc and lvs pass
+  on both. Base's top (sign-off run 12 on top run 15d): setup at SS +17.4
+  ps, hold +6.5 ps; open on its IR row, a tool limit with the project's
+  solve standing in (0.962% / 1.092%), its die (83,611 um2 against 80,000)
+  and the port's OPEN verdict. The narrow top (narrow top sign-off run 3 on
+  narrow ECO run 6d): setup +6.9 ps, hold +7.7 ps, the frozen netlist and
+  pins pass; open on the same IR tool limit (stand-in 0.962% / 1.186%), its
+  die (75,250 um2 against 72,000) and the port's verdict.
 - The port partition passes every check but its die-area goal (10,518.6 um2
   against 9,650). The switch passes in both revisions.
-- The narrow top is routed (narrow ECO run 5d) but not signed off: the
-  route ECO left detoured nets (setup at SS -201.7 ps at
-  ``u_switch/in3_flit[17]``, 82 slews), its IR row is the tool limit of base
-  with no stand-in solve yet, and its hand-off views were not made this
-  session. Hold, drc, lvs, the frozen netlist and pins pass, and every scan
-  chain flushes.
-- Flat timing of base misses setup at SS by 19.5 ps on 3 endpoints (hold
-  and shift pass); the flat clock measure misses on the partitions' own trees
-  and the crossings (above).
+- Flat timing passes in both revisions and modes (func setup at SS +0.2 ps
+  base, +1.5 ps narrow). The flat clock measure misses on the partitions' own trees, the top tree and the
+  crossings (above), in both revisions.
 
 
 Coherence engine

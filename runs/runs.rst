@@ -672,3 +672,43 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 markers; 82 slews at SS on the route ECO's detours
      - 407.462 x 184.68 die; AHB field +70.416 um; flat skew 97.9 ps, insertion 548.8 ps; scan 36 of 36
      - narrow_eco
+   * - fls_top narrow ECO run 6a: route ECO detours on span guides (capacitance test)
+     - d8c581d (its detour step's first form)
+     - GDS (not signed off)
+     - +6.0 (flow's extracted timing)
+     - 
+     - +8.6 (flow)
+     - 0
+     - 0 markers; 76 slews at SS on the pin buffers' detours
+     - 13 detours routed again on span guides
+     - narrow_eco
+   * - fls_top narrow ECO run 6b: guides out of the pins' box by over 60 um are detours too; later setup passes
+     - d8c581d
+     - GDS (not signed off)
+     - +6.5 (flow)
+     - 
+     - +7.7 (flow)
+     - 0
+     - 0 markers; 39 slews on net5175
+     - 50 detours routed again; 18 hold buffers out
+     - narrow_eco
+   * - fls_top narrow ECO run 6c: split of the slew net no size clears
+     - d8c581d
+     - GDS; narrow top sign-off run 2, SIGNOFF OPEN (ir tool row, levels, goals)
+     - +6.7 (sign-off); flat -0.5
+     - 0 (sign-off); flat -0.5
+     - +7.7 (sign-off); flat +1.9
+     - 0
+     - 0 markers
+     - 407.462 x 184.68 die; 1,125 SL cells of 101,090 (1.11%); flat skew 98.7 ps, insertion 548.8 ps
+     - narrow_eco
+   * - fls_top narrow ECO run 6d: setup by driver size at a 20 ps margin for flat timing
+     - 11267ae
+     - GDS; narrow top sign-off run 3, SIGNOFF OPEN (ir tool row, levels, goals); hand-off views
+     - +6.9 (sign-off); flat +1.5
+     - 0 (sign-off); flat 0
+     - +7.7 (sign-off); flat +1.9
+     - 0
+     - 0 markers
+     - 4 buffers sized up; 1,125 SL cells of 101,090 (1.11%); flat skew 98.7 ps, insertion 548.8 ps; scan 36 of 36
+     - narrow_eco

@@ -73,7 +73,7 @@ fls_top-narrow,bench_latency_cycles,13
 fls_top-narrow,bench_throughput_pct,100
 fls_top-narrow,bench_window_from_ns,349
 fls_top-narrow,bench_window_to_ns,2401
-fls_top-narrow,cell_area_um2,3212.21
+fls_top-narrow,cell_area_um2,3212.57
 fls_top-narrow,core_area_um2,73969.9
 fls_top-narrow,die_area_um2,75250.1
 fls_top-narrow,excepted_endpoints,4
@@ -81,8 +81,8 @@ fls_top-narrow,exceptions,6
 fls_top-narrow,hold_slack_ns,0.007719
 fls_top-narrow,max_delays_ns,0.909
 fls_top-narrow,period_ns,0.909
-fls_top-narrow,power_mw,138.712
-fls_top-narrow,setup_slack_ns,0.006693
+fls_top-narrow,power_mw,138.711
+fls_top-narrow,setup_slack_ns,0.006926
 fls_top-narrow,synth_cells,10886
 fls_top-narrow,timed_endpoints,29329
-fls_top-narrow,wire_length_um,394526
+fls_top-narrow,wire_length_um,394531
