@@ -337,7 +337,11 @@ netlist and SPEF alone (neither script is in the repository)::
   8 to 26 ps over it, since the ports' own trees (224.7 ps) are shorter
   than the switch's (281.5 ps) and the top balances the two. The script's
   reading is kept for release 1.0 and listed as a weakness
-  (``signoff/pending``, clock_flat).
+  (``signoff/pending``, clock_flat). After release 1.0's commit the script
+  judges the top tree at the partition clock pins alone, prints each pin's
+  arrival and the top's own registers, and leaves those registers to the
+  insertion and crossing bars (see "The top tree bar after release 1.0"
+  below).
 - The ports' own skew (57.6 ps). The latest port registers are the receive
   buffer's outputs (``u_rx_buf/out_data_q``); the earliest are the credit
   registers of the receive check (``sw_crd_inc``). Both sit under level-2
@@ -397,3 +401,31 @@ in the leaf nets, which the global router leaves on M2 and M3 and whose
 routed RC the estimate under-reads. Leaf nets held on M4 and above (a
 route rule or guides of their own), or leaves that do not cross the SRAM
 field, are the changes that follow from this; neither was tried here.
+
+The top tree bar after release 1.0
+----------------------------------
+
+``scripts/measure_clock.tcl`` now judges "top tree (partition clock pins)":
+the latest first-cell arrival behind the five partition clock pins, against
+the specification's 300 ps for the mux and top tree, which with a
+partition's own 250 ps and 45 ps spare makes the 595 ps to a partition
+register. It prints each pin's arrival and the span of the top's own
+registers, which the insertion bar over all levels and the crossing bar
+(25 ps to the partition registers they talk to) judge. ``make
+measure-clock`` on top sign-off run 12's outputs (top run 15d, the port's
+and switch's sign-off outputs of the rebuild of 2026-12-22), 2026-12-23::
+
+    top registers: 4506 flops, arrival 456.6 to 497.3 ps, judged by insertion and crossings
+    clock pin of u_port0: first cells at 308.2 ps
+    clock pin of u_port1: first cells at 325.9 ps
+    clock pin of u_port2: first cells at 308.5 ps
+    clock pin of u_port3: first cells at 316.9 ps
+    clock pin of u_switch: first cells at 235.5 ps
+    top tree (partition clock pins)      325.9 ps  (at most 300)  FAIL  u_port1/clk
+    measure_clock: FAIL (u_port0 skew 57.6 ps; ... top tree (partition
+    clock pins) 325.9 ps; ... u_switch to top registers 50.3 ps)
+
+Every other line is as before. The bar still fails, by 8 to 26 ps at the
+ports' pins: the ports' own trees are 57 ps shorter than the switch's, and
+the top balances them by clocking the ports later.
+

@@ -232,18 +232,34 @@ if {!$flat} {
   judge "skew, all levels" [expr {$high - $low}] [dict get $limits skew] "$early to $late"
 
   # TOP TREE AND PARTITION TREES
+  # The specification's budget (Clocking) sums along the path to a partition
+  # register: mux and top tree 300 ps to the partition's clock pin, its own
+  # tree 250 ps, 45 ps spare. The top's own registers sit within 25 ps of the
+  # partition registers they talk to, so at about the partitions' full
+  # insertion, not within the 300 ps; they are judged by the insertion over
+  # all levels and by the crossings below, and shown here.
   set top_flops [lmap pin $flops {expr {[top_own [get_full_name $pin]] ? $pin : [continue]}}]
-  lassign [spread $top_flops] - - top_high - top_late
-  set top_tree $top_high
+  if {[llength $top_flops] == 0} {
+    cannot_run "no flop of the top's own logic is clocked"
+  }
+  lassign [spread $top_flops] top_low - top_high top_early top_late
+  puts [format "top registers: %d flops, arrival %.1f to %.1f ps (%s to %s), judged by insertion and crossings" \
+    [llength $top_flops] $top_low $top_high $top_early $top_late]
+  set top_tree 0.0
+  set top_tree_at ""
   dict for {instance master} $partitions {
     set pin_arrival [clock_pin_arrival $instance/clk]
-    set top_tree [expr {max($top_tree, $pin_arrival)}]
+    puts [format "clock pin of %s: first cells at %.1f ps" $instance $pin_arrival]
+    if {$pin_arrival > $top_tree} {
+      set top_tree $pin_arrival
+      set top_tree_at $instance/clk
+    }
     lassign [clock_pins $instance] own_flops
     lassign [spread $own_flops] own_low - own_high own_early own_late
     judge "$instance own tree" [expr {$own_high - $pin_arrival}] [dict get $limits partition_tree] $own_late
     judge "$instance skew" [expr {$own_high - $own_low}] [dict get $limits partition_skew] "$own_early to $own_late"
   }
-  judge "top tree (top flops, partition pins)" $top_tree [dict get $limits top_tree] ""
+  judge "top tree (partition clock pins)" $top_tree [dict get $limits top_tree] $top_tree_at
 
   # TOP TO PARTITION
   dict for {instance master} $partitions {
