@@ -177,3 +177,76 @@ earlier, with 52 leaves on the free branch in place of 135 and one buffer
 level fewer. So the 20 um limit serves the port, whose registers are all
 on one free branch, and not the switch, whose gated and free branches the
 builder balances apart.
+
+Leaf clusters in the flow (build of 2026-12-23)
+-----------------------------------------------
+
+After release 1.0's commit, ``flow/fls_port/config.mk`` sets
+``CTS_CLUSTER_DIAMETER = 20``, and the port's tree was built again from its
+placed database of the rebuild of 2026-12-22 (placement unchanged), 4
+threads, in the build of 2026-12-23, then signed off (``make
+signoff-fls_port``, 4 jobs).
+
+First run, clusters alone: sign-off gave **SIGNOFF FAIL** on ``clocks``:
+the clock pin of ``u_rx_buf/out_data_q[107]`` read 60.3 ps of slew at TT
+in both modes, against 60 ps (1 of 1,498 pins), and on ``record`` (power
+27.604 mW against the recorded 28.293 mW, a changed design). The port's
+skew was 33.1 ps (``make measure-clock``'s script on that run's netlist and
+SS extraction, own tree 185.1 ps), as in scratch run clk1. The builder had
+again left ``out_data_q[107]`` on a leaf (``clknet_leaf_1_clk``) whose
+nearest other sink stands 20.7 um off and whose other 28 registers sit 21
+to 28 um north, in spite of the 20 um limit: scratch run clk1 had the same
+leaf, and its slew was not judged there.
+
+``flow/fls_port/cts_repair.tcl`` then gained a step ahead of the chain
+restitch, ``split_lone_sinks``: a register whose nearest other sink on its
+leaf is farther than 15 um moves to a clock buffer of its own beside it, of
+the leaf buffer's cell, fed from the leaf buffer's input, so that it keeps
+its level. A first try at 10 um moved six registers, and the global route
+that followed stopped with ``[ERROR GRT-0183] Net net3573: heap underflow
+during 3D maze routing`` on a net of the design repair; the router's error
+is known upstream (OpenROAD issues 3494, 10156 and 10273, a recovery
+merged in pull request 11404, not in the installed build). At 15 um three
+registers move (``u_rx_buf/out_data_q[84]``, 20.1 um from its leaf's
+nearest sink; ``u_tx_framer/wr_flit[279]``, 15.7 um;
+``u_rx_buf/out_data_q[107]``, 20.7 um) and the flow runs to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run 1.0 (06078cb, stock clusters)
+     - 20 um clusters and lone sinks split
+   * - tree stage, SS arrival min / mean / max (ps), placement parasitics
+     - not read
+     - 188.5 / 199.4 / 208.5
+   * - own tree, skew at SS on sign-off's extraction (ps)
+     - 224.8, 57.6 (FAIL)
+     - 181.9, 32.8 (PASS)
+   * - sign-off ``clocks``
+     - PASS
+     - PASS (10 of 10)
+   * - setup, hold at sign-off (ps)
+     - +13.0, +5.8
+     - +5.6, +8.9
+   * - hold buffers (``scripts/hold_buffers.tcl``): all, inputs, hops
+     - 1,056, 1,014, 19
+     - 1,371, 1,319, 17
+   * - power (mW)
+     - 28.29
+     - 27.58
+   * - verdict
+     - SIGNOFF OPEN (goals)
+     - SIGNOFF FAIL on ``record`` alone (27 passed; open: goals), before the
+       run with ``--record``
+
+The skew now meets the 40 ps budget on sign-off's extraction, with the
+latest register ``u_tx_framer/phy_tx_flit[1]``. The tree is 43 ps shorter,
+which widens the gap to the switch's tree that the top must balance. The
+inputs take 305 more hold buffers. Register arrivals at SS on sign-off's
+extraction are 188.0 / 203.8 / 220.7 ps (min / mean / max), against 198.1 /
+211.8 / 255.7 ps; port budgets count from the mean arrival, and the
+earliest register now sits 15.8 ps before it against 13.7 ps, but which
+inputs took the new buffers was not read. The top has
+not yet been built on this port; the flat clock and the crossings are
+measured when it is.

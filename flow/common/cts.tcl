@@ -27,3 +27,12 @@ foreach net [dict values $clock_nets] {
   }
 }
 puts "SRAM clock pins off the tree: [llength $::sram_clock_pins]"
+
+# CLOCK GATE CLONES
+# Where a level sets CTS_GATE_CLONE_SPAN (flow/fls_switch/config.mk), each
+# clock gate whose registers span more than that many um is cloned
+# (flow/common/clock_gates.tcl).
+if {[info exists ::env(CTS_GATE_CLONE_SPAN)] && $::env(CTS_GATE_CLONE_SPAN) ne ""} {
+  source [file join $::env(FLOW_COMMON) clock_gates.tcl]
+  clone_clock_gates $::env(CTS_GATE_CLONE_SPAN)
+}

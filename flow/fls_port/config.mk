@@ -43,6 +43,12 @@ export PLACE_DENSITY = 0.62
 # is repaired once the SDC has been read again with the tree built, so port
 # budgets count from the registers' mean arrival.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 20 um, so that each leaf stays inside one channel
+# between SRAM slices: the builder's own clustering put a receive-buffer
+# register on a leaf whose other registers stood 27 um away across a replay
+# SRAM, and the port's own skew read 57.6 ps at SS against 40 ps (scratch run
+# clk1: 33.3 ps; runs/fls_port_clock_tree.rst)
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

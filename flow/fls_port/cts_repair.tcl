@@ -154,10 +154,87 @@ proc restitch_chain {bterm bit} {
   return [list $before [expr {[dict size $leaves] - 1}]]
 }
 
+# LONE LEAF SINKS
+# The builder's clustering can leave a register on a leaf whose other sinks
+# stand far off: with 20 um clusters, u_rx_buf/out_data_q[107], in the
+# channel between replay SRAM slices 0 and 1, stayed on a leaf whose 29 other
+# registers stand 21 to 28 um north, and its clock pin's slew at TT read
+# 60.3 ps against sign-off's 60 ps. Each register sink whose nearest other
+# sink on its leaf is farther than gap_um (Manhattan) moves to a clock buffer
+# of its own beside it, of the leaf buffer's cell and fed from the leaf
+# buffer's input, so that it keeps the leaf's level. Returns the number of
+# sinks moved.
+proc split_lone_sinks {gap_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $dbu)}]
+  set moved 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set lone {}
+    foreach sink $sinks {
+      lassign $sink x y iterm
+      set nearest -1
+      foreach other $sinks {
+        if {[lindex $other 2] eq $iterm} {
+          continue
+        }
+        set distance [expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $gap} {
+        lappend lone [list $x $y $iterm $nearest]
+      }
+    }
+    foreach sink $lone {
+      lassign $sink x y iterm nearest
+      set name "[$driver getName]_lone$moved"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set out [odb::dbNet_create $block clknet_$name]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $out
+      $iterm disconnect
+      $iterm connect $out
+      utl::info FLW 954 [format "clock: %s moved from %s (nearest sink on it %.1f um off) to %s" \
+        [[$iterm getInst] getName] [$net getName] [expr {double($nearest) / $dbu}] $name]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # tests/flow/chain_restitch_test.tcl reads the procedures alone
 if {[info exists ::chain_procs_only]} {
   return
 }
+# 15 um: a sink that far from every other sink of its leaf stands outside any
+# group of the 20 um that config.mk gives the builder's leaf clusters. (At
+# 10 um six sinks moved, and the global route that followed stopped with
+# GRT-0183, heap underflow in the 3D maze route, on a net of the design
+# repair: a router error, runs/fls_port_clock_tree.rst.)
+puts "FIGURE cts_lone_sinks_moved [split_lone_sinks 15]"
 lassign [restitch_chains] hops_before hops_after
 utl::info FLW 953 "chains: hops between leaves $hops_before -> $hops_after"
 

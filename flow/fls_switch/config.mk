@@ -35,6 +35,18 @@ export PLACE_DENSITY = 0.56
 # read again with the tree built, so port budgets count from the registers'
 # mean arrival.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock gates cloned per 30 um of their registers' span
+# (flow/common/clock_gates.tcl): each of the 15 gates clocks about 264
+# registers over 117 to 123 um of the partition's height, and under each the
+# builder made three levels and the balance padded the free branch with
+# three delay buffers, for an own tree of 281.5 ps against 250 ps. Scratch
+# runs from base's placement, judged at the tree and at global route (SS,
+# derates 1.0): no clones 274.3 / 289.3 / 310.4 ps (min / mean / max), 36.1
+# ps spread, 928 hold buffers at the tree; 30 um 257.0 / 269.9 / 288.1 ps,
+# 31.1 ps, 666 buffers; 60 um no gain at the tree (max 298.3 ps); 20 um no
+# more than 30 um (mean 261.0 ps against 255.8 ps at the tree).
+# runs/fls_switch_clock_tree.rst
+export CTS_GATE_CLONE_SPAN = 30
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
