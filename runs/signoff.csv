@@ -4,35 +4,35 @@ fls_port,bench_latency_cycles,13
 fls_port,bench_throughput_pct,100
 fls_port,bench_window_from_ns,349
 fls_port,bench_window_to_ns,2401
-fls_port,cell_area_um2,1803.84
+fls_port,cell_area_um2,1803.09
 fls_port,core_area_um2,10354.1
 fls_port,die_area_um2,10518.6
 fls_port,excepted_endpoints,0
 fls_port,exceptions,2
-fls_port,hold_slack_ns,0.00583
+fls_port,hold_slack_ns,0.008892
 fls_port,period_ns,0.909
-fls_port,power_mw,28.2931
-fls_port,setup_slack_ns,0.01302
+fls_port,power_mw,27.579
+fls_port,setup_slack_ns,0.005585
 fls_port,synth_cells,9337
 fls_port,timed_endpoints,8658
-fls_port,wire_length_um,175065
+fls_port,wire_length_um,172545
 fls_switch,bench_cycles,3078
 fls_switch,bench_latency_cycles,13
 fls_switch,bench_throughput_pct,100
 fls_switch,bench_window_from_ns,349
 fls_switch,bench_window_to_ns,2401
-fls_switch,cell_area_um2,4272.63
+fls_switch,cell_area_um2,4314
 fls_switch,core_area_um2,9475.6
 fls_switch,die_area_um2,9636.8
 fls_switch,excepted_endpoints,0
 fls_switch,exceptions,2
-fls_switch,hold_slack_ns,0.00325
+fls_switch,hold_slack_ns,0.001865
 fls_switch,period_ns,0.909
-fls_switch,power_mw,11.6602
-fls_switch,setup_slack_ns,0.005535
+fls_switch,power_mw,12.0803
+fls_switch,setup_slack_ns,0.007152
 fls_switch,synth_cells,25022
-fls_switch,timed_endpoints,24438
-fls_switch,wire_length_um,237479
+fls_switch,timed_endpoints,24536
+fls_switch,wire_length_um,237238
 fls_switch-narrow,bench_cycles,3078
 fls_switch-narrow,bench_latency_cycles,13
 fls_switch-narrow,bench_throughput_pct,100
