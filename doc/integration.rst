@@ -195,6 +195,8 @@ sign-off's ``frozen`` check against base's routed databases.
 Open items
 ----------
 
+- Release 1.0 (tag ``v1.0``, commit 06078cb) ships these views; its release
+  run repeats every figure below (``runs/release_1_0.rst``).
 - Neither top is signed off, though timing, electrical, drc and lvs pass
   on both. Base's top (sign-off run 12 on top run 15d): setup at SS +17.4
   ps, hold +6.5 ps; open on its IR row, a tool limit with the project's

@@ -158,12 +158,12 @@ gives the sign-off figure to the tenth.
 
 The 20 um limit keeps each leaf inside one channel, and the builder then
 groups about 29 registers a leaf. The port's skew passes its budget and its
-latest registers come 27 ps earlier, which also shortens the crossings to
-the top's repeater flops (``u_rep_in0``, ``u_rep_in3``). The change is not
-in the flow yet: release 1.0's run had been started at commit 06078cb with
-base's tree, and a new port tree changes the port's views and with them
-both tops. It is the first change after that release
-(``signoff/pending``, clock_flat).
+latest registers come 27 ps earlier, which should also shorten the
+crossings to the top's repeater flops (``u_rep_in0``, ``u_rep_in3``; not
+yet measured at a top). The change was kept out of release 1.0, whose run
+had been started at commit 06078cb with base's tree, since a new port tree
+changes the port's views and with them both tops; it entered the flow after
+that release, with a step of its own ("Leaf clusters in the flow" below).
 
 The same setting on the switch (scratch run clk1 of fls_switch) was judged
 at global route only: its detailed route was stopped, since beside the
@@ -187,7 +187,7 @@ placed database of the rebuild of 2026-12-22 (placement unchanged), 4
 threads, in the build of 2026-12-23, then signed off (``make
 signoff-fls_port``, 4 jobs).
 
-First run, clusters alone: sign-off gave **SIGNOFF FAIL** on ``clocks``:
+First run (clk2), clusters alone: sign-off gave **SIGNOFF FAIL** on ``clocks``:
 the clock pin of ``u_rx_buf/out_data_q[107]`` read 60.3 ps of slew at TT
 in both modes, against 60 ps (1 of 1,498 pins), and on ``record`` (power
 27.604 mW against the recorded 28.293 mW, a changed design). The port's
@@ -206,7 +206,7 @@ its level. A first try at 10 um moved six registers, and the global route
 that followed stopped with ``[ERROR GRT-0183] Net net3573: heap underflow
 during 3D maze routing`` on a net of the design repair; the router's error
 is known upstream (OpenROAD issues 3494, 10156 and 10273, a recovery
-merged in pull request 11404, not in the installed build). At 15 um three
+merged in pull request 11404; the installed build still stops on it). At 15 um (run clk3) three
 registers move (``u_rx_buf/out_data_q[84]``, 20.1 um from its leaf's
 nearest sink; ``u_tx_framer/wr_flit[279]``, 15.7 um;
 ``u_rx_buf/out_data_q[107]``, 20.7 um) and the flow runs to GDS.

@@ -94,7 +94,7 @@ of clock pin and root wire.
 Run of record
 -------------
 
-The flow's switch with 30 um clones (``flow/fls_switch/config.mk``), its
+Run gc30: the flow's switch with 30 um clones (``flow/fls_switch/config.mk``), its
 tree built again from base's placed database of the rebuild of 2026-12-22
 (the placement does not change), 4 threads, in the build of 2026-12-23, to
 GDS and views; then ``make signoff-fls_switch`` (4 jobs). Its tree stage

@@ -722,13 +722,53 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 markers
      - own skew 33.3 ps (base 57.6 ps), tree 185.3 ps; 15,193 cells, 46.77%
      - fls_port_clock_tree
-   * - release run 1.0, clean clone (port, switch, base top, narrow switch so far)
-     - 06078cb
-     - port and switch signed off as before (OPEN goals / PASS); base top at its setup passes; narrow switch GDS
-     - port +13.0, switch +5.5 (sign-off)
+   * - release run 1.0, clean clone: both revisions, then one make -j3 signoff, handoff, pin orders
+     - 06078cb (tag v1.0)
+     - GDS of every level; port OPEN (goals), switch PASS, base top OPEN (ir tool, levels, goals), narrow switch PASS, narrow top OPEN (ir tool, levels, goals); hand-off views
+     - port +13.0, switch +5.5, top +17.4; narrow switch +12.05, top +6.9 (sign-off)
      - 0
-     - port +5.8, switch +3.3 (sign-off)
+     - port +5.8, switch +3.3, top +6.5; narrow switch +2.7, top +7.7 (sign-off)
      - 0
      - 0 markers
-     - figures equal the rebuild of 2026-12-22 and top run 15d where compared
+     - figures equal the rebuild of 2026-12-22, top run 15d, narrow runs 4 and 6d; record passes at every level
      - release_1_0
+   * - fls_port run clk2: 20 um leaf clusters (build of 2026-12-23, from base's placement)
+     - f3dce68 without the lone-sink step
+     - GDS; sign-off SIGNOFF FAIL (clocks: clock-pin slew 60.3 ps at TT at u_rx_buf/out_data_q[107]; record)
+     - +9.8 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 markers
+     - own skew 33.1 ps, tree 185.1 ps
+     - fls_port_clock_tree
+   * - fls_port run clk3: 20 um clusters, lone sinks (nearest leaf-mate over 15 um) on their own buffer
+     - f3dce68
+     - GDS; sign-off SIGNOFF OPEN (goals), run with --record
+     - +5.6 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0 markers
+     - own skew 32.8 ps, tree 181.9 ps; 1,371 hold buffers; a first try at 10 um stopped at global route with GRT-0183
+     - fls_port_clock_tree
+   * - fls_switch scratch runs s20, s30, s60: clock gates cloned per span (from base's placement, 2 threads)
+     - 7916db6 + CTS_GATE_CLONE_SPAN
+     - tree (s20, s60); global route (s30)
+     - +0.2 to +0.3 (tree)
+     - 0
+     - +9.8 to +10.0 (tree)
+     - 
+     - 
+     - s30 at global route 257.0 / 269.9 / 288.1 ps, spread 31.1 ps (no clones 274.3 / 289.3 / 310.4 ps, 36.1 ps)
+     - fls_switch_clock_tree
+   * - fls_switch run gc30: clock gates cloned per 30 um (build of 2026-12-23, from base's placement)
+     - f3dce68
+     - GDS; sign-off SIGNOFF PASS, run with --record
+     - +7.2 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0 markers
+     - own tree 254.4 ps, skew 35.1 ps; 884 hold buffers; 64 clock gates
+     - fls_switch_clock_tree

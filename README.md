@@ -18,38 +18,53 @@ reserve.*
 
 ## Status
 
-Release run 1.0 (`runs/release_1_0.rst`) is under way at commit 06078cb, from
-a clean clone with an empty `build/`: it has rebuilt `fls_port` (SIGNOFF OPEN,
-28 passed, open only on its die-area goal), `fls_switch` (SIGNOFF PASS, 28
-passed) and `fls_switch-narrow` (SIGNOFF PASS, 29 passed) to the same figures
-as below, `record` passing, and the base top to GDS with its stages' figures
-equal to top run 15d's; the base top's sign-off, the narrow top, its
-sign-off and the scripts are still to run. The clock findings of 2026-12-23 (`runs/fls_top_clock_tree.rst`,
-`runs/fls_port_clock_tree.rst`) are recorded and not yet in the flow: leaf
-clusters of at most 20 um give the port 33.3 ps of skew (from 57.6 ps) in a
-scratch run to GDS, and do not serve the switch.
+Release 1.0 is tagged `v1.0` on commit 06078cb: one `make -j3 signoff` of
+both revisions from a clean clone with an empty `build/`, resumed in the
+same clone after one detailed route was ended for memory and one by the
+end of a working session (`runs/release_1_0.rst`, release notes in
+`doc/release.rst`). Its verdicts equal the table below, figure for figure,
+with `record` passing at every level: fls_port SIGNOFF OPEN (28 passed;
+goals), fls_switch SIGNOFF PASS (28), fls_top-base SIGNOFF OPEN (28
+passed; ir, levels, goals), fls_switch-narrow SIGNOFF PASS (29),
+fls_top-narrow SIGNOFF OPEN (29 passed; ir, levels, goals). `make handoff`
+built both revisions' views there, and `make pin-orders` wrote `doc/pins/`
+again byte for byte.
 
-The table below comes from the build of 2026-12-23, which kept the
-partitions and the narrow switch of the second rebuild of 2026-12-22 (every
-result built again from committed files into an empty `build/`), and made
-base's top runs 15c and 15d and narrow ECO runs 6a to 6d (each from run 5d's
-route ECO database). Each sign-off run was made with `--record`
-(`runs/signoff.csv`). Commits are named per figure; the README's own commit
-is the one that carries this text.
+After the release (commits 7916db6 to the README's own): `make
+measure-clock` judges the top tree at the partition clock pins (325.9 ps
+against 300 ps on top run 15d, where it read 497.3 ps with the top's own
+registers); the port's tree has leaves at most 20 um across with lone
+sinks on buffers of their own (own skew 57.6 -> 32.8 ps, met), and the
+switch's clock gates are cloned per 30 um (own tree 281.5 -> 254.4 ps
+against 250 ps, skew 43.7 -> 35.1 ps, met), both signed off again with
+`--record` (port OPEN on its die-area goal alone, switch PASS;
+`runs/fls_port_clock_tree.rst`, `runs/fls_switch_clock_tree.rst`). No top
+has yet been built on these partitions, so the top and flat figures below
+are release 1.0's; top run 16, the base top on them at 8 threads, was
+started in the build cache and had not ended when this text was written.
+
+The table below is release run 1.0's (`runs/release_1_0.rst`): every
+level built from commit 06078cb into an empty `build/` of a clean clone,
+then one `make -j3 signoff` there on 2026-12-23. Its figures equal those of
+the earlier runs named in the table, which made `runs/signoff.csv` with
+`--record`; `record` passes at every level. The figures of the Targets
+table below name their runs; the README's own commit is the one that
+carries this text.
 
 **Signed off (SIGNOFF PASS): `fls_switch` (base) and `fls_switch-narrow`.
 Not signed off: `fls_port` (SIGNOFF OPEN, its die-area goal alone),
 `fls_top-base` and `fls_top-narrow` (SIGNOFF OPEN each: timing, electrical,
 drc and lvs pass; open on the 'tool:' ir row, the port's OPEN verdict under
-levels, and the die-area goal). Release 1.0 is not tagged.**
+levels, and the die-area goal). Release 1.0 is tagged `v1.0` with these
+verdicts.**
 
-| level, revision | verdict | run | commit of the flow |
-|---|---|---|---|
-| fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | route run 11b's flow, rebuilt | a3c3687 |
-| fls_switch | SIGNOFF PASS: 27 passed | route run 3's flow, rebuilt | a3c3687 |
-| fls_top-base | SIGNOFF OPEN: 27 passed; open: ir (tool: 3.18% / 3.32%), levels (fls_port OPEN), goals (die 83,611 um2) | top run 15d, sign-off run 12 | f53af22 |
-| fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 4, sign-off run 5 | d113468 (the narrow flow of a3c3687) |
-| fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir (tool: 3.18% / 3.32%), levels (fls_port OPEN), goals (die 75,250 um2) | narrow ECO run 6d, narrow top sign-off run 3 | 11267ae |
+| level, revision | verdict, release run 1.0 (06078cb) | the same figures as |
+|---|---|---|
+| fls_port | SIGNOFF OPEN: 28 passed; open: goals (die 10,518.6 um2 against 9,650) | route run 11b's flow, rebuild of 2026-12-22 |
+| fls_switch | SIGNOFF PASS: 28 passed | route run 3's flow, rebuild of 2026-12-22 |
+| fls_top-base | SIGNOFF OPEN: 28 passed; open: ir (tool: 3.18% / 3.32%), levels (fls_port OPEN), goals (die 83,611 um2) | top run 15d, sign-off run 12 |
+| fls_switch-narrow | SIGNOFF PASS: 29 passed | narrow ECO run 4, sign-off run 5 |
+| fls_top-narrow | SIGNOFF OPEN: 29 passed; open: ir (tool: 3.18% / 3.32%), levels (fls_port OPEN), goals (die 75,250 um2) | narrow ECO run 6d, narrow top sign-off run 3 |
 
 ## Targets
 
@@ -64,7 +79,7 @@ levels, and the die-area goal). Release 1.0 is not tagged.**
 | die area (goals) | port 9,650, switch 10,400, top 80,000 um2; narrow switch 9,380, top 72,000 um2 | 10,518.6 / 9,636.8 / 83,611 um2 | switch 8,476.8 um2; top 75,250 um2 | sign-off goals |
 | channels between partitions | at most 12 um | 10.224 to 10.368 um; row to north strip 11.296 um | the same (PASS, run 6d) | `make measure-channels` |
 | outline | about 2.5:1, long edge south; narrow 0.9 of base's aspect | 452.736 x 184.68 um (2.45:1) | 407.462 x 184.68 um (2.21:1) | floorplans |
-| insertion delay, skew (flat) | at most 595 ps and 100 ps over all levels; 25 ps partition to top registers | insertion 550.7 ps and skew 94.0 ps (met, top run 15d); the ports' own skew 57.6 ps against 40 ps, the switch's tree 281.5 ps and 43.7 ps against 250 ps and 40 ps, the top tree 497.3 ps against 300 ps, partition to top registers 28.5 to 73.1 ps against 25 ps (FAIL) | 548.8 ps and 98.7 ps (met); the narrow switch's tree 285.1 ps, the top tree 495.6 ps, crossings 29.3 to 89.9 ps (FAIL), run 6d | `make measure-clock` |
+| insertion delay, skew (flat) | at most 595 ps and 100 ps over all levels; 25 ps partition to top registers | insertion 550.7 ps and skew 94.0 ps (met, top run 15d); the ports' own skew 57.6 ps against 40 ps, the switch's tree 281.5 ps and 43.7 ps against 250 ps and 40 ps, the top tree at the partition clock pins 325.9 ps against 300 ps (the script at 06078cb read 497.3 ps with the top's own registers), partition to top registers 28.5 to 73.1 ps against 25 ps (FAIL); after the release the port's own skew 32.8 ps and the switch's tree 254.4 ps and skew 35.1 ps (partition runs clk3 and gc30, no top built on them yet) | 548.8 ps and 98.7 ps (met); the narrow switch's tree 285.1 ps, the top tree at the partition clock pins 324.0 ps (495.6 ps as read at 06078cb), crossings 29.3 to 89.9 ps (FAIL), run 6d | `make measure-clock`; the clock-pin figures by the script of 7916db6, on top sign-off run 12's outputs (base) and release run 1.0's (narrow) |
 | SLVT share | at most 28% of cells | 0.93% (939 of 101,399) | 1.11% (1,125 of 101,090) | `make measure-slvt` |
 | static IR drop | 3% per rail; 2.0% top, 1.0% partition | partitions 0.28% and 0.16%; top 0.962% (VDD) and 1.092% (VSS) by the project's solve, top plus partition at most 1.308% (PASS); sign-off's own 3.18% / 3.32% is a 'tool:' row | top 0.962% / 1.186% by the project's solve, sum at most 1.309% (PASS); sign-off's own 3.18% / 3.32% a 'tool:' row | sign-off; `make measure-ir-top measure-ir-sum` and the narrow Makefile's |
 | scan | every chain flushes | 36 of 36 chains flush on the routed netlists (`SCAN_STAGE=6_final tests/scan/run.sh`) | 36 of 36 chains flush (run 6d) | `tests/scan/run.sh` |
@@ -113,16 +128,21 @@ Open (rows in `signoff/pending`):
   missed global route three times), so fls_top 83,611 against 80,000 and
   the narrow top 75,250 against 72,000; fls_port utilization 46.8% against
   52%. The tops' `levels` check stays open on the port's OPEN verdict.
-- Flat clock (`make measure-clock`, both revisions): insertion and skew over
-  all levels meet 595 ps and 100 ps, but the ports' own skew (57.6 ps
-  against 40 ps), the switch's tree (281.5 ps base, 285.1 ps narrow,
-  against 250 ps), the top tree (497.3 / 495.6 ps against 300 ps) and the
-  crossings between partition and top registers (base 28.5 to 73.1 ps,
-  narrow 29.3 to 89.9 ps, against 25 ps) miss.
+- Flat clock (`make measure-clock`, both revisions, release 1.0): insertion
+  and skew over all levels meet 595 ps and 100 ps, but the ports' own skew
+  (57.6 ps against 40 ps), the switch's tree (281.5 ps base, 285.1 ps
+  narrow, against 250 ps), the top tree (at the partition clock pins 325.9
+  ps base and 324.0 ps narrow against 300 ps) and the crossings between partition and top
+  registers (base 28.5 to 73.1 ps, narrow 29.3 to 89.9 ps, against 25 ps)
+  miss. After the release the port's skew (32.8 ps) and the switch's (35.1
+  ps) meet their budgets and the switch's tree reads 254.4 ps; the tops
+  are still to be built on them.
 - Cell count 101,399 against about 113,000 (N_HOLD at its nearest setting).
-- Release 1.0 (`doc/release.rst`): not tagged, since neither top is signed
-  off and the clean release run at 06078cb has not ended
-  (`runs/release_1_0.rst`).
+- The narrow top's check of the port's files by content
+  (`make -f eco/narrow/Makefile check-port`) fails on the port's GDS after
+  any later call of the port's `-final` target: the flow's GDS merge reruns
+  and writes new dates into the file (the geometry is unchanged, an XOR
+  over all 35 layers is empty; `runs/release_1_0.rst`).
 - Mutant survivors in the switch's draw (three) and the top's (one), none
   observable at the top's pins (`runs/fls_switch_mutants.rst`).
 
