@@ -15,10 +15,10 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
         measure-ir-top measure-ir-sum ir-test final signoff clean flat flat-test flow-test sources sram-views \
-        check-phy-pins check-phy-pins-test narrow pin-orders pin-moves pin-moves-test handoff-base handoff-narrow
+        check-phy-pins check-phy-pins-test narrow pin-orders pin-moves pin-moves-test digest-test handoff-base handoff-narrow
 
 # CI
-test: lint unit pytest flat-test flow-test ir-test pin-moves-test fourstate function check-floorplan early
+test: lint unit pytest flat-test flow-test ir-test pin-moves-test digest-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -190,6 +190,12 @@ pin-moves-test:
 	python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_raised.txt > /dev/null
 	! python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_bad.txt > /dev/null
 	! python3 scripts/pin_moves.py tests/cases/pin_moves/base.txt tests/cases/pin_moves/narrow_uneven.txt > /dev/null
+
+# The narrow revision's digest of the port's files (scripts/file_digest.py):
+# a GDS written again with new dates passes; a moved box, a renamed cell, a
+# changed view, a cut GDS, a missing file and an unparsed line fail
+digest-test:
+	bash tests/flow/digest_test.sh
 
 # IMPLEMENTATION
 synth:

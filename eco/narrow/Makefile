@@ -82,20 +82,25 @@ TOP_VIEWS ?= $(VIEWS)
 PORT_FILES := $(ROOT)/build/flow/views/fls_port/fls_port.lef \
   $(foreach corner,slow typical fast,$(ROOT)/build/flow/views/fls_port/fls_port_$(corner).lib) \
   $(call results,fls_port,base)/6_final.gds
+# Digests by content; the GDS's by its records without the dates that each
+# later GDS merge writes anew (scripts/file_digest.py; release run 1.0 found
+# sha256sum failing on the port's GDS after a merge that left its geometry as
+# it was)
+DIGEST := python3 $(ROOT)/scripts/file_digest.py
 top_orfs = $(call narrow_orfs,fls_top) NARROW_VIEWS_DIR=$(TOP_VIEWS)
 
 $(TOP)/eco_start.def: $(TOP_BASE)/3_place.odb
 	mkdir -p $(TOP)
 	ODB=$< DEF=$@ openroad -exit -no_splash -threads 1 $(ECO)/write_def.tcl
 $(TOP)/2_floorplan.odb: $(TOP)/eco_start.def $(TOP_VIEWS)/fls_switch/fls_switch_fast.lib $(ECO)/top_floorplan.tcl $(ECO)/fls_top.mk
-	sha256sum $(PORT_FILES) > $(TOP)/port_files.sha256
+	$(DIGEST) write $(TOP)/port_files.digest $(PORT_FILES)
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_floorplan.tcl RUN_LOG_NAME_STEM=2_eco_floorplan \
 	  ECO_START_DEF=$(TOP)/eco_start.def ECO_START_SDC=$(TOP_BASE)/3_place.sdc
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
-	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(DIGEST) check $(TOP)/port_files.digest
 	$(top_orfs) do-place
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb
-	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(DIGEST) check $(TOP)/port_files.digest
 	$(top_orfs) do-cts
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_0_grt_repair
@@ -115,7 +120,7 @@ SETUP_VT_MARGIN := 20
 # (base's routed top: 51.8 um at most, top run 15b)
 DETOUR := ECO_DETOUR_GUIDE_UM=2 ECO_DETOUR_LEAVE_UM=60
 $(TOP)/5_2_route_dr.odb: $(TOP)/5_1_grt.odb
-	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(DIGEST) check $(TOP)/port_files.digest
 	$(top_orfs) do-5_2_route
 $(TOP)/5_2_route_eco.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl
 	cp $(TOP)/5_2_route_dr.odb $(TOP)/5_2_route.odb
@@ -161,7 +166,7 @@ $(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
-	sha256sum --quiet -c $(TOP)/port_files.sha256
+	$(DIGEST) check $(TOP)/port_files.digest
 	$(top_orfs) NARROW_VIEWS_DIR=$(VIEWS) do-finish do-gds
 
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -174,7 +179,7 @@ top: $(TOP)/6_final.gds
 
 # The port's views and GDS against the copy of their digests taken at the floorplan
 check-port:
-	sha256sum -c $(TOP)/port_files.sha256
+	$(DIGEST) check $(TOP)/port_files.digest
 
 # POWER FEED POINTS of the narrow top for sign-off's IR check, from its routed
 # database (TOP_ODB may name an earlier stage: the grid is made at the floorplan)

@@ -139,10 +139,15 @@ Open (rows in `signoff/pending`):
   are still to be built on them.
 - Cell count 101,399 against about 113,000 (N_HOLD at its nearest setting).
 - The narrow top's check of the port's files by content
-  (`make -f eco/narrow/Makefile check-port`) fails on the port's GDS after
+  (`make -f eco/narrow/Makefile check-port`) failed on the port's GDS after
   any later call of the port's `-final` target: the flow's GDS merge reruns
   and writes new dates into the file (the geometry is unchanged, an XOR
-  over all 35 layers is empty; `runs/release_1_0.rst`).
+  over all 35 layers is empty; `runs/release_1_0.rst`). Since the
+  README's commit the check hashes a GDS by its records with the dates of
+  BGNLIB and BGNSTR set to zero (`scripts/file_digest.py`); `make
+  digest-test` shows it passing a GDS written again with new dates and
+  failing a box moved by 1 nm, a renamed cell, a changed view, a cut GDS,
+  a missing file and an unparsed line. Not yet run on a narrow top.
 - Mutant survivors in the switch's draw (three) and the top's (one), none
   observable at the top's pins (`runs/fls_switch_mutants.rst`).
 
@@ -159,7 +164,8 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the RTL lint, the unit benches, the reference model's tests, the flat
 timing script's tests, the route repair step's tests (tclsh), the port's
 chain restitch test on a three-flop case (OpenROAD), the IR scripts'
-tests (`tests/ir/run.sh`), the four-state simulation, sign-off's function
+tests (`tests/ir/run.sh`), the pin-move script's cases, the file-digest
+script's cases (`tests/flow/digest_test.sh`), the four-state simulation, sign-off's function
 checks at every level (`signoff run --only lock,design,bench,coverage,mutants`),
 the flow through placement of the port partition with its floorplan check and
 scan shift, and `signoff run --early` at every level.
