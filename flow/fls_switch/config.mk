@@ -31,10 +31,16 @@ export SCAN_ORDER_TCL = $(LEVEL_DIR)/scan_order.tcl
 export PLACE_DENSITY = 0.56
 
 # CLOCK TREE, ROUTING AND FINISH
-# LVT BUFx12 tree sized for M5 wires. Timing is repaired once the SDC has been
+# SLVT BUFx12 tree sized for M5 wires. Timing is repaired once the SDC has been
 # read again with the tree built, so port budgets count from the registers'
-# mean arrival.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# mean arrival. With LVT buffers and the 30 um clones below, the own tree read
+# 254.4 ps against the specification's 250 ps (run gc30, sign-off outputs);
+# SLVT buffers on the same placement (release run 17's, commit a615d21) give
+# 214.6 / 223.5 / 238.9 ps at the tree (min / mean / max at SS) against LVT's
+# 248.3 / 255.8 / 272.4 ps, the same 24 ps spread, no global-route overflow
+# (runs/fls_switch_clock_tree.rst). The clock buffers are a few hundred of the
+# switch's 29,000 cells, far inside the 28% SLVT share.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # Clock gates cloned per 30 um of their registers' span
 # (flow/common/clock_gates.tcl): each of the 15 gates clocks about 264
 # registers over 117 to 123 um of the partition's height, and under each the
