@@ -136,3 +136,44 @@ first column are read on the sign-off outputs of the rebuild of 2026-12-22,
 whose figures release run 1.0 repeats. Neither top has yet
 been built on this switch, nor the narrow switch, which takes base's
 configuration and so clones its gates too.
+
+SLVT clock buffers (2026-12-24)
+-------------------------------
+
+The 30 um clones leave the own tree 4.4 ps over its bar, and the first
+cells behind the clock pin take 24.3 ps of it. The tree's stages are all
+BUFx12 LVT (``CTS_BUF_LIST``), and the tree builder gives every stage the
+first buffer of that list. The run below swaps that list for the same
+buffer in SLVT, on the same placement.
+
+Scratch run sw_slvt: release run 17's placed database of the switch (commit
+a615d21, the same placement as run gc30), the flow's tree stage and global
+route at commit 9c639fd with ``CTS_BUF_LIST=BUFx12_ASAP7_75t_SL`` on the
+command line, 4 threads; figures from the flow's own lines in
+``4_1_cts.log`` and ``5_1_grt.log``, against release run 17's own tree stage
+on LVT buffers (the same lines as run gc30, to the tenth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LVT BUFx12 (release run 17)
+     - SLVT BUFx12 (sw_slvt)
+   * - ``FIGURE cts_arrival_slow_ps`` min / mean / max
+     - 248.3 / 255.8 / 272.4
+     - 214.6 / 223.5 / 238.9
+   * - ``FIGURE cts_arrival_fast_ps`` min / mean / max
+     - 140.4 / 145.6 / 155.6
+     - 130.8 / 135.5 / 145.2
+   * - setup WNS at SS, hold WNS at SS and FF after the tree's repair (ps)
+     - +0.2, +26.5, +9.8
+     - +0.3, +30.0, +10.0
+   * - global route overflow; cells after its repair
+     - 0; 29,037
+     - 0; 28,909
+
+Every register comes 32 to 34 ps earlier at SS and the spread stays 24 ps.
+From the routed LVT tree's 254.4 ps the own tree is thus expected near 221
+ps. The flow's switch takes SLVT clock buffers from commit 3894ab8; release
+run 17 builds the switch again from its placement with it (its LVT branch
+was stopped at detailed route), and the top on that switch.
