@@ -43,10 +43,18 @@ proc centre {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# The threshold voltage of the trunk and the taps: that of the first buffer
+# in CTS_BUF_LIST, which the builder's trees under the taps take too
+set ::clock_vt [lindex [split [lindex $::env(CTS_BUF_LIST) 0] _] end]
+
 # New clock buffer at a point, driving a new net; returns the buffer. The net
 # is named <buffer>_out: Verilog keeps nets and instances in one name space,
 # and a net named as its buffer stopped Yosys on the routed top (run 11b).
-proc clock_buffer {name x y {master BUFx12_ASAP7_75t_L}} {
+# The master is a BUFx12 of the tree's threshold voltage unless given.
+proc clock_buffer {name x y {master ""}} {
+  if {$master eq ""} {
+    set master BUFx12_ASAP7_75t_$::clock_vt
+  }
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -158,7 +166,7 @@ foreach side {west east} {
       set steps [expr {max(1, int(ceil(double(abs($x - $last_x)) / $span)))}]
       for {set step 1} {$step <= $steps} {incr step} {
         set repeater_x [expr {$last_x + ($x - $last_x) * $step / $steps}]
-        set repeater [clock_buffer clk_trunk_${side}_$count $repeater_x $trunk_y BUFx16f_ASAP7_75t_L]
+        set repeater [clock_buffer clk_trunk_${side}_$count $repeater_x $trunk_y BUFx16f_ASAP7_75t_$::clock_vt]
         [$repeater findITerm A] connect $upstream
         set upstream [[$repeater findITerm Y] getNet]
         incr count
