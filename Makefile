@@ -15,10 +15,10 @@ LEVEL_SIGNOFF := $(addprefix signoff-,$(LEVELS))
         fourstate scan place-port early-fls_port early-fls_switch early-fls_top synth place views \
         measure measure-slvt measure-channels measure-utilization measure-clock measure-clock-port \
         measure-ir-top measure-ir-sum ir-test final signoff clean flat flat-test flow-test sources sram-views \
-        check-phy-pins check-phy-pins-test narrow pin-orders pin-moves pin-moves-test digest-test handoff-base handoff-narrow
+        unit-mutants check-phy-pins check-phy-pins-test narrow pin-orders pin-moves pin-moves-test digest-test handoff-base handoff-narrow
 
 # CI
-test: lint unit pytest flat-test flow-test ir-test pin-moves-test digest-test fourstate function check-floorplan early
+test: lint unit unit-mutants pytest flat-test flow-test ir-test pin-moves-test digest-test fourstate function check-floorplan early
 
 # LINT
 lint:
@@ -32,6 +32,12 @@ unit-%:
 	verilator --binary --timing -Wno-fatal -j $(THREADS) -f tests/unit/$*.f --top-module $*_tb -Mdir build/unit/$* > build/unit/$*.build.log 2>&1 || (tail -30 build/unit/$*.build.log; exit 1)
 	build/unit/$*/V$*_tb | tee build/unit/$*.log | tail -3
 	test "$$(tail -n 1 build/unit/$*.log | grep -c 'BENCH PASS')" = 1 || test "$$(grep -c '^BENCH PASS' build/unit/$*.log)" -ge 1
+
+# The switch's unit bench against copies of the RTL with sign-off's surviving
+# mutants 11, 102 (switch draw) and 99 (top draw) forced in: each must fail
+# (tests/unit/mutants/run.sh; runs/fls_switch_mutants_unit.rst)
+unit-mutants:
+	THREADS=$(THREADS) tests/unit/mutants/run.sh
 
 # FOUR-STATE AND SCAN SIMULATIONS (scan needs each level placed)
 fourstate:

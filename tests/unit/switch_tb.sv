@@ -12,6 +12,8 @@ module switch_tb;
   localparam int TAG_SOURCE = 0;             // payload positions of the flit tag
   localparam int TAG_VN = 8;
   localparam int TAG_SERIAL = 16;
+  localparam int TAG_END = TAG_SERIAL + 32;  // first payload bit above the tag
+  localparam int HOLD_WAIT = 20;             // cycles for a held output to fill its holding entries
 
   // DUT SIGNALS
   logic                            clk;
@@ -155,6 +157,7 @@ module switch_tb;
   logic [HISTORY-1:0] hold_history [N_SW];            // bit k: pin value driven k+1 edges ago
   logic [HISTORY-1:0] up_history [N_SW];
   int                max_holding;
+  int                held_peak [N_SW];
   int                stall_cycles;
   bit                count_window;
   int                window_flits [N_SW];
@@ -241,6 +244,12 @@ module switch_tb;
     serial = serial + 1;
   endtask
 
+  // every payload bit above the tag set to fill
+  task automatic send_filled(int src, int vn, logic [NODE_W-1:0] dst, logic fill);
+    send(src, vn, dst);
+    flit_store[serial - 1][PAYLOAD_W-1:TAG_END] = {(PAYLOAD_W - TAG_END){fill}};
+  endtask
+
   task automatic fail(string what);
     errors = errors + 1;
     $display("BENCH FAIL cycle %0d: %s", cycle, what);
@@ -278,6 +287,8 @@ module switch_tb;
         stall_cycles = stall_cycles + 1;
       if (holding_level[j] > max_holding)
         max_holding = holding_level[j];
+      if (holding_level[j] > held_peak[j])
+        held_peak[j] = holding_level[j];
       if (out_valid[j]) begin
         logic [FLIT_W-1:0] flit;
         int src;
@@ -399,10 +410,10 @@ module switch_tb;
     end
   endtask
 
-  // ENGINE: random hold on fabric outputs
+  // ENGINE: random hold
   task automatic drive_hold();
     hold_next = hold;
-    for (int j = 0; j < N_FABRIC; j++) begin
+    for (int j = 0; j < N_SW; j++) begin
       if (hold_random[j]) begin
         if (hold_left[j] > 0) begin
           hold_left[j] = hold_left[j] - 1;
@@ -453,6 +464,8 @@ module switch_tb;
     for (int i = 0; i < N_SW; i++) begin
       for (int v = 0; v < N_VN; v++)
         credit_owed[i][v] = 0;
+      hold_history[i] = '0;                  // the switch's pin registers are reset with it
+      up_history[i] = '0;
       source_rate[i] = 100;
       source_vn[i] = 0;
       first_request[i] = -1;
@@ -460,6 +473,7 @@ module switch_tb;
       first_output[i] = -1;
       delivered[i] = 0;
       discarded[i] = 0;
+      held_peak[i] = 0;
       skipped[i] = 0;
       credit_return[i] = 1'b1;
       credit_rate[i] = 100;
@@ -498,6 +512,24 @@ module switch_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
+  endtask
+
+  // A reset of exactly one edge, in mid-traffic. Every flit inside the switch is lost, so the model
+  // starts empty. The up pins stay as they are, so outputs that were up come up again at the first
+  // edge after the reset, and the engine announces its entries again as it does after a rise.
+  task automatic reset_one_edge();
+    @(negedge clk);
+    rst_n = 1'b0;
+    req_valid = '0;
+    in_valid = '0;
+    hold = '0;
+    crd_inc = '0;
+    clear_model();
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (up[LOCAL])
+      for (int v = 0; v < N_VN; v++)
+        credit_owed[LOCAL][v] = ENGINE_CREDITS;
   endtask
 
   task automatic bring_up(logic [N_SW-1:0] mask);
@@ -705,6 +737,84 @@ module switch_tb;
     check_delivery("hold random", '0);
   endtask
 
+  // Outputs 1 and 4 stall while their only traffic is one stream each, so the held flits are
+  // consecutive in that stream. The payload above the tag is all ones, so every bit of both
+  // holding entries must carry a 1. The top ties out4_hold to 0, so only this bench stalls output 4.
+  task automatic test_local_hold();
+    reset_switch();
+    bring_up('1);
+    for (int k = 0; k < 200; k++) begin
+      send_filled(0, 2, node_for(LOCAL), 1'b1);
+      send_filled(3, 1, node_for(1), 1'b1);
+    end
+    repeat (30) @(negedge clk);
+    hold[1] = 1'b1;
+    hold[LOCAL] = 1'b1;
+    repeat (HOLD_WAIT) @(negedge clk);
+    if (held_peak[1] != N_HOLD || held_peak[LOCAL] != N_HOLD)
+      fail($sformatf("local hold: outputs 1 and 4 held %0d and %0d flits, expected %0d",
+                     held_peak[1], held_peak[LOCAL], N_HOLD));
+    hold[1] = 1'b0;
+    hold[LOCAL] = 1'b0;
+
+    // random holds, with payloads of all zeros or all ones from every input
+    hold_random[1] = 1'b1;
+    hold_random[LOCAL] = 1'b1;
+    for (int i = 0; i < N_SW; i++)
+      for (int k = 0; k < 400; k++)
+        send_filled(i, int'($urandom % N_VN), node_for((k % 2 == 0) ? LOCAL : 1), 1'($urandom));
+    while (traffic_left())
+      @(negedge clk);
+    hold_random[1] = 1'b0;
+    hold_random[LOCAL] = 1'b0;
+    @(negedge clk);
+    hold = '0;
+    drain();
+    check_delivery("local hold", '0);
+  endtask
+
+  // Outputs 1 and 4 hold flits and every output carries traffic when the switch is reset for exactly
+  // one edge. The reset clears the holding counts at that edge and loses the held flits, so they
+  // are neither sent nor flushed with discard pulses. Each input requests at the first edge after the
+  // reset, and those flits are delivered.
+  task automatic test_short_reset();
+    int waited;
+    reset_switch();
+    bring_up('1);
+    for (int i = 0; i < N_SW; i++)
+      for (int k = 0; k < 200; k++)
+        send_filled(i, k % N_VN, node_for((i + 1) % N_SW), 1'b1);
+    repeat (30) @(negedge clk);
+    hold[1] = 1'b1;
+    hold[LOCAL] = 1'b1;
+    waited = 0;
+    while ((holding_level[1] != N_HOLD || holding_level[LOCAL] != N_HOLD) && waited < HOLD_WAIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (holding_level[1] != N_HOLD || holding_level[LOCAL] != N_HOLD)
+      fail($sformatf("short reset: outputs 1 and 4 hold %0d and %0d flits before the reset, expected %0d",
+                     holding_level[1], holding_level[LOCAL], N_HOLD));
+
+    reset_one_edge();
+    for (int j = 0; j < N_SW; j++)
+      if (holding_level[j] != 0)
+        fail($sformatf("short reset: output %0d counts %0d held flits after the reset edge", j, holding_level[j]));
+
+    // requests at the first edge after the reset
+    for (int i = 0; i < N_SW; i++)
+      for (int k = 0; k < 100; k++)
+        send_filled(i, k % N_VN, node_for((i + 1) % N_SW), 1'($urandom));
+    drive_requests();
+    req_valid = req_valid_next;
+    req_vn = req_vn_next;
+    req_dst = req_dst_next;
+    if (req_valid != '1)
+      fail("short reset: not every input requests at the first edge after the reset");
+    drain();
+    check_delivery("short reset", '0);
+  endtask
+
   task automatic test_discard();
     int blocked_wait;
     logic [NODE_W-1:0] down_node;
@@ -830,10 +940,12 @@ module switch_tb;
     test_contention();
     test_hold_directed();
     test_hold_random();
+    test_local_hold();
     test_discard();
     test_up_credits();
     test_exhaust();
     test_link_down();
+    test_short_reset();
     if (errors != 0)
       $fatal(1, "BENCH FAIL %0d errors", errors);
     $display("BENCH PASS");
