@@ -53,6 +53,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # more than 30 um (mean 261.0 ps against 255.8 ps at the tree).
 # runs/fls_switch_clock_tree.rst
 export CTS_GATE_CLONE_SPAN = 30
+# Repair slews to 80% of Liberty's limits, as the port does: release run 17's
+# switch (SLVT tree) read 6 clock gates' SE pins at 0.3286 ns against 0.32 ns
+# at sign-off (electrical), where its global route had them at 0.299 ns, and
+# the routed ECO cannot mend a miss that the wire's own RC makes (eco_vt:
+# 'the wire's RC, not mended'). With the margin from the tree stage on the
+# same placement (scratch run sw_margin), the worst SE pin of a clock gate
+# reads 0.119 ns at global route, for 92 more buffers.
+export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
