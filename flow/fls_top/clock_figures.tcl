@@ -37,6 +37,28 @@ proc view_insertion {master corner} {
   utl::error FLW 931 "no $corner view of $master in [string toupper $corner]_LIB_FILES"
 }
 
+# Register arrivals of a partition at a corner, {min mean max} in ps, from the
+# file that flow/common/abstract.tcl writes next to the view
+proc view_registers {master corner} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {[file tail $file] ne "${master}_${corner}.lib"} {
+      continue
+    }
+    set name [file rootname $file].clock
+    if {![file exists $name]} {
+      utl::error FLW 935 "$name is missing: write the partition's views again"
+    }
+    set stream [open $name]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nregisters \d+ min ([-0-9.]+) mean ([-0-9.]+) max ([-0-9.]+)} $text -> low mean high]} {
+      utl::error FLW 936 "$name has no registers line"
+    }
+    return [list $low $mean $high]
+  }
+  utl::error FLW 931 "no $corner view of $master in [string toupper $corner]_LIB_FILES"
+}
+
 # Arrivals at the top's registers at a corner, ps, midway between early and late
 proc register_arrivals {corner} {
   set clock [get_name [lindex [all_clocks] 0]]
@@ -86,7 +108,7 @@ proc report_tree {stage} {
       $stage $corner [llength $arrivals] $low $mean $high]
     foreach inst [partitions] {
       set pin [pin_arrival $inst $corner]
-      lassign [view_insertion [[$inst getMaster] getName] $corner] inside_low inside_high
+      lassign [view_registers [[$inst getMaster] getName] $corner] inside_low inside_mean inside_high
       puts [format "FIGURE %s_arrival_%s_ps %s pin %.1f registers %.1f to %.1f" \
         $stage $corner [$inst getName] $pin [expr {$pin + $inside_low}] [expr {$pin + $inside_high}]]
       set low [expr {min($low, $pin + $inside_low)}]

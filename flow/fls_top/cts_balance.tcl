@@ -1,9 +1,9 @@
 # TREE BALANCE
 # The builder balances each tap's tree on its own, and the trunk reaches the
 # taps and the partition pins at different times. Every top register and every
-# partition (its pin's arrival plus the middle of its view's clock tree path)
-# is brought to the latest of them at SS. Delay buffers go as high in the tree
-# as they can: ahead of each clock cell by the least that all the registers
+# partition (its pin's arrival plus its registers' mean arrival, written with
+# its views by flow/common/abstract.tcl) is brought to the latest of them at
+# SS. Delay buffers go as high in the tree as they can: ahead of each clock cell by the least that all the registers
 # below it lack, less what its parents already got. Buffers are only added,
 # over a few rounds, since each round moves the arrivals that the next reads.
 set ::pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -29,7 +29,7 @@ proc iterm_name {iterm} {
 }
 
 # Arrival at SS of every sink: top register clock pins and partition pins,
-# the latter with the middle of the view's clock tree path
+# the latter with the partition's registers' mean arrival
 proc sink_arrivals {} {
   set clock [get_name [lindex [all_clocks] 0]]
   set arrivals {}
@@ -40,8 +40,8 @@ proc sink_arrivals {} {
     }
   }
   foreach inst [partitions] {
-    lassign [view_insertion [[$inst getMaster] getName] slow] low high
-    dict set arrivals [$inst getName]/clk [expr {[pin_arrival $inst slow] + ($low + $high) / 2.0}]
+    lassign [view_registers [[$inst getMaster] getName] slow] low mean high
+    dict set arrivals [$inst getName]/clk [expr {[pin_arrival $inst slow] + $mean}]
   }
   return $arrivals
 }
