@@ -772,3 +772,63 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 markers
      - own tree 254.4 ps, skew 35.1 ps; 884 hold buffers; 64 clock gates
      - fls_switch_clock_tree
+   * - fls_switch scratch run sw_slvt: SLVT BUFx12 tree (base run 17's placement, 4 threads)
+     - 9c639fd + CTS_BUF_LIST
+     - global route
+     - +0.3 (tree)
+     - 
+     - +10.0 (tree, FF)
+     - 0
+     - 
+     - tree stage 214.6 / 223.5 / 238.9 ps at SS (LVT 248.3 / 255.8 / 272.4 ps)
+     - fls_switch_clock_tree
+   * - base run 17: fls_port (new build machine, empty cache, make -j3 signoff)
+     - a615d21
+     - GDS; sign-off SIGNOFF OPEN (goals), twice
+     - +5.6 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0 markers
+     - run clk3's figures; record passes
+     - base_run17
+   * - base run 17: fls_switch on SLVT clock buffers (from run 17's placement)
+     - 3894ab8
+     - GDS; sign-off SIGNOFF FAIL (electrical: 6 clock gate SE pins at 0.3286 ns; record: 12.76 mW)
+     - +5.3 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0 markers
+     - 
+     - base_run17
+   * - fls_switch scratch run sw_margin: SLEW_MARGIN 20 from the tree stage (run 17's placement, 3 threads)
+     - ca2b34b + SLEW_MARGIN
+     - global route
+     - +0.3 (tree)
+     - 
+     - +10.0 (tree, FF)
+     - 0
+     - 
+     - worst clock gate SE pin 0.119 ns at global route (0.299 ns without); 29,001 cells
+     - base_run17
+   * - base run 17: fls_top on the new partitions (LVT tree, balance on the views' clock tree path)
+     - ca2b34b
+     - detailed route (0 violations, 38 min, 20.1 GB); route ECO stopped at 235 markers
+     - -5.8 (global route)
+     - -13.5 (global route)
+     - -5.2 (global route)
+     - 0
+     - 235 markers after the route ECO
+     - ports' pins 305.9 to 322.9 ps at global route; 3,676 hold buffers at the tree
+     - base_run17
+   * - fls_top scratch trees A (balance on the registers' mean, LVT) and B (the same, SLVT tree), run 17's placement
+     - 591ea61 (A); + CTS_BUF_LIST (B)
+     - global route
+     - A -6.4, B -0.2 (global route)
+     - A -28.3, B -0.2
+     - A -4.8, B -6.4
+     - 0
+     - 
+     - ports' pins A 297.4 to 313.5 ps, B 241.0 to 285.9 ps; flat skew A 48.7, B 77.0 ps
+     - base_run17

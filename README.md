@@ -36,12 +36,30 @@ against 300 ps on top run 15d, where it read 497.3 ps with the top's own
 registers); the port's tree has leaves at most 20 um across with lone
 sinks on buffers of their own (own skew 57.6 -> 32.8 ps, met), and the
 switch's clock gates are cloned per 30 um (own tree 281.5 -> 254.4 ps
-against 250 ps, skew 43.7 -> 35.1 ps, met), both signed off again with
-`--record` (port OPEN on its die-area goal alone, switch PASS;
-`runs/fls_port_clock_tree.rst`, `runs/fls_switch_clock_tree.rst`). No top
-has yet been built on these partitions, so the top and flat figures below
-are release 1.0's; top run 16, the base top on them at 8 threads, was
-started in the build cache and had not ended when this text was written.
+against 250 ps, skew 43.7 -> 35.1 ps, met), both signed off with
+`--record` at f3dce68 (port OPEN on its die-area goal alone, switch PASS;
+`runs/fls_port_clock_tree.rst`, `runs/fls_switch_clock_tree.rst`).
+
+Base run 17 (2026-12-24, a new build machine with an empty cache;
+`runs/base_run17.rst`) builds every base level again on those trees, the
+switch's on SLVT clock buffers (3894ab8: 214.6 / 223.5 / 238.9 ps at its
+tree stage against 248.3 / 255.8 / 272.4 ps). So far:
+- fls_port SIGNOFF OPEN (goals), run clk3's figures; `record` passes.
+- fls_switch on SLVT clock buffers SIGNOFF FAIL on electrical (6 clock
+  gates' SE pins at 0.3286 ns against 0.32 ns) and record (12.76 mW
+  against 12.08 mW). The fix (594a5fc, slews repaired to 80% of the limit,
+  as the port's) reads 0.119 ns at global route; SWITCH_RESULT
+- fls_top: the tree, global route (no overflow) and detailed route (0
+  violations) pass; its route ECO stopped at 235 markers (FLW-0981).
+  TOP_RESULT No top has yet been signed off on the new partitions, so the
+  top and flat figures below are release 1.0's.
+- Two scratch trees on run 17's placed top, judged at global route: the
+  balance aimed at the partitions' registers' mean arrival, now written
+  beside their views (591ea61, taken into the flow: flat skew 52.5 -> 48.7
+  ps, ports' pins 297.4 to 313.5 ps, still over 300 ps), and the top's
+  whole tree in SLVT (every pin under 300 ps, 224.7 to 285.9 ps, but one
+  port's registers 41 ps after the top's and hold repair stopped early; not
+  taken).
 
 The table below is release run 1.0's (`runs/release_1_0.rst`): every
 level built from commit 06078cb into an empty `build/` of a clean clone,
@@ -149,7 +167,16 @@ Open (rows in `signoff/pending`):
   failing a box moved by 1 nm, a renamed cell, a changed view, a cut GDS,
   a missing file and an unparsed line. Not yet run on a narrow top.
 - Mutant survivors in the switch's draw (three) and the top's (one), none
-  observable at the top's pins (`runs/fls_switch_mutants.rst`).
+  observable at the top's pins (`runs/fls_switch_mutants.rst`). Since
+  ca2b34b the switch's unit bench kills three of them at the switch's own
+  pins (11 and 102 of the switch's draw, 99 of the top's: a stalled local
+  output and a reset of one edge), each seen failing with the mutant forced
+  into a copy of the RTL (`make unit-mutants`, in CI;
+  `runs/fls_switch_mutants_unit.rst`). Mutant 6 (a holding entry's clock
+  gate inverted) stays a survivor: the hold loop keeps an entry from being
+  written and read in one cycle, which a proof on the output stage with a
+  freer allocator shows and no stimulus at the switch's pins can break.
+  Sign-off's own draw still counts all four.
 
 Records of every run are in `runs/` (index `runs/runs.rst`); the design
 review and its findings CR-1 to CR-5 in `doc/design_review.rst`; the
@@ -161,7 +188,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make test
 
-It runs the RTL lint, the unit benches, the reference model's tests, the flat
+It runs the RTL lint, the unit benches, the switch bench against the
+forced mutants 11, 102 and 99 (`make unit-mutants`), the reference model's tests, the flat
 timing script's tests, the route repair step's tests (tclsh), the port's
 chain restitch test on a three-flop case (OpenROAD), the IR scripts'
 tests (`tests/ir/run.sh`), the pin-move script's cases, the file-digest
