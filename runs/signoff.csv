@@ -21,18 +21,18 @@ fls_switch,bench_latency_cycles,13
 fls_switch,bench_throughput_pct,100
 fls_switch,bench_window_from_ns,349
 fls_switch,bench_window_to_ns,2401
-fls_switch,cell_area_um2,4314
+fls_switch,cell_area_um2,4298.5
 fls_switch,core_area_um2,9475.6
 fls_switch,die_area_um2,9636.8
 fls_switch,excepted_endpoints,0
 fls_switch,exceptions,2
-fls_switch,hold_slack_ns,0.001865
+fls_switch,hold_slack_ns,0.001409
 fls_switch,period_ns,0.909
-fls_switch,power_mw,12.0803
-fls_switch,setup_slack_ns,0.007152
+fls_switch,power_mw,12.7659
+fls_switch,setup_slack_ns,0.005693
 fls_switch,synth_cells,25022
 fls_switch,timed_endpoints,24536
-fls_switch,wire_length_um,237238
+fls_switch,wire_length_um,236863
 fls_switch-narrow,bench_cycles,3078
 fls_switch-narrow,bench_latency_cycles,13
 fls_switch-narrow,bench_throughput_pct,100
