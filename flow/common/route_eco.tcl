@@ -297,19 +297,6 @@ proc route_eco::repair {alone} {
     set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
     route_again $drc $nets
     set left [marker_count $drc]
-    # Markers that the router's own iterations leave stay where they are:
-    # base run 17's route ECO (2,687 touched nets) stopped at 235 markers,
-    # 104 of them V6 cut spacing on seven nets over the partitions. The
-    # marked nets, untouched neighbours included, are routed again from
-    # nothing, once.
-    if {$left > 0} {
-      lappend lines "FIGURE eco_markers_first $left"
-      set marked [marked_nets $drc]
-      puts "route eco: $left markers; [llength $marked] marked nets routed again"
-      unroute $marked
-      route_again $drc $marked
-      set left [marker_count $drc]
-    }
     lappend lines "FIGURE eco_markers $left"
     if {$left > 0} {
       write_report $lines $nets
