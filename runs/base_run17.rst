@@ -60,10 +60,34 @@ The switch on SLVT clock buffers::
   at 0.119 ns at global route, with 92 more buffers (29,001 cells after
   global route against 28,909). Not yet routed or signed off.
 - ``record``: power 12.764 mW against run gc30's 12.08 mW (the SLVT clock
-  buffers; power by cell class not read). A run with ``--record`` follows
-  once the switch passes.
+  buffers; power by cell class not read).
 - Setup +5.3 ps, hold +0.7 ps, 30 of 30 slack items and 10 of 10 clock items
   pass.
+
+The switch with the slew margin (run 17c): the clone brought to 3323f5f
+(594a5fc's flow), the switch's results from the tree stage on removed
+again, and the switch built from run 17's placement by its recipe's command
+at 4 threads (detailed route 0 violations; the routed threshold-voltage ECO
+reported no slew net left). Its placement was made without the margin; a
+clean build applies it at placement too. Sign-off with ``--record``::
+
+    SIGNOFF FAIL fls_switch (not signed off): 26 passed; failed: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    fail pending/*: nothing fails under the pending row fls_switch:electrical: remove the row
+
+Every check passes: electrical 13 of 14 items, the fourteenth being the
+pending row of run 17's slews, under which nothing now fails. Setup +5.7
+ps, hold +1.4 ps, 12.77 mW, cell area 4,298.5 um2; ``runs/signoff.csv``
+carries these figures (a34e71e), and the row is removed there.
+Run again on the same outputs at a34e71e, without the row::
+
+    SIGNOFF PASS fls_switch: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``record`` passes against the figures just recorded.
+
+The switch's registers, in the views' own session at SS (from the clock
+pin, no driving cell), are clocked at 178.5 / 190.9 / 211.9 ps (min /
+mean / max). ``make measure-clock``'s own-tree figure needs a top's
+sign-off outputs and was not read.
 
 The top's tree stage
 --------------------
@@ -103,6 +127,36 @@ arrival plus the view's clock tree path, 126.8 to 190.5 ps for the port and
 
 Global route had no overflow (11.33% usage). Detailed route took 38 min
 02 s at 8 threads, 20.1 GB, and ended with 0 violations.
+
+The route ECO (``flow/common/route_eco.tcl`` on the router's database)
+read hold at FF -23.9 ps on 527 endpoints and at SS -15.1 ps on 79,
+setup +2.2 ps and 149 slews before repair; it mended the slews, repaired
+hold on 2,186 endpoints and routed the 2,687 touched nets again, and the
+router's iterations stopped at 235 markers (``FLW-0981``; the run's
+``make -j3 signoff`` stopped there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker, layer
+     - count
+   * - cut spacing table, V6
+     - 104 (10 to 17 each on ``switch_out_flit[81]``, ``[210]``, ``[92]``,
+       ``[949]``, ``switch_in_flit[128]``, ``[86]`` and one more net)
+   * - short, M3 / M2
+     - 47 / 38 (some against VDD in the north strip)
+   * - spacing, end-of-line and others
+     - 46
+
+They lie in the partition row (101, 61 of them at x 100 to 150 um), in
+the PHY buffer band (48, 38 of them at x 250 to 300 um) and in the north
+strip above y 150 um (85). A second pass that routed the 143 marked nets again from
+nothing (commit 047850e, stage run again by ``make -C flow fls_top-eco``)
+left the same 235 markers, and was taken out again (39b6f57). Top run
+15d's route ECO on the old partitions ended clean; the cause here (hold
+buffers placed where their pins cannot be reached, or V6 cuts against the
+grid's M6 to M7 vias) was not found in this session. The top was not
+taken further, so no top was signed off on the new partitions.
 
 The latest of the top's own registers comes 479.8 ps after the clock
 root before any balance, so the balance's target is the top's registers;

@@ -814,7 +814,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - base_run17
    * - base run 17: fls_top on the new partitions (LVT tree, balance on the views' clock tree path)
      - ca2b34b
-     - detailed route (0 violations, 38 min, 20.1 GB); route ECO stopped at 235 markers
+     - detailed route (0 violations, 38 min, 20.1 GB); route ECO stopped at 235 markers (again with a second pass, 047850e)
      - -5.8 (global route)
      - -13.5 (global route)
      - -5.2 (global route)
@@ -831,4 +831,14 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0
      - 
      - ports' pins A 297.4 to 313.5 ps, B 241.0 to 285.9 ps; flat skew A 48.7, B 77.0 ps
+     - base_run17
+   * - base run 17c: fls_switch with SLEW_MARGIN 20 (from run 17's placement)
+     - 3323f5f
+     - GDS; sign-off with --record: every check passes, FAIL on the stale pending row alone; again without the row: SIGNOFF PASS (28 passed)
+     - +5.7 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0 markers
+     - 12.77 mW; registers at 178.5 / 190.9 / 211.9 ps from the clock pin at SS (views session)
      - base_run17

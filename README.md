@@ -48,11 +48,20 @@ tree stage against 248.3 / 255.8 / 272.4 ps). So far:
 - fls_switch on SLVT clock buffers SIGNOFF FAIL on electrical (6 clock
   gates' SE pins at 0.3286 ns against 0.32 ns) and record (12.76 mW
   against 12.08 mW). The fix (594a5fc, slews repaired to 80% of the limit,
-  as the port's) reads 0.119 ns at global route; SWITCH_RESULT
+  as the port's) reads 0.119 ns at global route. The switch built again
+  with it from run 17's placement (run 17c) passes every sign-off check
+  (setup +5.7 ps, hold +1.4 ps, 12.77 mW), recorded with `--record` in
+  `runs/signoff.csv`; that run's verdict line still read FAIL, on the
+  pending row of the slews alone, under which nothing failed any more
+  (the row is removed). Run again at a34e71e without it: SIGNOFF PASS
+  fls_switch, 28 passed, `record` among them.
 - fls_top: the tree, global route (no overflow) and detailed route (0
-  violations) pass; its route ECO stopped at 235 markers (FLW-0981).
-  TOP_RESULT No top has yet been signed off on the new partitions, so the
-  top and flat figures below are release 1.0's.
+  violations) pass; its route ECO (hold repair on 2,186 endpoints, 2,687
+  nets routed again) stopped at 235 markers (FLW-0981; 104 of them V6 cut
+  spacing on seven nets), and a second pass over the 143 marked nets left
+  the same 235, so that pass was taken out again. The cause is not found.
+  No top has yet been signed off on the new partitions, so the top and
+  flat figures below are release 1.0's.
 - Two scratch trees on run 17's placed top, judged at global route: the
   balance aimed at the partitions' registers' mean arrival, now written
   beside their views (591ea61, taken into the flow: flat skew 52.5 -> 48.7
@@ -153,8 +162,11 @@ Open (rows in `signoff/pending`):
   ps base and 324.0 ps narrow against 300 ps) and the crossings between partition and top
   registers (base 28.5 to 73.1 ps, narrow 29.3 to 89.9 ps, against 25 ps)
   miss. After the release the port's skew (32.8 ps) and the switch's (35.1
-  ps) meet their budgets and the switch's tree reads 254.4 ps; the tops
-  are still to be built on them.
+  ps) meet their budgets and the switch's tree reads 254.4 ps; since
+  3894ab8 the switch's tree is on SLVT buffers (its registers at 178.5 to
+  211.9 ps from its pin at SS; the own-tree bar not yet read), and the top's
+  balance aims at the partitions' registers (591ea61). Base run 17's top
+  on these partitions stopped at its route ECO, so none is measured flat.
 - Cell count 101,399 against about 113,000 (N_HOLD at its nearest setting).
 - The narrow top's check of the port's files by content
   (`make -f eco/narrow/Makefile check-port`) failed on the port's GDS after
