@@ -151,7 +151,7 @@ router's iterations stopped at 235 markers (``FLW-0981``; the run's
 They lie in the partition row (101, 61 of them at x 100 to 150 um), in
 the PHY buffer band (48, 38 of them at x 250 to 300 um) and in the north
 strip above y 150 um (85). A second pass that routed the 143 marked nets again from
-nothing (commit 047850e, stage run again by ``make -C flow fls_top-eco``)
+nothing (commit 5d0b241, stage run again by ``make -C flow fls_top-eco``)
 left the same 235 markers, and was taken out again (39b6f57). Top run
 15d's route ECO on the old partitions ended clean; the cause here (hold
 buffers placed where their pins cannot be reached, or V6 cuts against the

@@ -814,7 +814,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - base_run17
    * - base run 17: fls_top on the new partitions (LVT tree, balance on the views' clock tree path)
      - ca2b34b
-     - detailed route (0 violations, 38 min, 20.1 GB); route ECO stopped at 235 markers (again with a second pass, 047850e)
+     - detailed route (0 violations, 38 min, 20.1 GB); route ECO stopped at 235 markers (again with a second pass, 5d0b241)
      - -5.8 (global route)
      - -13.5 (global route)
      - -5.2 (global route)
