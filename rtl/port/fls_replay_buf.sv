@@ -92,8 +92,11 @@ module fls_replay_buf
   end
 
   // RETRY TIMER
+  // A count at or past cfg_retry_timeout times out, so a write that lowers
+  // the register below the running count takes effect at once. The count
+  // restarts at each timeout, so it never passes a register of 1 and above.
   assign timer_inc = timer_q + 1'b1;
-  assign timeout = up && (count != '0) && !ack_ok && (timer_inc == cfg_retry_timeout);
+  assign timeout = up && (count != '0) && !ack_ok && (timer_inc >= cfg_retry_timeout);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !up || (count == '0) || ack_ok || nack_ok || timeout)

@@ -79,14 +79,31 @@ module fls_local
   // levels are high. Credits and flits to the engine are sent only in a cycle
   // after one where both were high, and the engine ignores them while its own
   // ready is low.
-  assign lcl_rdy = rst_done;
-  assign link_now = rst_done & lcl_peer_rdy;
+  // When the link falls, lcl_rdy stays low for LINK_QUIET cycles, whatever
+  // lcl_peer_rdy does, so the link is down for at least LINK_QUIET + 1 cycles.
+  // A flit that the switch granted to output 4 before the fall reaches
+  // u_local within 6 cycles of it (the switch's up pin register 2 cycles
+  // after the fall, the grant-to-delivery pipeline 4 more), so it is dropped
+  // and counted, and never delivered against the next link's credits.
+  localparam int LINK_QUIET = 8;
+  localparam int QUIET_W = $clog2(LINK_QUIET + 1);
+
+  logic [QUIET_W-1:0] quiet_q;
+
+  assign lcl_rdy = rst_done & (quiet_q == '0);
+  assign link_now = lcl_rdy & lcl_peer_rdy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       link_q <= 1'b0;
-    else
+      quiet_q <= '0;
+    end else begin
       link_q <= link_now;
+      if (link_q & !link_now)
+        quiet_q <= QUIET_W'(LINK_QUIET);
+      else if (quiet_q != '0)
+        quiet_q <= quiet_q - 1'b1;
+    end
   end
 
   assign sw_up = link_q;
