@@ -56,6 +56,7 @@ package fls_pkg;
   localparam int LCL_IN_PER_VN = 2;          // local ingress entries per VN
   localparam int LCL_MIRROR_DEPTH = 2;
   localparam int INIT_QUIET = 64;            // cycles in INIT before partner state is believed
+  localparam int LINK_QUIET = 8;             // cycles lcl_rdy stays low after the local link falls
 
   // HOLD LOOP, counted for ports 0 and 3 (see the specification)
   localparam int STALL_DELAY = 5 - N_HOLD;   // cycles of hold at the switch pins before an output stalls

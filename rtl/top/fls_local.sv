@@ -85,7 +85,6 @@ module fls_local
   // u_local within 6 cycles of it (the switch's up pin register 2 cycles
   // after the fall, the grant-to-delivery pipeline 4 more), so it is dropped
   // and counted, and never delivered against the next link's credits.
-  localparam int LINK_QUIET = 8;
   localparam int QUIET_W = $clog2(LINK_QUIET + 1);
 
   logic [QUIET_W-1:0] quiet_q;
