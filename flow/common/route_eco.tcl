@@ -23,7 +23,9 @@
 # net of a new, resized or moved cell and routes those again (global route
 # incremental, then the detailed router, whose DRT-1231 trap is handled as in
 # route_repair.tcl). Slews are repaired first, by stronger drivers timed on
-# the extracted wires, then hold. The stage fails if a marker remains.
+# the extracted wires, then hold. If the touched nets leave markers and
+# ECO_REROUTE_ALL is 1, every routed net loses its wires and is routed again
+# from its guide. The stage fails if a marker remains.
 # Writes reports/5_eco.rpt: the timing figures on the extracted block before
 # the repair, the count of nets routed again and their names. Sign-off times
 # the result.
@@ -260,6 +262,25 @@ proc route_eco::mend_slews {} {
   return $lines
 }
 
+# Whether markers left by the touched nets' route send every net back to the
+# router (ECO_REROUTE_ALL=1). Base run 17's top: 2,687 touched nets left 235
+# markers, and routing the 143 marked nets again left the same 235, while the
+# same block's first detailed route, every net from its guide, ended clean.
+proc route_eco::reroute_all_enabled {} {
+  return [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
+}
+
+# Every signal and clock net that has wires; each keeps its global route guide
+proc route_eco::routed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 # Slew and hold repair on the extracted block, then the touched nets routed again
 proc route_eco::repair {alone} {
   variable margin
@@ -297,6 +318,15 @@ proc route_eco::repair {alone} {
     set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
     route_again $drc $nets
     set left [marker_count $drc]
+    if {$left > 0 && [reroute_all_enabled]} {
+      lappend lines "FIGURE eco_markers_incremental $left"
+      set all [routed_nets]
+      lappend lines "FIGURE eco_rerouted_nets [llength $all]"
+      puts "route eco: $left markers after the touched nets; every routed net is routed again"
+      unroute $all
+      route_again $drc $all
+      set left [marker_count $drc]
+    }
     lappend lines "FIGURE eco_markers $left"
     if {$left > 0} {
       write_report $lines $nets
