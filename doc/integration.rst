@@ -217,7 +217,13 @@ Coherence engine
 
 - The engine need not share ``fab_rst_n``. Each side can be reset alone.
 - The engine drives ``lcl_peer_rdy`` low during its own reset and whenever it
-  cannot take flits.
+  cannot take flits, for any number of cycles, one included.
+- A flit can still appear on ``lcl_out_valid`` in the first cycle in which
+  ``lcl_peer_rdy`` is low, and the engine takes it. No flit follows until the
+  link rises again and the engine has announced its entries.
+- When the link falls, ``lcl_rdy`` is 0 for the next 8 cycles, so the link is
+  down for at least 9 cycles. Apart from these cycles, ``lcl_rdy`` equals
+  ``ahb_hreadyout``.
 - When the link goes down (``lcl_rdy`` or ``lcl_peer_rdy`` low), the engine
   drops every credit it holds for our ingress and stops sending.
 - When both levels are high again, the engine announces each free entry of its

@@ -39,7 +39,7 @@ Port                   Dir  Width  Meaning
 ``lcl_out_crd``        in   4      one-cycle pulse on bit v returns one credit of
                                    VN v
 ``lcl_rdy``            out  1      level, 1 when our side of the link can run,
-                                   registered
+                                   decoded from registers
 ``lcl_peer_rdy``       in   1      level, 1 when the engine's side can run
 =====================  ===  =====  ==================================================
 
@@ -152,7 +152,14 @@ Local port timing
 -----------------
 
 The link of the local port is up while ``lcl_rdy`` and ``lcl_peer_rdy`` are both
-high. We register the pair, so our side acts one cycle after both are seen high.
+high. We register the pair, so our side acts one cycle after both are seen high,
+and stops one cycle after the link falls.
+
+- ``lcl_peer_rdy`` may be low for any number of cycles, one included.
+- When the link falls (``lcl_peer_rdy`` low after a cycle with both levels high),
+  ``lcl_rdy`` is 0 from the next edge for 8 cycles, whatever ``lcl_peer_rdy``
+  does. The link is therefore down for at least 9 cycles.
+- Apart from these 8 cycles, ``lcl_rdy`` equals ``ahb_hreadyout``.
 
 Ingress (engine to block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,6 +191,10 @@ Egress (block to engine)
 - We send a flit on ``lcl_out_flit`` with ``lcl_out_valid`` for one cycle, only
   with a credit for its VN. The engine takes every flit. Flits of one VN from one input
   arrive in order. The overlay bits are 0.
+- A flit can still appear on ``lcl_out_valid`` in the first cycle in which
+  ``lcl_peer_rdy`` is low, sent with a credit of the link that fell, and the
+  engine takes it. From the next cycle no flit comes until the link rises again
+  and the engine has announced its entries.
 - When the link rises, the engine announces each free entry of its buffer with
   one ``lcl_out_crd[v]`` pulse. Afterwards it pulses once for each entry it frees.
 - A pulse counts only when ``lcl_rdy`` and ``lcl_peer_rdy`` are both high in the

@@ -117,10 +117,13 @@ are still read on grants and delivered. Unacknowledged flits in its replay buffe
 are lost and are not counted. The other ports carry on unchanged.
 
 When the coherence engine lowers ``lcl_peer_rdy`` (its own reset, for example),
-the local link goes down. We ignore ``lcl_in_valid``, send no ``lcl_in_crd``,
-serve the ingress entries that are still occupied, and discard flits routed to
-output 4 (counted in ``LOCAL_DISCARD``). When both ready levels are high again,
-each side announces its free entries.
+the local link goes down, and ``lcl_rdy`` is 0 for the next ``LINK_QUIET`` (8)
+cycles (ready levels below). We ignore ``lcl_in_valid``, serve the ingress
+entries that are still occupied, and discard flits routed to output 4 (counted
+in ``LOCAL_DISCARD``). A flit on ``lcl_out_valid`` or a ``lcl_in_crd`` pulse can
+still come in the first cycle in which ``lcl_peer_rdy`` is low, and none after
+it while the link is down. The engine takes that flit. When both ready levels are high again, each
+side announces its free entries.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -751,17 +754,32 @@ counter.
 Ready levels
 ~~~~~~~~~~~~
 
-``lcl_rdy`` is our register, 0 in reset and 1 after. ``lcl_peer_rdy`` is the
-engine's level, synchronous to ``fab_clk``. The link is up when both are high,
-registered in ``u_local``, and drives ``out4_up``.
+``lcl_rdy`` is 0 in reset and in the quiet time after the link falls, and 1
+otherwise. It is decoded from two registers, ``rst_done`` and the quiet count. ``lcl_peer_rdy`` is the engine's level, synchronous to ``fab_clk``,
+and may be low for any number of cycles, one included. The link is up when both
+are high, registered in ``u_local``, and drives ``out4_up``.
 
 - A flit from the engine counts only in a cycle where ``lcl_in_valid``,
   ``lcl_rdy`` and ``lcl_peer_rdy`` are all high, and a ``lcl_out_crd`` pulse only
   in a cycle where the pulse and both levels are high. The engine must not launch
   a flit at the edge that lowers ``lcl_peer_rdy``, because that flit is not taken.
-- While the link is down, ``lcl_in_valid`` is ignored and no ``lcl_in_crd`` pulse
-  is sent. Occupied ingress entries are still served on grants, without credit
-  returns. The switch discards flits for output 4.
+- Flits and ``lcl_in_crd`` pulses to the engine are registered from the link
+  level of the cycle before. In the first cycle in which ``lcl_peer_rdy`` is low
+  a flit can still appear on ``lcl_out_valid``, sent with a credit of the link
+  that fell, and the engine takes it. A ``lcl_in_crd`` pulse in that cycle is
+  not counted.
+- When the link falls (``lcl_peer_rdy`` low after a cycle with both levels
+  high), ``lcl_rdy`` is 0 from the next edge for ``LINK_QUIET`` (8) cycles,
+  whatever ``lcl_peer_rdy`` does, so the link is down for at least 9 cycles.
+  This keeps ``out4_up`` low until every flit granted to output 4 on the old
+  link has been dropped. Those flits reach the output stage within 6 cycles of
+  the fall (``out4_up`` at the switch's pin register 2 cycles after it, grant
+  to output stage 4 more), where the switch or ``u_local`` drops them, so none
+  is delivered against the credits of the next link.
+- While the link is down, ``lcl_in_valid`` is ignored and, after the first
+  cycle, no ``lcl_in_crd`` pulse is sent. Occupied ingress entries are still
+  served on grants, without credit returns. The switch discards flits for
+  output 4.
 - ``LOCAL_DISCARD`` counts the flits that the switch discards for output 4 and
   the flits that ``u_local`` drops because they were already past the switch when
   the link dropped. Both can come in one cycle.
@@ -787,7 +805,9 @@ cycle after ``u_regs``. This stage was added after placement, because the retry
 timer compare had the long wire from the east reserve in its cycle. A write to
 ``PORT_ENABLE``, ``RETRY_TIMEOUT`` or ``N_REINIT`` therefore reaches the port
 one edge after the register changes, and an ``ERR_INJECT`` pulse acts one cycle
-later than the register's own pulse. The route table and node id pass one
+later than the register's own pulse. A ``RETRY_TIMEOUT`` write below the cycles
+that the retry timer has already counted gives a timeout at once, in the first
+cycle in which the port holds the new value. The route table and node id pass one
 register stage beside the switch (``u_cfg_stage``), because the switch's route
 lookup takes them straight from its pins into the mirror write, and the wire
 from the east reserve did not fit in that cycle (top route run 5: -156.8 ps at
