@@ -113,8 +113,10 @@ Reset
   cycle with the release's timing.
 - During reset, every PHY port is ``DOWN`` (``phyN_tx_valid`` 0, ``phyN_rx_*``
   ignored), ``lcl_rdy`` is 0 and ``ahb_hreadyout`` is 0.
-- After reset, ``ahb_hreadyout`` and ``lcl_rdy`` rise at the same edge. The first
-  AHB transfer can have its address phase at that edge.
+- After reset, ``ahb_hreadyout`` and ``lcl_rdy`` rise at the same edge. That
+  edge still falls in reset. The first transfer that is taken has its address
+  phase at the next edge, and one at the rising edge completes with OKAY and no
+  effect (a read returns 0).
 
 
 PHY timing
@@ -124,6 +126,9 @@ PHY timing
   entry to ``INIT`` it is 1 in every cycle, each cycle carrying a data flit or a
   control flit, until the port returns to ``DOWN``. When it is 0,
   ``phyN_tx_flit`` has no defined value.
+- A ``PORT_ENABLE`` write that lands at edge W changes the port's state at W+2.
+  ``LINK_STATE`` shows it in a data phase from W+3, and ``phyN_tx_valid`` follows
+  from W+4.
 - The PHY may deliver a flit in any cycle on ``phyN_rx_valid``. Gaps are allowed.
   There is no backpressure, and every flit presented is taken.
 - A flit with a bad CRC is counted and dropped. Sequence and link state rules
@@ -214,15 +219,16 @@ AHB timing
 - A transfer's address phase is registered at the edge where ``ahb_hsel``,
   ``ahb_htrans[1]`` and ``ahb_hready`` are all 1. ``ahb_haddr[11:2]`` selects the
   word. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not decoded.
-- There are no wait states. A write takes ``ahb_hwdata`` at the next edge (the end
-  of the data phase), and the register changes at that edge.
+- There are no wait states. A write lands at the next edge (the end of the data
+  phase). It takes ``ahb_hwdata`` and the register changes at that edge.
 - A read drives ``ahb_hrdata`` during the data phase with the register's value in
   that cycle.
 - A read that directly follows a write to the same register returns the written
   value.
-- An address phase that falls while ``u_regs`` is in reset is not taken. Its data
-  phase waits with ``ahb_hreadyout`` 0 until the reset ends and then completes
-  with OKAY. A write has no effect and a read returns 0.
+- An address phase at an edge that falls in reset, the edge at which
+  ``ahb_hreadyout`` rises included, is not taken. Its data phase waits while
+  ``ahb_hreadyout`` is 0 and then completes with OKAY. A write has no effect and
+  a read returns 0.
 - Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
   ignored, except that a write to a counter clears it.
 
@@ -237,12 +243,17 @@ Offset                 Name                Access  Reset        Fields
 =====================  ==================  ======  ===========  ======================================
 0x000                  ``NODE_ID``         RW      0            [4:0] own node id
 0x004                  ``PORT_ENABLE``     RW      0            [3:0] bit p enables port p
-0x008                  ``RETRY_TIMEOUT``   RW      256          [15:0] cycles without ack progress
+0x008                  ``RETRY_TIMEOUT``   RW      256          [15:0] cycles with unacknowledged
+                                                                flits since the last ack
+                                                                progress, valid NACK or timeout,
                                                                 before a replay
 0x00C                  ``N_REINIT``        RW      4            [3:0] timeouts in a row that send
                                                                 the port to ``INIT``
 0x010                  ``ERR_INJECT``      W       0            [3:0] writing 1 to bit p corrupts
-                                                                the next data flit of port p
+                                                                the next data flit of port p. A
+                                                                write that lands at edge W
+                                                                corrupts the first data flit on
+                                                                ``phyN_tx_flit`` at W+3 or later.
 0x014                  ``LOCAL_DISCARD``   RC      0            [15:0] flits dropped for output 4
 0x080 + 4n             ``ROUTE[n]``        RW      0            [2:0] output for destination n
                                                                 (n = 0 to 31), 5 to 7 mean 4
@@ -253,7 +264,11 @@ Offset                 Name                Access  Reset        Fields
                                                                 sequence or refused for space
 0x10C + 0x20p          ``NACK[p]``         RC      0            [15:0] NACKs sent
 0x110 + 0x20p          ``TIMEOUT[p]``      RC      0            [15:0] retry timeouts
-0x114 + 0x20p          ``REPLAY[p]``       RC      0            [15:0] replays started
+0x114 + 0x20p          ``REPLAY[p]``       RC      0            [15:0] replays started, also a
+                                                                replay that resends nothing
+                                                                because every flit was
+                                                                acknowledged by the time it
+                                                                started
 0x118 + 0x20p          ``DISCARD[p]``      RC      0            [15:0] flits for port p dropped,
                                                                 by the port or the switch
 =====================  ==================  ======  ===========  ======================================
@@ -323,8 +338,8 @@ flits in flight                              output. Requests that reach the swi
                                              holds on each route, but order between two
                                              routes to one destination is free.
 AHB write then read of one register          the read returns the new value
-AHB transfer during reset                    wait states until the reset ends, then no
-                                             effect (a read returns 0)
+AHB address phase in reset, the edge at      wait states while ``ahb_hreadyout`` is 0,
+which ``ahb_hreadyout`` rises included       then OKAY with no effect (a read returns 0)
 holding entry and new arrival at one         the holding entry goes out first
 output stage
 ===========================================  ===================================================

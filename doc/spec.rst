@@ -322,6 +322,10 @@ exceed ``INIT_QUIET`` - 3 = 61, and the PHY and channel latency must not exceed
 P = 26 cycles each way. This is a limit of the protocol, not only of the rate.
 The credit loop below sets the tighter limit of 20.
 
+With the other two conditions met, ``READY`` follows 4 edges after the capture
+of the good ``INIT`` or ``READY`` control flit (E+66 at the earliest). ``READY``
+to ``UP`` and ``UP`` to ``INIT`` follow 3 edges after the capture of their flit.
+
 ``READY`` exists so that neither end goes ``UP`` before both have passed ``INIT``.
 A port that restarts while its partner is idle still brings the partner down,
 because a good ``INIT`` received in ``UP`` enters ``INIT``. The partner does not
@@ -520,10 +524,12 @@ A replay starts on either of two events:
 
 - a NACK, that is a good flit in ``UP`` with nack 1 and ack+1 within the
   unacknowledged window, which replays from ack+1 (a NACK with ack+1 equal to the
-  next sequence number has nothing to resend and is ignored)
-- a retry timeout, ``cfg_retry_timeout`` cycles with unacknowledged flits and no
-  ack progress, which replays from the oldest unacknowledged flit and pulses
-  ``ev_timeout``
+  next sequence number has nothing to resend and is ignored). A replay resends
+  from the oldest flit still unacknowledged when it starts, which for a NACK is
+  ack+1 or a later flit acknowledged since.
+- a retry timeout, ``cfg_retry_timeout`` cycles with unacknowledged flits since
+  the last ack progress, valid NACK or timeout, which replays from the oldest
+  unacknowledged flit and pulses ``ev_timeout``
 
 The port raises ``sw_hold`` at edge H unless it is already high. It keeps framing
 new flits from ``sw_in`` until the replay starts, and issues the first replay read
@@ -539,7 +545,8 @@ framer input at R+1, PHY at R+2) up to the next sequence number minus 1. Then
   still falls no earlier than ``REPLAY_DELAY`` edges after the edge at which
   ``sw_hold`` rose.
 - ``cfg_n_reinit`` timeouts in a row with no ack progress send the port to
-  ``INIT``.
+  ``INIT``. Once the ``cfg_n_reinit``-th timeout has fired, the port enters
+  ``INIT``, even if an ack makes progress in the next cycle.
 
 The hold loop
 ~~~~~~~~~~~~~
