@@ -77,14 +77,14 @@ module fls_local
   // LINK
   // A flit or credit from the engine counts only in a cycle where both ready
   // levels are high. Credits and flits to the engine are sent only in a cycle
-  // after one where both were high, and the engine ignores them while its own
-  // ready is low.
+  // after one where both were high. The engine ignores credits while its own
+  // ready is low, and takes a flit that comes in the first such cycle.
   // When the link falls, lcl_rdy stays low for LINK_QUIET cycles, whatever
   // lcl_peer_rdy does, so the link is down for at least LINK_QUIET + 1 cycles.
-  // A flit that the switch granted to output 4 before the fall reaches
-  // u_local within 6 cycles of it (the switch's up pin register 2 cycles
-  // after the fall, the grant-to-delivery pipeline 4 more), so it is dropped
-  // and counted, and never delivered against the next link's credits.
+  // A flit that the switch granted to output 4 before the fall reaches the
+  // switch's output stage within 6 cycles of it, and the output stage (its up
+  // pin register low from 2 cycles after the fall) or u_local drops it and
+  // counts it, so it is never delivered against the next link's credits.
   localparam int QUIET_W = $clog2(LINK_QUIET + 1);
 
   logic [QUIET_W-1:0] quiet_q;
