@@ -154,21 +154,70 @@ proc restitch_chain {bterm bit} {
   return [list $before [expr {[dict size $leaves] - 1}]]
 }
 
-# LONE LEAF SINKS
-# The builder's clustering can leave a register on a leaf whose other sinks
+# FAR SINK GROUPS OF A LEAF
+# The builder's clustering can leave registers on a leaf whose other sinks
 # stand far off: with 20 um clusters, u_rx_buf/out_data_q[107], in the
 # channel between replay SRAM slices 0 and 1, stayed on a leaf whose 29 other
-# registers stand 21 to 28 um north, and its clock pin's slew at TT read
-# 60.3 ps against sign-off's 60 ps. Each register sink whose nearest other
-# sink on its leaf is farther than gap_um (Manhattan) moves to a clock buffer
-# of its own beside it, of the leaf buffer's cell and fed from the leaf
-# buffer's input, so that it keeps the leaf's level. Returns the number of
-# sinks moved.
-proc split_lone_sinks {gap_um} {
+# registers stand 21 to 28 um north (clock pin slew at TT 60.3 ps against
+# sign-off's 60 ps), and base run 18's clkbuf_leaf_2_clk drove 12 registers
+# at y 59 to 60 um and 9 at y 85 to 86 um (84.9 ps at TT on 11 pins). The
+# sinks of a leaf are grouped by chains of neighbours within gap_um
+# (Manhattan). The largest group stays on the leaf; each other group moves to
+# a clock buffer of its own at its centre, of the leaf buffer's cell and fed
+# from the leaf buffer's input, so that it keeps the leaf's level. Returns the
+# number of sinks moved.
+
+# Groups of sinks {x y iterm} linked by neighbours within gap (dbu), largest first
+proc sink_groups {sinks gap} {
+  set count [llength $sinks]
+  set group {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $sinks $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $sinks $j] xj yj
+      if {abs($xi - $xj) + abs($yi - $yj) > $gap} {
+        continue
+      }
+      set from [lindex $group $j]
+      set to [lindex $group $i]
+      if {$from == $to} {
+        continue
+      }
+      for {set k 0} {$k < $count} {incr k} {
+        if {[lindex $group $k] == $from} {
+          lset group $k $to
+        }
+      }
+    }
+  }
+  set members {}
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend members [lindex $group $i] [lindex $sinks $i]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $members]]
+}
+
+# Register and SRAM-free sinks {x y iterm} of a leaf net
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc split_far_sinks {gap_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gap [expr {round($gap_um * $dbu)}]
   set moved 0
+  set made 0
   set nets {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -178,36 +227,21 @@ proc split_lone_sinks {gap_um} {
   foreach net $nets {
     set driver [[$net getFirstOutput] getInst]
     set input [[$driver findITerm A] getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $x $y $iterm]
-      }
-    }
+    set sinks [leaf_sinks $net]
     if {[llength $sinks] < 2} {
       continue
     }
-    set lone {}
-    foreach sink $sinks {
-      lassign $sink x y iterm
-      set nearest -1
-      foreach other $sinks {
-        if {[lindex $other 2] eq $iterm} {
-          continue
-        }
-        set distance [expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}]
-        if {$nearest < 0 || $distance < $nearest} {
-          set nearest $distance
-        }
+    foreach group [lrange [sink_groups $sinks $gap] 1 end] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
       }
-      if {$nearest > $gap} {
-        lappend lone [list $x $y $iterm $nearest]
-      }
-    }
-    foreach sink $lone {
-      lassign $sink x y iterm nearest
-      set name "[$driver getName]_lone$moved"
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set name "[$driver getName]_far$made"
+      incr made
       set buffer [odb::dbInst_create $block [$driver getMaster] $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -215,11 +249,14 @@ proc split_lone_sinks {gap_um} {
       $out setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $out
-      $iterm disconnect
-      $iterm connect $out
-      utl::info FLW 954 [format "clock: %s moved from %s (nearest sink on it %.1f um off) to %s" \
-        [[$iterm getInst] getName] [$net getName] [expr {double($nearest) / $dbu}] $name]
-      incr moved
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $out
+        incr moved
+      }
+      utl::info FLW 954 [format "clock: %d sinks of %s moved to %s at (%.1f, %.1f) um" \
+        [llength $group] [$net getName] $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }
   return $moved
@@ -229,12 +266,12 @@ proc split_lone_sinks {gap_um} {
 if {[info exists ::chain_procs_only]} {
   return
 }
-# 15 um: a sink that far from every other sink of its leaf stands outside any
+# 15 um: a sink that far from every other sink of its group stands outside any
 # group of the 20 um that config.mk gives the builder's leaf clusters. (At
 # 10 um six sinks moved, and the global route that followed stopped with
 # GRT-0183, heap underflow in the 3D maze route, on a net of the design
 # repair: a router error, runs/fls_port_clock_tree.rst.)
-puts "FIGURE cts_lone_sinks_moved [split_lone_sinks 15]"
+puts "FIGURE cts_far_sinks_moved [split_far_sinks 15]"
 lassign [restitch_chains] hops_before hops_after
 utl::info FLW 953 "chains: hops between leaves $hops_before -> $hops_after"
 
