@@ -55,6 +55,8 @@ module fls_tb;
   int reset_low;
   int since_release;
   logic ready_was;                           // ahb_hreadyout at the previous edge
+  bit local_was;                             // lcl_rdy and lcl_peer_rdy both high at the previous edge
+  int quiet_left;                            // cycles of the local link's quiet time still to come
   bit measure;
   int measured;
   int rx_data [N_FABRIC];
@@ -225,8 +227,9 @@ module fls_tb;
     if (reset_seen) begin
       if (ahb_hresp !== 1'b0)
         fail($sformatf("cycle %0d: ahb_hresp is not OKAY", cycle));
-      if (lcl_rdy !== ahb_hreadyout)
-        fail($sformatf("cycle %0d: lcl_rdy %b and ahb_hreadyout %b differ", cycle, lcl_rdy, ahb_hreadyout));
+      if (lcl_rdy !== (ahb_hreadyout && quiet_left == 0))
+        fail($sformatf("cycle %0d: lcl_rdy %b with ahb_hreadyout %b and %0d cycles of the quiet time left", cycle,
+                       lcl_rdy, ahb_hreadyout, quiet_left));
       if (reset_low >= RESET_SETTLE && (ahb_hreadyout || lcl_rdy || tx_valid != 0))
         fail($sformatf("cycle %0d: outputs active in reset", cycle));
       if (since_release > RELEASE_LIMIT && !ahb_hreadyout)
@@ -244,6 +247,17 @@ module fls_tb;
     end
 
     ready_was = ahb_hreadyout;
+
+    // LOCAL QUIET TIME
+    // After lcl_peer_rdy falls from a cycle with both levels high, lcl_rdy is 0 for LOCAL_QUIET cycles and
+    // otherwise equals ahb_hreadyout.
+    if (ahb_hreadyout !== 1'b1)
+      quiet_left = 0;
+    else if (local_was && !(lcl_rdy && lcl_peer_rdy))
+      quiet_left = LOCAL_QUIET;
+    else if (quiet_left > 0)
+      quiet_left--;
+    local_was = lcl_rdy && lcl_peer_rdy;
 
     if (measure) begin
       measured++;
@@ -305,6 +319,7 @@ module fls_tb;
     engine_cfg.rate_pct = 7'(PERCENT);
     engine_cfg.vn_mask = ALL_VN;
     engine_cfg.free_pct = 7'(PERCENT);
+    engine_cfg.per_vn = 8'(ENGINE_PER_VN);
   endtask
 
   // destination nodes of a source
@@ -624,6 +639,10 @@ module fls_tb;
   localparam int PROBE_LIMIT = 1000;         // cycles for the poison probes of every port
   localparam int CREDIT_BURSTS = 5;          // partner frees for 1 to 5 cycles at a time
   localparam int FREEZE_CYCLES = 200;        // acks frozen, under RETRY_TIMEOUT's reset value
+  localparam int SHORT_DROP_MAX = 3;         // lcl_peer_rdy low 1 to this many cycles, under LOCAL_QUIET
+  localparam int SHORT_DROP_OFFSETS = 8;     // drops of each length, 0 to 7 cycles after a flit reaches the engine
+  localparam int SHORT_DROP_GAP = 40;        // cycles between drops, for the link to rise and the VNs to fill again
+  localparam int SHORT_DROP_ENTRIES = 1;     // engine entries a VN, so that one stale flit shows
 
   // WORKLOAD: error-free permutations over all five ports
   task automatic run_workload();
@@ -1482,12 +1501,102 @@ module fls_tb;
       fail($sformatf("block_reset: LOCAL_DISCARD %0d, flits lost for the engine %0d", value[0],
                      lost_out[LOCAL] - lost_before));
     expect_idle(ALL_PORTS, "block_reset");
+    short_drops();
 
     // the shortest reset after a long run released; the pin checks time the release
     block_reset(RESET_MIN);
     wait_ready();
     wait_cycles(RELEASE_LIMIT);
     expect_reg(ADDR_PORT_ENABLE, 0, "PORT_ENABLE after a short reset");
+  endtask
+
+  // the local link up as the engine sees it, or a limit
+  task automatic wait_local_up(string phase);
+    int waited;
+    waited = 0;
+    while (!engine_stat.link && waited < UP_LIMIT) begin
+      @(negedge fab_clk);
+      waited++;
+    end
+    if (!engine_stat.link)
+      fail($sformatf("%s: cycle %0d: local link not up", phase, cycle));
+  endtask
+
+  // wait until a flit reaches the engine, or a limit
+  task automatic wait_local_flit(int limit, string phase);
+    int waited;
+    waited = 0;
+    while (!lcl_out_valid && waited < limit) begin
+      @(negedge fab_clk);
+      waited++;
+    end
+    if (!lcl_out_valid)
+      fail($sformatf("%s: cycle %0d: no flit for output 4 in %0d cycles", phase, cycle, limit));
+  endtask
+
+  // SHORT DROPS: lcl_peer_rdy low for 1 to 3 cycles while every fabric input sends to output 4 on all VNs.
+  // With 1 engine entry a VN, a flit granted before a drop and delivered after the rise takes a credit of
+  // the next link, and the engine finds it received without a credit. Every flit lost across a drop must
+  // be in LOCAL_DISCARD.
+  task automatic short_drops();
+    int lost_before;
+    int delivered_before;
+    int drops;
+    logic [31:0] discarded;
+    lost_before = lost_out[LOCAL];
+    delivered_before = delivered_out[LOCAL];
+    ahb_write(ADDR_LOCAL_DISCARD, '0);
+    disturb_output(LOCAL, 1);
+
+    // the engine announces its smaller buffer at the next rise
+    engine_cfg.ready = 0;
+    wait_cycles(LOCAL_QUIET * 2);
+    engine_cfg.per_vn = 8'(SHORT_DROP_ENTRIES);
+    engine_cfg.free_next = 1;
+    engine_cfg.ready = 1;
+    wait_local_up("block_reset short drops");
+    for (int p = 0; p < N_FABRIC; p++)
+      send_to(p, nodes_to(LOCAL));
+    send_to(LOCAL, nodes_to(0) | nodes_to(1) | nodes_to(2) | nodes_to(3));
+    traffic(1);
+    wait_cycles(WARMUP);
+
+    drops = 0;
+    for (int length = 1; length <= SHORT_DROP_MAX; length++)
+      for (int offset = 0; offset < SHORT_DROP_OFFSETS; offset++) begin
+        wait_cycles(SHORT_DROP_GAP);
+        wait_local_flit(MARGIN, "block_reset short drops");
+        wait_cycles(offset);
+        engine_cfg.ready = 0;
+        wait_cycles(length);
+        engine_cfg.ready = 1;
+        drops++;
+      end
+    // the inputs' backlog for output 4 drains at the engine's slow rate before the window closes
+    traffic(0);
+    wait_credits(DRAIN_LIMIT, "block_reset short drops");
+    wait_cycles(MARGIN);
+    disturb_output(LOCAL, 0);
+    drain("block_reset short drops");
+    ahb_read(ADDR_LOCAL_DISCARD, discarded);
+    $display("block_reset: %0d drops of lcl_peer_rdy for 1 to %0d cycles, output 4 delivered %0d, lost %0d, %s %0d",
+             drops, SHORT_DROP_MAX, delivered_out[LOCAL] - delivered_before, lost_out[LOCAL] - lost_before,
+             "LOCAL_DISCARD", discarded);
+    if (int'(discarded) != lost_out[LOCAL] - lost_before)
+      fail($sformatf("block_reset: LOCAL_DISCARD %0d after short drops, flits lost for the engine %0d", discarded,
+                     lost_out[LOCAL] - lost_before));
+    if (discarded == 0)
+      fail("block_reset: no flit for output 4 was in flight at any short drop");
+
+    // the engine's own buffer back, announced at the next rise
+    engine_cfg.ready = 0;
+    wait_cycles(LOCAL_QUIET * 2);
+    engine_cfg.per_vn = 8'(ENGINE_PER_VN);
+    engine_cfg.free_next = 0;
+    engine_cfg.ready = 1;
+    wait_local_up("block_reset engine buffer back");
+    wait_cycles(MARGIN);
+    expect_idle(ALL_PORTS, "block_reset short drops");
   endtask
 
   // SEQUENCE
@@ -1517,6 +1626,8 @@ module fls_tb;
     reset_low = 0;
     since_release = 0;
     ready_was = 0;
+    local_was = 0;
+    quiet_left = 0;
     measure = 0;
     measured = 0;
     enable_shadow = '0;

@@ -21,6 +21,9 @@ module fls_tb_engine
   int credit [N_VN];                         // lcl_in credits held
   int occupancy [N_VN];                      // own receive buffer
   int owed [N_VN];                           // lcl_out_crd pulses still to send
+  // A flit granted before the link fell and delivered after it rose would take a credit of the new link
+  // that the block cannot have used yet, so each credit of this link is kept with the edge that launched it.
+  longint lent [N_VN][$];
   bit link_was;
   logic [1:0] vn_rotation;
   int sent, received;
@@ -42,12 +45,14 @@ module fls_tb_engine
   always @(posedge clk) begin
     bit link;
     int vn;
+    int taken [N_VN];                        // flits taken at this edge, not yet free with free_next
     logic [FLIT_W-1:0] flit;
     if (!rst_n) begin
       for (int v = 0; v < N_VN; v++) begin
         credit[v] = 0;
         occupancy[v] = 0;
         owed[v] = 0;
+        lent[v].delete();
       end
       link_was = 0;
       vn_rotation = 0;
@@ -68,7 +73,7 @@ module fls_tb_engine
         end
       else if (!link_was)
         for (int v = 0; v < N_VN; v++)
-          owed[v] = ENGINE_PER_VN - occupancy[v];
+          owed[v] = int'(cfg.per_vn) - occupancy[v];
       link_was = link;
 
       // ingress: a flit from the output register, credits sampled now count from the next edge;
@@ -95,24 +100,38 @@ module fls_tb_engine
           end
 
       // egress
+      for (int v = 0; v < N_VN; v++)
+        taken[v] = 0;
       if (lcl_out_valid) begin
         vn = int'(lcl_out_flit[F_VN +: VN_W]);
         deliver(LOCAL, lcl_out_flit, cycle - 1);
         occupancy[vn]++;
+        taken[vn] = int'(cfg.free_next);
         received++;
-        if (occupancy[vn] > ENGINE_PER_VN)
+        if (occupancy[vn] > int'(cfg.per_vn))
           fail($sformatf("engine cycle %0d: vn %0d received without a credit", cycle, vn));
+        else if (lent[vn].size() == 0 || cycle - lent[vn][0] < longint'(EGRESS_LOOP))
+          fail($sformatf("engine cycle %0d: vn %0d received without a credit, %0d lent on this link, %s %0d cycles ago",
+                         cycle, vn, lent[vn].size(), "the oldest", lent[vn].size() == 0 ? 0 : cycle - lent[vn][0]));
+        if (lent[vn].size() > 0)
+          void'(lent[vn].pop_front());
       end
+      // the flit of the first cycle with lcl_peer_rdy low came with a credit of the link that fell
+      if (!link)
+        for (int v = 0; v < N_VN; v++)
+          lent[v].delete();
       for (int v = 0; v < N_VN; v++)
-        if (occupancy[v] > 0 && !cfg.withhold && $urandom_range(PERCENT - 1) < int'(cfg.free_pct)) begin
+        if (occupancy[v] > taken[v] && !cfg.withhold && $urandom_range(PERCENT - 1) < int'(cfg.free_pct)) begin
           occupancy[v]--;
           if (link)
             owed[v]++;
         end
       for (int v = 0; v < N_VN; v++) begin
         lcl_out_crd[v] <= link && cfg.ready && owed[v] > 0 && !cfg.withhold;
-        if (link && cfg.ready && owed[v] > 0 && !cfg.withhold)
+        if (link && cfg.ready && owed[v] > 0 && !cfg.withhold) begin
           owed[v]--;
+          lent[v].push_back(cycle);
+        end
       end
       lcl_peer_rdy <= cfg.ready;
     end

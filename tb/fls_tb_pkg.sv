@@ -14,6 +14,10 @@ package fls_tb_pkg;
   localparam int PERCENT = 100;
   localparam int SEQ_SPAN = 256;
   localparam int DUPLICATE_SPAN = 128;       // (expected - seq) mod 256 in 1..128 is a duplicate
+  localparam int LOCAL_QUIET = 8;            // cycles lcl_rdy stays 0 after the local link falls
+  // The egress credit loop (specification, Local adapter, Egress): a lcl_out_crd pulse launched at an
+  // edge lets a flit reach the engine no earlier than this many edges later.
+  localparam int EGRESS_LOOP = 10;
 
   // LINK CRC, generator from "A Prefetching Scheme for Automatic Repeat-reQuest Fault-Tolerant
   // On-Chip Network", section 2.3
@@ -147,6 +151,8 @@ package fls_tb_pkg;
     logic [3:0]  vn_mask;
     logic [6:0]  free_pct;
     logic        withhold;         // no lcl_out_crd at all
+    logic [7:0]  per_vn;           // receive entries a VN that it announces, at most 31
+    logic        free_next;        // an entry is freed at the earliest one edge after the one that took it
   } engine_cfg_t;
 
   typedef struct packed {
