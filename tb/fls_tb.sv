@@ -276,18 +276,25 @@ module fls_tb;
   logic [SEQ_W-1:0] tx_last_seq [N_FABRIC];
   logic [SEQ_W-1:0] tx_top_seq [N_FABRIC];
   longint replay_last [N_FABRIC];            // edge that will show the replay's last flit
+  longint replay_first [N_FABRIC];           // edge that showed the latest replay's first flit
+  longint rx_last [N_FABRIC];                // edge that last showed phyN_rx_valid
 
   always @(posedge fab_clk) begin
     logic [SEQ_W-1:0] seq;
-    for (int p = 0; p < N_FABRIC; p++)
+    for (int p = 0; p < N_FABRIC; p++) begin
+      if (rx_valid[p])
+        rx_last[p] = cycle;
       if (tx_valid[p] && tx_flit[p][F_KIND]) begin
         seq = tx_flit[p][F_SEQ +: SEQ_W];
-        if (seq != SEQ_W'(tx_last_seq[p] + 1'b1))
+        if (seq != SEQ_W'(tx_last_seq[p] + 1'b1)) begin
           replay_last[p] = cycle + longint'(SEQ_W'(tx_top_seq[p] - seq));
+          replay_first[p] = cycle;
+        end
         if (SEQ_W'(seq - tx_top_seq[p]) < SEQ_W'(DUPLICATE_SPAN))
           tx_top_seq[p] = seq;
         tx_last_seq[p] = seq;
       end
+    end
   end
 
   // phyN_tx_valid stays high from INIT until DOWN
@@ -639,6 +646,11 @@ module fls_tb;
   localparam int PROBE_LIMIT = 1000;         // cycles for the poison probes of every port
   localparam int CREDIT_BURSTS = 5;          // partner frees for 1 to 5 cycles at a time
   localparam int FREEZE_CYCLES = 200;        // acks frozen, under RETRY_TIMEOUT's reset value
+  localparam int LOWER_PORT = 3;             // port whose RETRY_TIMEOUT is lowered under its running count
+  localparam int RETRY_LONG = 300;           // RETRY_TIMEOUT while the count runs, above the count at the write
+  localparam int RETRY_LOWERED = 100;        // then this, below the count; the replay must follow within it
+  localparam int LOWER_AT = 200;             // cycles since the last flit from the muted partner at the write
+  localparam int REINIT_MAX = 15;            // N_REINIT, so that no timeout here sends the port to INIT
   localparam int SHORT_DROP_MAX = 3;         // lcl_peer_rdy low 1 to this many cycles, under LOCAL_QUIET
   localparam int SHORT_DROP_OFFSETS = 8;     // drops of each length, 0 to 7 cycles after a flit reaches the engine
   localparam int SHORT_DROP_GAP = 40;        // cycles between drops, for the link to rise and the VNs to fill again
@@ -1407,7 +1419,57 @@ module fls_tb;
     wait_credits(DRAIN_LIMIT, "partner_down");
     disturb(2, 0);
     drain("partner_down partner 2 up");
+    lower_timeout(LOWER_PORT);
     expect_idle(ALL_PORTS, "partner_down");
+  endtask
+
+  // RETRY TIMEOUT LOWERED: every flit from partner p is lost while port p sends, so the port sees no ack
+  // progress. RETRY_TIMEOUT written below the cycles already counted must give a replay at once, where a
+  // timer that waits for an equal count would wait for its 16-bit wrap.
+  task automatic lower_timeout(int p);
+    longint muted_at;
+    longint written;
+    int waited;
+    int counts [N_COUNTER];
+    ahb_write(ADDR_RETRY_TIMEOUT, RETRY_LONG);
+    ahb_write(ADDR_N_REINIT, REINIT_MAX);
+    uniform(N_PORT'(1 << p));
+    traffic(1);
+    partner_cfg[p].traffic = 0;
+    wait_cycles(WARMUP);
+    ahb_write(port_reg(p, PR_TIMEOUT), '0);
+    ahb_write(port_reg(p, PR_REPLAY), '0);
+
+    partner_cfg[p].mute = 1;
+    muted_at = cycle;
+    while (cycle - rx_last[p] < longint'(LOWER_AT) && cycle - muted_at < longint'(LOWER_AT + 2 * PHY_LATENCY_MAX))
+      @(negedge fab_clk);
+    waited = int'(cycle - rx_last[p]);
+    if (replay_first[p] > muted_at)
+      fail($sformatf("partner_down: port %0d replayed %0d cycles after its partner fell silent, RETRY_TIMEOUT %0d", p,
+                     replay_first[p] - muted_at, RETRY_LONG));
+    ahb_write(ADDR_RETRY_TIMEOUT, RETRY_LOWERED);
+    written = cycle;
+    while (replay_first[p] <= written && cycle - written < longint'(2 * RETRY_LOWERED))
+      @(negedge fab_clk);
+    if (replay_first[p] <= written)
+      fail($sformatf("partner_down: no replay on port %0d in %0d cycles after RETRY_TIMEOUT %0d was written %s",
+                     p, 2 * RETRY_LOWERED, RETRY_LOWERED,
+                     $sformatf("%0d cycles after the last flit from its partner", waited)));
+    else begin
+      $display("partner_down: RETRY_TIMEOUT %0d written %0d cycles after the last flit from partner %0d, %s %0d cycles",
+               RETRY_LOWERED, waited, p, "replay at the PHY after", replay_first[p] - written);
+      if (replay_first[p] - written > longint'(RETRY_LOWERED))
+        fail($sformatf("partner_down: port %0d replayed %0d cycles after RETRY_TIMEOUT %0d was written below %s", p,
+                       replay_first[p] - written, RETRY_LOWERED, "its count"));
+    end
+    partner_cfg[p].mute = 0;
+    wait_cycles(MARGIN);
+    read_counters(p, counts);
+    if (counts[3] != 1 || counts[4] != 1)
+      fail($sformatf("partner_down: port %0d counted %0d timeouts and %0d replays for one lowered RETRY_TIMEOUT", p,
+                     counts[3], counts[4]));
+    drain("partner_down lowered timeout");
   endtask
 
   // BLOCK RESET: fab_rst_n alone in mid-traffic, then the engine's ready
@@ -1636,6 +1698,8 @@ module fls_tb;
       tx_last_seq[p] = '0;
       tx_top_seq[p] = '0;
       replay_last[p] = 0;
+      replay_first[p] = 0;
+      rx_last[p] = 0;
       enable_age[p] = 0;
       tx_data_total[p] = 0;
       tx_bad_total[p] = 0;

@@ -661,6 +661,8 @@ module fls_tb_partner
       line.valid = 0;
     if (flit[F_NACK] && cfg.drop_nack)
       line.valid = 0;
+    if (cfg.mute)
+      line.valid = 0;
     if (bad && line.valid)
       bad_sent++;
     if (flit[F_NACK])

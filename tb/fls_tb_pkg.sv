@@ -109,6 +109,7 @@ package fls_tb_pkg;
     logic        overflow_ok;      // refuse a flit without a credit quietly (partner against partner)
     logic [1:0]  over_vn;          // VN of the flit sent without a credit
     logic        freeze_ack;       // keep sending the ack field of the moment this was set
+    logic        mute;             // every flit launched is lost on the way to the DUT
   } partner_cfg_t;
 
   typedef struct packed {
