@@ -647,7 +647,7 @@ module fls_tb;
   localparam int CREDIT_BURSTS = 5;          // partner frees for 1 to 5 cycles at a time
   localparam int FREEZE_CYCLES = 200;        // acks frozen, under RETRY_TIMEOUT's reset value
   localparam int LOWER_PORT = 3;             // port whose RETRY_TIMEOUT is lowered under its running count
-  localparam int RETRY_LONG = 300;           // RETRY_TIMEOUT while the count runs, above the count at the write
+  localparam int RETRY_LONG = 300;           // RETRY_TIMEOUT while the count runs; bits 2, 3, 5 and 8 set
   localparam int RETRY_LOWERED = 100;        // then this, below the count; the replay must follow within it
   localparam int LOWER_AT = 200;             // cycles since the last flit from the muted partner at the write
   localparam int REINIT_MAX = 15;            // N_REINIT, so that no timeout here sends the port to INIT
@@ -1423,12 +1423,22 @@ module fls_tb;
     expect_idle(ALL_PORTS, "partner_down");
   endtask
 
+  // the edge of port p's first replay at the PHY after an edge, or 0 after a limit
+  task automatic wait_replay(int p, longint after, int limit, output longint at);
+    while (replay_first[p] <= after && cycle - after < longint'(limit))
+      @(negedge fab_clk);
+    at = replay_first[p] > after ? replay_first[p] : 0;
+  endtask
+
   // RETRY TIMEOUT LOWERED: every flit from partner p is lost while port p sends, so the port sees no ack
-  // progress. RETRY_TIMEOUT written below the cycles already counted must give a replay at once, where a
-  // timer that waits for an equal count would wait for its 16-bit wrap.
+  // progress. Timeouts in a row come RETRY_TIMEOUT apart. RETRY_TIMEOUT written below the cycles already
+  // counted must give a replay at once, where a timer that waits for an equal count would wait for its
+  // 16-bit wrap.
   task automatic lower_timeout(int p);
     longint muted_at;
     longint written;
+    longint first;
+    longint second;
     int waited;
     int counts [N_COUNTER];
     ahb_write(ADDR_RETRY_TIMEOUT, RETRY_LONG);
@@ -1437,9 +1447,28 @@ module fls_tb;
     traffic(1);
     partner_cfg[p].traffic = 0;
     wait_cycles(WARMUP);
+
+    // two timeouts in a row
     ahb_write(port_reg(p, PR_TIMEOUT), '0);
     ahb_write(port_reg(p, PR_REPLAY), '0);
+    partner_cfg[p].mute = 1;
+    muted_at = cycle;
+    wait_replay(p, muted_at, RETRY_LONG + MARGIN, first);
+    wait_replay(p, first, RETRY_LONG + MARGIN, second);
+    $display("partner_down: port %0d replays at the PHY %0d and %0d cycles after its partner fell silent", p,
+             first - muted_at, second - muted_at);
+    if (first == 0 || second == 0 || second - first != longint'(RETRY_LONG))
+      fail($sformatf("partner_down: port %0d replays at cycles %0d and %0d without ack progress, RETRY_TIMEOUT %0d", p,
+                     first, second, RETRY_LONG));
+    partner_cfg[p].mute = 0;
+    wait_cycles(MARGIN);
+    read_counters(p, counts);
+    if (counts[3] != 2 || counts[4] != 2)
+      fail($sformatf("partner_down: port %0d counted %0d timeouts and %0d replays for two", p, counts[3], counts[4]));
 
+    // RETRY_TIMEOUT lowered under the count
+    ahb_write(port_reg(p, PR_TIMEOUT), '0);
+    ahb_write(port_reg(p, PR_REPLAY), '0);
     partner_cfg[p].mute = 1;
     muted_at = cycle;
     while (cycle - rx_last[p] < longint'(LOWER_AT) && cycle - muted_at < longint'(LOWER_AT + 2 * PHY_LATENCY_MAX))
