@@ -4,18 +4,18 @@ fls_port,bench_latency_cycles,13
 fls_port,bench_throughput_pct,100
 fls_port,bench_window_from_ns,349
 fls_port,bench_window_to_ns,2401
-fls_port,cell_area_um2,1803.09
+fls_port,cell_area_um2,1801.26
 fls_port,core_area_um2,10354.1
 fls_port,die_area_um2,10518.6
 fls_port,excepted_endpoints,0
 fls_port,exceptions,2
-fls_port,hold_slack_ns,0.008892
+fls_port,hold_slack_ns,0.00541
 fls_port,period_ns,0.909
-fls_port,power_mw,27.579
-fls_port,setup_slack_ns,0.005585
-fls_port,synth_cells,9337
+fls_port,power_mw,27.7061
+fls_port,setup_slack_ns,0.006334
+fls_port,synth_cells,9377
 fls_port,timed_endpoints,8658
-fls_port,wire_length_um,172545
+fls_port,wire_length_um,173049
 fls_switch,bench_cycles,3078
 fls_switch,bench_latency_cycles,13
 fls_switch,bench_throughput_pct,100
