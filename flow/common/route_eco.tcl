@@ -24,8 +24,8 @@
 # incremental, then the detailed router, whose DRT-1231 trap is handled as in
 # route_repair.tcl). Slews are repaired first, by stronger drivers timed on
 # the extracted wires, then hold. If the touched nets leave markers and
-# ECO_REROUTE_ALL is 1, every routed net loses its wires and is routed again
-# from its guide. The stage fails if a marker remains.
+# ECO_REROUTE_ALL is 1, every routed net loses its wires and the block is
+# routed again, global route first. The stage fails if a marker remains.
 # Writes reports/5_eco.rpt: the timing figures on the extracted block before
 # the repair, the count of nets routed again and their names. Sign-off times
 # the result.
@@ -263,14 +263,19 @@ proc route_eco::mend_slews {} {
 }
 
 # Whether markers left by the touched nets' route send every net back to the
-# router (ECO_REROUTE_ALL=1). Base run 17's top: 2,687 touched nets left 235
-# markers, and routing the 143 marked nets again left the same 235, while the
-# same block's first detailed route, every net from its guide, ended clean.
+# global and detailed routers (ECO_REROUTE_ALL=1), with the route stage's
+# GLOBAL_ROUTE_ARGS. Base run 17's top: 2,687 touched nets left 235 markers,
+# and routing the 143 marked nets again left the same 235, while the same
+# block's first route ended clean. Base run 18's first top (on the port
+# before f29d836): 249 partition pin buffers and 255 hold buffers, whose
+# nets the incremental global route laid over full gcells, left 1,072
+# markers (744 shorts, most between switch flit nets), unchanged over the
+# router's last iterations.
 proc route_eco::reroute_all_enabled {} {
   return [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
 }
 
-# Every signal and clock net that has wires; each keeps its global route guide
+# Every signal and clock net that has wires
 proc route_eco::routed_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -322,8 +327,10 @@ proc route_eco::repair {alone} {
       lappend lines "FIGURE eco_markers_incremental $left"
       set all [routed_nets]
       lappend lines "FIGURE eco_rerouted_nets [llength $all]"
-      puts "route eco: $left markers after the touched nets; every routed net is routed again"
+      puts "route eco: $left markers after the touched nets; every net is routed again"
       unroute $all
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_all.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
       route_again $drc $all
       set left [marker_count $drc]
     }

@@ -110,10 +110,10 @@ export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_route.tcl
 # Hold margin of the routed ECO: with 5 ps, run 11b's ECO left -6.1 ps at FF
 # once the block was extracted again (its repair had stopped at -3.1 ps)
 export ECO_HOLD_MARGIN = 10
-# Markers left by the ECO's touched nets send every routed net back to the
-# router from its guide (route_eco.tcl): base run 17's route ECO stopped at
+# Markers left by the ECO's touched nets send every net back to the global
+# and detailed routers (route_eco.tcl): base run 17's route ECO stopped at
 # 235 markers after its 2,687 touched nets, and routing the marked nets again
-# left the same 235, where the block's first detailed route ended clean
+# left the same 235, where the block's first route ended clean
 export ECO_REROUTE_ALL = 1
 # The local and AHB inputs' hold with 12 ps more (route_eco.tcl): top sign-off
 # run 3 read -6.0 ps at SS on lcl_in_flit[1] and -7.9 ps at FF on
