@@ -842,3 +842,43 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 markers
      - 12.77 mW; registers at 178.5 / 190.9 / 211.9 ps from the clock pin at SS (views session)
      - base_run17
+   * - base run 18, clone 1: fls_port on the repaired RTL
+     - d619baf
+     - GDS; sign-off FAIL on the old bench's pin check (bench, coverage, mutants, gatesim), clocks (11 pins at 84.9 ps of slew at TT against 60 ps) and record (cell area 1849.1 against 1803.1 um2)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - base_run18
+   * - base run 18, clone 2: fls_port with far leaf groups split (from clone 1's placement, the same netlist)
+     - f29d836
+     - GDS; sign-off with --record: SIGNOFF OPEN (goals), 27 passed
+     - +6.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 27.71 mW; 28 sinks moved to 7 leaf buffers
+     - base_run18
+   * - base run 18: fls_switch (clone 1's build, signed off in clone 2)
+     - d619baf (build), 518e9b9 (sign-off)
+     - GDS; SIGNOFF PASS, 28 passed
+     - +5.7 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 12.77 mW
+     - base_run18
+   * - base run 18, clone 1: fls_top on clone 1's port (trial of the route ECO)
+     - 8dd0878
+     - route ECO: the touched nets stopped at 1,072 markers; stopped as the fallback's route of every net began
+     - -28.8 (global route)
+     - -1039.0 (global route)
+     - +7.9 (global route)
+     - 0
+     - 1,072 markers after the touched nets
+     - 249 partition pin buffers, 255 hold buffers in the ECO
+     - base_run18

@@ -1,0 +1,130 @@
+Base run 18: the repaired RTL laid out again
+============================================
+
+Run 18 builds the base levels again on the RTL repairs of d619baf and
+da7abfa: the retry timer of ``fls_replay_buf`` times out at or past
+``RETRY_TIMEOUT`` (the port partition), and ``fls_local`` holds ``lcl_rdy``
+low for ``LINK_QUIET`` (8) cycles after the local link falls (the top). The
+build machine's cache was empty, so every level was built from committed
+files, in clean clones under the cache, each level at its pinned thread
+count (port and switch 4, base top 8, narrow switch 3; sign-off runs ``-j
+4``), on 2026-12-24.
+
+Course of the run
+-----------------
+
+1. Clone 1, ``make -j3 signoff`` from 18:33 UTC at d619baf (brought to
+   da7abfa before the top's synthesis, then to 8dd0878, whose later
+   commits change only documents, the bench and the top's route ECO). The
+   port and the switch reached GDS by 19:42.
+2. Their sign-off runs failed on the bench, whose pin check still held
+   ``lcl_rdy`` equal to ``ahb_hreadyout`` (``BENCH FAIL cycle 1682: lcl_rdy
+   0 and ahb_hreadyout 1 differ``, in ``regs`` and ``block_reset``), and so on
+   coverage, mutants and gatesim. The bench now checks the quiet time as the
+   interface's Local port timing gives it (6eec28b), with the tests of the
+   two repairs (6eec28b, 609c63a, 8bc6219).
+3. The port also failed ``clocks`` and ``record``::
+
+      fail slew/func/TT: 84.876 ps (at most 60), u_rx_buf/out_data_q[144]$_DFF_P_/CLK; 11 of 1498 pins over
+      fail cell_area_um2: 1849.1, recorded as 1803.1 (within 36.1)
+
+   Leaf ``clknet_leaf_2_clk`` drove 12 registers at y 59 to 60 um and 9 at
+   y 85 to 86 um from a buffer at y 69.4 um: the builder's 20 um clusters
+   are a target, not a bound, and the lone-sink split moved only sinks with
+   no neighbour within 15 um. From f29d836 the split groups a leaf's sinks
+   by chains of neighbours within 15 um and gives every group but the
+   largest a clock buffer of its own at its centre (``split_far_sinks``,
+   tested by ``tests/flow/sink_groups_test.tcl``).
+4. Clone 2 at f29d836 took clone 1's port databases through placement and
+   its switch. The port was synthesized again (its netlist equal to clone
+   1's byte for byte) and placed again (the same placement figures), and
+   built from its tree to GDS: the split moved 28 sinks to 7 new buffers
+   (``FIGURE cts_far_sinks_moved 28``). The switch's netlist in clone 1
+   equals the one its RTL gives now (``LINK_QUIET`` in ``fls_pkg`` is not
+   used by the switch); its results were given dates after the package's,
+   so that the flow did not synthesize it again, and sign-off's ``rtl`` and
+   ``equiv`` check it against the RTL.
+5. Clone 1's top, on the port of step 1, was taken to its route ECO as a
+   trial of the stage (below) and then stopped; so was its narrow switch,
+   in its route ECO, for memory, since clone 2's top was starting its
+   detailed route beside them.
+
+Partitions
+----------
+
+The port's sign-off in clone 2, with ``--record`` (runs/signoff.csv
+renewed, 518e9b9)::
+
+   SIGNOFF OPEN fls_port (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (06078cb)
+     - run 18, clone 2
+   * - setup at SS, sign-off
+     - +13.0 ps
+     - +6.3 ps
+   * - hold, sign-off
+     - +5.8 ps
+     - +5.4 ps
+   * - power
+     - 27.58 mW
+     - 27.71 mW
+   * - synthesized cells
+     - 9,337
+     - 9,377
+   * - clock pins over the TT slew limit
+     - 0
+     - 0 (11 in clone 1)
+
+The 40 more cells come with the retry timer's ``>=`` compare, the port's only change of RTL.
+
+Top route ECO on clone 1
+------------------------
+
+Clone 1's top (the port of step 1) read at global route setup -28.8 ps at
+SS (TNS -1,039 ps, the AHB address into ``u_regs``'s one-hot selects, the
+paths that the setup ECO takes), hold +7.9 ps at FF and 0 overflow. Its
+route ECO mended 249 slews by partition pin buffers (most on ``u_switch``'s
+``out0_flit`` and ``out3_flit`` pins, 57 to 111 ps over) and inserted 255
+hold buffers (898 endpoints). The incremental global route of their nets
+runs with ``-allow_congestion``, and the detailed route of the touched
+nets stopped at 1,072 markers, the same count over its last iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - count
+   * - short
+     - 744
+   * - end-of-line keep-out
+     - 214
+   * - metal spacing
+     - 73
+   * - end-of-line spacing
+     - 21
+   * - cut spacing table
+     - 17
+   * - cut short
+     - 3
+
+Most name two switch flit nets (``switch_in_flit[39]``,
+``switch_out_flit[1036]``, 20 to 25 markers each), spread over the whole
+die. From dc8fc5f and 0b9358c the stage, when the touched nets leave
+markers and ``ECO_REROUTE_ALL`` is 1 (the top), takes the wires off every
+net and routes the block again: global route with the route stage's
+``GLOBAL_ROUTE_ARGS``, then the detailed route of every net. Clone 1's top
+was stopped as that began.
+
+Top on clone 2
+--------------
+
+At the tree, after the balance (``FIGURE cts_balanced_*``, SS): top
+registers 442.4 to 474.3 ps, the ports' clock pins 283.1 to 305.0 ps, the
+switch's 271.3 ps, flat insertion 499.3 ps and skew 58.7 ps; 3,189 hold
+buffers. At global route: 0 overflow, setup -5.8 ps (TNS -17.0 ps) at SS,
+hold +6.6 ps at FF, the ports' pins 284.0 to 300.8 ps, flat 495.1 ps and
+58.7 ps.

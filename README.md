@@ -18,133 +18,142 @@ reserve.*
 
 ## Status
 
-Release 1.0 is tagged `v1.0` on commit 06078cb: one `make -j3 signoff` of
-both revisions from a clean clone with an empty `build/`, resumed in the
-same clone after one detailed route was ended for memory and one by the
-end of a working session (`runs/release_1_0.rst`, release notes in
-`doc/release.rst`). Its verdicts equal the table below, figure for figure,
-with `record` passing at every level: fls_port SIGNOFF OPEN (28 passed;
-goals), fls_switch SIGNOFF PASS (28), fls_top-base SIGNOFF OPEN (28
-passed; ir, levels, goals), fls_switch-narrow SIGNOFF PASS (29),
-fls_top-narrow SIGNOFF OPEN (29 passed; ir, levels, goals). `make handoff`
-built both revisions' views there, and `make pin-orders` wrote `doc/pins/`
-again byte for byte.
+Two RTL faults found at the top's pins are repaired (d619baf, da7abfa):
+the retry timer of `fls_replay_buf` now times out at or past
+`RETRY_TIMEOUT`, so a write below the running count takes effect at once
+instead of after the 16-bit wrap, and `fls_local` holds `lcl_rdy` low for
+`LINK_QUIET` (8) cycles after the local link falls, so flits granted to
+output 4 before a short drop of `lcl_peer_rdy` are dropped and counted
+instead of delivered against the next link's credits. The sign-off bench
+has a test of each that fails on the RTL before the repair (6eec28b,
+609c63a, 8bc6219). The repairs change the port partition and the top, so
+both revisions must be laid out and signed off again.
 
-After the release (commits 7916db6 to the README's own): `make
-measure-clock` judges the top tree at the partition clock pins (325.9 ps
-against 300 ps on top run 15d, where it read 497.3 ps with the top's own
-registers); the port's tree has leaves at most 20 um across with lone
-sinks on buffers of their own (own skew 57.6 -> 32.8 ps, met), and the
-switch's clock gates are cloned per 30 um (own tree 281.5 -> 254.4 ps
-against 250 ps, skew 43.7 -> 35.1 ps, met), both signed off with
-`--record` at f3dce68 (port OPEN on its die-area goal alone, switch PASS;
-`runs/fls_port_clock_tree.rst`, `runs/fls_switch_clock_tree.rst`).
+Base run 18 (`runs/base_run18.rst`) builds the base levels on the
+repaired RTL, from clean clones on a new build machine:
+- fls_port: SIGNOFF OPEN, 27 passed, open on its die-area goal alone (run
+  18, clone 2, with `--record`: setup +6.3 ps, hold +5.4 ps, 27.71 mW). Its
+  first build failed `clocks` on 11 clock pins (84.9 ps of slew at TT
+  against 60 ps) on a leaf that the builder had spread over two groups 25
+  um apart; the flow now gives each far group a clock buffer of its own
+  (f29d836).
+- fls_switch: SIGNOFF PASS, 28 passed, `record` among them (its RTL is
+  unchanged).
+- fls_top-base: built in clone 2 through its tree (ports' clock pins
+  283.1 to 305.0 ps, flat skew 58.7 ps at SS, flow's figures, est.) and
+  global route (0 overflow, setup -5.8 ps, hold +6.6 ps, est.), then in
+  detailed route; not yet signed off. A trial top on clone 1's first port
+  showed the route ECO stopping at 1,072 markers after its touched nets,
+  so from 0b9358c the stage routes the whole block again when that
+  happens.
+- Narrow revision: not yet built on the repaired RTL. Its rows below are
+  release 1.0's, on the RTL before the repairs.
 
-Base run 17 (2026-12-24, a new build machine with an empty cache;
-`runs/base_run17.rst`) builds every base level again on those trees, the
-switch's on SLVT clock buffers (3894ab8: 214.6 / 223.5 / 238.9 ps at its
-tree stage against 248.3 / 255.8 / 272.4 ps). So far:
-- fls_port SIGNOFF OPEN (goals), run clk3's figures; `record` passes.
-- fls_switch on SLVT clock buffers SIGNOFF FAIL on electrical (6 clock
-  gates' SE pins at 0.3286 ns against 0.32 ns) and record (12.76 mW
-  against 12.08 mW). The fix (594a5fc, slews repaired to 80% of the limit,
-  as the port's) reads 0.119 ns at global route. The switch built again
-  with it from run 17's placement (run 17c) passes every sign-off check
-  (setup +5.7 ps, hold +1.4 ps, 12.77 mW), recorded with `--record` in
-  `runs/signoff.csv`; that run's verdict line still read FAIL, on the
-  pending row of the slews alone, under which nothing failed any more
-  (the row is removed). Run again at a34e71e without it: SIGNOFF PASS
-  fls_switch, 28 passed, `record` among them.
-- fls_top: the tree, global route (no overflow) and detailed route (0
-  violations) pass; its route ECO (hold repair on 2,186 endpoints, 2,687
-  nets routed again) stopped at 235 markers (FLW-0981; 104 of them V6 cut
-  spacing on seven nets), and a second pass over the 143 marked nets left
-  the same 235, so that pass was taken out again. The cause is not found.
-  No top has yet been signed off on the new partitions, so the top and
-  flat figures below are release 1.0's.
-- Two scratch trees on run 17's placed top, judged at global route: the
-  balance aimed at the partitions' registers' mean arrival, now written
-  beside their views (591ea61, taken into the flow: flat skew 52.5 -> 48.7
-  ps, ports' pins 297.4 to 313.5 ps, still over 300 ps), and the top's
-  whole tree in SLVT (every pin under 300 ps, 224.7 to 285.9 ps, but one
-  port's registers 41 ps after the top's and hold repair stopped early; not
-  taken).
+Release 1.0 is tagged `v1.0` on commit 06078cb, on the RTL before the
+repairs: one `make -j3 signoff` of both revisions from a clean clone
+(`runs/release_1_0.rst`, release notes in `doc/release.rst`). Its
+verdicts: fls_port SIGNOFF OPEN (28 passed; goals), fls_switch SIGNOFF
+PASS (28), fls_top-base SIGNOFF OPEN (28 passed; ir, levels, goals),
+fls_switch-narrow SIGNOFF PASS (29), fls_top-narrow SIGNOFF OPEN (29
+passed; ir, levels, goals). Base run 17 (`runs/base_run17.rst`) built the
+partitions' later clock trees; its top stopped in the route ECO.
 
-The table below is release run 1.0's (`runs/release_1_0.rst`): every
-level built from commit 06078cb into an empty `build/` of a clean clone,
-then one `make -j3 signoff` there on 2026-12-23. Its figures equal those of
-the earlier runs named in the table, which made `runs/signoff.csv` with
-`--record`; `record` passes at every level. The figures of the Targets
-table below name their runs; the README's own commit is the one that
-carries this text.
+Figures in this README that rest on the partitions' abstracts (every top
+figure of sign-off) or on the SRAMs' single typical Liberty view, read at
+SS and FF with a 10% derate (the port's and the top's timing, power and IR
+figures, and flat timing), are estimates and are marked so. Paths that
+start or end at an SRAM (the port's receive and replay buffer reads and
+writes) would move with SRAM views at the real corners; paths between
+registers would not, apart from the SRAMs' load on the clock tree.
 
-**Signed off (SIGNOFF PASS): `fls_switch` (base) and `fls_switch-narrow`.
-Not signed off: `fls_port` (SIGNOFF OPEN, its die-area goal alone),
-`fls_top-base` and `fls_top-narrow` (SIGNOFF OPEN each: timing, electrical,
-drc and lvs pass; open on the 'tool:' ir row, the port's OPEN verdict under
-levels, and the die-area goal). Release 1.0 is tagged `v1.0` with these
-verdicts.**
+**Signed off (SIGNOFF PASS): `fls_switch` (base, run 18 and release 1.0)
+and `fls_switch-narrow` (release 1.0, RTL before the repairs). Not signed
+off: `fls_port` (SIGNOFF OPEN, its die-area goal alone), `fls_top-base`
+(not yet signed off on the repaired RTL), `fls_top-narrow` (not yet built on the repaired RTL).**
 
-| level, revision | verdict, release run 1.0 (06078cb) | the same figures as |
+| level, revision | verdict | run, commit |
 |---|---|---|
-| fls_port | SIGNOFF OPEN: 28 passed; open: goals (die 10,518.6 um2 against 9,650) | route run 11b's flow, rebuild of 2026-12-22 |
-| fls_switch | SIGNOFF PASS: 28 passed | route run 3's flow, rebuild of 2026-12-22 |
-| fls_top-base | SIGNOFF OPEN: 28 passed; open: ir (tool: 3.18% / 3.32%), levels (fls_port OPEN), goals (die 83,611 um2) | top run 15d, sign-off run 12 |
-| fls_switch-narrow | SIGNOFF PASS: 29 passed | narrow ECO run 4, sign-off run 5 |
-| fls_top-narrow | SIGNOFF OPEN: 29 passed; open: ir (tool: 3.18% / 3.32%), levels (fls_port OPEN), goals (die 75,250 um2) | narrow ECO run 6d, narrow top sign-off run 3 |
+| fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
+| fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf, signed off in clone 2 at 518e9b9) |
+| fls_top-base | not yet signed off on the repaired RTL (release 1.0: SIGNOFF OPEN, 28 passed; open: ir, levels, goals) | base run 18, clone 2 (in detailed route) |
+| fls_switch-narrow | not built on the repaired RTL (release 1.0: SIGNOFF PASS, 29 passed) | release run 1.0, 06078cb |
+| fls_top-narrow | not built on the repaired RTL (release 1.0: SIGNOFF OPEN, 29 passed; open: ir, levels, goals) | release run 1.0, 06078cb |
 
 ## Targets
 
-| target | specification | base | narrow | run |
+The base column gives base run 18's partitions (repaired RTL) and, until
+run 18's top is signed off, release 1.0's top and flat figures (top run
+15d, RTL before the repairs), each marked with its run. The narrow column
+is release 1.0's (RTL before the repairs). "est." marks an estimate: a
+figure that rests on the partitions' abstracts or on the SRAMs' typical
+view (Status).
+
+| target | specification | base | narrow (release 1.0) | run |
 |---|---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | port +13.0 ps, switch +5.5 ps, top +17.4 ps; flat +0.2 ps (PASS) | switch +12.0 ps; top +6.9 ps; flat +1.5 ps (PASS) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
-| hold | met at every corner, both modes | port +5.8 ps, switch +3.3 ps, top +6.5 ps (every corner, both modes); flat +3.9 ps | switch +2.7 ps; top +7.7 ps (every corner, both modes); flat +1.9 ps | sign-off; flat |
+| fabric clock, setup at SS | 0.909 ns met | port +6.3 ps (est.) and switch +5.7 ps (run 18); top +17.4 ps (est.), flat +0.2 ps (est., PASS) (release 1.0) | switch +12.0 ps; top +6.9 ps (est.); flat +1.5 ps (est., PASS) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
+| hold | met at every corner, both modes | port +5.4 ps (est.) and switch +1.4 ps (run 18); top +6.5 ps (est.), flat +3.9 ps (est.) (release 1.0) | switch +2.7 ps; top +7.7 ps (est.); flat +1.9 ps (est.) | sign-off; flat |
+| power, typical corner, bench workload | none given | port 27.71 mW (est.), switch 12.77 mW (run 18) | not listed | sign-off's power |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | the same RTL | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | the same RTL | bench `workload` |
-| cell count | about 113,000 placed cells | 101,399 over all levels (4 x 12,728 + 29,228 + 21,259; N_HOLD = 2, its nearest setting) | 101,090 (narrow switch 28,497, top 21,681) | `make measure-slvt` on top run 15d and narrow run 6d |
+| cell count | about 113,000 placed cells | 101,399 over all levels (4 x 12,728 + 29,228 + 21,259; N_HOLD = 2, its nearest setting; release 1.0) | 101,090 (narrow switch 28,497, top 21,681) | `make measure-slvt` on top run 15d and narrow run 6d |
 | utilization | port 52%, switch 46% (base), 51% (narrow switch) | port 46.8%, switch 45.6% | switch 51.2% | `make measure-utilization`; narrow sign-off goals |
 | die area (goals) | port 9,650, switch 10,400, top 80,000 um2; narrow switch 9,380, top 72,000 um2 | 10,518.6 / 9,636.8 / 83,611 um2 | switch 8,476.8 um2; top 75,250 um2 | sign-off goals |
 | channels between partitions | at most 12 um | 10.224 to 10.368 um; row to north strip 11.296 um | the same (PASS, run 6d) | `make measure-channels` |
 | outline | about 2.5:1, long edge south; narrow 0.9 of base's aspect | 452.736 x 184.68 um (2.45:1) | 407.462 x 184.68 um (2.21:1) | floorplans |
-| insertion delay, skew (flat) | at most 595 ps and 100 ps over all levels; 25 ps partition to top registers | insertion 550.7 ps and skew 94.0 ps (met, top run 15d); the ports' own skew 57.6 ps against 40 ps, the switch's tree 281.5 ps and 43.7 ps against 250 ps and 40 ps, the top tree at the partition clock pins 325.9 ps against 300 ps (the script at 06078cb read 497.3 ps with the top's own registers), partition to top registers 28.5 to 73.1 ps against 25 ps (FAIL); after the release the port's own skew 32.8 ps and the switch's tree 254.4 ps and skew 35.1 ps (partition runs clk3 and gc30, no top built on them yet) | 548.8 ps and 98.7 ps (met); the narrow switch's tree 285.1 ps, the top tree at the partition clock pins 324.0 ps (495.6 ps as read at 06078cb), crossings 29.3 to 89.9 ps (FAIL), run 6d | `make measure-clock`; the clock-pin figures by the script of 7916db6, on top sign-off run 12's outputs (base) and release run 1.0's (narrow) |
-| SLVT share | at most 28% of cells | 0.93% (939 of 101,399) | 1.11% (1,125 of 101,090) | `make measure-slvt` |
-| static IR drop | 3% per rail; 2.0% top, 1.0% partition | partitions 0.28% and 0.16%; top 0.962% (VDD) and 1.092% (VSS) by the project's solve, top plus partition at most 1.308% (PASS); sign-off's own 3.18% / 3.32% is a 'tool:' row | top 0.962% / 1.186% by the project's solve, sum at most 1.309% (PASS); sign-off's own 3.18% / 3.32% a 'tool:' row | sign-off; `make measure-ir-top measure-ir-sum` and the narrow Makefile's |
-| scan | every chain flushes | 36 of 36 chains flush on the routed netlists (`SCAN_STAGE=6_final tests/scan/run.sh`) | 36 of 36 chains flush (run 6d) | `tests/scan/run.sh` |
-| bench, coverage, mutants | sign-off's bars | pass at every level | pass | sign-off |
+| insertion delay, skew (flat) | at most 595 ps and 100 ps over all levels; 25 ps partition to top registers | release 1.0 (top run 15d): insertion 550.7 ps and skew 94.0 ps (met); the ports' own skew 57.6 ps against 40 ps, the switch's tree 281.5 ps and 43.7 ps against 250 ps and 40 ps, the top tree at the partition clock pins 325.9 ps against 300 ps, partition to top registers 28.5 to 73.1 ps against 25 ps (FAIL). Run 18's top at global route (flow's figures, est.): flat 495.1 ps and 58.7 ps, the ports' pins 284.0 to 300.8 ps | 548.8 ps and 98.7 ps (met); the narrow switch's tree 285.1 ps, the top tree at the partition clock pins 324.0 ps, crossings 29.3 to 89.9 ps (FAIL), run 6d | `make measure-clock`; the flow's `grt_*` figures |
+| SLVT share | at most 28% of cells | 0.93% (939 of 101,399; release 1.0) | 1.11% (1,125 of 101,090) | `make measure-slvt` |
+| static IR drop | 3% per rail; 2.0% top, 1.0% partition | release 1.0: partitions 0.28% and 0.16%; top 0.962% (VDD) and 1.092% (VSS) by the project's solve, top plus partition at most 1.308% (est., PASS); sign-off's own 3.18% / 3.32% is a 'tool:' row | top 0.962% / 1.186% by the project's solve, sum at most 1.309% (est., PASS); sign-off's own 3.18% / 3.32% a 'tool:' row | sign-off; `make measure-ir-top measure-ir-sum` and the narrow Makefile's |
+| scan | every chain flushes | 36 of 36 chains flush on the routed netlists (release 1.0) | 36 of 36 chains flush (run 6d) | `tests/scan/run.sh` |
+| bench, coverage, mutants | sign-off's bars | pass at the port and the switch (run 18); the top's function checks pass in CI at 0b9358c | pass (release 1.0) | sign-off |
 
 ## Closed and open
 
-Closed (signed-off checks, runs above):
-- fls_switch and fls_switch-narrow: SIGNOFF PASS; the narrow switch meets its
-  51% with 315 hold buffers (the first narrow run had 4,566).
-- fls_port: every check passes; only its die-area goal is open.
-- fls_top-base (top run 15d, sign-off run 12): setup (+17.4 ps), hold, electrical,
-  clocks, rtl, equiv, gatesim, drc, lvs, routing, power, mutants and the
-  rest pass. Setup came from -20.2 ps on 42 endpoints (top run 13) through
-  the routed setup and slew ECO (`flow/fls_top/setup_eco.tcl`), swaps after
-  it, and its later passes on the routed result (`5_setup_eco2`: two AHB
-  selects that the first pass had read over its margin, each behind hold
-  buffers of its own with 31 ps or more of hold at FF). The fls_top:slack
-  row is removed. Flat timing passes in both modes (func setup +0.2 ps).
+Closed on the repaired RTL (base run 18):
+- fls_switch: SIGNOFF PASS, 28 passed.
+- fls_port: every check passes but its die-area goal.
+- The two RTL faults at the top's pins: the bench's tests of each fail on
+  the RTL before the repair and pass after it (Status).
+
+Closed on the RTL before the repairs (release 1.0, 06078cb); these must be
+run again on the repaired RTL:
+- fls_switch-narrow: SIGNOFF PASS; the narrow switch meets its 51% with
+  315 hold buffers.
+- fls_top-base (top run 15d, sign-off run 12): setup (+17.4 ps, est.),
+  hold, electrical, clocks, rtl, equiv, gatesim, drc, lvs, routing, power,
+  mutants and the rest pass. Flat timing passes in both modes (func setup
+  +0.2 ps, est.).
 - fls_top-narrow (narrow ECO run 6d, narrow top sign-off run 3): setup
-  (+6.9 ps), hold (+7.7 ps), electrical, the frozen netlist, pin order and
-  pins, drc, lvs and the rest pass. The route ECO's incremental global route
-  had sent nets far round full GCells (`net4297`: guides to y 155.6 um for
-  pins within y 5 to 16 um; partition pin buffers routed over the north
-  strip on M2 and M3); they are routed again on guides of their own span
-  (`eco/narrow/top_detour.tcl`), and one 57-load enable net that no driver
-  size could clear is split (`eco/narrow/top_split.tcl`); four buffers
-  sized up for flat timing (`eco/narrow/top_size.tcl`), whose setup now
-  passes in both revisions (narrow func setup +1.5 ps). The narrow IR
-  stand-in solve now exists and passes (`make -f eco/narrow/Makefile
-  measure-ir-top measure-ir-sum`).
+  (+6.9 ps, est.), hold (+7.7 ps, est.), electrical, the frozen netlist,
+  pin order and pins, drc, lvs and the rest pass. Its route ECO's detours
+  are routed again on guides of their own span
+  (`eco/narrow/top_detour.tcl`), one 57-load enable net is split
+  (`eco/narrow/top_split.tcl`) and four buffers are sized up for flat
+  timing (`eco/narrow/top_size.tcl`); these scripts run in the narrow
+  flow of 06078cb and stay in it until a narrow top on the repaired RTL
+  shows which it still needs.
 - Hand-off views of both revisions (`make handoff-base`, `make -f
-  eco/narrow/Makefile handoff`, from top run 15d and narrow run 6d): GDS,
-  LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of each mode.
-  Pin orders of both (`doc/pins/`), and the pin moves (86 AHB pins raised
+  eco/narrow/Makefile handoff`, from top run 15d and narrow run 6d), pin
+  orders of both (`doc/pins/`) and the pin moves (86 AHB pins raised
   70.416 um, 3,209 unmoved: `make pin-moves` PASS).
 
-Open (rows in `signoff/pending`):
+Open (rows in `signoff/pending`, and the work that the repairs call for):
+- fls_top-base on the repaired RTL: laid out in base run 18, not yet
+  signed off; the project's scripts (`make measure`, `make flat`, scan) not
+  yet run on it.
+- The narrow revision on the repaired RTL (narrow switch and top from run
+  18's base, their sign-off, `make handoff`, `make pin-orders`, the narrow
+  Makefile's measures and the digest check of the port's files): not
+  started. Run 18's first clone built a narrow switch to its route ECO,
+  which was stopped for memory. The integration notes' clock arrival of
+  both revisions waits for these layouts.
+- `lcl_rdy` is decoded from registers (`rst_done` and the quiet count)
+  rather than driven by one, so it may glitch between edges where the
+  count changes; a synchronous engine samples it only at edges.
+- The bench's new checks: the retry timer's replay must come within 100
+  cycles of the lowering write (it comes after 11); the engine model flags
+  a flit that arrives sooner after the link rises than the specification's
+  10-cycle egress credit loop allows, so a faster egress pipeline needs
+  that constant changed.
 - fls_top ir and fls_top-narrow ir ('tool:' rows): sign-off's solver loads
   each hardened partition at one row across its middle and reads 3.18% /
   3.32% on both tops (retried with signoff 1.6d, unchanged); the project's
@@ -165,8 +174,10 @@ Open (rows in `signoff/pending`):
   ps) meet their budgets and the switch's tree reads 254.4 ps; since
   3894ab8 the switch's tree is on SLVT buffers (its registers at 178.5 to
   211.9 ps from its pin at SS; the own-tree bar not yet read), and the top's
-  balance aims at the partitions' registers (591ea61). Base run 17's top
-  on these partitions stopped at its route ECO, so none is measured flat.
+  balance aims at the partitions' registers (591ea61). Run 18's top at
+  global route reads the ports' pins at 284.0 to 300.8 ps and the flat
+  skew at 58.7 ps (flow's figures, est.); not yet measured by `make
+  measure-clock`.
 - Cell count 101,399 against about 113,000 (N_HOLD at its nearest setting).
 - The narrow top's check of the port's files by content
   (`make -f eco/narrow/Makefile check-port`) failed on the port's GDS after
@@ -202,7 +213,8 @@ The test command, which CI runs (`.ci/run`), is:
 
 It runs the RTL lint, the unit benches, the switch bench against the
 forced mutants 11, 102 and 99 (`make unit-mutants`), the reference model's tests, the flat
-timing script's tests, the route repair step's tests (tclsh), the port's
+timing script's tests, the route repair step's and the port's leaf split's
+tests (tclsh), the port's
 chain restitch test on a three-flop case (OpenROAD), the IR scripts'
 tests (`tests/ir/run.sh`), the pin-move script's cases, the file-digest
 script's cases (`tests/flow/digest_test.sh`), the four-state simulation, sign-off's function
