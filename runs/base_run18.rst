@@ -128,3 +128,35 @@ switch's 271.3 ps, flat insertion 499.3 ps and skew 58.7 ps; 3,189 hold
 buffers. At global route: 0 overflow, setup -5.8 ps (TNS -17.0 ps) at SS,
 hold +6.6 ps at FF, the ports' pins 284.0 to 300.8 ps, flat 495.1 ps and
 58.7 ps.
+
+Clone 2's detailed route took 46 min 40 s (18.7 GB) and ended with 0
+violations. Its route ECO (``5_eco.rpt``) read before repair: setup +0.8
+ps at SS, hold -18.5 ps at FF on 437 endpoints, 123 slews. It mended the
+slews, repaired hold (1,687 endpoints found; ``RSZ-0064``, not all within
+the 10 ps margin), routed the 4,397 touched nets again, and the router's
+iterations ended with 0 markers, so the fallback did not run. The routed
+ECOs that follow, as the flow's figures on the extracted block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - slews
+   * - after the route ECO (``5_eco_vt.rpt``, before its swaps)
+     - -45.1 ps
+     - +6.5 ps
+     - 6
+   * - setup and slew ECO (``5_setup_eco.rpt``), before / after
+     - +5.2 / +7.8 ps
+     - +0.4 / -32.6 ps (28 endpoints)
+     - 4 / 3
+   * - later pass (``5_setup_eco2.rpt``), before and after
+     - +19.8 ps
+     - +1.3 ps
+     - 3
+
+The top reached GDS at 23:27 UTC. Sign-off of the top was started at
+23:28 (``make signoff-fls_top SIGNOFF_ARGS="-j 6"``, the port's and the
+switch's runs of clone 2 beside it).

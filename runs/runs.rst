@@ -882,3 +882,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 1,072 markers after the touched nets
      - 249 partition pin buffers, 255 hold buffers in the ECO
      - base_run18
+   * - base run 18, clone 2: fls_top on clone 2's port
+     - 0b9358c (flow), f29d836 (RTL and placement)
+     - GDS; sign-off started
+     - +19.8 (flow, after the routed ECOs)
+     - 
+     - +1.3 (flow, after the routed ECOs)
+     - 0
+     - 0 (detailed route and route ECO)
+     - ports' pins 284.0 to 300.8 ps at global route; 4,397 nets touched by the route ECO
+     - base_run18

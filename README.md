@@ -9,12 +9,13 @@ each), the switch partition `fls_switch`, and the top `fls_top`. It ships in two
 revisions: base, and narrow, which cedes the east 10% of the width to the
 snoop filter (the late change, built as an ECO in `eco/narrow/`).
 
-<img src="runs/fls_top_routed.png" width="640" alt="fls_top base, routed">
+<img src="runs/fls_top_run18_routed.png" width="640" alt="fls_top base, routed">
 
-*fls_top base, top run 15d routed (flow of commit f59119a), drawn by the flow's final report:
-ports 0 to 3 and the switch in the row, the PHY port buffers in the band under
-the ports, the local adapter in the north strip and the registers in the east
-reserve.*
+*fls_top base, base run 18 routed (clone 2, flow of 0b9358c, repaired RTL),
+the flow's final report's picture scaled to 900 pixels: ports 0 to 3 and
+the switch in the row, the PHY port buffers in the band under the ports,
+the local adapter in the north strip and the registers in the east
+reserve. Release 1.0's top run 15d is in `runs/fls_top_routed.png`.*
 
 ## Status
 
@@ -39,13 +40,14 @@ repaired RTL, from clean clones on a new build machine:
   (f29d836).
 - fls_switch: SIGNOFF PASS, 28 passed, `record` among them (its RTL is
   unchanged).
-- fls_top-base: built in clone 2 through its tree (ports' clock pins
-  283.1 to 305.0 ps, flat skew 58.7 ps at SS, flow's figures, est.) and
-  global route (0 overflow, setup -5.8 ps, hold +6.6 ps, est.), then in
-  detailed route; not yet signed off. A trial top on clone 1's first port
-  showed the route ECO stopping at 1,072 markers after its touched nets,
-  so from 0b9358c the stage routes the whole block again when that
-  happens.
+- fls_top-base: built in clone 2 to GDS (23:27 UTC). Tree: the ports'
+  clock pins 283.1 to 305.0 ps, flat skew 58.7 ps at SS; global route 0
+  overflow; detailed route 0 violations; route ECO 0 markers; after the
+  routed ECOs the flow reads setup +19.8 ps at SS, hold +1.3 ps at FF and
+  3 slews on the extracted block (flow's figures, est.). Its sign-off was
+  running when this README was written. A trial top on clone 1's first
+  port had stopped its route ECO at 1,072 markers, so from 0b9358c the
+  stage routes the whole block again when the touched nets leave markers.
 - Narrow revision: not yet built on the repaired RTL. Its rows below are
   release 1.0's, on the RTL before the repairs.
 
@@ -75,7 +77,7 @@ off: `fls_port` (SIGNOFF OPEN, its die-area goal alone), `fls_top-base`
 |---|---|---|
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
 | fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf, signed off in clone 2 at 518e9b9) |
-| fls_top-base | not yet signed off on the repaired RTL (release 1.0: SIGNOFF OPEN, 28 passed; open: ir, levels, goals) | base run 18, clone 2 (in detailed route) |
+| fls_top-base | not yet signed off on the repaired RTL (release 1.0: SIGNOFF OPEN, 28 passed; open: ir, levels, goals) | base run 18, clone 2 (GDS; sign-off running) |
 | fls_switch-narrow | not built on the repaired RTL (release 1.0: SIGNOFF PASS, 29 passed) | release run 1.0, 06078cb |
 | fls_top-narrow | not built on the repaired RTL (release 1.0: SIGNOFF OPEN, 29 passed; open: ir, levels, goals) | release run 1.0, 06078cb |
 
@@ -137,8 +139,8 @@ run again on the repaired RTL:
   70.416 um, 3,209 unmoved: `make pin-moves` PASS).
 
 Open (rows in `signoff/pending`, and the work that the repairs call for):
-- fls_top-base on the repaired RTL: laid out in base run 18, not yet
-  signed off; the project's scripts (`make measure`, `make flat`, scan) not
+- fls_top-base on the repaired RTL: laid out in base run 18 (GDS), its
+  sign-off not finished; the project's scripts (`make measure`, `make flat`, scan) not
   yet run on it.
 - The narrow revision on the repaired RTL (narrow switch and top from run
   18's base, their sign-off, `make handoff`, `make pin-orders`, the narrow
