@@ -160,3 +160,31 @@ ECOs that follow, as the flow's figures on the extracted block:
 The top reached GDS at 23:27 UTC. Sign-off of the top was started at
 23:28 (``make signoff-fls_top SIGNOFF_ARGS="-j 6"``, the port's and the
 switch's runs of clone 2 beside it).
+
+Top sign-off, partial at the session's landing
+----------------------------------------------
+
+At 23:43 UTC the top's sign-off had judged these checks (the rest, drc,
+mutants, levels, goals and record among them, were still running)::
+
+   FAIL  parasitics   6 of 27177 loaded nets have no or partial parasitics: switch_out_flit\[943\], \[946\], \[947\], eco_pin_buffer_13_out11341, eco_pin_buffer_20_out11348 and 1 more
+   FAIL  slack        hold/func/FF: -0.003614 ns, ahb_hwdata[1] to u_regs/route_q[1][1]$_SDFFCE_PN0P_/D; 1 of 13080 endpoints
+   FAIL  routing      opens: 6 of 27355 signal nets open: switch_out_flit[943] (eco_pin_buffer_2111350/Y on M1 at 234.290 46.476 um does not reach u_rep_out3/flit_q[79]$_DFF_P_/D), ...
+   FAIL  lvs          opens: the same 6 nets
+   OPEN  ir           (the 'tool:' row)
+
+Every other check judged by then passed: lock, rebuilt, placement, size,
+structure, design, grid, equiv, rtl, electrical, crossings, corners,
+power, bench, macros, gatesim, coverage, exceptions, clocks, constrained
+and sdc.
+
+The 6 open nets are the outputs of three partition pin buffers that the
+route ECO put 1.5 um east of ``u_switch`` (x 234.29 um) on
+``u_switch/out3_flit`` pins, and the nets from those pins. The router's
+marker report was clean: an open is not a marker, so the stage's own
+judge did not see it. The threshold-voltage ECO already read them as
+slews of 242 to 506 ps over its margin ("the wire's RC, not mended").
+The route ECO needs a check of open nets after its route (the nets that
+it touched, each from its driver to every load) and a repair of the ones
+it finds, and the hold miss of 3.6 ps on ``ahb_hwdata[1]`` a routed hold
+ECO; neither is done in this session.

@@ -44,8 +44,12 @@ repaired RTL, from clean clones on a new build machine:
   clock pins 283.1 to 305.0 ps, flat skew 58.7 ps at SS; global route 0
   overflow; detailed route 0 violations; route ECO 0 markers; after the
   routed ECOs the flow reads setup +19.8 ps at SS, hold +1.3 ps at FF and
-  3 slews on the extracted block (flow's figures, est.). Its sign-off was
-  running when this README was written. A trial top on clone 1's first
+  3 slews on the extracted block (flow's figures, est.). Its sign-off
+  (partial when this README was written) fails: 6 nets open after the
+  route ECO (three partition pin buffers east of `u_switch`, and their
+  input nets), which fail routing, lvs and parasitics, and one hold miss
+  at FF of 3.6 ps (`ahb_hwdata[1]` into `u_regs`, est.); ir is the
+  'tool:' row; every other check judged by then passed. A trial top on clone 1's first
   port had stopped its route ECO at 1,072 markers, so from 0b9358c the
   stage routes the whole block again when the touched nets leave markers.
 - Narrow revision: not yet built on the repaired RTL. Its rows below are
@@ -77,7 +81,7 @@ off: `fls_port` (SIGNOFF OPEN, its die-area goal alone), `fls_top-base`
 |---|---|---|
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
 | fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf, signed off in clone 2 at 518e9b9) |
-| fls_top-base | not yet signed off on the repaired RTL (release 1.0: SIGNOFF OPEN, 28 passed; open: ir, levels, goals) | base run 18, clone 2 (GDS; sign-off running) |
+| fls_top-base | not signed off on the repaired RTL: fails routing, lvs and parasitics (6 open nets) and slack (hold -3.6 ps at FF); the run was partial at the README's commit (release 1.0: SIGNOFF OPEN, 28 passed; open: ir, levels, goals) | base run 18, clone 2 at 0b9358c |
 | fls_switch-narrow | not built on the repaired RTL (release 1.0: SIGNOFF PASS, 29 passed) | release run 1.0, 06078cb |
 | fls_top-narrow | not built on the repaired RTL (release 1.0: SIGNOFF OPEN, 29 passed; open: ir, levels, goals) | release run 1.0, 06078cb |
 
@@ -139,14 +143,19 @@ run again on the repaired RTL:
   70.416 um, 3,209 unmoved: `make pin-moves` PASS).
 
 Open (rows in `signoff/pending`, and the work that the repairs call for):
-- fls_top-base on the repaired RTL: laid out in base run 18 (GDS), its
-  sign-off not finished; the project's scripts (`make measure`, `make flat`, scan) not
+- fls_top-base on the repaired RTL: laid out in base run 18 (GDS). Its
+  route ECO left 6 nets open that its own judge, the router's marker
+  report, does not show; the stage needs a check of open nets with a
+  repair, and the hold miss on `ahb_hwdata[1]` (-3.6 ps at FF) a routed
+  hold ECO (`runs/base_run18.rst`). Sign-off was partial at the README's
+  commit; the project's scripts (`make measure`, `make flat`, scan) not
   yet run on it.
 - The narrow revision on the repaired RTL (narrow switch and top from run
   18's base, their sign-off, `make handoff`, `make pin-orders`, the narrow
   Makefile's measures and the digest check of the port's files): not
-  started. Run 18's first clone built a narrow switch to its route ECO,
-  which was stopped for memory. The integration notes' clock arrival of
+  signed off. Run 18's first clone built a narrow switch to its route ECO,
+  which was stopped for memory; a second was in its build in clone 2 when
+  the session ended. The integration notes' clock arrival of
   both revisions waits for these layouts.
 - `lcl_rdy` is decoded from registers (`rst_done` and the quiet count)
   rather than driven by one, so it may glitch between edges where the
