@@ -118,6 +118,7 @@ flow-test:
 	tclsh tests/flow/route_repair_test.tcl
 	tclsh tests/flow/sink_groups_test.tcl
 	openroad -exit -no_splash -threads 1 tests/flow/chain_restitch_test.tcl
+	openroad -exit -no_splash -threads 1 tests/flow/unwired_test.tcl
 
 # PHY pins of the four port copies on the top's M3 and M5 tracks, on a top
 # database from the floorplan on, and the same check held to a port moved by

@@ -104,8 +104,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair.odb
 # after the detailed route (5_2_route_hook.odb, below)
 fls_top-eco: $(TOP_RESULTS)/5_2_route_hook.odb
 # The last hold misses at FF, one endpoint at a time on its own gate's input
-# pin (flow/fls_top/hold_eco.tcl), after fls_top-eco; it writes 5_2_route.odb
-# again, and fill, the route's copy and the finish are then redone.
+# pin (flow/fls_top/hold_eco.tcl); it writes 5_2_route.odb again, and fill,
+# the route's copy and the finish are then redone. The chain runs it after
+# the setup ECO (5_hold_eco.rpt, below); this target runs it once more on
+# whatever 5_2_route.odb holds.
 fls_top-hold-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
@@ -127,13 +129,19 @@ TOP_REPORTS := $(ROOT)/build/flow/fls_top/reports/asap7/fls_top/base
 # on the router's database (5_2_route_dr.odb, which the route's hook
 # flow/fls_top/post_route.tcl writes), each in a session of its own; the
 # result is kept as 5_2_route_hook.odb, the setup ECO's input.
+# The route ECO's detours (nets that its incremental global route sent far
+# round, flow/common/detour.tcl) are routed again on guides of their span
+# before the swaps: base run 18's route ECO took three partition pin
+# buffers' nets to y 157.9 um.
 $(TOP_RESULTS)/5_2_route_hook.odb: $(TOP_RESULTS)/5_2_route_dr.odb
 	cp $(TOP_RESULTS)/5_2_route_dr.odb $(TOP_RESULTS)/5_2_route.odb
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 $(TOP_REPORTS)/5_setup_eco.rpt: $(TOP_RESULTS)/5_2_route_hook.odb $(ROOT)/flow/fls_top/setup_eco.tcl
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour2 ECO_DETOUR_STEM=5_detour2
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 # Threshold-voltage swaps on the setup ECO's result (eco_vt.tcl as a stage of
 # its own), which keep every wire: top run 15's stage left -6.7 ps at SS on 6
@@ -164,8 +172,17 @@ $(TOP_REPORTS)/5_setup_eco2.rpt: $(TOP_REPORTS)/5_setup_vt.rpt
 	  grep -q '^FIGURE setup_eco_needed 0' $$report && break; \
 	  grep -q '^FIGURE setup_eco_removed_buffers 0' $$report && grep -q '^FIGURE setup_eco_deferred 0' $$report && break; \
 	done; true
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour3 ECO_DETOUR_STEM=5_detour3
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-fls_top-setup-eco: $(TOP_REPORTS)/5_setup_eco2.rpt
+# The routed hold ECO of single endpoints (flow/fls_top/hold_eco.tcl) last,
+# timed as sign-off's FF session: base run 18's sign-off read -3.6 ps at FF
+# (ahb_hwdata[1] into u_regs) where the setup ECO's last pass, whose port
+# budgets count from the SS reference register, read +1.3 ps.
+$(TOP_REPORTS)/5_hold_eco.rpt: $(TOP_REPORTS)/5_setup_eco2.rpt $(VIEWS_DIR)/fls_port/fls_port_fast.lib \
+    $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(MAKE) fls_top-setup-eco

@@ -111,14 +111,14 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
 # as base's stages of flow/Makefile, each from its saved input: the routed
 # slew, hold and threshold-voltage ECOs (route_eco.tcl, eco_vt.tcl) on the
 # router's database, kept as 5_2_route_hook.odb, with the route ECO's detours
-# routed again between them on guides of their own span (top_detour.tcl); base's routed setup and slew
+# routed again between them on guides of their own span (flow/common/detour.tcl); base's routed setup and slew
 # ECO (flow/fls_top/setup_eco.tcl) and threshold-voltage swaps after it at
 # base's margin; then fill
 SETUP_VT_MARGIN := 20
-# Each detour's new guides: its pins' span widened by 2 um on each side; a
+# The detour step's test and guides are base's (flow/fls_top/config.mk): a
+# detour's new guides are its pins' span widened by 2 um on each side, and a
 # net whose guides leave its pins' box by more than 60 um is a detour too
 # (base's routed top: 51.8 um at most, top run 15b)
-DETOUR := ECO_DETOUR_GUIDE_UM=2 ECO_DETOUR_LEAVE_UM=60
 $(TOP)/5_2_route_dr.odb: $(TOP)/5_1_grt.odb
 	$(DIGEST) check $(TOP)/port_files.digest
 	$(top_orfs) do-5_2_route
@@ -127,9 +127,9 @@ $(TOP)/5_2_route_eco.odb: $(TOP)/5_2_route_dr.odb $(ECO)/top_names.tcl
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_names.tcl RUN_LOG_NAME_STEM=5_names
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(TOP)/5_2_route.odb $@
-$(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_eco.odb $(ECO)/top_detour.tcl
+$(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_eco.odb $(ROOT)/flow/common/detour.tcl
 	cp $(TOP)/5_2_route_eco.odb $(TOP)/5_2_route.odb
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour $(DETOUR)
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 	cp $(TOP)/5_2_route.odb $@
 # The setup ECO's partition pin buffers take the same incremental global
@@ -138,7 +138,7 @@ $(TOP)/5_2_route_hook.odb: $(TOP)/5_2_route_eco.odb $(ECO)/top_detour.tcl
 SETUP_ECO_PASSES := 2 3 4
 $(TOP)/5_2_route_setup.odb: $(TOP)/5_2_route_hook.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/setup_eco.tcl RUN_LOG_NAME_STEM=5_setup_eco
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_detour.tcl RUN_LOG_NAME_STEM=5_detour2 $(DETOUR) ECO_DETOUR_STEM=5_detour2
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour2 ECO_DETOUR_STEM=5_detour2
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_setup_vt ECO_VT_STEM=5_setup_vt \
 	  ECO_SETUP_MARGIN=$(SETUP_VT_MARGIN)
 	for pass in $(SETUP_ECO_PASSES); do \
@@ -155,14 +155,14 @@ $(TOP)/5_2_route_setup.odb: $(TOP)/5_2_route_hook.odb
 # fill
 $(TOP)/5_2_route_split.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
 	cp $(TOP)/5_2_route_setup.odb $(TOP)/5_2_route.odb
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_split.tcl RUN_LOG_NAME_STEM=5_split $(DETOUR) ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_split.tcl RUN_LOG_NAME_STEM=5_split ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L
 	cp $(TOP)/5_2_route.odb $@
 # Setup by driver size at base's 20 ps margin for flat timing
 # (eco/narrow/top_size.tcl; narrow ECO run 6c: flat -0.5 ps at two clock gate
 # enables, where the swaps found no gain); then fill
 $(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 	cp $(TOP)/5_2_route_split.odb $(TOP)/5_2_route.odb
-	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_size.tcl RUN_LOG_NAME_STEM=5_size $(DETOUR) \
+	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_size.tcl RUN_LOG_NAME_STEM=5_size \
 	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib

@@ -34,8 +34,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export PRE_CTS_TCL = $(ROOT_DIR)/eco/narrow/top_cts.tcl
 export POST_CTS_TCL = $(ROOT_DIR)/eco/narrow/top_cts_repair.tcl
 
-# ROUTED ECOS
-# Nets whose extracted capacitance exceeds three times 0.2 fF per um of their
-# pins' half perimeter, plus 10 fF, are routed again ahead of the ECOs
-# (eco/narrow/top_detour.tcl; narrow ECO run 5's router left eleven)
-export ECO_DETOUR_RATIO = 3
+# ROUTED ECOS: the detour step's test is base's (flow/fls_top/config.mk;
+# narrow ECO run 5's router left eleven such nets)

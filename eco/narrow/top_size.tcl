@@ -22,7 +22,7 @@
 # extraction, port budgets from the SS reference); a size change keeps every
 # net, so its wires stay timed. The resized cells are then legalized, and
 # the nets of every new, resized or moved cell are routed again on guides of
-# their own span (top_detour.tcl's span_guides); the step fails on any
+# their own span (flow/common/detour.tcl's span_guides); the step fails on any
 # marker. Run of its own through the flow's `run` target on 5_2_route.odb,
 # which it writes again; reports/5_size.rpt lists each change.
 set ::route_repair_procs_only 1
@@ -32,7 +32,7 @@ set ::route_eco_procs_only 1
 source $::env(FLOW_COMMON)/route_eco.tcl
 unset ::route_eco_procs_only
 set ::top_detour_procs_only 1
-source [file join [file dirname [file normalize [info script]]] top_detour.tcl]
+source $::env(FLOW_COMMON)/detour.tcl
 unset ::top_detour_procs_only
 
 namespace eval size {
@@ -182,6 +182,7 @@ proc size::run {} {
   }
   write_lines $lines
   if {[llength $changes] > 0} {
+    require_wired "size"
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   }
 }

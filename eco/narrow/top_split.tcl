@@ -23,10 +23,10 @@
 # same, on half the pin load. A split by place into two groups would suit
 # such a net better; not tried.) A net of one load
 # is left to its size and listed. The nets of every new, resized or moved
-# cell are routed again on guides of their own span (top_detour.tcl's
+# cell are routed again on guides of their own span (flow/common/detour.tcl's
 # span_guides: the incremental global route detours in the narrow top), and
 # the step fails on any marker. Detours that the later setup passes' routes
-# left (top_detour.tcl's test) are routed again with them. Run of its own through the flow's `run`
+# left (flow/common/detour.tcl's test) are routed again with them. Run of its own through the flow's `run`
 # target on 5_2_route.odb, which it writes again; reports/5_split.rpt lists
 # each net and what was done.
 set ::route_repair_procs_only 1
@@ -36,7 +36,7 @@ set ::route_eco_procs_only 1
 source $::env(FLOW_COMMON)/route_eco.tcl
 unset ::route_eco_procs_only
 set ::top_detour_procs_only 1
-source [file join [file dirname [file normalize [info script]]] top_detour.tcl]
+source $::env(FLOW_COMMON)/detour.tcl
 unset ::top_detour_procs_only
 
 namespace eval split {
@@ -140,7 +140,7 @@ proc split::run {} {
   check_placement -verbose
   set touched [route_eco::touched_nets $before]
   # Detours left by the routes of the setup ECO's later passes, found as
-  # top_detour.tcl finds them, go with the rest
+  # flow/common/detour.tcl finds them, go with the rest
   set detours [detour_nets $route_eco::spef $::env(ECO_DETOUR_RATIO) $::env(ECO_DETOUR_LEAVE_UM)]
   foreach item $detours {
     lappend lines [format "detour: %s %.1f fF over %.1f um, guides %.1f um out of its pins' box" {*}$item]
@@ -165,6 +165,7 @@ proc split::run {} {
     }
   }
   write_lines $lines
+  require_wired "split"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 

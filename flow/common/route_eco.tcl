@@ -318,6 +318,7 @@ proc route_eco::repair {alone} {
   # any marker it leaves
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set nets [with_unwired $nets]
   lappend lines "FIGURE eco_touched_nets [llength $nets]"
   if {[llength $nets] > 0} {
     set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
@@ -341,6 +342,7 @@ proc route_eco::repair {alone} {
     }
   }
   write_report $lines $nets
+  require_wired "route eco"
   if {$alone} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   }

@@ -119,6 +119,40 @@ proc route_again {report nets} {
   utl::error FLW 955 "route repair: the router stopped ten times"
 }
 
+# Signal and clock nets of two or more terminals that have no wires.
+# OpenROAD's incremental global route takes the wires of a net whose cell
+# changes master, also when the change is undone: base run 18's top, in the
+# setup ECO's second pass, tried stronger masters on three partition pin
+# buffers, put each back, counted no touched net and so ran no detailed
+# route, and wrote six nets without wires, which sign-off read as open
+# (routing and lvs). Each routed ECO routes these with its touched nets.
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The nets named and every net without wires, each once
+proc with_unwired {names} {
+  return [lsort -unique [concat $names [unwired_nets]]]
+}
+
+# Fails if a net of two or more terminals has no wires; each routed ECO
+# calls it before it writes its database
+proc require_wired {stage} {
+  set names [unwired_nets]
+  if {[llength $names] > 0} {
+    utl::error FLW 958 "$stage: nets without wires: [llength $names] ([lrange $names 0 9])"
+  }
+}
+
 if {[info exists ::route_repair_procs_only]} {
   return
 }
@@ -145,6 +179,7 @@ if {[llength $nets] > 0} {
   if {$left > 0} {
     utl::error FLW 953 "route repair: $left markers left ($after)"
   }
+  require_wired "route repair"
   if {$alone} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   }

@@ -145,6 +145,15 @@ export ECO_INPUT_HOLD_PORTS = lcl_in_* lcl_out_crd* lcl_peer_rdy ahb_h*
 # (route_eco.tcl): top sign-off run 3 read 32 slews of up to 379 ps at SS on
 # u_switch's out0_flit and out3_flit nets to the repeater flops.
 export ECO_BLOCK_PIN_BUFFER = BUFx6f_ASAP7_75t_L
+# Detours of the routed ECOs' incremental global route (flow/common/detour.tcl,
+# after the route ECO, the setup ECO and its later passes): a signal net whose
+# extracted capacitance exceeds three times 0.2 fF per um of its pins' half
+# perimeter, plus 10 fF, or whose guides leave its pins' box by more than
+# 60 um, is routed again on guides of its pins' span widened by 2 um. Base
+# run 18's route ECO took three partition pin buffers' nets up to y 157.9 um.
+export ECO_DETOUR_RATIO = 3
+export ECO_DETOUR_GUIDE_UM = 2
+export ECO_DETOUR_LEAVE_UM = 60
 # u_local's entry clock gates take their enables from lcl_in_flit[256:257]
 # within the pins' 410 ps budget, and the gates stand high in the tree (run
 # 11b at global route: -39.8 ps at SS). Their SL twins set up about 20 ps

@@ -152,6 +152,7 @@ proc hold_eco::run {} {
   # any marker it leaves
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
+  set nets [with_unwired $nets]
   lappend lines "FIGURE hold_eco_buffers $hold_eco::count" "FIGURE hold_eco_touched_nets [llength $nets]"
   if {[llength $nets] > 0} {
     set drc $::env(REPORTS_DIR)/5_hold_eco_drc.rpt
@@ -169,6 +170,7 @@ proc hold_eco::run {} {
   puts $file [join $lines \n]
   close $file
   puts [join $lines \n]
+  require_wired "hold eco"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 

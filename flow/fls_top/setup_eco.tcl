@@ -495,6 +495,7 @@ proc setup_eco::run {} {
   # any marker it leaves
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_[string range $setup_eco::stem 2 end].rpt
+  set touched [with_unwired $touched]
   set lines [concat $lines [route_eco::figures after]]
   variable branch_kept
   lappend lines "FIGURE setup_eco_removed_buffers $removed" "FIGURE setup_eco_branch_buffers $branch_kept" \
@@ -517,6 +518,7 @@ proc setup_eco::run {} {
   puts $file "nets routed again: [join $touched { }]"
   close $file
   puts [join $lines \n]
+  require_wired "setup eco"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 

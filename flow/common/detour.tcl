@@ -1,13 +1,15 @@
-# DETOURS OF THE NARROW TOP'S ROUTE ECO, before its threshold-voltage ECO
-# The route ECO (flow/common/route_eco.tcl) of narrow ECO run 5c rerouted
-# 5,705 nets around its 497 hold buffers and 244 slew repairs, and left nets
-# whose wires carry several times the capacitance that their pins' span
-# needs: net4297 (place4138 to u_switch/in3_flit[17], 50 um apart) 86.0 fF,
-# against 11.4 fF on the router's own database; ten more
-# (switch_out_flit[918] and others) 56 to 80 fF over 74 to 88 um. Read on the
-# extracted block, net4297 alone took setup at SS to -273.3 ps (2,014 ps of
-# slew at the switch's pin). Base's routed top has none such (top run 15b:
-# 0), and base's flow does not run this.
+# DETOURS OF A ROUTED TOP'S ECOS, after its route ECO and its setup ECO
+# The routed ECOs (flow/common/route_eco.tcl, flow/fls_top/setup_eco.tcl)
+# route the nets of their new and changed cells on an incremental global
+# route, which gives some nets wires of several times the capacitance that
+# their pins' span needs. Narrow ECO run 5c: net4297 (place4138 to
+# u_switch/in3_flit[17], 50 um apart) 86.0 fF, against 11.4 fF on the
+# router's own database; read on the extracted block it took setup at SS to
+# -273.3 ps (2,014 ps of slew at the switch's pin). Base run 18's top: the
+# route ECO's partition pin buffers beside u_switch's out3_flit pins
+# (switch_out_flit[943], [946], [947], 85 um from the buffer to u_rep_out3)
+# were routed up to y 157.9 um and back, 210 to 506 ps of slew over the
+# limit at SS, which no driver size clears.
 #
 # The detours are the route ECO's incremental global route's: it counts the
 # routed wires as used, finds the south band's GCells full, and sends the
@@ -39,8 +41,9 @@
 # fF, or if its guides reach more than ECO_DETOUR_LEAVE_UM out of its pins'
 # bounding box. The step runs after the route ECO and again after the setup
 # ECO, whose pin buffers are routed by the same incremental global route
-# (ECO_DETOUR_STEM names the second report, 5_detour2). Its wires and guides go, it takes the span guides, and the router
-# routes it again, the rest held as routed. The step fails on any marker
+# (ECO_DETOUR_STEM names the later reports: 5_detour2, and base's 5_detour3
+# after the setup ECO's later passes). Its wires and guides go, it takes the
+# span guides, and the router routes it again, the rest held as routed. The step fails on any marker
 # left. Run of its own through the flow's `run` target on 5_2_route.odb,
 # which it writes again; reports/5_detour.rpt lists each net and its guide.
 set ::route_repair_procs_only 1
@@ -202,7 +205,7 @@ proc grid_ceil {lines value edge} {
 }
 
 if {[info exists ::top_detour_procs_only]} {
-  # sourced for its procedures (eco/narrow/top_split.tcl)
+  # sourced for its procedures (eco/narrow/top_split.tcl, top_size.tcl)
   return
 }
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -230,4 +233,5 @@ if {[llength $detours] > 0} {
   }
 }
 close $report
+require_wired "detours"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -132,7 +132,7 @@ run again on the repaired RTL:
   (+6.9 ps, est.), hold (+7.7 ps, est.), electrical, the frozen netlist,
   pin order and pins, drc, lvs and the rest pass. Its route ECO's detours
   are routed again on guides of their own span
-  (`eco/narrow/top_detour.tcl`), one 57-load enable net is split
+  (`flow/common/detour.tcl`), one 57-load enable net is split
   (`eco/narrow/top_split.tcl`) and four buffers are sized up for flat
   timing (`eco/narrow/top_size.tcl`); these scripts run in the narrow
   flow of 06078cb and stay in it until a narrow top on the repaired RTL
@@ -262,7 +262,7 @@ DEF's `\/` take a plain `/` ahead of the route ECO (`eco/narrow/top_names.tcl`),
 so that the flow's SPEF finds every net (`flow/common/spef.tcl`), and nets left
 far over their span's capacitance, or whose guides leave their pins' box
 by more than 60 um, are routed again on guides of their own span, after the
-route ECO and after the setup ECO (`eco/narrow/top_detour.tcl`); slews
+route ECO and after the setup ECO (`flow/common/detour.tcl`); slews
 that no driver size clears are split (`eco/narrow/top_split.tcl`), and
 drivers are sized for setup at base's 20 ps margin (`eco/narrow/top_size.tcl`).
 
