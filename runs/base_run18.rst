@@ -188,3 +188,44 @@ The route ECO needs a check of open nets after its route (the nets that
 it touched, each from its driver to every load) and a repair of the ones
 it finds, and the hold miss of 3.6 ps on ``ahb_hwdata[1]`` a routed hold
 ECO; neither is done in this session.
+
+Cause of the open nets (2026-12-25)
+-----------------------------------
+
+Read on clone 2's databases with OpenROAD (a scratch script that lists
+signal nets of two or more terminals without wires, and each net's wire
+extent): the six nets have wires in the router's database
+(``5_2_route_dr.odb``), after the route ECO (``5_2_route_hook.odb``) and
+after the first setup ECO pass and its swaps (``5_2_route_vt.odb``), and
+none in the second pass's result (``5_2_route.odb``), from which fill and
+the GDS were made.
+
+The second setup ECO pass (``5_setup_eco2.log``) tried stronger masters on
+the three pin buffers (``slew: eco_pin_buffer_1311342 (BUFx6f_ASAP7_75t_L),
+1 pins, 354.8 ps over: no stronger size clears it``), put each master back,
+and so counted no touched net (``FIGURE setup_eco_touched_nets 0``) and ran
+no detailed route. Under ``global_route -start_incremental`` a change of
+master takes the wires of the cell's nets, also when it is undone; the
+pass wrote the six nets without wires.
+
+The slews themselves are detours: in the router's database the three
+``switch_out_flit`` nets ran from y 46 um down to y 5 um and back (the
+buffer at x 234.3 um, its load at x 318 um); after the route ECO's
+incremental global route they ran up to y 157.9 um, the die's north strip,
+and back, 210 to 506 ps of slew over the limit at SS. This is the detour
+that the narrow top's flow mends with span guides; base's flow did not
+run that step.
+
+Mends (c5757e0): every routed ECO (route ECO, setup ECO, hold ECO, the
+route repair, the detour step, the narrow split and size steps) routes the
+nets without wires with its touched nets, and fails before it writes its
+database if one remains (``require_wired``; ``tests/flow/unwired_test.tcl``
+shows it failing on an unrouted block and on one net left unwired). The
+detour step moves to ``flow/common/detour.tcl`` and runs in base after the
+route ECO (``5_detour``), after the setup ECO (``5_detour2``) and after its
+later passes (``5_detour3``), with the narrow top's test and guides
+(``flow/fls_top/config.mk``). The routed hold ECO of single endpoints
+(``flow/fls_top/hold_eco.tcl``, timed as sign-off's FF session) runs last
+in base's chain (``5_hold_eco``), for the -3.6 ps at FF that the setup
+ECO's last pass, counting port budgets from the SS reference register,
+read as +1.3 ps.
