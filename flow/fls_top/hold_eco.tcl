@@ -36,6 +36,7 @@ namespace eval hold_eco {
   variable buffer $::env(HOLD_ECO_BUFFER)
   variable report $::env(REPORTS_DIR)/5_hold_eco.rpt
   variable count 0
+  variable kept 0
 }
 
 # Worst slack of a pin's paths at a corner, ps
@@ -70,6 +71,9 @@ proc hold_eco::target_pin {end} {
 }
 
 # One buffer ahead of a load pin, placed at the pin's cell; returns its name
+# as the database has it: insert_buffer appends a number to the name that it
+# is given (base run 18b: hold_eco_1 became another name, and the removal
+# of a buffer that did not help found no cell by the name given)
 proc hold_eco::add_buffer {pin} {
   variable buffer
   variable count
@@ -80,7 +84,16 @@ proc hold_eco::add_buffer {pin} {
   set name hold_eco_[incr count]
   insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $pin] -buffer_name $name \
     -net_name ${name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  return $name
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [[$other getInst] getName]
+    }
+  }
+  if {$driver eq "" || ![string match ${name}* $driver]} {
+    utl::error FLW 959 "hold eco: no new buffer drives $pin (found '$driver')"
+  }
+  return $driver
 }
 
 # A buffer's removal: its output's loads back on its input's net
@@ -136,6 +149,7 @@ proc hold_eco::run {} {
       set hold $new_hold
       set setup $new_setup
     }
+    incr hold_eco::kept [llength $added]
     lappend lines [format "hold: %s at %s: %d buffers, hold at FF %.1f ps, setup at SS %.1f ps" \
       $end $pin [llength $added] $hold $setup]
   }
@@ -153,7 +167,8 @@ proc hold_eco::run {} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
   set nets [with_unwired $nets]
-  lappend lines "FIGURE hold_eco_buffers $hold_eco::count" "FIGURE hold_eco_touched_nets [llength $nets]"
+  lappend lines "FIGURE hold_eco_buffers $hold_eco::kept" "FIGURE hold_eco_buffers_tried $hold_eco::count" \
+    "FIGURE hold_eco_touched_nets [llength $nets]"
   if {[llength $nets] > 0} {
     set drc $::env(REPORTS_DIR)/5_hold_eco_drc.rpt
     route_again $drc $nets
