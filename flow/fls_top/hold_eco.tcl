@@ -72,8 +72,9 @@ proc hold_eco::target_pin {end} {
 
 # One buffer ahead of a load pin, placed at the pin's cell; returns its name
 # as the database has it: insert_buffer appends a number to the name that it
-# is given (base run 18b: hold_eco_1 became another name, and the removal
-# of a buffer that did not help found no cell by the name given)
+# is given and puts it in the load's module (base run 18b: hold_eco_1 became
+# u_regs/hold_eco_112344, and the removal of a buffer that did not help
+# found no cell by the name given)
 proc hold_eco::add_buffer {pin} {
   variable buffer
   variable count
@@ -90,7 +91,8 @@ proc hold_eco::add_buffer {pin} {
       set driver [[$other getInst] getName]
     }
   }
-  if {$driver eq "" || ![string match ${name}* $driver]} {
+  # in the load's module, if it has one (u_regs/hold_eco_1...)
+  if {$driver eq "" || ![string match ${name}* [lindex [split $driver /] end]]} {
     utl::error FLW 959 "hold eco: no new buffer drives $pin (found '$driver')"
   }
   return $driver
