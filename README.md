@@ -226,7 +226,8 @@ It runs the RTL lint, the unit benches, the switch bench against the
 forced mutants 11, 102 and 99 (`make unit-mutants`), the reference model's tests, the flat
 timing script's tests, the route repair step's and the port's leaf split's
 tests (tclsh), the port's
-chain restitch test on a three-flop case (OpenROAD), the IR scripts'
+chain restitch test on a three-flop case and the routed ECOs' check of
+nets without wires (OpenROAD), the IR scripts'
 tests (`tests/ir/run.sh`), the pin-move script's cases, the file-digest
 script's cases (`tests/flow/digest_test.sh`), the four-state simulation, sign-off's function
 checks at every level (`signoff run --only lock,design,bench,coverage,mutants`),
@@ -244,27 +245,32 @@ Implementation and sign-off, outside CI (hours):
     make measure-ir-top           # the top's IR drop with each partition's current where its cells are
     make check-phy-pins           # every PHY pin of the four ports on the top's tracks
     make narrow                   # the late change: narrow switch and top from base's databases
-    make -C flow fls_top-eco      # the top's routed slew, hold and threshold ECOs on the router's database
-    make -C flow fls_top-setup-eco # the top's routed setup and slew ECO, then threshold-voltage swaps
+    make -C flow fls_top-eco      # the top's routed slew and hold ECO, detours, threshold swaps on the router's database
+    make -C flow fls_top-setup-eco # the top's routed setup and slew ECO, detours, swaps, later passes, hold ECO
 
 The port's route stage ends with the routed ECOs in its hook
 (`flow/common/post_route.tcl`): marker nets routed again, slews mended by
 driver sizes and hold repaired on the extracted block (`route_eco.tcl`), then
 threshold-voltage swaps (`eco_vt.tcl`). At the top the hook keeps the router's
 database (`5_2_route_dr.odb`) and the same ECOs run as a stage of their own
-(`5_2_route_hook.odb`, `make -C flow fls_top-eco`), then the setup and slew
-ECO (`flow/fls_top/setup_eco.tcl`) and threshold-voltage swaps at a 20 ps
-margin (`5_setup_vt`), then later passes of the setup ECO on the routed result
-(`5_setup_eco2`, `make -C flow fls_top-setup-eco`), each from its saved
-input, then fill and the finish. The narrow top runs the same stages after
-base's hook (`eco/narrow/Makefile`), with two of its own: its names that kept
-DEF's `\/` take a plain `/` ahead of the route ECO (`eco/narrow/top_names.tcl`),
-so that the flow's SPEF finds every net (`flow/common/spef.tcl`), and nets left
-far over their span's capacitance, or whose guides leave their pins' box
-by more than 60 um, are routed again on guides of their own span, after the
-route ECO and after the setup ECO (`flow/common/detour.tcl`); slews
-that no driver size clears are split (`eco/narrow/top_split.tcl`), and
-drivers are sized for setup at base's 20 ps margin (`eco/narrow/top_size.tcl`).
+(`5_2_route_hook.odb`, `make -C flow fls_top-eco`), each from its saved
+input: the route ECO, then the detour step (`flow/common/detour.tcl`: nets
+left far over their span's capacitance, or whose guides leave their pins'
+box by more than 60 um, are routed again on guides of their own span),
+then threshold-voltage swaps; the setup and slew ECO
+(`flow/fls_top/setup_eco.tcl`) and the detour step again; swaps at a 20 ps
+margin (`5_setup_vt`); later passes of the setup ECO (`5_setup_eco2`) and
+the detour step once more; the hold ECO of single endpoints timed as
+sign-off's FF session (`flow/fls_top/hold_eco.tcl`, `5_hold_eco`; `make -C
+flow fls_top-setup-eco` runs all from the setup ECO on); then fill and the
+finish. Every routed ECO routes the nets that have lost their wires with
+its touched nets and fails if one is left without wires. The narrow top
+runs the same stages after base's hook (`eco/narrow/Makefile`), with its
+own: its names that kept DEF's `\/` take a plain `/` ahead of the route ECO
+(`eco/narrow/top_names.tcl`), so that the flow's SPEF finds every net
+(`flow/common/spef.tcl`); slews that no driver size clears are split
+(`eco/narrow/top_split.tcl`), and drivers are sized for setup at base's 20
+ps margin (`eco/narrow/top_size.tcl`).
 
 Each level is built at a fixed thread count, 4 for fls_port and fls_switch
 and 8 for fls_top (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
