@@ -17,7 +17,8 @@
 #   the FF mean (FLS_REFERENCE_CORNER = fast), since hold is judged at FF.
 # - An endpoint under HOLD_ECO_MARGIN ps at FF gets up to three BUFx2 stages
 #   (HOLD_ECO_BUFFER) on that pin, each kept only while the endpoint's setup
-#   at SS stays at or over HOLD_ECO_SETUP_MARGIN ps and its hold gains.
+#   at SS stays at or over HOLD_ECO_SETUP_MARGIN ps and its hold gains; if
+#   none is kept there, on the endpoint's own pin.
 # - The flow's barred cells are set; new cells are legalized, the nets of
 #   every new or moved cell are routed again, and the stage fails on a marker.
 # Writes reports/5_hold_eco.rpt: each endpoint, its pin, the buffers and the
@@ -137,19 +138,34 @@ proc hold_eco::run {} {
       continue
     }
     set setup [slack $end max slow]
-    set pin [target_pin $end]
+    # The last gate's input first, then the endpoint itself. A buffer at an
+    # input pin on a long extracted net is timed without that net's wire to
+    # the pin, which the extraction gave to the pin and not to the buffer:
+    # base run 18b's u_regs/_5027_/A1 (12.5 ps of wire at FF) read hold
+    # worse with the buffer, which was taken out, and the endpoint kept
+    # -15.6 ps with 172.1 ps of setup at SS. The endpoint's own net from
+    # that gate is short, and the gate drives this endpoint alone.
+    set pins [list [target_pin $end]]
+    if {[lindex $pins 0] ne $end} {
+      lappend pins $end
+    }
     set added {}
-    for {set stage 0} {$stage < 3 && $hold < $margin} {incr stage} {
-      set name [add_buffer $pin]
-      set new_hold [slack $end min fast]
-      set new_setup [slack $end max slow]
-      if {$new_setup < $setup_margin || $new_hold <= $hold} {
-        drop_buffer $name
+    foreach pin $pins {
+      for {set stage 0} {$stage < 3 && $hold < $margin} {incr stage} {
+        set name [add_buffer $pin]
+        set new_hold [slack $end min fast]
+        set new_setup [slack $end max slow]
+        if {$new_setup < $setup_margin || $new_hold <= $hold} {
+          drop_buffer $name
+          break
+        }
+        lappend added $name
+        set hold $new_hold
+        set setup $new_setup
+      }
+      if {[llength $added] > 0 || $hold >= $margin} {
         break
       }
-      lappend added $name
-      set hold $new_hold
-      set setup $new_setup
     }
     incr hold_eco::kept [llength $added]
     lappend lines [format "hold: %s at %s: %d buffers, hold at FF %.1f ps, setup at SS %.1f ps" \
