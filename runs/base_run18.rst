@@ -229,3 +229,58 @@ later passes (``5_detour3``), with the narrow top's test and guides
 in base's chain (``5_hold_eco``), for the -3.6 ps at FF that the setup
 ECO's last pass, counting port budgets from the SS reference register,
 read as +1.3 ps.
+
+Top run 18b (2026-12-25)
+------------------------
+
+Clone 2 brought to c5757e0 and later (the flow mends above; the RTL, the
+partitions and the top's stages up to its detailed route unchanged), the
+top taken again from the router's database (``5_2_route_dr.odb``), at 8
+threads, with ``make -C flow fls_top-final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result (flow's figures on the extracted block)
+   * - route ECO (``5_eco.rpt``)
+     - before: setup +0.8 ps at SS, hold -18.5 ps at FF (437 endpoints),
+       123 slews; 4,401 nets routed again (4,397 in run 18), 0 markers
+   * - detour step (``5_detour.rpt``)
+     - 3 detours, the pin buffer nets ``switch_out_flit[943]``, ``[946]``,
+       ``[947]`` (45.0 to 52.0 fF over 84 to 85 um, guides 106 to 111 um
+       out of their pins' box), routed again on span guides, 0 markers
+   * - threshold swaps (``5_eco_vt.rpt``), before
+     - setup -45.2 ps at SS, hold +6.6 ps at FF, 3 slews
+   * - setup ECO (``5_setup_eco.rpt``), before / after
+     - setup +5.1 / +7.8 ps, 0 slews; 22 hold buffers removed, 10 branch
+       buffers, 63 nets routed again
+   * - detour step (``5_detour2.rpt``), later passes, ``5_detour3.rpt``
+     - 0 detours; the second pass found setup +19.2 ps at SS and 0 slews
+       (``FIGURE setup_eco_needed 0``)
+
+The hold ECO, new in base's chain, stopped twice on its own faults and
+was mended each time (dd2323c: the buffer's name is read back, since
+``insert_buffer`` appends a number; b63bfc0: the
+name is matched in the load's module, ``u_regs/hold_eco_112344``). Its
+first complete pass (``5_hold_eco.rpt``, timed as sign-off's FF session
+with the inputs' 12 ps margin) found 10 endpoints under 5 ps at FF and
+kept 11 buffers on 7 of them; ``u_regs/route_q[1][1]`` kept -15.6 ps with
+172.1 ps of setup at SS, since its one buffer at ``u_regs/_5027_/A1`` was
+timed without the 12.5 ps of extracted wire to that pin, read hold worse,
+and was taken out.
+
+Top sign-off on that pass (``make signoff-fls_top SIGNOFF_ARGS="--record
+-j 4"``, from 03:03 UTC): lock, rebuilt, placement, size, structure,
+design, grid, equiv, parasitics, electrical, crossings, corners, routing,
+rtl, macros, bench, exceptions, clocks, constrained, sdc, coverage, power,
+lvs, gatesim and mutants passed; ir OPEN (the 'tool:' row: 3.11% on VDD,
+3.26% on VSS); slack FAIL on the one endpoint::
+
+   fail hold/func/FF: -0.003626 ns (at least 0), ahb_hwdata[1] to u_regs/route_q[1][1]$_SDFFCE_PN0P_/D; 1 of 13080 endpoints miss
+
+The run was stopped in drc at 03:56 to free memory for the hold ECO's
+next pass, since its layout was to be replaced. From bb47dab an endpoint
+whose last gate's input takes no buffer gets one on its own pin; the pass
+ran again on its input (``5_2_route_vt.odb``, which the later setup pass
+and the third detour step left unchanged).
