@@ -151,6 +151,13 @@ proc hold_eco::run {} {
     }
     set added {}
     foreach pin $pins {
+      # Each pin's gain counts from the slack read again before it: a buffer
+      # taken out leaves its input's net timed without its extracted wire to
+      # the pin (base run 18b: route_q[1][1] read -33.3 ps after the
+      # buffer at _5027_/A1 was taken out, against -15.6 ps before it, so a
+      # buffer at the endpoint, which read -21.9 ps, was taken out too)
+      set hold [slack $end min fast]
+      set setup [slack $end max slow]
       for {set stage 0} {$stage < 3 && $hold < $margin} {incr stage} {
         set name [add_buffer $pin]
         set new_hold [slack $end min fast]
