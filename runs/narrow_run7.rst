@@ -1,0 +1,109 @@
+Narrow ECO run 7: the narrow revision on the repaired RTL
+=========================================================
+
+The narrow switch and the narrow top built again, as ``eco/narrow/Makefile``
+gives them, from base run 18's databases (``runs/base_run18.rst``): the
+RTL repairs of d619baf and da7abfa, in clone 2 under the build cache, on
+2026-12-24 and 2026-12-25, the switch at 3 threads and the top at 8 (their
+pinned counts).
+
+Narrow switch
+-------------
+
+Placed, given its tree and globally routed on 2026-12-24 (clone 2 at
+f29d836 and later); its detailed route ran again from ``5_1_grt.odb`` on
+2026-12-25 at 0b9358c, since the session before had ended in it. Detailed
+route ended with 0 violations. Its routed ECO (``5_3_route_eco``): before
+it, hold at FF -2.50 ps on 14 endpoints; 102 cells added, 204 nets routed
+again; after it, extracted: setup at SS +5.72 ps, hold +16.16 ps at SS,
++7.60 ps at TT, +0.30 ps at FF, 0 slews (flow's figures).
+
+Sign-off (``make -f eco/narrow/Makefile signoff-switch SIGNOFF_ARGS="--record
+-j 3"``)::
+
+   SIGNOFF PASS fls_switch-narrow: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=8583.9 ... cell_area_um2=4274.4 ... power_mw=12.666 ... setup_slack_ns=0.005716 hold_slack_ns=0.000311 timed_endpoints=24524
+
+Narrow top
+----------
+
+From base run 18's placed top (``3_place.odb``, written to DEF) and the
+narrow switch's routed views, from 02:12 UTC on 2026-12-25 at c5757e0 and
+later (the flow's routed ECO mends of ``runs/base_run18.rst``: nets
+without wires are routed with the touched nets and each stage fails if one
+is left; the detour step as ``flow/common/detour.tcl`` with base's test).
+
+- Tree, after the balance (flow's figures at SS): top registers 462.8 to
+  493.0 ps, the ports' clock pins 289.5 to 323.9 ps, the switch's 286.0
+  ps, flat insertion 518.2 ps and skew 71.2 ps.
+- Global route: 0 overflow; setup -4.3 ps at SS, hold -2.9 ps at FF; flat
+  514.4 ps and 67.9 ps.
+- Detailed route: 0 violations.
+- Routed ECOs, as the flow's figures on the extracted block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - route ECO (``5_eco.rpt``)
+     - before: setup +9.2 ps at SS, hold -3.7 ps at FF (15 endpoints),
+       156 slews; 1,267 nets routed again, 0 markers
+   * - detour step (``5_detour.rpt``, ``5_detour2.rpt``)
+     - 0 detours each time
+   * - threshold swaps (``5_eco_vt.rpt``), before
+     - setup -117.8 ps at SS, hold +9.7 ps at FF, 2 slews
+   * - setup ECO (``5_setup_eco.rpt``), before / after
+     - setup -11.1 / +7.1 ps (5 endpoints before), hold +6.1 ps at FF; 6
+       hold buffers removed, 11 branch buffers, 34 nets routed again, 0
+       markers
+   * - swaps at 20 ps (``5_setup_vt.rpt``), before
+     - setup +7.4 ps at SS, hold +6.2 ps at FF, 0 slews
+   * - later pass (``5_setup_eco2.rpt``)
+     - setup +16.3 ps, no change needed; hold -3.8 ps at FF on 140
+       endpoints in the stage's own frame (port budgets counted from the
+       SS reference register)
+   * - split (``5_split.rpt``)
+     - no slew to split (0 buffers)
+   * - size (``5_size.rpt``)
+     - one driver sized (``input206`` BUFx3 to BUFx4f, SL); setup +19.7
+       ps at SS
+
+The top reached GDS at 04:34 UTC. The split step (``eco/narrow/top_split.tcl``)
+found nothing to do on this layout; the size step still changed one
+driver.
+
+The project's scripts on the narrow revision
+--------------------------------------------
+
+Run in clone 2 on narrow top sign-off run 4's outputs (below) and the
+routed databases, 2026-12-25:
+
+- ``make pin-orders`` (narrow): ``doc/pins/fls_top_narrow.txt`` written
+  again, unchanged; ``make pin-moves``: PASS, 86 pins moved, heights
+  +70.416 um, 3,209 pins did not move.
+- ``make -f eco/narrow/Makefile check-port``: the port's views and GDS
+  unchanged since the floorplan (5 files).
+- ``measure-clock``: FAIL. 15,931 flops, arrival 454.1 / 491.3 / 527.5 ps
+  (min / mean / max); insertion 527.5 ps and skew 73.4 ps over all levels
+  (met); each port's own tree 194.6 ps and skew 38.1 ps, the switch's 231.6
+  ps and 34.8 ps (met); the top tree at the partition clock pins 332.9 ps
+  (``u_port0``) against 300 ps; partition to top registers 25.3 to 66.2 ps
+  against 25 ps (every partition misses).
+- ``flat``: FAIL on one endpoint, func setup at SS -0.5 ps
+  (``lcl_in_flit[257]`` into ``u_local/g_entry[7].u_gate/u_cell``, a clock
+  gate enable; the size step had read "2 endpoints under 20 ps, 0.47 ps
+  short in all" and found no size that gains); func hold at FF +3.1 ps,
+  shift +4056.1 ps and +3.8 ps.
+- ``measure-ir-sum``: PASS. The top's solve 0.964% on VDD (``u_port3``) and
+  1.116% on VSS (the top's cells) against 2.0%; top plus partition at most
+  1.312% against 3%.
+- ``measure-utilization``: the narrow switch 51.2% (target 51%, met); FAIL
+  on the port's 46.8% against 52% (the pending row).
+- ``measure-channels``: PASS (row to north strip 11.296 um).
+- ``measure-slvt``: PASS, 1,376 of 100,318 cells (1.37%): port 4 x 12,903,
+  narrow switch 28,783, narrow top 19,923.
+- ``scan``: 36 passed, 0 failed.
+
+Picture: ``runs/fls_top_narrow_run7_routed.png`` (the flow's final report's
+picture, scaled to 900 pixels wide).
