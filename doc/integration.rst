@@ -13,15 +13,14 @@ registers are described in the interface description (Burbot-FLS interface).
 =============  =====================  ==========  ===============================
 Revision       Die (um)               Aspect      Source
 =============  =====================  ==========  ===============================
-base           452.736 x 184.680      2.45:1      top run 14c (routed)
-narrow         407.462 x 184.680      2.21:1      narrow ECO run 4 (floorplan)
+base           452.736 x 184.680      2.45:1      top run 18b (routed)
+narrow         407.462 x 184.680      2.21:1      narrow ECO run 7 (routed)
 =============  =====================  ==========  ===============================
 
 The narrow die is 90% of base's width, to the manufacturing grid, at the same
-height and origin, so its aspect is 0.9 of base's. Base's figures below come
-from top run 14c and its sign-off run 8 (second rebuild of 2026-12-22); the
-narrow top was placed, given its tree and globally routed in ECO run 4, but
-its detailed route did not converge, so it has no routed figures.
+height and origin, so its aspect is 0.9 of base's. The figures below come
+from the layouts of the repaired RTL: base's top run 18b (base run 18) and
+the narrow revision's ECO run 7, each with its top's sign-off run.
 
 
 Hand-off views
@@ -55,8 +54,8 @@ pin order           ``doc/pins/fls_top_base.txt``,    committed, written by
 - The partitions' own LEF and Liberty stay under ``build/flow/views/`` (base)
   and ``build/flow/views_narrow/`` (the narrow switch). The narrow top uses
   base's port views and GDS unchanged.
-- Base's views are built from top run 14c. The narrow top has not been
-  routed, so ``make handoff-narrow`` does not yet run.
+- The views come from the routed tops of base's top run 18b and narrow ECO
+  run 7.
 
 
 Pins
@@ -91,7 +90,7 @@ west     none                                    0
   register block, which stands over port 3 once the east reserve is gone (the
   late change keeps their order; at base's heights the read data crossed
   about 130 um). The other 3,209 pins keep base's coordinates (``make
-  pin-moves`` on narrow ECO run 6d's routed database, as on run 5d's; ``doc/pins/fls_top_narrow.txt``).
+  pin-moves`` on narrow ECO run 7's routed database; ``doc/pins/fls_top_narrow.txt``).
 
 
 Clock and reset
@@ -101,25 +100,26 @@ Clock and reset
   595 ps at SS, with at most 100 ps of skew, in both revisions.
 - The PHY PCS and the coherence engine balance their clocks to the mean arrival
   at our registers, from which our port budgets count (320 ps PHY, 410 ps
-  local, 500 ps AHB). The table gives that arrival as sign-off measures it at
-  the top's registers.
+  local, 500 ps AHB). The table gives that arrival at SS over all flops of
+  all levels, timed flat on each revision's sign-off outputs by ``make
+  measure-clock`` (base) and ``make -f eco/narrow/Makefile measure-clock``
+  (narrow), the same script for both.
 
 =============  ==========  ========================================================
 Revision       SS          Source
 =============  ==========  ========================================================
-base           487.9 ps    mean over all 15,927 flops of all levels, flat
-                           (``make measure-clock`` on top sign-off run 8)
-narrow         371.3 ps    mean of the top's registers after the tree, estimated
-                           (narrow ECO run 4, ``4_1_cts.log``)
+base           480.1 ps    mean over all 15,931 flops (431.5 to 514.3 ps), top
+                           run 18b
+narrow         491.3 ps    mean over all 15,931 flops (454.1 to 527.5 ps), narrow
+                           ECO run 7
 =============  ==========  ========================================================
 
-- Base, flat at SS: insertion 550.7 ps and skew 94.1 ps over all levels,
-  within 595 ps and 100 ps. The partitions' own trees and the crossings
-  between partition and top registers still miss their budgets (port skew
-  57.6 ps against 40 ps, the switch's tree 281.5 ps against 250 ps,
-  crossings 28.5 to 73.1 ps against 25 ps): open items. The narrow top's
-  global route read 529.5 ps and 117.5 ps by the views, over the skew
-  limit.
+- Flat at SS: insertion 514.3 ps and skew 82.8 ps over all levels in base,
+  527.5 ps and 73.4 ps in narrow, within 595 ps and 100 ps. The partitions'
+  own trees meet their budgets. The top tree at the partition clock pins
+  (319.7 ps base, 332.9 ps narrow, against 300 ps) and the crossings between
+  partition and top registers (up to 63.7 ps base and 66.2 ps narrow, against
+  25 ps) are open items.
 - ``scan_clk`` comes from the tester and is used only with ``test_mode`` 1. The
   two clocks never run at once.
 - ``fab_rst_n`` may be asserted at any time. It must stay low for at least 4
@@ -135,18 +135,20 @@ Power
   south over the whole height (0.544 um wide, 5.4 um pitch).
 - The IR figures assume that the chip feeds them with vias where its M8 straps
   cross them, at an M8 pitch of 40 um from y 20 um (rows at y 20, 60, 100 and
-  140 and 180 um). That gives 415 feed points a net in base and 296 in narrow, listed in
+  140 and 180 um). That gives 415 feed points a net in base and 375 in narrow, listed in
   ``signoff/fls_top.sources.toml`` and ``signoff/fls_top_narrow.sources.toml``.
   A wider M8 pitch needs a new IR run.
 - Static IR drop is at most 3% from the block's pins to any cell: 2.0% in the
   top and 1.0% inside a partition.
 - The 40 SRAMs are fed inside the block. Their estimated power is 70 mW in all,
-  17.5 mW under each port partition. The base block's power at TT is 137.8 mW
-  (top sign-off run 8).
+  17.5 mW under each port partition. The block's power at TT is 124.08 mW in
+  base and 136.56 mW in narrow (the tops' sign-off runs on top run 18b and
+  narrow ECO run 7).
 - Sign-off's own IR check at the top loads each hardened partition at one row
-  and reads 3.18% / 3.32%; the project's solve with each partition's current
+  and reads 3.11% / 3.26%; the project's solve with each partition's current
   where its cells are stands in (``make measure-ir-top``, ``make
-  measure-ir-sum``; open item).
+  measure-ir-sum``: 0.964% / 1.038% base and 0.964% / 1.116% narrow against
+  2.0%; open item).
 
 
 Scan
@@ -195,21 +197,19 @@ sign-off's ``frozen`` check against base's routed databases.
 Open items
 ----------
 
-- Release 1.0 (tag ``v1.0``, commit 06078cb) ships these views; its release
-  run repeats every figure below (``runs/release_1_0.rst``).
-- Neither top is signed off, though timing, electrical, drc and lvs pass
-  on both. Base's top (sign-off run 12 on top run 15d): setup at SS +17.4
-  ps, hold +6.5 ps; open on its IR row, a tool limit with the project's
-  solve standing in (0.962% / 1.092%), its die (83,611 um2 against 80,000)
-  and the port's OPEN verdict. The narrow top (narrow top sign-off run 3 on
-  narrow ECO run 6d): setup +6.9 ps, hold +7.7 ps, the frozen netlist and
-  pins pass; open on the same IR tool limit (stand-in 0.962% / 1.186%), its
-  die (75,250 um2 against 72,000) and the port's verdict.
+- Release 1.0 (tag ``v1.0``, commit 06078cb) was built on the RTL before
+  the repairs of the local link and the retry timer; the figures here are
+  those of the repaired RTL's layouts.
+- Neither top is signed off. Base's top (top run 18b): setup at SS +18.7 ps, hold +5.7 ps; open on its IR row, a tool limit with the project's solve standing in (0.964% / 1.038%), its die (83,611 um2 against 80,000) and the partitions' verdicts (``levels``). The
+  narrow top (narrow ECO run 7): setup at SS +12.9 ps, hold +1.9 ps, the
+  frozen netlist and pins pass; open on the same IR tool limit, its die
+  (75,250 um2 against 72,000) and the port's OPEN verdict.
 - The port partition passes every check but its die-area goal (10,518.6 um2
   against 9,650). The switch passes in both revisions.
-- Flat timing passes in both revisions and modes (func setup at SS +0.2 ps
-  base, +1.5 ps narrow). The flat clock measure misses on the partitions' own trees, the top tree and the
-  crossings (above), in both revisions.
+- Flat timing passes in base (func setup at SS +2.6 ps). In narrow one clock
+  gate enable of ``u_local`` misses func setup at SS by 0.5 ps
+  (``lcl_in_flit[257]``); hold and shift pass. The flat clock measure
+  misses on the top tree and the crossings (above), in both revisions.
 
 
 Coherence engine

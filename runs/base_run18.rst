@@ -284,3 +284,74 @@ next pass, since its layout was to be replaced. From bb47dab an endpoint
 whose last gate's input takes no buffer gets one on its own pin; the pass
 ran again on its input (``5_2_route_vt.odb``, which the later setup pass
 and the third detour step left unchanged).
+
+Hand-off views
+--------------
+
+``make handoff-narrow`` and then ``make handoff-base`` (``THREADS=4``) wrote
+both revisions' views in clone 2 from top run 18b and narrow ECO run 7
+(``build/handoff/fls_top``, ``build/handoff/fls_top_narrow``: GDS, LEF,
+Liberty at three corners, netlist, SPEF at SS, TT and FF, each mode's SDC);
+both ended with status 0.
+
+Hold ECO, third pass, and the top's sign-off
+--------------------------------------------
+
+From facefb5 each pin's gain counts from the slack read again before it.
+The pass ran on its input again (``5_2_route_vt.odb``): 10 endpoints under
+5 ps at FF (with the inputs' 12 ps margin), 14 buffers kept of 20 tried,
+24 nets routed again, 0 markers; ``u_regs/route_q[1][1]`` took 3 buffers
+on its own pin (+0.4 ps in the stage's frame, setup 97.1 ps at SS);
+``route_sel_q[20]`` and ``[28]`` took none (setup 9.6 and 9.7 ps against
+the stage's 10 ps) and read -10.8 and -10.7 ps in the stage's frame, whose
+12 ps input margin sign-off does not add. The finish wrote the GDS at
+05:01 UTC.
+
+Top sign-off (``make signoff-fls_top SIGNOFF_ARGS="--record -j 6"``, from
+05:03 UTC)::
+
+   SIGNOFF FAIL fls_top-base (not signed off): 27 passed; failed: levels; open: ir, goals; not applicable: frozen, antenna, faults, record
+   figures: ... die_area_um2=83611 ... power_mw=124.08 period_ns=0.909 setup_slack_ns=0.018717 hold_slack_ns=0.005683 ...
+
+Every check of the layout passed: placement, structure, equiv, rtl,
+parasitics, electrical, slack (setup +18.7 ps at SS, hold +5.7 ps, est.),
+corners, routing, macros, coverage, bench, gatesim, power, clocks, lvs,
+mutants and drc among them. ir is the 'tool:' row (3.1134% on VDD at
+``u_port3``, 3.2559% on VSS at ``u_port2``) and goals the die-area row.
+``levels`` failed::
+
+   fail fls_switch: no run of its own has judged this GDS; see 'signoff help levels'
+   fail fls_port: build/signoff/fls_port/report.json says OPEN [open: listed at the block's level]
+
+The switch's GDS in clone 2 is dated 22:38 UTC on 2026-12-24, after the
+switch's sign-off (21:48): the narrow switch's first build in clone 2 was
+started by the top-level ``make narrow-switch``, whose prerequisite
+``final-fls_switch`` called the switch's ``-final`` target, and the flow's
+GDS merge ran again and wrote the file anew. This is the same weakness
+that release run 1.0 met on the port's GDS (``runs/release_1_0.rst``). The
+switch's sign-off was run again on this GDS (below).
+
+The project's scripts on top run 18b (sign-off's outputs and the routed
+databases):
+
+- ``make flat``: PASS in both modes; func setup at SS +2.6 ps, func hold at
+  FF +5.7 ps, shift +4046.3 ps and +7.2 ps.
+- ``make measure-clock``: FAIL. 15,931 flops, arrival 431.5 / 480.1 /
+  514.3 ps; insertion 514.3 ps and skew 82.8 ps over all levels (met); each
+  port's own tree 194.6 ps and skew 38.1 ps, the switch's 227.0 ps and
+  34.6 ps (met); the top tree at the partition clock pins 319.7 ps
+  (``u_port0``) against 300 ps; partition to top registers 14.1 ps
+  (``u_port2``, met) and 25.9 to 63.7 ps (``u_port1``, ``u_port3``,
+  ``u_switch``, ``u_port0``) against 25 ps.
+- ``make measure-ir-sum``: PASS; the top's solve 0.964% on VDD
+  (``u_port3``) and 1.038% on VSS (the top's cells); top plus partition at
+  most 1.311%.
+- ``make measure-slvt``: PASS, 1,448 of 102,597 cells (1.41%): port 4 x
+  12,903, switch 29,001, top 21,984.
+- ``make measure-utilization``: switch 45.9% (within 2 points of 46%);
+  FAIL on the port's 46.8% against 52% (the pending row).
+- ``make measure-channels``: PASS.
+- ``make scan``: 36 passed, 0 failed.
+- ``make pin-orders`` (base): ``doc/pins/fls_top_base.txt`` unchanged.
+
+Picture: ``runs/fls_top_run18b_routed.png``.

@@ -73,10 +73,27 @@ The top reached GDS at 04:34 UTC. The split step (``eco/narrow/top_split.tcl``)
 found nothing to do on this layout; the size step still changed one
 driver.
 
+Narrow top sign-off
+-------------------
+
+``make -f eco/narrow/Makefile signoff-top SIGNOFF_ARGS="--record -j 4"``
+from 04:37 UTC (``make sources`` wrote the feed points from the routed
+database again, equal to ``signoff/fls_top_narrow.sources.toml``: 375 a
+net)::
+
+   SIGNOFF OPEN fls_top-narrow (not signed off): 28 passed; open: ir, levels, goals; not applicable: antenna, faults, record
+   figures: ... die_area_um2=75250 ... power_mw=136.56 period_ns=0.909 setup_slack_ns=0.01288 hold_slack_ns=0.001934 ...
+
+The three open checks are the pending rows: ir (3.1134% on VDD at
+``u_port3``, 3.2559% on VSS at ``u_port2``, the 'tool:' row), levels (the
+port's OPEN verdict) and goals (die 75,250 um2 against 72,000). Every other
+check passed, drc, lvs, routing, slack, electrical, frozen and mutants
+among them (mutants: survivor 99 of the switch's logic, as before).
+
 The project's scripts on the narrow revision
 --------------------------------------------
 
-Run in clone 2 on narrow top sign-off run 4's outputs (below) and the
+Run in clone 2 on the outputs of the narrow top's sign-off on this run (below) and the
 routed databases, 2026-12-25:
 
 - ``make pin-orders`` (narrow): ``doc/pins/fls_top_narrow.txt`` written

@@ -884,7 +884,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - base_run18
    * - base run 18, clone 2: fls_top on clone 2's port
      - 0b9358c (flow), f29d836 (RTL and placement)
-     - GDS; sign-off started
+     - GDS; sign-off (partial) failed routing, lvs and parasitics on 6 nets without wires and hold by 3.6 ps; superseded by run 18b
      - +19.8 (flow, after the routed ECOs)
      - 
      - +1.3 (flow, after the routed ECOs)
@@ -892,3 +892,33 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 (detailed route and route ECO)
      - ports' pins 284.0 to 300.8 ps at global route; 4,397 nets touched by the route ECO
      - base_run18
+   * - base run 18b: fls_top from the router's database (clone 2), the routed ECOs mended, detour step and hold ECO in the chain
+     - facefb5
+     - GDS; SIGNOFF FAIL, 27 passed (failed: levels; open: ir, goals)
+     - +18.7 (sign-off)
+     - 
+     - +5.7 (sign-off)
+     - 0
+     - 0 (every routed ECO)
+     - 21,984 cells; 3 detours routed on span guides; 14 hold ECO buffers
+     - base_run18
+   * - narrow ECO run 7: fls_switch narrow (clone 2)
+     - 0b9358c (route), f29d836 (placement)
+     - GDS; SIGNOFF PASS, 28 passed
+     - +5.7 (sign-off)
+     - 0
+     - +0.3 (sign-off)
+     - 0
+     - 0
+     - 8,583.9 um2 die, 51.2%
+     - narrow_run7
+   * - narrow ECO run 7: fls_top narrow (clone 2)
+     - c5757e0
+     - GDS; SIGNOFF OPEN, 28 passed (ir, levels, goals)
+     - +12.9 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 19,923 cells; flat func setup -0.5 ps on one enable
+     - narrow_run7

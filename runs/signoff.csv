@@ -38,51 +38,51 @@ fls_switch-narrow,bench_latency_cycles,13
 fls_switch-narrow,bench_throughput_pct,100
 fls_switch-narrow,bench_window_from_ns,349
 fls_switch-narrow,bench_window_to_ns,2401
-fls_switch-narrow,cell_area_um2,4220.87
-fls_switch-narrow,core_area_um2,8330.78
-fls_switch-narrow,die_area_um2,8476.81
+fls_switch-narrow,cell_area_um2,4274.45
+fls_switch-narrow,core_area_um2,8436.45
+fls_switch-narrow,die_area_um2,8583.89
 fls_switch-narrow,excepted_endpoints,0
 fls_switch-narrow,exceptions,2
-fls_switch-narrow,hold_slack_ns,0.002677
+fls_switch-narrow,hold_slack_ns,0.000311
 fls_switch-narrow,period_ns,0.909
-fls_switch-narrow,power_mw,11.4486
-fls_switch-narrow,setup_slack_ns,0.01205
+fls_switch-narrow,power_mw,12.6659
+fls_switch-narrow,setup_slack_ns,0.005716
 fls_switch-narrow,synth_cells,25022
-fls_switch-narrow,timed_endpoints,24438
-fls_switch-narrow,wire_length_um,236634
+fls_switch-narrow,timed_endpoints,24524
+fls_switch-narrow,wire_length_um,236695
 fls_top-base,bench_cycles,3078
 fls_top-base,bench_latency_cycles,13
 fls_top-base,bench_throughput_pct,100
 fls_top-base,bench_window_from_ns,349
 fls_top-base,bench_window_to_ns,2401
-fls_top-base,cell_area_um2,3134.44
+fls_top-base,cell_area_um2,3216.41
 fls_top-base,core_area_um2,82239.1
 fls_top-base,die_area_um2,83611.3
 fls_top-base,excepted_endpoints,4
 fls_top-base,exceptions,6
-fls_top-base,hold_slack_ns,0.006549
+fls_top-base,hold_slack_ns,0.005683
 fls_top-base,max_delays_ns,0.909
 fls_top-base,period_ns,0.909
-fls_top-base,power_mw,137.808
-fls_top-base,setup_slack_ns,0.017364
-fls_top-base,synth_cells,10886
-fls_top-base,timed_endpoints,29327
-fls_top-base,wire_length_um,354725
+fls_top-base,power_mw,124.075
+fls_top-base,setup_slack_ns,0.018717
+fls_top-base,synth_cells,11062
+fls_top-base,timed_endpoints,29343
+fls_top-base,wire_length_um,358201
 fls_top-narrow,bench_cycles,3078
 fls_top-narrow,bench_latency_cycles,13
 fls_top-narrow,bench_throughput_pct,100
 fls_top-narrow,bench_window_from_ns,349
 fls_top-narrow,bench_window_to_ns,2401
-fls_top-narrow,cell_area_um2,3212.57
+fls_top-narrow,cell_area_um2,3066.68
 fls_top-narrow,core_area_um2,73969.9
 fls_top-narrow,die_area_um2,75250.1
 fls_top-narrow,excepted_endpoints,4
 fls_top-narrow,exceptions,6
-fls_top-narrow,hold_slack_ns,0.007719
+fls_top-narrow,hold_slack_ns,0.001934
 fls_top-narrow,max_delays_ns,0.909
 fls_top-narrow,period_ns,0.909
-fls_top-narrow,power_mw,138.711
-fls_top-narrow,setup_slack_ns,0.006926
-fls_top-narrow,synth_cells,10886
-fls_top-narrow,timed_endpoints,29329
-fls_top-narrow,wire_length_um,394531
+fls_top-narrow,power_mw,136.561
+fls_top-narrow,setup_slack_ns,0.01288
+fls_top-narrow,synth_cells,11062
+fls_top-narrow,timed_endpoints,29343
+fls_top-narrow,wire_length_um,378200

@@ -9,13 +9,15 @@ each), the switch partition `fls_switch`, and the top `fls_top`. It ships in two
 revisions: base, and narrow, which cedes the east 10% of the width to the
 snoop filter (the late change, built as an ECO in `eco/narrow/`).
 
-<img src="runs/fls_top_run18_routed.png" width="640" alt="fls_top base, routed">
+<img src="runs/fls_top_run18b_routed.png" width="640" alt="fls_top base, routed">
 
-*fls_top base, base run 18 routed (clone 2, flow of 0b9358c, repaired RTL),
+*fls_top base, top run 18b routed (clone 2, flow of facefb5, repaired RTL),
 the flow's final report's picture scaled to 900 pixels: ports 0 to 3 and
 the switch in the row, the PHY port buffers in the band under the ports,
 the local adapter in the north strip and the registers in the east
-reserve. Release 1.0's top run 15d is in `runs/fls_top_routed.png`.*
+reserve. The narrow top of narrow ECO run 7 is in
+`runs/fls_top_narrow_run7_routed.png`; release 1.0's top run 15d in
+`runs/fls_top_routed.png`.*
 
 ## Status
 
@@ -27,42 +29,34 @@ instead of after the 16-bit wrap, and `fls_local` holds `lcl_rdy` low for
 output 4 before a short drop of `lcl_peer_rdy` are dropped and counted
 instead of delivered against the next link's credits. The sign-off bench
 has a test of each that fails on the RTL before the repair (6eec28b,
-609c63a, 8bc6219). The repairs change the port partition and the top, so
-both revisions must be laid out and signed off again.
+609c63a, 8bc6219).
 
-Base run 18 (`runs/base_run18.rst`) builds the base levels on the
-repaired RTL, from clean clones on a new build machine:
-- fls_port: SIGNOFF OPEN, 27 passed, open on its die-area goal alone (run
-  18, clone 2, with `--record`: setup +6.3 ps, hold +5.4 ps, 27.71 mW). Its
-  first build failed `clocks` on 11 clock pins (84.9 ps of slew at TT
-  against 60 ps) on a leaf that the builder had spread over two groups 25
-  um apart; the flow now gives each far group a clock buffer of its own
-  (f29d836).
-- fls_switch: SIGNOFF PASS, 28 passed, `record` among them (its RTL is
-  unchanged).
-- fls_top-base: built in clone 2 to GDS (23:27 UTC). Tree: the ports'
-  clock pins 283.1 to 305.0 ps, flat skew 58.7 ps at SS; global route 0
-  overflow; detailed route 0 violations; route ECO 0 markers; after the
-  routed ECOs the flow reads setup +19.8 ps at SS, hold +1.3 ps at FF and
-  3 slews on the extracted block (flow's figures, est.). Its sign-off
-  (partial when this README was written) fails: 6 nets open after the
-  route ECO (three partition pin buffers east of `u_switch`, and their
-  input nets), which fail routing, lvs and parasitics, and one hold miss
-  at FF of 3.6 ps (`ahb_hwdata[1]` into `u_regs`, est.); ir is the
-  'tool:' row; every other check judged by then passed. A trial top on clone 1's first
-  port had stopped its route ECO at 1,072 markers, so from 0b9358c the
-  stage routes the whole block again when the touched nets leave markers.
-- Narrow revision: not yet built on the repaired RTL. Its rows below are
-  release 1.0's, on the RTL before the repairs.
+Both revisions are laid out again on the repaired RTL and signed off at
+every level, in one clean clone under the build cache: base run 18 with
+top run 18b (`runs/base_run18.rst`; the top's flow of facefb5) and narrow
+ECO run 7 (`runs/narrow_run7.rst`; flow of c5757e0, whose later commits
+change only the base top's hold ECO and records). Every figure in this
+README's tables comes from those runs unless a row names release 1.0.
+
+- fls_port: SIGNOFF OPEN, 27 passed, open on its die-area goal alone
+  (setup +6.3 ps, hold +5.4 ps, 27.71 mW, est.).
+- fls_switch: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +1.4 ps).
+- fls_top-base: SIGNOFF FAIL, 27 passed; failed: levels; open: ir (the 'tool:' row) and goals (die 83,611 um2 against 80,000). Setup +18.7 ps, hold +5.7 ps, 124.08 mW (est.); drc, lvs, routing, electrical, slack and the rest pass. `levels` fails on the switch: its GDS was merged again (new dates) by the narrow flow's call of the switch's final target after the switch's own sign-off, so no run of the switch had judged that file; its other item is the port's OPEN verdict.
+- fls_switch-narrow: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +0.3
+  ps, 12.67 mW).
+- fls_top-narrow: SIGNOFF OPEN, 28 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 75,250 um2 against 72,000), all pending rows (setup +12.9 ps, hold +1.9 ps, 136.56 mW, est.).
+
+The top's first layout on the repaired RTL (top run 18) left six nets
+without wires: the setup ECO's second pass undid master swaps under the
+incremental global route, which took those nets' wires, and routed
+nothing. Every routed ECO now routes nets without wires with its touched
+nets and fails if one is left (c5757e0, `tests/flow/unwired_test.tcl`);
+the detour step (`flow/common/detour.tcl`) runs in base too, and the
+routed hold ECO of single endpoints runs in base's chain (dd2323c to
+facefb5, three faults of the stage found on its first runs and mended).
 
 Release 1.0 is tagged `v1.0` on commit 06078cb, on the RTL before the
-repairs: one `make -j3 signoff` of both revisions from a clean clone
-(`runs/release_1_0.rst`, release notes in `doc/release.rst`). Its
-verdicts: fls_port SIGNOFF OPEN (28 passed; goals), fls_switch SIGNOFF
-PASS (28), fls_top-base SIGNOFF OPEN (28 passed; ir, levels, goals),
-fls_switch-narrow SIGNOFF PASS (29), fls_top-narrow SIGNOFF OPEN (29
-passed; ir, levels, goals). Base run 17 (`runs/base_run17.rst`) built the
-partitions' later clock trees; its top stopped in the route ECO.
+repairs (`runs/release_1_0.rst`, release notes in `doc/release.rst`).
 
 Figures in this README that rest on the partitions' abstracts (every top
 figure of sign-off) or on the SRAMs' single typical Liberty view, read at
@@ -72,91 +66,71 @@ start or end at an SRAM (the port's receive and replay buffer reads and
 writes) would move with SRAM views at the real corners; paths between
 registers would not, apart from the SRAMs' load on the clock tree.
 
-**Signed off (SIGNOFF PASS): `fls_switch` (base, run 18 and release 1.0)
-and `fls_switch-narrow` (release 1.0, RTL before the repairs). Not signed
-off: `fls_port` (SIGNOFF OPEN, its die-area goal alone), `fls_top-base`
-(not yet signed off on the repaired RTL), `fls_top-narrow` (not yet built on the repaired RTL).**
+**Signed off (SIGNOFF PASS): `fls_switch` and `fls_switch-narrow`. Not
+signed off: `fls_port` (SIGNOFF OPEN, its die-area goal alone),
+`fls_top-base` and `fls_top-narrow` (SIGNOFF OPEN: ir, goals and levels; base also fails `levels` on the switch's GDS written again after its sign-off).**
 
 | level, revision | verdict | run, commit |
 |---|---|---|
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
 | fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf, signed off in clone 2 at 518e9b9) |
-| fls_top-base | not signed off on the repaired RTL: fails routing, lvs and parasitics (6 open nets) and slack (hold -3.6 ps at FF); the run was partial at the README's commit (release 1.0: SIGNOFF OPEN, 28 passed; open: ir, levels, goals) | base run 18, clone 2 at 0b9358c |
-| fls_switch-narrow | not built on the repaired RTL (release 1.0: SIGNOFF PASS, 29 passed) | release run 1.0, 06078cb |
-| fls_top-narrow | not built on the repaired RTL (release 1.0: SIGNOFF OPEN, 29 passed; open: ir, levels, goals) | release run 1.0, 06078cb |
+| fls_top-base | SIGNOFF FAIL: 27 passed; failed: levels (the switch's GDS merged again after its sign-off); open: ir, goals | top run 18b, clone 2 at facefb5 |
+| fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 7, clone 2 (route from 0b9358c) |
+| fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir, levels, goals (pending rows) | narrow ECO run 7, clone 2 at c5757e0 |
 
 ## Targets
 
-The base column gives base run 18's partitions (repaired RTL) and, until
-run 18's top is signed off, release 1.0's top and flat figures (top run
-15d, RTL before the repairs), each marked with its run. The narrow column
-is release 1.0's (RTL before the repairs). "est." marks an estimate: a
-figure that rests on the partitions' abstracts or on the SRAMs' typical
-view (Status).
+Base is base run 18 with top run 18b, narrow is narrow ECO run 7, both on
+the repaired RTL (Status). "est." marks an estimate: a figure that rests on
+the partitions' abstracts or on the SRAMs' typical view (Status).
 
-| target | specification | base | narrow (release 1.0) | run |
+| target | specification | base | narrow | run |
 |---|---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | port +6.3 ps (est.) and switch +5.7 ps (run 18); top +17.4 ps (est.), flat +0.2 ps (est., PASS) (release 1.0) | switch +12.0 ps; top +6.9 ps (est.); flat +1.5 ps (est., PASS) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
-| hold | met at every corner, both modes | port +5.4 ps (est.) and switch +1.4 ps (run 18); top +6.5 ps (est.), flat +3.9 ps (est.) (release 1.0) | switch +2.7 ps; top +7.7 ps (est.); flat +1.9 ps (est.) | sign-off; flat |
-| power, typical corner, bench workload | none given | port 27.71 mW (est.), switch 12.77 mW (run 18) | not listed | sign-off's power |
+| fabric clock, setup at SS | 0.909 ns met | port +6.3 ps (est.), switch +5.7 ps, top +18.7 ps (est.); flat +2.6 ps (est., PASS) | switch +5.7 ps; top +12.9 ps (est.); flat -0.5 ps on one clock gate enable (est., FAIL) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
+| hold | met at every corner, both modes | port +5.4 ps (est.), switch +1.4 ps, top +5.7 ps (est.); flat +5.7 ps func, +7.2 ps shift (est.) | switch +0.3 ps; top +1.9 ps (est.); flat +3.1 ps func, +3.8 ps shift (est.) | sign-off; flat |
+| power, typical corner, bench workload | none given | port 27.71 mW (est.), switch 12.77 mW, top 124.08 mW (est.) | switch 12.67 mW; top 136.56 mW (est.) | sign-off's power |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | the same RTL | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | the same RTL | bench `workload` |
-| cell count | about 113,000 placed cells | 101,399 over all levels (4 x 12,728 + 29,228 + 21,259; N_HOLD = 2, its nearest setting; release 1.0) | 101,090 (narrow switch 28,497, top 21,681) | `make measure-slvt` on top run 15d and narrow run 6d |
-| utilization | port 52%, switch 46% (base), 51% (narrow switch) | port 46.8%, switch 45.6% | switch 51.2% | `make measure-utilization`; narrow sign-off goals |
-| die area (goals) | port 9,650, switch 10,400, top 80,000 um2; narrow switch 9,380, top 72,000 um2 | 10,518.6 / 9,636.8 / 83,611 um2 | switch 8,476.8 um2; top 75,250 um2 | sign-off goals |
-| channels between partitions | at most 12 um | 10.224 to 10.368 um; row to north strip 11.296 um | the same (PASS, run 6d) | `make measure-channels` |
+| cell count | about 113,000 placed cells | 102,597 over all levels (4 x 12,903 + 29,001 + 21,984; N_HOLD = 2, its nearest setting) | 100,318 (narrow switch 28,783, top 19,923) | `make measure-slvt`, both revisions |
+| utilization | port 52%, switch 46% (base), 51% (narrow switch) | port 46.8%, switch 45.9% | switch 51.2% | `make measure-utilization`, both revisions |
+| die area (goals) | port 9,650, switch 10,400, top 80,000 um2; narrow switch 9,380, top 72,000 um2 | 10,518.6 / 9,636.8 / 83,611 um2 | switch 8,583.9 um2; top 75,250 um2 | sign-off goals |
+| channels between partitions | at most 12 um | 10.224 to 10.368 um; row to north strip 11.296 um (PASS) | PASS, row to north strip 11.296 um | `make measure-channels`, both revisions |
 | outline | about 2.5:1, long edge south; narrow 0.9 of base's aspect | 452.736 x 184.68 um (2.45:1) | 407.462 x 184.68 um (2.21:1) | floorplans |
-| insertion delay, skew (flat) | at most 595 ps and 100 ps over all levels; 25 ps partition to top registers | release 1.0 (top run 15d): insertion 550.7 ps and skew 94.0 ps (met); the ports' own skew 57.6 ps against 40 ps, the switch's tree 281.5 ps and 43.7 ps against 250 ps and 40 ps, the top tree at the partition clock pins 325.9 ps against 300 ps, partition to top registers 28.5 to 73.1 ps against 25 ps (FAIL). Run 18's top at global route (flow's figures, est.): flat 495.1 ps and 58.7 ps, the ports' pins 284.0 to 300.8 ps | 548.8 ps and 98.7 ps (met); the narrow switch's tree 285.1 ps, the top tree at the partition clock pins 324.0 ps, crossings 29.3 to 89.9 ps (FAIL), run 6d | `make measure-clock`; the flow's `grt_*` figures |
-| SLVT share | at most 28% of cells | 0.93% (939 of 101,399; release 1.0) | 1.11% (1,125 of 101,090) | `make measure-slvt` |
-| static IR drop | 3% per rail; 2.0% top, 1.0% partition | release 1.0: partitions 0.28% and 0.16%; top 0.962% (VDD) and 1.092% (VSS) by the project's solve, top plus partition at most 1.308% (est., PASS); sign-off's own 3.18% / 3.32% is a 'tool:' row | top 0.962% / 1.186% by the project's solve, sum at most 1.309% (est., PASS); sign-off's own 3.18% / 3.32% a 'tool:' row | sign-off; `make measure-ir-top measure-ir-sum` and the narrow Makefile's |
-| scan | every chain flushes | 36 of 36 chains flush on the routed netlists (release 1.0) | 36 of 36 chains flush (run 6d) | `tests/scan/run.sh` |
-| bench, coverage, mutants | sign-off's bars | pass at the port and the switch (run 18); the top's function checks pass in CI at 0b9358c | pass (release 1.0) | sign-off |
+| insertion delay, skew (flat) | at most 595 ps and 100 ps over all levels; 25 ps partition to top registers | insertion 514.3 ps, skew 82.8 ps (met); each port's own tree 194.6 ps and skew 38.1 ps, the switch's 227.0 ps and 34.6 ps (met); the top tree at the partition clock pins 319.7 ps against 300 ps and partition to top registers 14.1 to 63.7 ps against 25 ps (FAIL, est.) | insertion 527.5 ps, skew 73.4 ps (met); ports 194.6 ps and 38.1 ps, switch 231.6 ps and 34.8 ps (met); top tree 332.9 ps, crossings 25.3 to 66.2 ps (FAIL, est.) | `make measure-clock`, both revisions |
+| SLVT share | at most 28% of cells | 1.41% (1,448 of 102,597) | 1.37% (1,376 of 100,318) | `make measure-slvt` |
+| static IR drop | 3% per rail; 2.0% top, 1.0% partition | top 0.964% (VDD) and 1.038% (VSS) by the project's solve, top plus partition at most 1.311% (est., PASS); sign-off's own 3.11% / 3.26% is a 'tool:' row | top 0.964% / 1.116% by the project's solve, sum at most 1.312% (est., PASS); sign-off's own 3.11% / 3.26% a 'tool:' row | sign-off; `make measure-ir-sum` and the narrow Makefile's |
+| scan | every chain flushes | 36 of 36 chains flush on the routed netlists | 36 of 36 | `make scan`, the narrow Makefile's `scan` |
+| bench, coverage, mutants | sign-off's bars | pass at every level | pass at every level | sign-off |
 
 ## Closed and open
 
-Closed on the repaired RTL (base run 18):
-- fls_switch: SIGNOFF PASS, 28 passed.
-- fls_port: every check passes but its die-area goal.
+Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
 - The two RTL faults at the top's pins: the bench's tests of each fail on
   the RTL before the repair and pass after it (Status).
+- fls_switch and fls_switch-narrow: SIGNOFF PASS, 28 passed each.
+- fls_port: every check passes but its die-area goal.
+- fls_top-base: every check passes but levels, ir and goals: setup +18.7 ps, hold +5.7 ps (est.), electrical, drc, lvs, routing, parasitics, clocks, equiv, gatesim, mutants and the rest; the six open nets and the hold miss of top run 18 are gone.
+- fls_top-narrow: every check passes but ir, levels and goals (pending
+  rows): setup +12.9 ps, hold +1.9 ps (est.), electrical, the frozen
+  netlist, pin order and pins, drc, lvs, routing and the rest. Its split
+  step (`eco/narrow/top_split.tcl`) found nothing to split on this layout
+  and stays in the flow; its size step (`eco/narrow/top_size.tcl`) sized
+  one driver. Both ran in the narrow flow of c5757e0, and the detour step
+  found no detour there.
+- The project's scripts on both revisions: `make flat` passes on base
+  (func setup +2.6 ps, hold +5.7 ps, est.); scan 36 of 36 chains in both;
+  IR sums pass in both (1.311% and 1.312% at most, est.); channels and
+  SLVT pass in both; pin orders of both written again and unchanged
+  (`doc/pins/`), `make pin-moves` PASS (86 AHB pins raised 70.416 um,
+  3,209 unmoved), the narrow top's check of the port's files by
+  content passes, and `make handoff-narrow` and `make handoff-base` wrote
+  both revisions' views from the new layouts.
 
-Closed on the RTL before the repairs (release 1.0, 06078cb); these must be
-run again on the repaired RTL:
-- fls_switch-narrow: SIGNOFF PASS; the narrow switch meets its 51% with
-  315 hold buffers.
-- fls_top-base (top run 15d, sign-off run 12): setup (+17.4 ps, est.),
-  hold, electrical, clocks, rtl, equiv, gatesim, drc, lvs, routing, power,
-  mutants and the rest pass. Flat timing passes in both modes (func setup
-  +0.2 ps, est.).
-- fls_top-narrow (narrow ECO run 6d, narrow top sign-off run 3): setup
-  (+6.9 ps, est.), hold (+7.7 ps, est.), electrical, the frozen netlist,
-  pin order and pins, drc, lvs and the rest pass. Its route ECO's detours
-  are routed again on guides of their own span
-  (`flow/common/detour.tcl`), one 57-load enable net is split
-  (`eco/narrow/top_split.tcl`) and four buffers are sized up for flat
-  timing (`eco/narrow/top_size.tcl`); these scripts run in the narrow
-  flow of 06078cb and stay in it until a narrow top on the repaired RTL
-  shows which it still needs.
-- Hand-off views of both revisions (`make handoff-base`, `make -f
-  eco/narrow/Makefile handoff`, from top run 15d and narrow run 6d), pin
-  orders of both (`doc/pins/`) and the pin moves (86 AHB pins raised
-  70.416 um, 3,209 unmoved: `make pin-moves` PASS).
-
-Open (rows in `signoff/pending`, and the work that the repairs call for):
-- fls_top-base on the repaired RTL: laid out in base run 18 (GDS). Its
-  route ECO left 6 nets open that its own judge, the router's marker
-  report, does not show; the stage needs a check of open nets with a
-  repair, and the hold miss on `ahb_hwdata[1]` (-3.6 ps at FF) a routed
-  hold ECO (`runs/base_run18.rst`). Sign-off was partial at the README's
-  commit; the project's scripts (`make measure`, `make flat`, scan) not
-  yet run on it.
-- The narrow revision on the repaired RTL (narrow switch and top from run
-  18's base, their sign-off, `make handoff`, `make pin-orders`, the narrow
-  Makefile's measures and the digest check of the port's files): not
-  signed off. Run 18's first clone built a narrow switch to its route ECO,
-  which was stopped for memory; a second was in its build in clone 2 when
-  the session ended. The integration notes' clock arrival of
-  both revisions waits for these layouts.
+Open (rows in `signoff/pending`, and what the runs left):
+- Narrow flat timing: func setup at SS -0.5 ps on one endpoint
+  (`lcl_in_flit[257]` into `u_local/g_entry[7].u_gate/u_cell`, a clock
+  gate enable), where the narrow size step found no size that gains;
+  hold and shift pass. Not yet mended.
 - `lcl_rdy` is decoded from registers (`rst_done` and the quiet count)
   rather than driven by one, so it may glitch between edges where the
   count changes; a synchronous engine samples it only at edges.
@@ -166,40 +140,26 @@ Open (rows in `signoff/pending`, and the work that the repairs call for):
   10-cycle egress credit loop allows, so a faster egress pipeline needs
   that constant changed.
 - fls_top ir and fls_top-narrow ir ('tool:' rows): sign-off's solver loads
-  each hardened partition at one row across its middle and reads 3.18% /
-  3.32% on both tops (retried with signoff 1.6d, unchanged); the project's
-  solve with each partition's current where its cells are stands in and
-  passes (base 0.962% / 1.092%, narrow 0.962% / 1.186%, against 2.0%; sums
-  1.308% and 1.309% against 3%).
+  each hardened partition at one row across its middle and reads 3.11% /
+  3.26% on both tops of the repaired RTL (retried with signoff 1.6d, as
+  the rows' reason expects); the project's solve with each partition's
+  current where its cells are stands in and passes (base 0.964% / 1.038%,
+  narrow 0.964% / 1.116%, against 2.0%; sums 1.311% and 1.312% against 3%;
+  est.).
 - Die-area goals: fls_port 10,518.6 um2 against 9,650 (its 52% outline
   missed global route three times), so fls_top 83,611 against 80,000 and
   the narrow top 75,250 against 72,000; fls_port utilization 46.8% against
   52%. The tops' `levels` check stays open on the port's OPEN verdict.
-- Flat clock (`make measure-clock`, both revisions, release 1.0): insertion
-  and skew over all levels meet 595 ps and 100 ps, but the ports' own skew
-  (57.6 ps against 40 ps), the switch's tree (281.5 ps base, 285.1 ps
-  narrow, against 250 ps), the top tree (at the partition clock pins 325.9
-  ps base and 324.0 ps narrow against 300 ps) and the crossings between partition and top
-  registers (base 28.5 to 73.1 ps, narrow 29.3 to 89.9 ps, against 25 ps)
-  miss. After the release the port's skew (32.8 ps) and the switch's (35.1
-  ps) meet their budgets and the switch's tree reads 254.4 ps; since
-  3894ab8 the switch's tree is on SLVT buffers (its registers at 178.5 to
-  211.9 ps from its pin at SS; the own-tree bar not yet read), and the top's
-  balance aims at the partitions' registers (591ea61). Run 18's top at
-  global route reads the ports' pins at 284.0 to 300.8 ps and the flat
-  skew at 58.7 ps (flow's figures, est.); not yet measured by `make
-  measure-clock`.
-- Cell count 101,399 against about 113,000 (N_HOLD at its nearest setting).
-- The narrow top's check of the port's files by content
-  (`make -f eco/narrow/Makefile check-port`) failed on the port's GDS after
-  any later call of the port's `-final` target: the flow's GDS merge reruns
-  and writes new dates into the file (the geometry is unchanged, an XOR
-  over all 35 layers is empty; `runs/release_1_0.rst`). Since the
-  README's commit the check hashes a GDS by its records with the dates of
-  BGNLIB and BGNSTR set to zero (`scripts/file_digest.py`); `make
-  digest-test` shows it passing a GDS written again with new dates and
-  failing a box moved by 1 nm, a renamed cell, a changed view, a cut GDS,
-  a missing file and an unparsed line. Not yet run on a narrow top.
+- Flat clock (`make measure-clock` on both revisions' sign-off outputs):
+  insertion and skew over all levels meet 595 ps and 100 ps (base 514.3 ps
+  and 82.8 ps, narrow 527.5 ps and 73.4 ps), and the partitions' own trees
+  now meet theirs (each port 194.6 ps and 38.1 ps of skew; the switch
+  227.0 ps and 34.6 ps base, 231.6 ps and 34.8 ps narrow). The top tree at
+  the partition clock pins (319.7 ps base, 332.9 ps narrow, against 300
+  ps) and the crossings between partition and top registers (base 14.1 to
+  63.7 ps, narrow 25.3 to 66.2 ps, against 25 ps) still miss (est.).
+- Cell count 102,597 (base) and 100,318 (narrow) against about 113,000
+  (N_HOLD at its nearest setting).
 - Mutant survivors in the switch's draw (three) and the top's (one), none
   observable at the top's pins (`runs/fls_switch_mutants.rst`). Since
   ca2b34b the switch's unit bench kills three of them at the switch's own
