@@ -355,3 +355,22 @@ databases):
 - ``make pin-orders`` (base): ``doc/pins/fls_top_base.txt`` unchanged.
 
 Picture: ``runs/fls_top_run18b_routed.png``.
+
+The switch's sign-off on its re-merged GDS
+------------------------------------------
+
+``make signoff-fls_switch SIGNOFF_ARGS="-j 8"`` on the switch's GDS of
+22:38 UTC (clone 2), from 05:42 UTC::
+
+   SIGNOFF PASS fls_switch: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``record`` passed (19 of 19 figures equal to ``runs/signoff.csv``). The
+top's ``levels`` check alone, run after it with an output folder of its
+own (``signoff run signoff/fls_top.toml --only levels --out
+build/signoff/fls_top_levels``)::
+
+   OPEN  levels       1 of 2 items passed, 4 s
+           fail fls_port: build/signoff/fls_port/report.json says OPEN [open: listed at the block's level]
+
+The top's full sign-off was not run again after the switch's run in this
+session, so its verdict stays SIGNOFF FAIL (levels).

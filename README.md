@@ -31,8 +31,8 @@ instead of delivered against the next link's credits. The sign-off bench
 has a test of each that fails on the RTL before the repair (6eec28b,
 609c63a, 8bc6219).
 
-Both revisions are laid out again on the repaired RTL and signed off at
-every level, in one clean clone under the build cache: base run 18 with
+Both revisions are laid out again on the repaired RTL and every level's
+sign-off is run again, in one clean clone under the build cache: base run 18 with
 top run 18b (`runs/base_run18.rst`; the top's flow of facefb5) and narrow
 ECO run 7 (`runs/narrow_run7.rst`; flow of c5757e0, whose later commits
 change only the base top's hold ECO and records). Every figure in this
@@ -53,7 +53,7 @@ nothing. Every routed ECO now routes nets without wires with its touched
 nets and fails if one is left (c5757e0, `tests/flow/unwired_test.tcl`);
 the detour step (`flow/common/detour.tcl`) runs in base too, and the
 routed hold ECO of single endpoints runs in base's chain (dd2323c to
-facefb5, three faults of the stage found on its first runs and mended).
+facefb5: the faults that its first runs showed are mended).
 
 Release 1.0 is tagged `v1.0` on commit 06078cb, on the RTL before the
 repairs (`runs/release_1_0.rst`, release notes in `doc/release.rst`).
@@ -68,7 +68,9 @@ registers would not, apart from the SRAMs' load on the clock tree.
 
 **Signed off (SIGNOFF PASS): `fls_switch` and `fls_switch-narrow`. Not
 signed off: `fls_port` (SIGNOFF OPEN, its die-area goal alone),
-`fls_top-base` and `fls_top-narrow` (SIGNOFF OPEN: ir, goals and levels; base also fails `levels` on the switch's GDS written again after its sign-off).**
+`fls_top-base` (SIGNOFF FAIL on `levels` alone, the switch's GDS
+written again after its sign-off; open: ir, goals) and `fls_top-narrow`
+(SIGNOFF OPEN: ir, levels, goals).**
 
 | level, revision | verdict | run, commit |
 |---|---|---|
@@ -127,6 +129,17 @@ Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
   both revisions' views from the new layouts.
 
 Open (rows in `signoff/pending`, and what the runs left):
+- fls_top-base `levels`: the switch's GDS was merged again, with new
+  dates, when the top-level `make narrow-switch` called the switch's
+  `-final` target after the switch's sign-off, so the top's sign-off found
+  no run of the switch that had judged that file (release run 1.0 met the
+  same on the port's GDS). The flow still reruns a level's GDS merge on
+  such a call. The switch's sign-off, run again on that GDS (`make
+  signoff-fls_switch`, 05:56 UTC), gives SIGNOFF PASS, 28 passed, its
+  record unchanged; the top's `levels` alone, run after it (`signoff run
+  signoff/fls_top.toml --only levels --out build/signoff/fls_top_levels`),
+  is OPEN on the port's verdict only. The top's full sign-off was not run
+  again after it, so its verdict stays FAIL.
 - Narrow flat timing: func setup at SS -0.5 ps on one endpoint
   (`lcl_in_flit[257]` into `u_local/g_entry[7].u_gate/u_cell`, a clock
   gate enable), where the narrow size step found no size that gains;
@@ -141,8 +154,8 @@ Open (rows in `signoff/pending`, and what the runs left):
   that constant changed.
 - fls_top ir and fls_top-narrow ir ('tool:' rows): sign-off's solver loads
   each hardened partition at one row across its middle and reads 3.11% /
-  3.26% on both tops of the repaired RTL (retried with signoff 1.6d, as
-  the rows' reason expects); the project's solve with each partition's
+  3.26% on both tops of the repaired RTL (retried with signoff 1.6d on
+  these runs); the project's solve with each partition's
   current where its cells are stands in and passes (base 0.964% / 1.038%,
   narrow 0.964% / 1.116%, against 2.0%; sums 1.311% and 1.312% against 3%;
   est.).
