@@ -922,3 +922,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0
      - 19,923 cells; flat func setup -0.5 ps on one enable
      - narrow_run7
+   * - base run 18: fls_switch, sign-off again on its GDS re-merged by the narrow flow (clone 2)
+     - facefb5
+     - SIGNOFF PASS, 28 passed, record unchanged
+     - +5.7 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - base_run18

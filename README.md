@@ -75,7 +75,7 @@ written again after its sign-off; open: ir, goals) and `fls_top-narrow`
 | level, revision | verdict | run, commit |
 |---|---|---|
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
-| fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf, signed off in clone 2 at 518e9b9) |
+| fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf; signed off in clone 2 at 518e9b9, and again at facefb5 on its re-merged GDS) |
 | fls_top-base | SIGNOFF FAIL: 27 passed; failed: levels (the switch's GDS merged again after its sign-off); open: ir, goals | top run 18b, clone 2 at facefb5 |
 | fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 7, clone 2 (route from 0b9358c) |
 | fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir, levels, goals (pending rows) | narrow ECO run 7, clone 2 at c5757e0 |
