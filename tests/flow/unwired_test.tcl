@@ -6,7 +6,11 @@
 # nets after the setup ECO's second pass, which sign-off read as open.
 # Run: openroad -exit -no_splash -threads 1 tests/flow/unwired_test.tcl
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+if {![info exists ::env(FLOW_HOME)]} {
+  puts "FAIL FLOW_HOME is not set, so the platform's LEF cannot be read"
+  exit 1
+}
+set flow_home $::env(FLOW_HOME)
 set platform [file join $flow_home platforms asap7]
 set ::route_repair_procs_only 1
 source $root/flow/common/route_repair.tcl
