@@ -41,6 +41,22 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LEVELS := fls_port fls_switch fls_top
 
+# The final stage is asked of the flow by its files rather than by its
+# `finish` goal: the flow's GDS merge has a phony prerequisite (check-klayout),
+# so `finish` merges the GDS again on every call and KLayout writes new dates
+# into it, after the level's sign-off may have judged the file (release run
+# 1.0: the port's GDS; base run 18: the switch's). The merge (the flow's
+# do-gds) runs here only when the GDS is missing or older than the DEF, the
+# KLayout technology file or another GDS it takes in.
+final_dir = $(ROOT)/build/flow/$(1)/$(2)/asap7/$(1)/base
+final_goals = $(call final_dir,$(1),logs)/6_report.log $(call final_dir,$(1),results)/6_final.v \
+  $(call final_dir,$(1),results)/6_final.sdc
+final_gds = gds=$(call final_dir,$(1),results)/6_final.gds; \
+  inputs="$(call final_dir,$(1),results)/6_final.def $(call final_dir,$(1),objects)/klayout.lyt $(strip $(3))"; \
+  if [ -e $$gds ] && ls $$inputs > /dev/null && [ -z "$$(find $$inputs -newer $$gds)" ]; then \
+    echo "$(1): $$gds is newer than its inputs; no merge"; \
+  else $(2) do-gds; fi
+
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route fls_top-eco fls_top-hold-eco fls_top-setup-eco fls_top-net-names $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
@@ -186,11 +202,14 @@ fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(MAKE) fls_top-setup-eco
-	$(call top_orfs) finish
+	$(call top_orfs) $(call final_goals,fls_top)
+	$(call final_gds,fls_top,$(call top_orfs),$(call partition_results,fls_port)/6_final.gds \
+	  $(call partition_results,fls_switch)/6_final.gds)
 $(foreach level,fls_port fls_switch,$(eval $(level)-floorplan: $(level)-synth ; $$(call orfs,$(level)) floorplan))
 $(foreach level,fls_port fls_switch,$(eval $(level)-place: $(level)-synth ; $$(call orfs,$(level)) place place_repair_timing))
 # Clock tree, global and detailed route, fill, final report and GDS
-$(foreach level,fls_port fls_switch,$(eval $(level)-final: $(level)-place ; $$(call orfs,$(level)) finish))
+$(foreach level,fls_port fls_switch,$(eval $(level)-final: $(level)-place ; $$(call orfs,$(level)) $$(call final_goals,$(level)) \
+  && $$(call final_gds,$(level),$$(call orfs,$(level)))))
 # Routed threshold-voltage ECO (flow/common/eco_vt.tcl): each partition's
 # POST_DETAIL_ROUTE hook, so that -final runs it after detailed route. This
 # target runs the same script on a database already routed without it, and

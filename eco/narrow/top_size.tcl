@@ -13,18 +13,25 @@
 # top: the setup ECO removes hold buffers and the swaps keep each footprint.
 #
 # Here, one change at a time while endpoints are under ECO_SIZE_MARGIN ps at
-# SS, each buffer or inverter on their worst paths (no register, clock cell
-# or hold buffer) is tried at the stronger sizes of its family and
-# threshold voltage (route_eco::stronger); the trial that takes most off the
-# endpoints' shortfall is kept if the worst setup at SS does not fall, no
-# slew is added, and hold at FF stays at or over ECO_SIZE_HOLD_FLOOR ps (or
-# its start, if lower). Timing is sign-off's view (the stage's own
+# SS, each buffer or inverter on their worst paths (no register or clock
+# cell) is tried at the stronger sizes of its family and threshold voltage
+# (route_eco::stronger); the trial that takes most off the endpoints'
+# shortfall is kept if the worst setup at SS does not fall, no slew is added,
+# and hold at FF stays at or over ECO_SIZE_HOLD_FLOOR ps (or its start, if
+# lower). Hold buffers are tried too, since that floor guards the hold they
+# were put in for: in narrow ECO run 7 the stage left them out and found no
+# change, and make -f eco/narrow/Makefile flat read -0.5 ps at
+# u_local/g_entry[7].u_gate/u_cell behind hold9142 (BUFx2, 83.7 ps at SS into
+# 16.1 fF, with 64.8 ps of hold at FF on its own path; BUFx4f there gains
+# 21.5 ps in this stage's view). Timing is sign-off's view (the stage's own
 # extraction, port budgets from the SS reference); a size change keeps every
 # net, so its wires stay timed. The resized cells are then legalized, and
 # the nets of every new, resized or moved cell are routed again on guides of
 # their own span (flow/common/detour.tcl's span_guides); the step fails on any
-# marker. Run of its own through the flow's `run` target on 5_2_route.odb,
-# which it writes again; reports/5_size.rpt lists each change.
+# marker. The routed result is extracted and timed again (the after_route
+# figures): run 7's figures, read before that route, gave +19.7 ps where
+# sign-off read +12.9 ps. Run of its own through the flow's `run` target on
+# 5_2_route.odb, which it writes again; reports/5_size.rpt lists each change.
 set ::route_repair_procs_only 1
 source $::env(FLOW_COMMON)/route_repair.tcl
 unset ::route_repair_procs_only
@@ -81,7 +88,7 @@ proc size::path_cells {pins} {
       set inst [$p instance]
       set name [get_full_name $inst]
       set cell [get_property $inst ref_name]
-      if {[regexp {^hold} [lindex [split $name /] end]] || ![regexp {^(BUF|INV)x} $cell]} {
+      if {![regexp {^(BUF|INV)x} $cell]} {
         continue
       }
       set clocked 0
@@ -179,10 +186,16 @@ proc size::run {} {
       write_lines $lines
       utl::error FLW 972 "size: $left markers left ($drc)"
     }
+    require_wired "size"
+    route_eco::run_analysis
+    route_eco::read_corners
+    set lines [concat $lines [route_eco::figures after_route]]
+    set pins [short_endpoints]
+    lappend lines [format "FIGURE size_after_route_short_endpoints %d short_ps %.2f" \
+      [llength $pins] [shortfall $pins]]
   }
   write_lines $lines
   if {[llength $changes] > 0} {
-    require_wired "size"
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   }
 }
