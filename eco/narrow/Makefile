@@ -5,6 +5,12 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 ECO := $(ROOT)/eco/narrow
 NUM_CORES ?= 3
 
+# Stages are redone when their inputs change in content, not in date, as in
+# flow/Makefile: called on its own (make -f eco/narrow/Makefile top) on a
+# checkout laid anew, this file's stages would otherwise all run again.
+RESTAMP_FAILED := $(shell python3 $(ROOT)/scripts/restamp.py --root $(ROOT) >&2 || echo failed)
+$(if $(RESTAMP_FAILED),$(error scripts/restamp.py failed))
+
 # Cells kept out as in flow/Makefile
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
