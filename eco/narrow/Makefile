@@ -169,7 +169,7 @@ $(TOP)/5_2_route_split.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
 $(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 	cp $(TOP)/5_2_route_split.odb $(TOP)/5_2_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_size.tcl RUN_LOG_NAME_STEM=5_size \
-	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3
+	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3 ECO_SIZE_ROUNDS=3
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	$(DIGEST) check $(TOP)/port_files.digest

@@ -28,10 +28,15 @@
 # net, so its wires stay timed. The resized cells are then legalized, and
 # the nets of every new, resized or moved cell are routed again on guides of
 # their own span (flow/common/detour.tcl's span_guides); the step fails on any
-# marker. The routed result is extracted and timed again (the after_route
-# figures): run 7's figures, read before that route, gave +19.7 ps where
-# sign-off read +12.9 ps. Run of its own through the flow's `run` target on
-# 5_2_route.odb, which it writes again; reports/5_size.rpt lists each change.
+# marker. The routed result is extracted and timed again, and the next
+# round sizes on that timing, up to ECO_SIZE_ROUNDS rounds: in narrow ECO
+# run 7 the stage's one round read +19.7 ps before its route, 0.47 ps short
+# of the margin on 2 endpoints and so under its 0.5 ps step; sign-off read
+# +12.9 ps on the routed result and flat timing -0.5 ps, and the same round
+# run again at 7bcfd8a, timed after its route, read +13.2 ps on 6 endpoints
+# under the margin, 20.85 ps short in all. Run of its own through the
+# flow's `run` target on 5_2_route.odb, which it writes again;
+# reports/5_size.rpt lists each change and each round's figures.
 set ::route_repair_procs_only 1
 source $::env(FLOW_COMMON)/route_repair.tcl
 unset ::route_repair_procs_only
@@ -146,34 +151,42 @@ proc size::run {} {
   set_dont_use $::env(DONT_USE_CELLS)
   set lines [route_eco::figures before]
   set hold_floor [expr {min($::env(ECO_SIZE_HOLD_FLOOR), [hold_ff])}]
-  set before [route_eco::snapshot]
-  for {set step 0} {$step < 20} {incr step} {
-    set pins [short_endpoints]
-    if {[llength $pins] == 0} {
+  # Each round sizes on the routed, extracted timing that the round before
+  # left; a round that changes nothing, or leaves no endpoint under the
+  # margin once routed, is the last
+  for {set round 1} {$round <= $::env(ECO_SIZE_ROUNDS)} {incr round} {
+    set before [route_eco::snapshot]
+    set sized 0
+    for {set step 0} {$step < 20} {incr step} {
+      set pins [short_endpoints]
+      if {[llength $pins] == 0} {
+        break
+      }
+      set found [best $pins $hold_floor]
+      if {$found eq {}} {
+        lappend lines [format "size: round %d, no change gains; %d endpoints under %s ps, %.2f ps short in all" \
+          $round [llength $pins] $size::margin [shortfall $pins]]
+        break
+      }
+      lassign $found name from to gain
+      replace_cell [get_cells $name] $to
+      lappend changes $name
+      incr sized
+      lappend lines [format "size: round %d, %s %s -> %s, %d endpoints under the margin, %.2f ps gained" \
+        $round $name $from $to [llength $pins] $gain]
+    }
+    lappend lines "FIGURE size_round${round}_changes $sized"
+    if {$sized == 0} {
       break
     }
-    set found [best $pins $hold_floor]
-    if {$found eq {}} {
-      lappend lines [format "size: no change gains; %d endpoints under %s ps, %.2f ps short in all" \
-        [llength $pins] $size::margin [shortfall $pins]]
-      break
-    }
-    lassign $found name from to gain
-    replace_cell [get_cells $name] $to
-    lappend changes $name
-    lappend lines [format "size: %s %s -> %s, %d endpoints under the margin, %.2f ps gained" \
-      $name $from $to [llength $pins] $gain]
-  }
-  set lines [concat $lines [route_eco::figures after]]
-  lappend lines "FIGURE size_changes [llength $changes]"
-  if {[llength $changes] > 0} {
+    set lines [concat $lines [route_eco::figures round${round}_sized]]
     set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? \
       $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
     set_placement_padding -global -left $pad -right $pad
     detailed_placement
     check_placement -verbose
     set touched [route_eco::touched_nets $before]
-    lappend lines "FIGURE size_touched_nets [llength $touched]"
+    lappend lines "FIGURE size_round${round}_touched_nets [llength $touched]"
     unroute $touched
     foreach name $touched {
       lappend lines [span_guides $name $::env(ECO_DETOUR_GUIDE_UM)]
@@ -181,7 +194,7 @@ proc size::run {} {
     set drc $::env(REPORTS_DIR)/5_size_drc.rpt
     route_again $drc $touched
     set left [marker_count $drc]
-    lappend lines "FIGURE size_markers $left"
+    lappend lines "FIGURE size_round${round}_markers $left"
     if {$left > 0} {
       write_lines $lines
       utl::error FLW 972 "size: $left markers left ($drc)"
@@ -189,11 +202,15 @@ proc size::run {} {
     require_wired "size"
     route_eco::run_analysis
     route_eco::read_corners
-    set lines [concat $lines [route_eco::figures after_route]]
+    set lines [concat $lines [route_eco::figures round${round}_routed]]
     set pins [short_endpoints]
-    lappend lines [format "FIGURE size_after_route_short_endpoints %d short_ps %.2f" \
-      [llength $pins] [shortfall $pins]]
+    lappend lines [format "FIGURE size_round%d_routed_short_endpoints %d short_ps %.2f" \
+      $round [llength $pins] [shortfall $pins]]
+    if {[llength $pins] == 0} {
+      break
+    }
   }
+  lappend lines "FIGURE size_changes [llength $changes]"
   write_lines $lines
   if {[llength $changes] > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
