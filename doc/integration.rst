@@ -141,7 +141,7 @@ Power
 - Static IR drop is at most 3% from the block's pins to any cell: 2.0% in the
   top and 1.0% inside a partition.
 - The 40 SRAMs are fed inside the block. Their estimated power is 70 mW in all,
-  17.5 mW under each port partition. The block's power at TT is 124.08 mW in
+  17.5 mW under each port partition. The block's power at TT is 136.84 mW in
   base and 136.56 mW in narrow (the tops' sign-off runs on top run 18b and
   narrow ECO run 7).
 - Sign-off's own IR check at the top loads each hardened partition at one row

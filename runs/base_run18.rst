@@ -372,5 +372,37 @@ build/signoff/fls_top_levels``)::
    OPEN  levels       1 of 2 items passed, 4 s
            fail fls_port: build/signoff/fls_port/report.json says OPEN [open: listed at the block's level]
 
-The top's full sign-off was not run again after the switch's run in this
-session, so its verdict stays SIGNOFF FAIL (levels).
+The top's full sign-off was not run again after the switch's run in that
+session, so its verdict stayed SIGNOFF FAIL (levels) until the run below.
+
+The top's sign-off after the switch's new run
+---------------------------------------------
+
+``make signoff-fls_top SIGNOFF_ARGS="--record -j 6"`` in clone 2 at
+988e167 (later commits than facefb5 change records, the README and a flow
+test only; the layout is top run 18b's), from 06:21 UTC on 2026-12-25::
+
+   SIGNOFF OPEN fls_top-base (not signed off): 27 passed; open: ir, levels, goals; not applicable: frozen, antenna, faults, record
+   figures: ... die_area_um2=83611 ... power_mw=136.84 period_ns=0.909 setup_slack_ns=0.018717 hold_slack_ns=0.005683 timed_endpoints=29343 ...
+
+``levels`` now judges the switch's re-merged GDS passed and is open on the
+port's OPEN verdict alone; ir is the 'tool:' row, retried (3.1134% on VDD at
+``u_port3``, 3.2559% on VSS at ``u_port2``, as before); goals the die-area
+row. Every other check passed, as in the run before.
+
+Power reads 136.84 mW against 124.08 mW in the run before on the same
+layout: sign-off counts each partition with the power of its own run
+(notes: "each fls_port counts with the 27.71 mW of its own run", "each
+fls_switch counts with the 12.77 mW of its own run"), and 136.84 - 124.08
+= 12.76 mW, the switch's 12.77 mW. The run before had found no run of the
+switch that judged its GDS, and its figure reads as the top without the
+switch's power (inferred from the figures; that run's notes were not
+kept). 136.84 mW is the block's power at TT in base.
+
+The flow's rerun of the GDS merge is mended in 7bcfd8a: a level's
+``-final`` target asks the flow for the final report, netlist and SDC by
+their files and merges the GDS only when it is missing or older than its
+DEF, its KLayout technology file or another GDS it takes in (the top:
+the partitions'). In clone 3 (a copy of clone 2's build with dates kept)
+``make narrow-top`` at 6c23b8e called the three ``-final`` targets and
+each printed "newer than its inputs; no merge".

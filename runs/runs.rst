@@ -932,3 +932,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0
      - unchanged
      - base_run18
+   * - base run 18: fls_top base, sign-off again after the switch's (clone 2)
+     - 988e167
+     - SIGNOFF OPEN, 27 passed (ir, levels, goals)
+     - +18.7 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 136.84 mW (the switch's power now counted)
+     - base_run18

@@ -63,7 +63,7 @@ fls_top-base,exceptions,6
 fls_top-base,hold_slack_ns,0.005683
 fls_top-base,max_delays_ns,0.909
 fls_top-base,period_ns,0.909
-fls_top-base,power_mw,124.075
+fls_top-base,power_mw,136.841
 fls_top-base,setup_slack_ns,0.018717
 fls_top-base,synth_cells,11062
 fls_top-base,timed_endpoints,29343

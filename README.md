@@ -41,7 +41,7 @@ README's tables comes from those runs unless a row names release 1.0.
 - fls_port: SIGNOFF OPEN, 27 passed, open on its die-area goal alone
   (setup +6.3 ps, hold +5.4 ps, 27.71 mW, est.).
 - fls_switch: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +1.4 ps).
-- fls_top-base: SIGNOFF FAIL, 27 passed; failed: levels; open: ir (the 'tool:' row) and goals (die 83,611 um2 against 80,000). Setup +18.7 ps, hold +5.7 ps, 124.08 mW (est.); drc, lvs, routing, electrical, slack and the rest pass. `levels` fails on the switch: its GDS was merged again (new dates) by the narrow flow's call of the switch's final target after the switch's own sign-off, so no run of the switch had judged that file; its other item is the port's OPEN verdict.
+- fls_top-base: SIGNOFF OPEN, 27 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 83,611 um2 against 80,000), all pending rows. Setup +18.7 ps, hold +5.7 ps, 136.84 mW (est.); drc, lvs, routing, electrical, slack and the rest pass. Its first sign-off on this layout failed `levels`, since the switch's GDS had been merged again after the switch's sign-off; the switch's sign-off was run again on that GDS (SIGNOFF PASS) and then the top's (988e167, `runs/base_run18.rst`).
 - fls_switch-narrow: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +0.3
   ps, 12.67 mW).
 - fls_top-narrow: SIGNOFF OPEN, 28 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 75,250 um2 against 72,000), all pending rows (setup +12.9 ps, hold +1.9 ps, 136.56 mW, est.).
@@ -68,15 +68,14 @@ registers would not, apart from the SRAMs' load on the clock tree.
 
 **Signed off (SIGNOFF PASS): `fls_switch` and `fls_switch-narrow`. Not
 signed off: `fls_port` (SIGNOFF OPEN, its die-area goal alone),
-`fls_top-base` (SIGNOFF FAIL on `levels` alone, the switch's GDS
-written again after its sign-off; open: ir, goals) and `fls_top-narrow`
-(SIGNOFF OPEN: ir, levels, goals).**
+`fls_top-base` and `fls_top-narrow` (SIGNOFF OPEN each, on their pending
+rows alone: ir, levels, goals).**
 
 | level, revision | verdict | run, commit |
 |---|---|---|
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
 | fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf; signed off in clone 2 at 518e9b9, and again at facefb5 on its re-merged GDS) |
-| fls_top-base | SIGNOFF FAIL: 27 passed; failed: levels (the switch's GDS merged again after its sign-off); open: ir, goals | top run 18b, clone 2 at facefb5 |
+| fls_top-base | SIGNOFF OPEN: 27 passed; open: ir, levels, goals (pending rows) | top run 18b (flow of facefb5), signed off in clone 2 at 988e167 |
 | fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 7, clone 2 (route from 0b9358c) |
 | fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir, levels, goals (pending rows) | narrow ECO run 7, clone 2 at c5757e0 |
 
@@ -90,7 +89,7 @@ the partitions' abstracts or on the SRAMs' typical view (Status).
 |---|---|---|---|---|
 | fabric clock, setup at SS | 0.909 ns met | port +6.3 ps (est.), switch +5.7 ps, top +18.7 ps (est.); flat +2.6 ps (est., PASS) | switch +5.7 ps; top +12.9 ps (est.); flat -0.5 ps on one clock gate enable (est., FAIL) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
 | hold | met at every corner, both modes | port +5.4 ps (est.), switch +1.4 ps, top +5.7 ps (est.); flat +5.7 ps func, +7.2 ps shift (est.) | switch +0.3 ps; top +1.9 ps (est.); flat +3.1 ps func, +3.8 ps shift (est.) | sign-off; flat |
-| power, typical corner, bench workload | none given | port 27.71 mW (est.), switch 12.77 mW, top 124.08 mW (est.) | switch 12.67 mW; top 136.56 mW (est.) | sign-off's power |
+| power, typical corner, bench workload | none given | port 27.71 mW (est.), switch 12.77 mW, top 136.84 mW (est.) | switch 12.67 mW; top 136.56 mW (est.) | sign-off's power |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | the same RTL | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | the same RTL | bench `workload` |
 | cell count | about 113,000 placed cells | 102,597 over all levels (4 x 12,903 + 29,001 + 21,984; N_HOLD = 2, its nearest setting) | 100,318 (narrow switch 28,783, top 19,923) | `make measure-slvt`, both revisions |
@@ -111,7 +110,8 @@ Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
   the RTL before the repair and pass after it (Status).
 - fls_switch and fls_switch-narrow: SIGNOFF PASS, 28 passed each.
 - fls_port: every check passes but its die-area goal.
-- fls_top-base: every check passes but levels, ir and goals: setup +18.7 ps, hold +5.7 ps (est.), electrical, drc, lvs, routing, parasitics, clocks, equiv, gatesim, mutants and the rest; the six open nets and the hold miss of top run 18 are gone.
+- fls_top-base: every check passes but levels, ir and goals (pending rows): setup +18.7 ps, hold +5.7 ps (est.), electrical, drc, lvs, routing, parasitics, clocks, equiv, gatesim, mutants and the rest; the six open nets and the hold miss of top run 18 are gone.
+- A level's GDS merge runs only when its GDS is missing or older than its inputs (7bcfd8a): the flow's `finish` goal had merged it on every call, with new dates, after the level's sign-off (the port's GDS in release run 1.0, the switch's in base run 18).
 - fls_top-narrow: every check passes but ir, levels and goals (pending
   rows): setup +12.9 ps, hold +1.9 ps (est.), electrical, the frozen
   netlist, pin order and pins, drc, lvs, routing and the rest. Its split
@@ -129,17 +129,6 @@ Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
   both revisions' views from the new layouts.
 
 Open (rows in `signoff/pending`, and what the runs left):
-- fls_top-base `levels`: the switch's GDS was merged again, with new
-  dates, when the top-level `make narrow-switch` called the switch's
-  `-final` target after the switch's sign-off, so the top's sign-off found
-  no run of the switch that had judged that file (release run 1.0 met the
-  same on the port's GDS). The flow still reruns a level's GDS merge on
-  such a call. The switch's sign-off, run again on that GDS (`make
-  signoff-fls_switch`, 05:56 UTC), gives SIGNOFF PASS, 28 passed, its
-  record unchanged; the top's `levels` alone, run after it (`signoff run
-  signoff/fls_top.toml --only levels --out build/signoff/fls_top_levels`),
-  is OPEN on the port's verdict only. The top's full sign-off was not run
-  again after it, so its verdict stays FAIL.
 - Narrow flat timing: func setup at SS -0.5 ps on one endpoint
   (`lcl_in_flit[257]` into `u_local/g_entry[7].u_gate/u_cell`, a clock
   gate enable), where the narrow size step found no size that gains;
