@@ -100,9 +100,11 @@ proc clock_pin_arrival {net_name} {
 }
 
 # Worst skew between top registers and the registers of one partition
-# that a boundary pin joins, over every pin of the partition
+# that a boundary pin joins, over every pin of the partition. Each pin's
+# figures are kept in ::pair_rows for the listing below.
 proc pair_skew {instance} {
   set worst [list 0.0 "" ""]
+  set ::pair_rows {}
   foreach pin [get_pins $instance/*] {
     # the clock pin's fanout is the whole tree
     if {[string match */clk [get_full_name $pin]]} {
@@ -124,7 +126,9 @@ proc pair_skew {instance} {
       continue
     }
     lassign [spread $top_clocks] top_min - top_max top_early top_late
-    lassign [spread $own_clocks] own_min - own_max own_early own_late
+    lassign [spread $own_clocks] own_min own_mean own_max own_early own_late
+    lappend ::pair_rows [list [expr {max($top_max - $own_min, $own_max - $top_min)}] \
+      [get_full_name $pin] [llength $top_clocks] $top_min $top_max [llength $own_clocks] $own_min $own_mean $own_max]
     if {$top_max - $own_min > [lindex $worst 0]} {
       set worst [list [expr {$top_max - $own_min}] $top_late $own_early]
     }
@@ -265,6 +269,25 @@ if {!$flat} {
   dict for {instance master} $partitions {
     lassign [pair_skew $instance] value top_pin own_pin
     judge "$instance to top registers" $value [dict get $limits pair_skew] "$top_pin / $own_pin"
+    # How many boundary pins miss, and with CROSSING_LIST=N the N worst:
+    # the arrival ranges of the top registers and of the partition's
+    # registers behind each pin
+    set rows [lsort -real -decreasing -index 0 $::pair_rows]
+    set over 0
+    foreach row $rows {
+      if {[lindex $row 0] > [dict get $limits pair_skew]} {
+        incr over
+      }
+    }
+    puts [format "  %d of %d boundary pins with registers on both sides over %.0f ps" $over [llength $rows] \
+      [dict get $limits pair_skew]]
+    if {[input CROSSING_LIST] ne ""} {
+      foreach row [lrange $rows 0 [expr {[input CROSSING_LIST] - 1}]] {
+        lassign $row pair pin top_count top_min top_max own_count own_min own_mean own_max
+        puts [format "  %6.1f ps  %-32s top %4d at %.1f to %.1f ps, %s %4d at %.1f / %.1f / %.1f ps" \
+          $pair $pin $top_count $top_min $top_max $instance $own_count $own_min $own_mean $own_max]
+      }
+    }
   }
 }
 
