@@ -406,3 +406,46 @@ DEF, its KLayout technology file or another GDS it takes in (the top:
 the partitions'). In clone 3 (a copy of clone 2's build with dates kept)
 ``make narrow-top`` at 6c23b8e called the three ``-final`` targets and
 each printed "newer than its inputs; no merge".
+
+The crossings' cause (read on top run 18b)
+------------------------------------------
+
+``make measure-clock CROSSING_LIST=4`` (93ee10e: the count of boundary
+pins that miss and the worst pins with both arrival ranges) on the top's
+sign-off outputs at 988e167, in clone 2 on 2026-12-25::
+
+   u_port0 to top registers              63.7 ps  (at most 25)  FAIL
+     442 of 567 boundary pins with registers on both sides over 25 ps
+       63.7 ps  u_port0/sw_in_valid       top 1 at 450.6 ps, u_port0 284 at 476.2 / 495.3 / 514.3 ps
+       62.7 ps  u_port0/sw_out_flit[123]  top 1 at 441.5 ps, u_port0   1 at 504.2 ps
+   u_port1 to top registers              25.9 ps  FAIL   1 of 31 pins over (rst_n: 467.9 ps against 468.7 to 493.9 ps)
+   u_port2 to top registers              14.1 ps  ok     0 of 31 pins over
+   u_port3 to top registers              57.0 ps  FAIL   518 of 567 pins over
+       57.0 ps  u_port3/sw_out_flit[51]   top 1 at 453.8 ps, u_port3   1 at 510.8 ps
+   u_switch to top registers             62.1 ps  FAIL   1069 of 1720 pins over
+       62.1 ps  u_switch/in0_flit[141]    top 1 at 442.1 ps, u_switch 15 at 481.6 / 486.7 / 504.2 ps
+
+Nearly every miss is a flit pin of the two end ports (``u_port0``,
+``u_port3``) or a switch pin that faces them: the pins whose top register
+is a flit repeater (``u_rep_in*``, ``u_rep_out*``) between an end port and
+the switch. Ports 1 and 2 have no top register on their flit pins, and
+their 31 such pins each (configuration, events and reset) miss by 0.9 ps at
+most. The repeaters are clocked at 441 to 456 ps, at the early end of the
+top's registers (431.5 to 483.6 ps); the registers they talk to sit at the
+partitions' middle to late end: the ports' switch-side registers (the
+transmit framer's ``wr_flit``, the receive buffer's ``out_data_q``) at 502
+to 511 ps against the port's mean of 495.3 ps, the switch's holding entries
+at 477 to 505 ps. The top's tree balance (``flow/fls_top/cts_balance.tcl``)
+aims every sink at the latest one, takes each partition at its registers'
+mean arrival from the views, and leaves a register alone within 25 ps of
+its aim (at the tree: top registers 442.4 to 474.3 ps), so nothing aims the
+repeaters at the registers across their pins, and the 35 to 60 ps stand.
+``u_port0/sw_in_valid`` alone fans out to 284 registers over 38.1 ps, so
+one top register meets 25 ps against all of them only between 489.3 and
+501.2 ps.
+
+The remedy, not yet run: aim each repeater's leaf at the arrival of the
+partition registers behind its pins (written per pin with the partition's
+views), about 45 to 55 ps later than now, with a tolerance under 25 ps;
+then read the setup of the paths from the port and the switch into the
+repeaters, which that lateness shortens, at global route before a route.
