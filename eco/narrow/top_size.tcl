@@ -119,10 +119,14 @@ proc size::setup_ss {} {
 }
 
 # The size change that gains most: {name from to gain}, or {}
+# Each trial's figures go to size::tried, for the report when none is kept
 proc size::best {pins hold_floor} {
+  variable tried {}
   set before [shortfall $pins]
   set setup_floor [setup_ss]
   set slews [sta::max_slew_violation_count]
+  lappend tried [format "size: trials against setup %.2f ps at SS, hold floor %.2f ps at FF, %d slews" \
+    $setup_floor $hold_floor $slews]
   set best {}
   set best_gain 0.5
   foreach name [path_cells $pins] {
@@ -131,8 +135,13 @@ proc size::best {pins hold_floor} {
     foreach to [lrange [route_eco::stronger $from] 0 3] {
       replace_cell $inst $to
       set gain [expr {$before - [shortfall $pins]}]
-      if {$gain > $best_gain && [hold_ff] >= $hold_floor && [setup_ss] >= $setup_floor - 0.01 && \
-          [sta::max_slew_violation_count] <= $slews} {
+      set hold [hold_ff]
+      set setup [setup_ss]
+      set slew_count [sta::max_slew_violation_count]
+      lappend tried [format "size:   %s %s -> %s: gain %.2f ps, setup %.2f ps, hold %.2f ps, %d slews" \
+        $name $from $to $gain $setup $hold $slew_count]
+      if {$gain > $best_gain && $hold >= $hold_floor && $setup >= $setup_floor - 0.01 && \
+          $slew_count <= $slews} {
         set best [list $name $from $to $gain]
         set best_gain $gain
       }
@@ -166,6 +175,10 @@ proc size::run {} {
       if {$found eq {}} {
         lappend lines [format "size: round %d, no change gains; %d endpoints under %s ps, %.2f ps short in all" \
           $round [llength $pins] $size::margin [shortfall $pins]]
+        foreach pin $pins {
+          lappend lines [format "size:   under the margin: %s" [get_full_name $pin]]
+        }
+        set lines [concat $lines $size::tried]
         break
       }
       lassign $found name from to gain
