@@ -125,6 +125,12 @@ proc size::best {pins hold_floor} {
   set before [shortfall $pins]
   set setup_floor [setup_ss]
   set slews [sta::max_slew_violation_count]
+  # The floor, or the hold before the trials if that is lower: after a
+  # round's route the worst hold at FF may sit a hair under the start's
+  # (narrow run 7d's second round: each trial read -3.80 ps against the
+  # floor of -3.80 ps, hold9142 BUFx2 to BUFx3 gained 20.35 ps, and none
+  # was kept)
+  set hold_floor [expr {min($hold_floor, [hold_ff]) - 0.01}]
   lappend tried [format "size: trials against setup %.2f ps at SS, hold floor %.2f ps at FF, %d slews" \
     $setup_floor $hold_floor $slews]
   set best {}
