@@ -5,15 +5,21 @@ port partition's views and GDS are the ones that base signed off.
     file_digest.py write OUT FILE...   write one line per file: digest, two spaces, path
     file_digest.py check DIGESTS       recompute each listed file's digest; exit 1 on any change
 
+Each path is written relative to the digest file's folder and read back from
+there, so a copy of the build checks its own files. (A path written absolute
+by an older digest is read as it stands.)
+
 A GDS file is hashed record by record with the dates of its BGNLIB and BGNSTR
-records set to zero: the flow's GDS merge (KLayout) runs again on each later
--final call and writes the time of that run into those records, while the
-geometry, names and every other record stay the same. Any other file is hashed
+records set to zero: KLayout writes the time of its run into those records,
+so a GDS merged again from the same layout differs in them alone (release run
+1.0: the flow's `finish` goal merged a level's GDS on every call, until
+7bcfd8a). Any other file is hashed
 byte for byte. A GDS that does not parse (a short record, a record length
 below four bytes, data after the ENDLIB record, or no ENDLIB) is an error, as is
 a missing file or an unparsed line in the digest file.
 """
 import hashlib
+import os
 import sys
 
 BGNLIB = 0x0102
@@ -74,7 +80,8 @@ def digest(path):
 
 
 def write(out, paths):
-    lines = [f"{digest(p)}  {p}\n" for p in paths]
+    base = os.path.dirname(os.path.abspath(out))
+    lines = [f"{digest(p)}  {os.path.relpath(os.path.abspath(p), base)}\n" for p in paths]
     with open(out, "w") as f:
         f.writelines(lines)
     for line in lines:
@@ -92,6 +99,7 @@ def check(listing):
         if len(parts) != 2 or ":" not in parts[0]:
             raise DigestError(f"{listing}: unparsed line: {line}")
         want, path = parts
+        path = os.path.join(os.path.dirname(os.path.abspath(listing)), path)
         try:
             got = digest(path)
         except OSError as e:

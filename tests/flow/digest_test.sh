@@ -31,6 +31,13 @@ reset; cp "$dir/cases/truncated.gds" "$gds"; expect 2 "GDS cut short"
 reset; rm "$gds"; expect 2 "GDS missing"
 reset; cp "$list" "$list.good"; echo "garbled line" >> "$list"; expect 2 "unparsed digest line"
 cp "$list.good" "$list"
+# A copy of the folder checks the files beside its digest, not the originals
+if grep -q "  /" "$list"; then echo "MISS: the digest names absolute paths"; fail=1; fi
+rm -rf "$dir/copy"; cp -a "$dir/work" "$dir/copy"
+printf 'library (fls_port_fast) { y }\n' > "$dir/copy/port_fast.lib"
+python3 scripts/file_digest.py check "$dir/copy/port_files.digest" > "$dir/work/last.log" 2>&1
+got=$?
+if [ "$got" = 1 ]; then echo "ok: a changed view in a copied folder (exit 1)"; else echo "MISS: a changed view in a copied folder (exit $got, wanted 1)"; fail=1; fi
 # sha256sum would call the redated GDS changed: the reason for this script
 cp "$dir/cases/redated.gds" "$gds"
 if cmp -s "$dir/cases/base.gds" "$gds"; then echo "MISS: the cases' dates do not differ"; fail=1; fi
