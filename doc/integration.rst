@@ -14,13 +14,14 @@ registers are described in the interface description (Burbot-FLS interface).
 Revision       Die (um)               Aspect      Source
 =============  =====================  ==========  ===============================
 base           452.736 x 184.680      2.45:1      top run 18b (routed)
-narrow         407.462 x 184.680      2.21:1      narrow ECO run 7 (routed)
+narrow         407.462 x 184.680      2.21:1      narrow ECO run 7e (routed)
 =============  =====================  ==========  ===============================
 
 The narrow die is 90% of base's width, to the manufacturing grid, at the same
 height and origin, so its aspect is 0.9 of base's. The figures below come
 from the layouts of the repaired RTL: base's top run 18b (base run 18) and
-the narrow revision's ECO run 7, each with its top's sign-off run.
+the narrow revision's ECO run 7 with its top's size stage run again (run
+7e), each with its top's sign-off run.
 
 
 Hand-off views
@@ -55,7 +56,7 @@ pin order           ``doc/pins/fls_top_base.txt``,    committed, written by
   and ``build/flow/views_narrow/`` (the narrow switch). The narrow top uses
   base's port views and GDS unchanged.
 - The views come from the routed tops of base's top run 18b and narrow ECO
-  run 7.
+  run 7e.
 
 
 Pins
@@ -90,7 +91,7 @@ west     none                                    0
   register block, which stands over port 3 once the east reserve is gone (the
   late change keeps their order; at base's heights the read data crossed
   about 130 um). The other 3,209 pins keep base's coordinates (``make
-  pin-moves`` on narrow ECO run 7's routed database; ``doc/pins/fls_top_narrow.txt``).
+  pin-moves`` on narrow ECO run 7e's routed database; ``doc/pins/fls_top_narrow.txt``).
 
 
 Clock and reset
@@ -111,7 +112,7 @@ Revision       SS          Source
 base           480.1 ps    mean over all 15,931 flops (431.5 to 514.3 ps), top
                            run 18b
 narrow         491.3 ps    mean over all 15,931 flops (454.1 to 527.5 ps), narrow
-                           ECO run 7
+                           ECO run 7e
 =============  ==========  ========================================================
 
 - Flat at SS: insertion 514.3 ps and skew 82.8 ps over all levels in base,
@@ -143,7 +144,7 @@ Power
 - The 40 SRAMs are fed inside the block. Their estimated power is 70 mW in all,
   17.5 mW under each port partition. The block's power at TT is 136.84 mW in
   base and 136.56 mW in narrow (the tops' sign-off runs on top run 18b and
-  narrow ECO run 7).
+  narrow ECO run 7e).
 - Sign-off's own IR check at the top loads each hardened partition at one row
   and reads 3.11% / 3.26%; the project's solve with each partition's current
   where its cells are stands in (``make measure-ir-top``, ``make
@@ -201,14 +202,13 @@ Open items
   the repairs of the local link and the retry timer; the figures here are
   those of the repaired RTL's layouts.
 - Neither top is signed off. Base's top (top run 18b): setup at SS +18.7 ps, hold +5.7 ps; open on its IR row, a tool limit with the project's solve standing in (0.964% / 1.038%), its die (83,611 um2 against 80,000) and the partitions' verdicts (``levels``). The
-  narrow top (narrow ECO run 7): setup at SS +12.9 ps, hold +1.9 ps, the
+  narrow top (narrow ECO run 7e): setup at SS +19.3 ps, hold +1.5 ps, the
   frozen netlist and pins pass; open on the same IR tool limit, its die
   (75,250 um2 against 72,000) and the port's OPEN verdict.
 - The port partition passes every check but its die-area goal (10,518.6 um2
   against 9,650). The switch passes in both revisions.
-- Flat timing passes in base (func setup at SS +2.6 ps). In narrow one clock
-  gate enable of ``u_local`` misses func setup at SS by 0.5 ps
-  (``lcl_in_flit[257]``); hold and shift pass. The flat clock measure
+- Flat timing passes in both revisions (func setup at SS +2.6 ps in base,
+  +3.3 ps in narrow; hold and shift pass). The flat clock measure
   misses on the top tree and the crossings (above), in both revisions.
 
 

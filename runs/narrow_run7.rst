@@ -124,3 +124,91 @@ routed databases, 2026-12-25:
 
 Picture: ``runs/fls_top_narrow_run7_routed.png`` (the flow's final report's
 picture, scaled to 900 pixels wide).
+
+Narrow top runs 7b to 7e: the size stage mended
+-----------------------------------------------
+
+The flat miss of run 7 came from the size stage (``eco/narrow/top_size.tcl``),
+found by reading it. Each run below is the narrow top's ``5_route.odb``
+stage and the finish again, by the top-level ``make narrow-top`` at 8
+threads in clone 3 (a copy of clone 2's build with its dates kept, made on
+2026-12-25 at 06:26 UTC, so that base's sign-off could run in clone 2
+meanwhile), from run 7's ``5_2_route_split.odb``; the stages before it did
+not run again.
+
+- A probe session (a script in a scratch folder, not in the repository) on
+  run 7's sized database read the enable's path at +12.9 ps at SS, as
+  sign-off did, through ``hold9142`` (BUFx2, 83.7 ps into 16.1 fF, with
+  64.8 ps of hold at FF on its own path); BUFx3 to BUFx6f there gains 9 to
+  29 ps. The stage left hold buffers out of its trials.
+- Run 7b (7bcfd8a: hold buffers tried under the stage's hold floor, and the
+  routed result timed again): the same one change as run 7 (``input206``
+  BUFx3 to BUFx4f, +19.7 ps before the route), then +13.2 ps once routed,
+  6 endpoints 20.85 ps short of the 20 ps margin. The last 0.47 ps before
+  the route was under the stage's 0.5 ps step, so nothing more was tried,
+  and the route of the four touched nets took back 6.5 ps.
+- Run 7c (287ea49: rounds, each sizing on the routed timing the round before
+  left): round 2 kept nothing. Run 7d (1408de3: the report lists every
+  trial) showed why: ``hold9142`` BUFx2 to BUFx3 gained 20.35 ps within the
+  setup and slew bars, and each trial read hold -3.80 ps at FF against a
+  floor of -3.80 ps taken before round 1's route (the stage's own frame,
+  with the port budgets from the SS reference register), so the comparison
+  failed by a hair.
+- Run 7e (a04e161: the floor is the lower of the floor and the hold before
+  the trials, less 0.01 ps): round 1 sized ``input206``, round 2
+  ``hold9142`` BUFx2 to BUFx3 (+20.35 ps); routed: setup +19.7 ps at SS,
+  hold -3.8 ps at FF in the stage's frame as before, 0 markers; round 3
+  found no trial over 0.5 ps for the 2 endpoints left under 20 ps
+  (``ahb_hrdata[4]``, ``[0]``, 0.50 ps short in all). The finish wrote the
+  GDS at 08:49 UTC. The top-level make called base's three ``-final``
+  targets first, and each printed "newer than its inputs; no merge" (the
+  mend of 7bcfd8a).
+
+Narrow top sign-off on run 7e
+-----------------------------
+
+``make -f eco/narrow/Makefile signoff-top SIGNOFF_ARGS="--record -j 8"`` in
+clone 3 at a04e161, from 08:57 UTC::
+
+   SIGNOFF OPEN fls_top-narrow (not signed off): 28 passed; open: ir, levels, goals; not applicable: antenna, faults, record
+   figures: ... die_area_um2=75250 ... power_mw=136.56 period_ns=0.909 setup_slack_ns=0.019261 hold_slack_ns=0.001483 timed_endpoints=29343 ...
+
+Open only on the pending rows: ir (the 'tool:' row, retried: 3.1134% on VDD
+at ``u_port3``, 3.2559% on VSS at ``u_port2``, as before), levels (the
+port's OPEN verdict) and goals (die 75,250 um2). Every other check passed,
+frozen, drc, lvs, routing, slack and mutants among them (survivor 99 of the
+switch's logic, as before). Setup +19.3 ps at SS (from +12.9 ps), hold +1.5
+ps (from +1.9 ps).
+
+The project's scripts on run 7e, in clone 3 on the sign-off's outputs and
+the routed databases:
+
+- ``flat``: PASS in both modes. Func setup at SS +3.3 ps (worst group
+  partition to partition; the top's own paths +5.8 ps, from -0.5 ps), func
+  hold at FF +3.1 ps, shift +4064.0 ps and +3.8 ps.
+- ``measure-clock``: FAIL, as run 7 (the tree is unchanged): 15,931 flops at
+  454.1 / 491.3 / 527.5 ps, insertion 527.5 ps and skew 73.4 ps (met), top
+  tree 332.9 ps, crossings 25.3 to 66.2 ps. With ``CROSSING_LIST=3``: 176
+  of ``u_port0``'s 567 boundary pins miss (worst its reset, 42.7 ps from
+  ``u_clkrst/rst_port_n[0]`` at 471.9 ps against 258 registers at 489.5 to
+  514.6 ps), 476 of ``u_port3``'s (``sw_in_valid`` 66.2 ps from a repeater
+  at 458.7 ps against 284 registers at 486.8 to 524.9 ps), 440 of the
+  switch's 1,720 (``cfg_route`` pins 54.3 ps from ``u_cfg_stage`` at 463.7
+  ps against 892 registers at 486.9 to 518.0 ps), one pin each of ports 1
+  and 2 (30.0 and 25.3 ps). The cause is read in ``runs/base_run18.rst``.
+- ``measure-ir-sum``: PASS; the top's solve 0.964% (VDD, ``u_port3``) and
+  1.116% (VSS, the top's cells); sums at most 1.312%.
+- ``measure-utilization``: narrow switch 51.2% (met); FAIL on the port's
+  46.8% (the pending row). ``measure-channels``: PASS. ``measure-slvt``:
+  PASS, 1,376 of 100,318 cells (1.37%; the top's 19,923 cells, 378 SLVT).
+  ``scan``: 36 passed, 0 failed.
+- ``make pin-orders``: both ``doc/pins/`` files written again, unchanged;
+  ``make pin-moves``: PASS (86 pins moved +70.416 um, 3,209 unmoved).
+- ``make -f eco/narrow/Makefile check-port``: 5 files unchanged. Its digest,
+  written in clone 2 at the narrow floorplan, named clone 2's files by
+  their absolute paths, so the check read clone 2's port files; clone 3's
+  copies are equal to them byte for byte (``cmp``). Since 9fdee9a the
+  digest names its files relative to its own folder.
+- ``make handoff-narrow``: the narrow views written again from run 7e.
+
+Picture: ``runs/fls_top_narrow_run7e_routed.png``.

@@ -942,3 +942,23 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0
      - 136.84 mW (the switch's power now counted)
      - base_run18
+   * - narrow top runs 7b to 7d: the size stage run again (clone 3)
+     - 7bcfd8a, 287ea49, 1408de3
+     - GDS; not signed off (the same one change as run 7)
+     - +13.2 (stage, routed)
+     - 0
+     - -3.8 (stage's frame)
+     - 0
+     - 0
+     - the size stage's faults read in its report
+     - narrow_run7
+   * - narrow top run 7e: the size stage mended (clone 3)
+     - a04e161
+     - GDS; SIGNOFF OPEN, 28 passed (ir, levels, goals)
+     - +19.3 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     - 19,923 cells; flat PASS, func setup +3.3 ps
+     - narrow_run7

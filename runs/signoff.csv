@@ -73,16 +73,16 @@ fls_top-narrow,bench_latency_cycles,13
 fls_top-narrow,bench_throughput_pct,100
 fls_top-narrow,bench_window_from_ns,349
 fls_top-narrow,bench_window_to_ns,2401
-fls_top-narrow,cell_area_um2,3066.68
+fls_top-narrow,cell_area_um2,3066.7
 fls_top-narrow,core_area_um2,73969.9
 fls_top-narrow,die_area_um2,75250.1
 fls_top-narrow,excepted_endpoints,4
 fls_top-narrow,exceptions,6
-fls_top-narrow,hold_slack_ns,0.001934
+fls_top-narrow,hold_slack_ns,0.001483
 fls_top-narrow,max_delays_ns,0.909
 fls_top-narrow,period_ns,0.909
 fls_top-narrow,power_mw,136.561
-fls_top-narrow,setup_slack_ns,0.01288
+fls_top-narrow,setup_slack_ns,0.019261
 fls_top-narrow,synth_cells,11062
 fls_top-narrow,timed_endpoints,29343
-fls_top-narrow,wire_length_um,378200
+fls_top-narrow,wire_length_um,378199

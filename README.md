@@ -15,8 +15,8 @@ snoop filter (the late change, built as an ECO in `eco/narrow/`).
 the flow's final report's picture scaled to 900 pixels: ports 0 to 3 and
 the switch in the row, the PHY port buffers in the band under the ports,
 the local adapter in the north strip and the registers in the east
-reserve. The narrow top of narrow ECO run 7 is in
-`runs/fls_top_narrow_run7_routed.png`; release 1.0's top run 15d in
+reserve. The narrow top of narrow ECO run 7e is in
+`runs/fls_top_narrow_run7e_routed.png`; release 1.0's top run 15d in
 `runs/fls_top_routed.png`.*
 
 ## Status
@@ -32,11 +32,13 @@ has a test of each that fails on the RTL before the repair (6eec28b,
 609c63a, 8bc6219).
 
 Both revisions are laid out again on the repaired RTL and every level's
-sign-off is run again, in one clean clone under the build cache: base run 18 with
+sign-off is run again, in a clean clone under the build cache (clone 2): base run 18 with
 top run 18b (`runs/base_run18.rst`; the top's flow of facefb5) and narrow
-ECO run 7 (`runs/narrow_run7.rst`; flow of c5757e0, whose later commits
-change only the base top's hold ECO and records). Every figure in this
-README's tables comes from those runs unless a row names release 1.0.
+ECO run 7 (`runs/narrow_run7.rst`; flow of c5757e0). The narrow top's size
+stage was then mended and run again with the finish in clone 3, a copy of
+clone 2's build (narrow top run 7e, flow of a04e161), and the narrow top
+signed off there. Every figure in this README's tables comes from those
+runs unless a row names release 1.0.
 
 - fls_port: SIGNOFF OPEN, 27 passed, open on its die-area goal alone
   (setup +6.3 ps, hold +5.4 ps, 27.71 mW, est.).
@@ -44,7 +46,7 @@ README's tables comes from those runs unless a row names release 1.0.
 - fls_top-base: SIGNOFF OPEN, 27 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 83,611 um2 against 80,000), all pending rows. Setup +18.7 ps, hold +5.7 ps, 136.84 mW (est.); drc, lvs, routing, electrical, slack and the rest pass. Its first sign-off on this layout failed `levels`, since the switch's GDS had been merged again after the switch's sign-off; the switch's sign-off was run again on that GDS (SIGNOFF PASS) and then the top's (988e167, `runs/base_run18.rst`).
 - fls_switch-narrow: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +0.3
   ps, 12.67 mW).
-- fls_top-narrow: SIGNOFF OPEN, 28 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 75,250 um2 against 72,000), all pending rows (setup +12.9 ps, hold +1.9 ps, 136.56 mW, est.).
+- fls_top-narrow: SIGNOFF OPEN, 28 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 75,250 um2 against 72,000), all pending rows (setup +19.3 ps, hold +1.5 ps, 136.56 mW, est.; top run 7e).
 
 The top's first layout on the repaired RTL (top run 18) left six nets
 without wires: the setup ECO's second pass undid master swaps under the
@@ -77,18 +79,18 @@ rows alone: ir, levels, goals).**
 | fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf; signed off in clone 2 at 518e9b9, and again at facefb5 on its re-merged GDS) |
 | fls_top-base | SIGNOFF OPEN: 27 passed; open: ir, levels, goals (pending rows) | top run 18b (flow of facefb5), signed off in clone 2 at 988e167 |
 | fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 7, clone 2 (route from 0b9358c) |
-| fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir, levels, goals (pending rows) | narrow ECO run 7, clone 2 at c5757e0 |
+| fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir, levels, goals (pending rows) | narrow top run 7e, clone 3 at a04e161 |
 
 ## Targets
 
-Base is base run 18 with top run 18b, narrow is narrow ECO run 7, both on
-the repaired RTL (Status). "est." marks an estimate: a figure that rests on
+Base is base run 18 with top run 18b, narrow is narrow ECO run 7 with its
+top's run 7e, both on the repaired RTL (Status). "est." marks an estimate: a figure that rests on
 the partitions' abstracts or on the SRAMs' typical view (Status).
 
 | target | specification | base | narrow | run |
 |---|---|---|---|---|
-| fabric clock, setup at SS | 0.909 ns met | port +6.3 ps (est.), switch +5.7 ps, top +18.7 ps (est.); flat +2.6 ps (est., PASS) | switch +5.7 ps; top +12.9 ps (est.); flat -0.5 ps on one clock gate enable (est., FAIL) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
-| hold | met at every corner, both modes | port +5.4 ps (est.), switch +1.4 ps, top +5.7 ps (est.); flat +5.7 ps func, +7.2 ps shift (est.) | switch +0.3 ps; top +1.9 ps (est.); flat +3.1 ps func, +3.8 ps shift (est.) | sign-off; flat |
+| fabric clock, setup at SS | 0.909 ns met | port +6.3 ps (est.), switch +5.7 ps, top +18.7 ps (est.); flat +2.6 ps (est., PASS) | switch +5.7 ps; top +19.3 ps (est.); flat +3.3 ps (est., PASS) | sign-off (table above); `make flat`, `make -f eco/narrow/Makefile flat` |
+| hold | met at every corner, both modes | port +5.4 ps (est.), switch +1.4 ps, top +5.7 ps (est.); flat +5.7 ps func, +7.2 ps shift (est.) | switch +0.3 ps; top +1.5 ps (est.); flat +3.1 ps func, +3.8 ps shift (est.) | sign-off; flat |
 | power, typical corner, bench workload | none given | port 27.71 mW (est.), switch 12.77 mW, top 136.84 mW (est.) | switch 12.67 mW; top 136.56 mW (est.) | sign-off's power |
 | throughput | 100% of one flit a cycle on every port and direction | 100.0% | the same RTL | bench `workload` |
 | port-in to port-out latency | at most 16 cycles | 13 cycles | the same RTL | bench `workload` |
@@ -105,7 +107,7 @@ the partitions' abstracts or on the SRAMs' typical view (Status).
 
 ## Closed and open
 
-Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
+Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7 with top run 7e):
 - The two RTL faults at the top's pins: the bench's tests of each fail on
   the RTL before the repair and pass after it (Status).
 - fls_switch and fls_switch-narrow: SIGNOFF PASS, 28 passed each.
@@ -113,14 +115,19 @@ Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
 - fls_top-base: every check passes but levels, ir and goals (pending rows): setup +18.7 ps, hold +5.7 ps (est.), electrical, drc, lvs, routing, parasitics, clocks, equiv, gatesim, mutants and the rest; the six open nets and the hold miss of top run 18 are gone.
 - A level's GDS merge runs only when its GDS is missing or older than its inputs (7bcfd8a): the flow's `finish` goal had merged it on every call, with new dates, after the level's sign-off (the port's GDS in release run 1.0, the switch's in base run 18).
 - fls_top-narrow: every check passes but ir, levels and goals (pending
-  rows): setup +12.9 ps, hold +1.9 ps (est.), electrical, the frozen
+  rows): setup +19.3 ps, hold +1.5 ps (est.), electrical, the frozen
   netlist, pin order and pins, drc, lvs, routing and the rest. Its split
   step (`eco/narrow/top_split.tcl`) found nothing to split on this layout
-  and stays in the flow; its size step (`eco/narrow/top_size.tcl`) sized
-  one driver. Both ran in the narrow flow of c5757e0, and the detour step
-  found no detour there.
+  and stays in the flow, and the detour step found no detour (narrow flow
+  of c5757e0).
+- Narrow flat timing: PASS (func setup at SS +3.3 ps, from -0.5 ps). The
+  size step (`eco/narrow/top_size.tcl`) now tries hold buffers under its
+  hold floor, sizes in rounds on the routed timing, and lists its trials;
+  in top run 7e it sized `input206` and then `hold9142` (BUFx2 to BUFx3,
+  +20.35 ps), whose 83.7 ps had held the enable from `lcl_in_flit[257]`
+  (`runs/narrow_run7.rst`).
 - The project's scripts on both revisions: `make flat` passes on base
-  (func setup +2.6 ps, hold +5.7 ps, est.); scan 36 of 36 chains in both;
+  (func setup +2.6 ps, hold +5.7 ps, est.) and on narrow (+3.3 ps, +3.1 ps); scan 36 of 36 chains in both;
   IR sums pass in both (1.311% and 1.312% at most, est.); channels and
   SLVT pass in both; pin orders of both written again and unchanged
   (`doc/pins/`), `make pin-moves` PASS (86 AHB pins raised 70.416 um,
@@ -129,10 +136,6 @@ Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7):
   both revisions' views from the new layouts.
 
 Open (rows in `signoff/pending`, and what the runs left):
-- Narrow flat timing: func setup at SS -0.5 ps on one endpoint
-  (`lcl_in_flit[257]` into `u_local/g_entry[7].u_gate/u_cell`, a clock
-  gate enable), where the narrow size step found no size that gains;
-  hold and shift pass. Not yet mended.
 - `lcl_rdy` is decoded from registers (`rst_done` and the quiet count)
   rather than driven by one, so it may glitch between edges where the
   count changes; a synchronous engine samples it only at edges.
@@ -159,7 +162,15 @@ Open (rows in `signoff/pending`, and what the runs left):
   227.0 ps and 34.6 ps base, 231.6 ps and 34.8 ps narrow). The top tree at
   the partition clock pins (319.7 ps base, 332.9 ps narrow, against 300
   ps) and the crossings between partition and top registers (base 14.1 to
-  63.7 ps, narrow 25.3 to 66.2 ps, against 25 ps) still miss (est.).
+  63.7 ps, narrow 25.3 to 66.2 ps, against 25 ps) still miss (est.). Their
+  cause is read (`make measure-clock CROSSING_LIST=N`, `runs/base_run18.rst`):
+  the misses are nearly all flit pins whose top register is a repeater
+  between an end port and the switch, clocked 35 to 60 ps ahead of the
+  partition registers across the pin, since the top's balance takes each
+  partition at its registers' mean and leaves a register alone within 25 ps
+  of its aim. The remedy (aim each repeater's leaf at the registers behind
+  its pins, then read the setup into the repeaters at global route) needs a
+  new top run from the tree in both revisions and is not yet run.
 - Cell count 102,597 (base) and 100,318 (narrow) against about 113,000
   (N_HOLD at its nearest setting).
 - Mutant survivors in the switch's draw (three) and the top's (one), none
