@@ -119,7 +119,8 @@ Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7 with top 
   netlist, pin order and pins, drc, lvs, routing and the rest. Its split
   step (`eco/narrow/top_split.tcl`) found nothing to split on this layout
   and stays in the flow, and the detour step found no detour (narrow flow
-  of c5757e0).
+  of c5757e0). No ECO script or patch went out of use with the new layout:
+  every script in `eco/narrow/` runs in the narrow flow at a04e161.
 - Narrow flat timing: PASS (func setup at SS +3.3 ps, from -0.5 ps). The
   size step (`eco/narrow/top_size.tcl`) now tries hold buffers under its
   hold floor, sizes in rounds on the routed timing, and lists its trials;
