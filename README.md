@@ -217,6 +217,7 @@ Implementation and sign-off, outside CI (hours):
     make handoff                  # the block's hand-off views of both revisions
     make measure                  # SLVT, channels, utilization, clock, IR sum
     make measure-ir-top           # the top's IR drop with each partition's current where its cells are
+    make measure-clock CROSSING_LIST=5 # the flat clock, with the 5 worst boundary pins of each partition
     make check-phy-pins           # every PHY pin of the four ports on the top's tracks
     make narrow                   # the late change: narrow switch and top from base's databases
     make -C flow fls_top-eco      # the top's routed slew and hold ECO, detours, threshold swaps on the router's database
@@ -243,8 +244,16 @@ runs the same stages after base's hook (`eco/narrow/Makefile`), with its
 own: its names that kept DEF's `\/` take a plain `/` ahead of the route ECO
 (`eco/narrow/top_names.tcl`), so that the flow's SPEF finds every net
 (`flow/common/spef.tcl`); slews that no driver size clears are split
-(`eco/narrow/top_split.tcl`), and drivers are sized for setup at base's 20
-ps margin (`eco/narrow/top_size.tcl`).
+(`eco/narrow/top_split.tcl`), and drivers, hold buffers among them, are
+sized for setup at base's 20 ps margin in up to three rounds, each on the
+routed and extracted timing of the round before (`eco/narrow/top_size.tcl`).
+
+A level's final target merges its GDS only when the GDS is missing or older
+than its DEF, its KLayout technology file or a GDS it takes in, so a later
+call (the narrow flow calls base's final targets) leaves a signed-off GDS as
+it is. Both Makefiles give unchanged committed files their earlier dates
+(`scripts/restamp.py`), so a checkout laid anew redoes only the stages whose
+inputs changed in content.
 
 Each level is built at a fixed thread count, 4 for fls_port and fls_switch
 and 8 for fls_top (`PORT_CORES`, `SWITCH_CORES`, `TOP_CORES` in the
