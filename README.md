@@ -142,9 +142,8 @@ Open (rows in `signoff/pending`, and what the runs left):
   and two sessions on nearly the same narrow top picked different ones
   (the size stage of run 7d: `u_local/g_entry[1].entry_q[127]`; a probe
   session on its sized database: `u_rep_out3/flit_q[208]`), with hold at
-  FF -3.8 ps against +6.1 ps in those frames; the register-to-register
-  paths agreed. Why the pick differs is not studied; sign-off and the flat
-  script pick their own.
+  FF -3.8 ps against +6.1 ps in those frames. Why the pick differs is not
+  studied; sign-off and the flat script pick their own.
 - `lcl_rdy` is decoded from registers (`rst_done` and the quiet count)
   rather than driven by one, so it may glitch between edges where the
   count changes; a synchronous engine samples it only at edges.
