@@ -143,13 +143,14 @@ Power
   top and 1.0% inside a partition.
 - The 40 SRAMs are fed inside the block. Their estimated power is 70 mW in all,
   17.5 mW under each port partition. The block's power at TT is 136.84 mW in
-  base and 136.56 mW in narrow (the tops' sign-off runs on top run 18b and
-  narrow ECO run 7e).
+  base and 136.56 mW in narrow, estimates (the tops' sign-off runs on top
+  run 18b and narrow ECO run 7e, which rest on the partitions' abstracts
+  and the SRAMs' typical view).
 - Sign-off's own IR check at the top loads each hardened partition at one row
   and reads 3.11% / 3.26%; the project's solve with each partition's current
   where its cells are stands in (``make measure-ir-top``, ``make
   measure-ir-sum``: 0.964% / 1.038% base and 0.964% / 1.116% narrow against
-  2.0%; open item).
+  2.0%, estimates; open item).
 
 
 Scan
@@ -201,14 +202,20 @@ Open items
 - Release 1.0 (tag ``v1.0``, commit 06078cb) was built on the RTL before
   the repairs of the local link and the retry timer; the figures here are
   those of the repaired RTL's layouts.
-- Neither top is signed off. Base's top (top run 18b): setup at SS +18.7 ps, hold +5.7 ps; open on its IR row, a tool limit with the project's solve standing in (0.964% / 1.038%), its die (83,611 um2 against 80,000) and the partitions' verdicts (``levels``). The
-  narrow top (narrow ECO run 7e): setup at SS +19.3 ps, hold +1.5 ps, the
-  frozen netlist and pins pass; open on the same IR tool limit, its die
-  (75,250 um2 against 72,000) and the port's OPEN verdict.
+- Neither top is signed off; their timing and IR figures in this item rest
+  on the partitions' abstracts and the SRAMs' typical view and are
+  estimates. Base's top (top run 18b): setup at SS +18.7 ps, hold +5.7 ps;
+  open on its IR row, a tool limit with the project's solve standing in
+  (0.964% / 1.038%), its die (83,611 um2 against 80,000) and the
+  partitions' verdicts (``levels``). The narrow top (narrow ECO run 7e):
+  setup at SS +19.3 ps, hold +1.5 ps, the frozen netlist and pins pass;
+  open on the same IR tool limit, its die (75,250 um2 against 72,000) and
+  the port's OPEN verdict.
 - The port partition passes every check but its die-area goal (10,518.6 um2
   against 9,650). The switch passes in both revisions.
 - Flat timing passes in both revisions (func setup at SS +2.6 ps in base,
-  +3.3 ps in narrow; hold and shift pass). The flat clock measure
+  +3.3 ps in narrow, estimates on the SRAMs' typical view; hold and shift
+  pass). The flat clock measure
   misses on the top tree and the crossings (above), in both revisions.
 
 

@@ -26,7 +26,7 @@ Verdicts of the release run
 ---------------------------
 
 =====================  =================================================  ================================
-Level, revision        Verdict (last line of the sign-off run)            Setup at SS, hold (ps)
+Level, revision        Verdict (last line of the sign-off run)            Setup at SS, hold (ps; est.)
 =====================  =================================================  ================================
 fls_port               SIGNOFF OPEN: 28 passed; open: goals               +13.0, +5.8
 fls_switch             SIGNOFF PASS: 28 passed                            +5.5, +3.3
@@ -35,14 +35,18 @@ fls_switch-narrow      SIGNOFF PASS: 29 passed                            +12.05
 fls_top-narrow         SIGNOFF OPEN: 29 passed; open: ir, levels, goals   +6.9, +7.7
 =====================  =================================================  ================================
 
+"est.": the figures of fls_port, fls_top-base and fls_top-narrow are
+estimates, since they rest on the SRAMs' typical view (all three) and on
+the partitions' abstracts (the tops); the switches' are not.
+
 The project's scripts in the same run: on base, ``make flat`` PASS (func
-setup at SS +0.2 ps, hold and shift pass), ``make measure-clock`` FAIL
+setup at SS +0.2 ps, est., hold and shift pass), ``make measure-clock`` FAIL
 (flat insertion and skew met; partition trees, top tree and crossings
 miss), ``make measure-ir-top`` and ``measure-ir-sum`` PASS, ``make
 measure-utilization`` FAIL (port 46.8% against 52%), ``make
 measure-channels`` PASS, ``make measure-slvt`` PASS, the four-state
 simulation PASS; scan 36 of 36 chains flush. On narrow: flat PASS (func
-setup +1.5 ps), measure-clock FAIL (trees, top tree and crossings), IR
+setup +1.5 ps, est.), measure-clock FAIL (trees, top tree and crossings), IR
 top and sum PASS, utilization FAIL on the port alone (the narrow switch's
 51.2% met), channels PASS, SLVT PASS (1.11%); scan 36 of 36 chains flush.
 

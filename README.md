@@ -21,41 +21,27 @@ reserve. The narrow top of narrow ECO run 7e is in
 
 ## Status
 
-Two RTL faults found at the top's pins are repaired (d619baf, da7abfa):
-the retry timer of `fls_replay_buf` now times out at or past
-`RETRY_TIMEOUT`, so a write below the running count takes effect at once
-instead of after the 16-bit wrap, and `fls_local` holds `lcl_rdy` low for
-`LINK_QUIET` (8) cycles after the local link falls, so flits granted to
-output 4 before a short drop of `lcl_peer_rdy` are dropped and counted
-instead of delivered against the next link's credits. The sign-off bench
-has a test of each that fails on the RTL before the repair (6eec28b,
-609c63a, 8bc6219).
+The RTL carries two repairs at the top's pins (d619baf, da7abfa): the
+retry timer of `fls_replay_buf` times out at or past `RETRY_TIMEOUT`, and
+`fls_local` holds `lcl_rdy` low for `LINK_QUIET` (8) cycles after the local
+link falls. The sign-off bench has a test of each.
 
-Both revisions are laid out again on the repaired RTL and every level's
-sign-off is run again, in a clean clone under the build cache (clone 2): base run 18 with
-top run 18b (`runs/base_run18.rst`; the top's flow of facefb5) and narrow
-ECO run 7 (`runs/narrow_run7.rst`; flow of c5757e0). The narrow top's size
-stage was then mended and run again with the finish in clone 3, a copy of
-clone 2's build (narrow top run 7e, flow of a04e161), and the narrow top
-signed off there. Every figure in this README's tables comes from those
-runs unless a row names release 1.0.
+Every figure in this README's tables comes from base run 18 with top run
+18b (`runs/base_run18.rst`; clone 2, top's flow of facefb5, top signed off
+at 988e167) and narrow ECO run 7 with top run 7e (`runs/narrow_run7.rst`;
+clone 3, flow of a04e161), unless a row names release 1.0.
 
 - fls_port: SIGNOFF OPEN, 27 passed, open on its die-area goal alone
   (setup +6.3 ps, hold +5.4 ps, 27.71 mW, est.).
 - fls_switch: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +1.4 ps).
-- fls_top-base: SIGNOFF OPEN, 27 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 83,611 um2 against 80,000), all pending rows. Setup +18.7 ps, hold +5.7 ps, 136.84 mW (est.); drc, lvs, routing, electrical, slack and the rest pass. Its first sign-off on this layout failed `levels`, since the switch's GDS had been merged again after the switch's sign-off; the switch's sign-off was run again on that GDS (SIGNOFF PASS) and then the top's (988e167, `runs/base_run18.rst`).
+- fls_top-base: SIGNOFF OPEN, 27 passed; open: ir (the 'tool:' row),
+  levels (the port's OPEN verdict) and goals (die 83,611 um2 against
+  80,000), all pending rows (setup +18.7 ps, hold +5.7 ps, 136.84 mW, est.).
 - fls_switch-narrow: SIGNOFF PASS, 28 passed (setup +5.7 ps, hold +0.3
   ps, 12.67 mW).
-- fls_top-narrow: SIGNOFF OPEN, 28 passed; open: ir (the 'tool:' row), levels (the port's OPEN verdict) and goals (die 75,250 um2 against 72,000), all pending rows (setup +19.3 ps, hold +1.5 ps, 136.56 mW, est.; top run 7e).
-
-The top's first layout on the repaired RTL (top run 18) left six nets
-without wires: the setup ECO's second pass undid master swaps under the
-incremental global route, which took those nets' wires, and routed
-nothing. Every routed ECO now routes nets without wires with its touched
-nets and fails if one is left (c5757e0, `tests/flow/unwired_test.tcl`);
-the detour step (`flow/common/detour.tcl`) runs in base too, and the
-routed hold ECO of single endpoints runs in base's chain (dd2323c to
-facefb5: the faults that its first runs showed are mended).
+- fls_top-narrow: SIGNOFF OPEN, 28 passed; open: ir (the 'tool:' row),
+  levels (the port's OPEN verdict) and goals (die 75,250 um2 against
+  72,000), all pending rows (setup +19.3 ps, hold +1.5 ps, 136.56 mW, est.).
 
 Release 1.0 is tagged `v1.0` on commit 06078cb, on the RTL before the
 repairs (`runs/release_1_0.rst`, release notes in `doc/release.rst`).
@@ -76,7 +62,7 @@ rows alone: ir, levels, goals).**
 | level, revision | verdict | run, commit |
 |---|---|---|
 | fls_port | SIGNOFF OPEN: 27 passed; open: goals (die 10,518.6 um2 against 9,650) | base run 18, clone 2 at f29d836 |
-| fls_switch | SIGNOFF PASS: 28 passed | base run 18 (switch of clone 1 at d619baf; signed off in clone 2 at 518e9b9, and again at facefb5 on its re-merged GDS) |
+| fls_switch | SIGNOFF PASS: 28 passed | base run 18, signed off in clone 2 at facefb5 |
 | fls_top-base | SIGNOFF OPEN: 27 passed; open: ir, levels, goals (pending rows) | top run 18b (flow of facefb5), signed off in clone 2 at 988e167 |
 | fls_switch-narrow | SIGNOFF PASS: 28 passed | narrow ECO run 7, clone 2 (route from 0b9358c) |
 | fls_top-narrow | SIGNOFF OPEN: 28 passed; open: ir, levels, goals (pending rows) | narrow top run 7e, clone 3 at a04e161 |
@@ -107,34 +93,27 @@ the partitions' abstracts or on the SRAMs' typical view (Status).
 
 ## Closed and open
 
-Closed on the repaired RTL (base run 18, top run 18b, narrow ECO run 7 with top run 7e):
-- The two RTL faults at the top's pins: the bench's tests of each fail on
-  the RTL before the repair and pass after it (Status).
+Closed (base run 18 with top run 18b, narrow ECO run 7 with top run 7e):
+- The two RTL repairs: the bench's tests of each fail on the RTL before
+  the repair and pass after it.
 - fls_switch and fls_switch-narrow: SIGNOFF PASS, 28 passed each.
 - fls_port: every check passes but its die-area goal.
-- fls_top-base: every check passes but levels, ir and goals (pending rows): setup +18.7 ps, hold +5.7 ps (est.), electrical, drc, lvs, routing, parasitics, clocks, equiv, gatesim, mutants and the rest; the six open nets and the hold miss of top run 18 are gone.
-- A level's GDS merge runs only when its GDS is missing or older than its inputs (7bcfd8a): the flow's `finish` goal had merged it on every call, with new dates, after the level's sign-off (the port's GDS in release run 1.0, the switch's in base run 18).
+- fls_top-base: every check passes but levels, ir and goals (pending
+  rows): setup +18.7 ps, hold +5.7 ps (est.), electrical, drc, lvs,
+  routing, parasitics, clocks, equiv, gatesim, mutants and the rest.
 - fls_top-narrow: every check passes but ir, levels and goals (pending
   rows): setup +19.3 ps, hold +1.5 ps (est.), electrical, the frozen
-  netlist, pin order and pins, drc, lvs, routing and the rest. Its split
-  step (`eco/narrow/top_split.tcl`) found nothing to split on this layout
-  and stays in the flow, and the detour step found no detour (narrow flow
-  of c5757e0). No ECO script or patch went out of use with the new layout:
-  every script in `eco/narrow/` runs in the narrow flow at a04e161.
-- Narrow flat timing: PASS (func setup at SS +3.3 ps, from -0.5 ps). The
-  size step (`eco/narrow/top_size.tcl`) now tries hold buffers under its
-  hold floor, sizes in rounds on the routed timing, and lists its trials;
-  in top run 7e it sized `input206` and then `hold9142` (BUFx2 to BUFx3,
-  +20.35 ps), whose 83.7 ps had held the enable from `lcl_in_flit[257]`
-  (`runs/narrow_run7.rst`).
+  netlist, pin order and pins, drc, lvs, routing and the rest. Every
+  script in `eco/narrow/` runs in the narrow flow at a04e161.
 - The project's scripts on both revisions: `make flat` passes on base
-  (func setup +2.6 ps, hold +5.7 ps, est.) and on narrow (+3.3 ps, +3.1 ps); scan 36 of 36 chains in both;
+  (func setup +2.6 ps, hold +5.7 ps, est.) and on narrow (func setup
+  +3.3 ps, hold +3.1 ps, est.); scan 36 of 36 chains in both;
   IR sums pass in both (1.311% and 1.312% at most, est.); channels and
   SLVT pass in both; pin orders of both written again and unchanged
   (`doc/pins/`), `make pin-moves` PASS (86 AHB pins raised 70.416 um,
   3,209 unmoved), the narrow top's check of the port's files by
   content passes, and `make handoff-narrow` and `make handoff-base` wrote
-  both revisions' views from the new layouts.
+  both revisions' views from these layouts.
 
 Open (rows in `signoff/pending`, and what the runs left):
 - The routed ECO stages' own timing frame takes the port budgets from the
@@ -182,8 +161,8 @@ Open (rows in `signoff/pending`, and what the runs left):
 - Cell count 102,597 (base) and 100,318 (narrow) against about 113,000
   (N_HOLD at its nearest setting).
 - Mutant survivors in the switch's draw (three) and the top's (one), none
-  observable at the top's pins (`runs/fls_switch_mutants.rst`). Since
-  ca2b34b the switch's unit bench kills three of them at the switch's own
+  observable at the top's pins (`runs/fls_switch_mutants.rst`). The
+  switch's unit bench kills three of them at the switch's own
   pins (11 and 102 of the switch's draw, 99 of the top's: a stalled local
   output and a reset of one edge), each seen failing with the mutant forced
   into a copy of the RTL (`make unit-mutants`, in CI;
