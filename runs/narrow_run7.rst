@@ -212,3 +212,31 @@ the routed databases:
 - ``make handoff-narrow``: the narrow views written again from run 7e.
 
 Picture: ``runs/fls_top_narrow_run7e_routed.png``.
+
+The routed ECO stages' reference register (read on run 7e)
+----------------------------------------------------------
+
+The size stage of run 7d took its port budgets from
+``u_local/g_entry[1].entry_q[127]`` and read hold -3.8 ps at FF; a probe
+session on its sized database took ``u_rep_out3/flit_q[208]`` and read
++6.1 ps. Read on 2026-12-25 (third session) with an OpenROAD session in a
+scratch folder on run 7e's final database and its extraction
+(``6_final.odb``, ``6_final.spef``, both corners loaded), the SDC read as
+the routed ECO stages read it (``FLS_REFERENCE_CORNER`` = slow): the mean
+clock arrival is 467.74 ps at SS and 259.78 ps at FF, and the 40 registers
+nearest the SS mean lie within 0.08 ps of it. Their FF arrivals lie 3.7 to 5.8 ps under
+the FF mean (``u_local`` entries and egress registers) or 9.5 to 9.7 ps
+over it (``u_rep_out3``); over the 200 registers nearest the SS mean,
+-6.1 to +10.1 ps. ``entry_q[127]`` is 0.005 ps and ``flit_q[208]`` 0.007
+ps from the SS mean, and 5.8 ps under and 9.7 ps over the FF mean.
+
+So the pick is a near tie, which any small change to the database (a sized
+cell, a net routed again) turns, and the stages' hold at FF counts from a
+register up to about 10 ps away from the FF mean, against which sign-off's
+FF session times hold. The SS budgets move by hundredths of a ps. The hold
+ECO of single endpoints (``flow/fls_top/hold_eco.tcl``) is not touched: it
+takes the register nearest the FF mean. The size stage's hold floor and
+the route ECO's hold repair count in the SS frame (the route ECO's 12 ps
+input hold margin covers it on the input paths). A remedy, not made: break
+the SS tie by the FF arrival, so that the frame's register is near both
+means (the stages' results would then change and need a run).

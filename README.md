@@ -117,12 +117,16 @@ Closed (base run 18 with top run 18b, narrow ECO run 7 with top run 7e):
 
 Open (rows in `signoff/pending`, and what the runs left):
 - The routed ECO stages' own timing frame takes the port budgets from the
-  SS reference register that the SDC picks when the database is loaded,
-  and two sessions on nearly the same narrow top picked different ones
-  (the size stage of run 7d: `u_local/g_entry[1].entry_q[127]`; a probe
-  session on its sized database: `u_rep_out3/flit_q[208]`), with hold at
-  FF -3.8 ps against +6.1 ps in those frames. Why the pick differs is not
-  studied; sign-off and the flat script pick their own.
+  register nearest the SS mean clock arrival, a near tie: on narrow top run
+  7e the 40 registers nearest it lie within 0.08 ps of it and 3.7 ps under
+  to 9.7 ps over the FF mean (`runs/narrow_run7.rst`), so a small change to
+  the database turns the pick, and hold at FF in that frame counts from a
+  register up to about 10 ps off the FF mean that sign-off's FF session
+  counts from (the size stage of run 7d read -3.8 ps, a probe on its
+  sized database +6.1 ps). The hold ECO of single endpoints takes the FF
+  mean's register; the size stage's hold floor and the route ECO's hold
+  repair count in the SS frame. Remedy (break the tie by the FF arrival)
+  not made.
 - `lcl_rdy` is decoded from registers (`rst_done` and the quiet count)
   rather than driven by one, so it may glitch between edges where the
   count changes; a synchronous engine samples it only at edges.
