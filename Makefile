@@ -117,6 +117,7 @@ flat-test:
 flow-test:
 	tclsh tests/flow/route_repair_test.tcl
 	tclsh tests/flow/sink_groups_test.tcl
+	tclsh tests/flow/clock_eco_test.tcl
 	openroad -exit -no_splash -threads 1 tests/flow/chain_restitch_test.tcl
 	openroad -exit -no_splash -threads 1 tests/flow/unwired_test.tcl
 

@@ -198,7 +198,23 @@ $(TOP_REPORTS)/5_hold_eco.rpt: $(TOP_REPORTS)/5_setup_eco2.rpt $(VIEWS_DIR)/fls_
     $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco.rpt
+# The clock ECO (flow/fls_top/clock_eco.tcl) last: delay buffers ahead of the
+# clock pins of top registers clocked earlier than the partition registers
+# across their pins allow (the specification's 25 ps, Clocking), on the
+# windows of CLOCK_ECO_WINDOWS, which make measure-clock wrote with
+# CROSSING_WINDOWS from the sign-off outputs of top run 18b (a layout before
+# this stage that changes needs them written again); then the hold ECO of
+# single endpoints again, for the paths into the registers that the clock
+# ECO delayed (5_hold_eco2).
+CLOCK_ECO_WINDOWS ?= $(ROOT)/flow/fls_top/clock_windows.txt
+CLOCK_ECO_MARGIN ?= 3
+CLOCK_ECO_STAGES ?= 4
+$(TOP_REPORTS)/5_hold_eco2.rpt: $(TOP_REPORTS)/5_hold_eco.rpt $(CLOCK_ECO_WINDOWS)
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
+	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES)
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco2 HOLD_ECO_STEM=5_hold_eco2
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco2.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(MAKE) fls_top-setup-eco

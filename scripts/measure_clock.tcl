@@ -127,6 +127,19 @@ proc pair_skew {instance} {
     }
     lassign [spread $top_clocks] top_min - top_max top_early top_late
     lassign [spread $own_clocks] own_min own_mean own_max own_early own_late
+    # Each top register's window: the arrivals that keep it within the
+    # limit of every partition register across each of its pins
+    foreach clock $top_clocks {
+      set name [get_full_name $clock]
+      set low [expr {$own_max - [dict get $::limits pair_skew]}]
+      set high [expr {$own_min + [dict get $::limits pair_skew]}]
+      if {[dict exists $::windows $name]} {
+        lassign [dict get $::windows $name] - old_low old_high
+        set low [expr {max($low, $old_low)}]
+        set high [expr {min($high, $old_high)}]
+      }
+      dict set ::windows $name [list [arrival $clock] $low $high]
+    }
     lappend ::pair_rows [list [expr {max($top_max - $own_min, $own_max - $top_min)}] \
       [get_full_name $pin] [llength $top_clocks] $top_min $top_max [llength $own_clocks] $own_min $own_mean $own_max]
     if {$top_max - $own_min > [lindex $worst 0]} {
@@ -266,6 +279,7 @@ if {!$flat} {
   judge "top tree (partition clock pins)" $top_tree [dict get $limits top_tree] $top_tree_at
 
   # TOP TO PARTITION
+  set ::windows {}
   dict for {instance master} $partitions {
     lassign [pair_skew $instance] value top_pin own_pin
     judge "$instance to top registers" $value [dict get $limits pair_skew] "$top_pin / $own_pin"
@@ -289,6 +303,24 @@ if {!$flat} {
       }
     }
   }
+}
+
+# WINDOWS
+# With CROSSING_WINDOWS=FILE, each top register's clock pin that talks to
+# partition registers, its arrival and its window at SS (ps), one a line:
+# the input of the routed clock ECO (flow/fls_top/clock_eco.tcl)
+if {$flat && [input CROSSING_WINDOWS] ne ""} {
+  set out [open [input CROSSING_WINDOWS] w]
+  puts $out "# written by scripts/measure_clock.tcl (CROSSING_WINDOWS) from the flat timing at SS of:"
+  dict for {level files} $levels {
+    puts $out "#   $level: [join $files {, }]"
+  }
+  puts $out "# top register clock pin, arrival, window low, window high (ps at SS)"
+  foreach name [lsort [dict keys $::windows]] {
+    puts $out [format "%s %.2f %.2f %.2f" $name {*}[dict get $::windows $name]]
+  }
+  close $out
+  puts "windows of [dict size $::windows] top registers written to [input CROSSING_WINDOWS]"
 }
 
 # VERDICT

@@ -166,10 +166,25 @@ $(TOP)/5_2_route_split.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
 # Setup by driver size at base's 20 ps margin for flat timing
 # (eco/narrow/top_size.tcl; narrow ECO run 6c: flat -0.5 ps at two clock gate
 # enables, where the swaps found no gain); then fill
-$(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
+$(TOP)/5_2_route_sized.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 	cp $(TOP)/5_2_route_split.odb $(TOP)/5_2_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_size.tcl RUN_LOG_NAME_STEM=5_size \
 	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3 ECO_SIZE_ROUNDS=3
+	cp $(TOP)/5_2_route.odb $@
+# Base's clock ECO (flow/fls_top/clock_eco.tcl) on the windows that the
+# narrow make measure-clock wrote with CROSSING_WINDOWS from the sign-off
+# outputs of narrow top run 7e (eco/narrow/clock_windows.txt; a layout
+# before this stage that changes needs them written again), then base's
+# hold ECO of single endpoints (flow/fls_top/hold_eco.tcl) for the paths
+# into the registers that it delayed; then fill
+CLOCK_ECO_WINDOWS ?= $(ECO)/clock_windows.txt
+CLOCK_ECO_MARGIN ?= 3
+CLOCK_ECO_STAGES ?= 4
+$(TOP)/5_route.odb: $(TOP)/5_2_route_sized.odb $(CLOCK_ECO_WINDOWS)
+	cp $(TOP)/5_2_route_sized.odb $(TOP)/5_2_route.odb
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
+	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES)
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	$(DIGEST) check $(TOP)/port_files.digest

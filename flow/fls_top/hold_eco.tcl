@@ -21,7 +21,8 @@
 #   none is kept there, on the endpoint's own pin.
 # - The flow's barred cells are set; new cells are legalized, the nets of
 #   every new or moved cell are routed again, and the stage fails on a marker.
-# Writes reports/5_hold_eco.rpt: each endpoint, its pin, the buffers and the
+# Writes reports/<HOLD_ECO_STEM>.rpt (5_hold_eco.rpt unless the stem is given;
+# the run after the clock ECO is 5_hold_eco2): each endpoint, its pin, the buffers and the
 # slacks before and after.
 
 set ::route_repair_procs_only 1
@@ -35,7 +36,8 @@ namespace eval hold_eco {
   variable margin $::env(HOLD_ECO_MARGIN)
   variable setup_margin $::env(HOLD_ECO_SETUP_MARGIN)
   variable buffer $::env(HOLD_ECO_BUFFER)
-  variable report $::env(REPORTS_DIR)/5_hold_eco.rpt
+  variable stem [expr {[info exists ::env(HOLD_ECO_STEM)] ? $::env(HOLD_ECO_STEM) : "5_hold_eco"}]
+  variable report $::env(REPORTS_DIR)/$stem.rpt
   variable count 0
   variable kept 0
 }
@@ -195,7 +197,7 @@ proc hold_eco::run {} {
   lappend lines "FIGURE hold_eco_buffers $hold_eco::kept" "FIGURE hold_eco_buffers_tried $hold_eco::count" \
     "FIGURE hold_eco_touched_nets [llength $nets]"
   if {[llength $nets] > 0} {
-    set drc $::env(REPORTS_DIR)/5_hold_eco_drc.rpt
+    set drc $::env(REPORTS_DIR)/${hold_eco::stem}_drc.rpt
     route_again $drc $nets
     set left [marker_count $drc]
     lappend lines "FIGURE hold_eco_markers $left"

@@ -189,7 +189,7 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the RTL lint, the unit benches, the switch bench against the
 forced mutants 11, 102 and 99 (`make unit-mutants`), the reference model's tests, the flat
 timing script's tests, the route repair step's and the port's leaf split's
-tests (tclsh), the port's
+tests and the clock ECO's windows and sharing test (tclsh), the port's
 chain restitch test on a three-flop case and the routed ECOs' check of
 nets without wires (OpenROAD), the IR scripts'
 tests (`tests/ir/run.sh`), the pin-move script's cases, the file-digest
@@ -208,6 +208,7 @@ Implementation and sign-off, outside CI (hours):
     make measure                  # SLVT, channels, utilization, clock, IR sum
     make measure-ir-top           # the top's IR drop with each partition's current where its cells are
     make measure-clock CROSSING_LIST=5 # the flat clock, with the 5 worst boundary pins of each partition
+    make measure-clock CROSSING_WINDOWS=FILE # and each top register's window, the clock ECO's input
     make check-phy-pins           # every PHY pin of the four ports on the top's tracks
     make narrow                   # the late change: narrow switch and top from base's databases
     make -C flow fls_top-eco      # the top's routed slew and hold ECO, detours, threshold swaps on the router's database
@@ -226,9 +227,14 @@ then threshold-voltage swaps; the setup and slew ECO
 (`flow/fls_top/setup_eco.tcl`) and the detour step again; swaps at a 20 ps
 margin (`5_setup_vt`); later passes of the setup ECO (`5_setup_eco2`) and
 the detour step once more; the hold ECO of single endpoints timed as
-sign-off's FF session (`flow/fls_top/hold_eco.tcl`, `5_hold_eco`; `make -C
-flow fls_top-setup-eco` runs all from the setup ECO on); then fill and the
-finish. Every routed ECO routes the nets that have lost their wires with
+sign-off's FF session (`flow/fls_top/hold_eco.tcl`, `5_hold_eco`); the
+clock ECO (`flow/fls_top/clock_eco.tcl`, `5_clock_eco`: delay buffers ahead
+of the clock pins of top registers clocked earlier than the partition
+registers across their pins allow, on the windows that `make measure-clock
+CROSSING_WINDOWS=...` wrote from the last sign-off's outputs, committed as
+`flow/fls_top/clock_windows.txt`) and the hold ECO again (`5_hold_eco2`);
+`make -C flow fls_top-setup-eco` runs all from the setup ECO on; then fill
+and the finish. Every routed ECO routes the nets that have lost their wires with
 its touched nets and fails if one is left without wires. The narrow top
 runs the same stages after base's hook (`eco/narrow/Makefile`), with its
 own: its names that kept DEF's `\/` take a plain `/` ahead of the route ECO
@@ -236,7 +242,11 @@ own: its names that kept DEF's `\/` take a plain `/` ahead of the route ECO
 (`flow/common/spef.tcl`); slews that no driver size clears are split
 (`eco/narrow/top_split.tcl`), and drivers, hold buffers among them, are
 sized for setup at base's 20 ps margin in up to three rounds, each on the
-routed and extracted timing of the round before (`eco/narrow/top_size.tcl`).
+routed and extracted timing of the round before (`eco/narrow/top_size.tcl`);
+then base's clock ECO on the narrow top's own windows
+(`eco/narrow/clock_windows.txt`) and base's hold ECO of single endpoints.
+The windows belong to the layout they were measured on: a change ahead of
+the clock ECO needs them written again.
 
 A level's final target merges its GDS only when the GDS is missing or older
 than its DEF, its KLayout technology file or a GDS it takes in, so a later
