@@ -205,14 +205,20 @@ $(TOP_REPORTS)/5_hold_eco.rpt: $(TOP_REPORTS)/5_setup_eco2.rpt $(VIEWS_DIR)/fls_
 # CROSSING_WINDOWS from the sign-off outputs of top run 18b (a layout before
 # this stage that changes needs them written again); then the hold ECO of
 # single endpoints again, for the paths into the registers that the clock
-# ECO delayed (5_hold_eco2).
+# ECO delayed (5_hold_eco2), and the detour step (narrow top clock ECO run 1:
+# the hold ECO's route took the net from u_switch/out3_flit[64] to a hold
+# buffer at u_rep_out3 ten times the length it had, and sign-off read 7 slew
+# misses, the worst 0.369 ns against 0.32 at such a buffer's input).
 CLOCK_ECO_WINDOWS ?= $(ROOT)/flow/fls_top/clock_windows.txt
-CLOCK_ECO_MARGIN ?= 3
+CLOCK_ECO_MARGIN ?= 5
 CLOCK_ECO_STAGES ?= 4
+CLOCK_ECO_SPAN_UM ?= 20
 $(TOP_REPORTS)/5_hold_eco2.rpt: $(TOP_REPORTS)/5_hold_eco.rpt $(CLOCK_ECO_WINDOWS)
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
-	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES)
+	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES) \
+	  CLOCK_ECO_SPAN_UM=$(CLOCK_ECO_SPAN_UM)
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco2 HOLD_ECO_STEM=5_hold_eco2
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour4 ECO_DETOUR_STEM=5_detour4
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco2.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written

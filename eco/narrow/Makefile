@@ -176,15 +176,20 @@ $(TOP)/5_2_route_sized.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 # outputs of narrow top run 7e (eco/narrow/clock_windows.txt; a layout
 # before this stage that changes needs them written again), then base's
 # hold ECO of single endpoints (flow/fls_top/hold_eco.tcl) for the paths
-# into the registers that it delayed; then fill
+# into the registers that it delayed, and the detour step (run 1 of this
+# stage: the hold ECO's route took a switch output's net ten times its
+# length, and sign-off read 7 slew misses); then fill
 CLOCK_ECO_WINDOWS ?= $(ECO)/clock_windows.txt
-CLOCK_ECO_MARGIN ?= 3
+CLOCK_ECO_MARGIN ?= 5
 CLOCK_ECO_STAGES ?= 4
+CLOCK_ECO_SPAN_UM ?= 20
 $(TOP)/5_route.odb: $(TOP)/5_2_route_sized.odb $(CLOCK_ECO_WINDOWS)
 	cp $(TOP)/5_2_route_sized.odb $(TOP)/5_2_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
-	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES)
+	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES) \
+	  CLOCK_ECO_SPAN_UM=$(CLOCK_ECO_SPAN_UM)
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour3 ECO_DETOUR_STEM=5_detour3
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	$(DIGEST) check $(TOP)/port_files.digest

@@ -23,17 +23,19 @@
 # Decisions:
 # - Only delay is added, never taken away: a register clocked after its
 #   window stays as it is and is listed.
-# - A register is aimed CLOCK_ECO_MARGIN ps inside its window, at the early
-#   end, so that the hold of the paths into it loses least; an empty window
-#   (partition registers spread over more than 50 ps across its pins) is
-#   aimed at its middle.
-# - Registers on one clock net share a chain: the delay that most of them
-#   accept is chosen first, then the next among the rest.
-# - A chain's stages are BUFx2, its last stage sized by its loads as the
-#   balance sizes it; the count of stages is the one whose delay, timed in
-#   this session at SS, lies nearest the aim (up to CLOCK_ECO_STAGES).
-#   New nets are timed without wires here; the route and extraction that
-#   follow add a few ps.
+# - A register takes a delay that leaves it CLOCK_ECO_MARGIN ps inside its
+#   window; an empty window (partition registers spread over more than 50
+#   ps across its pins) is aimed at its middle.
+# - Registers on one clock net within a box of CLOCK_ECO_SPAN_UM (half
+#   perimeter) share a chain: the delay that most of them accept is chosen
+#   first, then the next among the rest.
+# - A chain's stages are BUFx2 but its last, which takes one of the masters
+#   that suit its loads; the chain kept is the one whose delay, timed in this
+#   session at SS, lies within the register's range nearest its middle, or
+#   else nearest the range (up to CLOCK_ECO_STAGES stages), and that adds no
+#   slew miss. New nets are timed without wires here; the route and
+#   extraction that follow add some ps, which the margin and the aim at the
+#   middle take up.
 # - New cells are legalized, the nets of every new or moved cell routed
 #   again, and the stage fails on a marker or a net left without wires.
 # Writes reports/5_clock_eco.rpt: each chain, its registers, aim and delay,
@@ -127,6 +129,37 @@ proc clock_eco::share {needs} {
   return $groups
 }
 
+# Clusters of pins whose cells lie within a box of the given half perimeter
+# (um): {name {x y}} in, lists of names out, in the order of x. One chain
+# drives each cluster's loads from their centre: top clock ECO run 1 shared
+# a chain between u_clkrst's reset registers of two ports, and its wire took
+# them 18 ps past the delay timed here without it.
+proc clock_eco::clusters {points span} {
+  set sorted [lsort -real -index {1 0} [lmap {name point} $points {list $name $point}]]
+  set boxes {}
+  foreach entry $sorted {
+    lassign $entry name point
+    lassign $point x y
+    set placed 0
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+      lassign [lindex $boxes $i] x0 y0 x1 y1 names
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {($nx1 - $nx0) + ($ny1 - $ny0) <= $span} {
+        lset boxes $i [list $nx0 $ny0 $nx1 $ny1 [concat $names [list $name]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend boxes [list $x $y $x $y [list $name]]
+    }
+  }
+  return [lmap box $boxes {lindex $box 4}]
+}
+
 # Masters that a chain's last stage may take, by its loads: one stage of the
 # balance's size (cts_balance.tcl) gave 35.9 to 37.1 ps on eight of u_local's
 # registers where they could take 2 to 29 ps (top clock ECO run 1), so
@@ -197,6 +230,7 @@ proc clock_eco::drop_chain {net_name iterms insts} {
 proc clock_eco::run {} {
   set margin $::env(CLOCK_ECO_MARGIN)
   set max_stages $::env(CLOCK_ECO_STAGES)
+  set span $::env(CLOCK_ECO_SPAN_UM)
   set report $::env(REPORTS_DIR)/5_clock_eco.rpt
   set ::env(FLS_REFERENCE_CORNER) slow
   route_eco::read_corners
@@ -253,67 +287,79 @@ proc clock_eco::run {} {
   set buffers 0
   set aimed 0
   set met 0
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
   dict for {net needs} $by_net {
-    foreach group [share $needs] {
-      lassign $group least most pins
-      set iterms [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
-      set start [mean_arrival $pins]
-      # the chain whose delay lies in the range, nearest its middle; else
-      # the nearest to the range, if nearer than no chain; none that adds a
-      # slew miss
-      set middle [expr {($least + $most) / 2}]
-      set best {}
-      set best_error $least
-      set delays {}
-      set slews [sta::max_slew_violation_count]
-      for {set stages 1} {$stages <= $max_stages} {incr stages} {
-        set shortest 1e9
-        foreach last [last_masters [llength $pins]] {
-          set insts [add_chain $net $iterms $stages $last]
-          set delay [expr {[mean_arrival $pins] - $start}]
-          set slew_added [expr {[sta::max_slew_violation_count] > $slews}]
-          drop_chain $net $iterms $insts
-          set shortest [expr {min($shortest, $delay)}]
-          lappend delays [format "%d %s %.1f" $stages [lindex [split $last _] 0] $delay]
-          if {$slew_added} {
-            continue
-          }
-          if {$delay >= $least && $delay <= $most} {
-            set error [expr {abs($delay - $middle) - 1e3}]
-          } else {
-            set error [expr {min(abs($delay - $least), abs($delay - $most))}]
-          }
-          if {$error < $best_error} {
-            set best_error $error
-            set best [list $stages $last]
-          }
-        }
-        if {$shortest > $most} {
-          break
-        }
-      }
-      if {$best eq {}} {
-        lappend lines [format "clock: %s, %d registers, %.1f to %.1f ps: no chain nearer (%s ps)" \
-          $net [llength $pins] $least $most [join $delays ", "]]
-        continue
-      }
-      lassign $best best_stages best_last
-      add_chain $net $iterms $best_stages $best_last
-      set delay [expr {[mean_arrival $pins] - $start}]
-      set within 0
-      foreach pin $pins {
-        lassign [dict get $windows $pin] flat low high
-        if {$flat + $delay >= $low && $flat + $delay <= $high} {
-          incr within
-        }
-      }
-      incr chains
-      incr buffers $best_stages
-      incr aimed [llength $pins]
-      incr met $within
-      lappend lines [format "clock: %s, %d registers (%s ...), %.1f to %.1f ps, %d stages to %s %.1f ps (%s ps), %d within their windows" \
-        $net [llength $pins] [lindex $pins 0] $least $most $best_stages $best_last $delay [join $delays ", "] $within]
+    set points {}
+    dict for {pin need} $needs {
+      lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+      lappend points $pin [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
+    foreach cluster [clusters $points $span] {
+      foreach group [share [dict filter $needs script {pin need} {expr {$pin in $cluster}}]] {
+        lappend groups $net $group
+      }
+    }
+  }
+  foreach {net group} $groups {
+    lassign $group least most pins
+    set iterms [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
+    set start [mean_arrival $pins]
+    # the chain whose delay lies in the range, nearest its middle; else
+    # the nearest to the range, if nearer than no chain; none that adds a
+    # slew miss
+    set middle [expr {($least + $most) / 2}]
+    set best {}
+    set best_error $least
+    set delays {}
+    set slews [sta::max_slew_violation_count]
+    for {set stages 1} {$stages <= $max_stages} {incr stages} {
+      set shortest 1e9
+      foreach last [last_masters [llength $pins]] {
+        set insts [add_chain $net $iterms $stages $last]
+        set delay [expr {[mean_arrival $pins] - $start}]
+        set slew_added [expr {[sta::max_slew_violation_count] > $slews}]
+        drop_chain $net $iterms $insts
+        set shortest [expr {min($shortest, $delay)}]
+        lappend delays [format "%d %s %.1f" $stages [lindex [split $last _] 0] $delay]
+        if {$slew_added} {
+          continue
+        }
+        if {$delay >= $least && $delay <= $most} {
+          set error [expr {abs($delay - $middle) - 1e3}]
+        } else {
+          set error [expr {min(abs($delay - $least), abs($delay - $most))}]
+        }
+        if {$error < $best_error} {
+          set best_error $error
+          set best [list $stages $last]
+        }
+      }
+      if {$shortest > $most} {
+        break
+      }
+    }
+    if {$best eq {}} {
+      lappend lines [format "clock: %s, %d registers, %.1f to %.1f ps: no chain nearer (%s ps)" \
+        $net [llength $pins] $least $most [join $delays ", "]]
+      continue
+    }
+    lassign $best best_stages best_last
+    add_chain $net $iterms $best_stages $best_last
+    set delay [expr {[mean_arrival $pins] - $start}]
+    set within 0
+    foreach pin $pins {
+      lassign [dict get $windows $pin] flat low high
+      if {$flat + $delay >= $low && $flat + $delay <= $high} {
+        incr within
+      }
+    }
+    incr chains
+    incr buffers $best_stages
+    incr aimed [llength $pins]
+    incr met $within
+    lappend lines [format "clock: %s, %d registers (%s ...), %.1f to %.1f ps, %d stages to %s %.1f ps (%s ps), %d within their windows" \
+      $net [llength $pins] [lindex $pins 0] $least $most $best_stages $best_last $delay [join $delays ", "] $within]
   }
   lappend lines "FIGURE clock_eco_chains $chains buffers $buffers registers $aimed within $met"
 

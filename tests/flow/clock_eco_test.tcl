@@ -1,7 +1,8 @@
 # Test of the routed clock ECO's own procedures (flow/fls_top/clock_eco.tcl):
 # the reading of the windows file (tests/cases/clock_eco), which must refuse
 # a short line, a field that is not a number and a file without registers,
-# and the sharing of one clock net's registers between chains. A wrong
+# the sharing of one clock net's registers between chains, and their
+# clusters by place. A wrong
 # expectation must be caught.
 # Run: tclsh tests/flow/clock_eco_test.tcl
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -74,6 +75,21 @@ check_share "two chains" {a {5 30} b {10 40} c {35 60}} {{10 30 {a b}} {35 60 c}
 check_share "one chain" {a {5 30} b {10 40} c {20 25}} {{20 25 {a b c}}}
 # an empty range (aim outside a window's own range) stays alone
 check_share "alone" {a {12 12} b {30 40}} {{12 12 a} {30 40 b}}
+
+# The clusters of loads within a 20 um box (half perimeter): two registers
+# 1 um apart and a third 30 um away
+proc check_clusters {name points span expect} {
+  set found [clock_eco::clusters $points $span]
+  if {$found ne $expect} {
+    fail $name "clusters $found, expected $expect"
+    return
+  }
+  pass $name
+}
+check_clusters "near and far" {a {10.0 5.0} b {11.0 5.0} c {41.0 5.0}} 20 {{a b} c}
+check_clusters "one box" {a {10.0 5.0} b {20.0 12.0} c {15.0 8.0}} 20 {{a c b}}
+# the reset registers of two ports, 90 um apart, each alone
+check_clusters "two ports" {r0 {60.0 150.0} r1 {150.0 150.0}} 20 {r0 r1}
 
 # The test of the test: an expectation that is wrong must fail
 set before $failures
