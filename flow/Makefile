@@ -217,7 +217,8 @@ $(TOP_REPORTS)/5_hold_eco2.rpt: $(TOP_REPORTS)/5_hold_eco.rpt $(CLOCK_ECO_WINDOW
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
 	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES) \
 	  CLOCK_ECO_SPAN_UM=$(CLOCK_ECO_SPAN_UM)
-	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco2 HOLD_ECO_STEM=5_hold_eco2
+	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco2 HOLD_ECO_STEM=5_hold_eco2 \
+	  HOLD_ECO_CORNERS='fast slow'
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour4 ECO_DETOUR_STEM=5_detour4
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco2.rpt

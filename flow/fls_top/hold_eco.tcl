@@ -40,6 +40,18 @@ namespace eval hold_eco {
   variable report $::env(REPORTS_DIR)/$stem.rpt
   variable count 0
   variable kept 0
+  variable scenes [expr {[info exists ::env(HOLD_ECO_CORNERS)] ? $::env(HOLD_ECO_CORNERS) : "fast"}]
+}
+
+# Worst hold of a pin over the corners that the stage mends (HOLD_ECO_CORNERS:
+# fast, or fast and slow after the clock ECO, whose delayed registers left
+# hold misses at SS alone: narrow clock ECO run 2, 22 endpoints at SS), ps
+proc hold_eco::hold {pin} {
+  set worst 1e9
+  foreach scene $hold_eco::scenes {
+    set worst [expr {min($worst, [slack $pin min $scene])}]
+  }
+  return $worst
 }
 
 # Worst slack of a pin's paths at a corner, ps
@@ -128,14 +140,19 @@ proc hold_eco::run {} {
   set before [route_eco::snapshot]
   set ends {}
   # -slack_max is in the session's time unit (ps, the Liberty's), not seconds
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
-      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    lappend ends [get_full_name [get_property $path endpoint]]
+  foreach scene $hold_eco::scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
+        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {$end ni $ends} {
+        lappend ends $end
+      }
+    }
   }
-  lappend lines "endpoints under $margin ps at FF: [llength $ends]"
+  lappend lines "endpoints under $margin ps at [join $hold_eco::scenes { or }]: [llength $ends]"
   global_route -start_incremental
   foreach end $ends {
-    set hold [slack $end min fast]
+    set hold [hold $end]
     if {$hold >= $margin} {
       continue
     }
@@ -158,11 +175,11 @@ proc hold_eco::run {} {
       # the pin (base run 18b: route_q[1][1] read -33.3 ps after the
       # buffer at _5027_/A1 was taken out, against -15.6 ps before it, so a
       # buffer at the endpoint, which read -21.9 ps, was taken out too)
-      set hold [slack $end min fast]
+      set hold [hold $end]
       set setup [slack $end max slow]
       for {set stage 0} {$stage < 3 && $hold < $margin} {incr stage} {
         set name [add_buffer $pin]
-        set new_hold [slack $end min fast]
+        set new_hold [hold $end]
         set new_setup [slack $end max slow]
         if {$new_setup < $setup_margin || $new_hold <= $hold} {
           drop_buffer $name
@@ -177,8 +194,8 @@ proc hold_eco::run {} {
       }
     }
     incr hold_eco::kept [llength $added]
-    lappend lines [format "hold: %s at %s: %d buffers, hold at FF %.1f ps, setup at SS %.1f ps" \
-      $end $pin [llength $added] $hold $setup]
+    lappend lines [format "hold: %s at %s: %d buffers, hold at %s %.1f ps, setup at SS %.1f ps" \
+      $end $pin [llength $added] [expr {$hold_eco::scenes eq "fast" ? "FF" : "FF and SS"}] $hold $setup]
   }
   set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? \
     $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
