@@ -57,7 +57,7 @@ final_gds = gds=$(call final_dir,$(1),results)/6_final.gds; \
     echo "$(1): $$gds is newer than its inputs; no merge"; \
   else $(2) do-gds; fi
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route fls_top-eco fls_top-hold-eco fls_top-setup-eco fls_top-net-names $(level)-route-estimate $(level)-check $(level)-clean)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-netlist $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-views $(level)-impl-views $(level)-final $(level)-eco fls_top-cts fls_top-route fls_top-eco fls_top-hold-eco fls_top-clock-eco fls_top-setup-eco fls_top-net-names $(level)-route-estimate $(level)-check $(level)-clean)
 
 $(foreach level,fls_port fls_switch,$(eval $(level)-synth: ; $$(call orfs,$(level),$$(SYNTH_DONT_USE)) synth))
 
@@ -198,22 +198,25 @@ $(TOP_REPORTS)/5_hold_eco.rpt: $(TOP_REPORTS)/5_setup_eco2.rpt $(VIEWS_DIR)/fls_
     $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-# The clock ECO (flow/fls_top/clock_eco.tcl) last: delay buffers ahead of the
-# clock pins of top registers clocked earlier than the partition registers
-# across their pins allow (the specification's 25 ps, Clocking), on the
-# windows of CLOCK_ECO_WINDOWS, which make measure-clock wrote with
-# CROSSING_WINDOWS from the sign-off outputs of top run 18b (a layout before
-# this stage that changes needs them written again); then the hold ECO of
-# single endpoints again, for the paths into the registers that the clock
-# ECO delayed (5_hold_eco2), and the detour step (narrow top clock ECO run 1:
-# the hold ECO's route took the net from u_switch/out3_flit[64] to a hold
-# buffer at u_rep_out3 ten times the length it had, and sign-off read 7 slew
-# misses, the worst 0.369 ns against 0.32 at such a buffer's input).
+fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco.rpt
+# The clock ECO (flow/fls_top/clock_eco.tcl), by hand and not in the chain:
+# delay chains ahead of the clock pins of top registers clocked earlier than
+# the partition registers across their pins allow (the specification's 25
+# ps, Clocking), on the windows of CLOCK_ECO_WINDOWS, which make
+# measure-clock wrote with CROSSING_WINDOWS from the sign-off outputs of top
+# run 18b; then the hold ECO of single endpoints at FF and SS for the paths
+# into the registers that it delayed (5_hold_eco2) and the detour step (clock
+# ECO run 1 in narrow: the hold ECO's route took a switch output's net ten
+# times its length, and sign-off read 7 slew misses), on whatever
+# 5_2_route.odb holds (the chain's result before fill); fill, the route's copy
+# and the finish are then redone by fls_top-final. Out of the chain since
+# clock ECO run 2 (top run 18d: every crossing but one met, flat hold at FF
+# -0.3 ps on two paths into delayed repeaters; runs/clock_eco.rst).
 CLOCK_ECO_WINDOWS ?= $(ROOT)/flow/fls_top/clock_windows.txt
 CLOCK_ECO_MARGIN ?= 5
 CLOCK_ECO_STAGES ?= 4
 CLOCK_ECO_SPAN_UM ?= 20
-$(TOP_REPORTS)/5_hold_eco2.rpt: $(TOP_REPORTS)/5_hold_eco.rpt $(CLOCK_ECO_WINDOWS)
+fls_top-clock-eco: $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
 	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES) \
 	  CLOCK_ECO_SPAN_UM=$(CLOCK_ECO_SPAN_UM)
@@ -221,7 +224,6 @@ $(TOP_REPORTS)/5_hold_eco2.rpt: $(TOP_REPORTS)/5_hold_eco.rpt $(CLOCK_ECO_WINDOW
 	  HOLD_ECO_CORNERS='fast slow'
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour4 ECO_DETOUR_STEM=5_detour4
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-fls_top-setup-eco: $(TOP_REPORTS)/5_hold_eco2.rpt
 # Fill, final report and GDS, once the partitions are routed and their sign-off views written
 fls_top-final: fls_top-route $(VIEWS_DIR)/fls_port/fls_port_fast.lib $(VIEWS_DIR)/fls_switch/fls_switch_fast.lib
 	$(MAKE) fls_top-setup-eco

@@ -26,7 +26,7 @@ narrow_orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO)/$(1).mk \
   DONT_USE_CELLS='$(DONT_USE)' MAKE_TRACKS=$(TRACKS) $(EXTRA)
 
 .PHONY: narrow switch top switch-place switch-cts switch-grt switch-route switch-route-eco switch-views-impl switch-views \
-        top-floorplan top-place top-cts top-grt top-eco top-route check-port
+        top-floorplan top-place top-cts top-grt top-eco top-route top-clock-eco check-port
 
 narrow: switch top
 
@@ -166,30 +166,35 @@ $(TOP)/5_2_route_split.odb: $(TOP)/5_2_route_setup.odb $(ECO)/top_split.tcl
 # Setup by driver size at base's 20 ps margin for flat timing
 # (eco/narrow/top_size.tcl; narrow ECO run 6c: flat -0.5 ps at two clock gate
 # enables, where the swaps found no gain); then fill
-$(TOP)/5_2_route_sized.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
+$(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 	cp $(TOP)/5_2_route_split.odb $(TOP)/5_2_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(ECO)/top_size.tcl RUN_LOG_NAME_STEM=5_size \
 	  ECO_SIZE_MARGIN=$(SETUP_VT_MARGIN) ECO_SIZE_HOLD_FLOOR=3 ECO_SIZE_ROUNDS=3
-	cp $(TOP)/5_2_route.odb $@
-# Base's clock ECO (flow/fls_top/clock_eco.tcl) on the windows that the
-# narrow make measure-clock wrote with CROSSING_WINDOWS from the sign-off
-# outputs of narrow top run 7e (eco/narrow/clock_windows.txt; a layout
-# before this stage that changes needs them written again), then base's
-# hold ECO of single endpoints (flow/fls_top/hold_eco.tcl) for the paths
-# into the registers that it delayed, and the detour step (run 1 of this
-# stage: the hold ECO's route took a switch output's net ten times its
-# length, and sign-off read 7 slew misses); then fill
+	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
+# Base's clock ECO (flow/fls_top/clock_eco.tcl), by hand and not in the
+# chain, on whatever 5_2_route.odb holds (the size stage's result), with the
+# windows that the narrow make measure-clock wrote with CROSSING_WINDOWS from
+# the sign-off outputs of narrow top run 7e (eco/narrow/clock_windows.txt);
+# then base's hold ECO of single endpoints at FF and SS for the paths into
+# the registers that it delayed, the detour step, and drivers sized where a
+# slew lies within 15 ps of its limit (flow/fls_top/slew_eco.tcl; clock ECO
+# runs 1 and 2: sign-off read 0.333 ns at u_rep_in3/_398_ against 0.32,
+# where the flow's extraction read it under the limit); then fill, after
+# which make top redoes the finish. Out of the chain since clock ECO run 2
+# (narrow top run 7g: the repeaters ahead of the switch came out late, 143
+# pins over; runs/clock_eco.rst).
 CLOCK_ECO_WINDOWS ?= $(ECO)/clock_windows.txt
 CLOCK_ECO_MARGIN ?= 5
 CLOCK_ECO_STAGES ?= 4
 CLOCK_ECO_SPAN_UM ?= 20
-$(TOP)/5_route.odb: $(TOP)/5_2_route_sized.odb $(CLOCK_ECO_WINDOWS)
-	cp $(TOP)/5_2_route_sized.odb $(TOP)/5_2_route.odb
+top-clock-eco:
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_clock_eco \
 	  CLOCK_ECO_WINDOWS=$(CLOCK_ECO_WINDOWS) CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_STAGES=$(CLOCK_ECO_STAGES) \
 	  CLOCK_ECO_SPAN_UM=$(CLOCK_ECO_SPAN_UM)
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco HOLD_ECO_CORNERS='fast slow'
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour3 ECO_DETOUR_STEM=5_detour3
+	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/slew_eco.tcl RUN_LOG_NAME_STEM=5_slew_eco SLEW_ECO_MARGIN=15
+	rm -f $(TOP)/5_3_fillcell.odb $(TOP)/5_route.odb $(TOP)/5_route.sdc
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib
 	$(DIGEST) check $(TOP)/port_files.digest

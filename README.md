@@ -227,14 +227,9 @@ then threshold-voltage swaps; the setup and slew ECO
 (`flow/fls_top/setup_eco.tcl`) and the detour step again; swaps at a 20 ps
 margin (`5_setup_vt`); later passes of the setup ECO (`5_setup_eco2`) and
 the detour step once more; the hold ECO of single endpoints timed as
-sign-off's FF session (`flow/fls_top/hold_eco.tcl`, `5_hold_eco`); the
-clock ECO (`flow/fls_top/clock_eco.tcl`, `5_clock_eco`: delay buffers ahead
-of the clock pins of top registers clocked earlier than the partition
-registers across their pins allow, on the windows that `make measure-clock
-CROSSING_WINDOWS=...` wrote from the last sign-off's outputs, committed as
-`flow/fls_top/clock_windows.txt`) and the hold ECO again (`5_hold_eco2`);
-`make -C flow fls_top-setup-eco` runs all from the setup ECO on; then fill
-and the finish. Every routed ECO routes the nets that have lost their wires with
+sign-off's FF session (`flow/fls_top/hold_eco.tcl`, `5_hold_eco`; `make -C
+flow fls_top-setup-eco` runs all from the setup ECO on); then fill and the
+finish. Every routed ECO routes the nets that have lost their wires with
 its touched nets and fails if one is left without wires. The narrow top
 runs the same stages after base's hook (`eco/narrow/Makefile`), with its
 own: its names that kept DEF's `\/` take a plain `/` ahead of the route ECO
@@ -242,11 +237,19 @@ own: its names that kept DEF's `\/` take a plain `/` ahead of the route ECO
 (`flow/common/spef.tcl`); slews that no driver size clears are split
 (`eco/narrow/top_split.tcl`), and drivers, hold buffers among them, are
 sized for setup at base's 20 ps margin in up to three rounds, each on the
-routed and extracted timing of the round before (`eco/narrow/top_size.tcl`);
-then base's clock ECO on the narrow top's own windows
-(`eco/narrow/clock_windows.txt`) and base's hold ECO of single endpoints.
-The windows belong to the layout they were measured on: a change ahead of
-the clock ECO needs them written again.
+routed and extracted timing of the round before (`eco/narrow/top_size.tcl`).
+
+The clock ECO (`flow/fls_top/clock_eco.tcl`) runs by hand, outside both
+chains, on the routed database before fill: delay chains ahead of the
+clock pins of top registers clocked earlier than the partition registers
+across their pins allow, on the windows that `make measure-clock
+CROSSING_WINDOWS=...` wrote from the sign-off outputs (committed as
+`flow/fls_top/clock_windows.txt` and `eco/narrow/clock_windows.txt`, for
+top runs 18b and 7e), then the hold ECO at FF and SS and the detour step
+(`make -C flow fls_top-clock-eco`; in narrow `make -f eco/narrow/Makefile
+top-clock-eco`, which also sizes drivers within 15 ps of their slew limit,
+`flow/fls_top/slew_eco.tcl`). Its runs so far are trials
+(`runs/clock_eco.rst`); the layouts of record do not have it.
 
 A level's final target merges its GDS only when the GDS is missing or older
 than its DEF, its KLayout technology file or a GDS it takes in, so a later
