@@ -962,3 +962,43 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0
      - 19,923 cells; flat PASS, func setup +3.3 ps
      - narrow_run7
+   * - clock ECO run 1: fls_top base, top run 18c (clone 4, by hand, trial)
+     - cea7e19
+     - GDS; not signed off
+     - 
+     - 
+     - 
+     - 0
+     - 0 (clock ECO)
+     - 157 chains, 167 buffers; boundary pins over 25 ps 2,030 to 101 (flow's extraction)
+     - clock_eco
+   * - clock ECO run 1: fls_top narrow, top run 7f (clone 4, by hand, trial)
+     - cea7e19
+     - GDS; sign-off stopped in drc: electrical (7 slews) and hold failed
+     - 
+     - 
+     - -3.7 (sign-off, SS)
+     - 0
+     - 0 (clock ECO)
+     - 106 chains, 108 buffers; 348 hold buffers
+     - clock_eco
+   * - clock ECO run 2: fls_top base, top run 18d (clone 5, trial)
+     - 3198b3c, fbcd54e
+     - GDS; SIGNOFF OPEN, 27 passed (ir, levels, goals)
+     - +5.4 (sign-off)
+     - 
+     - +4.8 (sign-off)
+     - 0
+     - 0 (clock ECO, hold ECO)
+     - 186 chains, 204 buffers, 196 hold buffers; crossings met but one pin (25.2 ps); flat hold -0.3 ps
+     - clock_eco
+   * - clock ECO run 2: fls_top narrow, top run 7g (clone 5, trial)
+     - 3198b3c, fbcd54e
+     - GDS; SIGNOFF FAIL, 27 passed (failed: electrical, one slew; open: ir, levels, goals)
+     - +14.1 (sign-off)
+     - 
+     - +4.9 (sign-off)
+     - 0
+     - 0 (clock ECO, hold ECO)
+     - 161 chains, 163 buffers, 206 hold buffers; boundary pins over 25 ps 1,094 to 143
+     - clock_eco

@@ -176,11 +176,8 @@ $(TOP)/5_route.odb: $(TOP)/5_2_route_split.odb $(ECO)/top_size.tcl
 # windows that the narrow make measure-clock wrote with CROSSING_WINDOWS from
 # the sign-off outputs of narrow top run 7e (eco/narrow/clock_windows.txt);
 # then base's hold ECO of single endpoints at FF and SS for the paths into
-# the registers that it delayed, the detour step, and drivers sized where a
-# slew lies within 15 ps of its limit (flow/fls_top/slew_eco.tcl; clock ECO
-# runs 1 and 2: sign-off read 0.333 ns at u_rep_in3/_398_ against 0.32,
-# where the flow's extraction read it under the limit); then fill, after
-# which make top redoes the finish. Out of the chain since clock ECO run 2
+# the registers that it delayed, and the detour step; then fill, after which
+# make top redoes the finish. Out of the chain since clock ECO run 2
 # (narrow top run 7g: the repeaters ahead of the switch came out late, 143
 # pins over; runs/clock_eco.rst).
 CLOCK_ECO_WINDOWS ?= $(ECO)/clock_windows.txt
@@ -193,7 +190,6 @@ top-clock-eco:
 	  CLOCK_ECO_SPAN_UM=$(CLOCK_ECO_SPAN_UM)
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco HOLD_ECO_CORNERS='fast slow'
 	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/detour.tcl RUN_LOG_NAME_STEM=5_detour3 ECO_DETOUR_STEM=5_detour3
-	$(top_orfs) run RUN_SCRIPT=$(ROOT)/flow/fls_top/slew_eco.tcl RUN_LOG_NAME_STEM=5_slew_eco SLEW_ECO_MARGIN=15
 	rm -f $(TOP)/5_3_fillcell.odb $(TOP)/5_route.odb $(TOP)/5_route.sdc
 	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(VIEWS)/fls_switch/fls_switch_fast.lib

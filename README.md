@@ -159,9 +159,14 @@ Open (rows in `signoff/pending`, and what the runs left):
   between an end port and the switch, clocked 35 to 60 ps ahead of the
   partition registers across the pin, since the top's balance takes each
   partition at its registers' mean and leaves a register alone within 25 ps
-  of its aim. The remedy (aim each repeater's leaf at the registers behind
-  its pins, then read the setup into the repeaters at global route) needs a
-  new top run from the tree in both revisions and is not yet run.
+  of its aim. A routed clock ECO (`flow/fls_top/clock_eco.tcl`, by hand)
+  delays early top registers into their windows: its trial run 2
+  (`runs/clock_eco.rst`) met 25 ps at every boundary pin of base but one
+  (25.2 ps) and cut narrow's misses from 1,094 pins to 143, but left base's
+  flat hold at FF at -0.3 ps on two paths into delayed repeaters and
+  narrow's repeaters ahead of the switch late, so the layouts of record do
+  not have it (next: a wider hold margin after it, a second window pass in
+  narrow). The top tree's 300 ps is not its aim.
 - Cell count 102,597 (base) and 100,318 (narrow) against about 113,000
   (N_HOLD at its nearest setting).
 - Mutant survivors in the switch's draw (three) and the top's (one), none
@@ -247,8 +252,7 @@ CROSSING_WINDOWS=...` wrote from the sign-off outputs (committed as
 `flow/fls_top/clock_windows.txt` and `eco/narrow/clock_windows.txt`, for
 top runs 18b and 7e), then the hold ECO at FF and SS and the detour step
 (`make -C flow fls_top-clock-eco`; in narrow `make -f eco/narrow/Makefile
-top-clock-eco`, which also sizes drivers within 15 ps of their slew limit,
-`flow/fls_top/slew_eco.tcl`). Its runs so far are trials
+top-clock-eco`). Its runs so far are trials
 (`runs/clock_eco.rst`); the layouts of record do not have it.
 
 A level's final target merges its GDS only when the GDS is missing or older
