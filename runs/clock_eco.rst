@@ -196,15 +196,31 @@ removed again; the narrow slew stays open with the clock ECO.
   ``u_rep_out3/flit_q[106]``, -0.3 ps; ``[115]``, -0.1 ps), which the
   top's timing with the switch's views reads over the hold ECO's 5 ps.
 
+Run 3 (clone 5, base only)
+--------------------------
+
+Base's hold ECO after the clock ECO again, on run 2's clock ECO database
+(kept), with a 10 ps margin (``HOLD_ECO_MARGIN=10`` on the by-hand
+commands of run 2; the rest as run 2): 429 endpoints under 10 ps at FF or
+SS, 468 buffers, 0 markers; then the detour step, fill and the finish
+(top run 18e). On its sign-off outputs (``make signoff-fls_top``, no
+record; slack and electrical passed, the rest still running when this was
+written): ``make flat`` func hold at FF +4.5 ps and shift +4046.6 ps /
++7.2 ps (PASS), but func setup at SS FAIL, -1.4 ps on 9 endpoints, the AHB
+inputs from ``ahb_haddr[9]`` into ``u_regs/port_sel_q`` (their budgets
+count from the mean clock arrival, which the delayed registers moved
+later); ``make measure-clock``: crossings as run 2 (one pin over, 25.3 ps),
+top tree 319.7 ps.
+
 Not adopted
 -----------
 
 The layouts of record stay top runs 18b and 7e: base's run 2 fails the
-flat hold by 0.3 ps, and narrow's fails sign-off's electrical check on one
-slew and leaves 143 pins over 25 ps. The stage stays as by-hand targets
-(``make -C flow fls_top-clock-eco``, ``make -f eco/narrow/Makefile
-top-clock-eco``, 6be512a), out of the chains, so that the chains rebuild
-the layouts of record. Next, not run: in base a hold ECO margin over the
-flat difference for the paths into delayed registers; in narrow a second
-pass on windows written from run 7g's own outputs, and the slew at
-``u_rep_in3/_398_``.
+flat hold by 0.3 ps and run 3 the flat setup by 1.4 ps, and narrow's run 2
+fails sign-off's electrical check on one slew and leaves 143 pins over 25
+ps. The stage stays as by-hand targets (``make -C flow fls_top-clock-eco``,
+``make -f eco/narrow/Makefile top-clock-eco``, 6be512a), out of the chains,
+so that the chains rebuild the layouts of record. Next, not run: in base
+the AHB inputs' setup once the mean moves (the setup ECO after the clock
+ECO, or delays that keep the mean); in narrow a second pass on windows
+written from run 7g's own outputs, and the slew at ``u_rep_in3/_398_``.

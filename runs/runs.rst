@@ -1002,3 +1002,13 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - 0 (clock ECO, hold ECO)
      - 161 chains, 163 buffers, 206 hold buffers; boundary pins over 25 ps 1,094 to 143
      - clock_eco
+   * - clock ECO run 3: fls_top base, top run 18e (clone 5, trial)
+     - fbcd54e, hold ECO margin 10 ps
+     - GDS; sign-off slack and electrical passed
+     - -1.4 (flat)
+     - -6.3 (flat)
+     - +4.5 (flat)
+     - 0
+     - 0 (hold ECO)
+     - 468 hold buffers; crossings one pin over (25.3 ps)
+     - clock_eco

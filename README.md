@@ -163,10 +163,11 @@ Open (rows in `signoff/pending`, and what the runs left):
   delays early top registers into their windows: its trial run 2
   (`runs/clock_eco.rst`) met 25 ps at every boundary pin of base but one
   (25.2 ps) and cut narrow's misses from 1,094 pins to 143, but left base's
-  flat hold at FF at -0.3 ps on two paths into delayed repeaters and
-  narrow's repeaters ahead of the switch late, so the layouts of record do
-  not have it (next: a wider hold margin after it, a second window pass in
-  narrow). The top tree's 300 ps is not its aim.
+  flat hold at FF at -0.3 ps on two paths into delayed repeaters (run 3,
+  with a 10 ps hold margin, mends it and fails flat setup by 1.4 ps on AHB
+  inputs, whose budgets count from the mean arrival that the delays move)
+  and narrow's repeaters ahead of the switch late, so the layouts of record
+  do not have it. The top tree's 300 ps is not its aim.
 - Cell count 102,597 (base) and 100,318 (narrow) against about 113,000
   (N_HOLD at its nearest setting).
 - Mutant survivors in the switch's draw (three) and the top's (one), none
