@@ -203,9 +203,13 @@ Base's hold ECO after the clock ECO again, on run 2's clock ECO database
 (kept), with a 10 ps margin (``HOLD_ECO_MARGIN=10`` on the by-hand
 commands of run 2; the rest as run 2): 429 endpoints under 10 ps at FF or
 SS, 468 buffers, 0 markers; then the detour step, fill and the finish
-(top run 18e). On its sign-off outputs (``make signoff-fls_top``, no
-record; slack and electrical passed, the rest still running when this was
-written): ``make flat`` func hold at FF +4.5 ps and shift +4046.6 ps /
+(top run 18e). Its sign-off (``make signoff-fls_top``, no record), from
+15:21 UTC::
+
+   SIGNOFF OPEN fls_top-base (not signed off): 28 passed; open: ir, levels, goals; not applicable: frozen, antenna, faults
+
+with setup +4.4 ps, hold +6.2 ps and 137.69 mW (est.). On its outputs:
+``make flat`` func hold at FF +4.5 ps and shift +4046.6 ps /
 +7.2 ps (PASS), but func setup at SS FAIL, -1.4 ps on 9 endpoints, the AHB
 inputs from ``ahb_haddr[9]`` into ``u_regs/port_sel_q`` (their budgets
 count from the mean clock arrival, which the delayed registers moved

@@ -1004,7 +1004,7 @@ records (``fls_port_signoff``, ``fls_switch_signoff``).
      - clock_eco
    * - clock ECO run 3: fls_top base, top run 18e (clone 5, trial)
      - fbcd54e, hold ECO margin 10 ps
-     - GDS; sign-off slack and electrical passed
+     - GDS; SIGNOFF OPEN, 28 passed (ir, levels, goals); flat setup FAIL
      - -1.4 (flat)
      - -6.3 (flat)
      - +4.5 (flat)
